@@ -1,0 +1,226 @@
+Rosefinch-SLD interface
+=======================
+
+This is what you see at the ports and registers of ``rosefinch``, and of the
+row ``rosefinch_row`` that abuts four of them. The function behind the ports
+is defined in the Rosefinch-SLD specification.
+
+Ports of ``rosefinch``
+----------------------
+
+==========================  =====  =====  =========  ====  =================================
+Port                        Dir    Width  Clock      Edge  Function
+==========================  =====  =====  =========  ====  =================================
+``pix_in``                  in     92     clk        west  pixel bus from the west neighbour
+``pix_out``                 out    92     clk        east  pixel bus to the east neighbour
+``res_in``                  in     32     clk        west  result bus from the west neighbour
+``res_out``                 out    32     clk        east  result bus to the east neighbour
+``reg_req``                 in     1      cfg_clk    south register request
+``reg_we``                  in     1      cfg_clk    south write strobe
+``reg_addr``                in     8      cfg_clk    south word address
+``reg_wdata``               in     32     cfg_clk    south write data
+``reg_ack``                 out    1      cfg_clk    south acknowledge
+``reg_rdata``               out    32     cfg_clk    south read data, valid with ``reg_ack``
+``scan_en``                 in     1      none       south shift enable
+``scan_mode``               in     1      none       south test mode
+``scan_in``                 in     8      both       south scan chain inputs
+``scan_out``                out    8      both       south scan chain outputs
+``clk``                     in     1                 south compute clock, 115 MHz
+``cfg_clk``                 in     1                 south configuration clock, 25 MHz
+``rst_n``                   in     1      clk        south compute reset, active low
+``cfg_rst_n``               in     1      cfg_clk    south bridge reset, active low
+==========================  =====  =====  =========  ====  =================================
+
+The parameter ``WINDOW_W`` (4 to 6, default 5) sets the window width.
+
+Through buses
+-------------
+
+``pix_out`` equals ``pix_in`` of exactly three ``clk`` cycles earlier, in
+every cycle, whatever the block's state and through either reset.
+``res_out`` equals ``res_in`` of three cycles earlier, except that the block
+may replace bits 29:0 of an empty word of a result's slot with that result.
+Both through pipes have no reset, so after power-up their outputs are
+unknown until three cycles of ``clk`` have passed.
+
+Pixel bus
+---------
+
+Head h (0 to 3) occupies ``pix_in[23h+22:23h]``.
+
+=========  =============  ================================================
+Bits       Field          Meaning
+=========  =============  ================================================
+9:0        camera 1       pixel value
+19:10      camera 2       pixel value
+20         valid          the fields of this head carry a pixel
+21         line start     first pixel of a row
+22         frame start    first pixel of a frame, and of its first row
+=========  =============  ================================================
+
+Each head's pixels arrive at most once every 8 cycles. Pixel acceptance,
+buffering and overrun are defined in the specification.
+
+Result bus
+----------
+
+The result bus is time-multiplexed in four slots. The chip's source at the
+west end of the row sends words whose slot numbers count 0, 1, 2, 3 and
+repeat, with valid low. Every instance passes every word through with its
+slot number unchanged.
+
+=========  ==============  ===============================================
+Bits       Field           Meaning
+=========  ==============  ===============================================
+31:30      slot            slot number, never changed by the block
+29         valid           word holds a result
+28         frame start     result of a frame's first pixel
+27         line start      result of a row's first pixel
+26         matched         candidate 0 of the pixel was scored
+25:23      zero
+22:20      order           fringe order, the best candidate's k
+19:8       phase           12-bit wrapped phase
+7:0        confidence      0 to 255
+=========  ==============  ===============================================
+
+Bits 22:8 together are the 15-bit absolute phase. A no-match result has
+order 0, the pixel's phase and confidence 0.
+
+Results queue in a four-entry merger in raster order. The merger writes the
+oldest queued result into the next word whose slot field equals the
+result's slot and whose valid bit is 0, as that word passes the middle of the
+block. The word leaves on ``res_out`` three cycles after it entered, with
+bits 29:0 replaced. Words of other slots, and valid words, pass unchanged.
+The result's slot is the SELECT.SLOT value taken at its frame's start, so
+the last results of a frame leave in that frame's slot even after a slot
+change.
+
+Registers
+---------
+
+The register port is a four-phase handshake on ``cfg_clk``. Addresses are
+word addresses.
+
+=========  ============  ======  =========  ========================================
+Address    Name          Access  Reset      Function
+=========  ============  ======  =========  ========================================
+0x00       ID            R       see below  identification
+0x01       CTRL          W       0          bit 0 FLUSH: write 1 to flush; reads 0
+0x02       SELECT        R/W     0          bits 1:0 HEAD, bits 5:4 SLOT
+0x03       BAND_ROWS     R/W     48         bits 9:0, rows in each band (0 as 1)
+0x04       STATUS        R/W1C   0          flags, below
+0x10-0x1F  BAND0-15      R/W     0          bits 15:0 D0, bits 31:16 PERIOD,
+                                            both unsigned Q8.8
+=========  ============  ======  =========  ========================================
+
+ID reads 0x5253_0100 plus ``WINDOW_W`` in bits 7:0. Bits that a register
+does not define read 0 and ignore writes. Any other address reads 0 and
+ignores writes.
+
+STATUS:
+
+=====  ===========  ======  ================================================
+Bit    Name         Access  Meaning
+=====  ===========  ======  ================================================
+0      OVERRUN      W1C     a pixel was dropped because the buffer was full
+1      DROP         W1C     a result was dropped because the merger was full
+2      ROW_LONG     W1C     a pixel beyond column 1,023 was discarded
+8      FLUSHING     R       empty positions of a flush are still to come
+9      WAITING      R       no frame in progress, or a head change pending
+=====  ===========  ======  ================================================
+
+A sticky flag that is set in the same cycle as a write of 1 clears it stays
+set.
+
+When a write takes effect:
+
+==============  ==========================================================
+Register        Takes effect
+==============  ==========================================================
+CTRL.FLUSH      in the cycle the write is performed
+SELECT.HEAD     at the next frame-start pixel of the new head; until then
+                the old head is decoded
+SELECT.SLOT     at the next frame-start pixel of the selected head, for
+                that frame's results
+BAND_ROWS       at the next frame-start pixel of the selected head
+BANDb           at the column-0 job of every row that uses band b
+STATUS          in the cycle the write is performed
+==============  ==========================================================
+
+Register handshake
+------------------
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable, and holds them until it sees ``reg_ack``.
+2. The block performs the access in ``clk`` and raises ``reg_ack``. For a
+   read, ``reg_rdata`` holds the data from the rising edge of ``reg_ack``
+   until the next acknowledge. For a write, ``reg_rdata`` is 0 from that
+   edge.
+3. The requester drops ``reg_req``. It may change the other inputs from then
+   on.
+4. The block drops ``reg_ack``. The requester may start the next request in
+   any cycle after it sees ``reg_ack`` low.
+
+The acknowledge rises about 4 ``cfg_clk`` cycles and 4 ``clk`` cycles after
+``reg_req``, and falls about as long after ``reg_req`` falls. Every access
+is performed exactly once.
+
+Where requests meet
+-------------------
+
+==============================================  ==============================================
+Case                                            Outcome
+==============================================  ==============================================
+Register write while a frame runs               Takes effect as in the table above
+BANDb written near the column-0 job of a row    The row uses the old or the new pair; the
+of band b                                       order is free. Write a band that is not in
+                                                use, or write between frames
+SELECT.HEAD written twice before the switch     The last value counts
+Frame start of the pending head while a pixel   The buffered pixel of the old head is
+of the old head is buffered                     discarded; the old frame ends there
+CTRL.FLUSH while pixels arrive                  Pixels from the cycle of the write on are not
+                                                taken until a frame start of the selected
+                                                head; pixels within a few cycles of the
+                                                request may or may not be taken
+Frame start during a flush                      The frame start ends the flush, waits in the
+                                                buffer until 8 cycles after the last empty
+                                                position, and starts the frame
+Pixel arriving while the buffer is full         Dropped, OVERRUN set
+STATUS write of 1 while the flag is set again   The flag stays set
+``rst_n`` asserted in any cycle of a register   The access is performed once: before the
+transfer                                        reset if it had started, else after it;
+                                                ``reg_ack`` is never withdrawn
+``cfg_rst_n`` asserted in any cycle of a        The transfer is abandoned; the access has been
+register transfer                               performed whole or not at all; ``reg_ack`` is
+                                                low from the reset until the next request
+``rst_n`` asserted while results are queued     Queued and pending results are lost; a word
+                                                being written in the first reset cycle is
+                                                either written whole or not at all
+==============================================  ==============================================
+
+Resets
+------
+
+==============  ===================  ====================================================
+Reset           Minimum low time     While in reset
+==============  ===================  ====================================================
+``rst_n``       4 ``clk`` cycles     no pixel taken, no result written, register accesses
+                                     held until the reset ends; buses pass through
+``cfg_rst_n``   4 ``cfg_clk`` and    ``reg_ack`` low, requests ignored; keep ``reg_req``
+                4 ``clk`` cycles     low
+==============  ===================  ====================================================
+
+After ``rst_n`` the block decodes nothing until a frame-start pixel of the
+head in SELECT (0 after the reset). Both clocks must run during reset.
+
+Row ``rosefinch_row``
+---------------------
+
+The row chains four instances from west to east: ``pix_in`` and ``res_in``
+enter instance 0, and instance 3 drives ``pix_out`` and ``res_out``. Both
+buses cross the row in 12 cycles. The row shares ``clk``, ``cfg_clk``,
+``rst_n``, ``cfg_rst_n``, ``scan_en`` and ``scan_mode``, and brings out each
+instance's register port as packed vectors, instance i on bit i (``reg_req``,
+``reg_we``, ``reg_ack``), bits 8i+7:8i (``reg_addr``) and bits 32i+31:32i
+(``reg_wdata``, ``reg_rdata``). Its 32 scan chains are instance i's chains on
+bits 8i+7:8i of ``scan_in`` and ``scan_out``.

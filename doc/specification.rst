@@ -1,0 +1,512 @@
+Rosefinch-SLD specification
+===========================
+
+Rosefinch-SLD decodes one head of a structured-light inspection controller.
+Each head projects a fringe carrier with an eight-pixel period and an embedded
+random speckle onto two synchronized cameras. The block takes its head's camera
+pair from a shared 92-bit pixel bus, computes the wrapped carrier phase of
+every camera-1 pixel, and finds the fringe order by matching speckle residuals
+against eight candidate columns of camera 2. It writes a 15-bit absolute
+phase and an 8-bit confidence into its own slot of a shared 32-bit result bus.
+
+The chip places four copies of the block in a row. The block is therefore a
+hard macro in IHP SG13G2 that passes both buses from its west edge to its east
+edge in exactly three cycles, so that you can abut any number of copies.
+
+The ports, the bus formats, the registers and the register handshake are in
+the interface description (Rosefinch-SLD interface). This document defines the
+function bit-exactly, the schedule that the hardware follows, the resets, and
+the physical plan.
+
+Names
+-----
+
+======================================  ==========================
+Item                                    Name
+======================================  ==========================
+Hardened block                          ``rosefinch``
+Row of four abutted blocks              ``rosefinch_row``
+Compute clock, 115 MHz                  ``clk``
+Configuration clock, 25 MHz             ``cfg_clk``
+Resets, active low                      ``rst_n``, ``cfg_rst_n``
+Timing modes                            ``func``, ``shift``
+Window width parameter                  ``WINDOW_W`` (4 to 6)
+======================================  ==========================
+
+Normal operation
+----------------
+
+The block watches the fields of one head on the pixel bus. After a reset it
+waits for a frame-start pixel of the selected head and then takes every
+valid pixel of that head. Each pixel it takes becomes a *position* in one
+sequence that runs on across rows and frames. A position is issued at most
+once every 8 cycles. The block also issues *empty positions* when it is
+flushed.
+
+For every position n, the block runs one 8-cycle *job*, started when position
+n + 2 is issued, because position n + 2 completes the window of position n.
+Job n
+
+* stores the camera-1 reference window of pixel n and its phase and energy,
+* scores camera 2's window at the column of pixel n against the reference
+  windows of up to eight earlier pixels of the same row that list this column
+  as a candidate, keeping each such pixel's best score,
+* finalizes the pixel of position n - 255, whose candidates are all scored by
+  then, and passes its result to the result merger.
+
+Results leave in raster order, one per job at most, 255 positions after
+their own pixel. The last 257 positions of a frame leave when later pixels
+push them out, or when a flush runs empty positions. At one pixel every 8
+cycles the block decodes 115 MHz / 8 = 14.375 Mpixel/s with no gap between
+rows, which covers 1,024 x 768 cameras at 15 frames/s (11.8 Mpixel/s).
+
+Pixel acceptance
+----------------
+
+The block samples ``pix_in`` at every rising edge of ``clk``. Let H be the
+pending head of the SELECT register and A the active head. The head field of
+head h holds camera 1 in bits 9:0, camera 2 in bits 19:10, valid in bit 20,
+line start in bit 21 and frame start in bit 22. A frame-start pixel counts as
+a line start too.
+
+The issue logic has a one-pixel buffer, a flush count F, a *waiting* flag and
+a timer T that counts cycles since the last issued position and stops at 8.
+After a reset the buffer is empty, F = 0, waiting = 1 and T = 8. In each
+cycle the logic first selects at most one arriving pixel:
+
+1. If waiting = 1 or H differs from A, a valid frame-start pixel of head H
+   is taken: A becomes H, waiting becomes 0, F becomes 0, the buffer is
+   emptied, and the frame's slot and band height are taken from the
+   registers.
+2. Otherwise, if waiting = 0, a valid pixel of head A is taken. Pixels of a
+   pending head H before its frame start are not taken, so the old head goes
+   on until the new one starts a frame.
+3. A taken pixel that is not a line start and whose column would be 1,024 or
+   more is discarded, and the sticky flag ROW_LONG is set.
+
+Then, if T = 8, the logic issues, in this order of preference, the buffered
+pixel (the taken pixel, if any, then enters the buffer), the taken pixel, or
+an empty position if F > 0 (F is then decremented). If T < 8, a taken pixel
+enters an empty buffer. If the buffer is full, the taken pixel is dropped and
+the sticky flag OVERRUN is set. T becomes 0 in a cycle that issues, and
+counts up otherwise.
+
+A pixel's column is the number of pixels of its row issued or buffered before
+it, and its row is the number of line starts since its frame's start, not
+counting the frame start itself. An empty position belongs to no row.
+
+Writing 1 to CTRL.FLUSH ends the current frame. From the cycle in which the
+write is performed, the buffer is emptied, waiting = 1 and F = 257, so the
+block issues up to 257 empty positions, one every 8 cycles, until a
+frame-start pixel of head H ends the flush. Two empty positions complete the
+windows of the frame's last two pixels, and 255 more finalize everything that
+is pending. Empty positions are never issued inside a row.
+
+Residual filters
+----------------
+
+Each camera has a residual filter. For pixel value p(x) at column x of a row,
+with pixels left of column 0 taken as 0,
+
+* S(x) = p(x) + p(x-1) + ... + p(x-7), an unsigned 13-bit sum,
+* d(x) = 8 p(x) - S(x), a signed 14-bit difference,
+* r(x) = d(x) >>> 6 (arithmetic shift, rounding toward minus infinity),
+  saturated to the 4-bit signed range -8 to 7.
+
+One residual step is eight grey levels of difference from the carrier period's
+mean.
+
+Phase unit
+----------
+
+The phase of pixel (x, y) is the carrier phase of camera 1 over the same
+eight pixels, p1(x-7) to p1(x), again with columns left of 0 taken as 0.
+With the coefficient tables indexed by column modulo 8
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+k      0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+C[k]   181   128   0     -128  -181  -128  0     128
+N[k]   0     -128  -181  -128  0     128   181   128
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
+the block forms I = sum of p1(x-j) C[(x-j) mod 8] and Q = sum of p1(x-j)
+N[(x-j) mod 8] for j = 0 to 7. Both are signed 21-bit values. For
+p1 = a + b cos(2 pi x / 8 + phi), the angle of (I, Q) is phi.
+
+The angle is found by a CORDIC in vectoring mode, with 16 iterations, two per
+cycle. Angles are 16-bit unsigned fractions of a turn and wrap modulo 2^16.
+X and Y are signed 24-bit.
+
+1. If I < 0, start with X = -I, Y = -Q and Z = 32768. Otherwise X = I,
+   Y = Q and Z = 0.
+2. For i = 0 to 15: if Y >= 0, then X' = X + (Y >>> i), Y' = Y - (X >>> i),
+   Z' = Z + T[i]; otherwise X' = X - (Y >>> i), Y' = Y + (X >>> i),
+   Z' = Z - T[i]. Both shifts use the old X and Y.
+3. The 12-bit wrapped phase is Z / 16 rounded to nearest with ties to even,
+   modulo 4096: q = Z >> 4, and q + 1 if Z mod 16 > 8, or if Z mod 16 = 8 and
+   q is odd.
+
+T[i] = round(65536 atan(2^-i) / (2 pi)):
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+i      0      1      2      3      4      5      6      7
+T[i]   8192   4836   2555   1297   651    326    163    81
+i      8      9      10     11     12     13     14     15
+T[i]   41     20     10     5      3      1      1      0
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+I = Q = 0 gives the phase that these steps produce, which is a fixed value.
+
+Windows
+-------
+
+The window of pixel (x, y) for one camera has ``WINDOW_W`` columns, x + 3 -
+``WINDOW_W`` to x + 2, and five rows, y - 4 to y. Element (r, j), with r = 0
+to 4 and j = 0 to ``WINDOW_W`` - 1, is the residual at row y - 4 + r and
+column x + 3 - ``WINDOW_W`` + j. An element is 0 when its row lies above the
+frame's first row, or when its column is below 0 or not less than the number
+of pixels in row y. The window therefore looks two columns ahead of its
+pixel at every width.
+
+Rows of a frame are expected to have equal lengths. Where an older row is
+shorter than row y, the elements that it did not have are unspecified.
+
+The reference window a of pixel n is camera 1's window at the pixel. The
+candidate window b of job n is camera 2's window at the same place. Their
+energies are ea = sum of a^2 and eb = sum of b^2, and the correlation of a
+reference window with a candidate window is c = sum of a b over the
+5 x ``WINDOW_W`` elements. For ``WINDOW_W`` = 6, ea and eb fit 11 bits
+unsigned and c fits 12 bits signed.
+
+Candidates and scores
+---------------------
+
+A row band is a group of rows with one pair of settings. The band of row y is
+min(15, floor(y / R)), where R is the BAND_ROWS register taken at the frame's
+start (0 counts as 1). Band b has an offset d0 and a period P, both unsigned
+Q8.8, in register BAND[b]. The pair of a row is taken at the job of that row's
+column-0 pixel, so that every job of one row, its last two included, uses one
+pair.
+
+The offsets of a row are
+
+    off[k] = floor(d0 + k P + 1/2), for k = 0 to 7,
+
+computed as acc[0] = d0 + 128, acc[k] = acc[k-1] + P, off[k] = acc[k] >> 8,
+in 12 bits. Offsets never fall with k.
+
+Job n, at column x of row y, scores candidate k of position n - off[k] when
+
+* position n is a pixel, not an empty position,
+* off[k] <= 253,
+* off[k] <= x, so that the reference pixel lies in the same row, and
+* k = 0, or off[k] differs from off[k-1]. A repeated offset can only tie with
+  the previous candidate, and ties go to the lower order.
+
+Candidate k of reference pixel p is then the camera-2 window at column
+x(p) + off[k]. If candidate 0 of a pixel is not scored, none of its candidates
+is, because the offsets do not fall.
+
+The score of a candidate is sign(c) c^2 / (ea eb), and 0 when ea or eb is 0.
+The largest score wins, and ties keep the lower order. All candidates of one
+pixel share ea, so the block compares sign(c) c^2 / eb. A new candidate
+(c1, e1) beats the best so far (c0, e0) when
+
+* e1 > 0 and e0 > 0, and sign(c1) c1^2 e0 > sign(c0) c0^2 e1,
+* e1 = 0 and e0 > 0, and c0 < 0 (a zero score beats a negative one),
+* e1 > 0 and e0 = 0, and c1 > 0.
+
+When both energies are 0 the scores tie. Cross-multiplication alone would
+call the middle two cases ties, which is why they are listed.
+
+Candidate 0 of a pixel sets its best to (c, eb, 0) without comparing.
+
+Results
+-------
+
+Pixel p is finalized by job p + 255. If its candidate 0 was scored, its
+result is *matched*: the order is the best candidate's k, and the confidence
+is
+
+    conf = floor(255 c^2 / (ea eb)) if c > 0, ea > 0 and eb > 0, else 0,
+
+which is at most 255 because c^2 <= ea eb. Otherwise the result is a
+*no-match* result with order 0 and confidence 0. The absolute phase is
+4096 x order + phase, 15 bits. The result word also carries the frame-start
+and line-start markers of the pixel and the slot that was selected when its
+frame started. Its layout is in the interface description.
+
+The first 255 jobs after a reset finalize nothing, because no pixel is
+pending. Jobs of empty positions score nothing and their positions give no
+result.
+
+Schedule
+--------
+
+Every job has eight cycles, numbered from 0, and a job starts at least 8
+cycles after the previous one. The job's memory accesses are fixed.
+
+=====================  =====================  ==================================
+Cycle of job n         Memory, port           Access
+=====================  =====================  ==================================
+0                      REF0-3, port B         write reference window of n
+0                      PEND0, port B          write phase, ea, markers of n
+1                      PEND0, port A          read entry of n - 255
+1                      PEND1, port A          read best of n - 255 (finalize)
+k + 1, k = 1 to 7      PEND1, port A          read best of n - off[k]
+k + 1, k = 0 to 7      REF0-3, port A         read reference of n - off[k]
+k + 9, k = 0 to 7      PEND1, port B          write best of n - off[k]
+k + 9, k = 0           PEND0, port B          set scored flag of n - off[0]
+=====================  =====================  ==================================
+
+Cycles 8 and above fall into the next job. Candidate 0 writes without
+reading, so its PEND1 read cycle is used by the finalize read.
+
+A memory index is the position modulo 256. The two-port memories have no
+conflict handling, so no cycle may read and write one address. The
+largest offset follows from three conditions.
+
+* PEND1 read-modify-write. A pixel is scored at most once in a job, and two
+  scorings of one pixel are at least 9 cycles apart, because a scored offset
+  rises by at least 1 from one candidate to the next. The write 8 cycles
+  after its read therefore lands before the next read, and needs no bypass.
+* Last write before the finalize read. With jobs back to back, the last write
+  of pixel p is in cycle 8 (p + off) + 16 at the latest, counted from job p's
+  cycle 0, and the finalize read is in cycle 8 (p + 255) + 1. The write is
+  earlier if 8 off + 16 < 2041, that is off <= 253.
+* REF reuse. The oldest reference read of index i is in cycle
+  8 (i + off) + 8, and the next write of that index is in cycle 8 (i + 256).
+  With off <= 253 they are 16 cycles apart or more.
+
+The largest scored offset is therefore 253. Offsets from 254 on are not
+scored, as if outside the row. The two-port memory wrapper asserts in
+simulation that no cycle reads and writes one address.
+
+Errors and limits
+-----------------
+
+==========================================  ========================================
+Case                                        Outcome
+==========================================  ========================================
+Pixel arrives while the buffer is full      Pixel dropped, OVERRUN set; later pixels of
+                                            the row take the dropped pixel's column
+Row longer than 1,024 pixels                Pixels from column 1,024 on are discarded,
+                                            ROW_LONG set
+Result merger full when a result arrives    Result dropped, DROP set
+d0 + 1/2 >= 254                             No candidate scored, every result no-match
+P = 0, or P below 1                         Repeated offsets are skipped
+Window energy 0                             Score 0, confidence 0
+Frame ends without flush                    Its last 257 positions stay pending until
+                                            later pixels push them out
+Register address not in the map             Read returns 0, write is ignored
+==========================================  ========================================
+
+Resets
+------
+
+Each reset is asserted and released synchronously to its own clock. A raw
+reset input passes through two synchronizer flip-flops. The first cycle in
+which the synchronized reset is asserted only blocks writes: the merger writes
+no result word and the register file takes no write strobe. The flip-flops of
+that reset's logic are cleared one cycle later, and stay cleared until the
+synchronized release, two cycles after the raw release. Blocking first avoids
+a through register or a clock-gated register capturing a half-cleared word
+while an asynchronous clear is in progress. The clock must run during reset.
+In ``scan_mode`` the synchronizers are bypassed, so that the tester controls
+the resets directly.
+
+``rst_n`` clears the compute path and the register file. The through
+registers of both buses have no reset and keep passing both buses while this
+instance is in reset, so one instance's reset never breaks its neighbours'
+traffic. While the compute path is in reset it takes no pixel and writes no
+result, and a register request that arrives is held and performed after the
+reset ends. Pending results and the merger's queue are lost, and the block
+waits for a frame start of head 0.
+
+``cfg_rst_n`` clears only the register bridge, on both sides of the crossing:
+its ``cfg_clk`` side through a synchronizer in ``cfg_clk``, and its ``clk``
+side (request synchronizer, acknowledge and read data) through a
+synchronizer in ``clk``. ``reg_ack`` is low while the bridge is in reset, and
+an access in progress is either performed whole or not at all. The
+bridge's ``clk`` side is not cleared by ``rst_n``, so a reset of ``clk``
+alone never withdraws an acknowledge or repeats an access. It only holds a
+new access off until it ends.
+
+Minimum lengths, with both clocks running:
+
+==============  ==========================================================
+Reset           Minimum low time
+==============  ==========================================================
+``rst_n``       4 cycles of ``clk``
+``cfg_rst_n``   4 cycles of ``cfg_clk`` and 4 cycles of ``clk``
+==============  ==========================================================
+
+Two cycles let the synchronizer catch the reset, one blocks the writes, and
+one clears. Every pipeline and handshake of the reset's logic is cleared
+directly by that clear, so no longer time is needed. The requester must keep
+``reg_req`` low while ``cfg_rst_n`` is low.
+
+Clocks and modes
+----------------
+
+``clk`` runs at 115 MHz (8.695 ns) and ``cfg_clk`` at 25 MHz. They have no
+phase relation. Every register of the compute path, the register file
+included, is on ``clk``. Only the requester side of the register bridge is on
+``cfg_clk``. The request and acknowledge levels cross through two-flop
+synchronizers. Address, write data and read data are held stable by the
+handshake while they cross, and are sampled only when the synchronized level
+that qualifies them has changed.
+
+============  ==============  ==============  ==============================
+Mode          ``clk``         ``cfg_clk``     ``scan_en``, ``scan_mode``
+============  ==============  ==============  ==============================
+``func``      115 MHz         25 MHz          low
+``shift``     25 MHz          25 MHz          high
+============  ==============  ==============  ==============================
+
+Every flip-flop is a scan flip-flop on one of eight chains. A chain that
+passes from one clock to the other does so through a lockup latch. Register
+groups that do not change in every cycle are clock-gated (window registers,
+lane stages by their valid, the register file by its write strobes, the phase
+unit while idle), with the gate's test enable tied to ``scan_en``. SRAM clock
+pins are not gated, and their enables are used instead. Leaving scan needs a
+reset.
+
+Units
+-----
+
+====================  ======================================================
+Unit                  Function
+====================  ======================================================
+Through pipes         both buses, input register at the west edge, one in
+                      the middle, output register at the east edge
+Head select, issue    head field, pixel acceptance, buffer, flush, positions
+Residual filters      two, one per camera
+Phase unit            I and Q, iterative CORDIC, rounding
+Line buffer           LB, four rows of both cameras' residuals
+Column stream         five-row column of both cameras per position
+Window formers        two, one per lane slice, each with its share of both
+                      windows and their energies
+Candidate generator   offsets of the row's band
+Lane slices           two, each with two REF memories and partial
+                      correlations
+Lane back end         sum, square, cross-multiplication, PEND1 update
+Finalize              PEND0 and PEND1 read, confidence divider
+Result merger         four-entry queue, writes into empty words of the slot
+Register bridge       four-phase handshake across the clocks
+Register file         control, select, bands, status
+====================  ======================================================
+
+Memories
+--------
+
+=============  ==================================  =====================================
+Instance       Macro                               Content
+=============  ==================================  =====================================
+LB             RM_IHPSG13_1P_512x64_c2_bm_bist     4 rows x 128 groups of 8 columns, two
+                                                   4-bit residuals a column
+REF0 to REF3   RM_IHPSG13_2P_256x32_c2_bm_bist     reference window elements, eight
+                                                   4-bit elements a word
+PEND0          RM_IHPSG13_2P_256x32_c2_bm_bist     phase, ea, markers, slot, present and
+                                                   scored flags of each position
+PEND1          RM_IHPSG13_2P_256x32_c2_bm_bist     best c, its eb and its order
+=============  ==================================  =====================================
+
+LB is read four times at the first column of every 8-column group (rows y - 1
+to y - 4) and written once for every column with a bit mask, always in that
+order, so row y overwrites row y - 4 only after its group has been read. Every
+SRAM sits behind a wrapper. Its read data is captured in a register at its
+pins with no logic before it, ``A_DLY`` and ``B_DLY`` are tied high and its
+BIST inputs are tied inactive.
+
+Physical plan
+-------------
+
+The outline is a rectangle three times as tall as it is wide, with the
+neighbours on its long west and east edges. It is sized from the first
+synthesis at 53% utilization, counting standard cells and macros over the
+core.
+
+The seven SRAMs are horizontal strips (702.8 x 137.0 um, and 784.5 x
+191.3 um for LB) with all pins on one long edge. They block Metal1 to Metal4,
+so they are placed flush with the east side of the core, back to back in
+pairs, leaving a spine on the west side for vertical wiring and the clock
+trunk.
+
+=====================================  ============================================
+Band, south to north                   Contents
+=====================================  ============================================
+Port band                              register bridge and file, reset
+                                       synchronizers, scan ports, clock entry
+C0                                     bus pins and through pipes, head select,
+                                       filters, phase unit, line buffer control,
+                                       merger
+LB (pins down), REF0 (pins up)         back to back
+C1                                     window former and lane slice 0 (REF0,
+                                       REF1), candidate generator
+REF1 (pins down), REF2 (pins up)       back to back
+C2                                     window former and lane slice 1 (REF2, REF3)
+REF3 (pins down), PEND0 (pins up)      back to back
+C3                                     lane back end, finalize
+PEND1 (pins down)                      against the north edge
+=====================================  ============================================
+
+Only the 40-bit column stream, the candidate addresses and the partial sums
+travel between channels, through the spine. The spine is sized from its
+signal count: about 200 signals and the trunk pass LB, which needs about
+60 um of Metal2 and Metal4 at half track use (pitch 0.48 um on two layers,
+200 signals x 0.48 um / 2 layers / 0.5 use = 96 um of tracks, about 60 um once
+the trunk shares Metal4). If the core is so narrow that the spine beside LB
+falls under that width, LB moves to the south end under C0, so that only the
+south-edge ports pass beside it.
+
+The bus pins are on Metal3 at identical offsets on the west and east edges
+within C0. Register, scan, clock and reset pins are on the south edge.
+Signals use Metal1 to Metal5. The supply grid is Metal1 rails, horizontal
+Metal5 stripes, which also cross the SRAMs' vertical Metal4 supply pins, and
+vertical TopMetal1 stripes, which are the block's supply pins. TopMetal2 is
+left to the chip.
+
+Static drop is within 3% per rail over the block and the row's grid together.
+It is shared out as 2% for the block and 1% for the row's grid, because the
+two drops add.
+
+Clock tree
+----------
+
+The tree enters at the south edge and runs up the spine as a trunk of large
+buffers on wide wires, then branches into each channel. The farthest sinks
+(PEND1 and C3) are about 3 mm of wire from the clock pin. The targets are an
+insertion delay of at most 2.7 ns at the slow corner, all port registers
+(west and east ends of C0) within 0.4 ns of each other, and skew within
+0.6 ns. The 13 SRAM clock pins (two on each two-port macro) are on the same
+tree.
+
+Timing budgets
+--------------
+
+The period is 8.695 ns with 260 ps setup and 50 ps hold uncertainty and 5%
+derates, early and late. The two-port SRAMs take 5.25 to 5.40 ns from clock to
+data at the slow corner and LB takes 6.42 to 6.56 ns. That leaves about
+1.3 ns of wire from LB to its capture registers, so those registers sit at
+its pins. The SRAM inputs need up to 1.05 ns of hold at the slow corner and
+0.41 ns at the fast one, against about 0.3 ns from a scan flip-flop's clock
+to output, so about 360 driven address and data pins get delay cells (about
+700 cells), which the inputs' negative setup times absorb.
+
+Bus ports have 3.1 ns outside the block in each direction, counted from the
+mean clock arrival at the registers, so the input and output registers sit at
+the edges. The register port has 22 ns of the 40 ns ``cfg_clk`` period. The
+through path crosses the block in three stages and has slack to spare, and it
+must keep it, because the chip's slot timing fixes its latency. The lane's
+adder trees, squarer and cross products are pipelined to about 3 ns of logic a
+stage.
+
+Size
+----
+
+The requirements plan about 31,000 cells. The first estimate at
+``WINDOW_W`` = 5 is about 4,000 flip-flops and 20,000 logic cells before scan,
+clock tree and repair. The sizes measured at synthesis, and the outline
+derived from them, are recorded with the runs.
