@@ -1,0 +1,297 @@
+// Matching lane
+module lane #(
+  parameter int WINDOW_W = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         column_valid,
+  input  logic         column_present,
+  input  logic         column_line_start,
+  input  logic         column_frame_start,
+  input  logic [9:0]   column_index,
+  input  logic [39:0]  column_data,
+  input  logic [11:0]  column_phase,
+  input  logic [1:0]   column_slot,
+  input  logic [3:0]   column_band,
+  input  logic [511:0] band_table,
+  output logic         result_valid,
+  output logic [31:0]  result_word
+);
+
+  // Slice 1 holds the newer half of the window columns
+  localparam int COLUMNS0 = WINDOW_W / 2;
+  localparam int COLUMNS1 = WINDOW_W - COLUMNS0;
+
+  logic [WINDOW_W-1:0] window_mask;
+  logic                reference_load;
+  logic                candidate_load;
+  logic                reference_energy_load;
+  logic                candidate_energy_load;
+  logic                energy_load;
+  logic                job_begin;
+  logic                row_begin;
+  logic [3:0]          row_band;
+  logic                job_present;
+  logic [9:0]          job_column;
+  logic [7:0]          job_index;
+  logic                job_warm;
+  logic                reference_write;
+
+  logic                entry_write_enable;
+  logic [7:0]          entry_write_address;
+  logic [31:0]         entry_write_data;
+  logic [31:0]         entry_write_mask;
+  logic                entry_read_enable;
+  logic [31:0]         entry_read_data;
+
+  logic                reference_read_enable;
+  logic [7:0]          reference_read_address;
+  logic [2:0]          candidate_order;
+  logic                best_read_enable;
+  logic [7:0]          best_read_address;
+  logic [31:0]         best_read_data;
+  logic                best_write_enable;
+  logic [7:0]          best_write_address;
+  logic [31:0]         best_write_data;
+  logic                scored_request;
+  logic [7:0]          scored_index;
+
+  logic [39:0]         column_between;
+  logic [39:0]         column_unused;
+  logic [63:0]         reference_word0;
+  logic [63:0]         reference_word1;
+  logic [63:0]         candidate_window0;
+  logic [63:0]         candidate_window1;
+  logic [9:0]          reference_energy0;
+  logic [9:0]          reference_energy1;
+  logic [9:0]          candidate_energy0;
+  logic [9:0]          candidate_energy1;
+  logic [63:0]         reference_data0;
+  logic [63:0]         reference_data1;
+  logic [10:0]         correlation0;
+  logic [10:0]         correlation1;
+
+  job_control #(
+    .WINDOW_W (WINDOW_W)
+  ) u_job_control (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .column_valid          (column_valid),
+    .column_present        (column_present),
+    .column_line_start     (column_line_start),
+    .column_frame_start    (column_frame_start),
+    .column_index          (column_index),
+    .column_phase          (column_phase),
+    .column_slot           (column_slot),
+    .column_band           (column_band),
+    .reference_energy0     (reference_energy0),
+    .reference_energy1     (reference_energy1),
+    .scored_request        (scored_request),
+    .scored_index          (scored_index),
+    .window_mask           (window_mask),
+    .reference_load        (reference_load),
+    .candidate_load        (candidate_load),
+    .reference_energy_load (reference_energy_load),
+    .candidate_energy_load (candidate_energy_load),
+    .energy_load           (energy_load),
+    .job_begin             (job_begin),
+    .row_begin             (row_begin),
+    .row_band              (row_band),
+    .job_present           (job_present),
+    .job_column            (job_column),
+    .job_index             (job_index),
+    .job_warm              (job_warm),
+    .reference_write       (reference_write),
+    .entry_write_enable    (entry_write_enable),
+    .entry_write_address   (entry_write_address),
+    .entry_write_data      (entry_write_data),
+    .entry_write_mask      (entry_write_mask)
+  );
+
+  candidate_generator u_candidate_generator (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .job_begin              (job_begin),
+    .row_begin              (row_begin),
+    .row_band               (row_band),
+    .band_table             (band_table),
+    .job_present            (job_present),
+    .job_column             (job_column),
+    .job_index              (job_index),
+    .job_warm               (job_warm),
+    .reference_read_enable  (reference_read_enable),
+    .reference_read_address (reference_read_address),
+    .candidate_order        (candidate_order),
+    .best_read_enable       (best_read_enable),
+    .best_read_address      (best_read_address),
+    .entry_read_enable      (entry_read_enable)
+  );
+
+  // Pass the column stream through slice 1 into slice 0
+  window_former #(
+    .COLUMNS (COLUMNS1)
+  ) u_window_former1 (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .shift                 (column_valid),
+    .column_in             (column_data),
+    .column_out            (column_between),
+    .mask                  (window_mask[WINDOW_W-1:COLUMNS0]),
+    .reference_load        (reference_load),
+    .candidate_load        (candidate_load),
+    .reference_energy_load (reference_energy_load),
+    .candidate_energy_load (candidate_energy_load),
+    .reference_word        (reference_word1),
+    .candidate_window      (candidate_window1),
+    .reference_energy      (reference_energy1),
+    .candidate_energy      (candidate_energy1)
+  );
+
+  window_former #(
+    .COLUMNS (COLUMNS0)
+  ) u_window_former0 (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .shift                 (column_valid),
+    .column_in             (column_between),
+    .column_out            (column_unused),
+    .mask                  (window_mask[COLUMNS0-1:0]),
+    .reference_load        (reference_load),
+    .candidate_load        (candidate_load),
+    .reference_energy_load (reference_energy_load),
+    .candidate_energy_load (candidate_energy_load),
+    .reference_word        (reference_word0),
+    .candidate_window      (candidate_window0),
+    .reference_energy      (reference_energy0),
+    .candidate_energy      (candidate_energy0)
+  );
+
+  // Store reference windows, two memories a slice
+  sram_2p_256x32 u_ref0 (
+    .clk           (clk),
+    .read_enable   (reference_read_enable),
+    .read_address  (reference_read_address),
+    .read_data     (reference_data0[31:0]),
+    .write_enable  (reference_write),
+    .write_address (job_index),
+    .write_data    (reference_word0[31:0]),
+    .write_mask    ('1)
+  );
+
+  sram_2p_256x32 u_ref1 (
+    .clk           (clk),
+    .read_enable   (reference_read_enable),
+    .read_address  (reference_read_address),
+    .read_data     (reference_data0[63:32]),
+    .write_enable  (reference_write),
+    .write_address (job_index),
+    .write_data    (reference_word0[63:32]),
+    .write_mask    ('1)
+  );
+
+  sram_2p_256x32 u_ref2 (
+    .clk           (clk),
+    .read_enable   (reference_read_enable),
+    .read_address  (reference_read_address),
+    .read_data     (reference_data1[31:0]),
+    .write_enable  (reference_write),
+    .write_address (job_index),
+    .write_data    (reference_word1[31:0]),
+    .write_mask    ('1)
+  );
+
+  sram_2p_256x32 u_ref3 (
+    .clk           (clk),
+    .read_enable   (reference_read_enable),
+    .read_address  (reference_read_address),
+    .read_data     (reference_data1[63:32]),
+    .write_enable  (reference_write),
+    .write_address (job_index),
+    .write_data    (reference_word1[63:32]),
+    .write_mask    ('1)
+  );
+
+  lane_slice #(
+    .ELEMENTS (5 * COLUMNS0)
+  ) u_lane_slice0 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .read_enable      (reference_read_enable),
+    .reference_data   (reference_data0),
+    .candidate_window (candidate_window0),
+    .correlation      (correlation0)
+  );
+
+  lane_slice #(
+    .ELEMENTS (5 * COLUMNS1)
+  ) u_lane_slice1 (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .read_enable      (reference_read_enable),
+    .reference_data   (reference_data1),
+    .candidate_window (candidate_window1),
+    .correlation      (correlation1)
+  );
+
+  lane_back_end u_lane_back_end (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .candidate_valid    (reference_read_enable),
+    .candidate_order    (candidate_order),
+    .candidate_index    (reference_read_address),
+    .energy_load        (energy_load),
+    .candidate_energy0  (candidate_energy0),
+    .candidate_energy1  (candidate_energy1),
+    .correlation0       (correlation0),
+    .correlation1       (correlation1),
+    .best_read_data     (best_read_data),
+    .best_write_enable  (best_write_enable),
+    .best_write_address (best_write_address),
+    .best_write_data    (best_write_data),
+    .scored_request     (scored_request),
+    .scored_index       (scored_index)
+  );
+
+  // Store pending entries and best candidates
+  sram_2p_256x32 u_pend0 (
+    .clk           (clk),
+    .read_enable   (entry_read_enable),
+    .read_address  (best_read_address),
+    .read_data     (entry_read_data),
+    .write_enable  (entry_write_enable),
+    .write_address (entry_write_address),
+    .write_data    (entry_write_data),
+    .write_mask    (entry_write_mask)
+  );
+
+  sram_2p_256x32 u_pend1 (
+    .clk           (clk),
+    .read_enable   (best_read_enable),
+    .read_address  (best_read_address),
+    .read_data     (best_read_data),
+    .write_enable  (best_write_enable),
+    .write_address (best_write_address),
+    .write_data    (best_write_data),
+    .write_mask    ('1)
+  );
+
+  finalize u_finalize (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .entry_read_enable (entry_read_enable),
+    .entry_read_data   (entry_read_data),
+    .best_read_data    (best_read_data),
+    .result_valid      (result_valid),
+    .result_word       (result_word)
+  );
+
+endmodule
