@@ -1,0 +1,38 @@
+# Tool commands and options
+
+THREADS ?= 4
+
+# Synthesis
+SYNTHESIS := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+SYNTH_MACROS := RM_IHPSG13_*
+SYNTH_BUFFERS := sg13g2_buf_*
+SYNTH_REGISTERS := sg13g2_*df*
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+
+# $(call synthesize,top,files,parameters,blackboxes,sdc,netlist,reports,log)
+synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_PARAMETERS='$(3)' SYNTH_BLACKBOXES='$(4)' \
+  SYNTH_SDC='$(5)' SYNTH_SDC_DIR='$(SDC_INCLUDE_DIR)' SYNTH_NETLIST='$(6)' SYNTH_REPORTS='$(7)' \
+  SYNTH_LIBS='$(LIB_FILES)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_THREADS='$(THREADS)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_MACROS='$(SYNTH_MACROS)' SYNTH_BUFFERS='$(SYNTH_BUFFERS)' \
+  SYNTH_REGISTERS='$(SYNTH_REGISTERS)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+  $(SYNTHESIS) $(SYNTH_SCRIPT) > $(8) 2>&1
+
+# Layout
+LAYOUT := laypnr
+LAYOUT_OPTIONS := -no_init -exit -threads $(THREADS)
+
+# Lines of a layout log that show an SDC line which matched nothing
+LAYOUT_SDC_MISSES := \[WARNING STA-[0-9]+\].*(not found|does nothing)
+
+# $(call lay_out,script,log)
+lay_out = $(LAYOUT_ENV) $(LAYOUT) $(LAYOUT_OPTIONS) $(1) > $(2) 2>&1 && \
+  ! grep -E '$(LAYOUT_SDC_MISSES)' $(2)
+
+# Pictures, by the open tools
+PICTURE_TOOL := openroad
+# $(call draw,def,png,log)
+draw = $(LAYOUT_ENV) PICTURE_DEF='$(1)' PICTURE_FILE='$(2)' PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(3) 2>&1
