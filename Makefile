@@ -1,0 +1,172 @@
+# Rosefinch-SLD build
+
+DESIGN ?= rosefinch
+WINDOW_W ?= 6
+SDC_MODE ?= func
+SCAN_STITCH ?= 0
+
+BUILD_DIR ?= build/$(DESIGN)$(if $(filter-out 6,$(WINDOW_W)),_w$(WINDOW_W))
+REPORTS_DIR := $(BUILD_DIR)/reports
+LOG_DIR := $(BUILD_DIR)/logs
+
+# Kit views, the flow platform's copy where it has one, as sign-off reads them
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+TECH_LEF := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+SC_LEF := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
+LIB_FILES := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+SDC_INCLUDE_DIR := /opt/signoff
+PICTURE_RESOLUTION ?= 1.0
+
+# Sources and constraints
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILE := constraints/$(DESIGN).sdc
+ROW_SDC_FILE := constraints/rosefinch_row.sdc
+
+include tools/tools.mk
+include tools/equivalence.mk
+
+export SDC_MODE
+LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+  NETLIST=$(BUILD_DIR)/1_synth.v SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEFS='$(MACRO_LEFS)' LIB_FILES='$(LIB_FILES)' \
+  SCAN_STITCH=$(SCAN_STITCH)
+
+FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl \
+  flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+
+.PHONY: all synth floorplan place picture row-synth sweep clean-design FORCE
+.DELETE_ON_ERROR:
+
+all: picture
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+picture: $(BUILD_DIR)/3_place.png
+
+# Stamp the content of a stage's inputs, and touch the stamp only when it
+# changes, so that a stage reruns on new content and not on new dates.
+define stamp
+	@mkdir -p $(@D) $(REPORTS_DIR) $(LOG_DIR)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run a step and record its time
+define timed
+	@echo "run: $(2)"
+	@start=$$(date +%s); $(1) || { echo "failed: $(2), see $(or $(3),$(LOG_DIR))/$(2).log"; exit 1; }; \
+	  echo "$$(( $$(date +%s) - start )) s" > $(or $(3),$(LOG_DIR))/$(2).time; \
+	  echo "done: $(2) in $$(cat $(or $(3),$(LOG_DIR))/$(2).time)"
+endef
+
+# Synthesis
+$(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
+	$(call timed,$(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
+	@cat $(REPORTS_DIR)/synth/summary.txt
+
+# Floorplan, memories, scan flip-flops, pins and power grid
+$(BUILD_DIR)/2_floorplan.sum: $(BUILD_DIR)/1_synth.v $(FLOOR_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(PLATFORM_DIR) $(MACRO_LEFS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sum
+	$(call timed,$(call lay_out,flow/floorplan.tcl,$(LOG_DIR)/2_floorplan.log),2_floorplan)
+	@cat $(REPORTS_DIR)/2_floorplan_outline.txt
+
+# Global placement and timing
+$(BUILD_DIR)/3_place.sum: $(BUILD_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) SCAN_STITCH=$(SCAN_STITCH))
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sum
+	$(call timed,$(call lay_out,flow/place.tcl,$(LOG_DIR)/3_place.log),3_place)
+	@cat $(REPORTS_DIR)/3_place_wns.rpt
+
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_place_picture.sum: $(BUILD_DIR)/3_place.odb flow/picture.tcl FORCE
+	$(call stamp,$(PICTURE_RESOLUTION))
+
+$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place_picture.sum
+	$(call timed,$(call draw,$(BUILD_DIR)/3_place.def,$@,$(LOG_DIR)/3_place_picture.log),3_place_picture)
+
+# Row of four blocks, which stay black boxes
+ROW_DIR := build/rosefinch_row
+row-synth: $(ROW_DIR)/1_synth.v
+
+$(ROW_DIR)/1_synth.sum: $(RTL_FILES) $(ROW_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,rosefinch_row $(LIB_FILES))
+
+$(ROW_DIR)/1_synth.v: $(ROW_DIR)/1_synth.sum
+	@mkdir -p $(ROW_DIR)/reports $(ROW_DIR)/logs
+	$(call timed,$(call synthesize,rosefinch_row,$(RTL_FILES),,rosefinch,$(ROW_SDC_FILE),$@,$(ROW_DIR)/reports/synth,$(ROW_DIR)/logs/1_synth.log),1_synth,$(ROW_DIR)/logs)
+
+# Window widths side by side
+sweep:
+	@for width in 4 5 6; do $(MAKE) --no-print-directory synth WINDOW_W=$$width || exit 1; done
+	@for width in 4 5 6; do \
+	  dir=build/$(DESIGN)$$( [ $$width = 6 ] || echo _w$$width ); \
+	  printf "WINDOW_W=%s " $$width; \
+	  awk '{printf "%s=%s ", $$1, $$2} END {print ""}' $$dir/reports/synth/summary.txt; \
+	done
+
+clean-design:
+	rm -rf $(BUILD_DIR)
+
+# Continuous integration, the README's test command
+SIGNOFF := signoff
+CI_DIR := build/ci
+PLACED_DEF := $(BUILD_DIR)/3_place.def
+ROW_NETLIST := build/rosefinch_row/1_synth.v
+CI_STEPS := ci-bench ci-bench-row ci-place ci-equivalence ci-early ci-early-row \
+  ci-floorplan ci-floorplan-self-test
+
+.PHONY: ci $(CI_STEPS)
+
+# Run every step, so that one failure does not hide the others
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	$(SIGNOFF) run signoff/rosefinch.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/rosefinch
+
+ci-bench-row:
+	$(SIGNOFF) run signoff/rosefinch_row.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_row
+
+ci-place: $(PLACED_DEF)
+
+ci-equivalence: equivalence
+
+# Later steps read what ci-place left, and never start the flow again
+ci-early:
+	test -f $(PLACED_DEF)
+	$(SIGNOFF) run signoff/rosefinch.toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/rosefinch.early
+
+ci-early-row: $(ROW_NETLIST)
+	$(SIGNOFF) run signoff/rosefinch_row.toml --early $(ROW_NETLIST) -j $(THREADS) --out $(CI_DIR)/rosefinch_row.early
+
+ci-floorplan:
+	test -f $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow
+
+ci-floorplan-self-test:
+	test -f $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --settings flow

@@ -1,0 +1,104 @@
+# Rosefinch-SLD row constraints
+
+# Mode, func unless the session names another
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "unknown mode $mode"
+}
+
+# Clocks
+if {$mode eq "func"} {
+  create_clock -name clk -period 8.695 [get_ports clk]
+} else {
+  create_clock -name clk -period 40.0 [get_ports clk]
+}
+create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test controls are static in each mode, low in func and high in shift.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Drivers and loads
+set register_inputs [get_ports {reg_req[*] reg_we[*] reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack[*] reg_rdata[*]}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $register_inputs
+set_load 0.015 [all_outputs]
+set_load 0.025 $register_outputs
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Through buses at the row's ends
+set bus_inputs [get_ports {pix_in[*] res_in[*]}]
+set bus_outputs [get_ports {pix_out[*] res_out[*]}]
+set_input_delay {*}$clk_outside -max 3.1 $bus_inputs
+set_input_delay {*}$clk_outside -min 0.0 $bus_inputs
+set_output_delay {*}$clk_outside -max 3.1 $bus_outputs
+set_output_delay {*}$clk_outside -min 0.0 $bus_outputs
+
+# Register ports
+set_input_delay {*}$cfg_outside -max 22.0 $register_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $register_inputs
+set_output_delay {*}$cfg_outside -max 22.0 $register_outputs
+set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
+
+# Scan ports carry the budgets of each block's own scan ports, where the
+# last chain of every block (bits 7, 15, 23 and 31) holds its cfg_clk
+# registers.
+set cfg_scan_bits {7 15 23 31}
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {$bit ni $cfg_scan_bits} {
+    lappend clk_scan_inputs "scan_in\[$bit\]"
+    lappend clk_scan_outputs "scan_out\[$bit\]"
+  }
+}
+set clk_scan_inputs [get_ports $clk_scan_inputs]
+set clk_scan_outputs [get_ports $clk_scan_outputs]
+set cfg_scan_inputs [get_ports {scan_in[7] scan_in[15] scan_in[23] scan_in[31]}]
+set cfg_scan_outputs [get_ports {scan_out[7] scan_out[15] scan_out[23] scan_out[31]}]
+if {$mode eq "func"} {
+  set scan_budget 3.1
+} else {
+  set scan_budget 10.0
+}
+set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+set_input_delay {*}$cfg_outside -max $scan_budget $cfg_scan_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $cfg_scan_inputs
+set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_outputs
+set_output_delay {*}$cfg_outside -min 0.0 $cfg_scan_outputs
+
+# Reset inputs
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
+
+# The raw resets are asynchronous and land on each block's synchronizer
+# flops, so only their wire delay is bounded.
+set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n cfg_rst_n}]
+# No hold relation exists for an asynchronous reset input.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

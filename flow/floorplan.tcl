@@ -1,0 +1,88 @@
+# Floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design_name
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Measure standard cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set widest_macro 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set area [expr {$width * [$master getHeight] / double($dbu)}]
+  if {[string match $macro_pattern [$master getName]]} {
+    set macro_area [expr {$macro_area + $area}]
+    set widest_macro [expr {max($widest_macro, $width)}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core at the starting utilization, three times as tall as wide
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+if {$core_width < $widest_macro + $macro_halo} {
+  puts "floorplan: core widened from [format %.1f $core_width] um to hold the widest macro"
+  set core_width [expr {$widest_macro + $macro_halo}]
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_aspect * $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $utilization]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]] \
+  -site $site_name
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers
+
+# Record the outline
+set outline [open $reports/2_floorplan_outline.txt w]
+puts $outline [format "standard_cell_area_um2 %.1f" $cell_area]
+puts $outline [format "macro_area_um2 %.1f" $macro_area]
+puts $outline [format "core_width_um %.2f" $core_width]
+puts $outline [format "core_height_um %.2f" $core_height]
+puts $outline [format "core_area_um2 %.0f" [expr {$core_width * $core_height}]]
+puts $outline [format "die_width_um %.2f" $die_width]
+puts $outline [format "die_height_um %.2f" $die_height]
+puts $outline [format "utilization %.3f" $utilization]
+close $outline
+
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+check_macros
+check_constraints
+check_supplies
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

@@ -1,0 +1,51 @@
+# Global placement
+
+set from_database 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $results/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+check_constraints
+
+global_placement -timing_driven -density $place_density
+global_connect
+
+# Stitch the scan chains by location when asked
+if {$::env(SCAN_STITCH)} {
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+  global_placement -incremental -density $place_density
+}
+
+# Legalize, so that no cell is left inside a macro's keep-out
+detailed_placement
+check_placement -verbose
+
+# Time the placed design at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max > $reports/3_place_wns.rpt
+report_wns >> $reports/3_place_wns.rpt
+report_tns >> $reports/3_place_wns.rpt
+report_worst_slack -min >> $reports/3_place_wns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 > $reports/3_place_paths.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format summary > $reports/3_place_worst.rpt
+report_checks -path_delay max -group_path_count 100 -format end > $reports/3_place_endpoints.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/3_place_hold.rpt
+report_design_area > $reports/3_place_area.rpt
+set counts [open $reports/3_place_cells.txt w]
+puts $counts "instances [llength [$block getInsts]]"
+close $counts
+report_wns
+report_tns
+
+check_macros
+check_constraints
+check_supplies
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v

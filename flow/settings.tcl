@@ -1,0 +1,69 @@
+# Layout settings
+
+# Design
+set design_name $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 3.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site_name CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal1-Metal5
+set manufacturing_grid 0.005
+
+# Cells left to the tools' own choice
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Macros and bands
+set macro_pattern RM_IHPSG13_*
+set macro_halo 10.0
+set pair_gap 7.56
+set spine_width_min 60.0
+set channel_height_min 40.0
+set port_band_height 30.24
+# Units of each lane channel, first match counts, anything else is in C0
+set channel_units {
+  c1 {u_lane.u_window_former0* u_lane.*slice0* u_lane.*candidate* u_lane.u_ref0.* u_lane.u_ref1.*}
+  c2 {u_lane.u_window_former1* u_lane.*slice1* u_lane.u_ref2.* u_lane.u_ref3.*}
+  c3 {u_lane.*}
+}
+
+# Pins
+set bus_pin_layer Metal3
+set bus_pin_pitch 0.84
+set bus_pin_size {1.0 0.24}
+set south_pin_layers {Metal2 Metal4}
+set side_pin_layer Metal3
+
+# Scan flip-flops, by plain cell and twin
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+
+# Scan chains, by clock, and the register names that may not end one
+set chain_clocks {clk {0 1 2 3 4 5 6} cfg_clk {7}}
+set scan_input_port scan_in
+set scan_output_port scan_out
+set chain_band_pitch 30.24
+set synchronizer_first_stage *stage1*
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.2
+set metal5_offset 5.0
+set top_width 2.2
+set top_pitch 75.6
+set top_offset 13.6
+set sram_metal5_pitch 15.12
+
+# Global placement
+set place_density 0.60
