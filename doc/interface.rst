@@ -8,30 +8,30 @@ is defined in the Rosefinch-SLD specification.
 Ports of ``rosefinch``
 ----------------------
 
-==========================  =====  =====  =========  ====  =================================
-Port                        Dir    Width  Clock      Edge  Function
-==========================  =====  =====  =========  ====  =================================
-``pix_in``                  in     92     clk        west  pixel bus from the west neighbour
-``pix_out``                 out    92     clk        east  pixel bus to the east neighbour
-``res_in``                  in     32     clk        west  result bus from the west neighbour
-``res_out``                 out    32     clk        east  result bus to the east neighbour
-``reg_req``                 in     1      cfg_clk    south register request
-``reg_we``                  in     1      cfg_clk    south write strobe
-``reg_addr``                in     8      cfg_clk    south word address
-``reg_wdata``               in     32     cfg_clk    south write data
-``reg_ack``                 out    1      cfg_clk    south acknowledge
-``reg_rdata``               out    32     cfg_clk    south read data, valid with ``reg_ack``
-``scan_en``                 in     1      none       south shift enable
-``scan_mode``               in     1      none       south test mode
-``scan_in``                 in     8      both       south scan chain inputs
-``scan_out``                out    8      both       south scan chain outputs
-``clk``                     in     1                 south compute clock, 115 MHz
-``cfg_clk``                 in     1                 south configuration clock, 25 MHz
-``rst_n``                   in     1      clk        south compute reset, active low
-``cfg_rst_n``               in     1      cfg_clk    south bridge reset, active low
-==========================  =====  =====  =========  ====  =================================
+==========================  =====  =====  =========  =====  =================================
+Port                        Dir    Width  Clock      Edge   Function
+==========================  =====  =====  =========  =====  =================================
+``pix_in``                  in     92     clk        west   pixel bus from the west neighbour
+``pix_out``                 out    92     clk        east   pixel bus to the east neighbour
+``res_in``                  in     32     clk        west   result bus from the west neighbour
+``res_out``                 out    32     clk        east   result bus to the east neighbour
+``reg_req``                 in     1      cfg_clk    south  register request
+``reg_we``                  in     1      cfg_clk    south  write strobe
+``reg_addr``                in     8      cfg_clk    south  word address
+``reg_wdata``               in     32     cfg_clk    south  write data
+``reg_ack``                 out    1      cfg_clk    south  acknowledge
+``reg_rdata``               out    32     cfg_clk    south  read data, valid with ``reg_ack``
+``scan_en``                 in     1      none       south  shift enable
+``scan_mode``               in     1      none       south  test mode
+``scan_in``                 in     8      both       south  scan chain inputs
+``scan_out``                out    8      both       south  scan chain outputs
+``clk``                     in     1                 south  compute clock, 115 MHz
+``cfg_clk``                 in     1                 south  configuration clock, 25 MHz
+``rst_n``                   in     1      clk        south  compute reset, active low
+``cfg_rst_n``               in     1      cfg_clk    south  bridge reset, active low
+==========================  =====  =====  =========  =====  =================================
 
-The parameter ``WINDOW_W`` (4 to 6, default 5) sets the window width.
+The parameter ``WINDOW_W`` (4 to 6, default 6) sets the window width.
 
 Through buses
 -------------
@@ -192,7 +192,8 @@ transfer                                        reset if it had started, else af
                                                 ``reg_ack`` is never withdrawn
 ``cfg_rst_n`` asserted in any cycle of a        The transfer is abandoned; the access has been
 register transfer                               performed whole or not at all; ``reg_ack`` is
-                                                low from the reset until the next request
+                                                low from the third ``cfg_clk`` edge of the
+                                                reset until the next request
 ``rst_n`` asserted while results are queued     Queued and pending results are lost; a word
                                                 being written in the first reset cycle is
                                                 either written whole or not at all

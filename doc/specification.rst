@@ -88,8 +88,9 @@ Then, if T = 8, the logic issues, in this order of preference, the buffered
 pixel (the taken pixel, if any, then enters the buffer), the taken pixel, or
 an empty position if F > 0 (F is then decremented). If T < 8, a taken pixel
 enters an empty buffer. If the buffer is full, the taken pixel is dropped and
-the sticky flag OVERRUN is set. T becomes 0 in a cycle that issues, and
-counts up otherwise.
+the sticky flag OVERRUN is set. T is the number of cycles since the last
+issue: it is 1 in the cycle after an issue and counts up by one a cycle to at
+most 8, so positions can issue exactly 8 cycles apart.
 
 A pixel's column is the number of pixels of its row issued or buffered before
 it, and its row is the number of line starts since its frame's start, not
@@ -261,7 +262,13 @@ k + 9, k = 0           PEND0, port B          set scored flag of n - off[0]
 =====================  =====================  ==================================
 
 Cycles 8 and above fall into the next job. Candidate 0 writes without
-reading, so its PEND1 read cycle is used by the finalize read.
+reading, so its PEND1 read cycle is used by the finalize read. Reads are made
+only for scored candidates, and a PEND1 write only for candidate 0 or a new
+best, since any other write would store the value already there. When the
+next job starts exactly 9 cycles after this one, its cycle-0 entry write
+takes PEND0's port B, and the scored-flag write moves to cycle 10. The flag
+is then still written long before the pixel's finalize read, and it cannot
+meet a read of its own address, which would need off[0] = 254.
 
 A memory index is the position modulo 256. The two-port memories have no
 conflict handling, so no cycle may read and write one address. The
@@ -398,6 +405,14 @@ Register bridge       four-phase handshake across the clocks
 Register file         control, select, bands, status
 ====================  ======================================================
 
+The controllers (pixel issue, job control, register bridge) have fewer
+than ten states each. They are written as separate flags and counters in the
+order of the schedule, not as encoded state registers, and synthesis keeps
+them so. For machines this small the choice of encoding matters little; the
+comparison of encodings after layout by Jacomme and Pétrot (Du codage des
+automates en vue de la synthèse sur silicium, Conclusion) finds one
+flip-flop a state almost always best in area and delay from ten states on.
+
 Memories
 --------
 
@@ -506,7 +521,59 @@ stage.
 Size
 ----
 
-The requirements plan about 31,000 cells. The first estimate at
-``WINDOW_W`` = 5 is about 4,000 flip-flops and 20,000 logic cells before scan,
-clock tree and repair. The sizes measured at synthesis, and the outline
-derived from them, are recorded with the runs.
+The requirements plan about 31,000 cells, with the window width as the main
+lever. The first synthesis of the full design at the slow corner gave these
+sizes, before scan, clock tree and repair:
+
+==========  ======  =====================  =========  ==================
+WINDOW_W    Cells   Logic without buffers  Registers  Cell area (um2)
+==========  ======  =====================  =========  ==================
+4           18,174  17,716                 3,891      328,495
+5           19,185  18,711                 3,992      342,009
+6           20,242  19,765                 4,093      355,582
+==========  ======  =====================  =========  ==================
+
+``WINDOW_W`` = 6 comes nearest the plan, so it is the design's width. The
+planned size is corrected to about 20,000 cells at synthesis. Scan flip-flops,
+the clock tree, the SRAM hold cells (about 700) and timing repair are
+expected to add 15 to 25% (an estimate, to be replaced by the routed count).
+The design is neither padded nor cut to reach the first figure.
+
+Outline
+-------
+
+At 53% starting utilization the core holds the standard cells and the SRAMs:
+(355,582 + 727,702) um2 / 0.53 = 2,043,932 um2. Three times as tall as wide,
+that is 825.4 x 2,476 um, which the row and site grid round to a core of
+825.60 x 2,479.68 um. Margins of 10.08 um at the sides and 11.34 um at the
+top and bottom give a die of 845.76 x 2,502.36 um (2.116 mm2).
+
+The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
+spine of 40.8 um beside it, under the 60 um that its signals need, so LB
+moves to the south end under C0, with its pins facing north. Beside the
+two-port strips (702.8 um) the spine is 122.8 um wide, halo included. The
+seven strips take 6 x 137.0 + 191.3 = 1,013 um of the core's height, and the
+channels share the rest.
+
+With LB at the south end the stack, south to north, is as follows. The
+channel heights come from the floorplan run on the first synthesis.
+
+===================================  ===========  ============================
+Band                                 Height (um)  Contents
+===================================  ===========  ============================
+LB (pins up)                         191.3        line buffer, its pins facing
+                                                  C0; the south pins pass
+                                                  beside it in the spine
+C0                                   779.0        port band, bus pins, through
+                                                  pipes, front end, merger,
+                                                  bridge and register file
+REF0 (pins up)                       137.0
+C1                                   195.4        window former and lane slice
+                                                  0, candidate generator
+REF1 (pins down), REF2 (pins up)     2 x 137.0    back to back
+C2                                   120.9        window former and lane slice 1
+REF3 (pins down), PEND0 (pins up)    2 x 137.0    back to back
+C3                                   356.2        lane back end, finalize, job
+                                                  control
+PEND1 (pins down)                    137.0        against the north edge
+===================================  ===========  ============================

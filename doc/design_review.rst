@@ -1,0 +1,136 @@
+Rosefinch-SLD design review
+===========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, working concrete cases through it. A second review of the plan added
+cases R2-1 to R2-5. Every case below held for the plan as first written. The
+table gives the fix now in the specification and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - 1,024-pixel rows with a largest offset of 255 left about 255 pixels
+       pending at each row end. Draining them took about 1,020 cycles from
+       the row gap, so rows at full rate came too soon and back-to-back rows
+       gave only 12.8 Mpixel/s.
+     - high
+     - The position count runs on across rows and frames. Every pixel is
+       finalized 255 jobs after its own, in the PEND1 read cycle that
+       candidate 0 leaves free, so results leave in raster order at one a job
+       and rows need no gap.
+     - ``workload`` (1,024-pixel rows, no gap, largest span, prints
+       ``mpixels_per_s``), ``frames`` (one pixel every 9 cycles, short
+       blanking)
+   * - DR-2
+     - d0 = 40, P = 1: pixels 982 to 1,021 of a 1,024-pixel row have no
+       candidate inside the row, and PEND1 still held the best of pixels
+       726 to 765, or unknown data after reset. d0 = 255.5 gives no candidate
+       at all.
+     - high
+     - Candidate 0 sets a scored flag in PEND0 by a bit-masked write. A pixel
+       whose flag is clear gives the no-match result, and its PEND1 entry is
+       never read.
+     - ``spans`` (d0 = 40, P = 1 and d0 = 255.5), gate-level runs from
+       random and all-ones starts
+   * - DR-3
+     - d0 = 0, P = 36.43 gives offsets 0 to 255. At full rate slot 7 of job c
+       read the index that job c + 1 writes in the next cycle, with no free
+       cycle, and the macro's model would hide a same-cycle collision.
+     - high
+     - Scored offsets are at most 253, derived from the schedule in the
+       specification (Schedule). The two-port wrapper asserts that no cycle
+       reads and writes one address.
+     - ``workload`` and ``spans`` (offsets 0 to 253 at full rate), the
+       wrapper assertion in every run
+   * - DR-4
+     - Pixel (100, 0) of the first frame after reset took rows -4 to -1 from
+       line buffer words never written.
+     - low
+     - Rows above the frame's first row and columns outside the row read as
+       zero residuals, in the RTL and the model.
+     - first frame of every run, gate-level runs from random starts
+   * - DR-5
+     - A read acknowledged in ``clk``, then ``rst_n`` before the requester
+       drops ``reg_req``: the acknowledge fell, the access was repeated after
+       the reset and the port stayed one pulse out of step.
+     - medium
+     - The bridge's ``clk`` side is cleared from ``cfg_rst_n`` synchronized
+       into ``clk``, never from ``rst_n``. A ``clk`` reset only holds a new
+       access off.
+     - ``transfers`` (``rst_n`` in every cycle of a transfer), ``resets``
+       (an access in the first cycle after each reset)
+   * - DR-6
+     - At 0.43 to 0.47 mm2 of standard cells the 3:1 core is 854 to 869 um
+       wide, so the spine beside the 784.5 um LB was 70 to 85 um, not the
+       100 um first asked for.
+     - medium
+     - The spine is sized from its signal count (about 200 signals, about
+       60 um). Below that width LB moves to the south end under C0.
+     - floorplan run after the first synthesis; the floorplan check in CI
+       holds spine width and LB position
+   * - DR-7
+     - The slow Liberty asks 0.85 ns of hold on SRAM addresses and up to
+       1.05 ns on data and bit masks, against about 0.3 ns from a scan
+       flip-flop, so hold failed at the slow corner too.
+     - low
+     - About 700 delay cells on the roughly 360 driven SRAM inputs, absorbed
+       by their negative setup times.
+     - hold at the slow and fast corners in the sign-off timing, hold cell
+       count in the run table
+   * - R2-1
+     - Band d0 = 10, P = 20 followed by d0 = 30, P = 20. The jobs of columns
+       1022 and 1023 start after the next row's line start, which latched the
+       new pair, so column 1023 became candidate 0 of pixel 993 and its best
+       was overwritten without a comparison.
+     - high
+     - A row's pair is taken at the job of its column-0 pixel, so every job
+       of a row, its last two included, uses one pair.
+     - ``frames`` (two rows a band, five bands with different pairs)
+   * - R2-2
+     - A head change waited for a frame start on the old head, which may
+       never come if the old head's cameras are off, and landed in the middle
+       of a frame of the new head.
+     - medium
+     - The block watches the pending head's frame start on the raw bus and
+       switches there. The old head is decoded until then, and no pixel of
+       the new head is taken before its frame start.
+     - ``frames`` (heads with frame starts out of step; the old head goes
+       on until the new one starts a frame)
+   * - R2-3
+     - ``rst_n`` falling just before a ``clk`` edge cleared the merger's
+       data while a through register sampled it, so a half-cleared word
+       could leave as a good result. ``cfg_rst_n`` could likewise cut a
+       register-file strobe.
+     - medium
+     - Assertion is synchronized as well as release. The first synchronized
+       cycle blocks merger writes and register strobes, and flip-flops are
+       cleared a cycle later. The minimum reset lengths include these cycles.
+     - structure of the reset synchronizer, recovery and removal checks on
+       the internal resets in sign-off timing, ``resets`` and ``transfers``
+   * - R2-4
+     - A slot change took effect at the next frame start, while about 257
+       results of the previous frame were still inside the block, which then
+       left in the new slot.
+     - medium
+     - The slot is taken at each frame's start and travels with every pixel
+       of that frame, so each result leaves in its own frame's slot.
+     - ``frames`` (slot changed while the previous frame is pending)
+   * - R2-5
+     - A flush overlapped by the next frame's pixels either dropped them as
+       early or doubled the position count between them, so matches shifted
+       without any flag.
+     - medium
+     - A flush ends the frame. Pixels are not taken until a frame start of
+       the selected head, which ends the flush. The frame start waits in the
+       one-pixel buffer for the position slot, and empty positions never
+       fall inside a row.
+     - ``limits`` (flush while idle, and a flush overlapped by the next
+       frame's start)
