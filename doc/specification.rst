@@ -297,7 +297,9 @@ Errors and limits
 Case                                        Outcome
 ==========================================  ========================================
 Pixel arrives while the buffer is full      Pixel dropped, OVERRUN set; later pixels of
-                                            the row take the dropped pixel's column
+                                            the row take the dropped pixel's column; a
+                                            dropped line or frame start is lost, so
+                                            later pixels continue the old row
 Row longer than 1,024 pixels                Pixels from column 1,024 on are discarded,
                                             ROW_LONG set
 Result merger full when a result arrives    Result dropped, DROP set

@@ -48,6 +48,13 @@ module rosefinch_model #(
   int          scored_candidates;
   int          matched_results;
   longint      confidence_sum;
+  int          zero_beats_negative;
+  int          positive_beats_zero;
+  int          negative_after_zero;
+  int          zero_energy_wins;
+  int          frame_starts_dropped;
+  int          frame_starts_buffered;
+  int          frame_starts_behind_buffer;
   realtime     last_issue_time;
 
   // Register file
@@ -73,6 +80,7 @@ module rosefinch_model #(
   int          take_count;
   bit [1:0]    take_slot;
   int          take_band_rows;
+  bit          row_undefined;
 
   // Positions
   longint      next_position;
@@ -123,6 +131,7 @@ module rosefinch_model #(
     buffer_full = 0;
     take_count = 0;
     take_row = 0;
+    row_undefined = 0;
     first_position = next_position;
     foreach (row_tag[r]) row_tag[r] = -1;
   endfunction
@@ -140,6 +149,13 @@ module rosefinch_model #(
     scored_candidates = 0;
     matched_results = 0;
     confidence_sum = 0;
+    zero_beats_negative = 0;
+    positive_beats_zero = 0;
+    negative_after_zero = 0;
+    zero_energy_wins = 0;
+    frame_starts_dropped = 0;
+    frame_starts_buffered = 0;
+    frame_starts_behind_buffer = 0;
     take_row_serial = 0;
     last_issue_time = 0;
     clear_all();
@@ -283,6 +299,13 @@ module rosefinch_model #(
     return 0;
   endfunction
 
+  // Count comparisons that only the zero-energy rules decide
+  function automatic void count_zero_energy(input longint c1, input longint e1, input longint c0, input longint e0);
+    if (e1 == 0 && e0 > 0 && c0 < 0) zero_beats_negative++;
+    if (e1 > 0 && e0 == 0 && c1 > 0) positive_beats_zero++;
+    if (e1 > 0 && e0 == 0 && c1 < 0) negative_after_zero++;
+  endfunction
+
   // Record a position and its residuals and phase
   function automatic void store_position(input longint n, input bit is_pixel, input pixel_t pixel);
     int index;
@@ -413,11 +436,15 @@ module rosefinch_model #(
             best_order[reference_index] = 0;
           end else if (!scored[reference_index]) begin
             $error("model: candidate %0d of position %0d scored before candidate 0", k, n - offset[k]);
-          end else if (beats(correlation, candidate_energy, best_correlation[reference_index],
-                             best_energy[reference_index])) begin
-            best_correlation[reference_index] = correlation;
-            best_energy[reference_index] = candidate_energy;
-            best_order[reference_index] = k;
+          end else begin
+            count_zero_energy(correlation, candidate_energy, best_correlation[reference_index],
+                              best_energy[reference_index]);
+            if (beats(correlation, candidate_energy, best_correlation[reference_index],
+                      best_energy[reference_index])) begin
+              best_correlation[reference_index] = correlation;
+              best_energy[reference_index] = candidate_energy;
+              best_order[reference_index] = k;
+            end
           end
         end
       end
@@ -451,6 +478,7 @@ module rosefinch_model #(
     expected_row.push_back(position_row[final_index]);
     results_made++;
     if (matched) matched_results++;
+    if (matched && order > 0 && best_energy[final_index] == 0) zero_energy_wins++;
     confidence_sum += confidence;
   endfunction
 
@@ -477,6 +505,7 @@ module rosefinch_model #(
     bit [22:0] pending_field;
     bit [22:0] active_field;
     bit is_taken;
+    bit restarted;
     bit issued;
     if (!rst_n) begin
       clear_all();
@@ -484,6 +513,7 @@ module rosefinch_model #(
       pending_field = pix_in[23 * select_head +: 23];
       active_field = pix_in[23 * active_head +: 23];
       is_taken = 0;
+      restarted = 0;
 
       // Select the arriving pixel
       if ((waiting || select_head != active_head) && pending_field[20] && pending_field[22]) begin
@@ -493,6 +523,7 @@ module rosefinch_model #(
         if (buffer_full) buffered_discarded++;
         buffer_full = 0;
         is_taken = 1;
+        restarted = 1;
         taken = take_pixel(pending_field);
       end else if (!waiting && active_field[20]) begin
         is_taken = 1;
@@ -514,6 +545,7 @@ module rosefinch_model #(
           issued = 1;
           buffer_full = 0;
           if (is_taken) begin
+            if (taken.frame_start) frame_starts_behind_buffer++;
             buffer = taken;
             buffer_full = 1;
           end
@@ -527,11 +559,13 @@ module rosefinch_model #(
         end
       end else if (is_taken) begin
         if (!buffer_full) begin
+          if (taken.frame_start && !restarted) frame_starts_buffered++;
           buffer = taken;
           buffer_full = 1;
         end else begin
           overrun = 1;
           pixels_dropped++;
+          if (taken.frame_start) frame_starts_dropped++;
           undo_take(taken);
         end
       end
@@ -546,7 +580,11 @@ module rosefinch_model #(
     pixel.camera2 = field[19:10];
     pixel.frame_start = field[22];
     pixel.line_start = field[21] || field[22];
+    if (row_undefined && !field[22]) begin
+      $error("model: a pixel follows a dropped line start, so its row is undefined");
+    end
     if (field[22]) begin
+      row_undefined = 0;
       take_row = 0;
       take_row_serial++;
       take_count = 0;
@@ -567,10 +605,9 @@ module rosefinch_model #(
   endfunction
 
   // A dropped pixel gives its column back to the next one
+  // Only a frame start may follow a dropped line start, because the row count after it is not defined.
   function automatic void undo_take(input pixel_t pixel);
-    if (pixel.line_start) begin
-      $error("model: a line-start pixel was dropped, the row is undefined");
-    end
+    if (pixel.line_start) row_undefined = 1;
     take_count--;
   endfunction
 

@@ -359,8 +359,12 @@ module rosefinch_row_tb;
     seed_process(0);
     $display("row test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
-    // Power up with both resets
+    // Power up with both resets; the design's assertions wait until the
+    // reset has acted, because from a random start they watch enables that
+    // only the reset defines
+    $assertoff;
     repeat (12) @(negedge clk);
+    $asserton;
     check_buses = 1;
     repeat (6) @(negedge cfg_clk);
     rst_n = 1;

@@ -315,6 +315,15 @@ module rosefinch_tb;
     if (data !== want) fail($sformatf("register %h reads %h, expected %h", address, data, want));
   endtask
 
+  task automatic check_map();
+    check_register(ADDRESS_ID);
+    check_register(ADDRESS_CTRL);
+    check_register(ADDRESS_SELECT);
+    check_register(ADDRESS_BAND_ROWS);
+    check_register(ADDRESS_STATUS);
+    for (int b = 0; b < 16; b++) check_register(ADDRESS_BAND + 8'(b));
+  endtask
+
   task automatic set_band(input int index, input int offset, input int period);
     write_register(ADDRESS_BAND + 8'(index), {16'(period), 16'(offset)});
   endtask
@@ -340,6 +349,29 @@ module rosefinch_tb;
       if (reg_ack !== 1'b0 && reg_ack !== 1'b1) fail("reg_ack unknown");
     end
     previous_ack = reg_ack === 1'b1;
+  end
+
+  // Read data monitor: reg_rdata may change only in the time step in which reg_ack rises
+  realtime ack_rise_time = -1.0;
+  realtime rdata_change_time = 0.0;
+  bit      rdata_change_in_reset = 0;
+  int      rdata_changes = 0;
+
+  always @(posedge reg_ack) ack_rise_time = $realtime;
+
+  // Judge each change 1 ns later, after every event of its time step has run
+  always begin
+    @(reg_rdata);
+    rdata_change_time = $realtime;
+    rdata_change_in_reset = cfg_rst_n !== 1'b1;
+    #1;
+    if (!rdata_change_in_reset) begin
+      rdata_changes++;
+      if (ack_rise_time != rdata_change_time) begin
+        fail($sformatf("reg_rdata changed to %h at %0.3f ns, not at a rising edge of reg_ack", reg_rdata,
+                       rdata_change_time));
+      end
+    end
   end
 
   // Cycle helpers
@@ -454,6 +486,38 @@ module rosefinch_tb;
     end
   endfunction
 
+  // Stimulus for the zero-energy rules, with candidates 0 and 1 at offsets 0 and 64 (D0 = 0, P = 64)
+  // Reference pixels in columns 10 to 29 meet an inverted copy of camera 1 at candidate 0 and a flat window at
+  // candidate 1. Those in columns 43 to 63 meet a flat window at candidate 0 and at candidate 1 a copy of camera 1,
+  // straight from column 98 and inverted from column 114. A window is flat where its columns and the seven before
+  // them hold one value, so that every residual in it is 0.
+  localparam int SIGN_WIDTH = 128;
+
+  function automatic void build_sign_frame(input int head, input int rows);
+    int value1[SIGN_WIDTH];
+    int value2;
+    int flat;
+    bit [22:0] field;
+    flat = $urandom_range(900, 100);
+    for (int y = 0; y < rows; y++) begin
+      foreach (value1[x]) value1[x] = 452 + $urandom_range(120, 0);
+      for (int x = 0; x < SIGN_WIDTH; x++) begin
+        if (x < 33) value2 = 1023 - value1[x];
+        else if (x < 98) value2 = flat;
+        else if (x < 114) value2 = value1[x - 64];
+        else value2 = 1023 - value1[x - 64];
+        field = 0;
+        field[9:0] = 10'(value1[x]);
+        field[19:10] = 10'(value2);
+        field[20] = 1;
+        field[21] = x == 0;
+        field[22] = x == 0 && y == 0;
+        stream[head].push_back({1'b0, field});
+        repeat (7) stream[head].push_back(IDLE);
+      end
+    end
+  endfunction
+
   // Build frames in one process, so that the builder is elaborated once
   int frame_request[$];
   int frames_requested = 0;
@@ -528,11 +592,15 @@ module rosefinch_tb;
 
   // Power-up with both resets
   task automatic start_up();
+    // Hold the design's assertions off until the reset has acted, because
+    // from a random start they watch enables that only the reset defines
+    $assertoff;
     rst_n = 0;
     cfg_rst_n = 0;
     foreach (band_mirror[b]) band_mirror[b] = 0;
     band_rows_mirror = 48;
     repeat (12) @(negedge clk);
+    $asserton;
     check_buses = 1;
     repeat (6) @(negedge cfg_clk);
     rst_n = 1;
@@ -549,8 +617,8 @@ module rosefinch_tb;
     $display("test %s: %0d results, %0d pixels and %0d empty positions issued (%0d of %0d positions)",
              test_name, results_checked, model.pixels_issued, model.empty_issued, model.pixels_issued +
              model.empty_issued, model.positions_issued);
-    $display("test %s: %0d pixels dropped, %0d discarded, %0d errors", test_name, model.pixels_dropped,
-             model.pixels_discarded, errors);
+    $display("test %s: %0d pixels dropped, %0d discarded, %0d reg_rdata changes, %0d errors", test_name,
+             model.pixels_dropped, model.pixels_discarded, rdata_changes, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -668,9 +736,18 @@ module rosefinch_tb;
 
   // Limits, errors and register values
   task automatic test_limits();
-    bit [7:0] unmapped[10] = '{8'h05, 8'h08, 8'h0f, 8'h20, 8'h2f, 8'h40, 8'h80, 8'h82, 8'h90, 8'hff};
+    bit [31:0] pattern;
     int results_before;
     int frames_before;
+    int dropped_before;
+    int discarded_before;
+    int behind_before;
+    int buffered_before;
+    int starts_dropped_before;
+    int zero_beats_before;
+    int positive_before;
+    int negative_before;
+    int lateness;
 
     // Register values out of range and unmapped addresses
     note("register values out of range and unmapped addresses");
@@ -685,15 +762,26 @@ module rosefinch_tb;
     check_register(ADDRESS_STATUS);
     check_register(ADDRESS_CTRL);
     for (int b = 0; b < 16; b++) set_band(b, $urandom, $urandom);
-    foreach (unmapped[i]) begin
-      write_register(unmapped[i], $urandom);
-      check_register(unmapped[i]);
+    write_register(ADDRESS_BAND_ROWS, 32'h0000_02a5);
+    select(1, 2);
+
+    // Write a pattern and then its complement to every unmapped address, reading the map back after each
+    note("writes to every unmapped address leave the mapped registers unchanged");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+        if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) begin
+          pattern = {8'(address), ~8'(address), 8'(address) ^ 8'h5a, ~8'(address) ^ 8'h3c};
+          write_register(8'(address), pass == 0 ? pattern : ~pattern);
+        end
+      end
+      check_map();
     end
-    for (int b = 0; b < 16; b++) check_register(ADDRESS_BAND + 8'(b));
-    check_register(ADDRESS_ID);
-    check_register(ADDRESS_BAND_ROWS);
-    check_register(ADDRESS_SELECT);
-    check_register(ADDRESS_STATUS);
+
+    // Read every unmapped address
+    note("every unmapped address reads 0");
+    for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+      if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) check_register(8'(address));
+    end
 
     // BAND_ROWS = 0 counts as 1, band 15 for every row from 15 on; P = 0 and P below 1
     note("BAND_ROWS = 0 counts as 1, band 15 for every row from 15 on; P = 0 and P below 1");
@@ -711,6 +799,25 @@ module rosefinch_tb;
     set_band(1, 0, 200);
     queue_frame(2, 160, 8, 8, 5, 4);
 
+    // Zero-energy candidates against a candidate 0 of either sign
+    wait_streams();
+    note("zero-energy candidates against a candidate 0 of either sign");
+    write_register(ADDRESS_BAND_ROWS, 48);
+    set_band(0, 0, 64 * 256);
+    zero_beats_before = model.zero_beats_negative;
+    positive_before = model.positive_beats_zero;
+    negative_before = model.negative_after_zero;
+    build_sign_frame(2, 7);
+    wait_streams();
+    $display("  %0d flat candidates beat a negative candidate 0, %0d positive and %0d negative ones met a flat one",
+             model.zero_beats_negative - zero_beats_before, model.positive_beats_zero - positive_before,
+             model.negative_after_zero - negative_before);
+    if (model.zero_beats_negative == zero_beats_before) fail("no flat candidate met a negative candidate 0");
+    if (model.positive_beats_zero == positive_before) fail("no positive candidate met a flat candidate 0");
+    if (model.negative_after_zero == negative_before) fail("no negative candidate met a flat candidate 0");
+    write_register(ADDRESS_BAND_ROWS, 4);
+    set_band(0, 128, 512);
+
     // One early pixel is buffered, two in a row overrun in the last row
     note("one early pixel is buffered, two in a row overrun in the last row");
     gap_after[2 * 64 + 10] = 4;
@@ -724,6 +831,50 @@ module rosefinch_tb;
     gap_after.delete();
     wait_streams();
     if (model.pixels_dropped != 2) fail($sformatf("the stimulus dropped %0d pixels", model.pixels_dropped));
+    check_register(ADDRESS_STATUS);
+    write_register(ADDRESS_STATUS, 1);
+    check_register(ADDRESS_STATUS);
+
+    // Frame starts of the running head meet its own buffered pixel
+    note("frame starts of the running head meet its own buffered pixel");
+    dropped_before = model.pixels_dropped;
+    discarded_before = model.buffered_discarded;
+    behind_before = model.frame_starts_behind_buffer;
+    buffered_before = model.frame_starts_buffered;
+    starts_dropped_before = model.frame_starts_dropped;
+
+    // Send the last pixel 7 cycles early and the frame start 1 cycle later, as the last pixel issues
+    gap_after[4 * 40 - 2] = 7;
+    gap_after[4 * 40 - 1] = 1;
+    queue_frame(2, 40, 4, 8, 0, 0);
+    gap_after.delete();
+    queue_frame(2, 40, 4, 8, 0, 0);
+    queue_idle(2, 30);
+
+    // Send the last pixel 3 cycles early and a lone frame start 1 cycle later, which is dropped
+    gap_after[4 * 40 - 2] = 3;
+    gap_after[4 * 40 - 1] = 1;
+    queue_frame(2, 40, 4, 8, 0, 0);
+    gap_after.delete();
+    queue_frame(2, 1, 1, 8, 0, 0);
+    queue_idle(2, 30);
+
+    // Send the frame start 1 to 7 cycles after the early last pixel has issued
+    lateness = $urandom_range(7, 1);
+    gap_after[4 * 40 - 2] = 3;
+    gap_after[4 * 40 - 1] = 5 + lateness;
+    queue_frame(2, 40, 4, 8, 0, 0);
+    gap_after.delete();
+    queue_frame(2, 40, 4, 8, 0, 0);
+    wait_streams();
+    $display("  frame start %0d cycles after the issue of the last pixel", lateness);
+    if (model.pixels_dropped != dropped_before + 1 || model.frame_starts_dropped != starts_dropped_before + 1) begin
+      fail($sformatf("the stimulus dropped %0d pixels and %0d frame starts, expected only the lone frame start",
+                     model.pixels_dropped - dropped_before, model.frame_starts_dropped - starts_dropped_before));
+    end
+    if (model.frame_starts_behind_buffer != behind_before + 1) fail("no frame start entered the buffer as it issued");
+    if (model.frame_starts_buffered != buffered_before + 1) fail("no frame start waited in an empty buffer");
+    if (model.buffered_discarded != discarded_before) fail("a buffered pixel of the running head was discarded");
     check_register(ADDRESS_STATUS);
     write_register(ADDRESS_STATUS, 1);
     check_register(ADDRESS_STATUS);
@@ -786,6 +937,8 @@ module rosefinch_tb;
     drain();
     if (results_skipped == 0) fail("no result was dropped while the slot was blocked");
     $display("  %0d results dropped while the slot was blocked", results_skipped);
+    $display("  %0d results took a flat candidate after candidate 0", model.zero_energy_wins);
+    if (model.zero_energy_wins == 0) fail("no result took a flat candidate after candidate 0");
   endtask
 
   // Both buses pass unchanged with traffic on every head
