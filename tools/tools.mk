@@ -36,3 +36,12 @@ PICTURE_TOOL := openroad
 # $(call draw,def,png,log)
 draw = $(LAYOUT_ENV) PICTURE_DEF='$(1)' PICTURE_FILE='$(2)' PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
   QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(3) 2>&1
+
+# GDS, merged by KLayout's Python module
+STREAM_PYTHON := $(PYTHON_EXE)
+GDS_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+CELL_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(call view,gds,$(macro).gds,sg13g2_sram))
+# $(call stream,def,gds,log)
+stream = $(STREAM_PYTHON) flow/gds.py --def $(1) --tech $(GDS_TECH) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+  --gds $(CELL_GDS) --output $(2) > $(3) 2>&1
