@@ -3,7 +3,7 @@
 DESIGN ?= rosefinch
 WINDOW_W ?= 6
 SDC_MODE ?= func
-SCAN_STITCH ?= 0
+SCAN_STITCH ?= 1
 
 BUILD_DIR ?= build/$(DESIGN)$(if $(filter-out 6,$(WINDOW_W)),_w$(WINDOW_W))
 REPORTS_DIR := $(BUILD_DIR)/reports
@@ -19,6 +19,11 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(call view,lef,$(macro).lef,sg13g2_sram))
 LIB_FILES := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
   $(foreach macro,$(MACROS),$(call view,lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram))
+TYP_LIB_FILES := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(call view,lib,$(macro)_typ_1p20V_25C.lib,sg13g2_sram))
+FAST_LIB_FILES := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
+  $(foreach macro,$(MACROS),$(call view,lib,$(macro)_fast_1p32V_m55C.lib,sg13g2_sram))
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 SDC_INCLUDE_DIR := /opt/signoff
 PICTURE_RESOLUTION ?= 1.0
 
@@ -34,21 +39,24 @@ export SDC_MODE
 LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   NETLIST=$(BUILD_DIR)/1_synth.v SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEFS='$(MACRO_LEFS)' LIB_FILES='$(LIB_FILES)' \
-  SCAN_STITCH=$(SCAN_STITCH)
+  FAST_LIB_FILES='$(FAST_LIB_FILES)' TYP_LIB_FILES='$(TYP_LIB_FILES)' RCX_RULES=$(RCX_RULES) SCAN_STITCH=$(SCAN_STITCH)
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
-.PHONY: all synth floorplan place picture row-synth sweep clean-design FORCE
+.PHONY: all synth floorplan place cts route final views picture row-synth sweep clean-design FORCE
 .DELETE_ON_ERROR:
 
-all: picture
+all: final views picture
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
-picture: $(BUILD_DIR)/3_place.png
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
 # Stamp the content of a stage's inputs, and touch the stamp only when it
 # changes, so that a stage reruns on new content and not on new dates.
@@ -92,11 +100,77 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sum
 
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 
-$(BUILD_DIR)/3_place_picture.sum: $(BUILD_DIR)/3_place.odb flow/picture.tcl FORCE
+# Clock tree and timing repair
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_trunk.tcl flow/reports.tcl flow/checks.tcl
+
+$(BUILD_DIR)/4_cts.sum: $(BUILD_DIR)/3_place.odb $(CTS_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sum
+	$(call timed,$(call lay_out,flow/cts.tcl,$(LOG_DIR)/4_cts.log),4_cts)
+	@cat $(REPORTS_DIR)/4_cts_timing.txt
+
+# Routing
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/reports.tcl flow/checks.tcl
+
+$(BUILD_DIR)/5_route.sum: $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sum
+	$(call timed,$(call lay_out,flow/route.tcl,$(LOG_DIR)/5_route.log),5_route)
+	@cat $(REPORTS_DIR)/5_global_repaired_timing.txt
+
+# Fill, final timing and the merged GDS
+FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
+
+$(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_route.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sum
+	$(call timed,$(call lay_out,flow/final.tcl,$(LOG_DIR)/6_final.log),6_final)
+	@cat $(REPORTS_DIR)/6_final_timing.txt
+
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py
+	$(call timed,$(call stream,$<,$@,$(LOG_DIR)/6_final_gds.log),6_final_gds)
+
+# Views of the block for the row: abstract, timing models, netlist,
+# parasitics and constraints
+VIEW_SDC := $(BUILD_DIR)/views/$(DESIGN).sdc
+VIEWS := $(BUILD_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD_DIR)/$(DESIGN)_$(corner).lib) \
+  $(BUILD_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).spef $(BUILD_DIR)/$(DESIGN).sdc
+view_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(if $(filter typ,$(1)),$(TYP_LIB_FILES),$(FAST_LIB_FILES)))
+
+views: $(VIEWS)
+
+# The models leave the input drivers out, which the row adds itself.
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl
+	$(call timed,VIEW_CORNER=$* VIEW_LIB_FILES='$(call view_libs,$*)' VIEW_SDC_FILE=$(VIEW_SDC) \
+	  $(call lay_out,flow/views.tcl,$(LOG_DIR)/views_$*.log),views_$*)
+
+$(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
+
+$(BUILD_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.v
+	cp $< $@
+
+$(BUILD_DIR)/$(DESIGN).spef: $(BUILD_DIR)/6_final.spef
+	cp $< $@
+
+$(BUILD_DIR)/$(DESIGN).sdc: $(VIEW_SDC)
+	cp $< $@
+
+# Pictures of the placed and the routed layout
+.PRECIOUS: $(BUILD_DIR)/%_picture.sum
+$(BUILD_DIR)/%_picture.sum: $(BUILD_DIR)/%.odb flow/picture.tcl FORCE
 	$(call stamp,$(PICTURE_RESOLUTION))
 
-$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place_picture.sum
-	$(call timed,$(call draw,$(BUILD_DIR)/3_place.def,$@,$(LOG_DIR)/3_place_picture.log),3_place_picture)
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%_picture.sum
+	$(call timed,$(call draw,$(BUILD_DIR)/$*.def,$@,$(LOG_DIR)/$*_picture.log),$*_picture)
 
 # Row of four blocks, which stay black boxes
 ROW_DIR := build/rosefinch_row

@@ -91,7 +91,14 @@ set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
 
 # The raw resets are asynchronous and land on synchronizer flops, or on
 # the clear pins directly in scan_mode, so only their wire delay is bounded.
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n cfg_rst_n}]
+# In shift they cross the whole die to every clear pin, and the tester
+# holds them for whole 40 ns cycles, so they get half a cycle there.
+if {$mode eq "func"} {
+  set reset_bound 5.0
+} else {
+  set reset_bound 20.0
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n cfg_rst_n}]
 # No hold relation exists for an asynchronous reset input.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -21,6 +21,15 @@ if {$::env(SCAN_STITCH)} {
   global_placement -incremental -density $place_density
 }
 
+# Buffer every port that switches
+buffer_ports
+
+# Buffer the test controls. They are held by case analysis, which leaves
+# their nets out of repairs unless asked, and scan_en reaches every flop.
+estimate_parasitics -placement
+repair_design -case_ports
+report_net $scan_enable_port > $reports/3_place_scan_enable.txt
+
 # Legalize, so that no cell is left inside a macro's keep-out
 detailed_placement
 check_placement -verbose

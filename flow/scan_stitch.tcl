@@ -94,6 +94,7 @@ foreach tie [lsort -unique $ties] {
 
 # Stitch every chain from its scan input to its scan output
 set listing [open $reports/3_place_scan_chains.txt w]
+set order [open $reports/3_place_scan_order.txt w]
 dict for {chain members} $chains {
   set input [$block findBTerm "${scan_input_port}\[$chain\]"]
   set previous [$input getNet]
@@ -101,14 +102,19 @@ dict for {chain members} $chains {
     set previous [odb::dbNet_create $block "${scan_input_port}\[$chain\]"]
     $input connect $previous
   }
+  set position 0
   foreach inst $members {
     set scan_data [$inst findITerm SCD]
     $scan_data disconnect
     $scan_data connect $previous
     set previous [[$inst findITerm Q] getNet]
+    lassign [$inst getLocation] x y
+    puts $order [format "%d %4d %-60s %9.2f %9.2f" $chain $position [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr position
   }
   [$block findBTerm "${scan_output_port}\[$chain\]"] connect $previous
   puts $listing "chain $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
   puts "scan: chain $chain holds [llength $members] flip-flops"
 }
 close $listing
+close $order

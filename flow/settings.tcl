@@ -67,3 +67,36 @@ set sram_metal5_pitch 15.12
 
 # Global placement
 set place_density 0.60
+
+# Clock tree, built by the tree builder below a trunk up the west spine,
+# with pads that give each branch the arrival that the builder planned
+set clock_port clk
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_16 sg13g2_buf_8}
+set clock_buffer_pattern sg13g2_buf_*
+set clock_cluster_size 8
+set clock_max_skew 0.4
+set clock_trunk_offset 12.0
+set clock_trunk_spacing 300.0
+set clock_trunk_width {Metal3:Metal5 *2}
+set clock_trunk_spacing_rule {Metal3:Metal5 *2}
+set clock_pad_buffer sg13g2_buf_4
+set clock_pad_delay 0.12
+set clock_fine_pad_buffer sg13g2_buf_8
+set clock_fine_pad_delay 0.09
+set clock_pad_rounds 8
+set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Routing, with the capacity that global routing leaves on each layer
+set global_route_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.3}
+set clock_layers Metal3-Metal5
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_iterations 64
+
+# Fill, without decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,48 @@
+# Clock tree and timing repair
+
+set from_database 1
+set both_corners 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $results/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Build the tree, then its trunk by hand
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size \
+  -max_skew $clock_max_skew \
+  -apply_ndr half
+report_cts -out_file $reports/4_cts_tree.rpt
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean clock arrival on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 4_cts_built
+
+# Repair limits, setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts
+
+check_macros
+check_constraints
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def

@@ -1,0 +1,25 @@
+# Block views at one corner
+
+set from_database 1
+source [file join [file dirname [info script]] settings.tcl]
+
+# Read this corner alone, because a second corner in the session would
+# leak its clock-to-output times into this one's model
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $results/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $results/6_final.spef
+
+set corner $::env(VIEW_CORNER)
+report_clock_latency > $reports/views_${corner}_latency.rpt
+report_checks -path_delay min_max -group_path_count 5 -format summary > $reports/views_${corner}_checks.rpt
+write_timing_model -library_name ${design_name}_$corner $results/${design_name}_$corner.lib
+
+# Write the abstract once, with the slow corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/$design_name.lef
+}
