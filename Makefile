@@ -244,3 +244,26 @@ ci-floorplan:
 ci-floorplan-self-test:
 	test -f $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --settings flow
+
+# Gate-level checks, on the final netlist unless CHECK_NETLIST names another
+include tools/simulation.mk
+
+CHECK_NETLIST ?= $(BUILD_DIR)/6_final.v
+CHECK_DIR = $(BUILD_DIR)/checks
+
+.PHONY: check-scan check-scan-self-test check-reset check-reset-self-test
+
+check-scan:
+	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --simulator '$(GATE_SIMULATOR)' --work $(CHECK_DIR)/scan
+
+check-scan-self-test:
+	python3 scripts/scan_shift_sim.py --self-test --netlist $(CHECK_NETLIST) --simulator '$(GATE_SIMULATOR)' --work $(CHECK_DIR)/scan_self_test
+
+check-reset:
+	python3 scripts/reset_xcheck.py --netlist $(CHECK_NETLIST) --simulator '$(GATE_SIMULATOR)' --dump '$(GATE_DUMP)' --work $(CHECK_DIR)/reset
+
+check-reset-self-test:
+	python3 scripts/reset_xcheck.py --self-test --netlist $(CHECK_NETLIST) --simulator '$(GATE_SIMULATOR)' --dump '$(GATE_DUMP)' --work $(CHECK_DIR)/reset_self_test
+
+# Targets that the sign-off command does not measure
+include flow/targets.mk

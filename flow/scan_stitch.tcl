@@ -27,6 +27,42 @@ proc clock_port {net} {
   return ""
 }
 
+# A chain may end on a register with a reset that is not a synchronizer's
+# first stage
+proc chain_end_allowed {inst} {
+  global synchronizer_first_stage
+  if {[string match $synchronizer_first_stage [$inst getName]]} {
+    return 0
+  }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  # Follow the reset pin back through buffers and inverters; a tie cell
+  # means a constant, so no reset
+  set net [$reset getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
 # Order registers along the chain by rows, alternating direction
 proc snake {insts pitch} {
   global dbu
@@ -63,8 +99,13 @@ dict for {port chain_list} $chain_clocks {
   foreach chain $chain_list {
     set members [lrange $ordered 0 [expr {$per_chain - 1}]]
     set ordered [lrange $ordered $per_chain end]
-    # Keep a synchronizer's first stage off the end of a chain
-    while {[llength $members] > 1 && [string match $synchronizer_first_stage [[lindex $members end] getName]]} {
+    # End the chain on a register that the reset clears, and never on a
+    # synchronizer's first stage. A register without a reset, such as an
+    # SRAM capture register, would leave scan_out unknown after reset.
+    for {set turn 0} {$turn < [llength $members]} {incr turn} {
+      if {[chain_end_allowed [lindex $members end]]} {
+        break
+      }
       set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
     }
     dict set chains $chain $members
