@@ -32,7 +32,7 @@ estimate_parasitics -placement
 report_stage 4_cts_built
 
 # Repair limits, setup and hold at both corners
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -88,6 +88,10 @@ set clock_pad_rounds 8
 set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 
 # Timing repair
+# Slew and capacitance are repaired with a margin, because sign-off's
+# extraction read 306 fF on a net that the router's estimate kept under the
+# 300 fF limit
+set electrical_margin 10
 set setup_margin 0.05
 set hold_margin 0.1
 
