@@ -45,3 +45,30 @@ did not produce the figure. Each run has a record beside this file.
      - -
      - -
      - -
+   * - `r004 <r004_clock_trunk.rst>`_
+     - 7f42616
+     - routed, filled, GDS and views
+     - +1.156
+     - 0.00
+     - +0.073 (fast)
+     - 5 edges over derated capacity, none over real tracks
+     - 0
+     - 492,356 cells (60%)
+   * - `r005 <r005_chain_end.rst>`_
+     - 90b2bcf
+     - routed, scan chains reordered
+     - +0.824
+     - 0.00
+     - +0.064 (fast)
+     - -
+     - 0
+     - 488,335 cells
+   * - `r006 <r006_capacitance_margin.rst>`_
+     - 4ab7672
+     - routed, sign-off electrical and slack
+     - +1.058
+     - 0.00
+     - +0.051
+     - -
+     - 0
+     - 482,701 cells
