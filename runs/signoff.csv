@@ -1,0 +1,16 @@
+name,figure,value
+rosefinch,bench_cycles,60047
+rosefinch,bench_mpixels_per_s,14.376
+rosefinch,cell_area_um2,482701
+rosefinch,core_area_um2,2.04722e+06
+rosefinch,die_area_um2,2.1164e+06
+rosefinch,excepted_endpoints,9742
+rosefinch,exceptions,10
+rosefinch,hold_slack_ns,0.050827
+rosefinch,max_delays_ns,33.695
+rosefinch,period_ns,8.695
+rosefinch,power_mw,34.6651
+rosefinch,setup_slack_ns,1.05793
+rosefinch,synth_cells,20242
+rosefinch,timed_endpoints,24690
+rosefinch,wire_length_um,1.58753e+06
