@@ -72,3 +72,12 @@ did not produce the figure. Each run has a record beside this file.
      - -
      - 0
      - 482,701 cells
+   * - `r007 <r007_block_signoff.rst>`_
+     - 4ab7672
+     - whole sign-off of the block, SIGNOFF PASS
+     - +1.058
+     - 0.00
+     - +0.051
+     - -
+     - 0
+     - 482,701 cells
