@@ -5,6 +5,11 @@ One row for each run that decided something. Figures are at the slow corner
 in the ``func`` mode unless a row says otherwise. A dash means that the stage
 did not produce the figure. Each run has a record beside this file.
 
+The RTL is frozen at commit d745471, with ``WINDOW_W`` = 6. At freeze, 53%
+starting utilization gives a die of 845.76 x 2,502.36 um (2,116,396 um2)
+and a core of 825.60 x 2,479.68 um (2,047,224 um2). Every run from r002 on
+uses that RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 14 16 8 8 8 8 8 14
