@@ -220,7 +220,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	$(SIGNOFF) run signoff/rosefinch.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/rosefinch
+	$(SIGNOFF) run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/rosefinch
 
 ci-bench-row:
 	$(SIGNOFF) run signoff/rosefinch_row.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_row
@@ -267,3 +267,34 @@ check-reset-self-test:
 
 # Targets that the sign-off command does not measure
 include flow/targets.mk
+
+# Row of four blocks
+include flow/row.mk
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks; every step runs, and the count closes the output
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := signoff-block signoff-row check-scan check-reset check-targets \
+  row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
+  row-flat-timing-self-test
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff: final views row
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-block:
+	$(SIGNOFF) run signoff/rosefinch.toml -j $(SIGNOFF_JOBS)
+
+signoff-row:
+	$(SIGNOFF) run signoff/rosefinch_row.toml -j $(SIGNOFF_JOBS)

@@ -98,7 +98,13 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
 
 # The raw resets are asynchronous and land on each block's synchronizer
-# flops, so only their wire delay is bounded.
-set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n cfg_rst_n}]
+# flops, so only their wire delay is bounded. In shift they reach every
+# clear pin of the blocks, and get half of the 40 ns cycle as in a block.
+if {$mode eq "func"} {
+  set reset_bound 5.0
+} else {
+  set reset_bound 20.0
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n cfg_rst_n}]
 # No hold relation exists for an asynchronous reset input.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

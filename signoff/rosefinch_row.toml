@@ -3,6 +3,9 @@
 include = "signoff/rosefinch_row.limits.toml"
 design = "designs/rosefinch_row.json"
 
+# The synthesized row holds the four blocks and no other cell
+cells = 4
+
 # Views
 [files]
 synth = "build/rosefinch_row/1_synth.v"
@@ -64,6 +67,12 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "raw resets, passed to every block, which samples each through its own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift scan_mode bypasses each block's synchronizers, and the tester holds the resets static through whole 40 ns cycles"
 
 # Scan
 [[inserted]]

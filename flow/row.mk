@@ -1,0 +1,127 @@
+# Row layout, from the black-box netlist to the merged GDS
+
+ROW_REPORTS_DIR := $(ROW_DIR)/reports
+ROW_LOG_DIR := $(ROW_DIR)/logs
+BLOCK_DIR := build/rosefinch
+BLOCK_LEF := $(BLOCK_DIR)/rosefinch.lef
+BLOCK_SLOW_LIB := $(BLOCK_DIR)/rosefinch_slow.lib
+BLOCK_FAST_LIB := $(BLOCK_DIR)/rosefinch_fast.lib
+BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
+BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
+BLOCK_SPEF := $(BLOCK_DIR)/6_final.spef
+BLOCK_SDC := constraints/rosefinch.sdc
+
+ROW_ENV = ROW_RESULTS_DIR=$(ROW_DIR) ROW_REPORTS_DIR=$(ROW_REPORTS_DIR) ROW_NETLIST=$(ROW_DIR)/1_synth.v \
+  ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB) \
+  ROW_BLOCK_FAST_LIB=$(BLOCK_FAST_LIB)
+
+ROW_COMMON := flow/row/settings.tcl flow/row/load.tcl flow/row/checks.tcl
+ROW_FLOOR_SCRIPTS := $(ROW_COMMON) flow/row/floorplan.tcl flow/row/pdn.tcl
+ROW_PLACE_SCRIPTS := $(ROW_COMMON) flow/row/place.tcl flow/row/cells.tcl
+ROW_CTS_SCRIPTS := $(ROW_COMMON) flow/row/cts.tcl flow/row/cells.tcl flow/row/reports.tcl
+ROW_ROUTE_SCRIPTS := $(ROW_COMMON) flow/row/route.tcl flow/row/reports.tcl
+ROW_FINAL_SCRIPTS := $(ROW_COMMON) flow/row/final.tcl flow/row/reports.tcl
+
+.PHONY: row-floorplan row-place row-cts row-route row-final row-gds row-picture row row-flat-timing row-flat-timing-self-test
+
+row: row-final row-gds row-picture
+row-floorplan: $(ROW_DIR)/2_floorplan.odb
+row-place: $(ROW_DIR)/3_place.odb
+row-cts: $(ROW_DIR)/4_cts.odb
+row-route: $(ROW_DIR)/5_route.odb
+row-final: $(ROW_DIR)/6_final.odb
+row-gds: $(ROW_DIR)/6_final.gds
+row-picture: $(ROW_DIR)/6_final.png
+
+# Floorplan, abutted blocks, pins and power grid
+$(ROW_DIR)/2_floorplan.sum: $(ROW_DIR)/1_synth.v $(ROW_FLOOR_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LEF) $(BLOCK_SLOW_LIB) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(PLATFORM_DIR) $(MACRO_LEFS))
+
+$(ROW_DIR)/2_floorplan.odb: $(ROW_DIR)/2_floorplan.sum
+	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/floorplan.tcl,$(ROW_LOG_DIR)/2_floorplan.log),2_floorplan,$(ROW_LOG_DIR))
+	@cat $(ROW_REPORTS_DIR)/2_floorplan_outline.txt
+
+# Port buffers
+$(ROW_DIR)/3_place.sum: $(ROW_DIR)/2_floorplan.odb $(ROW_PLACE_SCRIPTS) $(ROW_SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE))
+
+$(ROW_DIR)/3_place.odb: $(ROW_DIR)/3_place.sum
+	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/place.tcl,$(ROW_LOG_DIR)/3_place.log),3_place,$(ROW_LOG_DIR))
+
+# Clock tree, timing repair at both corners and antenna cells
+$(ROW_DIR)/4_cts.sum: $(ROW_DIR)/3_place.odb $(ROW_CTS_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_FAST_LIB) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
+
+$(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
+	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/cts.tcl,$(ROW_LOG_DIR)/4_cts.log),4_cts,$(ROW_LOG_DIR))
+	@cat $(ROW_REPORTS_DIR)/4_cts_timing.txt
+
+# Routing
+$(ROW_DIR)/5_route.sum: $(ROW_DIR)/4_cts.odb $(ROW_ROUTE_SCRIPTS) $(ROW_SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
+
+$(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
+	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/route.tcl,$(ROW_LOG_DIR)/5_route.log),5_route,$(ROW_LOG_DIR))
+	@cat $(ROW_REPORTS_DIR)/5_route_timing.txt
+
+# Fill, extraction and final timing
+$(ROW_DIR)/6_final.sum: $(ROW_DIR)/5_route.odb $(ROW_FINAL_SCRIPTS) $(ROW_SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
+
+$(ROW_DIR)/6_final.odb: $(ROW_DIR)/6_final.sum
+	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/final.tcl,$(ROW_LOG_DIR)/6_final.log),6_final,$(ROW_LOG_DIR))
+	@cat $(ROW_REPORTS_DIR)/6_final_timing.txt
+
+$(ROW_DIR)/6_final.def $(ROW_DIR)/6_final.v $(ROW_DIR)/6_final.spef: $(ROW_DIR)/6_final.odb
+
+# GDS with the blocks' own layout merged in. The block's abstract and GDS
+# join the kit's views for these two targets alone.
+$(ROW_DIR)/6_final.gds: private MACRO_LEFS += $(BLOCK_LEF)
+$(ROW_DIR)/6_final.gds: private CELL_GDS += $(BLOCK_GDS)
+$(ROW_DIR)/6_final.gds: $(ROW_DIR)/6_final.def $(BLOCK_GDS) $(BLOCK_LEF) flow/gds.py
+	$(call timed,$(call stream,$<,$@,$(ROW_LOG_DIR)/6_final_gds.log),6_final_gds,$(ROW_LOG_DIR))
+
+$(ROW_DIR)/6_final_picture.sum: $(ROW_DIR)/6_final.odb flow/picture.tcl FORCE
+	$(call stamp,$(PICTURE_RESOLUTION))
+
+$(ROW_DIR)/6_final.png: private MACRO_LEFS += $(BLOCK_LEF)
+$(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final_picture.sum
+	$(call timed,$(call draw,$(ROW_DIR)/6_final.def,$@,$(ROW_LOG_DIR)/6_final_picture.log),6_final_picture,$(ROW_LOG_DIR))
+
+# Flat timing of the row, with each block as real logic and its own
+# parasitics, at one corner a session
+ROW_FLAT_DIR := $(ROW_DIR)/flat
+ROW_FLAT_INPUTS := $(ROW_DIR)/6_final.v $(ROW_DIR)/6_final.spef $(BLOCK_NETLIST) $(BLOCK_SPEF) \
+  $(ROW_SDC_FILE) $(BLOCK_SDC) scripts/row_flat_timing.tcl
+
+# $(call flat_timing,corner,libraries,row spef,sdc,report,log)
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2)' FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(BLOCK_SPEF) FLAT_BLOCK_SDC=$(BLOCK_SDC) \
+  FLAT_ROW_NETLIST=$(ROW_DIR)/6_final.v FLAT_ROW_SPEF=$(3) FLAT_SDC=$(4) FLAT_REPORT=$(5) \
+  $(LAYOUT) $(LAYOUT_OPTIONS) scripts/row_flat_timing.tcl > $(6) 2>&1
+
+row-flat-timing: $(ROW_FLAT_INPUTS)
+	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
+	$(call timed,$(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/slow.rpt,$(ROW_LOG_DIR)/flat_slow.log),flat_slow,$(ROW_LOG_DIR))
+	@grep '^flat timing: slow ' $(ROW_LOG_DIR)/flat_slow.log
+	$(call timed,$(call flat_timing,fast,$(FAST_LIB_FILES),$(ROW_DIR)/6_final.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/fast.rpt,$(ROW_LOG_DIR)/flat_fast.log),flat_fast,$(ROW_LOG_DIR))
+	@grep '^flat timing: fast ' $(ROW_LOG_DIR)/flat_fast.log
+
+# The script must fail on a clock far too fast, on missing parasitics and on
+# parasitics that stop after a few nets
+row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
+	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
+	sed 's/-name clk -period 8.695/-name clk -period 2.0/' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/tight.sdc
+	@! grep -q 'period 8.695' $(ROW_FLAT_DIR)/tight.sdc
+	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final.spef,$(ROW_FLAT_DIR)/tight.sdc,$(ROW_FLAT_DIR)/tight.rpt,$(ROW_LOG_DIR)/flat_tight.log); then \
+	  echo "self-test: a 2 ns clock passed"; exit 1; fi
+	@grep '^flat timing: slow ' $(ROW_LOG_DIR)/flat_tight.log
+	@echo "self-test: a 2 ns clock fails, as it must"
+	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_FLAT_DIR)/missing.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/missing.rpt,$(ROW_LOG_DIR)/flat_missing.log); then \
+	  echo "self-test: missing parasitics passed"; exit 1; fi
+	@grep '^flat timing: slow' $(ROW_LOG_DIR)/flat_missing.log
+	@echo "self-test: missing parasitics fail, as they must"
+	sed '/^\*D_NET \*200 /,$$d' $(ROW_DIR)/6_final.spef > $(ROW_FLAT_DIR)/truncated.spef
+	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_FLAT_DIR)/truncated.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/truncated.rpt,$(ROW_LOG_DIR)/flat_truncated.log); then \
+	  echo "self-test: unread parasitics passed"; exit 1; fi
+	@grep '^flat timing: slow' $(ROW_LOG_DIR)/flat_truncated.log
+	@echo "self-test: unread parasitics fail, as they must"

@@ -1,0 +1,96 @@
+# Row checks
+
+# Fail on a block outside the die, off the grid, overlapping another, or
+# whose bus pins miss the next block's
+proc check_blocks {} {
+  global block dbu block_master block_instances manufacturing_grid
+  set die [$block getDieArea]
+  set grid [expr {round($manufacturing_grid * $dbu)}]
+  set faults 0
+  set previous NULL
+  foreach name $block_instances {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "check: $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "check: $name lies outside the die"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "check: $name is off the manufacturing grid"
+      incr faults
+    }
+    if {$previous ne "NULL"} {
+      if {[$box xMin] != [[$previous getBBox] xMax]} {
+        puts "check: $name does not abut [$previous getName]"
+        incr faults
+      }
+      set matched 0
+      foreach iterm [$previous getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match pix_out* $pin] && ![string match res_out* $pin]} {
+          continue
+        }
+        set other [$inst findITerm [string map {_out _in} $pin]]
+        set out_box [$iterm getBBox]
+        set in_box [$other getBBox]
+        if {[$out_box xMax] != [$in_box xMin] || [$out_box yMin] != [$in_box yMin] || [$out_box yMax] != [$in_box yMax]} {
+          puts "check: [$previous getName]/$pin misses $name"
+          incr faults
+        } elseif {[$iterm getNet] eq "NULL" || [$iterm getNet] ne [$other getNet]} {
+          puts "check: [$previous getName]/$pin is not joined to $name"
+          incr faults
+        } else {
+          incr matched
+        }
+      }
+      puts "check: $matched bus pins of [$previous getName] land on $name"
+    }
+    set previous $inst
+  }
+  if {$faults} {
+    error "check: $faults block faults"
+  }
+  puts "check: [llength $block_instances] blocks abutted"
+}
+
+# Fail on a supply pin that no supply net reaches, or a broken grid
+proc check_supplies {} {
+  global block reports
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        puts "check: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    error "check: $faults supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -error_file $reports/grid_$net.rpt
+  }
+  puts "check: every supply pin connected"
+}
+
+# Fail on an unconstrained endpoint or another gap in the constraints
+proc check_constraints {} {
+  global reports
+  check_setup -verbose > $reports/check_setup.rpt
+  set report [open $reports/check_setup.rpt]
+  set text [string trim [read $report]]
+  close $report
+  if {$text ne ""} {
+    puts $text
+    error "check: the constraints leave gaps"
+  }
+  puts "check: constraints complete"
+}

@@ -1,0 +1,34 @@
+# Row fill and final timing
+
+set from_database 1
+set both_corners 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $results/5_route.odb
+read_sdc $::env(ROW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Fill the margins' rows
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+check_blocks
+check_supplies
+
+# Write the layout before extraction, which drops the router's patches
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_sdc $results/6_final.sdc
+
+# Time the extracted layout on the block models
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+report_stage 6_final
