@@ -86,3 +86,12 @@ uses that RTL.
      - -
      - 0
      - 482,701 cells
+   * - `r008 <r008_row.rst>`_
+     - 9ff9b1b
+     - row routed and streamed, sign-off partial
+     - +0.639 (models), +0.313 (flat)
+     - 0.00
+     - +0.354 (models), +0.064 (flat)
+     - 0
+     - 4096 (sign-off DRC, capped)
+     - 30,607 row cells
