@@ -45,7 +45,7 @@ FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/macros.
   flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
-.PHONY: all synth floorplan place cts route final views picture row-synth sweep clean-design FORCE
+.PHONY: all synth floorplan place cts route eco final views picture row-synth sweep clean-design FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -55,6 +55,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
@@ -120,10 +121,21 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sum
 	$(call timed,$(call lay_out,flow/route.tcl,$(LOG_DIR)/5_route.log),5_route)
 	@cat $(REPORTS_DIR)/5_global_repaired_timing.txt
 
+# Clock ECO on the routed block
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/reports.tcl flow/checks.tcl
+
+$(BUILD_DIR)/5_eco.sum: $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS) $(SDC_FILE) FORCE
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
+
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.sum
+	$(call timed,$(call lay_out,flow/eco.tcl,$(LOG_DIR)/5_eco.log),5_eco)
+	@grep '^eco:' $(LOG_DIR)/5_eco.log
+	@cat $(REPORTS_DIR)/5_eco_timing.txt
+
 # Fill, final timing and the merged GDS
 FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
 
-$(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_route.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
+$(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_eco.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sum

@@ -6,19 +6,10 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $results/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+load_clocked 4_cts.odb
 
 # Route globally, and stop on overflow
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route \
   -guide_file $results/5_route.guide \
   -congestion_report_file $reports/5_global_congestion.rpt \

@@ -87,6 +87,16 @@ set clock_fine_pad_delay 0.09
 set clock_pad_rounds 8
 set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 
+# Clock ECO after routing
+# Each SRAM clock pin has its own leaf buffer. One that arrives within the
+# margin of the skew limit below the latest register gets a smaller buffer,
+# which delays that pin alone by about 25 ps at the slow corner. The margin
+# covers the 20 ps by which the router's extraction reads the skew lower
+# than sign-off's (0.582 against 0.603 ns).
+set clock_skew_limit 0.6
+set clock_skew_margin 0.05
+set clock_eco_buffer sg13g2_buf_4
+
 # Timing repair
 # Slew and capacitance are repaired with a margin, because sign-off's
 # extraction read 306 fF on a net that the router's estimate kept under the

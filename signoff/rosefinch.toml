@@ -3,11 +3,15 @@
 include = "signoff/rosefinch.limits.toml"
 design = "designs/rosefinch.json"
 
+# Where the flow wrote the block, changed by -D layout=DIR for a trial
+[vars]
+layout = "build/rosefinch"
+
 # Views
 [files]
-synth = "build/rosefinch/1_synth.v"
-def = "build/rosefinch/6_final.def"
-gds = "build/rosefinch/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes, both from one SDC that reads the mode name
 [[mode]]

@@ -1,0 +1,96 @@
+# Clock ECO on the routed block
+
+set from_database 1
+set both_corners 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+load_clocked 5_route.odb
+
+# Time the extracted routes
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_eco_before.spef
+read_spef $results/5_eco_before.spef
+
+# Sort the clock sinks into registers and SRAM clock pins
+set registers {}
+set srams {}
+foreach pin [all_registers -clock $clock_port -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match $macro_pattern $cell]} {
+    lappend srams $pin
+  } elseif {![string match sg13g2_*lgcp_* $cell]} {
+    lappend registers $pin
+  }
+}
+lassign [arrival_spread $registers slow] register_first register_last
+set floor [expr {$register_last - $clock_skew_limit + $clock_skew_margin}]
+puts [format "eco: %d registers %.3f to %.3f ns at slow, SRAM clock pins wanted from %.3f ns" \
+  [llength $registers] $register_first $register_last $floor]
+
+# Pick the early SRAM clock pins and their leaf buffers
+set leaves {}
+foreach pin $srams {
+  lassign [arrival_spread [list $pin] slow] arrival
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set leaf [get_cells -of_objects $driver]
+  set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+  puts [format "eco: %-40s %.3f ns, leaf %s (%s, %d loads)" [get_full_name $pin] $arrival \
+    [get_full_name $leaf] [get_property $leaf ref_name] $loads]
+  if {$arrival < $floor && $loads == 1} {
+    lappend leaves [get_full_name $leaf] [get_full_name $pin]
+  }
+}
+
+# Resize the leaves, and reroute the nets on both sides of each
+set_route_layers
+global_route -start_incremental
+set touched {}
+foreach {leaf pin} $leaves {
+  replace_cell $leaf $clock_eco_buffer
+  set instance [$block findInst $leaf]
+  foreach term [$instance getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco: [expr {[llength $leaves] / 2}] leaf buffers resized, [llength [lsort -unique $touched]] nets rerouted"
+
+# Route the changed nets in detail
+detailed_route \
+  -output_drc $reports/5_eco_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -verbose 1
+set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Show the arrivals after the change
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/5_eco_after.spef
+read_spef $results/5_eco_after.spef
+foreach {leaf pin} $leaves {
+  lassign [arrival_spread [list $pin] slow] arrival
+  puts [format "eco: %-40s now %.3f ns behind %s (%s)" $pin $arrival $leaf [get_property [get_cells $leaf] ref_name]]
+}
+lassign [arrival_spread $srams slow] sram_first sram_last
+puts [format "eco: SRAM clock pins %.3f to %.3f ns, skew with the registers %.3f ns" \
+  $sram_first $sram_last [expr {max($register_last, $sram_last) - min($register_first, $sram_first)}]]
+
+check_macros
+check_constraints
+report_stage 5_eco
+
+write_db $results/5_eco.odb
