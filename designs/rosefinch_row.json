@@ -61,7 +61,11 @@
     "data": [],
     "plusargs": [
       "+test=row",
-      "+test=row +seed=2"
+      "+test=row +seed=2",
+      "+test=traffic",
+      "+test=traffic +seed=3",
+      "+test=limits",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

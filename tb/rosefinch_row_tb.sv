@@ -6,6 +6,12 @@ module rosefinch_row_tb;
 
   localparam int WINDOW_W = 6;
   localparam int IDLE = 1 << 23;
+  localparam bit [7:0] ADDRESS_ID = 8'h00;
+  localparam bit [7:0] ADDRESS_CTRL = 8'h01;
+  localparam bit [7:0] ADDRESS_SELECT = 8'h02;
+  localparam bit [7:0] ADDRESS_BAND_ROWS = 8'h03;
+  localparam bit [7:0] ADDRESS_STATUS = 8'h04;
+  localparam bit [7:0] ADDRESS_BAND = 8'h10;
   localparam int CARRIER[8] = '{181, 128, 0, -128, -181, -128, 0, 128};
 
   // Clocks
@@ -85,6 +91,14 @@ module rosefinch_row_tb;
   rosefinch_model model2 (.clk(clk), .rst_n(rst_n), .pix_in(pix_delay[5]));
   rosefinch_model model3 (.clk(clk), .rst_n(rst_n), .pix_in(pix_delay[8]));
 
+  // Loop bounds kept in variables, so that the simulator does not unroll whole test steps
+  int          instance_count = 4;
+  int          band_count = 16;
+  int          map_size = 21;
+  int          row_frames = 2;
+  int          traffic_frames = 3;
+  int          round_count = 2;
+
   // Bench state
   string       test_name = "row";
   int unsigned seed = 1;
@@ -92,10 +106,27 @@ module rosefinch_row_tb;
   longint      cycle = 0;
   bit          check_buses = 0;
   int          results_checked[4];
+  int          results_skipped[4];
+  bit          allow_skips[4];
   logic [31:0] dut_results[4][$];
   logic [23:0] stream[4][$];
+  int          frame_starts_sent[4];
   int          foreign_percent = 10;
   bit [1:0]    slot_of_instance[4] = '{2'd3, 2'd2, 2'd0, 2'd1};
+  bit [31:0]   band_mirror[4][16];
+  int          band_rows_mirror[4] = '{48, 48, 48, 48};
+
+  // Result bus load: bursts of valid words in each slot, or a slot held full
+  int          burst_percent = 0;
+  int          burst_longest = 5;
+  int          burst_left[4];
+  int          rest_left[4];
+  bit          hold_slot[4];
+  bit          garbage = 0;
+
+  function automatic void note(input string message);
+    $display("[cycle %0d] %s", cycle, message);
+  endfunction
 
   // Seed each stimulus process from +seed
   function automatic void seed_process(input int unsigned stream_number);
@@ -120,10 +151,12 @@ module rosefinch_row_tb;
     logic [23:0] entry;
     logic [22:0] field;
     logic [31:0] word;
+    bit [1:0] slot;
+    bit blocked;
     seed_process(1);
     forever begin
       @(negedge clk);
-      for (int h = 0; h < 4; h++) begin
+      for (int h = 0; h < instance_count; h++) begin
         entry = IDLE;
         if (stream[h].size() > 0) entry = stream[h].pop_front();
         if (entry[23]) begin
@@ -131,14 +164,35 @@ module rosefinch_row_tb;
           field[20] = 0;
         end else begin
           field = entry[22:0];
+          if (entry[22]) frame_starts_sent[h]++;
         end
         pix_in[23 * h +: 23] = field;
       end
+
+      // Pick the next word of the result bus
       word = 0;
-      word[31:30] = res_in[31:30] + 2'd1;
-      if (int'($urandom_range(99, 0)) < foreign_percent) begin
+      slot = res_in[31:30] + 2'd1;
+      word[31:30] = slot;
+      blocked = 0;
+      if (hold_slot[slot]) begin
+        blocked = 1;
+      end else if (burst_left[slot] > 0) begin
+        blocked = 1;
+        burst_left[slot]--;
+      end else if (rest_left[slot] > 0) begin
+        rest_left[slot]--;
+      end else if (burst_percent > 0 && int'($urandom_range(99, 0)) < burst_percent) begin
+        blocked = 1;
+        burst_left[slot] = $urandom_range(burst_longest - 1, 0);
+        rest_left[slot] = 12;
+      end else if (int'($urandom_range(99, 0)) < foreign_percent) begin
+        blocked = 1;
+      end
+      if (blocked) begin
         word[29:0] = 30'($urandom);
         word[29] = 1;
+      end else if (garbage && $urandom_range(3, 0) == 0) begin
+        word[28:0] = 29'($urandom);
       end
       res_in = word;
     end
@@ -168,7 +222,7 @@ module rosefinch_row_tb;
     end
     pix_history[0] <= pix_in;
     res_history[0] <= res_in;
-    for (int i = 0; i < 4; i++) compare_results(i);
+    for (int i = 0; i < instance_count; i++) compare_results(i);
   end
 
   // Model access by instance
@@ -178,6 +232,15 @@ module rosefinch_row_tb;
       1: return model1.expected.size();
       2: return model2.expected.size();
       default: return model3.expected.size();
+    endcase
+  endfunction
+
+  function automatic logic [31:0] next_expected(input int instance_index);
+    case (instance_index)
+      0: return model0.expected[0];
+      1: return model1.expected[0];
+      2: return model2.expected[0];
+      default: return model3.expected[0];
     endcase
   endfunction
 
@@ -210,6 +273,13 @@ module rosefinch_row_tb;
     endcase
   endfunction
 
+  function automatic void forget_expected();
+    model0.forget_expected();
+    model1.forget_expected();
+    model2.forget_expected();
+    model3.forget_expected();
+  endfunction
+
   function automatic void model_write(input int instance_index, input bit [7:0] address, input bit [31:0] data);
     case (instance_index)
       0: model0.write_register(address, data);
@@ -228,6 +298,34 @@ module rosefinch_row_tb;
     endcase
   endfunction
 
+  // Set the model's DROP, which is taken from the block while drops are allowed
+  function automatic void model_set_drop(input int instance_index, input bit value);
+    case (instance_index)
+      0: model0.drop = value;
+      1: model1.drop = value;
+      2: model2.drop = value;
+      default: model3.drop = value;
+    endcase
+  endfunction
+
+  function automatic int model_dropped(input int instance_index);
+    case (instance_index)
+      0: return model0.pixels_dropped;
+      1: return model1.pixels_dropped;
+      2: return model2.pixels_dropped;
+      default: return model3.pixels_dropped;
+    endcase
+  endfunction
+
+  function automatic int model_results(input int instance_index);
+    case (instance_index)
+      0: return model0.results_made;
+      1: return model1.results_made;
+      2: return model2.results_made;
+      default: return model3.results_made;
+    endcase
+  endfunction
+
   function automatic int model_unspecified();
     return model0.unspecified_hits + model1.unspecified_hits + model2.unspecified_hits + model3.unspecified_hits;
   endfunction
@@ -236,17 +334,28 @@ module rosefinch_row_tb;
     return model0.matched_results + model1.matched_results + model2.matched_results + model3.matched_results;
   endfunction
 
-  // Compare one instance's results in order
+  function automatic int model_buffered();
+    return model0.frame_starts_buffered + model1.frame_starts_buffered + model2.frame_starts_buffered +
+           model3.frame_starts_buffered;
+  endfunction
+
+  // Compare one instance's results in order, each in the slot that the model gives it
   function automatic void compare_results(input int instance_index);
     logic [31:0] got;
     logic [31:0] want;
     int row;
     int column;
     bit [1:0] slot;
-    slot = slot_of_instance[instance_index];
-    while (dut_results[slot].size() > 0 && expected_count(instance_index) > 0) begin
+    while (expected_count(instance_index) > 0) begin
+      want = next_expected(instance_index);
+      slot = want[31:30];
+      if (dut_results[slot].size() == 0) break;
       got = dut_results[slot].pop_front();
       want = pop_expected(instance_index, row, column);
+      while (allow_skips[instance_index] && got !== want && expected_count(instance_index) > 0) begin
+        results_skipped[instance_index]++;
+        want = pop_expected(instance_index, row, column);
+      end
       if (got !== want) begin
         fail($sformatf("cycle %0d: instance %0d result %0d (row %0d, column %0d) is %h, expected %h",
                        cycle, instance_index, results_checked[instance_index], row, column, got, want));
@@ -255,47 +364,174 @@ module rosefinch_row_tb;
     end
   endfunction
 
-  // Register port of one instance
-  task automatic register_access(input int instance_index, input bit write, input bit [7:0] address,
-                                 input bit [31:0] data, output bit [31:0] read_data);
-    int wait_cycles;
-    @(negedge cfg_clk);
-    reg_we[instance_index] = write;
-    reg_addr[8 * instance_index +: 8] = address;
-    reg_wdata[32 * instance_index +: 32] = data;
-    reg_req[instance_index] = 1;
-    wait_cycles = 0;
-    do begin
-      @(posedge cfg_clk);
-      wait_cycles++;
-      if (wait_cycles > 200) begin
-        fail($sformatf("instance %0d: no acknowledge", instance_index));
-        break;
+  // Register ports, one server for each instance working through its own queue
+  bit          call_write[4][$];
+  bit [7:0]    call_address[4][$];
+  bit [31:0]   call_data[4][$];
+  bit          call_raw[4][$];
+  int          calls_posted[4];
+  int          calls_done[4];
+  bit [31:0]   call_result[4];
+  int          requests[4];
+
+  task automatic serve(input int instance_index);
+    bit write;
+    bit [7:0] address;
+    bit [31:0] data;
+    bit raw;
+    bit [31:0] read_data;
+    bit [31:0] want;
+    int waited;
+    forever begin
+      while (call_address[instance_index].size() == 0) @(posedge cfg_clk);
+      write = call_write[instance_index].pop_front();
+      address = call_address[instance_index].pop_front();
+      data = call_data[instance_index].pop_front();
+      raw = call_raw[instance_index].pop_front();
+      @(negedge cfg_clk);
+      reg_we[instance_index] = write;
+      reg_addr[8 * instance_index +: 8] = address;
+      reg_wdata[32 * instance_index +: 32] = data;
+      reg_req[instance_index] = 1;
+      requests[instance_index]++;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack[instance_index] !== 1'b1 && waited < 400);
+      if (waited >= 400) fail($sformatf("instance %0d: no acknowledge for address %h", instance_index, address));
+      read_data = reg_rdata[32 * instance_index +: 32];
+      @(negedge cfg_clk);
+      reg_req[instance_index] = 0;
+      reg_we[instance_index] = 1'($urandom);
+      reg_addr[8 * instance_index +: 8] = 8'($urandom);
+      reg_wdata[32 * instance_index +: 32] = $urandom;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (reg_ack[instance_index] !== 1'b0 && waited < 400);
+      if (waited >= 400) fail($sformatf("instance %0d: acknowledge stays high for address %h", instance_index,
+                                        address));
+      call_result[instance_index] = read_data;
+      if (!raw) begin
+        if (write) begin
+          if (read_data !== 0) fail($sformatf("instance %0d: write of %h returned %h", instance_index, address,
+                                              read_data));
+          model_write(instance_index, address, data);
+        end else begin
+          if (allow_skips[instance_index] && address == ADDRESS_STATUS) model_set_drop(instance_index, read_data[1]);
+          want = model_read(instance_index, address);
+          if (read_data !== want) fail($sformatf("instance %0d: register %h reads %h, expected %h", instance_index,
+                                                 address, read_data, want));
+        end
       end
-    end while (reg_ack[instance_index] !== 1'b1);
-    read_data = reg_rdata[32 * instance_index +: 32];
-    @(negedge cfg_clk);
-    reg_req[instance_index] = 0;
-    reg_addr[8 * instance_index +: 8] = 8'($urandom);
-    reg_wdata[32 * instance_index +: 32] = $urandom;
-    do @(posedge cfg_clk); while (reg_ack[instance_index] !== 1'b0);
-    if (write) model_write(instance_index, address, data);
+      calls_done[instance_index]++;
+    end
+  endtask
+
+  initial begin
+    seed_process(4);
+    serve(0);
+  end
+
+  initial begin
+    seed_process(5);
+    serve(1);
+  end
+
+  initial begin
+    seed_process(6);
+    serve(2);
+  end
+
+  initial begin
+    seed_process(7);
+    serve(3);
+  end
+
+  // Post an access without waiting for it
+  function automatic void post(input int instance_index, input bit write, input bit [7:0] address,
+                               input bit [31:0] data, input bit raw = 0);
+    call_write[instance_index].push_back(write);
+    call_address[instance_index].push_back(address);
+    call_data[instance_index].push_back(data);
+    call_raw[instance_index].push_back(raw);
+    calls_posted[instance_index]++;
+    if (write && address >= ADDRESS_BAND && address < ADDRESS_BAND + 16) begin
+      band_mirror[instance_index][address[3:0]] = data;
+    end
+    if (write && address == ADDRESS_BAND_ROWS) band_rows_mirror[instance_index] = int'(data[9:0]);
+  endfunction
+
+  task automatic wait_accesses();
+    while (calls_done[0] != calls_posted[0] || calls_done[1] != calls_posted[1] ||
+           calls_done[2] != calls_posted[2] || calls_done[3] != calls_posted[3]) begin
+      @(posedge clk);
+    end
   endtask
 
   task automatic write_register(input int instance_index, input bit [7:0] address, input bit [31:0] data);
-    bit [31:0] ignored;
-    register_access(instance_index, 1, address, data, ignored);
-    if (ignored !== 0) fail($sformatf("instance %0d: write returned %h", instance_index, ignored));
+    post(instance_index, 1, address, data);
+    while (calls_done[instance_index] != calls_posted[instance_index]) @(posedge clk);
   endtask
 
   task automatic check_register(input int instance_index, input bit [7:0] address);
-    bit [31:0] data;
-    bit [31:0] want;
-    register_access(instance_index, 0, address, 0, data);
-    want = model_read(instance_index, address);
-    if (data !== want) fail($sformatf("instance %0d: register %h reads %h, expected %h", instance_index,
-                                      address, data, want));
+    post(instance_index, 0, address, 0);
+    while (calls_done[instance_index] != calls_posted[instance_index]) @(posedge clk);
   endtask
+
+  function automatic void post_map(input int instance_index);
+    for (int address = 0; address < map_size; address++) begin
+      post(instance_index, 0, address <= 4 ? 8'(address) : ADDRESS_BAND + 8'(address - 5), 0);
+    end
+  endfunction
+
+  function automatic void post_band(input int instance_index, input int index, input int offset, input int period);
+    post(instance_index, 1, ADDRESS_BAND + 8'(index), {16'(period), 16'(offset)});
+  endfunction
+
+  function automatic void post_select(input int instance_index, input int head, input int slot);
+    post(instance_index, 1, ADDRESS_SELECT, {26'd0, 2'(slot), 2'd0, 2'(head)});
+  endfunction
+
+  // Acknowledge monitor: one rise for each request, never withdrawn, low in bridge reset
+  bit [3:0]    previous_ack;
+  bit [127:0]  previous_rdata;
+  bit          previous_cfg_rst_n;
+  int          cfg_reset_cycles = 0;
+  int          ack_rises[4];
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+    for (int i = 0; i < instance_count; i++) begin
+      if (cfg_reset_cycles > 3 && reg_ack[i] !== 1'b0) fail($sformatf("instance %0d: reg_ack not low in bridge reset", i));
+      if (cfg_rst_n) begin
+        if (reg_ack[i] === 1'b1 && !previous_ack[i]) begin
+          ack_rises[i]++;
+          if (!reg_req[i]) fail($sformatf("instance %0d: reg_ack rose without a request", i));
+        end
+        if (reg_ack[i] === 1'b0 && previous_ack[i] && reg_req[i]) fail($sformatf("instance %0d: reg_ack withdrawn", i));
+        if (reg_ack[i] !== 1'b0 && reg_ack[i] !== 1'b1) fail($sformatf("instance %0d: reg_ack unknown", i));
+      end
+      previous_ack[i] = reg_ack[i] === 1'b1;
+    end
+  end
+
+  // Read data may change only at the edge where reg_ack rises, judged half a period later
+  bit [3:0] sampled_ack;
+
+  always @(negedge cfg_clk) begin
+    for (int i = 0; i < instance_count; i++) begin
+      if (cfg_rst_n && previous_cfg_rst_n && reg_rdata[32 * i +: 32] !== previous_rdata[32 * i +: 32] &&
+          !(reg_ack[i] === 1'b1 && !sampled_ack[i])) begin
+        fail($sformatf("instance %0d: reg_rdata changed to %h without a rising reg_ack", i, reg_rdata[32 * i +: 32]));
+      end
+      sampled_ack[i] = reg_ack[i] === 1'b1;
+    end
+    previous_rdata = reg_rdata;
+    previous_cfg_rst_n = cfg_rst_n;
+  end
 
   // Set up one instance: its head, its slot, its bands
   task automatic configure(input int instance_index);
@@ -337,6 +573,182 @@ module rosefinch_row_tb;
     end
   endtask
 
+  // Richer frames: pixels early and late, strong and inverted speckle, flat stripes
+  int early_percent = 0;
+  int late_percent = 0;
+  int strong_percent = 0;
+  int gap_after[int];
+
+  function automatic int clamp_pixel(input int value);
+    if (value < 0) return 0;
+    if (value > 1023) return 1023;
+    return value;
+  endfunction
+
+  function automatic void row_offsets(input int instance_index, input int row, output int offset[8]);
+    int rows_per_band;
+    int band_index;
+    int accumulator;
+    rows_per_band = band_rows_mirror[instance_index] == 0 ? 1 : band_rows_mirror[instance_index];
+    band_index = row / rows_per_band;
+    if (band_index > 15) band_index = 15;
+    accumulator = int'(band_mirror[instance_index][band_index][15:0]) + 128;
+    for (int k = 0; k < 8; k++) begin
+      if (k > 0) accumulator += int'(band_mirror[instance_index][band_index][31:16]);
+      offset[k] = accumulator >> 8;
+    end
+  endfunction
+
+  // Camera 2 at column x shows camera 1 at column x - disparity, so that the disparity of a candidate wins
+  function automatic void build_frame(input int head, input int instance_index, input int width, input int rows,
+                                     input int gap, input int blank, input int flat_stripes);
+    int speckle[];
+    int order_of_segment[];
+    int kind_of_segment[];
+    int stripe_start[4];
+    int stripe_end[4];
+    int offset[8];
+    int disparity;
+    int amplitude;
+    int shift;
+    int value1;
+    int value2;
+    int source;
+    int scale;
+    int carrier;
+    int pause;
+    int index;
+    int arrival;
+    int issue;
+    bit [22:0] field;
+    speckle = new[width + 1024];
+    order_of_segment = new[width / 32 + 1];
+    kind_of_segment = new[width / 32 + 1];
+    foreach (order_of_segment[s]) begin
+      order_of_segment[s] = $urandom_range(7, 0);
+      kind_of_segment[s] = 0;
+      if (int'($urandom_range(99, 0)) < strong_percent) kind_of_segment[s] = $urandom_range(2, 1);
+    end
+    amplitude = $urandom_range(24, 0);
+
+    // Choose stripes: both flat, camera 1 flat, camera 2 flat, full contrast
+    for (int s = 0; s < instance_count; s++) begin
+      stripe_start[s] = -1;
+      stripe_end[s] = -1;
+      if (s < flat_stripes && width >= 48) begin
+        stripe_start[s] = $urandom_range(width - 24, 0);
+        stripe_end[s] = stripe_start[s] + $urandom_range(40, 14);
+      end
+    end
+
+    arrival = 0;
+    issue = 0;
+    for (int y = 0; y < rows; y++) begin
+      row_offsets(instance_index, y, offset);
+      foreach (speckle[i]) speckle[i] = $urandom_range(96, 0) - 48;
+      shift = $urandom_range(7, 0);
+      for (int x = 0; x < width; x++) begin
+        disparity = offset[order_of_segment[x / 32]];
+        if (disparity > 253 || disparity > x + 512) disparity = 0;
+        carrier = amplitude * CARRIER[(x + shift) % 8] / 181;
+        scale = kind_of_segment[x / 32] == 0 ? 1 : 8;
+        value1 = 512 + carrier + scale * speckle[x + 512];
+        source = x - disparity;
+        scale = source >= 0 && kind_of_segment[source / 32] != 0 ? 8 : 1;
+        value2 = 512 + carrier + scale * speckle[x + 512 - disparity] + $urandom_range(4, 0) - 2;
+        if (kind_of_segment[x / 32] == 2) value2 = 1024 - value2;
+        if (x >= stripe_start[0] && x < stripe_end[0]) begin
+          value1 = 300;
+          value2 = 300;
+        end
+        if (x >= stripe_start[1] && x < stripe_end[1]) value1 = 700;
+        if (x >= stripe_start[2] && x < stripe_end[2]) value2 = 20;
+        if (x >= stripe_start[3] && x < stripe_end[3]) begin
+          value1 = $urandom_range(1, 0) * 1023;
+          value2 = $urandom_range(1, 0) * 1023;
+        end
+        field = 0;
+        field[9:0] = 10'(clamp_pixel(value1));
+        field[19:10] = 10'(clamp_pixel(value2));
+        field[20] = 1;
+        field[21] = x == 0;
+        field[22] = x == 0 && y == 0;
+        stream[head].push_back({1'b0, field});
+
+        // Track the latest issue. A frame start may wait behind a buffered pixel or a flush.
+        if (x == 0 && y == 0) issue = arrival + 8;
+        else if (issue + 8 > arrival) issue = issue + 8;
+        else issue = arrival;
+
+        // Pause before the next pixel, never early into a full buffer unless gap_after asks for it
+        index = y * width + x;
+        if (gap_after.exists(index)) begin
+          pause = gap_after[index];
+        end else begin
+          pause = gap;
+          if (x == width - 1) pause += blank;
+          if (int'($urandom_range(99, 0)) < early_percent) pause = 8 - $urandom_range(4, 1);
+          else if (int'($urandom_range(99, 0)) < late_percent) pause += $urandom_range(7, 1);
+          if (arrival + pause < issue) pause = issue - arrival;
+          if (pause < 1) pause = 1;
+        end
+        repeat (pause - 1) stream[head].push_back(IDLE);
+        arrival += pause;
+      end
+    end
+  endfunction
+
+  // Build frames in one process, so that the builder is elaborated once
+  int frame_request[$];
+  int frames_requested = 0;
+  int frames_built = 0;
+
+  initial begin : frame_builder
+    int head;
+    int instance_index;
+    int width;
+    int rows;
+    int gap;
+    int blank;
+    int flat_stripes;
+    seed_process(3);
+    forever begin
+      while (frame_request.size() < 7) @(negedge clk);
+      head = frame_request.pop_front();
+      instance_index = frame_request.pop_front();
+      width = frame_request.pop_front();
+      rows = frame_request.pop_front();
+      gap = frame_request.pop_front();
+      blank = frame_request.pop_front();
+      flat_stripes = frame_request.pop_front();
+      build_frame(head, instance_index, width, rows, gap, blank, flat_stripes);
+      frames_built++;
+    end
+  end
+
+  task automatic queue_built_frame(input int head, input int instance_index, input int width, input int rows,
+                                   input int gap, input int blank, input int flat_stripes);
+    int ticket;
+    frame_request.push_back(head);
+    frame_request.push_back(instance_index);
+    frame_request.push_back(width);
+    frame_request.push_back(rows);
+    frame_request.push_back(gap);
+    frame_request.push_back(blank);
+    frame_request.push_back(flat_stripes);
+    frames_requested++;
+    ticket = frames_requested;
+    while (frames_built < ticket) @(posedge clk);
+  endtask
+
+  function automatic void queue_idle(input int head, input int count);
+    repeat (count) stream[head].push_back(IDLE);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
   task automatic wait_streams();
     while (stream[0].size() > 0 || stream[1].size() > 0 || stream[2].size() > 0 || stream[3].size() > 0) begin
       @(posedge clk);
@@ -344,16 +756,424 @@ module rosefinch_row_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  // Flush every instance, then wait until every pending result has left
+  task automatic drain();
+    int waited;
+    wait_streams();
+    for (int i = 0; i < instance_count; i++) post(i, 1, ADDRESS_CTRL, 1);
+    wait_accesses();
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+    wait_cycles(257 * 8 + 100);
+    waited = 0;
+    while ((expected_count(0) > 0 || expected_count(1) > 0 || expected_count(2) > 0 || expected_count(3) > 0) &&
+           waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    wait_accesses();
+    for (int i = 0; i < instance_count; i++) begin
+      if (expected_count(i) > 0) begin
+        fail($sformatf("instance %0d: %0d expected results never came, next %h", i, expected_count(i),
+                       next_expected(i)));
+      end
+      post(i, 0, ADDRESS_STATUS, 0);
+    end
+    forget_expected();
+    for (int s = 0; s < instance_count; s++) begin
+      if (dut_results[s].size() > 0) begin
+        fail($sformatf("slot %0d: %0d results that no model has, first %h", s, dut_results[s].size(),
+                       dut_results[s][0]));
+        dut_results[s].delete();
+      end
+    end
+    wait_accesses();
+    note($sformatf("drained, %0d %0d %0d %0d results checked", results_checked[0], results_checked[1],
+                   results_checked[2], results_checked[3]));
+  endtask
+
+  // Compute reset pulse, which loses queued and pending results and restores the registers
+  task automatic pulse_reset(input int length);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+    wait_cycles(24);
+    for (int i = 0; i < instance_count; i++) begin
+      compare_results(i);
+      band_rows_mirror[i] = 48;
+      for (int b = 0; b < band_count; b++) band_mirror[i][b] = 0;
+    end
+    for (int s = 0; s < instance_count; s++) begin
+      if (dut_results[s].size() > 0) fail($sformatf("slot %0d: %0d results the models lost at reset", s,
+                                                    dut_results[s].size()));
+      dut_results[s].delete();
+    end
+    forget_expected();
+  endtask
+
+  // Both resets, as at power-up
+  task automatic pulse_both_resets();
+    @(negedge cfg_clk);
+    rst_n = 0;
+    cfg_rst_n = 0;
+    repeat (6) @(negedge cfg_clk);
+    rst_n = 1;
+    cfg_rst_n = 1;
+    wait_cycles(24);
+    for (int i = 0; i < instance_count; i++) begin
+      band_rows_mirror[i] = 48;
+      for (int b = 0; b < band_count; b++) band_mirror[i][b] = 0;
+    end
+    for (int s = 0; s < instance_count; s++) dut_results[s].delete();
+    forget_expected();
+  endtask
+
+  // Every instance on its own head and slot, with bands of its own
+  task automatic setup_bands(input int largest_offset);
+    for (int i = 0; i < instance_count; i++) begin
+      post(i, 1, ADDRESS_BAND_ROWS, $urandom_range(4, 0));
+      for (int b = 0; b < band_count; b++) begin
+        if ($urandom_range(7, 0) == 0) post_band(i, b, $urandom_range(2048, 0), $urandom_range(255, 0));
+        else post_band(i, b, $urandom_range(1024, 0), $urandom_range(largest_offset * 256 / 7, 128));
+      end
+    end
+    wait_accesses();
+  endtask
+
+  // Mixed frames on every head
+  task automatic test_row();
+    for (int i = 0; i < instance_count; i++) configure(i);
+    note("instances configured");
+
+    // Every head sends frames of its own
+    for (int h = 0; h < instance_count; h++) begin
+      repeat (5 * h + 3) stream[h].push_back(IDLE);
+      for (int frame = 0; frame < row_frames; frame++) queue_frame(h, 40 + 4 * h, 6, 8 + (h % 2), 6 + h);
+    end
+    wait_streams();
+    note("frames sent");
+
+    // Flush every instance and wait for the results
+    foreign_percent = 0;
+    for (int i = 0; i < instance_count; i++) write_register(i, 8'h01, 1);
+    repeat (257 * 8 + 300) @(posedge clk);
+    for (int i = 0; i < instance_count; i++) begin
+      if (expected_count(i) > 0) fail($sformatf("instance %0d: %0d expected results never came", i, expected_count(i)));
+      if (dut_results[slot_of_instance[i]].size() > 0) fail($sformatf("instance %0d: %0d results the model does not have",
+                                                                     i, dut_results[slot_of_instance[i]].size()));
+      check_register(i, 8'h04);
+      $display("instance %0d: %0d results checked", i, results_checked[i]);
+    end
+  endtask
+
+  // Uneven pixel timing, slot bursts, strong and flat regions, flushes into new frames
+  task automatic test_traffic();
+    int rows;
+    note("every instance on its own head, slot and bands");
+    for (int i = 0; i < instance_count; i++) post_select(i, i, slot_of_instance[i]);
+    setup_bands(40);
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+
+    note("pixels early and late, bursts of valid words in every slot");
+    foreign_percent = 0;
+    burst_percent = 25;
+    burst_longest = 5;
+    garbage = 1;
+    early_percent = 20;
+    late_percent = 15;
+    strong_percent = 40;
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 7 * h + 1);
+      for (int frame = 0; frame < traffic_frames; frame++) begin
+        queue_built_frame(h, h, 40 + 8 * h + $urandom_range(16, 0), $urandom_range(9, 6), 8 + $urandom_range(1, 0),
+                    $urandom_range(20, 0), 2);
+      end
+    end
+
+    // Read every status while the frames run, away from the first frame starts
+    wait_cycles(400);
+    while (stream[0].size() > 0 || stream[3].size() > 0) begin
+      for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+      wait_accesses();
+      wait_cycles(400);
+    end
+    drain();
+    for (int i = 0; i < instance_count; i++) if (results_checked[i] < 500) fail($sformatf("instance %0d: too few results", i));
+
+    note("slots rotated, one row a band, repeated offsets");
+    for (int i = 0; i < instance_count; i++) begin
+      slot_of_instance[i] = slot_of_instance[i] + 2'd1;
+      post_select(i, i, slot_of_instance[i]);
+      post(i, 1, ADDRESS_BAND_ROWS, i);
+      for (int b = 0; b < band_count; b++) post_band(i, b, $urandom_range(768, 0), b % 4 == 0 ? 0 : $urandom_range(640, 0));
+    end
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 3 * h + 1);
+      rows = $urandom_range(18, 14);
+      queue_built_frame(h, h, 32 + 4 * h, rows, 8, $urandom_range(6, 0), 1);
+    end
+    wait_streams();
+
+    note("flush after a frame, the next frame start ends it");
+    for (int i = 0; i < instance_count; i++) post(i, 1, ADDRESS_CTRL, 1);
+    wait_accesses();
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+    wait_accesses();
+    wait_cycles(200);
+    setup_bands(60);
+    for (int h = 0; h < instance_count; h++) begin
+      queue_built_frame(h, h, 48 + 8 * h, 7, 8, 5, 2);
+      queue_built_frame(h, h, 48 + 8 * h, 5, 8, 5, 2);
+    end
+    wait_streams();
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+    drain();
+  endtask
+
+  // Registers, overrun, long rows, dropped results, no candidates and idle flushes
+  task automatic test_limits();
+    bit [31:0] pattern;
+    int dropped_before[4];
+    int results_before;
+    note("register values out of range on every instance");
+    for (int i = 0; i < instance_count; i++) begin
+      post(i, 0, ADDRESS_ID, 0);
+      post(i, 1, ADDRESS_ID, 32'hffff_ffff);
+      post(i, 0, ADDRESS_ID, 0);
+      post(i, 1, ADDRESS_SELECT, 32'hffff_ffcc);
+      post(i, 0, ADDRESS_SELECT, 0);
+      post(i, 1, ADDRESS_BAND_ROWS, 32'hffff_ffff);
+      post(i, 0, ADDRESS_BAND_ROWS, 0);
+      post(i, 1, ADDRESS_STATUS, 32'hffff_ffff);
+      post(i, 0, ADDRESS_STATUS, 0);
+      post(i, 0, ADDRESS_CTRL, 0);
+      for (int b = 0; b < band_count; b++) post_band(i, b, $urandom, $urandom);
+      post_map(i);
+    end
+    wait_accesses();
+
+    note("writes to every unmapped address leave the map unchanged, and read 0");
+    for (int i = 0; i < instance_count; i++) begin
+      for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+        if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) begin
+          pattern = {8'(address), ~8'(address), 8'(address) ^ 8'(16 * i), ~8'(address) ^ 8'h3c};
+          post(i, 1, 8'(address), (address + i) % 2 == 0 ? pattern : ~pattern);
+        end
+      end
+      post_map(i);
+      for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+        if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) post(i, 0, 8'(address), 0);
+      end
+    end
+    wait_accesses();
+
+    note("one early pixel is buffered, two in a row overrun in the last row");
+    for (int i = 0; i < instance_count; i++) begin
+      post_select(i, i, slot_of_instance[i]);
+      post(i, 1, ADDRESS_BAND_ROWS, 4);
+      post_band(i, 0, 128, 512 + 64 * i);
+      post_band(i, 1, 64 * i, 200);
+      dropped_before[i] = model_dropped(i);
+    end
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 5 * h);
+      gap_after[2 * 64 + 10 + h] = 4;
+      gap_after[2 * 64 + 30] = 4;
+      gap_after[2 * 64 + 31] = 4;
+      queue_built_frame(h, h, 64, 3, 8, 0, 0);
+      gap_after.delete();
+      gap_after[5 * 64 + 20 + 3 * h] = 4;
+      gap_after[5 * 64 + 21 + 3 * h] = 2;
+      queue_built_frame(h, h, 64, 6, 8, 0, 1);
+      gap_after.delete();
+    end
+    wait_streams();
+    for (int i = 0; i < instance_count; i++) begin
+      if (model_dropped(i) == dropped_before[i]) fail($sformatf("instance %0d: the stimulus dropped no pixel", i));
+      post(i, 0, ADDRESS_STATUS, 0);
+      post(i, 1, ADDRESS_STATUS, 1);
+      post(i, 0, ADDRESS_STATUS, 0);
+    end
+    wait_accesses();
+
+    note("a row longer than 1,024 pixels");
+    for (int i = 0; i < instance_count; i++) post_band(i, 0, 1280 * i, 700);
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) queue_built_frame(h, h, 1030, 1, 8, 0, 2);
+    wait_streams();
+    for (int i = 0; i < instance_count; i++) begin
+      post(i, 0, ADDRESS_STATUS, 0);
+      post(i, 1, ADDRESS_STATUS, 4);
+      post(i, 0, ADDRESS_STATUS, 0);
+    end
+    wait_accesses();
+
+    note("d0 = 255.5 scores nothing");
+    for (int i = 0; i < instance_count; i++) post_band(i, 0, 256 * 255 + 128, 64 * i);
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) queue_built_frame(h, h, 40, 2, 8, 3, 0);
+    wait_streams();
+
+    note("results dropped while every slot is held full");
+    for (int i = 0; i < instance_count; i++) begin
+      post(i, 1, ADDRESS_BAND_ROWS, 2);
+      post_band(i, 0, 256, 512);
+      post_band(i, 1, 0, 300);
+    end
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) begin
+      queue_built_frame(h, h, 40, 10, 8, 0, 1);
+      queue_built_frame(h, h, 40, 8, 8, 0, 1);
+    end
+    results_before = model_results(3);
+    while (model_results(3) <= results_before + 60) @(posedge clk);
+    for (int i = 0; i < instance_count; i++) allow_skips[i] = 1;
+    for (int s = 0; s < instance_count; s++) hold_slot[s] = 1;
+    wait_cycles(240);
+    for (int s = 0; s < instance_count; s++) hold_slot[s] = 0;
+    wait_cycles(100);
+    for (int i = 0; i < instance_count; i++) begin
+      allow_skips[i] = 0;
+      model_set_drop(i, 1);
+      post(i, 0, ADDRESS_STATUS, 0);
+      post(i, 1, ADDRESS_STATUS, 2);
+      post(i, 0, ADDRESS_STATUS, 0);
+    end
+    drain();
+    for (int i = 0; i < instance_count; i++) begin
+      if (results_skipped[i] == 0) fail($sformatf("instance %0d: no result was dropped", i));
+    end
+    note($sformatf("%0d %0d %0d %0d results dropped", results_skipped[0], results_skipped[1], results_skipped[2],
+                   results_skipped[3]));
+
+    note("frame starts of the running head meet its own buffered pixel");
+    for (int i = 0; i < instance_count; i++) begin
+      post(i, 1, ADDRESS_BAND_ROWS, 3);
+      post_band(i, 0, 128 + 64 * i, 384);
+      post_band(i, 1, 256, 640);
+    end
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 3 * h);
+      gap_after[4 * 40 - 2] = 7;
+      gap_after[4 * 40 - 1] = 1;
+      queue_built_frame(h, h, 40, 4, 8, 0, 0);
+      gap_after.delete();
+      queue_built_frame(h, h, 40, 4, 8, 0, 0);
+      queue_idle(h, 30);
+      gap_after[4 * 40 - 2] = 3;
+      gap_after[4 * 40 - 1] = 1;
+      queue_built_frame(h, h, 40, 4, 8, 0, 0);
+      gap_after.delete();
+      queue_built_frame(h, h, 1, 1, 8, 0, 0);
+      queue_idle(h, 30);
+      gap_after[4 * 40 - 2] = 3;
+      gap_after[4 * 40 - 1] = 5 + $urandom_range(7, 1);
+      queue_built_frame(h, h, 40, 4, 8, 0, 0);
+      gap_after.delete();
+      queue_built_frame(h, h, 40, 4, 8, 0, 0);
+    end
+    wait_streams();
+    for (int i = 0; i < instance_count; i++) begin
+      post(i, 0, ADDRESS_STATUS, 0);
+      post(i, 1, ADDRESS_STATUS, 1);
+      post(i, 0, ADDRESS_STATUS, 0);
+    end
+    drain();
+
+    // Instances 0 and 2 move to heads 1 and 3, then instances 1 and 3 to heads 2 and 0
+    note("instances move to the next head while the old head sends early pixels");
+    for (int round = 0; round < round_count; round++) begin
+      for (int h = round; h < instance_count; h += 2) begin
+        gap_after[3] = 4;
+        queue_built_frame(h, h, 64, 1, 8, 0, 0);
+        gap_after.delete();
+        queue_idle((h + 1) % 4, 302);
+        queue_built_frame((h + 1) % 4, (h + 1) % 4, 48, 3, 8, 0, 1);
+      end
+      while (frame_starts_sent[round] == 0 || stream[round].size() > 400) @(posedge clk);
+      for (int h = round; h < instance_count; h += 2) post_select(h, (h + 1) % 4, slot_of_instance[h]);
+      wait_accesses();
+      wait_streams();
+      for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+      wait_accesses();
+    end
+    drain();
+
+    note("flush while idle");
+    for (int i = 0; i < instance_count; i++) post(i, 1, ADDRESS_CTRL, 1);
+    wait_accesses();
+    wait_cycles(100);
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+    wait_accesses();
+    wait_cycles(257 * 8);
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+    wait_accesses();
+  endtask
+
+  // Register access and resets with the reset synchronizers bypassed
+  task automatic test_scan();
+    bit [31:0] value[4];
+    note("scan_mode with scan_en low: every instance answers");
+    @(negedge clk);
+    scan_mode = 1;
+    repeat (4) @(negedge cfg_clk);
+    for (int i = 0; i < instance_count; i++) begin
+      value[i] = $urandom;
+      post(i, 0, ADDRESS_ID, 0);
+      post(i, 1, ADDRESS_BAND_ROWS, 7 + i);
+      post_band(i, 5, value[i][15:0], value[i][31:16]);
+      post_select(i, 3 - i, i);
+      post_map(i);
+    end
+    wait_accesses();
+
+    note("compute reset in scan mode clears the registers");
+    pulse_reset(4);
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+
+    note("bridge reset in scan mode");
+    for (int i = 0; i < instance_count; i++) post_band(i, 9, i, 100 + i);
+    wait_accesses();
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    repeat (5) @(negedge cfg_clk);
+    if (reg_ack !== 4'b0000) fail($sformatf("reg_ack %b in bridge reset", reg_ack));
+    cfg_rst_n = 1;
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+
+    note("leave scan through both resets, then decode");
+    scan_mode = 0;
+    pulse_both_resets();
+    for (int i = 0; i < instance_count; i++) begin
+      post_select(i, i, slot_of_instance[i]);
+      post_map(i);
+    end
+    setup_bands(30);
+    early_percent = 10;
+    late_percent = 10;
+    strong_percent = 30;
+    for (int h = 0; h < instance_count; h++) queue_built_frame(h, h, 40 + 4 * h, 6, 8, 5, 1);
+    drain();
+  endtask
+
   // Watchdog
   initial begin
-    #(2ms);
+    #(4ms);
     fail("watchdog expired");
     $display("BENCH FAIL");
     $finish;
   end
 
   initial begin
-    int waited;
+    int requests_total;
+    int rises_total;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_process(0);
@@ -371,31 +1191,28 @@ module rosefinch_row_tb;
     cfg_rst_n = 1;
     repeat (20) @(posedge clk);
 
-    // Configure the instances one after the other
-    for (int i = 0; i < 4; i++) configure(i);
-    $display("instances configured, cycle %0d", cycle);
+    case (test_name)
+      "row": test_row();
+      "traffic": test_traffic();
+      "limits": test_limits();
+      "scan": test_scan();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
 
-    // Every head sends frames of its own
-    for (int h = 0; h < 4; h++) begin
-      repeat (5 * h + 3) stream[h].push_back(IDLE);
-      for (int frame = 0; frame < 2; frame++) queue_frame(h, 40 + 4 * h, 6, 8 + (h % 2), 6 + h);
-    end
-    wait_streams();
-    $display("frames sent, cycle %0d", cycle);
-
-    // Flush every instance and wait for the results
-    foreign_percent = 0;
-    for (int i = 0; i < 4; i++) write_register(i, 8'h01, 1);
-    repeat (257 * 8 + 300) @(posedge clk);
-    for (int i = 0; i < 4; i++) begin
-      if (expected_count(i) > 0) fail($sformatf("instance %0d: %0d expected results never came", i, expected_count(i)));
-      if (dut_results[slot_of_instance[i]].size() > 0) fail($sformatf("instance %0d: %0d results the model does not have",
-                                                                     i, dut_results[slot_of_instance[i]].size()));
-      check_register(i, 8'h04);
-      $display("instance %0d: %0d results checked", i, results_checked[i]);
+    // Every request acknowledged once, every result accounted for
+    wait_accesses();
+    requests_total = 0;
+    rises_total = 0;
+    for (int i = 0; i < instance_count; i++) begin
+      requests_total += requests[i];
+      rises_total += ack_rises[i];
+      if (ack_rises[i] != requests[i]) fail($sformatf("instance %0d: %0d acknowledges for %0d requests", i,
+                                                      ack_rises[i], requests[i]));
     end
     if (model_unspecified() > 0) fail("the stimulus read unspecified window elements");
-    $display("row test %s: %0d matched results in all, %0d errors", test_name, model_matched(), errors);
+    $display("row test %s: %0d %0d %0d %0d results, %0d matched in all, %0d accesses, %0d errors", test_name,
+             results_checked[0], results_checked[1], results_checked[2], results_checked[3], model_matched(),
+             requests_total, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
