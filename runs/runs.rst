@@ -95,3 +95,21 @@ uses that RTL.
      - 0
      - 4096 (sign-off DRC, capped)
      - 30,607 row cells
+   * - `r009 <r009_clock_eco.rst>`_
+     - 28de8af
+     - clock ECO, whole sign-off of the block, SIGNOFF PASS
+     - +1.058
+     - 0.00
+     - +0.051
+     - -
+     - 0
+     - 482,692 cells
+   * - `r010 <r010_row_signoff.rst>`_
+     - 28de8af
+     - whole sign-off of the row on the signed-off block
+     - +0.605 (models), +0.372 (flat)
+     - 0.00
+     - +0.327 (models), +0.047 (flat)
+     - 0
+     - 0
+     - 30,638 row cells
