@@ -114,7 +114,15 @@ Mutants now give 28 of 30 (93.3%) and 19 of 20 in control (95%), with
 
 * Two mutants of the draw survive: block 3's row-3 line buffer gate held
   open, and block 0's pixel load held at 1. No pixel timing, flush, long
-  row, head move or frame-start case of the new runs showed either.
+  row, head move or frame-start case of the new runs showed either. From
+  reading the RTL, both may be invisible at the ports. With the gate held
+  open, the row-3 register follows the SRAM's read data, which changes only
+  during the next group's reads, at least 8 cycles after the last column of
+  the group has used it. With the load held at 1, the filters reload their
+  last issued pixel into the same lane in every idle cycle, and differ only
+  on the empty positions of a flush, whose effect the next line start
+  clears. This is reasoning, not a
+  proof, and both stay listed as survivors.
 * One control mutant survives: block 3's ``best_write_enable`` without its
   reset. It would need a compute reset in the middle of lane activity,
   which the row bench never applies (it resets only while idle).
