@@ -6,6 +6,8 @@ BLOCK_DIR := build/rosefinch
 BLOCK_LEF := $(BLOCK_DIR)/rosefinch.lef
 BLOCK_SLOW_LIB := $(BLOCK_DIR)/rosefinch_slow.lib
 BLOCK_FAST_LIB := $(BLOCK_DIR)/rosefinch_fast.lib
+# Every stage after the floorplan times the row on both models
+BLOCK_LIBS := $(BLOCK_SLOW_LIB) $(BLOCK_FAST_LIB)
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
 BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
 BLOCK_SPEF := $(BLOCK_DIR)/6_final.spef
@@ -42,14 +44,14 @@ $(ROW_DIR)/2_floorplan.odb: $(ROW_DIR)/2_floorplan.sum
 	@cat $(ROW_REPORTS_DIR)/2_floorplan_outline.txt
 
 # Port buffers
-$(ROW_DIR)/3_place.sum: $(ROW_DIR)/2_floorplan.odb $(ROW_PLACE_SCRIPTS) $(ROW_SDC_FILE) FORCE
+$(ROW_DIR)/3_place.sum: $(ROW_DIR)/2_floorplan.odb $(ROW_PLACE_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE))
 
 $(ROW_DIR)/3_place.odb: $(ROW_DIR)/3_place.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/place.tcl,$(ROW_LOG_DIR)/3_place.log),3_place,$(ROW_LOG_DIR))
 
 # Clock tree, timing repair at both corners and antenna cells
-$(ROW_DIR)/4_cts.sum: $(ROW_DIR)/3_place.odb $(ROW_CTS_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_FAST_LIB) FORCE
+$(ROW_DIR)/4_cts.sum: $(ROW_DIR)/3_place.odb $(ROW_CTS_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
 
 $(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
@@ -57,7 +59,7 @@ $(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
 	@cat $(ROW_REPORTS_DIR)/4_cts_timing.txt
 
 # Routing
-$(ROW_DIR)/5_route.sum: $(ROW_DIR)/4_cts.odb $(ROW_ROUTE_SCRIPTS) $(ROW_SDC_FILE) FORCE
+$(ROW_DIR)/5_route.sum: $(ROW_DIR)/4_cts.odb $(ROW_ROUTE_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
 
 $(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
@@ -65,7 +67,7 @@ $(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
 	@cat $(ROW_REPORTS_DIR)/5_route_timing.txt
 
 # Fill, extraction and final timing
-$(ROW_DIR)/6_final.sum: $(ROW_DIR)/5_route.odb $(ROW_FINAL_SCRIPTS) $(ROW_SDC_FILE) FORCE
+$(ROW_DIR)/6_final.sum: $(ROW_DIR)/5_route.odb $(ROW_FINAL_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
 
 $(ROW_DIR)/6_final.odb: $(ROW_DIR)/6_final.sum
