@@ -65,7 +65,9 @@
       "+test=traffic",
       "+test=traffic +seed=3",
       "+test=limits",
-      "+test=scan"
+      "+test=scan",
+      "+test=resets",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,6 +98,7 @@ module rosefinch_row_tb;
   int          row_frames = 2;
   int          traffic_frames = 3;
   int          round_count = 2;
+  int          phase_count = 8;
 
   // Bench state
   string       test_name = "row";
@@ -326,6 +327,33 @@ module rosefinch_row_tb;
     endcase
   endfunction
 
+  function automatic int model_pixels(input int instance_index);
+    case (instance_index)
+      0: return model0.pixels_issued;
+      1: return model1.pixels_issued;
+      2: return model2.pixels_issued;
+      default: return model3.pixels_issued;
+    endcase
+  endfunction
+
+  function automatic int model_positions(input int instance_index);
+    case (instance_index)
+      0: return model0.positions_issued;
+      1: return model1.positions_issued;
+      2: return model2.positions_issued;
+      default: return model3.positions_issued;
+    endcase
+  endfunction
+
+  function automatic int model_empty(input int instance_index);
+    case (instance_index)
+      0: return model0.empty_issued;
+      1: return model1.empty_issued;
+      2: return model2.empty_issued;
+      default: return model3.empty_issued;
+    endcase
+  endfunction
+
   function automatic int model_unspecified();
     return model0.unspecified_hits + model1.unspecified_hits + model2.unspecified_hits + model3.unspecified_hits;
   endfunction
@@ -374,6 +402,13 @@ module rosefinch_row_tb;
   bit [31:0]   call_result[4];
   int          requests[4];
 
+  // Outcome of each raw access, in order, and transfers that a bridge reset cut
+  bit          raw_acknowledged[4][$];
+  bit [31:0]   raw_read_data[4][$];
+  realtime     raw_request_time[4][$];
+  realtime     raw_acknowledge_time[4][$];
+  int          transfers_abandoned[4];
+
   task automatic serve(input int instance_index);
     bit write;
     bit [7:0] address;
@@ -382,6 +417,8 @@ module rosefinch_row_tb;
     bit [31:0] read_data;
     bit [31:0] want;
     int waited;
+    realtime request_time;
+    realtime acknowledge_time;
     forever begin
       while (call_address[instance_index].size() == 0) @(posedge cfg_clk);
       write = call_write[instance_index].pop_front();
@@ -389,18 +426,38 @@ module rosefinch_row_tb;
       data = call_data[instance_index].pop_front();
       raw = call_raw[instance_index].pop_front();
       @(negedge cfg_clk);
+
+      // Keep the request low while the bridge reset is asserted
+      while (cfg_rst_n !== 1'b1) @(negedge cfg_clk);
       reg_we[instance_index] = write;
       reg_addr[8 * instance_index +: 8] = address;
       reg_wdata[32 * instance_index +: 32] = data;
       reg_req[instance_index] = 1;
+      request_time = $realtime;
       requests[instance_index]++;
       waited = 0;
       do begin
         @(posedge cfg_clk);
         waited++;
-      end while (reg_ack[instance_index] !== 1'b1 && waited < 400);
+      end while (reg_ack[instance_index] !== 1'b1 && cfg_rst_n === 1'b1 && waited < 400);
+
+      // A bridge reset abandons the transfer, and the driver of the reset has dropped the request.
+      // The acknowledge monitor counts no rise while the reset is low, so the request is not counted either.
+      if (cfg_rst_n !== 1'b1) begin
+        requests[instance_index]--;
+        transfers_abandoned[instance_index]++;
+        if (raw) begin
+          raw_acknowledged[instance_index].push_back(0);
+          raw_read_data[instance_index].push_back(0);
+          raw_request_time[instance_index].push_back(request_time);
+          raw_acknowledge_time[instance_index].push_back($realtime);
+        end
+        calls_done[instance_index]++;
+        continue;
+      end
       if (waited >= 400) fail($sformatf("instance %0d: no acknowledge for address %h", instance_index, address));
       read_data = reg_rdata[32 * instance_index +: 32];
+      acknowledge_time = $realtime;
       @(negedge cfg_clk);
       reg_req[instance_index] = 0;
       reg_we[instance_index] = 1'($urandom);
@@ -414,7 +471,12 @@ module rosefinch_row_tb;
       if (waited >= 400) fail($sformatf("instance %0d: acknowledge stays high for address %h", instance_index,
                                         address));
       call_result[instance_index] = read_data;
-      if (!raw) begin
+      if (raw) begin
+        raw_acknowledged[instance_index].push_back(1);
+        raw_read_data[instance_index].push_back(read_data);
+        raw_request_time[instance_index].push_back(request_time);
+        raw_acknowledge_time[instance_index].push_back(acknowledge_time);
+      end else begin
         if (write) begin
           if (read_data !== 0) fail($sformatf("instance %0d: write of %h returned %h", instance_index, address,
                                               read_data));
@@ -1163,6 +1225,429 @@ module rosefinch_row_tb;
     drain();
   endtask
 
+  // Compute and bridge resets in the middle of decoding, with register transfers in flight
+  int          pixels_at_restart[4];
+  int          results_at_restart[4];
+  int          compute_resets = 0;
+  int          resets_with_pending = 0;
+  int          resets_with_queued = 0;
+  int          resets_in_transfer = 0;
+  int          writes_landed = 0;
+  int          writes_lost = 0;
+  int          writes_held = 0;
+  int          writes_cleared = 0;
+  bit [7:0]    raw_address[4][$];
+  bit [31:0]   raw_value[4][$];
+  realtime     reset_time;
+  int          transfer_round = 0;
+
+  // Pixels issued since the last compute reset and not yet finalized
+  function automatic int pending_pixels(input int instance_index);
+    return model_pixels(instance_index) - pixels_at_restart[instance_index] -
+           (model_results(instance_index) - results_at_restart[instance_index]);
+  endfunction
+
+  function automatic int pixels_since_restart(input int instance_index);
+    return model_pixels(instance_index) - pixels_at_restart[instance_index];
+  endfunction
+
+  function automatic void mark_restart();
+    for (int i = 0; i < instance_count; i++) begin
+      pixels_at_restart[i] = model_pixels(i);
+      results_at_restart[i] = model_results(i);
+    end
+  endfunction
+
+  function automatic bit transfers_open();
+    for (int i = 0; i < instance_count; i++) begin
+      if (reg_req[i] !== 1'b1 && reg_ack[i] !== 1'b1) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit requests_waiting();
+    for (int i = 0; i < instance_count; i++) begin
+      if (reg_req[i] !== 1'b1 || reg_ack[i] !== 1'b0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit results_queued();
+    for (int i = 0; i < instance_count; i++) begin
+      if (expected_count(i) == 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Frames use bands 0 to 7, so that raw writes to bands 8 to 15 cannot change a running row.
+  // A quiet start gives band 0 offsets beyond every row, so that no candidate is scored in the first rows after a
+  // reset and their finalize reads find whatever the reset left in the pending memories.
+  task automatic setup_reset_run(input bit quiet);
+    for (int i = 0; i < instance_count; i++) begin
+      post_select(i, i, slot_of_instance[i]);
+      post(i, 1, ADDRESS_BAND_ROWS, quiet ? $urandom_range(6, 5) : $urandom_range(4, 2));
+      for (int b = 0; b < band_count / 2; b++) begin
+        if ($urandom_range(7, 0) == 0) post_band(i, b, $urandom_range(2048, 0), $urandom_range(255, 0));
+        else post_band(i, b, $urandom_range(1024, 0), $urandom_range(40 * 256 / 7, 128));
+      end
+      if (quiet) post_band(i, 0, 256 * $urandom_range(255, 66) + $urandom_range(255, 0), $urandom_range(1024, 0));
+    end
+    wait_accesses();
+  endtask
+
+  int          frame_width[4];
+
+  task automatic queue_reset_frames();
+    for (int h = 0; h < instance_count; h++) begin
+      frame_width[h] = 44 + 4 * h + $urandom_range(8, 0);
+      queue_idle(h, 7 * h + 1 + $urandom_range(8, 0));
+      queue_built_frame(h, h, frame_width[h], $urandom_range(12, 9), 8 + $urandom_range(1, 0),
+                        $urandom_range(10, 0), 1);
+    end
+  endtask
+
+  // Pixels of instance 3 before its first scored candidate
+  function automatic int quiet_pixels();
+    if (band_mirror[3][0][15:0] < 16'(64 * 256)) return 0;
+    return band_rows_mirror[3] * frame_width[3];
+  endfunction
+
+  // Post raw band writes on every instance, each followed by a read of ID, moving through bands 8 to 15
+  function automatic void post_transfers(input int count);
+    bit [31:0] value;
+    int band_index;
+    for (int i = 0; i < instance_count; i++) begin
+      for (int j = 0; j < count; j++) begin
+        band_index = band_count / 2 + (transfer_round + j + i) % (band_count / 2);
+        value = $urandom;
+        raw_address[i].push_back(ADDRESS_BAND + 8'(band_index));
+        raw_value[i].push_back(value);
+        post(i, 1, ADDRESS_BAND + 8'(band_index), value, 1);
+        post(i, 0, ADDRESS_ID, 0);
+      end
+    end
+    transfer_round += count;
+  endfunction
+
+  // Read back every raw write, which must be whole or absent. After a bridge reset an acknowledged write is present.
+  // After a compute reset a write acknowledged before the reset is cleared, and one requested after it is present.
+  task automatic settle_transfers(input bit bridge_only);
+    int count;
+    bit [7:0] address;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit lands;
+    bit cleared;
+    wait_accesses();
+    for (int i = 0; i < instance_count; i++) begin
+      count = raw_address[i].size();
+      for (int j = 0; j < count; j++) post(i, 0, raw_address[i][j], 0, 1);
+    end
+    wait_accesses();
+    for (int i = 0; i < instance_count; i++) begin
+      count = raw_address[i].size();
+      if (raw_acknowledged[i].size() != 2 * count) begin
+        fail($sformatf("instance %0d: %0d raw outcomes for %0d writes", i, raw_acknowledged[i].size(), count));
+      end else begin
+        for (int j = 0; j < count; j++) begin
+          address = raw_address[i][j];
+          value = raw_value[i][j];
+          data = raw_read_data[i][count + j];
+          if (bridge_only) begin
+            lands = raw_acknowledged[i][j];
+            cleared = 0;
+          end else begin
+            lands = raw_request_time[i][j] > reset_time;
+            cleared = raw_acknowledge_time[i][j] < reset_time;
+            if (lands) writes_held++;
+            if (cleared) writes_cleared++;
+          end
+          if (!raw_acknowledged[i][count + j]) begin
+            fail($sformatf("instance %0d: read back of %h abandoned", i, address));
+          end else if (cleared && data !== model_read(i, address)) begin
+            fail($sformatf("instance %0d: %h reads %h after the reset, expected %h", i, address, data,
+                           model_read(i, address)));
+          end else if (data === value) begin
+            writes_landed++;
+            model_write(i, address, value);
+          end else if (lands) begin
+            fail($sformatf("instance %0d: write of %h lost, reads %h, expected %h", i, address, data, value));
+          end else if (data !== model_read(i, address)) begin
+            fail($sformatf("instance %0d: %h reads %h, neither the written %h nor the earlier %h", i, address, data,
+                           value, model_read(i, address)));
+          end else begin
+            writes_lost++;
+          end
+          band_mirror[i][address[3:0]] = model_read(i, address);
+        end
+      end
+      raw_address[i].delete();
+      raw_value[i].delete();
+      raw_acknowledged[i].delete();
+      raw_read_data[i].delete();
+      raw_request_time[i].delete();
+      raw_acknowledge_time[i].delete();
+    end
+  endtask
+
+  task automatic wait_pixels(input int instance_index, input int count);
+    while (pixels_since_restart(instance_index) < count) @(posedge clk);
+  endtask
+
+  // Move to a chosen cycle after a position issues on one instance
+  task automatic wait_job_point(input int instance_index, input int offset);
+    int issued;
+    int waited;
+    issued = model_positions(instance_index);
+    waited = 0;
+    while (model_positions(instance_index) == issued && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(offset);
+  endtask
+
+  // Wait until a transfer is open on every register port, and results are queued on every instance if asked
+  task automatic wait_reset_point(input bit need_queued);
+    int waited;
+    waited = 0;
+    while (waited < 600 && (!transfers_open() || (need_queued && !results_queued()))) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Keep part of the running frame on every head, never its next frame start, so no frame starts near a release
+  function automatic void cut_streams();
+    int keep;
+    int index;
+    for (int h = 0; h < instance_count; h++) begin
+      keep = $urandom_range(400, 0);
+      index = 0;
+      while (index < stream[h].size() && index < keep &&
+             !(stream[h][index][23] == 1'b0 && stream[h][index][22] == 1'b1)) begin
+        index++;
+      end
+      while (stream[h].size() > index) void'(stream[h].pop_back());
+    end
+  endfunction
+
+  // Compute reset in traffic, alone or with the bridge reset, then a BAND_ROWS read on every port at the release
+  task automatic reset_in_traffic(input int length, input bit with_bridge, input int bridge_length);
+    int pending;
+    int queued;
+    string counts;
+
+    // Assert the bridge reset between cfg_clk edges, where no server acts
+    if (with_bridge) begin
+      @(negedge cfg_clk);
+      #5;
+    end else begin
+      @(negedge clk);
+    end
+
+    // Count what the reset cuts
+    pending = 0;
+    queued = 0;
+    counts = "";
+    for (int i = 0; i < instance_count; i++) begin
+      if (pending_pixels(i) > 0) pending++;
+      if (expected_count(i) > 0) queued++;
+      counts = $sformatf("%s %0d/%0d", counts, pending_pixels(i), expected_count(i));
+    end
+    compute_resets++;
+    if (pending == instance_count) resets_with_pending++;
+    if (queued == instance_count) resets_with_queued++;
+    if (transfers_open()) resets_in_transfer++;
+    if (with_bridge) counts = {" with bridge reset, pending/queued results", counts};
+    else counts = {", pending/queued results", counts};
+    note($sformatf("compute reset%s, ports %b %b", counts, reg_req, reg_ack));
+
+    cut_streams();
+    reset_time = $realtime;
+    rst_n = 0;
+    if (with_bridge) begin
+      cfg_rst_n = 0;
+      reg_req = 0;
+      repeat (bridge_length) @(negedge cfg_clk);
+      #5;
+      cfg_rst_n = 1;
+      rst_n = 1;
+    end else begin
+      repeat (length) @(negedge clk);
+      rst_n = 1;
+    end
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_BAND_ROWS, 0);
+
+    // Results already on the bus must match; the rest are lost
+    wait_cycles(24);
+    for (int i = 0; i < instance_count; i++) begin
+      compare_results(i);
+      band_rows_mirror[i] = 48;
+      for (int b = 0; b < band_count; b++) band_mirror[i][b] = 0;
+    end
+    for (int s = 0; s < instance_count; s++) begin
+      if (dut_results[s].size() > 0) fail($sformatf("slot %0d: %0d results the models lost at reset", s,
+                                                    dut_results[s].size()));
+      dut_results[s].delete();
+    end
+    forget_expected();
+    mark_restart();
+  endtask
+
+  task automatic bridge_reset_in_traffic(input int length);
+    @(negedge cfg_clk);
+    #5;
+    note($sformatf("bridge reset, ports %b %b", reg_req, reg_ack));
+    cfg_rst_n = 0;
+    reg_req = 0;
+    repeat (length) @(negedge cfg_clk);
+    #5;
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic test_resets();
+    int target;
+    int empty_before;
+    int abandoned;
+    int first_phase;
+    int waited;
+    early_percent = 10;
+    late_percent = 10;
+    strong_percent = 30;
+    setup_reset_run(0);
+    mark_restart();
+
+    note("compute reset early in the frames, before the first results");
+    queue_reset_frames();
+    target = $urandom_range(120, 24);
+    wait_pixels(3, target - 8);
+    post_transfers($urandom_range(3, 2));
+    wait_pixels(3, target);
+    wait_job_point($urandom_range(3, 0), $urandom_range(7, 0));
+    wait_reset_point(0);
+    reset_in_traffic($urandom_range(7, 4), 0, 0);
+    settle_transfers(0);
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+
+    // Sweep the cycle of the job in which the reset lands. Every other frame starts with rows that score nothing.
+    first_phase = $urandom_range(7, 0);
+    for (int phase = 0; phase < phase_count; phase++) begin
+      note($sformatf("compute reset of %0d cycles, %0d cycles after a position of instance 3, in scoring",
+                     4 + phase % 4, (first_phase + phase) % 8));
+      setup_reset_run(phase % 2);
+      mark_restart();
+      queue_reset_frames();
+      target = quiet_pixels() + $urandom_range(120, 30);
+      wait_pixels(3, target - 8);
+      post_transfers($urandom_range(3, 2));
+      wait_pixels(3, target);
+      wait_job_point(3, (first_phase + phase) % 8);
+      reset_in_traffic(4 + phase % 4, 0, 0);
+      settle_transfers(0);
+    end
+
+    note("compute reset as results of every instance wait for the bus");
+    setup_reset_run(0);
+    mark_restart();
+    queue_reset_frames();
+    target = $urandom_range(400, 270);
+    wait_pixels(3, target - 8);
+    post_transfers($urandom_range(3, 2));
+    wait_pixels(3, target);
+    wait_reset_point(1);
+    wait_cycles($urandom_range(2, 0));
+    reset_in_traffic($urandom_range(6, 4), 0, 0);
+    settle_transfers(0);
+
+    note("compute reset in a flush, before the last pixels are finalized");
+    setup_reset_run(1);
+    mark_restart();
+    queue_reset_frames();
+    wait_streams();
+
+    // Give the models the flush before the block, so that they stay ahead of its results
+    for (int i = 0; i < instance_count; i++) begin
+      model_write(i, ADDRESS_CTRL, 1);
+      post(i, 1, ADDRESS_CTRL, 1, 1);
+    end
+    wait_accesses();
+    for (int i = 0; i < instance_count; i++) begin
+      if (raw_acknowledged[i].size() != 1 || raw_read_data[i][0] !== 0) begin
+        fail($sformatf("instance %0d: flush write failed", i));
+      end
+      raw_acknowledged[i].delete();
+      raw_read_data[i].delete();
+      raw_request_time[i].delete();
+      raw_acknowledge_time[i].delete();
+    end
+    empty_before = model_empty(3);
+    target = $urandom_range(240, 160);
+    while (model_empty(3) - empty_before < target - 8) @(posedge clk);
+    post_transfers($urandom_range(3, 2));
+    while (model_empty(3) - empty_before < target) @(posedge clk);
+    wait_job_point($urandom_range(3, 0), $urandom_range(7, 0));
+    wait_reset_point(0);
+    reset_in_traffic($urandom_range(7, 4), 0, 0);
+    settle_transfers(0);
+    for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_STATUS, 0);
+    wait_accesses();
+
+    note("bridge reset in register transfers while every instance decodes");
+    setup_reset_run(0);
+    mark_restart();
+    queue_reset_frames();
+    target = $urandom_range(350, 150);
+    wait_pixels(3, target);
+    post_transfers(3);
+    waited = 0;
+    while (waited < 600 && !requests_waiting()) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat ($urandom_range(2, 0)) @(negedge cfg_clk);
+    bridge_reset_in_traffic($urandom_range(6, 4));
+    settle_transfers(1);
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+    drain();
+    abandoned = 0;
+    for (int i = 0; i < instance_count; i++) abandoned += transfers_abandoned[i];
+    if (abandoned == 0) fail("the bridge reset abandoned no transfer");
+
+    note("both resets together while every instance decodes");
+    setup_reset_run(0);
+    mark_restart();
+    queue_reset_frames();
+    target = $urandom_range(400, 200);
+    wait_pixels(3, target - 8);
+    post_transfers($urandom_range(3, 2));
+    wait_pixels(3, target);
+    wait_job_point($urandom_range(3, 0), $urandom_range(7, 0));
+    wait_reset_point(0);
+    reset_in_traffic(0, 1, $urandom_range(6, 4));
+    settle_transfers(0);
+
+    note("frames decode after the resets");
+    setup_reset_run(1);
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    queue_reset_frames();
+    drain();
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+
+    note($sformatf("%0d compute resets, %0d with pixels pending and %0d with results queued on every instance",
+                   compute_resets, resets_with_pending, resets_with_queued));
+    note($sformatf("%0d compute resets with a transfer open on every port", resets_in_transfer));
+    note($sformatf("%0d raw writes landed, %0d lost, %0d transfers abandoned", writes_landed, writes_lost, abandoned));
+    note($sformatf("%0d raw writes requested after a compute reset, %0d acknowledged before it", writes_held,
+                   writes_cleared));
+    if (resets_with_pending != compute_resets) fail("a compute reset met an instance with no pixel pending");
+    if (resets_with_queued == 0) fail("no compute reset met queued results on every instance");
+    if (resets_in_transfer == 0) fail("no compute reset met a transfer on every register port");
+  endtask
+
   // Watchdog
   initial begin
     #(4ms);
@@ -1196,6 +1681,7 @@ module rosefinch_row_tb;
       "traffic": test_traffic();
       "limits": test_limits();
       "scan": test_scan();
+      "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
