@@ -854,12 +854,8 @@ module rosefinch_row_tb;
                    results_checked[2], results_checked[3]));
   endtask
 
-  // Compute reset pulse, which loses queued and pending results and restores the registers
-  task automatic pulse_reset(input int length);
-    @(negedge clk);
-    rst_n = 0;
-    repeat (length) @(negedge clk);
-    rst_n = 1;
+  // Match the results already on the bus after a compute reset; the rest are lost
+  task automatic settle_after_reset();
     wait_cycles(24);
     for (int i = 0; i < instance_count; i++) begin
       compare_results(i);
@@ -872,6 +868,15 @@ module rosefinch_row_tb;
       dut_results[s].delete();
     end
     forget_expected();
+  endtask
+
+  // Compute reset pulse, which loses queued and pending results and restores the registers
+  task automatic pulse_reset(input int length);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+    settle_after_reset();
   endtask
 
   // Both resets, as at power-up
@@ -1479,19 +1484,7 @@ module rosefinch_row_tb;
     end
     for (int i = 0; i < instance_count; i++) post(i, 0, ADDRESS_BAND_ROWS, 0);
 
-    // Results already on the bus must match; the rest are lost
-    wait_cycles(24);
-    for (int i = 0; i < instance_count; i++) begin
-      compare_results(i);
-      band_rows_mirror[i] = 48;
-      for (int b = 0; b < band_count; b++) band_mirror[i][b] = 0;
-    end
-    for (int s = 0; s < instance_count; s++) begin
-      if (dut_results[s].size() > 0) fail($sformatf("slot %0d: %0d results the models lost at reset", s,
-                                                    dut_results[s].size()));
-      dut_results[s].delete();
-    end
-    forget_expected();
+    settle_after_reset();
     mark_restart();
   endtask
 
