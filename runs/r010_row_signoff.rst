@@ -3,9 +3,14 @@ r010: whole sign-off of the row on the signed-off block
 
 The row was built again (``make row``) on the block's views of commit
 28de8af, after the block's own whole run had passed on that same GDS (r009).
-Floorplan, placement and routing gave the same DEF as in r008, since the
-abstract did not change. The clock tree stage was timed again on the new
-Liberty models, and the GDS was merged again with the new block GDS.
+In the working tree, only the floorplan, the clock tree stage and the GDS
+merge ran again, because the stamps of placement and routing left out the
+block's Liberty models. ``make signoff`` in a clean clone then built a
+slightly different row (30,649 against 30,638 um2 of row cells, +0.613
+against +0.605 ns of setup slack). Every row stage after the floorplan now
+stamps both models (commit f22b222), and the working tree's row equals the
+clean build stage by stage and in GDS. The figures below come from that
+build, with the bench of commit 4a675d9.
 
 DRC and LVS
 -----------
@@ -44,11 +49,11 @@ Timing and supplies
 -------------------
 
 ============================  ===========  ===========
-Row, commit 28de8af           Slow         Fast
+Row, commit 4a675d9           Slow         Fast
 ============================  ===========  ===========
-Setup on the block models     +0.605 ns    +3.343 ns
-Hold on the block models      +0.877 ns    +0.327 ns
-Flat setup, both levels       +0.372 ns    +3.261 ns
+Setup on the block models     +0.613 ns    +3.346 ns
+Hold on the block models      +0.890 ns    +0.331 ns
+Flat setup, both levels       +0.372 ns    +3.262 ns
 Flat hold, both levels        +0.047 ns    +0.051 ns
 ============================  ===========  ===========
 
@@ -92,21 +97,25 @@ the block bench's limit cases to every block: out-of-range registers, every
 unmapped address, all 16 bands, overrun, long rows, dropped results, and a
 frame start meeting a buffered pixel. ``scan`` runs register traffic and
 both resets with ``scan_mode`` at 1 and ``scan_en`` at 0, then leaves scan
-mode and decodes frames. The six runs take about 5 s together.
+mode and decodes frames. ``resets`` (two seeds) pulses the compute reset
+twelve times while all four blocks decode, stepping through the job cycles
+of block 3 and holding one reset until every block has results queued, and
+pulses the bridge reset while every port has a transfer open. It fails
+unless its resets find the cases that it counts. The eight runs take about
+8 s together.
 
-The whole run of commit 28de8af's layout with this bench, made with
-``--record``:
+The whole run of commit 4a675d9, made with ``--record``:
 
 .. code-block:: text
 
-   PASS  bench        10 of 10 items passed, 143 s
-   PASS  coverage     3 of 3 items passed, 142 s
-   PASS  lvs          10 of 10 items passed, 468 s
-   PASS  drc          3 of 3 items passed, 553 s
+   PASS  bench        12 of 12 items passed, 155 s
+   PASS  coverage     3 of 3 items passed, 151 s
+   PASS  lvs          10 of 10 items passed, 455 s
+   PASS  drc          3 of 3 items passed, 531 s
    PASS  mutants      2 of 2 items passed, 576 s
    PASS  levels       1 of 1 items passed, 0 s
    N/A   record       13 figures were written to runs/signoff.csv, not compared
-   figures: die_area_um2=8.8108e+06 cell_area_um2=30638 power_mw=139.67 period_ns=8.695 setup_slack_ns=0.60467 hold_slack_ns=0.32717
+   figures: die_area_um2=8.8108e+06 cell_area_um2=30649 power_mw=139.67 period_ns=8.695 setup_slack_ns=0.61332 hold_slack_ns=0.33112
    SIGNOFF PASS rosefinch_row: 29 passed; not applicable: frozen, rebuilt, goals, faults, record
 
 Mutants now give 28 of 30 (93.3%) and 19 of 20 in control (95%), with
@@ -124,8 +133,13 @@ Mutants now give 28 of 30 (93.3%) and 19 of 20 in control (95%), with
   clears. This is reasoning, not a
   proof, and both stay listed as survivors.
 * One control mutant survives: block 3's ``best_write_enable`` without its
-  reset. It would need a compute reset in the middle of lane activity,
-  which the row bench never applies (it resets only while idle).
+  reset. The ``resets`` runs catch all 19 other control mutants on their
+  own, but not this one, even with resets at each of the eight job cycles
+  of block 3 and up to 384 pixels without candidates after them. By the
+  schedule, the candidate-0 write of a pixel always comes after a stray
+  write to its best entry and before any read of it that counts, so a write
+  left over from a reset is overwritten before it can reach the result bus.
+  This is reasoning, not a proof.
 * The row bench builds a head move with a buffered pixel of the old head,
   but the pixel timing never leaves the old head's pixel in the buffer when
   the new head's frame starts, so the discard of that pixel is not seen at

@@ -105,11 +105,11 @@ uses that RTL.
      - 0
      - 482,692 cells
    * - `r010 <r010_row_signoff.rst>`_
-     - 28de8af
-     - whole sign-off of the row on the signed-off block
-     - +0.605 (models), +0.372 (flat)
+     - 4a675d9
+     - whole sign-off of the row on the signed-off block, SIGNOFF PASS
+     - +0.613 (models), +0.372 (flat)
      - 0.00
-     - +0.327 (models), +0.047 (flat)
+     - +0.331 (models), +0.047 (flat)
      - 0
      - 0
-     - 30,638 row cells
+     - 30,649 row cells

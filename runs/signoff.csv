@@ -14,16 +14,16 @@ rosefinch,setup_slack_ns,1.05793
 rosefinch,synth_cells,20242
 rosefinch,timed_endpoints,24690
 rosefinch,wire_length_um,1.58753e+06
-rosefinch_row,cell_area_um2,30638
+rosefinch_row,cell_area_um2,30648.8
 rosefinch_row,core_area_um2,8.77966e+06
 rosefinch_row,die_area_um2,8.81078e+06
 rosefinch_row,excepted_endpoints,64
 rosefinch_row,exceptions,6
-rosefinch_row,hold_slack_ns,0.327174
+rosefinch_row,hold_slack_ns,0.331123
 rosefinch_row,max_delays_ns,25
 rosefinch_row,period_ns,8.695
-rosefinch_row,power_mw,139.672
-rosefinch_row,setup_slack_ns,0.604675
+rosefinch_row,power_mw,139.673
+rosefinch_row,setup_slack_ns,0.613315
 rosefinch_row,synth_cells,0
 rosefinch_row,timed_endpoints,2000
-rosefinch_row,wire_length_um,66783.5
+rosefinch_row,wire_length_um,67031
