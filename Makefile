@@ -41,9 +41,9 @@ LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORT
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEFS='$(MACRO_LEFS)' LIB_FILES='$(LIB_FILES)' \
   FAST_LIB_FILES='$(FAST_LIB_FILES)' TYP_LIB_FILES='$(TYP_LIB_FILES)' RCX_RULES=$(RCX_RULES) SCAN_STITCH=$(SCAN_STITCH)
 
-FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/floorplan.tcl flow/macros.tcl \
+FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
 
 .PHONY: all synth floorplan place cts route eco final views picture row-synth sweep clean-design FORCE
 .DELETE_ON_ERROR:
@@ -102,7 +102,7 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sum
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 
 # Clock tree and timing repair
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/cts.tcl flow/clock_trunk.tcl flow/reports.tcl flow/checks.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/4_cts.sum: $(BUILD_DIR)/3_place.odb $(CTS_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
@@ -112,7 +112,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sum
 	@cat $(REPORTS_DIR)/4_cts_timing.txt
 
 # Routing
-ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/route.tcl flow/reports.tcl flow/checks.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/5_route.sum: $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
@@ -122,7 +122,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sum
 	@cat $(REPORTS_DIR)/5_global_repaired_timing.txt
 
 # Clock ECO on the routed block
-ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/eco.tcl flow/reports.tcl flow/checks.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/eco.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/5_eco.sum: $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
@@ -133,7 +133,7 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.sum
 	@cat $(REPORTS_DIR)/5_eco_timing.txt
 
 # Fill, final timing and the merged GDS
-FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
+FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_eco.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))

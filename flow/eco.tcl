@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-load_clocked 5_route.odb
+load_stage 5_route.odb $::env(SDC_FILE) 1
 
 # Time the extracted routes
 extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-load_clocked 5_eco.odb
+load_stage 5_eco.odb $::env(SDC_FILE) 1
 
 # Fill the rows
 filler_placement $fill_cells

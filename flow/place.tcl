@@ -4,11 +4,7 @@ set from_database 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-read_db $results/2_floorplan.odb
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+load_stage 2_floorplan.odb $::env(SDC_FILE)
 
 check_constraints
 

@@ -1,7 +1,8 @@
 # Timing reports
 
-# Write slack, clock and area figures of a stage at every loaded corner
-proc report_stage {stage} {
+# Write slack, clock and area figures of a stage at every loaded corner.
+# The row has no registers of its own, so it leaves out the clock lines.
+proc report_stage {stage {clock_lines 1}} {
   global reports block dbu
   set summary [open $reports/${stage}_timing.txt w]
   foreach scene [sta::scenes] {
@@ -12,14 +13,16 @@ proc report_stage {stage} {
       puts $summary [format "%-6s %-5s worst %7.3f ns, total %9.3f ns" $corner $label $worst $total]
     }
   }
-  foreach scene [sta::scenes] {
-    set corner [$scene name]
-    foreach clock {clk cfg_clk} {
-      lassign [arrival_spread [all_registers -clock $clock -clock_pins] $corner] earliest latest
-      puts $summary [format "%-6s %-7s insertion %.3f to %.3f ns, skew %.3f ns" $corner $clock $earliest $latest [expr {$latest - $earliest}]]
+  if {$clock_lines} {
+    foreach scene [sta::scenes] {
+      set corner [$scene name]
+      foreach clock {clk cfg_clk} {
+        lassign [arrival_spread [all_registers -clock $clock -clock_pins] $corner] earliest latest
+        puts $summary [format "%-6s %-7s insertion %.3f to %.3f ns, skew %.3f ns" $corner $clock $earliest $latest [expr {$latest - $earliest}]]
+      }
+      lassign [arrival_spread [port_registers] $corner] earliest latest
+      puts $summary [format "%-6s port registers %.3f to %.3f ns, spread %.3f ns" $corner $earliest $latest [expr {$latest - $earliest}]]
     }
-    lassign [arrival_spread [port_registers] $corner] earliest latest
-    puts $summary [format "%-6s port registers %.3f to %.3f ns, spread %.3f ns" $corner $earliest $latest [expr {$latest - $earliest}]]
   }
   set area 0.0
   set cells 0

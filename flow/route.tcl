@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-load_clocked 4_cts.odb
+load_stage 4_cts.odb $::env(SDC_FILE) 1
 
 # Route globally, and stop on overflow
 set_route_layers

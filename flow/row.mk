@@ -17,12 +17,12 @@ ROW_ENV = ROW_RESULTS_DIR=$(ROW_DIR) ROW_REPORTS_DIR=$(ROW_REPORTS_DIR) ROW_NETL
   ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB) \
   ROW_BLOCK_FAST_LIB=$(BLOCK_FAST_LIB)
 
-ROW_COMMON := flow/row/settings.tcl flow/row/load.tcl flow/row/checks.tcl
+ROW_COMMON := flow/row/settings.tcl flow/row/load.tcl flow/row/checks.tcl flow/stage.tcl flow/checks.tcl
 ROW_FLOOR_SCRIPTS := $(ROW_COMMON) flow/row/floorplan.tcl flow/row/pdn.tcl
 ROW_PLACE_SCRIPTS := $(ROW_COMMON) flow/row/place.tcl flow/row/cells.tcl
-ROW_CTS_SCRIPTS := $(ROW_COMMON) flow/row/cts.tcl flow/row/cells.tcl flow/row/reports.tcl
-ROW_ROUTE_SCRIPTS := $(ROW_COMMON) flow/row/route.tcl flow/row/reports.tcl
-ROW_FINAL_SCRIPTS := $(ROW_COMMON) flow/row/final.tcl flow/row/reports.tcl
+ROW_CTS_SCRIPTS := $(ROW_COMMON) flow/row/cts.tcl flow/row/cells.tcl flow/reports.tcl
+ROW_ROUTE_SCRIPTS := $(ROW_COMMON) flow/row/route.tcl flow/reports.tcl
+ROW_FINAL_SCRIPTS := $(ROW_COMMON) flow/row/final.tcl flow/reports.tcl
 
 .PHONY: row-floorplan row-place row-cts row-route row-final row-gds row-picture row row-flat-timing row-flat-timing-self-test
 

@@ -1,5 +1,7 @@
 # Row checks
 
+source [file join [file dirname [info script]] .. checks.tcl]
+
 # Fail on a block outside the die, off the grid, overlapping another, or
 # whose bus pins miss the next block's
 proc check_blocks {} {
@@ -55,42 +57,4 @@ proc check_blocks {} {
     error "check: $faults block faults"
   }
   puts "check: [llength $block_instances] blocks abutted"
-}
-
-# Fail on a supply pin that no supply net reaches, or a broken grid
-proc check_supplies {} {
-  global block reports
-  set faults 0
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-        continue
-      }
-      if {[$iterm getNet] eq "NULL"} {
-        puts "check: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
-        incr faults
-      }
-    }
-  }
-  if {$faults} {
-    error "check: $faults supply pins unconnected"
-  }
-  foreach net {VDD VSS} {
-    check_power_grid -net $net -floorplanning -error_file $reports/grid_$net.rpt
-  }
-  puts "check: every supply pin connected"
-}
-
-# Fail on an unconstrained endpoint or another gap in the constraints
-proc check_constraints {} {
-  global reports
-  check_setup -verbose > $reports/check_setup.rpt
-  set report [open $reports/check_setup.rpt]
-  set text [string trim [read $report]]
-  close $report
-  if {$text ne ""} {
-    puts $text
-    error "check: the constraints leave gaps"
-  }
-  puts "check: constraints complete"
 }

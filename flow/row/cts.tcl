@@ -5,13 +5,9 @@ set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] cells.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
 
-read_db $results/3_place.odb
-read_sdc $::env(ROW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+load_stage 3_place.odb $::env(ROW_SDC_FILE)
 set core [$block getCoreArea]
 
 # Build each clock's tree from its south pin: a root buffer at the pin and
@@ -69,7 +65,7 @@ foreach net $tree_nets {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_stage 4_cts_built
+report_stage 4_cts_built 0
 
 # Repair limits, setup and hold at both corners, on the block models
 repair_design
@@ -134,7 +130,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage 4_cts
+report_stage 4_cts 0
 
 check_blocks
 check_constraints

@@ -4,14 +4,9 @@ set from_database 1
 set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
 
-read_db $results/5_route.odb
-read_sdc $::env(ROW_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+load_stage 5_route.odb $::env(ROW_SDC_FILE) 1
 
 # Fill the margins' rows
 filler_placement $fill_cells
@@ -31,4 +26,4 @@ write_sdc $results/6_final.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
-report_stage 6_final
+report_stage 6_final 0

@@ -1,6 +1,7 @@
 # Read the kit and the block
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. stage.tcl]
 
 if {![info exists from_database]} {
   read_lef $::env(TECH_LEF)

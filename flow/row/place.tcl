@@ -5,11 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] cells.tcl]
 
-read_db $results/2_floorplan.odb
-read_sdc $::env(ROW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+load_stage 2_floorplan.odb $::env(ROW_SDC_FILE)
 
 proc plain_name {name} {
   return [string map {[ _ ] {}} $name]

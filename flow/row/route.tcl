@@ -4,27 +4,19 @@ set from_database 1
 set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
 
-read_db $results/4_cts.odb
-read_sdc $::env(ROW_SDC_FILE)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set block [ord::get_db_block]
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+load_stage 4_cts.odb $::env(ROW_SDC_FILE) 1
 
 # Route globally, and stop on overflow
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_layers
 global_route \
   -guide_file $results/5_route.guide \
   -congestion_report_file $reports/5_global_congestion.rpt \
   -verbose
 
 estimate_parasitics -global_routing
-report_stage 5_global
+report_stage 5_global 0
 
 # Repair what the routes changed
 global_route -start_incremental
@@ -85,7 +77,7 @@ set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 estimate_parasitics -global_routing
-report_stage 5_route
+report_stage 5_route 0
 
 check_blocks
 check_constraints
