@@ -56,7 +56,9 @@
       "tb/rosefinch_model.sv",
       "tb/rosefinch_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "plusargs": [
       "+test=workload",

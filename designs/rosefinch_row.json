@@ -57,7 +57,9 @@
       "tb/rosefinch_model.sv",
       "tb/rosefinch_row_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "plusargs": [
       "+test=row",

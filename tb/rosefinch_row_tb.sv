@@ -4,59 +4,13 @@ module rosefinch_row_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int WINDOW_W = 6;
-  localparam int IDLE = 1 << 23;
-  localparam bit [7:0] ADDRESS_ID = 8'h00;
-  localparam bit [7:0] ADDRESS_CTRL = 8'h01;
-  localparam bit [7:0] ADDRESS_SELECT = 8'h02;
-  localparam bit [7:0] ADDRESS_BAND_ROWS = 8'h03;
-  localparam bit [7:0] ADDRESS_STATUS = 8'h04;
-  localparam bit [7:0] ADDRESS_BAND = 8'h10;
-  localparam int CARRIER[8] = '{181, 128, 0, -128, -181, -128, 0, 128};
+  localparam int INSTANCES = 4;
+  localparam realtime CFG_CLOCK_START = 11.9;
+  localparam bit UNEVEN_FRAMES = 1;
 
-  // Clocks
-  realtime clk_period = 8.695;
-  realtime cfg_period = 40.0;
-  logic clk = 0;
-  logic cfg_clk = 0;
-
-  // Split the period into whole picoseconds so that it stays exact
-  initial begin
-    real period;
-    realtime high;
-    if ($value$plusargs("period_ns=%f", period)) clk_period = period;
-    high = $floor(clk_period * 500.0) / 1000.0;
-    forever begin
-      #(clk_period - high) clk = 1;
-      #(high) clk = 0;
-    end
-  end
-
-  initial begin
-    #11.9;
-    forever begin
-      #(cfg_period / 2) cfg_clk = ~cfg_clk;
-    end
-  end
+  `include "rosefinch_tb_common.svh"
 
   // Row under test
-  logic         rst_n = 0;
-  logic         cfg_rst_n = 0;
-  logic [91:0]  pix_in = 0;
-  logic [31:0]  res_in = 0;
-  logic [3:0]   reg_req = 0;
-  logic [3:0]   reg_we = 0;
-  logic [31:0]  reg_addr = 0;
-  logic [127:0] reg_wdata = 0;
-  logic         scan_en = 0;
-  logic         scan_mode = 0;
-  logic [31:0]  scan_in = 0;
-  wire  [91:0]  pix_out;
-  wire  [31:0]  res_out;
-  wire  [3:0]   reg_ack;
-  wire  [127:0] reg_rdata;
-  wire  [31:0]  scan_out;
-
   rosefinch_row dut (
     .clk       (clk),
     .cfg_clk   (cfg_clk),
@@ -102,20 +56,12 @@ module rosefinch_row_tb;
 
   // Bench state
   string       test_name = "row";
-  int unsigned seed = 1;
-  int          errors = 0;
-  longint      cycle = 0;
-  bit          check_buses = 0;
   int          results_checked[4];
   int          results_skipped[4];
   bit          allow_skips[4];
   logic [31:0] dut_results[4][$];
-  logic [23:0] stream[4][$];
-  int          frame_starts_sent[4];
   int          foreign_percent = 10;
   bit [1:0]    slot_of_instance[4] = '{2'd3, 2'd2, 2'd0, 2'd1};
-  bit [31:0]   band_mirror[4][16];
-  int          band_rows_mirror[4] = '{48, 48, 48, 48};
 
   // Result bus load: bursts of valid words in each slot, or a slot held full
   int          burst_percent = 0;
@@ -125,50 +71,15 @@ module rosefinch_row_tb;
   bit          hold_slot[4];
   bit          garbage = 0;
 
-  function automatic void note(input string message);
-    $display("[cycle %0d] %s", cycle, message);
-  endfunction
-
-  // Seed each stimulus process from +seed
-  function automatic void seed_process(input int unsigned stream_number);
-    int unsigned value;
-    process current;
-    value = 1;
-    void'($value$plusargs("seed=%d", value));
-    current = process::self();
-    current.srandom(value * 8 + stream_number);
-
-    // Also advance the generator, for simulators that share one generator between processes
-    repeat (value * 13 + stream_number) void'($urandom);
-  endfunction
-
-  function automatic void fail(input string message);
-    errors++;
-    $error("%s", message);
-  endfunction
-
   // Sources
   initial begin
-    logic [23:0] entry;
-    logic [22:0] field;
     logic [31:0] word;
     bit [1:0] slot;
     bit blocked;
     seed_process(1);
     forever begin
       @(negedge clk);
-      for (int h = 0; h < instance_count; h++) begin
-        entry = IDLE;
-        if (stream[h].size() > 0) entry = stream[h].pop_front();
-        if (entry[23]) begin
-          field = 23'($urandom);
-          field[20] = 0;
-        end else begin
-          field = entry[22:0];
-          if (entry[22]) frame_starts_sent[h]++;
-        end
-        pix_in[23 * h +: 23] = field;
-      end
+      for (int h = 0; h < instance_count; h++) pix_in[23 * h +: 23] = next_field(h);
 
       // Pick the next word of the result bus
       word = 0;
@@ -205,18 +116,7 @@ module rosefinch_row_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (check_buses) begin
-      if (pix_out !== pix_history[11]) begin
-        fail($sformatf("cycle %0d: pix_out %h, expected %h", cycle, pix_out, pix_history[11]));
-      end
-      if (res_out !== res_history[11]) begin
-        if (res_history[11][29] === 1'b0 && res_out[31:30] === res_history[11][31:30] && res_out[29] === 1'b1) begin
-          dut_results[res_out[31:30]].push_back(res_out);
-        end else begin
-          fail($sformatf("cycle %0d: res_out %h, expected %h", cycle, res_out, res_history[11]));
-        end
-      end
-    end
+    if (check_buses && bus_result(pix_history[11], res_history[11])) dut_results[res_out[31:30]].push_back(res_out);
     for (int k = 11; k > 0; k--) begin
       pix_history[k] <= pix_history[k - 1];
       res_history[k] <= res_history[k - 1];
@@ -429,10 +329,7 @@ module rosefinch_row_tb;
 
       // Keep the request low while the bridge reset is asserted
       while (cfg_rst_n !== 1'b1) @(negedge cfg_clk);
-      reg_we[instance_index] = write;
-      reg_addr[8 * instance_index +: 8] = address;
-      reg_wdata[32 * instance_index +: 32] = data;
-      reg_req[instance_index] = 1;
+      drive_request(instance_index, write, address, data);
       request_time = $realtime;
       requests[instance_index]++;
       waited = 0;
@@ -458,18 +355,7 @@ module rosefinch_row_tb;
       if (waited >= 400) fail($sformatf("instance %0d: no acknowledge for address %h", instance_index, address));
       read_data = reg_rdata[32 * instance_index +: 32];
       acknowledge_time = $realtime;
-      @(negedge cfg_clk);
-      reg_req[instance_index] = 0;
-      reg_we[instance_index] = 1'($urandom);
-      reg_addr[8 * instance_index +: 8] = 8'($urandom);
-      reg_wdata[32 * instance_index +: 32] = $urandom;
-      waited = 0;
-      do begin
-        @(posedge cfg_clk);
-        waited++;
-      end while (reg_ack[instance_index] !== 1'b0 && waited < 400);
-      if (waited >= 400) fail($sformatf("instance %0d: acknowledge stays high for address %h", instance_index,
-                                        address));
+      end_request(instance_index, $sformatf("instance %0d: ", instance_index), address);
       call_result[instance_index] = read_data;
       if (raw) begin
         raw_acknowledged[instance_index].push_back(1);
@@ -635,187 +521,20 @@ module rosefinch_row_tb;
     end
   endtask
 
-  // Richer frames: pixels early and late, strong and inverted speckle, flat stripes
-  int early_percent = 0;
-  int late_percent = 0;
-  int strong_percent = 0;
-  int gap_after[int];
-
-  function automatic int clamp_pixel(input int value);
-    if (value < 0) return 0;
-    if (value > 1023) return 1023;
-    return value;
-  endfunction
-
-  function automatic void row_offsets(input int instance_index, input int row, output int offset[8]);
-    int rows_per_band;
-    int band_index;
-    int accumulator;
-    rows_per_band = band_rows_mirror[instance_index] == 0 ? 1 : band_rows_mirror[instance_index];
-    band_index = row / rows_per_band;
-    if (band_index > 15) band_index = 15;
-    accumulator = int'(band_mirror[instance_index][band_index][15:0]) + 128;
-    for (int k = 0; k < 8; k++) begin
-      if (k > 0) accumulator += int'(band_mirror[instance_index][band_index][31:16]);
-      offset[k] = accumulator >> 8;
-    end
-  endfunction
-
-  // Camera 2 at column x shows camera 1 at column x - disparity, so that the disparity of a candidate wins
-  function automatic void build_frame(input int head, input int instance_index, input int width, input int rows,
-                                     input int gap, input int blank, input int flat_stripes);
-    int speckle[];
-    int order_of_segment[];
-    int kind_of_segment[];
-    int stripe_start[4];
-    int stripe_end[4];
-    int offset[8];
-    int disparity;
-    int amplitude;
-    int shift;
-    int value1;
-    int value2;
-    int source;
-    int scale;
-    int carrier;
-    int pause;
-    int index;
-    int arrival;
-    int issue;
-    bit [22:0] field;
-    speckle = new[width + 1024];
-    order_of_segment = new[width / 32 + 1];
-    kind_of_segment = new[width / 32 + 1];
-    foreach (order_of_segment[s]) begin
-      order_of_segment[s] = $urandom_range(7, 0);
-      kind_of_segment[s] = 0;
-      if (int'($urandom_range(99, 0)) < strong_percent) kind_of_segment[s] = $urandom_range(2, 1);
-    end
-    amplitude = $urandom_range(24, 0);
-
-    // Choose stripes: both flat, camera 1 flat, camera 2 flat, full contrast
-    for (int s = 0; s < instance_count; s++) begin
-      stripe_start[s] = -1;
-      stripe_end[s] = -1;
-      if (s < flat_stripes && width >= 48) begin
-        stripe_start[s] = $urandom_range(width - 24, 0);
-        stripe_end[s] = stripe_start[s] + $urandom_range(40, 14);
-      end
-    end
-
-    arrival = 0;
-    issue = 0;
-    for (int y = 0; y < rows; y++) begin
-      row_offsets(instance_index, y, offset);
-      foreach (speckle[i]) speckle[i] = $urandom_range(96, 0) - 48;
-      shift = $urandom_range(7, 0);
-      for (int x = 0; x < width; x++) begin
-        disparity = offset[order_of_segment[x / 32]];
-        if (disparity > 253 || disparity > x + 512) disparity = 0;
-        carrier = amplitude * CARRIER[(x + shift) % 8] / 181;
-        scale = kind_of_segment[x / 32] == 0 ? 1 : 8;
-        value1 = 512 + carrier + scale * speckle[x + 512];
-        source = x - disparity;
-        scale = source >= 0 && kind_of_segment[source / 32] != 0 ? 8 : 1;
-        value2 = 512 + carrier + scale * speckle[x + 512 - disparity] + $urandom_range(4, 0) - 2;
-        if (kind_of_segment[x / 32] == 2) value2 = 1024 - value2;
-        if (x >= stripe_start[0] && x < stripe_end[0]) begin
-          value1 = 300;
-          value2 = 300;
-        end
-        if (x >= stripe_start[1] && x < stripe_end[1]) value1 = 700;
-        if (x >= stripe_start[2] && x < stripe_end[2]) value2 = 20;
-        if (x >= stripe_start[3] && x < stripe_end[3]) begin
-          value1 = $urandom_range(1, 0) * 1023;
-          value2 = $urandom_range(1, 0) * 1023;
-        end
-        field = 0;
-        field[9:0] = 10'(clamp_pixel(value1));
-        field[19:10] = 10'(clamp_pixel(value2));
-        field[20] = 1;
-        field[21] = x == 0;
-        field[22] = x == 0 && y == 0;
-        stream[head].push_back({1'b0, field});
-
-        // Track the latest issue. A frame start may wait behind a buffered pixel or a flush.
-        if (x == 0 && y == 0) issue = arrival + 8;
-        else if (issue + 8 > arrival) issue = issue + 8;
-        else issue = arrival;
-
-        // Pause before the next pixel, never early into a full buffer unless gap_after asks for it
-        index = y * width + x;
-        if (gap_after.exists(index)) begin
-          pause = gap_after[index];
-        end else begin
-          pause = gap;
-          if (x == width - 1) pause += blank;
-          if (int'($urandom_range(99, 0)) < early_percent) pause = 8 - $urandom_range(4, 1);
-          else if (int'($urandom_range(99, 0)) < late_percent) pause += $urandom_range(7, 1);
-          if (arrival + pause < issue) pause = issue - arrival;
-          if (pause < 1) pause = 1;
-        end
-        repeat (pause - 1) stream[head].push_back(IDLE);
-        arrival += pause;
-      end
-    end
-  endfunction
-
   // Build frames in one process, so that the builder is elaborated once
-  int frame_request[$];
-  int frames_requested = 0;
-  int frames_built = 0;
-
   initial begin : frame_builder
-    int head;
-    int instance_index;
-    int width;
-    int rows;
-    int gap;
-    int blank;
-    int flat_stripes;
     seed_process(3);
     forever begin
       while (frame_request.size() < 7) @(negedge clk);
-      head = frame_request.pop_front();
-      instance_index = frame_request.pop_front();
-      width = frame_request.pop_front();
-      rows = frame_request.pop_front();
-      gap = frame_request.pop_front();
-      blank = frame_request.pop_front();
-      flat_stripes = frame_request.pop_front();
-      build_frame(head, instance_index, width, rows, gap, blank, flat_stripes);
-      frames_built++;
+      build_requested_frame();
     end
   end
 
   task automatic queue_built_frame(input int head, input int instance_index, input int width, input int rows,
                                    input int gap, input int blank, input int flat_stripes);
     int ticket;
-    frame_request.push_back(head);
-    frame_request.push_back(instance_index);
-    frame_request.push_back(width);
-    frame_request.push_back(rows);
-    frame_request.push_back(gap);
-    frame_request.push_back(blank);
-    frame_request.push_back(flat_stripes);
-    frames_requested++;
-    ticket = frames_requested;
+    ticket = request_frame(head, instance_index, width, rows, gap, blank, flat_stripes);
     while (frames_built < ticket) @(posedge clk);
-  endtask
-
-  function automatic void queue_idle(input int head, input int count);
-    repeat (count) stream[head].push_back(IDLE);
-  endfunction
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_streams();
-    while (stream[0].size() > 0 || stream[1].size() > 0 || stream[2].size() > 0 || stream[3].size() > 0) begin
-      @(posedge clk);
-    end
-    repeat (20) @(posedge clk);
   endtask
 
   // Flush every instance, then wait until every pending result has left
@@ -872,10 +591,7 @@ module rosefinch_row_tb;
 
   // Compute reset pulse, which loses queued and pending results and restores the registers
   task automatic pulse_reset(input int length);
-    @(negedge clk);
-    rst_n = 0;
-    repeat (length) @(negedge clk);
-    rst_n = 1;
+    pulse_compute_reset(length);
     settle_after_reset();
   endtask
 
@@ -1641,33 +1357,13 @@ module rosefinch_row_tb;
     if (resets_in_transfer == 0) fail("no compute reset met a transfer on every register port");
   endtask
 
-  // Watchdog
-  initial begin
-    #(4ms);
-    fail("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
-  end
-
   initial begin
     int requests_total;
     int rises_total;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    seed_process(0);
-    $display("row test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    open_run("row test", test_name);
 
-    // Power up with both resets; the design's assertions wait until the
-    // reset has acted, because from a random start they watch enables that
-    // only the reset defines
-    $assertoff;
-    repeat (12) @(negedge clk);
-    $asserton;
-    check_buses = 1;
-    repeat (6) @(negedge cfg_clk);
-    rst_n = 1;
-    cfg_rst_n = 1;
-    repeat (20) @(posedge clk);
+    // Power up with both resets
+    release_resets();
 
     case (test_name)
       "row": test_row();
@@ -1692,9 +1388,7 @@ module rosefinch_row_tb;
     $display("row test %s: %0d %0d %0d %0d results, %0d matched in all, %0d accesses, %0d errors", test_name,
              results_checked[0], results_checked[1], results_checked[2], results_checked[3], model_matched(),
              requests_total, errors);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    finish_bench();
   end
 
 endmodule

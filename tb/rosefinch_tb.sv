@@ -4,59 +4,13 @@ module rosefinch_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int WINDOW_W = 6;
-  localparam int IDLE = 1 << 23;
-  localparam bit [7:0] ADDRESS_ID = 8'h00;
-  localparam bit [7:0] ADDRESS_CTRL = 8'h01;
-  localparam bit [7:0] ADDRESS_SELECT = 8'h02;
-  localparam bit [7:0] ADDRESS_BAND_ROWS = 8'h03;
-  localparam bit [7:0] ADDRESS_STATUS = 8'h04;
-  localparam bit [7:0] ADDRESS_BAND = 8'h10;
-  localparam int CARRIER[8] = '{181, 128, 0, -128, -181, -128, 0, 128};
+  localparam int INSTANCES = 1;
+  localparam realtime CFG_CLOCK_START = 7.3;
+  localparam bit UNEVEN_FRAMES = 0;
 
-  // Clocks
-  realtime clk_period = 8.695;
-  realtime cfg_period = 40.0;
-  logic clk = 0;
-  logic cfg_clk = 0;
-
-  // Split the period into whole picoseconds so that it stays exact
-  initial begin
-    real period;
-    realtime high;
-    if ($value$plusargs("period_ns=%f", period)) clk_period = period;
-    high = $floor(clk_period * 500.0) / 1000.0;
-    forever begin
-      #(clk_period - high) clk = 1;
-      #(high) clk = 0;
-    end
-  end
-
-  initial begin
-    #7.3;
-    forever begin
-      #(cfg_period / 2) cfg_clk = ~cfg_clk;
-    end
-  end
+  `include "rosefinch_tb_common.svh"
 
   // Device under test and model
-  logic        rst_n = 0;
-  logic        cfg_rst_n = 0;
-  logic [91:0] pix_in = 0;
-  logic [31:0] res_in = 0;
-  logic        reg_req = 0;
-  logic        reg_we = 0;
-  logic [7:0]  reg_addr = 0;
-  logic [31:0] reg_wdata = 0;
-  logic        scan_en = 0;
-  logic        scan_mode = 0;
-  logic [7:0]  scan_in = 0;
-  wire  [91:0] pix_out;
-  wire  [31:0] res_out;
-  wire         reg_ack;
-  wire  [31:0] reg_rdata;
-  wire  [7:0]  scan_out;
-
   rosefinch dut (
     .clk       (clk),
     .cfg_clk   (cfg_clk),
@@ -86,71 +40,23 @@ module rosefinch_tb;
 
   // Bench state
   string       test_name = "workload";
-  int unsigned seed = 1;
-  int          errors = 0;
-  longint      cycle = 0;
-  bit          check_buses = 0;
   int          results_checked = 0;
   int          results_skipped = 0;
   bit          allow_skips = 0;
   logic [31:0] dut_results[$];
-  logic [23:0] stream[4][$];
-  int          frame_starts_sent[4];
   int          foreign_percent = 5;
   bit          block_slot = 0;
   bit [1:0]    own_slot = 0;
-  bit [31:0]   band_mirror[16];
-  int          band_rows_mirror = 48;
-  int          gap_after[int];
   int          ack_rises = 0;
   int          requests = 0;
 
-  function automatic void note(input string message);
-    $display("[cycle %0d] %s", cycle, message);
-  endfunction
-
-  // Seed each stimulus process from +seed
-  function automatic void seed_process(input int unsigned stream_number);
-    int unsigned value;
-    process current;
-    value = 1;
-    void'($value$plusargs("seed=%d", value));
-    current = process::self();
-    current.srandom(value * 8 + stream_number);
-
-    // Also advance the generator, for simulators that share one generator between processes
-    repeat (value * 13 + stream_number) void'($urandom);
-  endfunction
-
-  function automatic void fail(input string message);
-    errors++;
-    $error("%s", message);
-  endfunction
-
   // Pixel and result sources
-  function automatic logic [22:0] idle_field();
-    logic [22:0] field;
-    field = 23'($urandom);
-    field[20] = 0;
-    return field;
-  endfunction
-
   initial begin
-    logic [23:0] entry;
     logic [31:0] word;
     seed_process(1);
     forever begin
       @(negedge clk);
-      for (int h = 0; h < 4; h++) begin
-        entry = IDLE;
-        if (stream[h].size() > 0) entry = stream[h].pop_front();
-        if (entry[23]) begin
-          pix_in[23 * h +: 23] = idle_field();
-        end else begin
-          pix_in[23 * h +: 23] = entry[22:0];
-          if (entry[22]) frame_starts_sent[h]++;
-        end
-      end
+      for (int h = 0; h < 4; h++) pix_in[23 * h +: 23] = next_field(h);
       word = 0;
       word[31:30] = res_in[31:30] + 2'd1;
       if (block_slot && word[31:30] == own_slot) begin
@@ -172,19 +78,7 @@ module rosefinch_tb;
 
   always @(posedge clk) begin
     cycle++;
-    if (check_buses) begin
-      if (pix_out !== pix_history[2]) begin
-        fail($sformatf("cycle %0d: pix_out %h, expected %h", cycle, pix_out, pix_history[2]));
-      end
-      if (res_out !== res_history[2]) begin
-        if (res_history[2][29] === 1'b0 && res_out[31:30] === res_history[2][31:30] &&
-            res_out[29] === 1'b1) begin
-          dut_results.push_back(res_out);
-        end else begin
-          fail($sformatf("cycle %0d: res_out %h, expected %h", cycle, res_out, res_history[2]));
-        end
-      end
-    end
+    if (check_buses && bus_result(pix_history[2], res_history[2])) dut_results.push_back(res_out);
     pix_history[2] <= pix_history[1];
     pix_history[1] <= pix_history[0];
     pix_history[0] <= pix_in;
@@ -248,10 +142,7 @@ module rosefinch_tb;
       data = call_data.pop_front();
       raw = call_raw.pop_front();
       @(negedge cfg_clk);
-      reg_we = write;
-      reg_addr = address;
-      reg_wdata = data;
-      reg_req = 1;
+      drive_request(0, write, address, data);
       requests++;
       waited = 0;
       do begin
@@ -260,17 +151,7 @@ module rosefinch_tb;
       end while (reg_ack !== 1'b1 && waited < 400);
       if (waited >= 400) fail($sformatf("no acknowledge for address %h", address));
       call_result = reg_rdata;
-      @(negedge cfg_clk);
-      reg_req = 0;
-      reg_we = 1'($urandom);
-      reg_addr = 8'($urandom);
-      reg_wdata = $urandom;
-      waited = 0;
-      do begin
-        @(posedge cfg_clk);
-        waited++;
-      end while (reg_ack !== 1'b0 && waited < 400);
-      if (waited >= 400) fail($sformatf("acknowledge stays high for address %h", address));
+      end_request(0, "", address);
       if (write && !raw) begin
         if (call_result !== 0) fail($sformatf("write of %h returned read data %h", address, call_result));
         model.write_register(address, data);
@@ -300,8 +181,8 @@ module rosefinch_tb;
   task automatic write_register(input bit [7:0] address, input bit [31:0] data);
     bit [31:0] ignored;
     register_access(1, address, data, ignored);
-    if (address >= ADDRESS_BAND && address < ADDRESS_BAND + 16) band_mirror[address[3:0]] = data;
-    if (address == ADDRESS_BAND_ROWS) band_rows_mirror = int'(data[9:0]);
+    if (address >= ADDRESS_BAND && address < ADDRESS_BAND + 16) band_mirror[0][address[3:0]] = data;
+    if (address == ADDRESS_BAND_ROWS) band_rows_mirror[0] = int'(data[9:0]);
   endtask
 
   task automatic check_register(input bit [7:0] address);
@@ -374,117 +255,15 @@ module rosefinch_tb;
     end
   end
 
-  // Cycle helpers
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_streams();
-    while (stream[0].size() > 0 || stream[1].size() > 0 || stream[2].size() > 0 || stream[3].size() > 0) begin
-      @(posedge clk);
-    end
-    wait_cycles(20);
-  endtask
-
   // Compute reset pulse; queued results are lost
   task automatic pulse_reset(input int length);
-    @(negedge clk);
-    rst_n = 0;
-    repeat (length) @(negedge clk);
-    rst_n = 1;
+    pulse_compute_reset(length);
     wait_cycles(8);
     compare_results();
     if (dut_results.size() > 0) fail($sformatf("%0d results the model lost at reset", dut_results.size()));
     dut_results.delete();
     model.forget_expected();
   endtask
-
-  // Stimulus: carrier plus speckle, camera 2 shifted by one candidate's offset
-  function automatic int clamp_pixel(input int value);
-    if (value < 0) return 0;
-    if (value > 1023) return 1023;
-    return value;
-  endfunction
-
-  function automatic void row_offsets(input int row, output int offset[8]);
-    int rows_per_band;
-    int band_index;
-    int accumulator;
-    rows_per_band = band_rows_mirror == 0 ? 1 : band_rows_mirror;
-    band_index = row / rows_per_band;
-    if (band_index > 15) band_index = 15;
-    accumulator = int'(band_mirror[band_index][15:0]) + 128;
-    for (int k = 0; k < 8; k++) begin
-      if (k > 0) accumulator += int'(band_mirror[band_index][31:16]);
-      offset[k] = accumulator >> 8;
-    end
-  endfunction
-
-  function automatic void build_frame(input int head, input int width, input int rows, input int gap,
-                                     input int blank, input int flat_stripes);
-    int speckle[];
-    int order_of_segment[];
-    int stripe_start[4];
-    int stripe_end[4];
-    int offset[8];
-    int disparity;
-    int amplitude;
-    int shift;
-    int value1;
-    int value2;
-    int carrier;
-    int pause;
-    int index;
-    bit [22:0] field;
-    speckle = new[width + 1024];
-    order_of_segment = new[width / 32 + 1];
-    foreach (order_of_segment[s]) order_of_segment[s] = $urandom_range(7, 0);
-    amplitude = $urandom_range(24, 0);
-
-    // Choose stripes: both flat, camera 1 flat, camera 2 flat, full contrast
-    for (int s = 0; s < 4; s++) begin
-      stripe_start[s] = -1;
-      stripe_end[s] = -1;
-      if (s < flat_stripes && width >= 48) begin
-        stripe_start[s] = $urandom_range(width - 24, 0);
-        stripe_end[s] = stripe_start[s] + $urandom_range(40, 14);
-      end
-    end
-
-    for (int y = 0; y < rows; y++) begin
-      row_offsets(y, offset);
-      foreach (speckle[i]) speckle[i] = $urandom_range(96, 0) - 48;
-      shift = $urandom_range(7, 0);
-      for (int x = 0; x < width; x++) begin
-        disparity = offset[order_of_segment[x / 32]];
-        if (disparity > 253 || disparity > x + 512) disparity = 0;
-        carrier = amplitude * CARRIER[(x + shift) % 8] / 181;
-        value1 = 512 + carrier + speckle[x + 512];
-        value2 = 512 + carrier + speckle[x + 512 - disparity] + $urandom_range(4, 0) - 2;
-        if (x >= stripe_start[0] && x < stripe_end[0]) begin
-          value1 = 300;
-          value2 = 300;
-        end
-        if (x >= stripe_start[1] && x < stripe_end[1]) value1 = 700;
-        if (x >= stripe_start[2] && x < stripe_end[2]) value2 = 20;
-        if (x >= stripe_start[3] && x < stripe_end[3]) begin
-          value1 = $urandom_range(1, 0) * 1023;
-          value2 = $urandom_range(1, 0) * 1023;
-        end
-        field = 0;
-        field[9:0] = 10'(clamp_pixel(value1));
-        field[19:10] = 10'(clamp_pixel(value2));
-        field[20] = 1;
-        field[21] = x == 0;
-        field[22] = x == 0 && y == 0;
-        stream[head].push_back({1'b0, field});
-        index = y * width + x;
-        pause = gap_after.exists(index) ? gap_after[index] : gap;
-        repeat (pause - 1) stream[head].push_back(IDLE);
-      end
-      repeat (blank) stream[head].push_back(IDLE);
-    end
-  endfunction
 
   // Stimulus for the zero-energy rules, with candidates 0 and 1 at offsets 0 and 64 (D0 = 0, P = 64)
   // Reference pixels in columns 10 to 29 meet an inverted copy of camera 1 at candidate 0 and a flat window at
@@ -519,48 +298,20 @@ module rosefinch_tb;
   endfunction
 
   // Build frames in one process, so that the builder is elaborated once
-  int frame_request[$];
-  int frames_requested = 0;
-  int frames_built = 0;
-
   initial begin : frame_builder
-    int head;
-    int width;
-    int rows;
-    int gap;
-    int blank;
-    int flat_stripes;
     seed_process(3);
     forever begin
-      wait (frame_request.size() >= 6);
-      head = frame_request.pop_front();
-      width = frame_request.pop_front();
-      rows = frame_request.pop_front();
-      gap = frame_request.pop_front();
-      blank = frame_request.pop_front();
-      flat_stripes = frame_request.pop_front();
-      build_frame(head, width, rows, gap, blank, flat_stripes);
-      frames_built++;
+      wait (frame_request.size() >= 7);
+      build_requested_frame();
     end
   end
 
   task automatic queue_frame(input int head, input int width, input int rows, input int gap,
                              input int blank, input int flat_stripes);
     int ticket;
-    frame_request.push_back(head);
-    frame_request.push_back(width);
-    frame_request.push_back(rows);
-    frame_request.push_back(gap);
-    frame_request.push_back(blank);
-    frame_request.push_back(flat_stripes);
-    frames_requested++;
-    ticket = frames_requested;
+    ticket = request_frame(head, 0, width, rows, gap, blank, flat_stripes);
     wait (frames_built >= ticket);
   endtask
-
-  function automatic void queue_idle(input int head, input int count);
-    repeat (count) stream[head].push_back(IDLE);
-  endfunction
 
   // Flush, then wait until every pending result has left
   task automatic drain();
@@ -592,20 +343,11 @@ module rosefinch_tb;
 
   // Power-up with both resets
   task automatic start_up();
-    // Hold the design's assertions off until the reset has acted, because
-    // from a random start they watch enables that only the reset defines
-    $assertoff;
     rst_n = 0;
     cfg_rst_n = 0;
-    foreach (band_mirror[b]) band_mirror[b] = 0;
-    band_rows_mirror = 48;
-    repeat (12) @(negedge clk);
-    $asserton;
-    check_buses = 1;
-    repeat (6) @(negedge cfg_clk);
-    rst_n = 1;
-    cfg_rst_n = 1;
-    wait_cycles(20);
+    foreach (band_mirror[i, b]) band_mirror[i][b] = 0;
+    band_rows_mirror[0] = 48;
+    release_resets();
     check_register(ADDRESS_ID);
     check_register(ADDRESS_STATUS);
   endtask
@@ -619,9 +361,7 @@ module rosefinch_tb;
              model.empty_issued, model.positions_issued);
     $display("test %s: %0d pixels dropped, %0d discarded, %0d reg_rdata changes, %0d errors", test_name,
              model.pixels_dropped, model.pixels_discarded, rdata_changes, errors);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    finish_bench();
   endtask
 
   // Sustained workload at the largest span
@@ -990,7 +730,7 @@ module rosefinch_tb;
     check_register(ADDRESS_SELECT);
     check_register(ADDRESS_STATUS);
     check_register(ADDRESS_BAND);
-    band_rows_mirror = 48;
+    band_rows_mirror[0] = 48;
     select(1, 2);
     set_band(0, 256, 512);
     queue_frame(1, 80, 6, 8, 4, 2);
@@ -1022,8 +762,8 @@ module rosefinch_tb;
       end
       pulse_reset(4);
     join
-    band_rows_mirror = 48;
-    foreach (band_mirror[b]) band_mirror[b] = 0;
+    band_rows_mirror[0] = 48;
+    foreach (band_mirror[i, b]) band_mirror[i][b] = 0;
     write_register(ADDRESS_BAND_ROWS, 7);
     wait_streams();
     check_register(ADDRESS_BAND_ROWS);
@@ -1107,7 +847,7 @@ module rosefinch_tb;
       if (data !== value && data !== ~value) fail($sformatf("delay %0d: BAND6 reads %h, neither %h nor %h",
                                                             delay, data, value, ~value));
       model.write_register(ADDRESS_BAND + 8'd6, data);
-      band_mirror[6] = data;
+      band_mirror[0][6] = data;
       check_register(ADDRESS_ID);
     end
 
@@ -1119,19 +859,8 @@ module rosefinch_tb;
     drain();
   endtask
 
-  // Watchdog
   initial begin
-    #(4ms);
-    fail("watchdog expired");
-    $display("BENCH FAIL");
-    $finish;
-  end
-
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    seed_process(0);
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    open_run("test", test_name);
     start_up();
     case (test_name)
       "workload": test_workload();
