@@ -1,10 +1,13 @@
 r011: make signoff from a clean clone
 =====================================
 
-``make signoff`` was run in a fresh clone of commit 66a4c1e, with an empty
-``build/``. It built the block and the row from the committed files to GDS
-and views, ran the sign-off command on both levels and then the project's
-own checks with their self-tests. It took 34 minutes.
+``make signoff`` was run in a fresh clone with an empty ``build/``. It built
+the block and the row from the committed files to GDS and views, ran the
+sign-off command on both levels and then the project's own checks with
+their self-tests. It was run twice: at commit 66a4c1e (34 minutes), and
+again at commit 3dfbbcc (35 minutes), after the block and row flows came
+to share their stage loading, checks and reports and the two testbenches
+their common code. Both runs gave the lines below.
 
 .. code-block:: text
 
@@ -30,5 +33,11 @@ check printed N/A in the clone, since the clone does not stand where the
 locked limits are found. In the working tree it passes in both runs of r009
 and r010.
 
-``.ci/run`` in another fresh clone of the same commit, with an empty home
-folder, gave ``ci: 8 passed, 0 failed`` in 311 s.
+The two changes between the runs left the block's DEF, GDS, LEF and
+Liberty views and the row's DEF and GDS the same byte for byte, every bench
+run log the same apart from timing lines, and the mutation and coverage
+results of both levels the same (block 28 of 30 and 18 of 20, row 28 of 30
+and 19 of 20).
+
+``.ci/run`` in another fresh clone of each commit, with an empty home
+folder, gave ``ci: 8 passed, 0 failed`` in 311 s and 375 s.

@@ -114,7 +114,7 @@ uses that RTL.
      - 0
      - 30,649 row cells
    * - `r011 <r011_clean_signoff.rst>`_
-     - 66a4c1e
+     - 66a4c1e, 3dfbbcc
      - make signoff from a clean clone, both levels SIGNOFF PASS
      - +1.058 (block), +0.613 (row)
      - 0.00
