@@ -1,7 +1,7 @@
 # Rosefinch-SLD hard macro: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 40000
 
 [limits]
 ir_drop_pct = 2.0
@@ -66,3 +66,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 14.375
+
+# Outline at RTL freeze: 53% starting utilization, three times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 2116400
