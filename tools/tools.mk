@@ -31,6 +31,14 @@ LAYOUT_SDC_MISSES := \[WARNING STA-[0-9]+\].*(not found|does nothing)
 lay_out = $(LAYOUT_ENV) $(LAYOUT) $(LAYOUT_OPTIONS) $(1) > $(2) 2>&1 && \
   ! grep -E '$(LAYOUT_SDC_MISSES)' $(2)
 
+# Extraction of the routed layouts, by the open tools. The router's own
+# extraction gave each net about 6% more capacitance than the sign-off run's
+# with the same rules, so it serves only the stage reports.
+EXTRACTION_TOOL := openroad
+# $(call extract,def,folder,name,log)
+extract = $(LAYOUT_ENV) EXTRACT_DEF='$(1)' EXTRACT_DIR='$(2)' EXTRACT_NAME='$(3)' \
+  $(EXTRACTION_TOOL) -no_init -exit -threads $(THREADS) flow/extract.tcl > $(4) 2>&1
+
 # Pictures, by the open tools
 PICTURE_TOOL := openroad
 # $(call draw,def,png,log)
