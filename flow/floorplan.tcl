@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the starting utilization, three times as tall as wide
+# Find the site
 set site NULL
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
@@ -36,18 +36,23 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+# Size the die three times as tall as wide, with the core inside its
+# margins at the starting utilization
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set margin_sum [expr {2 * $core_margin_y + 2 * $die_aspect * $core_margin_x}]
+set die_width [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $die_aspect * (4 * $core_margin_x * $core_margin_y - $core_area))) / (2 * $die_aspect)}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
 if {$core_width < $widest_macro + $macro_halo} {
   puts "floorplan: core widened from [format %.1f $core_width] um to hold the widest macro"
   set core_width [expr {$widest_macro + $macro_halo}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_aspect * $core_width / $row_height) * $row_height}]
+set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_height [expr {round(($die_aspect * $die_width - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f" \
-  $cell_area $macro_area $core_width $core_height $utilization]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, height/width %.5f, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}] $utilization]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -71,6 +76,8 @@ puts $outline [format "core_height_um %.2f" $core_height]
 puts $outline [format "core_area_um2 %.0f" [expr {$core_width * $core_height}]]
 puts $outline [format "die_width_um %.2f" $die_width]
 puts $outline [format "die_height_um %.2f" $die_height]
+puts $outline [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]]
+puts $outline [format "die_aspect %.5f" [expr {$die_height / $die_width}]]
 puts $outline [format "utilization %.3f" $utilization]
 close $outline
 

@@ -7,7 +7,7 @@ set reports $::env(REPORTS_DIR)
 
 # Floorplan
 set core_utilization 0.53
-set core_aspect 3.0
+set die_aspect 3.0
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_name CoreSite

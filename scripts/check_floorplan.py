@@ -17,7 +17,7 @@ SRAM_LEF = KIT / "sg13g2_sram" / "lef"
 
 # Targets and tolerances
 ASPECT = 3.0
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.001
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
 EDGE_TOLERANCE_UM = 1.0
@@ -254,10 +254,12 @@ def core_of(design, site):
 
 # Check the outline
 def check_outline(report, design, core, sizes):
-    width, height = core[2] - core[0], core[3] - core[1]
-    aspect = height / width
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    aspect = die_height / die_width
     report.item("outline/aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
-                f"core {width:.2f} x {height:.2f} um, height/width {aspect:.3f} (target {ASPECT} within {ASPECT_TOLERANCE:.0%})")
+                f"die {die_width:.2f} x {die_height:.2f} um, height/width {aspect:.5f} (target {ASPECT} within {ASPECT_TOLERANCE:.1%})")
+    width, height = core[2] - core[0], core[3] - core[1]
     cells = macros = plain = 0.0
     for component in design["components"].values():
         master = component["master"]
@@ -516,7 +518,7 @@ def sample(folder, sizes):
     scale = 1000
     site_width, row_height = 0.48, 3.78
     margin = 20.0
-    sites, rows = 1800, 686
+    sites, rows = 1800, 707
     width, height = sites * site_width, rows * row_height
     core = (margin, margin, margin + width, margin + height)
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
@@ -642,6 +644,10 @@ def flip(role):
     return change
 
 
+def taller_die(text):
+    return replace(text, r"(^DIEAREA \( 0 0 \) \( \d+ )(\d+)", lambda match: match[1] + str(int(match[2]) + 20000))
+
+
 MUTATIONS = [
     ("REF0 turned over", flip("ref0"), None, "macros/orientation"),
     ("pix_out[5] moved 10 um", move_pin("pix_out[5]", 10000), None, "pins/bus_offsets"),
@@ -653,7 +659,7 @@ MUTATIONS = [
     ("bus pin on Metal4", lambda text: replace(text, r"(^- res_in\[3\] \+.*?LAYER )Metal3", r"\1Metal4"), None, "pins/bus_layer"),
     ("register pin on the west edge", lambda text: replace(text, r"(^- reg_req \+.*?PLACED \( )\d+ \d+", r"\g<1>0 500000"), None, "pins/south"),
     ("cell beside LB", lambda text: replace(text, r"(^- u_logic0 sg13g2_buf_16 \+ PLACED \( )\d+ \d+", r"\g<1>300000 510000"), None, "macros/keepout"),
-    ("core widened", lambda text: replace(text, r"DO 1800 BY 1", "DO 1900 BY 1", count=0), None, "outline/aspect"),
+    ("die 20 um taller", taller_die, None, "outline/aspect"),
     ("row under REF2", lambda text: replace(text, r"^# rows$", "ROW ROW_EXTRA CoreSite 20000 1100000 N DO 1800 BY 1 STEP 480 0 ;"), None, "macros/rows"),
     ("chain broken", lambda text: replace(text, r"\( u_chain5_flop1 Q \) \( u_chain5_flop2 SCD \)", "( u_chain5_flop1 Q )"), None, "scan/chains"),
     ("signals up to TopMetal1", None, lambda text: text.replace("Metal1-Metal5", "Metal1-TopMetal1"), "layers/settings"),
@@ -691,7 +697,8 @@ def self_test(library_views, real_def=None, real_settings=None):
             baseline = check(real_def, settings, library_views, quiet=True)
             text = Path(real_def).read_text()
             for label, change, item in [("REF0 turned over", flip("ref0"), "macros/orientation"),
-                                        ("pix_out[5] moved 10 um", move_pin("pix_out[5]", 10000), "pins/bus_offsets")]:
+                                        ("pix_out[5] moved 10 um", move_pin("pix_out[5]", 10000), "pins/bus_offsets"),
+                                        ("die 20 um taller", taller_die, "outline/aspect")]:
                 if baseline.results.get(item) is not True:
                     failures += 1
                     print(f"  FAIL  {label}: {item} already fails on the placed design, so the case proves nothing")
