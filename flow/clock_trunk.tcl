@@ -116,7 +116,8 @@ while {[llength $level]} {
   set level $next
 }
 
-# Record what each cut pin needs, then take the upper levels out
+# Record the arrival and channel of each cut pin, then take the upper
+# levels out
 estimate_parasitics -placement
 set branches {}
 foreach iterm $cut {
@@ -186,9 +187,37 @@ foreach branch $branches {
   incr index
 }
 
-# Delay the early branches with pad buffers ahead of their taps, until
-# each branch arrives as late after the trunk's latest as it did before.
-# Each round learns the pad delay from the pads of the round before.
+# Delay the early branches with pad buffers ahead of their taps, until the
+# registers of every branch centre on those of the latest branch. Branches
+# that clock SRAMs alone are left to the step after. Each round learns the
+# pad delay from the pads of the round before.
+proc clock_sinks {net} {
+  global clock_buffer_pattern
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match $clock_buffer_pattern [$master getName]] || [string match sg13g2_*lgcp_* [$master getName]]} {
+      lappend sinks {*}[clock_sinks [output_net [$iterm getInst]]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set branch_sinks {}
+foreach tap $taps {
+  set sinks {}
+  foreach sink [clock_sinks [output_net $tap]] {
+    if {![string match $macro_pattern [[[$sink getInst] getMaster] getName]]} {
+      lappend sinks $sink
+    }
+  }
+  lappend branch_sinks $sinks
+}
+puts "clock trunk: [llength [lsearch -all -exact $branch_sinks {}]] branches clock SRAMs alone"
 set pad_count 0
 set pad_delay $clock_pad_delay
 set pad_cell $clock_pad_buffer
@@ -197,14 +226,18 @@ set pads_added {}
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   estimate_parasitics -placement
   set new_gaps {}
-  foreach branch $branches {
-    lassign $branch iterm target
-    lappend new_gaps [expr {[slow_arrival $iterm] - $target}]
+  foreach sinks $branch_sinks {
+    if {![llength $sinks]} {
+      lappend new_gaps ""
+      continue
+    }
+    set arrivals [lmap sink $sinks {slow_arrival $sink}]
+    lappend new_gaps [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
   }
   set gained 0.0
   set counted 0
   foreach before $gaps after $new_gaps added $pads_added {
-    if {$added > 0} {
+    if {$added > 0 && $after ne ""} {
       set gained [expr {$gained + ($after - $before)}]
       incr counted $added
     }
@@ -213,8 +246,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     set pad_delay [expr {max(0.01, $gained / $counted)}]
   }
   set gaps $new_gaps
-  set latest [tcl::mathfunc::max {*}$gaps]
-  set lowest [tcl::mathfunc::min {*}$gaps]
+  set centres [lsearch -all -inline -not -exact $gaps ""]
+  set latest [tcl::mathfunc::max {*}$centres]
+  set lowest [tcl::mathfunc::min {*}$centres]
   if {$pad_cell eq $clock_pad_buffer} {
     set offset $latest
   }
@@ -223,7 +257,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   foreach branch $branches tap $taps gap $gaps {
     # Round the large pads down, since the trunk's latest branch sets the
     # aim, and the small ones to the nearest but a quarter, since it is fixed
-    if {$pad_cell eq $clock_pad_buffer} {
+    if {$gap eq ""} {
+      set pads 0
+    } elseif {$pad_cell eq $clock_pad_buffer} {
       set pads [expr {int(($offset - $gap) / $pad_delay)}]
     } else {
       set pads [expr {max(0, round(($offset - $gap) / $pad_delay - 0.25))}]
@@ -242,7 +278,7 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
       incr added
     }
   }
-  puts [format "clock trunk: round %d, branches %.3f to %.3f ns later than before, %s pad %.3f ns, %d pads added" \
+  puts [format "clock trunk: round %d, branch registers centred at %.3f to %.3f ns, %s pad %.3f ns, %d pads added" \
     $round $lowest $latest $pad_cell $pad_delay $added]
 
   # Go on with small pads once the large ones are done
@@ -252,6 +288,97 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   if {!$added} {
     set pad_cell $clock_fine_pad_buffer
     set pad_delay $clock_fine_pad_delay
+  }
+}
+
+# Delay each SRAM clock pin ahead of its own leaf buffer, until it arrives
+# no earlier than the window below the latest register. The tree builder
+# clocks the SRAMs on a shallower tree of their own, which left them up to
+# 0.6 ns ahead of the registers.
+proc register_pins {} {
+  global clock_port macro_pattern
+  set pins {}
+  foreach pin [all_registers -clock $clock_port -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match $macro_pattern $cell] && ![string match sg13g2_*lgcp_* $cell]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Find the leaf buffer of each SRAM clock pin, or the pin itself where its
+# driver also clocks registers
+set sram_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match $macro_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set alone [expr {$driver ne "NULL" && [string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]}]
+    foreach load [$net getITerms] {
+      if {$load ne $driver && ![string match $macro_pattern [[[$load getInst] getMaster] getName]]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      dict lappend sram_leaves [[$driver getInst] getName] $iterm
+    } else {
+      dict lappend sram_leaves [$inst getName]/[[$iterm getMTerm] getName] $iterm
+    }
+  }
+}
+puts "clock trunk: [dict size $sram_leaves] SRAM leaves"
+
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set register_latest -1e9
+  foreach pin [register_pins] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set register_latest [expr {max($register_latest, ($early + $late) / 2)}]
+    }
+  }
+  set floor [expr {$register_latest - $clock_sram_window}]
+  set added 0
+  set earliest 1e9
+  dict for {leaf sinks} $sram_leaves {
+    set first [tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]]
+    set earliest [expr {min($earliest, $first)}]
+    set pads [expr {round(($floor - $first) / $clock_fine_pad_delay)}]
+    set leaf_inst [$block findInst $leaf]
+    set input [expr {$leaf_inst ne "NULL" ? [list [$leaf_inst findITerm A]] : $sinks}]
+    lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    if {$leaf_inst ne "NULL"} {
+      lassign [$leaf_inst getLocation] x y
+    }
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      set net [[lindex $input 0] getNet]
+      set inst [clock_cell clock_pad_[incr pad_count] $clock_fine_pad_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      [$inst findITerm A] connect $net
+      set pad_net [odb::dbNet_create $block clock_pad_${pad_count}_out]
+      [$inst findITerm X] connect $pad_net
+      foreach iterm $input {
+        $iterm disconnect
+        $iterm connect $pad_net
+      }
+      lappend trunk_nets $pad_net
+      incr added
+    }
+  }
+  puts [format "clock trunk: SRAM round %d, registers up to %.3f ns, SRAM pins from %.3f ns, wanted from %.3f ns, %d pads added" \
+    $round $register_latest $earliest $floor $added]
+  if {!$added} {
+    break
   }
 }
 

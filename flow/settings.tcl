@@ -86,13 +86,18 @@ set clock_fine_pad_buffer sg13g2_buf_8
 set clock_fine_pad_delay 0.09
 set clock_pad_rounds 8
 set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
+# SRAM clock pins may arrive up to this much before the latest register on
+# the placement's estimate. Routed and extracted, the SRAM pins came about
+# 0.2 ns earlier against the registers, which leaves about 0.2 ns of the
+# 0.6 ns skew target.
+set clock_sram_window 0.2
 
 # Clock ECO after routing
 # Each SRAM clock pin has its own leaf buffer. One that arrives within the
 # margin of the skew limit below the latest register gets a smaller buffer,
 # which delays that pin alone by about 25 ps at the slow corner. The margin
-# covers the 20 ps by which the router's extraction reads the skew lower
-# than sign-off's (0.582 against 0.603 ns).
+# covers the difference between the router's extraction and sign-off's,
+# which read this skew 0.406 and 0.391 ns on one layout.
 set clock_skew_limit 0.6
 set clock_skew_margin 0.05
 set clock_eco_buffer sg13g2_buf_4
