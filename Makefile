@@ -56,7 +56,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
-final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.spef
 picture: $(BUILD_DIR)/3_place.png $(BUILD_DIR)/6_final.png
 
 # Stamp the content of a stage's inputs, and touch the stamp only when it
@@ -142,16 +142,26 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sum
 	$(call timed,$(call lay_out,flow/final.tcl,$(LOG_DIR)/6_final.log),6_final)
 	@cat $(REPORTS_DIR)/6_final_timing.txt
 
-$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
+
+# Parasitics of every corner, extracted as the sign-off run extracts them
+EXTRACT_SCRIPTS := flow/extract.tcl flow/stage.tcl
+CORNER_SPEFS := $(foreach corner,slow typ fast,$(BUILD_DIR)/6_final_$(corner).spef)
+
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.def $(EXTRACT_SCRIPTS)
+	$(call timed,$(call extract,$<,$(BUILD_DIR),6_final,$(LOG_DIR)/6_final_extract.log),6_final_extract)
+
+$(CORNER_SPEFS): $(BUILD_DIR)/6_final.spef
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/gds.py
 	$(call timed,$(call stream,$<,$@,$(LOG_DIR)/6_final_gds.log),6_final_gds)
 
-# Views of the block for the row: abstract, timing models, netlist,
-# parasitics and constraints
+# Views of the block for the row: abstract, timing models with their mean
+# register clock latency, netlist, parasitics and constraints
 VIEW_SDC := $(BUILD_DIR)/views/$(DESIGN).sdc
 VIEWS := $(BUILD_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD_DIR)/$(DESIGN)_$(corner).lib) \
-  $(BUILD_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).spef $(BUILD_DIR)/$(DESIGN).sdc
+  $(foreach corner,slow typ fast,$(BUILD_DIR)/$(DESIGN)_$(corner).spef $(BUILD_DIR)/$(DESIGN)_$(corner)_latency.tcl) \
+  $(BUILD_DIR)/$(DESIGN).v $(BUILD_DIR)/$(DESIGN).sdc
 view_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(if $(filter typ,$(1)),$(TYP_LIB_FILES),$(FAST_LIB_FILES)))
 
 views: $(VIEWS)
@@ -161,7 +171,7 @@ $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef $(VIEW_SDC) flow/views.tcl
 	$(call timed,VIEW_CORNER=$* VIEW_LIB_FILES='$(call view_libs,$*)' VIEW_SDC_FILE=$(VIEW_SDC) \
 	  $(call lay_out,flow/views.tcl,$(LOG_DIR)/views_$*.log),views_$*)
 
@@ -170,8 +180,11 @@ $(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib
 $(BUILD_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.v
 	cp $< $@
 
-$(BUILD_DIR)/$(DESIGN).spef: $(BUILD_DIR)/6_final.spef
+$(BUILD_DIR)/$(DESIGN)_%.spef: $(BUILD_DIR)/6_final_%.spef
 	cp $< $@
+
+$(BUILD_DIR)/$(DESIGN)_%_latency.tcl: $(BUILD_DIR)/$(DESIGN)_%.lib
+	@test -f $@
 
 $(BUILD_DIR)/$(DESIGN).sdc: $(VIEW_SDC)
 	cp $< $@

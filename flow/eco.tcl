@@ -9,9 +9,7 @@ source [file join [file dirname [info script]] reports.tcl]
 load_stage 5_route.odb $::env(SDC_FILE) 1
 
 # Time the extracted routes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_eco_before.spef
-read_spef $results/5_eco_before.spef
+extract_corners 5_eco_before
 
 # Sort the clock sinks into registers and SRAM clock pins
 set registers {}
@@ -78,9 +76,7 @@ set antennas [check_antennas -report_file $reports/5_eco_antenna.rpt]
 puts "eco: $antennas antenna violations"
 
 # Show the arrivals after the change
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_eco_after.spef
-read_spef $results/5_eco_after.spef
+extract_corners 5_eco_after
 foreach {leaf pin} $leaves {
   lassign [arrival_spread [list $pin] slow] arrival
   puts [format "eco: %-40s now %.3f ns behind %s (%s)" $pin $arrival $leaf [get_property [get_cells $leaf] ref_name]]

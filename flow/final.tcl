@@ -22,8 +22,7 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc
 
-# Time the extracted layout
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+# Time the layout on the router's extraction, each corner on its own
+# parasitics
+extract_corners 6_final_router
 report_stage 6_final

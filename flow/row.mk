@@ -5,17 +5,17 @@ ROW_LOG_DIR := $(ROW_DIR)/logs
 BLOCK_DIR := build/rosefinch
 BLOCK_LEF := $(BLOCK_DIR)/rosefinch.lef
 BLOCK_SLOW_LIB := $(BLOCK_DIR)/rosefinch_slow.lib
-BLOCK_FAST_LIB := $(BLOCK_DIR)/rosefinch_fast.lib
-# Every stage after the floorplan times the row on both models
-BLOCK_LIBS := $(BLOCK_SLOW_LIB) $(BLOCK_FAST_LIB)
+# The row's constraints read the blocks' clock latency, and every stage
+# after the floorplan times the row on the slow model
+BLOCK_LATENCY := $(foreach corner,slow typ fast,$(BLOCK_DIR)/rosefinch_$(corner)_latency.tcl)
+BLOCK_LIBS := $(BLOCK_SLOW_LIB) $(BLOCK_LATENCY)
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
 BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
-BLOCK_SPEF := $(BLOCK_DIR)/6_final.spef
+block_spef = $(BLOCK_DIR)/6_final_$(1).spef
 BLOCK_SDC := constraints/rosefinch.sdc
 
 ROW_ENV = ROW_RESULTS_DIR=$(ROW_DIR) ROW_REPORTS_DIR=$(ROW_REPORTS_DIR) ROW_NETLIST=$(ROW_DIR)/1_synth.v \
-  ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB) \
-  ROW_BLOCK_FAST_LIB=$(BLOCK_FAST_LIB)
+  ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB)
 
 ROW_COMMON := flow/row/settings.tcl flow/row/load.tcl flow/row/checks.tcl flow/stage.tcl flow/checks.tcl
 ROW_FLOOR_SCRIPTS := $(ROW_COMMON) flow/row/floorplan.tcl flow/row/pdn.tcl
@@ -26,7 +26,7 @@ ROW_FINAL_SCRIPTS := $(ROW_COMMON) flow/row/final.tcl flow/reports.tcl
 
 .PHONY: row-floorplan row-place row-cts row-route row-final row-gds row-picture row row-flat-timing row-flat-timing-self-test
 
-row: row-final row-gds row-picture
+row: row-final row-gds row-picture $(ROW_DIR)/6_final.spef
 row-floorplan: $(ROW_DIR)/2_floorplan.odb
 row-place: $(ROW_DIR)/3_place.odb
 row-cts: $(ROW_DIR)/4_cts.odb
@@ -36,7 +36,7 @@ row-gds: $(ROW_DIR)/6_final.gds
 row-picture: $(ROW_DIR)/6_final.png
 
 # Floorplan, abutted blocks, pins and power grid
-$(ROW_DIR)/2_floorplan.sum: $(ROW_DIR)/1_synth.v $(ROW_FLOOR_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LEF) $(BLOCK_SLOW_LIB) FORCE
+$(ROW_DIR)/2_floorplan.sum: $(ROW_DIR)/1_synth.v $(ROW_FLOOR_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LEF) $(BLOCK_SLOW_LIB) $(BLOCK_LATENCY) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(PLATFORM_DIR) $(MACRO_LEFS))
 
 $(ROW_DIR)/2_floorplan.odb: $(ROW_DIR)/2_floorplan.sum
@@ -52,7 +52,7 @@ $(ROW_DIR)/3_place.odb: $(ROW_DIR)/3_place.sum
 
 # Clock tree, timing repair at both corners and antenna cells
 $(ROW_DIR)/4_cts.sum: $(ROW_DIR)/3_place.odb $(ROW_CTS_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
-	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
+	$(call stamp,SDC_MODE=$(SDC_MODE))
 
 $(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/cts.tcl,$(ROW_LOG_DIR)/4_cts.log),4_cts,$(ROW_LOG_DIR))
@@ -60,7 +60,7 @@ $(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
 
 # Routing
 $(ROW_DIR)/5_route.sum: $(ROW_DIR)/4_cts.odb $(ROW_ROUTE_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
-	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
+	$(call stamp,SDC_MODE=$(SDC_MODE))
 
 $(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/route.tcl,$(ROW_LOG_DIR)/5_route.log),5_route,$(ROW_LOG_DIR))
@@ -68,13 +68,20 @@ $(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
 
 # Fill, extraction and final timing
 $(ROW_DIR)/6_final.sum: $(ROW_DIR)/5_route.odb $(ROW_FINAL_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
-	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(RCX_RULES))
 
 $(ROW_DIR)/6_final.odb: $(ROW_DIR)/6_final.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/final.tcl,$(ROW_LOG_DIR)/6_final.log),6_final,$(ROW_LOG_DIR))
 	@cat $(ROW_REPORTS_DIR)/6_final_timing.txt
 
-$(ROW_DIR)/6_final.def $(ROW_DIR)/6_final.v $(ROW_DIR)/6_final.spef: $(ROW_DIR)/6_final.odb
+$(ROW_DIR)/6_final.def $(ROW_DIR)/6_final.v: $(ROW_DIR)/6_final.odb
+
+# Parasitics of every corner, as the sign-off run extracts them
+$(ROW_DIR)/6_final.spef: private MACRO_LEFS += $(BLOCK_LEF)
+$(ROW_DIR)/6_final.spef: $(ROW_DIR)/6_final.def $(BLOCK_LEF) $(EXTRACT_SCRIPTS)
+	$(call timed,$(call extract,$<,$(ROW_DIR),6_final,$(ROW_LOG_DIR)/6_final_extract.log),6_final_extract,$(ROW_LOG_DIR))
+
+$(foreach corner,slow typ fast,$(ROW_DIR)/6_final_$(corner).spef): $(ROW_DIR)/6_final.spef
 
 # GDS with the blocks' own layout merged in. The block's abstract and GDS
 # join the kit's views for these two targets alone.
@@ -93,19 +100,19 @@ $(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final_picture.sum
 # Flat timing of the row, with each block as real logic and its own
 # parasitics, at one corner a session
 ROW_FLAT_DIR := $(ROW_DIR)/flat
-ROW_FLAT_INPUTS := $(ROW_DIR)/6_final.v $(ROW_DIR)/6_final.spef $(BLOCK_NETLIST) $(BLOCK_SPEF) \
+ROW_FLAT_INPUTS := $(ROW_DIR)/6_final.v $(foreach corner,slow fast,$(ROW_DIR)/6_final_$(corner).spef $(call block_spef,$(corner))) $(BLOCK_NETLIST) \
   $(ROW_SDC_FILE) $(BLOCK_SDC) scripts/row_flat_timing.tcl
 
 # $(call flat_timing,corner,libraries,row spef,sdc,report,log)
-flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2)' FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(BLOCK_SPEF) FLAT_BLOCK_SDC=$(BLOCK_SDC) \
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2)' FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(call block_spef,$(1)) FLAT_BLOCK_SDC=$(BLOCK_SDC) \
   FLAT_ROW_NETLIST=$(ROW_DIR)/6_final.v FLAT_ROW_SPEF=$(3) FLAT_SDC=$(4) FLAT_REPORT=$(5) \
   $(LAYOUT) $(LAYOUT_OPTIONS) scripts/row_flat_timing.tcl > $(6) 2>&1
 
 row-flat-timing: $(ROW_FLAT_INPUTS)
 	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
-	$(call timed,$(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/slow.rpt,$(ROW_LOG_DIR)/flat_slow.log),flat_slow,$(ROW_LOG_DIR))
+	$(call timed,$(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/slow.rpt,$(ROW_LOG_DIR)/flat_slow.log),flat_slow,$(ROW_LOG_DIR))
 	@grep '^flat timing: slow ' $(ROW_LOG_DIR)/flat_slow.log
-	$(call timed,$(call flat_timing,fast,$(FAST_LIB_FILES),$(ROW_DIR)/6_final.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/fast.rpt,$(ROW_LOG_DIR)/flat_fast.log),flat_fast,$(ROW_LOG_DIR))
+	$(call timed,$(call flat_timing,fast,$(FAST_LIB_FILES),$(ROW_DIR)/6_final_fast.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/fast.rpt,$(ROW_LOG_DIR)/flat_fast.log),flat_fast,$(ROW_LOG_DIR))
 	@grep '^flat timing: fast ' $(ROW_LOG_DIR)/flat_fast.log
 
 # The script must fail on a clock far too fast, on missing parasitics and on
@@ -114,7 +121,7 @@ row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
 	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
 	sed 's/-name clk -period 8.695/-name clk -period 2.0/' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/tight.sdc
 	@! grep -q 'period 8.695' $(ROW_FLAT_DIR)/tight.sdc
-	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final.spef,$(ROW_FLAT_DIR)/tight.sdc,$(ROW_FLAT_DIR)/tight.rpt,$(ROW_LOG_DIR)/flat_tight.log); then \
+	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_FLAT_DIR)/tight.sdc,$(ROW_FLAT_DIR)/tight.rpt,$(ROW_LOG_DIR)/flat_tight.log); then \
 	  echo "self-test: a 2 ns clock passed"; exit 1; fi
 	@grep '^flat timing: slow ' $(ROW_LOG_DIR)/flat_tight.log
 	@echo "self-test: a 2 ns clock fails, as it must"
@@ -122,7 +129,7 @@ row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
 	  echo "self-test: missing parasitics passed"; exit 1; fi
 	@grep '^flat timing: slow' $(ROW_LOG_DIR)/flat_missing.log
 	@echo "self-test: missing parasitics fail, as they must"
-	sed '/^\*D_NET \*200 /,$$d' $(ROW_DIR)/6_final.spef > $(ROW_FLAT_DIR)/truncated.spef
+	sed '/^\*D_NET \*200 /,$$d' $(ROW_DIR)/6_final_slow.spef > $(ROW_FLAT_DIR)/truncated.spef
 	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_FLAT_DIR)/truncated.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/truncated.rpt,$(ROW_LOG_DIR)/flat_truncated.log); then \
 	  echo "self-test: unread parasitics passed"; exit 1; fi
 	@grep '^flat timing: slow' $(ROW_LOG_DIR)/flat_truncated.log

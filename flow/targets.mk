@@ -11,7 +11,8 @@ IR_DROP_TOTAL_PCT := 3.0
 TARGET_DIR := $(BUILD_DIR)/targets
 TARGET_CORNERS := slow typ fast
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
-FINAL_SPEF := $(BUILD_DIR)/6_final.spef
+# Parasitics of one corner, extracted as sign-off does
+corner_spef = $(BUILD_DIR)/6_final_$(1).spef
 SIGNOFF_DIR := build/signoff
 BLOCK_REPORT := $(SIGNOFF_DIR)/$(DESIGN)/report.json
 ROW_REPORT := $(SIGNOFF_DIR)/rosefinch_row/report.json
@@ -49,7 +50,7 @@ show_log = grep -E '^(clock|liberty):|^  (pass|FAIL|note) ' $(1) || { echo "  FA
 target-clock:
 	@mkdir -p $(TARGET_DIR)
 	@test -f $(FINAL_ODB) || { echo "  FAIL  no routed layout $(FINAL_ODB)"; exit 1; }
-	@spef=$(FINAL_SPEF); \
+	@spef=$(call corner_spef,slow); \
 	if [ -n "$(SIGNOFF_SLOW_SPEF)" ] && [ "$(SIGNOFF_SLOW_SPEF)" -nt $(FINAL_ODB) ]; then spef=$(SIGNOFF_SLOW_SPEF); fi; \
 	echo "clock: parasitics $$spef"; \
 	$(call clock_check,$$spef,$(TARGET_DIR)/clock.log)
@@ -69,7 +70,7 @@ target-through:
 # $(call liberty_check,corner,model,prefix of the session files)
 liberty_check = rm -f $(3).request.tcl $(3).measured.txt && \
   python3 scripts/target_liberty.py --liberty $(2) --corner $(1) --request $(3).request.tcl && \
-  { VIEW_CORNER=$(1) VIEW_LIB_FILES='$(call view_libs,$(1))' TARGET_DATABASE=$(FINAL_ODB) TARGET_SPEF=$(FINAL_SPEF) \
+  { VIEW_CORNER=$(1) VIEW_LIB_FILES='$(call view_libs,$(1))' TARGET_DATABASE=$(FINAL_ODB) TARGET_SPEF=$(call corner_spef,$(1)) \
     TARGET_SDC=$(VIEW_SDC) TARGET_REQUEST=$(3).request.tcl TARGET_MEASURED=$(3).measured.txt \
     $(call lay_out,scripts/target_liberty.tcl,$(3).log); status=$$?; $(call show_log,$(3).log); test $$status -eq 0; } && \
   python3 scripts/target_liberty.py --liberty $(2) --corner $(1) --measured $(3).measured.txt --limit $(LIBERTY_ERROR_LIMIT_PCT)
@@ -106,8 +107,8 @@ check-targets-self-test:
 	@failed=0; \
 	dir=$(SELF_TEST_DIR); \
 	echo "self-test: clock, one port register's clock net 100 times as heavy"; \
-	$(call expect,clock as routed,pass,port_register_spread,$(call clock_check,$(FINAL_SPEF),$$dir/clock_real.log),$$dir/clock_real.out); \
-	python3 scripts/target_damage.py spef-clock $(FINAL_SPEF) $$dir/damaged.spef --instance 'u_pix_pipe\.bus_out\[3\].*' || failed=$$((failed + 1)); \
+	$(call expect,clock as routed,pass,port_register_spread,$(call clock_check,$(call corner_spef,slow),$$dir/clock_real.log),$$dir/clock_real.out); \
+	python3 scripts/target_damage.py spef-clock $(call corner_spef,slow) $$dir/damaged.spef --instance 'u_pix_pipe\.bus_out\[3\].*' || failed=$$((failed + 1)); \
 	$(call expect,clock damaged,FAIL,port_register_spread,$(call clock_check,$$dir/damaged.spef,$$dir/clock.log),$$dir/clock.out); \
 	rm -f $$dir/damaged.spef; \
 	echo "self-test: utilization, a floorplan with a tenth of its rows dropped"; \

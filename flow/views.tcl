@@ -12,12 +12,20 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
-
 set corner $::env(VIEW_CORNER)
+read_spef $results/6_final_$corner.spef
+
 report_clock_latency > $reports/views_${corner}_latency.rpt
 report_checks -path_delay min_max -group_path_count 5 -format summary > $reports/views_${corner}_checks.rpt
 write_timing_model -library_name ${design_name}_$corner $results/${design_name}_$corner.lib
+
+# Record the mean clock arrival at the registers, from which the block's
+# port budgets count, for the row's constraints
+set latency [open $results/${design_name}_${corner}_latency.tcl w]
+foreach clock {clk cfg_clk} {
+  puts $latency [format "set block_clock_latency(%s) %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $latency
 
 # Write the abstract once, with the slow corner
 if {$corner eq "slow"} {

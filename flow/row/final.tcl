@@ -1,7 +1,6 @@
 # Row fill and final timing
 
 set from_database 1
-set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
@@ -22,8 +21,6 @@ write_def $results/6_final.def
 write_verilog $results/6_final.v
 write_sdc $results/6_final.sdc
 
-# Time the extracted layout on the block models
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
+# Time the layout on the router's extraction and the block models
+extract_corners 6_final_router
 report_stage 6_final 0
