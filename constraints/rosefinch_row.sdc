@@ -45,9 +45,56 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X $register_inputs
 set_load 0.015 [all_outputs]
 set_load 0.025 $register_outputs
 
+# Clock reference of the ports
+# Every port budget counts from the mean clock arrival at the blocks'
+# registers, as each block's own budgets do. A chip's tree balances a block
+# by the clock insertion in its models, so the row's clock pin sees the clock
+# that much before the reference edge. Where the blocks are models, the
+# clocks get the blocks' mean register latency at this corner as a negative
+# source latency, which the port delays leave out. Timed flat, the blocks'
+# registers are visible and set the reference themselves.
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set cfg_outside [at_mean_arrival cfg_clk]
+set port_delay_options {}
+
+# Mean rising arrival of a clock at the four blocks' clock pins, the row's
+# own tree, once it is built. With two corners loaded, the first one's.
+proc block_pin_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
+  set_propagated_clock [get_clocks $clock]
+  set scene {}
+  if {[info commands sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
+    set scene [list -scene [[lindex [sta::scenes] 0] name]]
+  }
+  set arrivals {}
+  foreach pin [get_pins u_block*/$clock] {
+    with_output_to_variable text [list report_arrival {*}$scene -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no arrival of $clock at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {($early + $late) / 2}]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+if {[llength [get_lib_cells -quiet */rosefinch]]} {
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
+  } elseif {[info exists ::env(ROW_CORNER)]} {
+    set corner $::env(ROW_CORNER)
+  } else {
+    set corner slow
+  }
+  source [file join [file dirname [info script]] .. build rosefinch rosefinch_${corner}_latency.tcl]
+  foreach clock {clk cfg_clk} {
+    set_clock_latency -source 0 [get_clocks $clock]
+    set row_latency [block_pin_arrival $clock]
+    set_clock_latency -source [expr {-$block_clock_latency($clock) - $row_latency}] [get_clocks $clock]
+  }
+  set port_delay_options -source_latency_included
+}
+set clk_outside [concat [at_mean_arrival clk] $port_delay_options]
+set cfg_outside [concat [at_mean_arrival cfg_clk] $port_delay_options]
 
 # Through buses at the row's ends
 set bus_inputs [get_ports {pix_in[*] res_in[*]}]

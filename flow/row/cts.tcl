@@ -1,7 +1,6 @@
 # Row clock tree, timing repair and antenna cells
 
 set from_database 1
-set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] cells.tcl]
@@ -63,20 +62,21 @@ foreach net $tree_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
+# Read the constraints again, so that the ports count from the blocks'
+# registers behind the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ROW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_built 0
 
-# Repair limits, setup and hold at both corners, on the block models
+# Repair limits, setup and hold on the block models. Each round may add as
+# many buffers as there are cells, and stops with an error at that count,
+# so the next round goes on from there.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-# The block models hide each block's own clock insertion, so every input
-# that arrives early against the blocks' clock pins needs a long delay.
-# Each round may add as many buffers as there are cells, and stops with an
-# error at that count, so the next round goes on from there.
 for {set round 0} {$round < $hold_rounds} {incr round} {
-  set worst [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+  set worst [worst_slack -min]
   puts [format "hold: round %d, worst %.3f ns" $round $worst]
   if {$worst >= $hold_margin} {
     break

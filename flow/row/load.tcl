@@ -11,19 +11,10 @@ if {![info exists from_database]} {
   read_lef $::env(ROW_BLOCK_LEF)
 }
 
-# Load the slow corner alone, or the slow and fast corners side by side,
-# with the block's timing model of each corner
-if {[info exists both_corners]} {
-  define_corners slow fast
-  foreach lib [concat $::env(LIB_FILES) $::env(ROW_BLOCK_SLOW_LIB)] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [concat $::env(FAST_LIB_FILES) $::env(ROW_BLOCK_FAST_LIB)] {
-    read_liberty -corner fast $lib
-  }
-} else {
-  foreach lib [concat $::env(LIB_FILES) $::env(ROW_BLOCK_SLOW_LIB)] {
-    read_liberty $lib
-  }
+# Load the slow corner with the block's slow model. The row's constraints
+# hold the block latency of one corner, so the row is laid out at the slow
+# corner alone, and its fast corner is timed in a session of its own.
+foreach lib [concat $::env(LIB_FILES) $::env(ROW_BLOCK_SLOW_LIB)] {
+  read_liberty $lib
 }
 set_dont_use $dont_use_cells

@@ -1,7 +1,6 @@
 # Row routing
 
 set from_database 1
-set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
