@@ -17,8 +17,18 @@ if {$::env(SCAN_STITCH)} {
   global_placement -incremental -density $place_density
 }
 
-# Buffer every port that switches
-buffer_ports
+# Buffer every port that switches. The output buffers are strong, and hold
+# repair may not turn them into delay cells, because the block's timing
+# models leave out the wire from each output buffer to its pin, which a weak
+# driver would turn into delay.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+  }
+}
 
 # Buffer the test controls. They are held by case analysis, which leaves
 # their nets out of repairs unless asked, and scan_en reaches every flop.

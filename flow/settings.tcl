@@ -67,6 +67,7 @@ set sram_metal5_pitch 15.12
 
 # Global placement
 set place_density 0.60
+set output_buffer sg13g2_buf_4
 
 # Clock tree, built by the tree builder below a trunk up the west spine,
 # with pads that give each branch the arrival that the builder planned
@@ -85,12 +86,12 @@ set clock_pad_delay 0.12
 set clock_fine_pad_buffer sg13g2_buf_8
 set clock_fine_pad_delay 0.09
 set clock_pad_rounds 8
-set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 # SRAM clock pins may arrive up to this much before the latest register on
 # the placement's estimate. Routed and extracted, the SRAM pins came about
 # 0.2 ns earlier against the registers, which leaves about 0.2 ns of the
 # 0.6 ns skew target.
 set clock_sram_window 0.2
+set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 
 # Clock ECO after routing
 # Each SRAM clock pin has its own leaf buffer. One that arrives within the
@@ -107,7 +108,9 @@ set clock_eco_buffer sg13g2_buf_4
 # extraction read 306 fF on a net that the router's estimate kept under the
 # 300 fF limit
 set electrical_margin 10
-set setup_margin 0.05
+# Setup is repaired to half a nanosecond, because the phase unit's CORDIC
+# paths moved by that much between placements of the same netlist
+set setup_margin 0.5
 set hold_margin 0.1
 
 # Routing, with the capacity that global routing leaves on each layer
