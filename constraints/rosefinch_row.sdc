@@ -54,7 +54,6 @@ set_load 0.025 $register_outputs
 # source latency, which the port delays leave out. Timed flat, the blocks'
 # registers are visible and set the reference themselves.
 source /opt/signoff/sdc.tcl
-set port_delay_options {}
 
 # Mean rising arrival of a clock at the four blocks' clock pins, the row's
 # own tree, once it is built. With two corners loaded, the first one's.
@@ -91,10 +90,12 @@ if {[llength [get_lib_cells -quiet */rosefinch]]} {
     set row_latency [block_pin_arrival $clock]
     set_clock_latency -source [expr {-$block_clock_latency($clock) - $row_latency}] [get_clocks $clock]
   }
-  set port_delay_options -source_latency_included
+  set clk_outside {-clock clk -source_latency_included}
+  set cfg_outside {-clock cfg_clk -source_latency_included}
+} else {
+  set clk_outside [at_mean_arrival clk]
+  set cfg_outside [at_mean_arrival cfg_clk]
 }
-set clk_outside [concat [at_mean_arrival clk] $port_delay_options]
-set cfg_outside [concat [at_mean_arrival cfg_clk] $port_delay_options]
 
 # Through buses at the row's ends
 set bus_inputs [get_ports {pix_in[*] res_in[*]}]
