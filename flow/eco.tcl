@@ -56,7 +56,38 @@ foreach {leaf pin} $leaves {
     }
   }
 }
+
+# Repair the slew and capacitance that the detailed routes left over the
+# limits, on the extracted parasitics. Only new and resized cells may move.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+puts "eco: [llength $changed] cells added or resized by the electrical repair"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]
