@@ -90,12 +90,10 @@ $(ROW_DIR)/6_final.gds: private CELL_GDS += $(BLOCK_GDS)
 $(ROW_DIR)/6_final.gds: $(ROW_DIR)/6_final.def $(BLOCK_GDS) $(BLOCK_LEF) flow/gds.py
 	$(call timed,$(call stream,$<,$@,$(ROW_LOG_DIR)/6_final_gds.log),6_final_gds,$(ROW_LOG_DIR))
 
-$(ROW_DIR)/6_final_picture.sum: $(ROW_DIR)/6_final.odb flow/picture.tcl FORCE
-	$(call stamp,$(PICTURE_RESOLUTION))
-
-$(ROW_DIR)/6_final.png: private MACRO_LEFS += $(BLOCK_LEF)
-$(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final_picture.sum
-	$(call timed,$(call draw,$(ROW_DIR)/6_final.def,$@,$(ROW_LOG_DIR)/6_final_picture.log),6_final_picture,$(ROW_LOG_DIR))
+# The row's picture shows the four block outlines, one bus join and the
+# row's own cells under its grid, from the merged GDS
+$(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final.gds scripts/row_picture.py
+	$(call timed,$(STREAM_PYTHON) scripts/row_picture.py --gds $< --output $@ > $(ROW_LOG_DIR)/6_final_picture.log 2>&1,6_final_picture,$(ROW_LOG_DIR))
 
 # Flat timing of the row, with each block as real logic and its own
 # parasitics, at one corner a session
