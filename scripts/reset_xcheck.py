@@ -20,7 +20,7 @@ UNKNOWN = re.compile(r"reset: unknown (\S+) at clk cycle (\d+) time ([\d.]+) ns"
 STATE = re.compile(r"sg13g2_(s?df|dl)\w*|RM_IHPSG13\w*")
 DIAGNOSED = 4
 PATH_STEPS = 8
-SELF_TEST_TRIES = 40
+SELF_TEST_TRIES = 60
 
 
 def plain(name):
@@ -251,15 +251,25 @@ def output_flop(netlist, port):
     return None
 
 
-def free_reset(netlist_path, copy_path, instance):
-    """Copy a netlist with the reset pin of one flip-flop tied inactive"""
+def free_reset(netlist_path, copy_path, instances):
+    """Copy a netlist with the reset pins of some flip-flops tied inactive"""
     text = Path(netlist_path).read_text()
-    start = text.index(f"{instance.cell} {instance.name} ")
-    end = text.index(";", start)
-    statement, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", text[start:end])
-    if count != 1:
-        raise NetlistError(f"no RESET_B pin of {instance.name} to tie")
-    Path(copy_path).write_text(text[:start] + statement + text[end:])
+    for instance in instances:
+        start = text.index(f"{instance.cell} {instance.name} ")
+        end = text.index(";", start)
+        statement, count = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", text[start:end])
+        if count != 1:
+            raise NetlistError(f"no RESET_B pin of {instance.name} to tie")
+        text = text[:start] + statement + text[end:]
+    Path(copy_path).write_text(text)
+
+
+def unit_flops(netlist, instance):
+    """Every flip-flop with a reset in the unit of one flip-flop"""
+    unit = plain(instance.name).rsplit(".", 1)[0] + "."
+    return [other for other in netlist.instances.values()
+            if plain(other.name).startswith(unit) and (SCAN_FLOP.match(other.cell) or PLAIN_FLOP.match(other.cell))
+            and has_reset(netlist, other)]
 
 
 def port_order(port):
@@ -294,10 +304,20 @@ def self_test(arguments):
         taken = [item[1].name for item in candidates]
         if instance is not None and has_reset(netlist, instance) and instance.name not in taken:
             candidates.append((port, instance))
+    # Where every output flip-flop loads a known value on its own, take the
+    # reset off every flip-flop of each output flip-flop's unit in turn
+    trials = [(port, victim, [victim], plain(victim.name)) for port, victim in candidates]
+    units = []
+    for port, victim in candidates:
+        flops = unit_flops(netlist, victim)
+        unit = plain(victim.name).rsplit(".", 1)[0]
+        if unit not in units:
+            units.append(unit)
+            trials.append((port, victim, flops, f"all {len(flops)} flip-flops of {unit}"))
     caught = False
-    for port, victim in candidates[:SELF_TEST_TRIES]:
-        free_reset(netlist_path, copy_path, victim)
-        print(f"reset self-test: RESET_B of {plain(victim.name)}, behind {port}, tied inactive", flush=True)
+    for port, victim, flops, label in trials[:SELF_TEST_TRIES]:
+        free_reset(netlist_path, copy_path, flops)
+        print(f"reset self-test: RESET_B of {label}, behind {port}, tied inactive", flush=True)
         passed, completed, unknowns, _ = run(arguments, copy_path, work, "reset_xcheck_free", dump=False,
                                              models=models, quiet=True)
         if not completed:
@@ -307,13 +327,13 @@ def self_test(arguments):
             print(f"reset self-test: {port} stays known without the reset", flush=True)
             continue
         passed, _, unknowns, explained = run(arguments, copy_path, work, "reset_xcheck_free")
-        named = any(plain(victim.name) in line for line in explained)
+        named = any(plain(flop.name) in line for line in explained for flop in flops)
         print(f"reset self-test: check caught the unknown {port}"
               f"{' and named its flip-flop' if named else ', but did NOT name its flip-flop'}", flush=True)
         caught = not passed and named
         break
     if not caught:
-        print(f"reset self-test: no damaged copy was caught in {min(len(candidates), SELF_TEST_TRIES)} tries")
+        print(f"reset self-test: no damaged copy was caught in {min(len(trials), SELF_TEST_TRIES)} tries")
         return False
 
     # A missing simulator must fail too
