@@ -296,6 +296,9 @@ include flow/targets.mk
 # Row of four blocks
 include flow/row.mk
 
+# Views for chip integration
+include flow/handoff.mk
+
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and the count closes the output
 SIGNOFF_JOBS ?= 8

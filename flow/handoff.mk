@@ -1,0 +1,163 @@
+# Hand-off of the block and the row
+
+HANDOFF_VERSION ?= 1.0
+HANDOFF_ROOT := build/handoff
+HANDOFF_DIR := $(HANDOFF_ROOT)/rosefinch-$(HANDOFF_VERSION)
+HANDOFF_WORK := $(HANDOFF_ROOT)/work
+HANDOFF_LOG_DIR := $(HANDOFF_WORK)/logs
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+
+# The signed-off layouts, which are read and never rebuilt from here.
+# HANDOFF_ALLOW_OPEN=1 writes a hand-off that the sign-off runs do not
+# cover, and the manifest says why.
+HANDOFF_BLOCK_DIR ?= $(BLOCK_DIR)
+HANDOFF_ROW_DIR ?= $(ROW_DIR)
+HANDOFF_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+HANDOFF_ALLOW_OPEN ?= 0
+
+# Block parasitics with max RC at slow, nominal RC at typ and min RC at fast
+HANDOFF_SLOW_SPEF ?= $(HANDOFF_BLOCK_DIR)/6_final_slow.spef
+HANDOFF_TYP_SPEF ?= $(HANDOFF_BLOCK_DIR)/6_final_typ.spef
+HANDOFF_FAST_SPEF ?= $(HANDOFF_BLOCK_DIR)/6_final_fast.spef
+handoff_spef = $(if $(filter slow,$(1)),$(HANDOFF_SLOW_SPEF),$(if $(filter typ,$(1)),$(HANDOFF_TYP_SPEF),$(HANDOFF_FAST_SPEF)))
+
+# Row parasitics of each corner
+HANDOFF_ROW_SLOW_SPEF ?= $(HANDOFF_ROW_DIR)/6_final_slow.spef
+HANDOFF_ROW_TYP_SPEF ?= $(HANDOFF_ROW_DIR)/6_final_typ.spef
+HANDOFF_ROW_FAST_SPEF ?= $(HANDOFF_ROW_DIR)/6_final_fast.spef
+handoff_row_spef = $(if $(filter slow,$(1)),$(HANDOFF_ROW_SLOW_SPEF),$(if $(filter typ,$(1)),$(HANDOFF_ROW_TYP_SPEF),$(HANDOFF_ROW_FAST_SPEF)))
+
+# Corner names as the sign-off runs give them to the constraints
+handoff_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+handoff_role = $(if $(filter typ,$(1)),typical,$(1))
+
+# Files taken as they are, each as source:name
+HANDOFF_COPIES = \
+  $(HANDOFF_BLOCK_DIR)/6_final.gds:rosefinch/rosefinch.gds \
+  $(HANDOFF_BLOCK_DIR)/rosefinch.lef:rosefinch/rosefinch.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_DIR)/rosefinch_$(corner).lib:rosefinch/rosefinch_$(corner).lib) \
+  $(HANDOFF_BLOCK_DIR)/6_final.v:rosefinch/rosefinch.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)):rosefinch/rosefinch_$(corner).spef) \
+  tb/rosefinch_model.sv:model/rosefinch_model.sv \
+  doc/reference_model.rst:model/reference_model.rst \
+  $(HANDOFF_ROW_DIR)/6_final.gds:rosefinch_row/rosefinch_row.gds \
+  $(HANDOFF_ROW_DIR)/6_final.v:rosefinch_row/rosefinch_row.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row_spef,$(corner)):rosefinch_row/rosefinch_row_$(corner).spef) \
+  scripts/row_flat_timing.tcl:scripts/row_flat_timing.tcl \
+  scripts/handoff_timing.tcl:scripts/handoff_timing.tcl
+
+HANDOFF_REPORTS = $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json
+HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))) \
+  $(foreach dir,$(HANDOFF_BLOCK_DIR) $(HANDOFF_ROW_DIR),$(dir)/6_final.odb $(dir)/6_final.def) \
+  $(HANDOFF_REPORTS) $(BLOCK_SDC) $(ROW_SDC_FILE)
+
+# $(call handoff_netlist,database,netlist with supplies,netlist,def,log)
+handoff_netlist = HANDOFF_DATABASE=$(1) HANDOFF_PG_NETLIST=$(2) HANDOFF_NETLIST=$(3) HANDOFF_DEF=$(4) \
+  $(call lay_out,flow/handoff_netlist.tcl,$(5))
+
+# $(call handoff_sdc,mode,corner,libraries,parasitics,sdc,output,log), after
+# HANDOFF_DATABASE, or the netlists of a flat row
+handoff_sdc = SIGNOFF_MODE=$(1) SDC_MODE=$(1) SIGNOFF_CORNER=$(call handoff_corner_name,$(2)) \
+  SIGNOFF_ROLE=$(call handoff_role,$(2)) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(3)' HANDOFF_SPEF=$(4) \
+  HANDOFF_SDC=$(5) HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(6) $(call lay_out,flow/handoff_sdc.tcl,$(7)) || \
+  { echo "handoff: see $(7)"; exit 1; }; \
+  echo "handoff: wrote $(6) from $(5)"
+
+# Constraints of one mode and corner: the block's, the row's on the block
+# models of that corner, and the row's with every block flat
+define handoff_constraints
+	@HANDOFF_DATABASE=$(HANDOFF_BLOCK_DIR)/6_final.odb \
+	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/rosefinch/rosefinch_$(2).spef,$(BLOCK_SDC),rosefinch/rosefinch_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_rosefinch_$(1)_$(2).log)
+	@HANDOFF_DATABASE=$(HANDOFF_ROW_DIR)/6_final.odb \
+	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)) $(HANDOFF_DIR)/rosefinch/rosefinch_$(2).lib,$(HANDOFF_DIR)/rosefinch_row/rosefinch_row_$(2).spef,$(ROW_SDC_FILE),rosefinch_row/rosefinch_row_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_rosefinch_row_$(1)_$(2).log)
+	@HANDOFF_TOP=rosefinch_row HANDOFF_NETLIST=$(HANDOFF_DIR)/rosefinch_row/rosefinch_row.v \
+	  HANDOFF_BLOCK_NETLIST=$(HANDOFF_DIR)/rosefinch/rosefinch.v HANDOFF_BLOCK_SPEF=$(HANDOFF_DIR)/rosefinch/rosefinch_$(2).spef \
+	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/rosefinch_row/rosefinch_row_$(2).spef,$(ROW_SDC_FILE),rosefinch_row/rosefinch_row_flat_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_rosefinch_row_flat_$(1)_$(2).log)
+
+endef
+
+HANDOFF_START := $(shell date +%s)
+.PHONY: handoff handoff-inputs handoff-copy handoff-netlists handoff-constraints handoff-check handoff-manifest \
+  handoff-sdc-test handoff-sdc-self-test
+
+# Each step needs the one before it
+handoff: handoff-manifest
+	@echo "handoff: $(HANDOFF_DIR) written in $$(( $$(date +%s) - $(HANDOFF_START) )) s"
+
+handoff-copy: handoff-inputs
+handoff-netlists: handoff-copy
+handoff-constraints: handoff-netlists
+handoff-check: handoff-constraints
+handoff-manifest: handoff-check
+
+# Check that every input exists before anything is written
+handoff-inputs:
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	  if [ ! -s $$file ]; then echo "handoff: missing $$file"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then \
+	  echo "handoff: $$missing inputs missing, and the flow is not run from here"; \
+	  echo "handoff: HANDOFF_SLOW_SPEF, HANDOFF_TYP_SPEF and HANDOFF_FAST_SPEF name other parasitics"; \
+	  exit 1; \
+	fi; \
+	echo "handoff: every input found"
+
+handoff-copy:
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
+	@for pair in $(HANDOFF_COPIES); do \
+	  source=$${pair%%:*}; name=$${pair#*:}; \
+	  mkdir -p $(HANDOFF_DIR)/$$(dirname $$name); \
+	  cp $$source $(HANDOFF_DIR)/$$name || exit 1; \
+	  echo "handoff: wrote $$name from $$source"; \
+	done
+
+# Netlists with supply connections, and the layouts written again to compare
+handoff-netlists:
+	@$(call handoff_netlist,$(HANDOFF_BLOCK_DIR)/6_final.odb,$(HANDOFF_DIR)/rosefinch/rosefinch_pg.v,$(HANDOFF_WORK)/rosefinch.v,$(HANDOFF_WORK)/rosefinch.def,$(HANDOFF_LOG_DIR)/netlist_rosefinch.log) || \
+	  { echo "handoff: see $(HANDOFF_LOG_DIR)/netlist_rosefinch.log"; exit 1; }
+	@echo "handoff: wrote rosefinch/rosefinch_pg.v from $(HANDOFF_BLOCK_DIR)/6_final.odb"
+	@$(call handoff_netlist,$(HANDOFF_ROW_DIR)/6_final.odb,$(HANDOFF_DIR)/rosefinch_row/rosefinch_row_pg.v,$(HANDOFF_WORK)/rosefinch_row.v,$(HANDOFF_WORK)/rosefinch_row.def,$(HANDOFF_LOG_DIR)/netlist_rosefinch_row.log) || \
+	  { echo "handoff: see $(HANDOFF_LOG_DIR)/netlist_rosefinch_row.log"; exit 1; }
+	@echo "handoff: wrote rosefinch_row/rosefinch_row_pg.v from $(HANDOFF_ROW_DIR)/6_final.odb"
+
+# The flat row timing reads the block's clock crossing bounds as single
+# lines, which the resolved constraints no longer have
+handoff-constraints:
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_constraints,$(mode),$(corner))))
+	@grep -E '^set_(max_delay|false_path) .*-from \[get_clocks \w+\] -to \[get_clocks \w+\]\s*$$' $(BLOCK_SDC) \
+	  > $(HANDOFF_DIR)/rosefinch_row/rosefinch_crossings.sdc || { echo "handoff: no clock crossing bounds in $(BLOCK_SDC)"; exit 1; }
+	@echo "handoff: wrote rosefinch_row/rosefinch_crossings.sdc from $(BLOCK_SDC)"
+
+# Check the views against the layouts and each other
+handoff-check:
+	@python3 scripts/handoff_views.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --block-def $(HANDOFF_BLOCK_DIR)/6_final.def --row-def $(HANDOFF_ROW_DIR)/6_final.def \
+	  --macros '$(MACROS)' --output $(HANDOFF_WORK)/views.json
+
+# The clean timer of the stand-alone test, which the notes name too
+HANDOFF_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
+
+handoff-manifest:
+	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --views $(HANDOFF_WORK)/views.json \
+	  --block-report $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json --row-report $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json \
+	  --copies '$(HANDOFF_COPIES)' --block-dir $(HANDOFF_BLOCK_DIR) --row-dir $(HANDOFF_ROW_DIR) \
+	  --block-sdc $(BLOCK_SDC) --row-sdc $(ROW_SDC_FILE) --layout-command '$(LAYOUT) $(LAYOUT_OPTIONS)' \
+	  --timer '$(HANDOFF_TIMER)' --allow-open $(HANDOFF_ALLOW_OPEN)
+
+# Time the hand-off in a clean timer, with nothing but its own files and
+# the kit's Liberty, against the sign-off runs' slacks
+HANDOFF_TOLERANCE_PCT := 1.0
+handoff_test = python3 scripts/handoff_sdc_test.py --handoff $(HANDOFF_DIR) --timer '$(HANDOFF_TIMER)' \
+  --slow-libs '$(LIB_FILES)' --typ-libs '$(TYP_LIB_FILES)' --fast-libs '$(FAST_LIB_FILES)' \
+  --block-report $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json --row-report $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json \
+  --tolerance $(HANDOFF_TOLERANCE_PCT)
+
+handoff-sdc-test:
+	@$(handoff_test) --work $(HANDOFF_WORK)/sdc_test
+
+# A copy without the bus inputs' budgets must fail
+handoff-sdc-self-test:
+	@$(handoff_test) --work $(HANDOFF_WORK)/sdc_self_test --self-test
