@@ -498,7 +498,40 @@ buffers on wide wires, then branches into each channel. The farthest sinks
 insertion delay of at most 2.7 ns at the slow corner, all port registers
 (west and east ends of C0) within 0.4 ns of each other, and skew within
 0.6 ns. The 13 SRAM clock pins (two on each two-port macro) are on the same
-tree.
+tree and count in the skew.
+
+The tree builder clocks the SRAMs on a shallower tree of their own, which
+left their pins 0.3 to 0.6 ns ahead of the registers (r009). The SRAM paths
+decide where the pins should sit. On that layout LB's read path had 1.34 ns
+of slack at the slow corner and the two-port read paths 1.78 to 2.57 ns, the
+write and address paths into the SRAMs 4.3 to 6.9 ns, and the SRAM inputs
+held by 0.05 to 0.11 ns at the fast corner after repair. An early SRAM clock
+helps only the read paths, and costs setup on paths that have more to
+spare. A late one costs read slack and adds hold delay cells at the SRAM
+inputs. The SRAM pins are therefore delayed only as far as the skew target
+needs. Each SRAM clock pin gets pad buffers ahead of its own leaf buffer,
+until it arrives no earlier than 0.2 ns before the latest register on the
+placement's estimate. Routed and extracted, the SRAM pins come about 0.2 ns
+earlier against the registers than that estimate, so the skew lands near
+0.4 ns. The trunk's pads centre the registers of every branch on those of
+the latest branch, rather than keeping the tree builder's own offsets.
+
+On the new outline this leaves LB's read path 0.94 ns of slack, the two-port
+read paths 1.59 to 2.27 ns and the SRAM inputs 5.2 to 6.9 ns of setup, and
+the SRAM inputs hold by 0.05 to 0.14 ns at the fast corner (r012).
+
+A clock ECO stage after routing gives an SRAM pin's leaf a smaller buffer
+where the pin still arrives within 0.05 ns of the skew limit. It finds
+nothing to change on the tree as built.
+
+=======================  =========  ========  ======
+Slow corner, sign-off    Measured   Limit     Margin
+RC (run r012)
+=======================  =========  ========  ======
+Insertion delay          2.510 ns   2.7 ns    190 ps
+Skew with SRAM pins      0.391 ns   0.6 ns    209 ps
+Port register spread     0.183 ns   0.4 ns    217 ps
+=======================  =========  ========  ======
 
 Timing budgets
 --------------
@@ -519,6 +552,46 @@ through path crosses the block in three stages and has slack to spare, and it
 must keep it, because the chip's slot timing fixes its latency. The lane's
 adder trees, squarer and cross products are pipelined to about 3 ns of logic a
 stage.
+
+The layout is extracted at nominal RC with the kit's via resistances, and the
+capacitance is scaled by 1.12 for the slow corner (maximum RC) and by 0.88 for
+the fast corner (minimum RC). Each corner's Liberty view of the block is
+written from that corner's parasitics, in a session of its own.
+
+Row ports
+---------
+
+The row has no registers of its own. Its buses, register and scan ports join
+the blocks' ports, whose budgets count from the mean clock arrival at each
+block's registers. A chip's tree takes a hard block whose clock insertion is
+in its models (the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of
+each Liberty view) as a sink with that insertion, and balances it by sending
+the clock to the block's pin that much earlier than to its own registers. The
+chip's registers and the blocks' registers then share one edge. That edge is
+the reference of the row's ports, so every row budget counts from the mean
+clock arrival at the blocks' registers, as each block's own budgets do, and a
+bus path from one block to the next needs no delay of its own.
+
+The row's constraints give each clock a negative source latency, the blocks'
+mean register latency at the corner plus the mean arrival at the four blocks'
+clock pins, and the port delays leave that latency out
+(``-source_latency_included``). The blocks' latency is written with each
+Liberty view. Timed flat, the blocks' registers are visible and set the
+reference themselves.
+
+=========  ===========================  ===========================
+Corner     ``clk`` block latency (ns)   ``cfg_clk`` block latency (ns)
+=========  ===========================  ===========================
+slow       2.318                        0.658
+typical    1.477                        0.424
+fast       1.016                        0.294
+=========  ===========================  ===========================
+
+Counted from the blocks' clock pins instead, an input at its shortest
+budget reached the blocks' registers about 2.4 ns ahead of their clock at
+the slow corner, and hold repair padded the row's inputs with 1,346 delay
+cells in its margins. A chip whose tree balances the blocks by their models
+does not need that padding. With the reference above the row takes 15.
 
 Size
 ----
@@ -545,20 +618,25 @@ Outline
 -------
 
 At 53% starting utilization the core holds the standard cells and the SRAMs:
-(355,582 + 727,702) um2 / 0.53 = 2,043,932 um2. Three times as tall as wide,
-that is 825.4 x 2,476 um, which the row and site grid round to a core of
-825.60 x 2,479.68 um. Margins of 10.08 um at the sides and 11.34 um at the
-top and bottom give a die of 845.76 x 2,502.36 um (2.116 mm2).
+(355,662 + 727,702) um2 / 0.53 = 2,044,084 um2. The die, which the chip
+places and the neighbours abut, is three times as tall as wide, with margins
+of 10.08 um at the sides and 11.34 um at the top and bottom. A die width W
+then gives (W - 20.16)(3W - 22.68) = 2,044,084 um2, so W = 839.33 um. The
+site grid (0.48 um) rounds the core width up to 819.36 um and the die width
+to 839.52 um, and the row grid (3.78 um) gives 660 rows, a core height of
+2,494.80 um and a die height of 2,517.48 um. The die is 839.52 x
+2,517.48 um (2.113 mm2), 2.99871 times as tall as wide, and the core is at
+53.0%.
 
 The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
-spine of 40.8 um beside it, under the 60 um that its signals need, so LB
+spine of 34.6 um beside it, under the 60 um that its signals need, so LB
 moves to the south end under C0, with its pins facing north. Beside the
-two-port strips (702.8 um) the spine is 122.8 um wide, halo included. The
+two-port strips (702.8 um) the spine is 116.5 um wide, halo included. The
 seven strips take 6 x 137.0 + 191.3 = 1,013 um of the core's height, and the
 channels share the rest.
 
 With LB at the south end the stack, south to north, is as follows. The
-channel heights come from the floorplan run on the first synthesis.
+channel heights come from the floorplan run.
 
 ===================================  ===========  ============================
 Band                                 Height (um)  Contents
@@ -566,16 +644,16 @@ Band                                 Height (um)  Contents
 LB (pins up)                         191.3        line buffer, its pins facing
                                                   C0; the south pins pass
                                                   beside it in the spine
-C0                                   779.0        port band, bus pins, through
+C0                                   787.7        port band, bus pins, through
                                                   pipes, front end, merger,
                                                   bridge and register file
 REF0 (pins up)                       137.0
-C1                                   195.4        window former and lane slice
+C1                                   199.5        window former and lane slice
                                                   0, candidate generator
 REF1 (pins down), REF2 (pins up)     2 x 137.0    back to back
-C2                                   120.9        window former and lane slice 1
+C2                                   123.9        window former and lane slice 1
 REF3 (pins down), PEND0 (pins up)    2 x 137.0    back to back
-C3                                   356.2        lane back end, finalize, job
+C3                                   346.9        lane back end, finalize, job
                                                   control
 PEND1 (pins down)                    137.0        against the north edge
 ===================================  ===========  ============================

@@ -6,9 +6,10 @@ in the ``func`` mode unless a row says otherwise. A dash means that the stage
 did not produce the figure. Each run has a record beside this file.
 
 The RTL is frozen at commit d745471, with ``WINDOW_W`` = 6. At freeze, 53%
-starting utilization gives a die of 845.76 x 2,502.36 um (2,116,396 um2)
-and a core of 825.60 x 2,479.68 um (2,047,224 um2). Every run from r002 on
-uses that RTL.
+starting utilization gave a die of 845.76 x 2,502.36 um (2,116,396 um2)
+and a core of 825.60 x 2,479.68 um (2,047,224 um2). From r012 on the die is
+three times as tall as wide, 839.52 x 2,517.48 um (2,113,475 um2), with a
+core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,23 @@ uses that RTL.
      - 0
      - 0
      - -
+   * - `r012 <r012_outline_clock.rst>`_
+     - 43f32b2
+     - 3:1 die, SRAM clock pins on the tree, corner parasitics, whole
+       sign-off of the block, SIGNOFF PASS
+     - +0.942
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 507,550 cells
+   * - `r013 <r013_row_reference.rst>`_
+     - cf1ecc8
+     - row ports counted from the blocks' registers, whole sign-off of the
+       row, SIGNOFF OPEN (sdc, tool:)
+     - +2.971 (models), +0.941 (flat)
+     - 0.00
+     - +0.177 (models), +0.053 (flat)
+     - 0
+     - 0
+     - 10,086 row cells

@@ -1,29 +1,29 @@
 name,figure,value
 rosefinch,bench_cycles,60047
 rosefinch,bench_mpixels_per_s,14.376
-rosefinch,cell_area_um2,482701
-rosefinch,core_area_um2,2.04722e+06
-rosefinch,die_area_um2,2.1164e+06
+rosefinch,cell_area_um2,507551
+rosefinch,core_area_um2,2.04414e+06
+rosefinch,die_area_um2,2.11347e+06
 rosefinch,excepted_endpoints,9742
 rosefinch,exceptions,10
-rosefinch,hold_slack_ns,0.050827
+rosefinch,hold_slack_ns,0.054132
 rosefinch,max_delays_ns,33.695
 rosefinch,period_ns,8.695
-rosefinch,power_mw,34.6651
-rosefinch,setup_slack_ns,1.05793
+rosefinch,power_mw,40.9955
+rosefinch,setup_slack_ns,0.941796
 rosefinch,synth_cells,20242
 rosefinch,timed_endpoints,24690
-rosefinch,wire_length_um,1.58753e+06
-rosefinch_row,cell_area_um2,30648.8
-rosefinch_row,core_area_um2,8.77966e+06
-rosefinch_row,die_area_um2,8.81078e+06
+rosefinch,wire_length_um,1.62046e+06
+rosefinch_row,cell_area_um2,10086.2
+rosefinch_row,core_area_um2,8.76866e+06
+rosefinch_row,die_area_um2,8.79961e+06
 rosefinch_row,excepted_endpoints,64
 rosefinch_row,exceptions,6
-rosefinch_row,hold_slack_ns,0.331123
+rosefinch_row,hold_slack_ns,0.177261
 rosefinch_row,max_delays_ns,25
 rosefinch_row,period_ns,8.695
-rosefinch_row,power_mw,139.673
-rosefinch_row,setup_slack_ns,0.613315
+rosefinch_row,power_mw,164.388
+rosefinch_row,setup_slack_ns,2.9712
 rosefinch_row,synth_cells,0
 rosefinch_row,timed_endpoints,2000
-rosefinch_row,wire_length_um,67031
+rosefinch_row,wire_length_um,50406.4

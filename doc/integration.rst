@@ -1,0 +1,423 @@
+Rosefinch-SLD integration notes
+===============================
+
+``rosefinch`` is a hard macro in IHP SG13G2 that decodes one head of the
+inspection controller at 115 MHz. It passes the 92-bit pixel bus and the
+32-bit result bus from its west edge to its east edge in three ``clk``
+cycles, so that copies abut. ``rosefinch_row`` abuts four blocks west to
+east and adds only port buffers, two small clock trees, antenna cells, a
+few delay cells and fill in its margins. You can place the row as it
+stands, or place four blocks in your floorplan and repeat what the row
+does. The row is the proven example throughout this guide. The function
+and the ports are defined in the Rosefinch-SLD specification and the
+Rosefinch-SLD interface.
+
+Figures are those of the current layout (die 839.52 x 2,517.48 um) unless a
+run is named. You work from these files of the hand-off:
+
+==========================================  ==================================================
+File                                        Content
+==========================================  ==================================================
+``rosefinch/rosefinch.lef``                 abstract with bus, south and TopMetal1 supply pins
+``rosefinch/rosefinch.gds``                 layout with the kit's cells and SRAMs merged
+``rosefinch/rosefinch_CORNER.lib``          timing models at slow, typ and fast
+``rosefinch/rosefinch.v``                   final netlist, and ``rosefinch_pg.v`` with supplies
+``rosefinch/rosefinch_CORNER.spef``         parasitics, maximum RC at slow, minimum at fast
+``rosefinch/rosefinch_MODE_CORNER.sdc``     block constraints, resolved at each corner
+``rosefinch_row/``                          row layout, netlists, parasitics and constraints
+``rosefinch_row/rosefinch_crossings.sdc``   clock crossing bounds of the block, for flat timing
+``model/rosefinch_model.sv``                reference model (Rosefinch-SLD reference model)
+==========================================  ==================================================
+
+Placing the block and the row
+-----------------------------
+
+Place each block in orientation N, as the row does. A mirror or a rotation
+moves the inputs off the west edge or the south pins off the south edge.
+The outline is 839.52 x 2,517.48 um (2.113 mm2), 2.99871 times as tall as
+wide. The core inside it is 819.36 x 2,494.80 um, with margins of 10.08 um
+at the sides and 11.34 um at the top and bottom. The cells and rails of
+the block stay inside that core.
+
+In the row the blocks stand side by side on one baseline:
+
+============  ======================  ===========
+Instance      Lower left corner (um)  Orientation
+============  ======================  ===========
+``u_block0``  60.48, 34.02            N
+``u_block1``  900.00, 34.02           N
+``u_block2``  1,739.52, 34.02         N
+``u_block3``  2,579.04, 34.02         N
+============  ======================  ===========
+
+=====  ============================  ============================  ========  ================================
+Edge   Faces                         Pins                          Layer     Place in the block (um)
+=====  ============================  ============================  ========  ================================
+west   block i - 1, or the west      ``pix_in[91:0]``,             Metal3    y = 554.40 (``pix_in[0]``) to
+       margin for ``u_block0``       ``res_in[31:0]``                        657.72 (``res_in[31]``), pitch
+                                                                             0.84, shapes 1.0 x 0.24
+east   block i + 1, or the east      ``pix_out[91:0]``,            Metal3    the y of the matching input
+       margin for ``u_block3``       ``res_out[31:0]``
+south  the south margin of the row   97 register, scan, clock and  Metal2,   x = 0.48 to 44.64, shapes
+                                     reset pins                    Metal4    0.20 x 0.72, ``clk`` (Metal2)
+                                                                             at 36.48, ``cfg_clk`` (Metal4)
+                                                                             at 36.96
+north  the north edge of the row     none
+=====  ============================  ============================  ========  ================================
+
+Because each output sits at the offset and on the layer of its input, the
+east pins of one block touch the west pins of the next when the outlines
+abut, with no gap and no halo between blocks. The pins touch, so a router
+leaves these nets without a wire and extraction then has nothing to
+annotate. The row therefore draws a 0.6 um Metal3 wire inside each pair of
+pins, 372 pairs in all. Do the same if you abut blocks yourself.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, and its
+obstructions also cover the pin shapes. Your router must take the pin
+shapes out of the obstructions to reach them. Only TopMetal2 is free over
+the block. Standard-cell rows must keep off the block edges. Rails that met
+the obstructions gave 1,331 Metal1 shorts in the first row (r008), so the
+row cuts its rows 0.96 um from the blocks in x and 3.78 um in y. The same
+inset of 0.96 um and 3.78 um separates its core from its die.
+
+The row is 3,448.80 x 2,551.50 um (8.800 mm2). Its margins hold all of its
+cells:
+
+======  ==========  ============================================================
+Margin  Width (um)  Contents
+======  ==========  ============================================================
+west    60.48       input buffers of ``pix_in`` and ``res_in``, with an antenna
+                    cell beside each input of ``u_block0``
+east    30.24       output buffers of ``pix_out`` and ``res_out``, with an
+                    antenna cell beside each buffer input
+south   34.02       buffers of the register, scan, clock and reset ports, both
+                    clock trees, antenna cells under the south pins of the blocks
+north   0           none, because the blocks reach the north edge
+======  ==========  ============================================================
+
+Each port buffer is an ``sg13g2_buf_4`` placed at its pin, 328 on inputs and
+288 on outputs. The clocks have no port buffer. Each clock tree is an
+``sg13g2_buf_16`` at the pin and two more midway between blocks 0 and 1 and
+between blocks 2 and 3, in rows 7.56 um (``clk``) and 15.12 um
+(``cfg_clk``) above the south edge. The 636 antenna cells
+(``sg13g2_antennanp``) are placed 3.78 um below the pin they guard. The
+west margin is the wider one because it was sized for the hold delay chains
+of the first row (r008). With the clock reference of the Clock section, the
+current row needs 15 delay cells in all.
+
+The row keeps its bus pins level with those of the blocks, on Metal3 at
+y = 588.42 to 691.74 um on both side edges. Its ``clk`` and ``cfg_clk`` pins
+are on Metal4 at x = 1,356.48 and 1,356.96 um on the south edge, under the
+middle of the four block clock pins, and its other 368 pins are on Metal2
+and Metal4 along the south edge.
+
+Supplies
+--------
+
+The block's supply pins are vertical TopMetal1 stripes, 2.2 um wide, from
+y = 11.12 to 2,506.36 um. Each net repeats at a 75.6 um pitch. There are 11
+VSS stripes with their left edges at x = 22.58 + 75.6 k um and 11 VDD
+stripes at x = 60.38 + 75.6 k um (k = 0 to 10), and a short VDD stripe at
+x = 16.00 um ends at y = 219.87 um. Below them the block has Metal1 rails of
+0.44 um and Metal5 stripes over the SRAMs. TopMetal2 is left to you.
+
+Your TopMetal2 grid must cross each TopMetal1 stripe of the blocks and carry
+a via at each crossing. The row does this with horizontal TopMetal2 stripes
+4.0 um wide, in VDD and VSS pairs 6.0 um apart, at a pitch of 75.6 um, the
+first centred 8.0 um above the south core edge. It has 34 stripes of each
+net, and they run the whole width of the row. The grid generator puts a
+TopVia2 array of two 0.90 um cuts on each crossing. In the margins the row
+joins its rails to TopMetal1 pairs (2.2 um wide, 6.0 um apart, pitch
+75.6 um) under the same TopMetal2 stripes. The drop figures below hold for
+that grid. A coarser grid or narrower stripes needs its own analysis.
+
+If you take the row, its supply pins are those 34 TopMetal2 stripes of each
+net. Its drop was analysed with each stripe at the supply voltage over its
+whole length, so whatever your distribution adds on the way to the stripes
+is not in these figures.
+
+Static drop is limited to 3% per rail over the block and the row grid
+together, split into 2% for the block and 1% for the row grid, because the
+two drops add. Both analyses are static, at the typical corner (1.20 V).
+
+========  =====  =========================  ==========================================
+Level     Limit  r009 block, r010 row       Current layout
+========  =====  =========================  ==========================================
+Block     2%     0.122% VDD, 0.088% VSS     0.165% VDD, 0.127% VSS (r012)
+Row grid  1%     0.096% VDD, 0.098% VSS     0.110% VDD, 0.107% VSS (r013)
+Sum       3%     0.218% VDD, 0.187% VSS     0.275% VDD, 0.234% VSS
+========  =====  =========================  ==========================================
+
+The power of one block at the activity of the workload run is 40.996 mW,
+of which 13.79 mW is in the clock tree (r012). The row draws 164.39 mW,
+counting each block at the figure of the block run (r013). On the earlier
+outline the block drew 34.67 mW (r009), with about 115 clock pads against
+904 now (Rosefinch-SLD specification, Clock tree).
+
+Clock
+-----
+
+The port budgets count from the mean clock arrival at the registers of the
+block, not from its clock pin. The table gives that mean latency at each
+corner. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
+models give the latest and the earliest sink, read here at the smallest
+input slew.
+
+======  ===========  =============  =======================  =======================  ==========
+Corner  Clock        Mean register  ``max_clock_tree_path``  ``min_clock_tree_path``  Latest
+                     latency (ns)   (ns)                     (ns)                     minus mean
+                                                                                      (ns)
+======  ===========  =============  =======================  =======================  ==========
+slow    ``clk``      2.3179         2.450                    2.059                    0.132
+typ     ``clk``      1.4769         1.552                    1.330                    0.075
+fast    ``clk``      1.0160         1.072                    0.936                    0.056
+slow    ``cfg_clk``  0.6580         0.660                    0.655                    0.002
+typ     ``cfg_clk``  0.4235         0.428                    0.419                    0.005
+fast    ``cfg_clk``  0.2943         0.297                    0.291                    0.003
+======  ===========  =============  =======================  =======================  ==========
+
+At the slow corner, with the parasitics of the sign-off extraction, the
+block's tree measures as follows. The registers are clocked from 2.215 to
+2.510 ns, the 13 SRAM clock pins from 2.118 to 2.266 ns and the 248 bus
+port registers from 2.317 to 2.500 ns.
+
+=========================  ========  ======
+Slow corner                Measured  Limit
+=========================  ========  ======
+Insertion delay            2.510 ns  2.7 ns
+Skew with SRAM clock pins  0.391 ns  0.6 ns
+Port register spread       0.183 ns  0.4 ns
+=========================  ========  ======
+
+Your tree must treat each block as a sink with the insertion in its
+models. Deliver the clock to the clock pin of the block earlier than to
+your own registers by the mean register latency of the block, so that your
+registers and the block registers share one edge. That edge is the
+reference of the budgets in the Port timing section, at both levels. If
+you take the row, add the row tree, which reaches the four block pins 0.36
+to 0.41 ns (``clk``) and 0.39 to 0.44 ns (``cfg_clk``) after the row pin at
+the slow corner. The row constraints of the hand-off hold the resulting
+source latency of each corner as a number.
+
+A tree builder that reads ``max_clock_tree_path`` balances the latest
+register of the block against yours rather than the mean. The mean then
+arrives earlier than your registers by the last column of the table, which
+you must count as skew on the ports of the block.
+
+If your tree does not balance the blocks at all, the block registers clock
+later than yours by the mean latency plus the row tree, about 2.7 ns at the
+slow corner. Every row input that you launch at the minimum budget of 0
+then reaches the block registers that much ahead of their edge, and hold
+fails. On the row of r010, which counted its budgets from its clock pins,
+such inputs arrived about 2.4 ns early, and hold repair padded them with
+1,346 delay cells. Your side of each row output loses the same time out
+of its 3.1 ns.
+
+Port timing
+-----------
+
+The period of ``clk`` is 8.695 ns in ``func`` and 40 ns in ``shift``, and
+``cfg_clk`` runs at 40 ns in both. Both clocks take 0.26 ns of setup and
+0.05 ns of hold uncertainty, with 0.95 and 1.05 derates on cell and net
+delays. The budgets below give the time outside the block, counted from the
+reference edge of the Clock section, and the same numbers apply at the
+ports of the row. The block constraints of the hand-off name a register
+clock pin near the mean arrival as that reference at each corner.
+
+====================================================  ===========  ========  =========  ========  =======================
+Ports                                                 Clock        ``func``  ``shift``  Min (ns)  Driver or load assumed
+                                                                   (ns)      (ns)
+====================================================  ===========  ========  =========  ========  =======================
+``pix_in``, ``res_in``                                ``clk``      3.1       3.1        0         ``sg13g2_buf_4``
+``pix_out``, ``res_out``                              ``clk``      3.1       3.1        0         15 fF
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  ``cfg_clk``  22.0      22.0       0         ``sg13g2_buf_2``
+``reg_ack``, ``reg_rdata``                            ``cfg_clk``  22.0      22.0       0         25 fF
+``scan_in[6:0]``, ``scan_out[6:0]``                   ``clk``      3.1       10.0       0         ``sg13g2_buf_4``, 15 fF
+``scan_in[7]``, ``scan_out[7]``                       ``cfg_clk``  3.1       10.0       0         ``sg13g2_buf_4``, 15 fF
+``rst_n``, ``cfg_rst_n``                              none         5.0       20.0       no hold   ``sg13g2_buf_4``
+``scan_en``, ``scan_mode``                            none         at 0      at 1                 ``sg13g2_buf_4``
+``clk``, ``cfg_clk``                                                                              ``sg13g2_buf_4``
+====================================================  ===========  ========  =========  ========  =======================
+
+The register port has 22 ns of the 40 ns ``cfg_clk`` period. The scan
+budget in ``shift`` is a quarter of the shift period, for the tester's path
+through the chip pads. The resets are asynchronous at the pin, so they are
+bounded by ``set_max_delay`` from the pin to the synchronizers, or to every
+clear pin in ``shift``. Inside the block, the crossings between ``clk`` and
+``cfg_clk`` are bounded to 8.695 ns in each direction. Apply the crossing
+file of the hand-off whenever you time the row flat. In the row, the
+``cfg_clk`` scan bits are 7, 15, 23 and 31.
+
+A bus path from one block to the next shows how the budgets join. Take
+``pix_out[77]`` of ``u_block0``, the latest bus output of the slow model,
+into ``pix_in[77]`` of ``u_block1``. The output register of block 0
+launches the bit through its ``sg13g2_buf_4`` output buffer to the east
+edge, the abutment passes it on, and the west register of block 1 captures
+it. The arcs are table values for a falling bit at the smallest slew and
+the 3.7 fF pin load of block 1, counted from the edge at both block clock
+pins, which the row tree delivers within 0.05 ns of each other. The timer
+applies the derates on top.
+
+============================================  =========
+Slow corner                                   Time (ns)
+============================================  =========
+Clock edge at both block clock pins           0.000
+``pix_out[77]`` at the east edge of block 0   3.437
+Next edge at the clock pin of block 1         8.695
+Setup uncertainty                             -0.260
+``pix_in[77]`` setup arc, which is negative   +1.221
+Required at the west edge of block 1          9.656
+Slack                                         6.219
+============================================  =========
+
+Seen from the reference edge, 2.318 ns after the pin edge, block 0 takes
+1.119 ns of the path and block 1 takes 1.097 ns. The 3.1 ns that one block
+leaves outside is the part of the path that its neighbour takes. Two blocks
+whose parts stay within 3.1 ns therefore close the joined path, because
+3.1 + 3.1 = 6.2 ns fits in 8.695 - 0.26 = 8.435 ns with 2.235 ns to spare.
+Note that the sign-off of one block only proves that its part fits in
+8.435 - 3.1 = 5.335 ns. The bound of 3.1 ns on each part comes from the
+models above and from the timed row. For hold, the same bit at the fast
+corner leaves block 0 after 1.454 ns and block 1 needs it held for
+0.734 ns, which leaves 0.670 ns after the 0.05 ns uncertainty.
+
+The routed row times all such paths on the block models. Its final report
+reads +2.822 ns of setup and +0.368 ns of hold at the slow corner, with the
+scan outputs as the worst paths.
+
+Resets and modes
+----------------
+
+Each reset is synchronized by two flip-flops in each clock that it clears.
+Its release takes effect two cycles after the raw release. Both clocks must
+run during reset. The minimum lengths and the effect of each reset are
+given in Rosefinch-SLD interface, Resets, and are repeated here.
+
+=============  ===================  =======================  ===========================================
+Reset          Minimum low time     Clears                   While in reset
+=============  ===================  =======================  ===========================================
+``rst_n``      4 ``clk`` cycles     compute path and         no pixel taken, no result written, register
+                                    register file            accesses held until the reset ends, both
+                                                             buses pass through
+``cfg_rst_n``  4 ``cfg_clk`` and    the register bridge, on  ``reg_ack`` low and requests ignored, so you
+               4 ``clk`` cycles     both sides               must keep ``reg_req`` low
+=============  ===================  =======================  ===========================================
+
+The two resets are independent, and you can release them in either order.
+A reset of ``clk`` alone never withdraws an acknowledge or repeats an
+access. After ``rst_n`` the block decodes nothing until a frame-start pixel
+of the head in SELECT, which is 0 after the reset. The through pipes have no
+reset, so after power-up the bus outputs are unknown for three ``clk``
+cycles, and for 12 through the row. In the row all four blocks share
+``rst_n`` and ``cfg_rst_n``.
+
+=========  ========  ===========  ==========================
+Mode       ``clk``   ``cfg_clk``  ``scan_en``, ``scan_mode``
+=========  ========  ===========  ==========================
+``func``   115 MHz   25 MHz       low
+``shift``  25 MHz    25 MHz       high
+=========  ========  ===========  ==========================
+
+In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
+the resets directly. The clock gates take ``scan_en`` as their test enable.
+Leaving scan needs a reset. Every flip-flop is on one of eight chains:
+
+=====  ===========  ==========  ==================================
+Chain  Clock        Flip-flops  Bits in the row, instance i
+=====  ===========  ==========  ==================================
+0-5    ``clk``      574 each    ``scan_in[8i+5:8i]``
+6      ``clk``      569         ``scan_in[8i+6]``
+7      ``cfg_clk``  80          ``scan_in[8i+7]``
+=====  ===========  ==========  ==================================
+
+``scan_out`` uses the same bits. No chain mixes the two clocks, so no chain
+needs a lockup latch. The row does not join chains and brings out all 32. If
+you join chains into longer ones, a chain that passes from one clock to the
+other needs a lockup latch, which you must add.
+
+Registers
+---------
+
+The register map, the reset values and the moment each write takes effect
+are in Rosefinch-SLD interface, Registers. The four-phase handshake on
+``cfg_clk`` is in Register handshake of the same document, and the outcome
+of requests that meet resets, frames and each other is in Where requests
+meet. The packing of the four register ports of the row into vectors is in
+Row ``rosefinch_row``. The format of the two buses, and the slot sequence
+that your source at the west end of the row must send on the result bus,
+are in Pixel bus and Result bus.
+
+Physical verification
+---------------------
+
+The block's sign-off ran the kit's DRC deck and LVS on its GDS. Its DRC
+takes the SRAMs as the kit's cells and does not look inside them, and its
+LVS treats them as black boxes. The Metal1 pins of the kit cell
+``RM_IHPSG13_1P_BLDRV`` inside LB are off the 5 nm grid. A flat run that
+looks inside the SRAMs marks them as ``metal1_pin_Offgrid``, 256 shapes in
+each block (r010), and your flat DRC will show them too. The row's run
+treats the block as a black box in DRC and LVS, because the block's passing
+run stands on the same GDS.
+
+================  ==================================  ===================================
+Check             Block                               Row
+================  ==================================  ===================================
+DRC               kit deck, SRAMs as kit cells        kit deck, blocks as black boxes
+LVS               SRAMs as black boxes                blocks as black boxes
+Antenna           nets of the block                   nets of the row, not those across a
+                                                      block edge
+Density and fill  no metal fill                       no metal fill, density not checked
+================  ==================================  ===================================
+
+Metal density and fill therefore fall to the chip.
+
+The sign-off does not judge antennas on nets that cross a block edge. The
+row puts an antenna cell beside each block input that a row wire reaches,
+and beside each row gate that a block drives. The block pins in the LEF
+carry their gate areas and antenna ratios, so your router can check the
+nets that reach them. A stricter copy of the kit's antenna deck, without the
+diode credit, was run once outside the project's checks on an earlier row
+GDS (r010). It found no marker, and it was not tried on a damaged input.
+
+In the row GDS, 416 child placements and about 15,400 shapes inside the
+SRAM cells of the blocks stand twice at the same place, with the same
+geometry as in the block GDS (r013).
+
+Estimates and open points
+-------------------------
+
+* The timing models leave out the wire from each output buffer to its pin.
+  The outputs are therefore driven by ``sg13g2_buf_4`` buffers, which hold
+  repair may not change, and each model is within 1.6% of the block timing
+  at its corner.
+* The sign-off of the row cannot express its port reference. The sign-off
+  command refuses ``-source_latency_included`` when it reads the row
+  constraints, which is the one open item of the row, although its timer
+  applies the flag and the row passes at every corner with +0.177 ns of
+  hold. Flat timing of both levels stands in for the reference and reads
+  +0.053 ns of hold at the fast corner.
+* The power of the block comes from a run without cell delays, so glitch
+  power is left out. Power and drop are analysed at the typical corner only,
+  and the row counts each block at the figure of the block run.
+* Both drop analyses are static, with ideal supplies at the top supply
+  pins.
+* The RC corners are the kit's nominal rules with the capacitance scaled by
+  1.12 for slow and 0.88 for fast.
+* Equivalence and the RTL check compare with ``scan_en`` and ``scan_mode``
+  at 0. The chains are checked by a shift simulation of the netlist instead,
+  and ``shift`` is not searched for clock crossings. The RTL check rests
+  265 of 14,568 points (the residual filters' sums) on random cycles rather
+  than a proof (r012).
+* At the row, crossings inside the blocks are not seen, and the reset inputs
+  are listed with a reason and not verified.
+* The Liberty area (1,952,160 um2) is smaller than the outline
+  (2,113,475 um2). Floorplan from the LEF.
+* The hand-off was not checked by LVS of the netlists with supplies against
+  the GDS, by DRC of its GDS, or by a flat LVS of the row with its doubled
+  placements (r013).
+* Mutants that no test caught are listed in the run records. Four of the
+  block bench's first draw survived (r003), and the row bench leaves two of
+  its draw and one control mutant (r010), which reasoning suggests no port
+  can show.
+* No chip tree that balances the blocks was built. The row constraints
+  model one with a negative source latency.
