@@ -2,7 +2,6 @@
 """Stand-alone timing of the hand-off"""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -10,6 +9,8 @@ import shlex
 import subprocess
 import sys
 from pathlib import Path
+
+from handoff_manifest import sha256
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
@@ -29,14 +30,6 @@ def level_files(handoff, level, mode, corner):
             "spef": handoff / f"rosefinch_row/rosefinch_row_{corner}.spef",
             "sdc": handoff / f"rosefinch_row/rosefinch_row_{mode}_{corner}.sdc",
             "libs": [handoff / f"rosefinch/rosefinch_{corner}.lib"]}
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 # Check that the hand-off still holds what its manifest lists, and say
