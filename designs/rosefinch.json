@@ -70,7 +70,8 @@
       "+test=passthrough",
       "+test=resets",
       "+test=resets +seed=4",
-      "+test=transfers"
+      "+test=transfers",
+      "+test=bridge_write"
     ]
   },
   "spec": "doc/specification.rst",

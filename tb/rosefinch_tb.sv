@@ -859,6 +859,48 @@ module rosefinch_tb;
     drain();
   endtask
 
+  // Bridge reset one cfg_clk cycle after a write request. The request has then reached the clk side, whose
+  // synchronizer blocks the access only two clk cycles after the raw reset, so the write is always performed.
+  task automatic test_bridge_write();
+    bit [31:0] data;
+    bit [31:0] value;
+    note("bridge reset in the cfg_clk cycle after a write request, at 24 clock phases");
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      value = $urandom;
+      write_register(ADDRESS_BAND + 8'd6, ~value);
+      wait_cycles(attempt % 5);
+
+      // Request, then reset at the next falling edge of cfg_clk
+      @(negedge cfg_clk);
+      reg_we = 1;
+      reg_addr = ADDRESS_BAND + 8'd6;
+      reg_wdata = value;
+      reg_req = 1;
+      @(negedge cfg_clk);
+      cfg_rst_n = 0;
+      reg_req = 0;
+      repeat (4) @(negedge cfg_clk);
+      cfg_rst_n = 1;
+      repeat (3) @(negedge cfg_clk);
+      ack_rises = 0;
+      requests = 0;
+
+      // Read back the written word
+      register_access(0, ADDRESS_BAND + 8'd6, 0, data);
+      if (data !== value) fail($sformatf("attempt %0d: BAND6 reads %h, not the written %h", attempt, data, value));
+      model.write_register(ADDRESS_BAND + 8'd6, data);
+      band_mirror[0][6] = data;
+    end
+    check_register(ADDRESS_ID);
+
+    // Traffic still decodes
+    note("traffic still decodes");
+    select(0, 0);
+    set_band(0, 256, 300);
+    queue_frame(0, 64, 6, 8, 4, 2);
+    drain();
+  endtask
+
   initial begin
     open_run("test", test_name);
     start_up();
@@ -870,6 +912,7 @@ module rosefinch_tb;
       "passthrough": test_passthrough();
       "resets": test_resets();
       "transfers": test_transfers();
+      "bridge_write": test_bridge_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
