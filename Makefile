@@ -299,6 +299,9 @@ include flow/row.mk
 # Views for chip integration
 include flow/handoff.mk
 
+# Proofs of the surviving mutants
+include formal/mutants.mk
+
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and the count closes the output
 SIGNOFF_JOBS ?= 8
