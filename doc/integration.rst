@@ -415,9 +415,11 @@ Estimates and open points
 * The hand-off was not checked by LVS of the netlists with supplies against
   the GDS, by DRC of its GDS, or by a flat LVS of the row with its doubled
   placements (r013).
-* Mutants that no test caught are listed in the run records. Four of the
-  block bench's first draw survived (r003), and the row bench leaves two of
-  its draw and one control mutant (r010), which reasoning suggests no port
-  can show.
+* Of the mutants that no test caught, block mutant 96 and row mutant 1
+  are proved equivalent at the ports from reset, and block mutant 7 had a
+  counterexample that the bench's ``bridge_write`` run now catches. Block
+  mutants 15 and 102 and row mutants 20 and 105 stay undecided (r014).
+  ``bridge_write`` requires the design's own outcome of a write cut by a
+  bridge reset, which the interface leaves free.
 * No chip tree that balances the blocks was built. The row constraints
   model one with a negative source latency.

@@ -1,5 +1,5 @@
 r014: equivalence proofs of the surviving mutants
-================================================
+=================================================
 
 The mutation check of the sign-off command left four survivors in the block
 bench (r003) and three in the row bench (r010). Each was put to a sequential

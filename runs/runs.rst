@@ -143,3 +143,22 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 10,086 row cells
+   * - `r014 <r014_mutant_proofs.rst>`_
+     - f656150
+     - sequential equivalence of the surviving mutants: 2 proved, 1
+       counterexample now caught by the bench, 4 undecided
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r015 <r015_handoff.rst>`_
+     - 6944d4e
+     - hand-off views, stand-alone constraints within 0.35% of sign-off
+     - +0.942 (block), +2.971 (row)
+     - -
+     - +0.054 (block), +0.177 (row)
+     - -
+     - -
+     - -
