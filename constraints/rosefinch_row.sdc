@@ -49,18 +49,17 @@ set_load 0.025 $register_outputs
 # Every port budget counts from the mean clock arrival at the blocks'
 # registers, as each block's own budgets do. A chip's tree balances a block
 # by the clock insertion in its models, so the row's clock pin sees the clock
-# that much before the reference edge. Where the blocks are models, the
-# clocks get the blocks' mean register latency at this corner as a negative
-# source latency, which the port delays leave out. Timed flat, the blocks'
-# registers are visible and set the reference themselves.
+# that much before the reference edge. Where the blocks are models behind a
+# built tree, the clocks get the blocks' mean register latency at this
+# corner as a negative source latency, which the port delays leave out.
+# Timed flat, the blocks' registers are visible and set the reference
+# themselves. Before the tree the clocks are ideal and the ports count from
+# their edge.
 source /opt/signoff/sdc.tcl
 
 # Mean rising arrival of a clock at the four blocks' clock pins, the row's
-# own tree, once it is built. With two corners loaded, the first one's.
+# own tree. With two corners loaded, the first one's.
 proc block_pin_arrival {clock} {
-  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return 0.0
-  }
   set_propagated_clock [get_clocks $clock]
   set scene {}
   if {[info commands sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
@@ -76,7 +75,7 @@ proc block_pin_arrival {clock} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-if {[llength [get_lib_cells -quiet */rosefinch]]} {
+if {[llength [get_lib_cells -quiet */rosefinch]] && [info exists ::clock_tree_built] && $::clock_tree_built} {
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     set corner [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
   } elseif {[info exists ::env(ROW_CORNER)]} {
