@@ -53,8 +53,9 @@ set_load 0.025 $register_outputs
 # built tree, the clocks get the blocks' mean register latency at this
 # corner as a negative source latency, which the port delays leave out.
 # Timed flat, the blocks' registers are visible and set the reference
-# themselves. Before the tree the clocks are ideal and the ports count from
-# their edge.
+# themselves. Before the tree the clocks are ideal, and before the block's
+# views exist its models have no arcs, so the ports then count from the
+# clocks' edge.
 source /opt/signoff/sdc.tcl
 
 # Mean rising arrival of a clock at the four blocks' clock pins, the row's
@@ -75,15 +76,17 @@ proc block_pin_arrival {clock} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-if {[llength [get_lib_cells -quiet */rosefinch]] && [info exists ::clock_tree_built] && $::clock_tree_built} {
-  if {[info exists ::env(SIGNOFF_ROLE)]} {
-    set corner [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
-  } elseif {[info exists ::env(ROW_CORNER)]} {
-    set corner $::env(ROW_CORNER)
-  } else {
-    set corner slow
-  }
-  source [file join [file dirname [info script]] .. build rosefinch rosefinch_${corner}_latency.tcl]
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set corner [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
+} elseif {[info exists ::env(ROW_CORNER)]} {
+  set corner $::env(ROW_CORNER)
+} else {
+  set corner slow
+}
+set block_views [file join [file dirname [info script]] .. build rosefinch]
+if {[llength [get_lib_cells -quiet */rosefinch]] && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [file exists [file join $block_views rosefinch_$corner.lib]]} {
+  source [file join $block_views rosefinch_${corner}_latency.tcl]
   foreach clock {clk cfg_clk} {
     set_clock_latency -source 0 [get_clocks $clock]
     set row_latency [block_pin_arrival $clock]
