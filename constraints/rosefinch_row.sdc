@@ -77,16 +77,16 @@ proc block_pin_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set corner [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
+  set latency_corner [dict get {slow slow typical typ fast fast} $::env(SIGNOFF_ROLE)]
 } elseif {[info exists ::env(ROW_CORNER)]} {
-  set corner $::env(ROW_CORNER)
+  set latency_corner $::env(ROW_CORNER)
 } else {
-  set corner slow
+  set latency_corner slow
 }
 set block_views [file join [file dirname [info script]] .. build rosefinch]
 if {[llength [get_lib_cells -quiet */rosefinch]] && [info exists ::clock_tree_built] && $::clock_tree_built
-    && [file exists [file join $block_views rosefinch_$corner.lib]]} {
-  source [file join $block_views rosefinch_${corner}_latency.tcl]
+    && [file exists [file join $block_views rosefinch_$latency_corner.lib]]} {
+  source [file join $block_views rosefinch_${latency_corner}_latency.tcl]
   foreach clock {clk cfg_clk} {
     set_clock_latency -source 0 [get_clocks $clock]
     set row_latency [block_pin_arrival $clock]
