@@ -103,7 +103,7 @@ between blocks 2 and 3, in rows 7.56 um (``clk``) and 15.12 um
 (``sg13g2_antennanp``) are placed 3.78 um below the pin they guard. The
 west margin is the wider one because it was sized for the hold delay chains
 of the first row (r008). With the clock reference of the Clock section, the
-current row needs 15 delay cells in all.
+current row needs 16 delay cells in all (r016).
 
 The row keeps its bus pins level with those of the blocks, on Metal3 at
 y = 588.42 to 691.74 um on both side edges. Its ``clk`` and ``cfg_clk`` pins
@@ -393,9 +393,9 @@ Estimates and open points
 * The sign-off of the row cannot express its port reference. The sign-off
   command refuses ``-source_latency_included`` when it reads the row
   constraints, which is the one open item of the row, although its timer
-  applies the flag and the row passes at every corner with +0.177 ns of
+  applies the flag and the row passes at every corner with +0.176 ns of
   hold. Flat timing of both levels stands in for the reference and reads
-  +0.053 ns of hold at the fast corner.
+  +0.054 ns of hold at the fast corner (r016).
 * The power of the block comes from a run without cell delays, so glitch
   power is left out. Power and drop are analysed at the typical corner only,
   and the row counts each block at the figure of the block run.

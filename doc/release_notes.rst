@@ -3,16 +3,17 @@ Rosefinch-SLD release 1.0
 
 Release 1.0 hands ``rosefinch``, the hardened phase and fringe-order decoder
 of one head, and ``rosefinch_row``, four abutted blocks, to chip
-integration. It is built from the commit that holds these notes, with the
-RTL frozen at d745471 (``WINDOW_W`` = 6). ``make signoff`` in a clean clone
-of that commit rebuilds both levels, and ``make handoff`` after it writes
-the hand-off into ``build/handoff/rosefinch-1.0``.
+integration. It is commit e43f095, with the RTL frozen at d745471
+(``WINDOW_W`` = 6). ``make signoff`` in a clean clone of that commit rebuilt
+both levels and passed every step in 26 minutes, and ``make handoff`` after
+it wrote the hand-off into ``build/handoff/rosefinch-1.0`` in 30 s (r016).
 
 The block is signed off. The row is not: its whole sign-off run passes every
 check but one, the constraint check's refusal of
 ``-source_latency_included``, which stands open in ``signoff/pending`` with
 a reason that starts with 'tool:' (r013). Under ``--release``, which allows
-nothing open, the row cannot pass while that item stands. The hand-off is
+nothing open, the block gives SIGNOFF PASS and the row SIGNOFF FAIL on that
+item alone (r016). The hand-off is
 therefore written with ``HANDOFF_ALLOW_OPEN=1``, and its manifest says that
 it is not signed off.
 
@@ -61,8 +62,8 @@ Port register spread, slow          0.4 ns                        0.183 ns      
 Liberty arcs against the block      3%                            1.60%, 1.49%, 1.33% at slow, typ, fast      r012
 Static drop, block and row          2%, 1%, 3% together           0.165% / 0.127%, 0.110% / 0.107%,           r013
                                                                   0.275% / 0.234% together, VDD / VSS
-Row, ports from the blocks'         setup and hold at 115 MHz     +2.971 / +0.177 ns on the models,           r013
-registers                                                         +0.941 / +0.053 ns flat
+Row, ports from the blocks'         setup and hold at 115 MHz     +2.982 / +0.176 ns on the models,           r016
+registers                                                         +0.941 / +0.054 ns flat
 Stand-alone SDC against sign-off    1%                            within 0.35% in 24 figures                  r015
 ==================================  ============================  ==========================================  ======
 

@@ -162,3 +162,13 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - -
      - -
      - -
+   * - `r016 <r016_release.rst>`_
+     - e43f095
+     - release 1.0: make signoff from a clean clone, 10 of 10 steps; block
+       SIGNOFF PASS with --release, row OPEN (sdc, tool:)
+     - +0.942 (block), +2.982 (row)
+     - 0.00
+     - +0.054 (block), +0.176 (row)
+     - 0
+     - 0
+     - 507,550 cells, 10,104 row cells
