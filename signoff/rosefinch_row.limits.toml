@@ -29,6 +29,29 @@ modes = ["func", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
+# The chip's register clocks, virtual: the edge at the chip's registers and
+# at the blocks' registers, from which the row's port budgets may count
+[[timing.clock]]
+name = "clk_chip"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+optional = true
+
+[[timing.clock]]
+name = "clk_chip"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+optional = true
+
+[[timing.clock]]
+name = "cfg_clk_chip"
+modes = ["func", "shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+optional = true
+
 # Through buses at the row's ends, budgeted to the adjacent block
 [[timing.port]]
 name = "pix_*"
