@@ -79,7 +79,7 @@ endef
 
 HANDOFF_START := $(shell date +%s)
 .PHONY: handoff handoff-inputs handoff-copy handoff-netlists handoff-constraints handoff-check handoff-manifest \
-  handoff-sdc-test handoff-sdc-self-test
+  handoff-sdc-test handoff-sdc-self-test handoff-views-self-test
 
 # Each step needs the one before it
 handoff: handoff-manifest
@@ -135,7 +135,15 @@ handoff-constraints:
 handoff-check:
 	@python3 scripts/handoff_views.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	  --block-def $(HANDOFF_BLOCK_DIR)/6_final.def --row-def $(HANDOFF_ROW_DIR)/6_final.def \
-	  --macros '$(MACROS)' --output $(HANDOFF_WORK)/views.json
+	  --macros '$(MACROS)' --tech-lef $(TECH_LEF) --cell-gds '$(CELL_GDS)' --output $(HANDOFF_WORK)/views.json
+
+# The view checks must fail an abstract whose obstruction covers the pins of
+# one layer, and a row GDS with one SRAM placed twice
+handoff-views-self-test:
+	@python3 scripts/handoff_views.py --self-test --work $(HANDOFF_WORK)/views_self_test \
+	  --lef $(HANDOFF_BLOCK_DIR)/rosefinch.lef --row-gds $(HANDOFF_ROW_DIR)/6_final.gds \
+	  --block-def $(HANDOFF_BLOCK_DIR)/6_final.def --row-def $(HANDOFF_ROW_DIR)/6_final.def \
+	  --macros '$(MACROS)' --tech-lef $(TECH_LEF) --cell-gds '$(CELL_GDS)'
 
 # The clean timer of the stand-alone test, which the notes name too
 HANDOFF_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit

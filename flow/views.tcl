@@ -27,7 +27,9 @@ foreach clock {clk cfg_clk} {
 }
 close $latency
 
-# Write the abstract once, with the slow corner
+# Write the abstract once, with the slow corner, for the Makefile to cut
+# back around the pins
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/$design_name.lef
+  file mkdir $results/views
+  write_abstract_lef -bloat_occupied_layers $results/views/$design_name.lef
 }

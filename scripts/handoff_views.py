@@ -3,8 +3,10 @@
 
 import argparse
 import json
+import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import klayout.db
@@ -71,13 +73,13 @@ def read_def(path):
         pins[entry.split()[0]] = {"use": use.group(1) if use else "SIGNAL",
                                   "direction": direction.group(1) if direction else "", "shapes": shapes}
     section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
-    masters = set(re.findall(r"^\s*- \S+ (\S+)", section, re.M))
-    return {"die": die, "pins": pins, "masters": masters}
+    counts = Counter(re.findall(r"^\s*- \S+ (\S+)", section, re.M))
+    return {"die": die, "pins": pins, "masters": set(counts), "counts": counts}
 
 
 # Read the size, pins and obstructions of a LEF that holds one macro
 def read_lef(path):
-    macro = {"size": None, "origin": [0.0, 0.0], "pins": {}, "obstructions": []}
+    macro = {"size": None, "origin": [0.0, 0.0], "pins": {}, "obstructions": [], "units": None, "unread": []}
     pin = None
     layer = None
     in_obstructions = False
@@ -85,7 +87,9 @@ def read_lef(path):
         words = line.replace(";", " ").split()
         if not words:
             continue
-        if words[0] == "SIZE":
+        if words[0] == "DATABASE" and words[1] == "MICRONS":
+            macro["units"] = int(words[2])
+        elif words[0] == "SIZE":
             macro["size"] = [float(words[1]), float(words[3])]
         elif words[0] == "ORIGIN":
             macro["origin"] = [float(words[1]), float(words[2])]
@@ -110,7 +114,84 @@ def read_lef(path):
                 macro["obstructions"].append((layer, rect))
             elif pin is not None:
                 pin["shapes"].append((layer, rect))
+        elif words[0] in ("POLYGON", "PATH", "VIA") and (in_obstructions or pin is not None):
+            macro["unread"].append(line.strip())
     return macro
+
+
+# Read each layer's spacing rules from a technology LEF, as the plain minimum
+# and the largest value that any width and run length can require
+def read_spacing(path):
+    text = re.sub(r"#.*", "", Path(path).read_text())
+    rules = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*$(.*?)^END\s+\1\s*$", text, re.M | re.S):
+        values = []
+        for statement in body.split(";"):
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] == "SPACING":
+                values.append(float(words[1]))
+            elif words[0] == "SPACINGTABLE":
+                if words[1] != "PARALLELRUNLENGTH":
+                    raise ValueError(f"{path}: the spacing table of {name} is not a parallel run length table")
+                for row in " ".join(words[2:]).split("WIDTH")[1:]:
+                    values += [float(value) for value in row.split()[1:]]
+        if values:
+            rules[name] = (min(values), max(values))
+    if not rules:
+        raise ValueError(f"{path}: no spacing rules")
+    return list(re.findall(r"^LAYER\s+(\S+)\s*$", text, re.M)), rules
+
+
+# Distance between two rectangles, zero where they touch or overlap
+def gap(first, second):
+    return math.hypot(max(second[0] - first[2], first[0] - second[2], 0),
+                      max(second[1] - first[3], first[1] - second[3], 0))
+
+
+# Check on each layer that no obstruction comes nearer to a pin shape than the
+# largest spacing the layer can require, which covers its minimum spacing
+def check_clearance(checks, lef, technology, record):
+    units = lef["units"] or 0
+    pins = {}
+    for pin in lef["pins"].values():
+        for layer, rect in pin["shapes"]:
+            pins.setdefault(layer, []).append([round(value * units) for value in rect])
+    obstructions = {}
+    for layer, rect in lef["obstructions"]:
+        obstructions.setdefault(layer, []).append([round(value * units) for value in rect])
+    checks.add("lef/geometry", units > 0 and not lef["unread"],
+               f"{units} database units per micron, {len(lef['unread'])} pin or obstruction shapes not read"
+               + (f": {lef['unread'][0]}" if lef["unread"] else ""))
+    layers = sorted(set(pins) | set(obstructions))
+    if technology is None:
+        checks.add("lef/clearance", False, "no technology LEF given, so the clearance to the pins cannot be checked")
+        return
+    order, rules = technology
+    layers.sort(key=lambda layer: order.index(layer) if layer in order else len(order))
+    for layer in layers:
+        shapes = pins.get(layer, [])
+        blocked = obstructions.get(layer, [])
+        if layer not in rules:
+            checks.add(f"lef/clearance/{layer}", False, "the technology LEF has no spacing rule for this layer")
+            continue
+        minimum, largest = rules[layer]
+        limit = round(largest * units)
+        near = 0
+        nearest = None
+        for shape in shapes:
+            for rect in blocked:
+                distance = gap(shape, rect)
+                nearest = distance if nearest is None else min(nearest, distance)
+                near += distance < limit
+        record["clearance"][layer] = {"pin_shapes": len(shapes), "obstructions": len(blocked), "rule_um": largest,
+                                      "too_near": near,
+                                      "nearest_um": None if nearest is None else round(nearest / units, 4)}
+        checks.add(f"lef/clearance/{layer}", near == 0,
+                   f"{len(shapes)} pin shapes, {len(blocked)} obstruction rectangles, {near} pairs nearer than "
+                   f"{largest:g} um (the layer's largest spacing, its minimum is {minimum:g} um)" +
+                   ("" if nearest is None else f", nearest {nearest / units:.3f} um"))
 
 
 def same_rect(first, second):
@@ -137,11 +218,11 @@ def edge_of(rect, width, height):
     return "inside", None
 
 
-def check_lef(checks, lef_path, layout):
+def check_lef(checks, lef_path, layout, technology):
     lef = read_lef(lef_path)
     width = layout["die"][2] - layout["die"][0]
     height = layout["die"][3] - layout["die"][1]
-    record = {"outline_um": lef["size"], "pins": [], "supply": {}, "obstructions": {}}
+    record = {"outline_um": lef["size"], "pins": [], "supply": {}, "obstructions": {}, "clearance": {}}
 
     # Outline
     size = lef["size"] or [0.0, 0.0]
@@ -208,21 +289,13 @@ def check_lef(checks, lef_path, layout):
     top += [layer for pin in lef["pins"].values() for layer, _ in pin["shapes"] if layer in ("TopMetal2", "TopVia2")]
     outside = [layer for layer, rect in lef["obstructions"] if rect[0] < -TOLERANCE or rect[1] < -TOLERANCE
                or rect[2] > width + TOLERANCE or rect[3] > height + TOLERANCE]
+    per_layer = ", ".join(f"{len(rects)} on {layer}" for layer, rects in record["obstructions"].items())
     checks.add("lef/obstructions", not top and not outside,
-               f"on {', '.join(record['obstructions'])}; {len(top)} shapes on TopMetal2 or TopVia2, "
+               f"{per_layer or 'none'}; {len(top)} shapes on TopMetal2 or TopVia2, "
                f"{len(outside)} outside the outline")
 
-    # Note obstructions that cover pins of their own layer
-    covered = set()
-    for pin in lef["pins"].values():
-        for layer, rect in pin["shapes"]:
-            if any(other_layer == layer and other[0] <= rect[0] and other[1] <= rect[1] and other[2] >= rect[2]
-                   and other[3] >= rect[3] for other_layer, other in lef["obstructions"]):
-                covered.add(f"{layer} {pin['use'].lower()}")
-    if covered:
-        checks.add("lef/covered_pins", True, "the obstructions cover the pins on " + ", ".join(sorted(covered)) +
-                   "; a router that does not take a macro's pin shapes out of its obstructions will not reach them",
-                   note=True)
+    # Room around every pin on its own layer
+    check_clearance(checks, lef, technology, record)
     return lef, record
 
 
@@ -325,6 +398,94 @@ def compare_cell(layout, cell, other_layout, other):
     return same, len(theirs) - len(set(theirs)) - (len(mine) - len(set(mine))), shapes_over
 
 
+# Count how often each cell stands in the flat layout under a top
+def flat_counts(layout, top):
+    counts = {top.cell_index(): 1}
+    for index in layout.each_cell_top_down():
+        count = counts.get(index, 0)
+        if not count:
+            continue
+        for instance in layout.cell(index).each_inst():
+            counts[instance.cell_index] = counts.get(instance.cell_index, 0) + count * instance.size()
+    return {layout.cell(index).name: count for index, count in counts.items()}
+
+
+# Count a cell's placements and shapes that stand more than once, taking a
+# cell under a merge suffix for the cell it copies
+def repeats(layout, cell):
+    placed = Counter(placements(layout, cell))
+    drawn = Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            drawn[(info.layer, info.datatype, str(shape))] += 1
+    return (sum(count - 1 for count in placed.values()), sum(count - 1 for count in drawn.values()),
+            [key for key, count in placed.items() if count > 1])
+
+
+# Check the row's GDS against the row and block DEFs: the blocks, their SRAMs
+# and every other cell placed as often as the DEFs place them, and no cell
+# placed or drawn twice at one spot beyond what the kit's own layouts do
+def check_row_cells(checks, layout, row, block, macros, kit):
+    if not layout.has_cell("rosefinch_row"):
+        checks.add("gds/rosefinch_row/cells", False, "no rosefinch_row cell to count from")
+        return
+    counts = flat_counts(layout, layout.cell("rosefinch_row"))
+    blocks = row["counts"].get("rosefinch", 0)
+
+    # Blocks and the SRAMs in each
+    memories = {master: count for master, count in sorted(block["counts"].items()) if master in macros}
+    held = Counter()
+    if layout.has_cell("rosefinch"):
+        held = Counter(name for name, _, _ in placements(layout, layout.cell("rosefinch")) if name in macros)
+    checks.add("gds/rosefinch_row/blocks",
+               blocks > 0 and counts.get("rosefinch", 0) == blocks and bool(memories) and dict(held) == memories,
+               f"{counts.get('rosefinch', 0)} rosefinch in the row ({blocks} in the row DEF), "
+               f"{sum(held.values())} SRAMs in each ({sum(memories.values())} in the block DEF: "
+               + ", ".join(f"{count} {master}" for master, count in memories.items()) + "), "
+               + ", ".join(f"{counts.get(master, 0)} {master}" for master in memories) + " in the row")
+
+    # Every cell of both DEFs, as often as they place it
+    expected = Counter(row["counts"])
+    for master, count in block["counts"].items():
+        expected[master] += blocks * count
+    wrong = [f"{master} {counts.get(master, 0)} for {count}" for master, count in sorted(expected.items())
+             if counts.get(master, 0) != count]
+    found = sum(counts.get(master, 0) for master in expected)
+    checks.add("gds/rosefinch_row/cells", not wrong,
+               f"{len(expected)} masters, {sum(expected.values()):,} placements in the DEFs "
+               f"({sum(row['counts'].values()):,} in the row, {blocks} x {sum(block['counts'].values()):,} in the blocks), "
+               f"{found:,} in the GDS, {len(wrong)} masters placed otherwise" + (f": {', '.join(wrong[:5])}" if wrong else ""))
+
+    # Every cell once by name, and no placement or shape twice at one spot
+    # beyond the kit's own. The kit's 2P SRAM places a few cells twice.
+    suffixed = sorted(name for name in counts if re.search(r"\$\d+$", name))
+    reference = {}
+    for kit_layout in kit:
+        for cell in kit_layout.each_cell():
+            reference.setdefault(cell.name, (kit_layout, cell))
+    totals = Counter()
+    beyond = []
+    for name in sorted(counts):
+        placed, drawn, doubled = repeats(layout, layout.cell(name))
+        kit_placed, kit_drawn = 0, 0
+        base = re.sub(r"\$\d+$", "", name)
+        if base in reference:
+            kit_placed, kit_drawn, _ = repeats(*reference[base])
+        totals.update(placed=placed, drawn=drawn, kit_placed=min(placed, kit_placed), kit_drawn=min(drawn, kit_drawn))
+        if placed > kit_placed or drawn > kit_drawn:
+            beyond.append((kit_placed - placed, name, f"{name} ({placed - kit_placed} placements" +
+                           (f" such as {doubled[0][0]} at {doubled[0][1]}" if doubled and placed > kit_placed else "")
+                           + f", {drawn - kit_drawn} shapes)"))
+    beyond = [text for _, _, text in sorted(beyond)]
+    checks.add("gds/rosefinch_row/once", bool(kit) and not suffixed and not beyond,
+               f"{len(counts)} cells under the top, {len(suffixed)} under a merge suffix, "
+               f"{totals['placed']} placements and {totals['drawn']} shapes repeated at one spot, "
+               f"{totals['kit_placed']} and {totals['kit_drawn']} of them as in the kit's layouts, "
+               f"{len(beyond)} cells with more" + (f": {'; '.join(beyond[:4])}" if beyond else "")
+               + ("" if kit else "; no kit GDS given to compare with"))
+
+
 # List the instance statements of a netlist
 def instances(path):
     keywords = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
@@ -345,15 +506,130 @@ def check_supplied_netlist(checks, name, path, plain):
                f"without supplies, VDD and VSS {'among' if ports else 'not among'} the ports")
 
 
+def read_layout(path):
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    return layout
+
+
+# Put the obstruction of the whole outline back on one layer of an abstract
+def damage_lef(source, target, layer):
+    lef = read_lef(source)
+    lines = Path(source).read_text().splitlines()
+    start = next(number for number, line in enumerate(lines) if line.strip() == "OBS")
+    end = next(number for number in range(start, len(lines)) if lines[number].strip() == "END")
+    kept = []
+    skipping = False
+    for line in lines[start + 1:end]:
+        words = line.replace(";", " ").split()
+        if words and words[0] == "LAYER":
+            skipping = words[1] == layer
+        if not skipping:
+            kept.append(line)
+    outline = f"     RECT  0 0 {lef['size'][0]:g} {lef['size'][1]:g} ;"
+    lines[start + 1:end] = [f"    LAYER {layer} ;", outline] + kept
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"self-test: wrote {target}, the whole outline obstructed on {layer}", flush=True)
+
+
+# Place one SRAM of the block a second time at the same spot
+def damage_gds(source, target, macros):
+    layout = read_layout(source)
+    block = layout.cell("rosefinch")
+    memory = next(instance for instance in block.each_inst() if instance.cell.name in macros)
+    name, place = memory.cell.name, str(memory.dcplx_trans)
+    block.insert(memory.cell_inst)
+    options = klayout.db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(target), options)
+    print(f"self-test: wrote {target}, {name} placed twice at {place}", flush=True)
+
+
+def check_abstract(path, block, technology):
+    checks = Checks()
+    print(f"handoff views: abstract {path}", flush=True)
+    check_lef(checks, path, block, technology)
+    return checks
+
+
+def check_row_gds(path, row, block, macros, kit):
+    checks = Checks()
+    print(f"handoff views: row GDS {path}", flush=True)
+    layout = check_gds(checks, "rosefinch_row", path, row, "rosefinch_row")
+    check_row_cells(checks, layout, row, block, macros, kit)
+    return checks
+
+
+def summary(checks):
+    failed = checks.failed()
+    notes = [item for item in checks.items if item["status"] == "note"]
+    print(f"handoff views: {len(checks.items) - len(failed) - len(notes)} passed, {len(failed)} failed", flush=True)
+    return failed
+
+
+# Run a check on a file and on a damaged copy, which must fail where expected
+def self_test(name, original, damaged, run, expected):
+    print(f"self-test: {name}, the original {original}", flush=True)
+    if summary(run(original)):
+        print(f"self-test: {name} fails on the original already, so the damaged copy would show nothing", flush=True)
+        return False
+    print(f"self-test: {name}, the damaged copy {damaged}", flush=True)
+    caught = [item["name"] for item in summary(run(damaged)) if item["name"].startswith(expected)]
+    if not caught:
+        print(f"self-test: {name} passes the damaged copy", flush=True)
+        return False
+    print(f"self-test: {name} fails the damaged copy in {', '.join(caught)}, as it must", flush=True)
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--handoff", type=Path, required=True)
-    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--handoff", type=Path, help="hand-off folder, for the full check")
+    parser.add_argument("--work", type=Path, help="the hand-off's work folder, or the self-test's")
     parser.add_argument("--block-def", type=Path, required=True)
     parser.add_argument("--row-def", type=Path, required=True)
     parser.add_argument("--macros", required=True)
-    parser.add_argument("--output", type=Path, required=True)
+    parser.add_argument("--tech-lef", type=Path, help="technology LEF with the layers' spacing rules")
+    parser.add_argument("--cell-gds", default="", help="the kit's layouts of the cells and SRAMs")
+    parser.add_argument("--output", type=Path)
+    parser.add_argument("--lef", type=Path, help="check this abstract alone")
+    parser.add_argument("--row-gds", type=Path, help="check this row GDS alone")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check --lef and --row-gds and damaged copies of them, which must fail")
     args = parser.parse_args()
+    block = read_def(args.block_def)
+    row = read_def(args.row_def)
+    macros = args.macros.split()
+    technology = read_spacing(args.tech_lef) if args.tech_lef else None
+    kit = [read_layout(path) for path in args.cell_gds.split()]
+
+    # One view alone, or damaged copies of it
+    if args.lef or args.row_gds:
+        if args.self_test and not args.work:
+            parser.error("--self-test needs --work for the damaged copies")
+        passed = True
+        if args.lef and args.self_test:
+            args.work.mkdir(parents=True, exist_ok=True)
+            damaged = args.work / "damaged.lef"
+            damage_lef(args.lef, damaged, "Metal3")
+            passed &= self_test("abstract check", args.lef, damaged,
+                                lambda path: check_abstract(path, block, technology), "lef/clearance/Metal3")
+        elif args.lef:
+            passed &= not summary(check_abstract(args.lef, block, technology))
+        if args.row_gds and args.self_test:
+            args.work.mkdir(parents=True, exist_ok=True)
+            damaged = args.work / "damaged_row.gds"
+            damage_gds(args.row_gds, damaged, macros)
+            passed &= self_test("row GDS check", args.row_gds, damaged,
+                                lambda path: check_row_gds(path, row, block, macros, kit), "gds/rosefinch_row/")
+        elif args.row_gds:
+            passed &= not summary(check_row_gds(args.row_gds, row, block, macros, kit))
+        if args.self_test:
+            print(f"self-test: {'passed' if passed else 'FAILED'}", flush=True)
+        return 0 if passed else 1
+
+    if not (args.handoff and args.work and args.output):
+        parser.error("the full check needs --handoff, --work and --output")
     checks = Checks()
     block_dir = args.handoff / "rosefinch"
     row_dir = args.handoff / "rosefinch_row"
@@ -368,11 +644,9 @@ def main():
         same = sorted(unstamped(args.work / f"{name}.v")) == sorted(unstamped(netlist))
         checks.add(f"layout/{name}/netlist", same,
                    f"the database's netlist {'has the same lines as' if same else 'differs from'} {netlist.name}")
-    block = read_def(args.block_def)
-    row = read_def(args.row_def)
 
     print("handoff views: abstract", flush=True)
-    lef, record = check_lef(checks, block_dir / "rosefinch.lef", block)
+    lef, record = check_lef(checks, block_dir / "rosefinch.lef", block, technology)
 
     print("handoff views: Liberty", flush=True)
     for corner in ("slow", "typ", "fast"):
@@ -384,13 +658,13 @@ def main():
 
     print("handoff views: GDS", flush=True)
     block_gds = check_gds(checks, "rosefinch", block_dir / "rosefinch.gds", block, "rosefinch")
-    macros = args.macros.split()
     sizes = {macro: shape_count(block_gds, block_gds.cell(macro)) for macro in macros if block_gds.has_cell(macro)}
     checks.add("gds/rosefinch/memories", len(sizes) == len(macros) and min(sizes.values(), default=0) > 10000,
                ", ".join(f"{macro} {count:,} shapes" for macro, count in sizes.items()) or "no memory cell")
 
     # The row must hold this block's own layout
     row_gds = check_gds(checks, "rosefinch_row", row_dir / "rosefinch_row.gds", row, "rosefinch_row")
+    check_row_cells(checks, row_gds, row, block, macros, kit)
     alone = hierarchy(block_gds, "rosefinch")
     in_row = hierarchy(row_gds, "rosefinch")
     unlike = []
@@ -408,7 +682,7 @@ def main():
     checks.add("gds/rosefinch_row/block", bool(alone) and not unlike,
                f"{len(alone)} cells under the block's rosefinch, {len(unlike)} with other shapes or placements "
                f"in the row's GDS" + (f": {', '.join(unlike[:5])}" if unlike else ""))
-    if doubled or shapes_over:
+    if doubled > 0 or shapes_over > 0:
         checks.add("gds/rosefinch_row/doubled", True,
                    f"{doubled} child placements and {shapes_over} shapes under the row's rosefinch stand twice "
                    f"at the same place, where the block's own GDS has them once", note=True)
@@ -426,11 +700,9 @@ def main():
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(json.dumps({"checks": checks.items, "abstract": record}, indent=1) + "\n")
-    failed = checks.failed()
     notes = [item for item in checks.items if item["status"] == "note"]
     print(f"handoff views: {len(notes)} notes", flush=True)
-    print(f"handoff views: {len(checks.items) - len(failed) - len(notes)} passed, {len(failed)} failed", flush=True)
-    return 1 if failed else 0
+    return 1 if summary(checks) else 0
 
 
 if __name__ == "__main__":
