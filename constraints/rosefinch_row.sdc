@@ -14,11 +14,19 @@ if {$mode ni {func shift}} {
 
 # Clocks
 if {$mode eq "func"} {
-  create_clock -name clk -period 8.695 [get_ports clk]
+  set clk_period 8.695
 } else {
-  create_clock -name clk -period 40.0 [get_ports clk]
+  set clk_period 40.0
 }
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
+
+# Chip register clocks
+# The virtual clocks stand for the edge at the chip's registers, which a chip
+# tree also brings to the blocks' registers. Every port budget counts from
+# them.
+create_clock -name clk_chip -period $clk_period
+create_clock -name cfg_clk_chip -period 40.0
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -46,21 +54,21 @@ set_load 0.015 [all_outputs]
 set_load 0.025 $register_outputs
 
 # Clock reference of the ports
-# Every port budget counts from the mean clock arrival at the blocks'
-# registers, as each block's own budgets do. A chip's tree balances a block
-# by the clock insertion in its models, so the row's clock pin sees the clock
-# that much before the reference edge. Where the blocks are models behind a
-# built tree, the clocks get the blocks' mean register latency at this
-# corner as a negative source latency, which the port delays leave out.
-# Timed flat, the blocks' registers are visible and set the reference
-# themselves. Before the tree the clocks are ideal, and before the block's
-# views exist its models have no arcs, so the ports then count from the
-# clocks' edge.
+# A chip's tree balances each block by the clock insertion in its models, so
+# the row's clock pins see the clock that much before the chip's edge. Behind
+# a built tree the real clocks get a negative source latency that brings the
+# mean arrival at the blocks' registers to that edge. With block models it is
+# the blocks' mean register latency at this corner, from their views, plus
+# the row's tree to the blocks' clock pins. Timed flat, the blocks' registers
+# are visible and their mean arrival is measured. Before the tree, or before
+# the block's views exist, the clocks keep no latency.
 source /opt/signoff/sdc.tcl
 
-# Mean rising arrival of a clock at the four blocks' clock pins, the row's
-# own tree. With two corners loaded, the first one's.
-proc block_pin_arrival {clock} {
+# Mean rising arrival of a clock at the four blocks' registers on their
+# models: the row's own tree to each block's clock pin, and the block's mean
+# register latency at the slew there, between the points of its table. With
+# two corners loaded, the first one's.
+proc block_register_arrival {clock table} {
   set_propagated_clock [get_clocks $clock]
   set scene {}
   if {[info commands sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
@@ -72,7 +80,14 @@ proc block_pin_arrival {clock} {
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       error "no arrival of $clock at [get_full_name $pin]"
     }
-    lappend arrivals [expr {($early + $late) / 2}]
+    set slew [expr {([get_property $pin slew_min_rise] + [get_property $pin slew_max_rise]) / 2}]
+    set index 2
+    while {$index < [llength $table] - 2 && [lindex $table $index] < $slew} {
+      incr index 2
+    }
+    lassign [lrange $table [expr {$index - 2}] [expr {$index + 1}]] low_slew low high_slew high
+    set latency [expr {$low + ($high - $low) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+    lappend arrivals [expr {($early + $late) / 2 + $latency}]
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
@@ -84,20 +99,25 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
   set latency_corner slow
 }
 set block_views [file join [file dirname [info script]] .. build rosefinch]
-if {[llength [get_lib_cells -quiet */rosefinch]] && [info exists ::clock_tree_built] && $::clock_tree_built
-    && [file exists [file join $block_views rosefinch_$latency_corner.lib]]} {
-  source [file join $block_views rosefinch_${latency_corner}_latency.tcl]
-  foreach clock {clk cfg_clk} {
-    set_clock_latency -source 0 [get_clocks $clock]
-    set row_latency [block_pin_arrival $clock]
-    set_clock_latency -source [expr {-$block_clock_latency($clock) - $row_latency}] [get_clocks $clock]
-  }
-  set clk_outside {-clock clk -source_latency_included}
-  set cfg_outside {-clock cfg_clk -source_latency_included}
-} else {
-  set clk_outside [at_mean_arrival clk]
-  set cfg_outside [at_mean_arrival cfg_clk]
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+foreach clock {clk cfg_clk} {
+  set_clock_latency -source 0 [get_clocks $clock]
 }
+if {$tree_built && [llength [get_lib_cells -quiet */rosefinch]]} {
+  if {[file exists [file join $block_views rosefinch_$latency_corner.lib]]} {
+    source [file join $block_views rosefinch_${latency_corner}_latency.tcl]
+    foreach clock {clk cfg_clk} {
+      set arrival [block_register_arrival $clock $block_clock_latency($clock)]
+      set_clock_latency -source [expr {-$arrival}] [get_clocks $clock]
+    }
+  }
+} elseif {$tree_built} {
+  foreach clock {clk cfg_clk} {
+    set_clock_latency -source [expr {-[mean_clock_arrival $clock]}] [get_clocks $clock]
+  }
+}
+set clk_outside {-clock clk_chip}
+set cfg_outside {-clock cfg_clk_chip}
 
 # Through buses at the row's ends
 set bus_inputs [get_ports {pix_in[*] res_in[*]}]
@@ -144,8 +164,8 @@ set_output_delay {*}$cfg_outside -max $scan_budget $cfg_scan_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_scan_outputs
 
 # Reset inputs
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$cfg_outside 0.0 [get_ports cfg_rst_n]
 
 # The raw resets are asynchronous and land on each block's synchronizer
 # flops, so only their wire delay is bounded. In shift they reach every

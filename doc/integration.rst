@@ -196,8 +196,20 @@ registers and the block registers share one edge. That edge is the
 reference of the budgets in the Port timing section, at both levels. If
 you take the row, add the row tree, which reaches the four block pins 0.36
 to 0.41 ns (``clk``) and 0.39 to 0.44 ns (``cfg_clk``) after the row pin at
-the slow corner. The row constraints of the hand-off hold the resulting
-source latency of each corner as a number.
+the slow corner.
+
+The row constraints write the reference as two virtual clocks, ``clk_chip``
+and ``cfg_clk_chip``, with the period of ``clk`` and ``cfg_clk`` in each mode
+and no latency. Every port delay of the row counts from them. ``clk`` and
+``cfg_clk`` carry a negative source latency that brings their mean arrival
+at the block registers to the same edge: the row tree to each block pin
+plus the block's mean register latency at the slew there. The block's
+latency grows by about 57 ps at the slow corner when the slew at its clock
+pin goes from 0 to 0.1 ns, which the Liberty views leave out, so the
+latency is a table by slew (Rosefinch-SLD specification, Row ports). The
+row constraints of the hand-off hold the resulting source latency of each
+corner as a number. Group or bound each virtual clock with its real clock
+wherever your own constraints group clocks or bound crossings.
 
 A tree builder that reads ``max_clock_tree_path`` balances the latest
 register of the block against yours rather than the mean. The mean then

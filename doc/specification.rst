@@ -572,20 +572,44 @@ the reference of the row's ports, so every row budget counts from the mean
 clock arrival at the blocks' registers, as each block's own budgets do, and a
 bus path from one block to the next needs no delay of its own.
 
-The row's constraints give each clock a negative source latency, the blocks'
-mean register latency at the corner plus the mean arrival at the four blocks'
-clock pins, and the port delays leave that latency out
-(``-source_latency_included``). The blocks' latency is written with each
-Liberty view. Timed flat, the blocks' registers are visible and set the
-reference themselves.
+The row's constraints state the chip's register edge as two virtual clocks,
+``clk_chip`` and ``cfg_clk_chip``, with the period and waveform of ``clk``
+and ``cfg_clk`` in each mode and no latency. Every port delay of the row
+counts from them. The real clocks get a negative source latency, so that
+their mean arrival at the blocks' registers falls on that edge. On the block
+models it is the row tree's arrival at each block's clock pin plus the
+block's mean register latency at the slew there, averaged over the four
+blocks. Timed flat, it is the measured mean arrival at the blocks'
+registers.
 
-=========  ===========================  ===========================
-Corner     ``clk`` block latency (ns)   ``cfg_clk`` block latency (ns)
-=========  ===========================  ===========================
-slow       2.318                        0.658
-typical    1.477                        0.424
-fast       1.016                        0.294
-=========  ===========================  ===========================
+The block's mean register latency grows with the slew at its clock pin,
+which the Liberty views leave ideal. Each view therefore comes with a table
+of latency against clock pin slew, and the row reads it between its points.
+
+=========  ==========  ==================  ======================
+Corner     Clock       Latency at 0 slew   Latency at 0.1 ns slew
+=========  ==========  ==================  ======================
+slow       ``clk``     2.318 ns            2.375 ns
+slow       ``cfg_clk`` 0.658 ns            0.715 ns
+typical    ``clk``     1.477 ns            1.526 ns
+typical    ``cfg_clk`` 0.424 ns            0.472 ns
+fast       ``clk``     1.016 ns            1.054 ns
+fast       ``cfg_clk`` 0.294 ns            0.332 ns
+=========  ==========  ==================  ======================
+
+With the latency at an ideal slew, as release 1.0 used it, the mean arrival
+on the models came 48 ps (``clk``) and 65 ps (``cfg_clk``) earlier than
+timed flat at the slow corner, for a row tree that reaches the block pins
+with about 84 ps of slew.
+
+Every port path of the row on the block models must agree with the same
+path timed flat within 3% of the sum of the model's arc on that path (the
+check at a block input, or the clock-to-output delay of a block output) and
+the block's latency at an ideal clock pin, and never closer than 2 ps. The
+arc and the latency are the two figures of the path that come from the
+models, and 3% is the accuracy required of the models. The resets are left
+out, because they carry a wire bound and no budget, and the models end them
+at the block's pin.
 
 Counted from the blocks' clock pins instead, an input at its shortest
 budget reached the blocks' registers about 2.4 ns ahead of their clock at

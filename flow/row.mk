@@ -96,28 +96,51 @@ $(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final.gds scripts/row_picture.py
 	$(call timed,$(STREAM_PYTHON) scripts/row_picture.py --gds $< --output $@ > $(ROW_LOG_DIR)/6_final_picture.log 2>&1,6_final_picture,$(ROW_LOG_DIR))
 
 # Flat timing of the row, with each block as real logic and its own
-# parasitics, at one corner a session
+# parasitics, at one corner a session. The same ports are timed on the block
+# models, and every port path must agree with its flat twin within the
+# models' accuracy.
 ROW_FLAT_DIR := $(ROW_DIR)/flat
-ROW_FLAT_INPUTS := $(ROW_DIR)/6_final.v $(foreach corner,slow fast,$(ROW_DIR)/6_final_$(corner).spef $(call block_spef,$(corner))) $(BLOCK_NETLIST) \
-  $(ROW_SDC_FILE) $(BLOCK_SDC) scripts/row_flat_timing.tcl
+ROW_FLAT_INPUTS := $(ROW_DIR)/6_final.v $(foreach corner,slow fast,$(ROW_DIR)/6_final_$(corner).spef $(call block_spef,$(corner)) \
+  $(BLOCK_DIR)/rosefinch_$(corner).lib $(BLOCK_DIR)/rosefinch_$(corner)_latency.tcl) $(BLOCK_NETLIST) \
+  $(ROW_SDC_FILE) $(BLOCK_SDC) scripts/row_flat_timing.tcl scripts/row_port_compare.py
+ROW_MODEL_ACCURACY_PCT := 3.0
+# The resets carry a wire bound and no port budget, and the models end them
+# at the block's pin where the flat row follows them to the synchronizers.
+ROW_COMPARE_SKIP := rst_n cfg_rst_n
 
-# $(call flat_timing,corner,libraries,row spef,sdc,report,log)
+# $(call flat_timing,corner,libraries,row spef,sdc,report,log[,view,ports])
 flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2)' FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(call block_spef,$(1)) FLAT_BLOCK_SDC=$(BLOCK_SDC) \
   FLAT_ROW_NETLIST=$(ROW_DIR)/6_final.v FLAT_ROW_SPEF=$(3) FLAT_SDC=$(4) FLAT_REPORT=$(5) \
+  $(if $(7),FLAT_VIEW=$(7)) $(if $(8),FLAT_PORTS=$(8)) \
   $(LAYOUT) $(LAYOUT_OPTIONS) scripts/row_flat_timing.tcl > $(6) 2>&1
+
+# $(call port_compare,corner,model ports,flat ports)
+port_compare = python3 scripts/row_port_compare.py --corner $(1) --model $(2) --flat $(3) \
+  --latency $(BLOCK_DIR)/rosefinch_$(1)_latency.tcl --limit $(ROW_MODEL_ACCURACY_PCT) --skip $(ROW_COMPARE_SKIP)
+
+corner_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(FAST_LIB_FILES))
+
+# $(call row_views,corner)
+define row_views
+	$(call timed,$(call flat_timing,$(1),$(call corner_libs,$(1)),$(ROW_DIR)/6_final_$(1).spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/$(1).rpt,$(ROW_LOG_DIR)/flat_$(1).log,flat,$(ROW_FLAT_DIR)/$(1)_flat_ports.jsonl),flat_$(1),$(ROW_LOG_DIR))
+	@grep '^flat timing: $(1) ' $(ROW_LOG_DIR)/flat_$(1).log
+	$(call timed,$(call flat_timing,$(1),$(call corner_libs,$(1)) $(BLOCK_DIR)/rosefinch_$(1).lib,$(ROW_DIR)/6_final_$(1).spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/$(1)_model.rpt,$(ROW_LOG_DIR)/model_$(1).log,model,$(ROW_FLAT_DIR)/$(1)_model_ports.jsonl),model_$(1),$(ROW_LOG_DIR))
+	@grep '^flat timing: $(1) ' $(ROW_LOG_DIR)/model_$(1).log
+	$(call port_compare,$(1),$(ROW_FLAT_DIR)/$(1)_model_ports.jsonl,$(ROW_FLAT_DIR)/$(1)_flat_ports.jsonl)
+
+endef
 
 row-flat-timing: $(ROW_FLAT_INPUTS)
 	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
-	$(call timed,$(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/slow.rpt,$(ROW_LOG_DIR)/flat_slow.log),flat_slow,$(ROW_LOG_DIR))
-	@grep '^flat timing: slow ' $(ROW_LOG_DIR)/flat_slow.log
-	$(call timed,$(call flat_timing,fast,$(FAST_LIB_FILES),$(ROW_DIR)/6_final_fast.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/fast.rpt,$(ROW_LOG_DIR)/flat_fast.log),flat_fast,$(ROW_LOG_DIR))
-	@grep '^flat timing: fast ' $(ROW_LOG_DIR)/flat_fast.log
+	$(call row_views,slow)
+	$(call row_views,fast)
 
 # The script must fail on a clock far too fast, on missing parasitics and on
-# parasitics that stop after a few nets
+# parasitics that stop after a few nets, and the comparison on models whose
+# clocks keep no source latency
 row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
 	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
-	sed 's/-name clk -period 8.695/-name clk -period 2.0/' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/tight.sdc
+	sed 's/set clk_period 8.695/set clk_period 2.0/' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/tight.sdc
 	@! grep -q 'period 8.695' $(ROW_FLAT_DIR)/tight.sdc
 	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_FLAT_DIR)/tight.sdc,$(ROW_FLAT_DIR)/tight.rpt,$(ROW_LOG_DIR)/flat_tight.log); then \
 	  echo "self-test: a 2 ns clock passed"; exit 1; fi
@@ -132,3 +155,14 @@ row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
 	  echo "self-test: unread parasitics passed"; exit 1; fi
 	@grep '^flat timing: slow' $(ROW_LOG_DIR)/flat_truncated.log
 	@echo "self-test: unread parasitics fail, as they must"
+	sed '/set_clock_latency -source \[expr {-$$arrival}\]/d' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/no_latency.sdc
+	@! grep -q 'set_clock_latency -source \[expr {-$$arrival}\]' $(ROW_FLAT_DIR)/no_latency.sdc
+	@$(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/self_flat.rpt,$(ROW_LOG_DIR)/self_flat.log,flat,$(ROW_FLAT_DIR)/self_flat_ports.jsonl) || \
+	  { echo "self-test: the flat row did not time, see $(ROW_LOG_DIR)/self_flat.log"; exit 1; }
+	@$(call flat_timing,slow,$(LIB_FILES) $(BLOCK_DIR)/rosefinch_slow.lib,$(ROW_DIR)/6_final_slow.spef,$(ROW_FLAT_DIR)/no_latency.sdc,$(ROW_FLAT_DIR)/no_latency.rpt,$(ROW_LOG_DIR)/model_no_latency.log,model,$(ROW_FLAT_DIR)/no_latency_ports.jsonl) || true
+	@grep '^flat timing: slow: clk source latency' $(ROW_LOG_DIR)/model_no_latency.log
+	@if $(call port_compare,slow,$(ROW_FLAT_DIR)/no_latency_ports.jsonl,$(ROW_FLAT_DIR)/self_flat_ports.jsonl) > $(ROW_LOG_DIR)/compare_no_latency.log; then \
+	  echo "self-test: models without source latency agreed with the flat row"; exit 1; fi
+	@grep -E '^port compare: slow: [0-9]+ paths compared' $(ROW_LOG_DIR)/compare_no_latency.log
+	@grep -E '^port compare: slow: worst difference .*, [1-9][0-9]* paths over' $(ROW_LOG_DIR)/compare_no_latency.log
+	@echo "self-test: models without source latency fail the comparison, as they must"

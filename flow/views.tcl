@@ -20,10 +20,18 @@ report_checks -path_delay min_max -group_path_count 5 -format summary > $reports
 write_timing_model -library_name ${design_name}_$corner $results/${design_name}_$corner.lib
 
 # Record the mean clock arrival at the registers, from which the block's
-# port budgets count, for the row's constraints
+# port budgets count, for the row's constraints. It grows with the slew at
+# the clock pin, which the views leave ideal, so it is written as a table
+# of slew and latency in ns.
 set latency [open $results/${design_name}_${corner}_latency.tcl w]
 foreach clock {clk cfg_clk} {
-  puts $latency [format "set block_clock_latency(%s) %.4f" $clock [mean_clock_arrival $clock]]
+  set table {}
+  foreach slew {0.0 0.05 0.1 0.2 0.4} {
+    set_input_transition $slew [get_ports $clock]
+    lappend table [format "%.2f %.4f" $slew [mean_clock_arrival $clock]]
+  }
+  set_input_transition 0.0 [get_ports $clock]
+  puts $latency "set block_clock_latency($clock) {[join $table]}"
 }
 close $latency
 

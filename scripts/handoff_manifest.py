@@ -135,7 +135,10 @@ scripts/row_flat_timing.tcl              flat timing of the row over both levels
 Every SDC stands alone. Its port budgets were resolved on the layout at its
 own corner, so you read the file of the corner that you time. The block's
 budgets count from a register clock pin near the mean clock arrival
-(-reference_pin), and so do the flat row's, from a register inside a block.
+(-reference_pin). The row's budgets, on the models and flat, count from the
+virtual clocks clk_chip and cfg_clk_chip, and clk and cfg_clk carry a
+negative source latency that brings their mean arrival at the blocks'
+registers to that edge.
 
 Timing again
 ------------
