@@ -177,9 +177,9 @@ $(BUILD_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.sp
 
 # The layout tool's abstract obstructs every layer over the whole outline,
 # pins included. Cut it back around the pins, so that the row can reach them.
-$(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib flow/abstract_pins.py
+$(BUILD_DIR)/$(DESIGN).lef: $(BUILD_DIR)/$(DESIGN)_slow.lib $(BUILD_DIR)/6_final.gds flow/abstract_pins.py
 	$(call timed,$(STREAM_PYTHON) flow/abstract_pins.py --lef $(BUILD_DIR)/views/$(DESIGN).lef --tech-lef $(TECH_LEF) \
-	  --output $@ > $(LOG_DIR)/abstract_pins.log 2>&1,abstract_pins)
+	  --gds $(BUILD_DIR)/6_final.gds --top $(DESIGN) --output $@ > $(LOG_DIR)/abstract_pins.log 2>&1,abstract_pins)
 
 $(BUILD_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.v
 	cp $< $@

@@ -11,6 +11,10 @@ import klayout.db as db
 # Layers that stay free for the chip's own grid
 FREE_LAYERS = ("TopMetal2", "TopVia2")
 
+# Drawing layers of the kit's GDS
+GDS_LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
+              "TopMetal1": (126, 0)}
+
 
 # Largest spacing that each layer's rules can require, whatever the widths
 # and run lengths
@@ -94,6 +98,8 @@ def main():
     parser = argparse.ArgumentParser(description="Cut a block abstract's obstructions back around its pins.")
     parser.add_argument("--lef", required=True, help="abstract as the layout tool wrote it")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--gds", required=True, help="the block's merged layout")
+    parser.add_argument("--top", default="rosefinch")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -106,6 +112,13 @@ def main():
         print(f"abstract: {args.lef}: {error}", file=sys.stderr)
         return 1
     print(f"abstract: read {args.lef}, " + ", ".join(f"{len(shapes)} pin shapes on {layer}" for layer, shapes in pins.items()))
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    if not layout.has_cell(args.top) or abs(layout.dbu * units - 1) > 1e-9:
+        print(f"abstract: {args.gds}: no cell {args.top}, or a unit other than the LEF's", file=sys.stderr)
+        return 1
+    top = layout.cell(args.top)
 
     # Cut each layer's obstruction back from the pins by the layer's largest
     # spacing, and write what is left as rectangles
@@ -120,7 +133,22 @@ def main():
         clearance = round(spacing[layer] * units)
         blocked = db.Region([db.Box(*[round(float(value) * units) for value in rect]) for rect in rects])
         keep_out = db.Region([db.Box(*shape) for shape in pins.get(layer, [])]).sized(clearance)
-        left = (blocked - keep_out).merged()
+        left = blocked - keep_out
+
+        # Obstruct again the block's own metal inside the cleared ring that
+        # does not touch a pin, so that a chip wire in the ring can't reach
+        # another net. Metal that touches a pin is the pin's own net.
+        if layer in GDS_LAYERS:
+            index = layout.find_layer(*GDS_LAYERS[layer])
+            metal = db.Region(top.begin_shapes_rec(index)).merged() if index is not None else db.Region()
+            pin_shapes = db.Region([db.Box(*shape) for shape in pins.get(layer, [])])
+            foreign = (metal & blocked & keep_out).merged().not_interacting(pin_shapes)
+            left += foreign
+            print(f"abstract: {layer}: {foreign.count()} shapes of the block's own metal in the cleared ring obstructed again")
+        elif pins.get(layer):
+            print(f"abstract: {layer}: pins on a layer without a GDS layer", file=sys.stderr)
+            return 1
+        left = left.merged()
         boxes = []
         for polygon in left.each():
             for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
@@ -139,7 +167,8 @@ def main():
               f"{spacing[layer]:g} um clear, {len(boxes)} rectangles left")
 
     # Say below the writer's own stamp what was changed
-    note = ["# Obstructions cut back around the pins by each layer's largest spacing, TopMetal2 left free"]
+    note = ["# Obstructions cut back around the pins by each layer's largest spacing, the block's other metal"
+            " there obstructed again, TopMetal2 left free"]
     header = 1 if lines and lines[0].startswith("#") else 0
     output = lines[:header] + note + lines[header:start + 1] + written + lines[end:]
     Path(args.output).write_text("\n".join(output) + "\n")

@@ -150,8 +150,10 @@ def gap(first, second):
                       max(second[1] - first[3], first[1] - second[3], 0))
 
 
-# Check on each layer that no obstruction comes nearer to a pin shape than the
-# largest spacing the layer can require, which covers its minimum spacing
+# Check on each layer that no obstruction overlaps a pin shape or comes nearer
+# to it than the layer's minimum spacing. The cut-back leaves the largest
+# spacing, and the block's other metal in that ring stands at least the
+# minimum away.
 def check_clearance(checks, lef, technology, record):
     units = lef["units"] or 0
     pins = {}
@@ -177,7 +179,7 @@ def check_clearance(checks, lef, technology, record):
             checks.add(f"lef/clearance/{layer}", False, "the technology LEF has no spacing rule for this layer")
             continue
         minimum, largest = rules[layer]
-        limit = round(largest * units)
+        limit = round(minimum * units)
         near = 0
         nearest = None
         for shape in shapes:
@@ -185,12 +187,12 @@ def check_clearance(checks, lef, technology, record):
                 distance = gap(shape, rect)
                 nearest = distance if nearest is None else min(nearest, distance)
                 near += distance < limit
-        record["clearance"][layer] = {"pin_shapes": len(shapes), "obstructions": len(blocked), "rule_um": largest,
+        record["clearance"][layer] = {"pin_shapes": len(shapes), "obstructions": len(blocked), "rule_um": minimum,
                                       "too_near": near,
                                       "nearest_um": None if nearest is None else round(nearest / units, 4)}
         checks.add(f"lef/clearance/{layer}", near == 0,
                    f"{len(shapes)} pin shapes, {len(blocked)} obstruction rectangles, {near} pairs nearer than "
-                   f"{largest:g} um (the layer's largest spacing, its minimum is {minimum:g} um)" +
+                   f"{minimum:g} um (the layer's minimum spacing)" +
                    ("" if nearest is None else f", nearest {nearest / units:.3f} um"))
 
 
