@@ -190,10 +190,10 @@ STATUS write of 1 while the flag is set again   The flag stays set
 ``rst_n`` asserted in any cycle of a register   The access is performed once: before the
 transfer                                        reset if it had started, else after it;
                                                 ``reg_ack`` is never withdrawn
-``cfg_rst_n`` asserted in any cycle of a        The transfer is abandoned; the access has been
-register transfer                               performed whole or not at all; ``reg_ack`` is
-                                                low from the third ``cfg_clk`` edge of the
-                                                reset until the next request
+``cfg_rst_n`` asserted in any cycle of a        The transfer is abandoned, and ``reg_ack`` is
+register transfer                               low from the third ``cfg_clk`` edge of the
+                                                reset until the next request. Whether a write
+                                                is performed is given under Resets
 ``rst_n`` asserted while results are queued     Queued and pending results are lost; a word
                                                 being written in the first reset cycle is
                                                 either written whole or not at all
@@ -213,6 +213,22 @@ Reset           Minimum low time     While in reset
 
 After ``rst_n`` the block decodes nothing until a frame-start pixel of the
 head in SELECT (0 after the reset). Both clocks must run during reset.
+
+A write that ``cfg_rst_n`` cuts is performed if ``cfg_rst_n`` falls more
+than two ``clk`` cycles after the rising ``cfg_clk`` edge that first samples
+``reg_req`` high, provided that ``rst_n`` is high from three ``clk`` cycles
+before that edge until ``cfg_rst_n`` falls. The request reaches the ``clk``
+side through a two-stage synchronizer and is performed at the third ``clk``
+edge after that ``cfg_clk`` edge. The bridge's reset reaches the ``clk`` side
+through a synchronizer of its own and stops accesses only from the third
+``clk`` edge after ``cfg_rst_n`` falls, so a request that has crossed before
+the reset is completed. With the clocks of the port table this holds
+whenever ``cfg_rst_n`` is asserted at a later ``cfg_clk`` edge, rising or
+falling, than the one that sampled the request. If ``cfg_rst_n`` falls
+within two ``clk`` cycles of that edge, the write is either performed whole
+or not performed, and it is never performed after the reset. A write cut
+before its acknowledge is not acknowledged, so read the register back to
+learn its value.
 
 Row ``rosefinch_row``
 ---------------------

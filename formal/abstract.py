@@ -81,11 +81,17 @@ class Netlist:
             result = self.gate("$and", [result], [signal])
         return result
 
-    def register(self, data, enable, clock):
+    def register(self, data, enable, clock, init=None):
         self.count += 1
         name = "$formal${}".format(self.count)
         width = len(data)
         output = self.bits(width)
+        if init is not None:
+            self.module["netnames"][name + "$q"] = {
+                "hide_name": 1,
+                "bits": output,
+                "attributes": {"init": binary(init, width)},
+            }
         self.cells[name] = {
             "hide_name": 1,
             "type": "$dffe",
@@ -141,20 +147,23 @@ def main():
     step_clock = net.bits(1)[0]
     net.ports["formal_step"] = {"direction": "input", "bits": [step_clock]}
 
-    # Hold both resets and tick both clocks for the first steps
+    # Hold both resets and tick both clocks for the first steps. The chain needs its
+    # start value as an attribute, because opt replaces a register of unknown start
+    # that loads a constant by that constant.
     done = "1"
     for _ in range(arguments.reset_steps):
-        done = net.register([done], "1", step_clock)[0]
+        done = net.register([done], "1", step_clock, init=0)[0]
     mapping = {}
     first = net.count
     for name in arguments.resets.split():
         bit = net.ports[name]["bits"][0]
         mapping[bit] = net.gate("$and", [bit], [done])
     held_resets = {"$formal${}".format(number) for number in range(first + 1, net.count + 1)}
+    resetting = net.gate("$not", [done])
     ticks = {}
     for name in clocks:
         bit = net.ports[name]["bits"][0]
-        ticks[bit] = net.gate("$or", [bit], [net.gate("$not", [done])])
+        ticks[bit] = net.gate("$or", [bit], [resetting])
     net.replace_bits(mapping, held_resets)
 
     # Map each gated clock to its clock and enables
@@ -206,7 +215,9 @@ def main():
     print("abstract: {} flip-flops on the step clock".format(converted))
 
     # Cut each macro. Each pin becomes an output wherever the macro uses it, and each
-    # read loads a value from an input, which both copies share.
+    # read loads a value from an input, which both copies share. The output also loads
+    # one in every reset step, because the macro's output has no reset and may hold any
+    # word at power-up.
     macros = [name for name, cell in net.cells.items() if cell["type"].startswith(MACRO_PREFIX)]
     for name in macros:
         cell = net.cells.pop(name)
@@ -234,7 +245,7 @@ def main():
             dout = pins[side + "_DOUT"]
             value = net.bits(len(dout))
             net.ports["{}:{}".format(name, side + "_DOUT")] = {"direction": "input", "bits": value}
-            held = net.register(value, read, step_clock)
+            held = net.register(value, net.gate("$or", [read], [resetting]), step_clock)
             net.replace_bits(dict(zip(dout, held)))
         for pin, bits in sorted(pins.items()):
             if directions[pin] == "output":

@@ -23,11 +23,12 @@ def report(message):
 
 
 class Mutant:
-    def __init__(self, name, level, unit, change):
+    def __init__(self, name, level, unit, change, expect=None):
         self.name = name
         self.level = level
         self.unit = unit
         self.change = change
+        self.expect = expect
         self.script = FORMAL / "mutants" / (name + ".sh")
 
 
@@ -47,8 +48,15 @@ MUTANTS = [
     Mutant("rosefinch_row_105", "rosefinch_row", "lane",
            "rtl/lane_back_end.sv:342, block 3 best_write_enable without reset"),
 ]
-SELF_TEST = Mutant("rosefinch_14_caught", "rosefinch", "rosefinch",
-                   "rtl/register_bridge.sv:54, access_write read as 1 (caught by passthrough)")
+# Mutants with a known difference at their unit's ports, one for each unit
+SELF_TESTS = [
+    Mutant("rosefinch_14_caught", "rosefinch", "rosefinch",
+           "rtl/register_bridge.sv:54, access_write read as 1 (caught by passthrough)", "COUNTEREXAMPLE"),
+    Mutant("front_end_valid_invert", "rosefinch", "front_end",
+           "rtl/column_stream.sv:51, column_valid loads !output_load", "DIFFERENT"),
+    Mutant("lane_bit29_cleared", "rosefinch", "lane",
+           "rtl/finalize.sv:247, result_word bit 29 driven 0", "DIFFERENT"),
+]
 
 # Each unit with its clocks and resets; the block's own ports are compared at rosefinch
 UNITS = {
@@ -138,11 +146,22 @@ def abc(work, name, commands, limit):
 def search_difference(work, budget):
     status, text = abc(work, "search", "read_aiger miter.aig; strash; bmc3 -F 60 -T {}; write_cex -n cex.txt"
                        .format(budget), budget + 60)
+    # A miter without registers is out of the search's reach and takes one SAT call
+    if "Does not work for combinational networks" in text:
+        status, text = abc(work, "search_sat", "read_aiger miter.aig; strash; sat -v", budget)
+        if re.search(r"^SATISFIABLE", text, re.MULTILINE):
+            return 0, None
+        if status == "timeout" or not re.search(r"^UNSATISFIABLE", text, re.MULTILINE):
+            raise Failure("the SAT call on the miter without registers gave no answer, see {}".format(
+                work / "search_sat.log"))
+        return None, None
     found = re.search(r"asserted in frame (\d+)", text)
     if found:
         return int(found.group(1)), None
     depth = re.findall(r"No output asserted in (\d+) frames", text)
-    return None, int(depth[-1]) if depth else None
+    if not depth:
+        raise Failure("the search gave no result, see {}".format(work / "search.log"))
+    return None, int(depth[-1])
 
 
 def prove(work, budget):
@@ -151,6 +170,11 @@ def prove(work, budget):
     status, text = abc(work, "prove", "read_aiger miter.aig; strash; dprove -v -T {}".format(budget // 6), budget)
     if status == "timeout":
         return "UNDECIDED", "reductions stopped at the time limit"
+    if "The network has no latches" in text:
+        if re.search(r"^UNSATISFIABLE", text, re.MULTILINE):
+            return "PROVED", "miter without registers, SAT"
+        if re.search(r"^SATISFIABLE", text, re.MULTILINE):
+            return "DIFFERENCE", "miter without registers, SAT"
     if "Networks are equivalent" in text:
         return "PROVED", "dprove"
     if "Networks are not equivalent" in text:
@@ -200,10 +224,11 @@ def check(mutant, work_root, budget):
             return verdict, how, time.time() - start
     report("{}: a difference, now at the ports alone".format(mutant.name))
 
-    # A difference counts at the ports of the level's top alone
+    # A difference counts at the ports of the level's top alone. One at the ports of a unit
+    # is reported apart, because the unit's inputs are free and may be out of the block's reach.
     where, how = classify(work, mutant, budget)
-    if top and where == "ports":
-        return "COUNTEREXAMPLE", how, time.time() - start
+    if where == "ports":
+        return "COUNTEREXAMPLE" if top else "DIFFERENT", how, time.time() - start
     return "UNDECIDED", how, time.time() - start
 
 
@@ -213,12 +238,12 @@ def main():
     parser.add_argument("--budget", type=int, default=1500, help="seconds for each proof")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="mutant names")
-    parser.add_argument("--self-test", action="store_true", help="prove a caught mutant, which must fail")
+    parser.add_argument("--self-test", action="store_true", help="prove mutants of known difference, which must fail")
     arguments = parser.parse_args()
 
     work_root = Path(arguments.work).absolute()
     work_root.mkdir(parents=True, exist_ok=True)
-    mutants = [SELF_TEST] if arguments.self_test else MUTANTS
+    mutants = SELF_TESTS if arguments.self_test else MUTANTS
     if arguments.only:
         mutants = [mutant for mutant in mutants if mutant.name in arguments.only]
 
@@ -248,12 +273,21 @@ def main():
     if broken:
         print("prove-mutants: {} proofs did not run".format(broken))
         return 1
+    # Each known difference must be found at the ports of its unit
     if arguments.self_test:
-        verdict = results[SELF_TEST.name][0]
-        if verdict != "COUNTEREXAMPLE":
-            print("prove-mutants: self-test FAILED, the caught mutant gave {}".format(verdict))
+        missed = 0
+        for mutant in mutants:
+            verdict = results[mutant.name][0]
+            if verdict == mutant.expect:
+                print("prove-mutants: {} gave {} at the ports of {}, as expected".format(
+                    mutant.name, verdict, mutant.unit))
+            else:
+                print("prove-mutants: {} gave {}, expected {}".format(mutant.name, verdict, mutant.expect))
+                missed += 1
+        if missed or not mutants:
+            print("prove-mutants: self-test FAILED, {} of {} known differences missed".format(missed, len(mutants)))
             return 1
-        print("prove-mutants: self-test passed, the caught mutant gave a counterexample")
+        print("prove-mutants: self-test passed, {} known differences found".format(len(mutants)))
     return 0
 
 

@@ -160,6 +160,169 @@ Control logic                   18 of 20    18 of 20
 Mutant 7 is now caught by ``test=bridge_write``. The row's bench was not
 changed and its check was not run again.
 
+Reset hold and start state
+--------------------------
+
+The unit self-test showed that the first proofs never held the resets.
+The four registers of the hold in ``formal/abstract.py`` load a constant 1
+and had no start value, so the ``opt`` pass of ``formal/miter.ys`` replaced
+them by that constant. Every miter above therefore started from all zeros
+with both resets and both clocks free from step 0. The miter log of every
+mutant shows it, for example:
+
+.. code-block:: text
+
+   Setting constant 1-bit at position 0 on $flatten\gate.$formal$1 ($dff) from module miter.
+
+The hold registers now carry a start value of 0 as an attribute, and the
+log has no such line. With the hold in place the counterexample of mutant 14
+moved from step 10 to step 14.
+
+Every flip-flop of the block has an asynchronous clear except 637 bits (620
+in the synthesized netlist, whose other bits are unused SRAM output bits).
+The clears come from the third stage of one of three reset synchronizers
+(``core_clear_n`` for 3,361 bits, ``cfg_clear_n`` for 77 and ``clk_clear_n``
+for 35). The registers without a clear are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Registers
+     - Bits
+     - After 4 steps of reset
+   * - Stages of ``u_core_reset``, ``u_bridge_cfg_reset`` and
+       ``u_bridge_clk_reset`` (``rtl/reset_sync.sv:16``)
+     - 9
+     - 0, whatever the start, because each has three stages and sees four
+       edges of its clock with its reset low
+   * - ``u_pix_pipe`` and ``u_res_pipe`` (``rtl/through_pipe.sv:16``)
+     - 372
+     - the bus inputs of the last three steps, because each pipe has three
+       stages and ``replace`` is cleared
+   * - SRAM wrapper outputs (``rtl/sram_1p_512x64.sv:35``,
+       ``rtl/sram_2p_256x32.sv:54``)
+     - 256
+     - the macro's output, which has no reset and holds any word at
+       power-up
+
+Four steps flush every synchronizer. A reset synchronizer needs three
+edges, the bridge's request and acknowledge synchronizers are cleared by
+``clk_clear_n`` and ``cfg_clear_n`` in the third step, and every cleared
+register holds its reset value from the fourth step on. The SRAM outputs
+are not flushed, and a start at 0 covered one power-up word only. Their
+consumers load them only two cycles after a read (``data_valid`` in
+``rtl/lane_slice.sv:20`` and ``rtl/finalize.sv:71``, ``capture`` in
+``rtl/line_buffer.sv:36``), and ``stage4`` in ``rtl/lane_back_end.sv:153``
+loads a stale word for candidate 0 alone, which the comparison skips. That
+holds for the RTL, but a mutant can change a consumer, as mutant 1 of the
+row does. The cycle model therefore loads each macro output from its shared
+free input in every reset step as well, so that the proofs start from any
+power-up word, the same in both copies.
+
+The changed model was run again for the mutants that finished within the
+budget. Mutants 15 and 20 were not run again (about 1,650 s each), and their
+results above stand for the old model only.
+
+.. code-block:: text
+
+   rosefinch_7            rosefinch      COUNTEREXAMPLE     25 s  ports of rosefinch differ in step 14
+   rosefinch_96           rosefinch      UNDECIDED        1664 s  pdr reached frame 12, no difference in 12 steps
+   rosefinch_102          rosefinch      UNDECIDED          26 s  only macro pins differ, ports of lane agree for 60 steps
+   rosefinch_row_1        rosefinch_row  PROVED           1161 s  dprove, then pdr on the reduced miter
+   rosefinch_row_105      rosefinch_row  UNDECIDED         246 s  dprove undecided, no difference in 11 steps
+
+=====  ==========================  ==========================
+#      Zero start, resets free     Reset hold, free SRAM word
+=====  ==========================  ==========================
+7      counterexample, 48 s        counterexample, 25 s
+96     proved, 1,363 s             undecided, 1,664 s
+102    undecided, 55 s             undecided, 26 s
+1      proved, 1,284 s             proved, 1,161 s
+105    undecided, 175 s            undecided, 246 s
+=====  ==========================  ==========================
+
+Mutant 96 is no longer proved. Its reachability run stopped at frame 12
+with no difference, so the reasoning of r003 stands for it again, without
+a proof. The earlier proof from all zeros remains sound for a start at 0,
+because both copies are then in the clear of every synchronizer in step 0,
+but it does not cover other power-up words of the memories. For 105 the
+search no longer reaches a difference at the best memory's pins within its
+11 steps.
+
+Unit miters seen to fail
+------------------------
+
+The self-test now takes three mutants of known difference, one for each
+unit, and fails unless each is found at the ports of its own unit. A
+difference at the ports of ``front_end`` or ``lane`` is reported as
+``DIFFERENT``, still not as a counterexample of the block. No survivor gave
+one.
+
+* ``front_end_valid_invert`` loads ``column_valid`` with ``!output_load``
+  (``rtl/column_stream.sv:51``). ``delay`` is cleared, so in the first step
+  after the hold the RTL loads 0 and the mutant 1.
+* ``lane_bit29_cleared`` drives bit 29 of ``result_word`` to 0
+  (``rtl/finalize.sv:247``), which the RTL ties to 1. Its miter keeps no
+  register, which the search could not take, and the prover's answer was
+  not read, so the first run reported it as undecided. A miter without
+  registers now goes to one SAT call, and a search that prints no result is
+  an error.
+
+.. code-block:: text
+
+   rosefinch_14_caught    rosefinch      COUNTEREXAMPLE     32 s  ports of rosefinch differ in step 14
+   front_end_valid_invert rosefinch      DIFFERENT          11 s  ports of front_end differ in step 5
+   lane_bit29_cleared     rosefinch      DIFFERENT           3 s  ports of lane differ in step 0
+   prove-mutants: self-test passed, 3 known differences found
+
+The whole self-test took 33 s on three threads. With the lane mutant
+replaced by a script that changes nothing, it gave ``PROVED`` for that
+mutant and failed:
+
+.. code-block:: text
+
+   prove-mutants: lane_bit29_cleared gave PROVED, expected DIFFERENT
+   prove-mutants: self-test FAILED, 1 of 3 known differences missed
+
+Bridge write under reset
+------------------------
+
+The interface now states the outcome of a write cut by ``cfg_rst_n``. It is
+performed when ``cfg_rst_n`` falls more than two ``clk`` cycles after the
+``cfg_clk`` edge that samples the request, and otherwise performed whole or
+not at all. ``bridge_write`` now asserts the reset at 20 delays from 0.5 ns
+to 140 ns after that edge, three times each at shifting clock phases. It
+requires the written word after a late reset, the old or the new word after
+an early one, and the same word on a second read 40 cycles later. On the
+RTL it printed:
+
+.. code-block:: text
+
+   [cycle 13648] 30 of 30 late resets left the written word, of 30 early ones 20 wrote and 10 kept the old word
+   BENCH PASS
+
+Mutant 7, applied to a copy of ``rtl/`` and run in the simulator, failed
+at 10 late resets, the first at 18 ns:
+
+.. code-block:: text
+
+   [cycle 13648] 20 of 30 late resets left the written word, of 30 early ones 0 wrote and 30 kept the old word
+   BENCH FAIL
+
+``transfers`` accepts either word after a bridge reset, which the interface
+still allows for early resets, and passed. The mutation check gave:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 25 s
+   PASS  mutants      2 of 2 items passed, 146 s
+         note: survivor 15 (all): rtl/residual_filter.sv:33: '!rst_n' stuck at 1, in the logic of u_front_end.u_camera1_filter.u_history_gate.enable
+         note: survivor 96 (control): rtl/lane_back_end.sv:273: u_lane.u_lane_back_end.stage8_energy_zero stuck at 0
+         note: survivor 102 (control): rtl/candidate_generator.sv:85: u_lane.u_job_control.job_present stuck at 1 in 'assign scored = active', in the logic of u_lane.u_candidate_generator.scored
+
+The run took 147 s, and ``bridge_write`` 0.33 s of it.
+
 Commands
 --------
 

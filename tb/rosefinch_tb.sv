@@ -859,38 +859,73 @@ module rosefinch_tb;
     drain();
   endtask
 
-  // Bridge reset one cfg_clk cycle after a write request. The request has then reached the clk side, whose
-  // synchronizer blocks the access only two clk cycles after the raw reset, so the write is always performed.
+  // Bridge reset at a range of delays after the cfg_clk edge that samples a write request. A reset later than
+  // two clk cycles after that edge must leave the written word, and an earlier one the old or the new word.
+  localparam realtime BRIDGE_RESET_DELAYS[20] = '{0.5, 2.0, 4.0, 6.0, 8.0, 10.0, 12.0, 14.0, 16.0, 17.0,
+                                                 18.0, 19.0, 20.0, 22.0, 25.0, 30.0, 50.0, 60.0, 100.0, 140.0};
+
   task automatic test_bridge_write();
     bit [31:0] data;
+    bit [31:0] again;
     bit [31:0] value;
-    note("bridge reset in the cfg_clk cycle after a write request, at 24 clock phases");
-    for (int attempt = 0; attempt < 24; attempt++) begin
+    realtime   sampled;
+    realtime   delay;
+    bit        late;
+    int        late_count = 0;
+    int        late_written = 0;
+    int        early_written = 0;
+    int        early_kept = 0;
+    note($sformatf("bridge reset at %0d delays after a write request, late beyond %0.3f ns",
+                   $size(BRIDGE_RESET_DELAYS), 2 * clk_period));
+    for (int attempt = 0; attempt < 3 * $size(BRIDGE_RESET_DELAYS); attempt++) begin
+      delay = BRIDGE_RESET_DELAYS[attempt % $size(BRIDGE_RESET_DELAYS)];
       value = $urandom;
       write_register(ADDRESS_BAND + 8'd6, ~value);
       wait_cycles(attempt % 5);
 
-      // Request, then reset at the next falling edge of cfg_clk
+      // Request, then the reset at the chosen delay after the edge that samples it
       @(negedge cfg_clk);
       reg_we = 1;
       reg_addr = ADDRESS_BAND + 8'd6;
       reg_wdata = value;
       reg_req = 1;
-      @(negedge cfg_clk);
+      @(posedge cfg_clk);
+      sampled = $realtime;
+      #(delay);
       cfg_rst_n = 0;
       reg_req = 0;
-      repeat (4) @(negedge cfg_clk);
+      late = $realtime - sampled > 2 * clk_period;
+      repeat (5) @(negedge cfg_clk);
       cfg_rst_n = 1;
       repeat (3) @(negedge cfg_clk);
+      if (reg_ack !== 1'b0) fail($sformatf("attempt %0d: reg_ack %b after the bridge reset", attempt, reg_ack));
       ack_rises = 0;
       requests = 0;
 
-      // Read back the written word
+      // Read back twice, so that a write held over the reset shows
       register_access(0, ADDRESS_BAND + 8'd6, 0, data);
-      if (data !== value) fail($sformatf("attempt %0d: BAND6 reads %h, not the written %h", attempt, data, value));
+      wait_cycles(40);
+      register_access(0, ADDRESS_BAND + 8'd6, 0, again);
+      if (again !== data) fail($sformatf("attempt %0d: BAND6 changed from %h to %h after the reset", attempt,
+                                         data, again));
+      if (late) begin
+        late_count++;
+        if (data === value) late_written++;
+        if (data !== value) fail($sformatf("attempt %0d: reset %0.1f ns after the request, BAND6 reads %h, not %h",
+                                           attempt, delay, data, value));
+      end else if (data === value) begin
+        early_written++;
+      end else if (data === ~value) begin
+        early_kept++;
+      end else begin
+        fail($sformatf("attempt %0d: reset %0.1f ns after the request, BAND6 reads %h, neither %h nor %h", attempt,
+                       delay, data, value, ~value));
+      end
       model.write_register(ADDRESS_BAND + 8'd6, data);
       band_mirror[0][6] = data;
     end
+    note($sformatf("%0d of %0d late resets left the written word, of %0d early ones %0d wrote and %0d kept the old word",
+                   late_written, late_count, 3 * $size(BRIDGE_RESET_DELAYS) - late_count, early_written, early_kept));
     check_register(ADDRESS_ID);
 
     // Traffic still decodes
