@@ -303,6 +303,9 @@ include flow/row.mk
 # Views for chip integration
 include flow/handoff.mk
 
+# Physical verification of the hand-off
+include flow/pv.mk
+
 # Proofs of the surviving mutants
 include formal/mutants.mk
 
