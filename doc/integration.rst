@@ -72,10 +72,19 @@ leaves these nets without a wire and extraction then has nothing to
 annotate. The row therefore draws a 0.6 um Metal3 wire inside each pair of
 pins, 372 pairs in all. Do the same if you abut blocks yourself.
 
-The abstract obstructs Metal1 to TopMetal1 over the whole outline, and its
-obstructions also cover the pin shapes. Your router must take the pin
-shapes out of the obstructions to reach them. Only TopMetal2 is free over
-the block. Standard-cell rows must keep off the block edges. Rails that met
+The abstract obstructs Metal1 to TopMetal1 over the outline, except for a
+free ring around each pin shape on the pin's layer, 0.60 um wide on Metal1
+to Metal5 and 1.64 um on TopMetal1, so that the TopMetal1 supply stripes
+and every signal pin can be reached. TopMetal2 is free over the whole
+block. Inside a ring the abstract obstructs every piece of the block's own
+metal that does not touch the pin, so your router sees every other net.
+The block's metal of the pin's own net in the ring (a via pad or the wire
+that leaves the pin) is not shown. A row wire run beside a south pin inside
+the ring left a Metal2 notch of 0.175 um against such a via pad (r018), so
+the row blocks each ring for its own router but for the layer's minimum
+spacing next to the pin, and its wires land only on the pin shapes. Do the
+same, or reach each pin from outside the outline. Standard-cell rows must
+keep off the block edges. Rails that met
 the obstructions gave 1,331 Metal1 shorts in the first row (r008), so the
 row cuts its rows 0.96 um from the blocks in x and 3.78 um in y. The same
 inset of 0.96 um and 3.78 um separates its core from its die.
@@ -294,7 +303,7 @@ corner leaves block 0 after 1.454 ns and block 1 needs it held for
 0.734 ns, which leaves 0.670 ns after the 0.05 ns uncertainty.
 
 The routed row times all such paths on the block models. Its final report
-reads +2.822 ns of setup and +0.368 ns of hold at the slow corner, with the
+reads +2.854 ns of setup and +0.366 ns of hold at the slow corner, with the
 scan outputs as the worst paths.
 
 Resets and modes
@@ -383,6 +392,16 @@ Density and fill  no metal fill                       no metal fill, density not
 
 Metal density and fill therefore fall to the chip.
 
+The hand-off GDS of each level is the file that its sign-off DRC and LVS
+read, which ``make pv-block-checksums`` and ``make pv-row-checksums`` show
+by checksum. The netlists with supplies were compared with the GDS by the
+kit's LVS deck (``make pv-block-lvs`` and ``make pv-row-lvs``), with the
+SRAMs compared at their pins, because the kit's two-port SRAM layout does
+not match the kit's own SRAM netlist with that deck (r019). If you run the
+kit's deck on the block, flatten the fill and via cells out of the
+extracted netlist first, since the deck's netlist purge does not end within
+half an hour with the 225,000 via instances left in.
+
 The sign-off does not judge antennas on nets that cross a block edge. The
 row puts an antenna cell beside each block input that a row wire reaches,
 and beside each row gate that a block drives. The block pins in the LEF
@@ -391,9 +410,10 @@ nets that reach them. A stricter copy of the kit's antenna deck, without the
 diode credit, was run once outside the project's checks on an earlier row
 GDS (r010). It found no marker, and it was not tried on a damaged input.
 
-In the row GDS, 416 child placements and about 15,400 shapes inside the
-SRAM cells of the blocks stand twice at the same place, with the same
-geometry as in the block GDS (r013).
+Each cell of the row GDS and the block GDS is merged once. The row GDS
+holds four blocks with seven SRAMs each and every master as often as the
+DEFs place it. The only repeated placements and shapes are the kit's own
+inside its cells (r018).
 
 Estimates and open points
 -------------------------
@@ -402,12 +422,6 @@ Estimates and open points
   The outputs are therefore driven by ``sg13g2_buf_4`` buffers, which hold
   repair may not change, and each model is within 1.6% of the block timing
   at its corner.
-* The sign-off of the row cannot express its port reference. The sign-off
-  command refuses ``-source_latency_included`` when it reads the row
-  constraints, which is the one open item of the row, although its timer
-  applies the flag and the row passes at every corner with +0.176 ns of
-  hold. Flat timing of both levels stands in for the reference and reads
-  +0.054 ns of hold at the fast corner (r016).
 * The power of the block comes from a run without cell delays, so glitch
   power is left out. Power and drop are analysed at the typical corner only,
   and the row counts each block at the figure of the block run.
@@ -424,14 +438,13 @@ Estimates and open points
   are listed with a reason and not verified.
 * The Liberty area (1,952,160 um2) is smaller than the outline
   (2,113,475 um2). Floorplan from the LEF.
-* The hand-off was not checked by LVS of the netlists with supplies against
-  the GDS, by DRC of its GDS, or by a flat LVS of the row with its doubled
-  placements (r013).
-* Of the mutants that no test caught, block mutant 96 and row mutant 1
-  are proved equivalent at the ports from reset, and block mutant 7 had a
-  counterexample that the bench's ``bridge_write`` run now catches. Block
-  mutants 15 and 102 and row mutants 20 and 105 stay undecided (r014).
-  ``bridge_write`` requires the design's own outcome of a write cut by a
-  bridge reset, which the interface leaves free.
+* The flat LVS of the row against its supply netlist had not finished when
+  release 1.1 was recorded (r019). The row's sign-off LVS treats the blocks
+  as black boxes, and the block's supply netlist matches the block's GDS.
+* Of the mutants that no test caught, row mutant 1 is proved equivalent
+  at the ports from reset, and block mutant 7 had a counterexample that the
+  bench's ``bridge_write`` run catches. Block mutants 15, 96 and 102 and
+  row mutants 20 and 105 stay undecided (r014). Mutant 96 had been proved
+  on a model whose resets were free from the first step.
 * No chip tree that balances the blocks was built. The row constraints
   model one with a negative source latency.

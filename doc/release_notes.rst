@@ -1,5 +1,81 @@
-Rosefinch-SLD release 1.0
-=========================
+Rosefinch-SLD release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 632e0ce, with the RTL still frozen at d745471. Both
+levels are signed off. In a clean clone of that commit beside the locked
+limits, ``make signoff`` rebuilt both levels and passed every step in 28
+minutes, ``signoff run --release`` gave SIGNOFF PASS for ``rosefinch`` and
+for ``rosefinch_row``, and ``make handoff`` wrote
+``build/handoff/rosefinch-1.1`` in 54 s without ``HANDOFF_ALLOW_OPEN``
+(r020). ``signoff/pending`` is empty.
+
+Changes since 1.0:
+
+* The row's port budgets count from two virtual clocks, ``clk_chip`` and
+  ``cfg_clk_chip``, the chip's register edge, and ``clk`` and ``cfg_clk``
+  carry the negative source latency that puts the blocks' mean register
+  arrival on that edge. The sign-off command reads this form, so the row's
+  open item of 1.0 is closed (r017).
+* The block's mean register latency is written as a table by clock pin
+  slew, and the row reads it at each block pin. The row's models then agree
+  with flat timing within 1 ps in their source latency, and every row port
+  path on the models agrees with its flat twin within 6% of its tolerance
+  (r017). The row takes 5 delay cells, where 1.0 took 16.
+* The abstract leaves a ring free around every pin, 0.60 um on Metal1 to
+  Metal5 and 1.64 um on TopMetal1, obstructs the block's other metal inside
+  those rings, and keeps TopMetal2 free (r018).
+* The GDS merge takes each cell once. The row GDS no longer places 416
+  cells inside the SRAMs twice, and the block GDS lost 37 duplicate SRAM
+  cells with its geometry unchanged (r018).
+* The hand-off GDS of each level is shown by checksum to be the file that
+  its sign-off checked, and the kit's LVS deck matches the block's supply
+  netlist to its GDS, with the SRAMs compared at their pins (r019).
+* The interface states the outcome of a register write cut by a bridge
+  reset, and the ``bridge_write`` run checks exactly that. The mutant
+  proofs hold the resets for their first 4 steps, which the model of 1.0
+  had lost, and the unit-level miters are seen to fail (r014).
+
+====================================  ==========================================  ======
+Figure                                Release 1.1                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.942 / +0.054 ns                          r020
+Row on the models, setup / hold       +3.029 / +0.184 ns                          r020
+Row flat, setup slow / hold fast      +0.941 / +0.054 ns                          r020
+Row port paths, models against flat   1,224 paths a corner, worst 3% and 6% of    r020
+                                      the tolerance
+Insertion, skew, port spread, slow    2.510, 0.391, 0.183 ns                      r020
+Liberty arcs against the block        1.60%, 1.49%, 1.33%                         r020
+Static drop, VDD                      block 0.165%, row 0.110%, together 0.275%   r020
+Power                                 40.996 mW block, 164.38 mW row              r020
+Row cell area                         9,790.5 um2 (5 delay cells)                 r020
+Stand-alone SDC against sign-off      within 0.35% in 20 items                    r020
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* The flat LVS of the row with the kit's deck had not finished when the
+  release was recorded, so the row's supply netlist is checked only by the
+  row's sign-off LVS, which treats the blocks as black boxes (r019). The
+  block's supply netlist matches its GDS, with the SRAMs compared at their
+  pins.
+* Block mutants 15, 96 and 102 and row mutants 20 and 105 stay undecided.
+  Mutant 96 had been proved in 1.0 on a model whose resets were free from
+  the first step (r014). Mutants 15 and 20 were not rerun on the new model.
+* The abstract does not show the block's metal of a pin's own net inside
+  the pin's free ring. A row wire beside a pin there left a notch, so the
+  row keeps its wires on the pin shapes (r018).
+* The row is laid out at the slow corner alone, so its fast corner is
+  judged by the sign-off run and flat timing only.
+* The RTL check rests 265 of 14,568 points on random cycles rather than a
+  proof, and the 904 clock pads of the block cost about 6 mW (r012).
+* No chip tree that balances the blocks was built. The row's constraints
+  model one with the virtual clocks and the negative source latency.
+
+Release 1.0
+-----------
 
 Release 1.0 hands ``rosefinch``, the hardened phase and fringe-order decoder
 of one head, and ``rosefinch_row``, four abutted blocks, to chip
@@ -18,7 +94,7 @@ therefore written with ``HANDOFF_ALLOW_OPEN=1``, and its manifest says that
 it is not signed off.
 
 Contents
---------
+~~~~~~~~
 
 ==========================================  =============================================
 File in the hand-off                        Content
@@ -44,7 +120,7 @@ The integration notes (Rosefinch-SLD integration notes) tell you how to
 place, supply, clock, time and verify four blocks from these files.
 
 Targets
--------
+~~~~~~~
 
 ==================================  ============================  ==========================================  ======
 Target                              Limit                         Measured                                    Run
@@ -71,7 +147,7 @@ Power at the workload is 40.996 mW for the block and 164.39 mW for the row
 (r012, r013).
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The row's sign-off cannot express its port reference, and its sdc item
   stays open (r013). Flat timing of both levels stands in.
@@ -97,7 +173,7 @@ Known weaknesses
   SRAM cells twice at the same place (r015).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * DRC inside the kit's SRAM cells, whose Metal1 pins are off the 5 nm grid,
   and metal density and fill, which fall to the chip.

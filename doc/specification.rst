@@ -615,7 +615,7 @@ Counted from the blocks' clock pins instead, an input at its shortest
 budget reached the blocks' registers about 2.4 ns ahead of their clock at
 the slow corner, and hold repair padded the row's inputs with 1,346 delay
 cells in its margins. A chip whose tree balances the blocks by their models
-does not need that padding. With the reference above the row takes 16 (r016).
+does not need that padding. With the reference above the row takes 5 (r017).
 
 Size
 ----

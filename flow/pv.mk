@@ -28,7 +28,9 @@ PV_FLAT_CELLS ?= sg13g2_fill_* VIA*
 
 # The kit's two-port SRAM layout does not match the kit's own netlist of it
 # with the kit's deck, so the SRAMs are compared at their pins alone.
-PV_BLACK_BOXES ?= $(MACROS)
+# The deck's SPICE reader names the schematic's circuits in capitals, so
+# each name is given in both forms.
+PV_BLACK_BOXES ?= $(foreach macro,$(MACROS),$(macro) $(shell echo $(macro) | tr a-z A-Z))
 
 # Damage that the LVS self-test makes to the block's netlist
 PV_DAMAGE ?= --swap sg13g2_sdfrbpq_1:D:SCE

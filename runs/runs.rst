@@ -172,3 +172,43 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 507,550 cells, 10,104 row cells
+   * - `r017 <r017_chip_clocks.rst>`_
+     - 93c1b16
+     - row routed, whole sign-off; port budgets from virtual chip clocks,
+       sdc item passes, models against flat within 6% of tolerance
+     - +3.029 (row)
+     - 0.00
+     - +0.184 (row)
+     - 0
+     - 0
+     - 9,790.5 row cells
+   * - `r018 <r018_handoff_views.rst>`_
+     - 93c1b16
+     - abstract with free pin rings, each GDS cell merged once; row DRC
+       M2.b twice, then clean
+     - +3.029 (row)
+     - 0.00
+     - +0.184 (row)
+     - 0
+     - 2, then 0
+     - 9,790.5 row cells
+   * - `r019 <r019_physical_verification.rst>`_
+     - 91ba6c0
+     - hand-off GDS against sign-off inputs; kit LVS of the supply
+       netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r020 <r020_release.rst>`_
+     - 632e0ce
+     - release 1.1: make signoff from a clean clone beside the lock, 10 of
+       10 steps; SIGNOFF PASS at both levels with --release
+     - +0.942 (block), +3.029 (row)
+     - 0.00
+     - +0.054 (block), +0.184 (row)
+     - 0
+     - 0
+     - 507,551 cells, 9,790.5 row cells
