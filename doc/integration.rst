@@ -438,9 +438,8 @@ Estimates and open points
   are listed with a reason and not verified.
 * The Liberty area (1,952,160 um2) is smaller than the outline
   (2,113,475 um2). Floorplan from the LEF.
-* The flat LVS of the row against its supply netlist had not finished when
-  release 1.1 was recorded (r019). The row's sign-off LVS treats the blocks
-  as black boxes, and the block's supply netlist matches the block's GDS.
+* The kit's LVS of the block and of the flat row compares the SRAMs at
+  their pins alone (r019).
 * Of the mutants that no test caught, row mutant 1 is proved equivalent
   at the ports from reset, and block mutant 7 had a counterexample that the
   bench's ``bridge_write`` run catches. Block mutants 15, 96 and 102 and

@@ -32,7 +32,8 @@ Changes since 1.0:
   cells with its geometry unchanged (r018).
 * The hand-off GDS of each level is shown by checksum to be the file that
   its sign-off checked, and the kit's LVS deck matches the block's supply
-  netlist to its GDS, with the SRAMs compared at their pins (r019).
+  netlist to its GDS in 8 min and the flat row's, four blocks expanded, in
+  25 min, with the SRAMs compared at their pins (r019).
 * The interface states the outcome of a register write cut by a bridge
   reset, and the ``bridge_write`` run checks exactly that. The mutant
   proofs hold the resets for their first 4 steps, which the model of 1.0
@@ -56,11 +57,9 @@ Stand-alone SDC against sign-off      within 0.35% in 20 items                  
 
 Weaknesses that remain:
 
-* The flat LVS of the row with the kit's deck had not finished when the
-  release was recorded, so the row's supply netlist is checked only by the
-  row's sign-off LVS, which treats the blocks as black boxes (r019). The
-  block's supply netlist matches its GDS, with the SRAMs compared at their
-  pins.
+* The kit's LVS of the block and of the flat row compares the SRAMs at
+  their pins alone, because the kit's two-port SRAM layout does not match
+  the kit's own SRAM netlist with that deck (r019).
 * Block mutants 15, 96 and 102 and row mutants 20 and 105 stay undecided.
   Mutant 96 had been proved in 1.0 on a model whose resets were free from
   the first step (r014). Mutants 15 and 20 were not rerun on the new model.

@@ -86,10 +86,16 @@ Flat row
 
 ``make pv-row-lvs`` runs the same deck on the row GDS, with the four blocks
 expanded, against the row's supply netlist with the block's as its
-sub-circuit. It started at 17:36 beside the block runs, finished
-extraction in 8 minutes and was still in the deck's step after extraction
-(the RF MOS model mapping, where the netlist hook flattens the fill and via
-cells and the deck purges the netlist) at 18:00, with 2.2 GB resident.
-It had not finished when this record was written, so the flat row LVS is
-listed as not run, and the row's sign-off LVS, with the blocks as black
-boxes, is what stands for the row.
+sub-circuit. It ran beside the block runs from 17:36, finished
+extraction in 8 minutes, spent 16 minutes in the deck's step after
+extraction (where the fill and via cells are flattened and the netlist is
+purged), and matched in 25 min at a peak of 2.14 GB:
+
+.. code-block:: text
+
+   INFO : Congratulations! Netlists match.
+   LVS Total Run time 1470.638780 seconds
+   pv_lvs: rosefinch_row: match, 1497 s, peak 2.14 GB resident
+
+The row LVS has no damaged-netlist run of its own. It uses the deck, the
+converter and the hooks that the block's self-test saw fail.

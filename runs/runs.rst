@@ -195,7 +195,7 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
    * - `r019 <r019_physical_verification.rst>`_
      - 91ba6c0
      - hand-off GDS against sign-off inputs; kit LVS of the supply
-       netlists
+       netlists, block (8 min) and flat row (25 min) match
      - -
      - -
      - -
