@@ -62,3 +62,9 @@ source latency as numbers. ``make handoff-sdc-self-test`` (20 s) and
 ``make handoff-views-self-test`` (24 s) failed their damaged copies, as they
 must. The checksums of the hand-off's GDS files against the sign-off runs,
 and the kit's LVS, are in r019.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 984a4a5 with an empty ``HOME`` gave
+``ci: 8 passed, 0 failed`` in 5.2 minutes.
