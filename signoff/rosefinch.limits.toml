@@ -71,3 +71,9 @@ min = 14.375
 [[goal]]
 figure = "die_area_um2"
 max = 2116400
+
+# Power at the workload after clock power recovery: within about 5% of the
+# earlier outline's 34.67 mW, allowing for the longer trunk of a 3:1 die
+[[goal]]
+figure = "power_mw"
+max = 36.5
