@@ -53,3 +53,13 @@ CELL_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) \
 # $(call stream,def,gds,log)
 stream = $(STREAM_PYTHON) flow/gds.py --def $(1) --tech $(GDS_TECH) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
   --gds $(CELL_GDS) --output $(2) > $(3) 2>&1
+
+# Power breakdown, by the open timer, because the sign-off run's activity
+# file sets pin activity by a command that the layout tool lacks
+BREAKDOWN_TOOL := openroad
+# $(call power_tables,sign-off run folder,output folder,log)
+power_tables = PB_OUT='$(2)' PB_DATABASE='$(1)/layout/final.odb' \
+  PB_LIBS='$(filter %stdcell_typ_1p20V_25C.lib,$(TYP_LIB_FILES)) $(sort $(wildcard $(1)/power/macro*.lib))' \
+  PB_SPEF='$(firstword $(wildcard $(1)/parasitics/typ*.spef))' PB_PORTS_SDC='$(1)/power/ports.sdc' \
+  PB_ACTIVITY='$(1)/activity/activity.tcl' \
+  $(BREAKDOWN_TOOL) -no_init -exit -threads $(THREADS) scripts/power_breakdown.tcl > $(3) 2>&1
