@@ -309,12 +309,15 @@ include flow/pv.mk
 # Proofs of the surviving mutants
 include formal/mutants.mk
 
+# Power breakdown of the sign-off run
+include flow/power.mk
+
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and the count closes the output
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := signoff-block signoff-row check-scan check-reset check-targets \
+SIGNOFF_STEPS := signoff-block signoff-row power-breakdown check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
-  row-flat-timing-self-test
+  row-flat-timing-self-test power-breakdown-self-test
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
