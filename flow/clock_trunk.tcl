@@ -1,4 +1,16 @@
-# Clock trunk
+# Clock trunk, planned for the 3:1 outline
+#
+# The tree builder's tree is kept below a cut level (its leaf buffers and
+# the level above, and every clock gate with its tree); its upper levels
+# give way to a trunk of large buffers up the west spine. Each channel's
+# cut pins are grouped into clusters, each behind one tap at its centre.
+# The trunk reaches the southern channels about 1 ns before the northern
+# ones, so each channel's hubs hang on a ladder of pads at its trunk node,
+# each hub at the rung that its taps need; single taps get pads only where
+# their first register would arrive more than the register window before
+# the latest one, and SRAM clock pins are delayed into their window. The
+# windows of the specification are used as windows, with their margins,
+# and are not balanced tighter, since each pad costs power.
 
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
@@ -67,10 +79,10 @@ proc slow_arrival {iterm} {
 }
 
 # Collect the buffers of the tree whose branches span more than one
-# channel, and the pins below them, whose branches stay in one. The trunk
-# replaces only these upper levels, because the tree builder balances the
-# branches behind the clock gates, which a tree built below a trunk of
-# its own does not get.
+# channel or that stand above the cut level, and the pins below them. The
+# trunk replaces only these upper buffers, because the tree builder
+# balances the branches behind the clock gates, which a tree built below a
+# trunk of its own does not get.
 proc branch_channels {net} {
   global branch_span clock_buffer_pattern dbu
   set found {}
@@ -93,6 +105,30 @@ proc branch_channels {net} {
 set root_net [[$block findBTerm $clock_port] getNet]
 set branch_span {}
 branch_channels $root_net
+
+# Levels of each cell of the tree above the registers: a leaf buffer is
+# at level 1, and a clock gate counts as a level
+proc node_height {inst} {
+  global heights clock_buffer_pattern
+  set name [$inst getName]
+  if {[dict exists $heights $name]} {
+    return [dict get $heights $name]
+  }
+  set height 1
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set cell [[$load getMaster] getName]
+    if {[string match $clock_buffer_pattern $cell] || [string match sg13g2_*lgcp_* $cell]} {
+      set height [expr {max($height, 1 + [node_height $load])}]
+    }
+  }
+  dict set heights $name $height
+  return $height
+}
+set heights {}
 set upper {}
 set cut {}
 set level [list $root_net]
@@ -105,7 +141,9 @@ while {[llength $level]} {
       }
       set inst [$iterm getInst]
       set name [$inst getName]
-      if {[dict exists $branch_span $name] && [llength [dict get $branch_span $name]] > 1} {
+      # The tree builder's buffers above the cut level, or whose branches
+      # span channels, give way to the trunk and the channel taps
+      if {[dict exists $branch_span $name] && ([llength [dict get $branch_span $name]] > 1 || [node_height $inst] > $clock_cut_height)} {
         lappend upper $inst
         lappend next [output_net $inst]
       } else {
@@ -121,9 +159,16 @@ while {[llength $level]} {
 estimate_parasitics -placement
 set branches {}
 foreach iterm $cut {
-  lassign [[$iterm getInst] getLocation] x y
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  lappend branches [list $iterm [slow_arrival $iterm] [nearest_channel $y] $y]
+  set cell [[$inst getMaster] getName]
+  set height 0
+  if {[string match $clock_buffer_pattern $cell] || [string match sg13g2_*lgcp_* $cell]} {
+    set height [node_height $inst]
+  }
+  lappend branches [list $iterm [slow_arrival $iterm] [nearest_channel $y] $y $x $height]
   $iterm disconnect
 }
 foreach inst $upper {
@@ -158,18 +203,40 @@ foreach y $node_ys {
   lappend trunk_nets $previous
 }
 
-# Branch off the trunk node of each channel through hub buffers, each of
-# which drives the tap buffers of up to a cluster of branches
+# Group the cut pins of each channel by their level, in order across the
+# channel, into clusters of up to the cluster size. Each cluster gets a tap
+# buffer at its centre, so that its pins share one short net, and the taps
+# of a channel hang on hub buffers on the spine, a few to each hub. Pins of
+# one level arrive together below their tap.
+set clusters {}
+set by_level {}
+foreach branch $branches {
+  lassign $branch iterm target channel y x height
+  dict lappend by_level [list $channel $height] $branch
+}
+dict for {key members} $by_level {
+  set members [lsort -real -index 4 $members]
+  set count [llength $members]
+  set groups [expr {int(ceil($count / double($clock_cluster_size)))}]
+  set size [expr {int(ceil($count / double($groups)))}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    lappend clusters [list {*}$key [lrange $members $first [expr {$first + $size - 1}]]]
+  }
+}
+set clusters [lsort -integer -index 0 $clusters]
 set taps {}
 set hubs {}
+set channel_hubs {}
+set cluster_branches {}
 set index 0
-foreach branch $branches {
-  lassign $branch iterm target channel y
+foreach cluster $clusters {
+  lassign $cluster channel height members
   set node [lindex $trunk_nets [lindex $channel_nodes $channel]]
-  if {![dict exists $hubs $channel] || [dict get $hubs $channel load] >= $clock_cluster_size} {
+  if {![dict exists $hubs $channel] || [dict get $hubs $channel load] >= $clock_hub_taps} {
     set hub_index [expr {[dict exists $hubs $channel] ? [dict get $hubs $channel count] : 0}]
     set hub [clock_cell clock_hub_c${channel}_$hub_index $clock_root_buffer [expr {$trunk_x + $clock_trunk_offset}] [lindex $channels $channel]]
     [$hub findITerm A] connect $node
+    dict lappend channel_hubs $channel $hub
     set hub_net [odb::dbNet_create $block clock_hub_c${channel}_${hub_index}_out]
     [$hub findITerm X] connect $hub_net
     lappend trunk_nets $hub_net
@@ -177,20 +244,31 @@ foreach branch $branches {
   }
   set hub_net [dict get $hubs $channel net]
   dict set hubs $channel load [expr {[dict get $hubs $channel load] + 1}]
-  set tap [clock_cell clock_tap_$index $clock_root_buffer [expr {$trunk_x + 2 * $clock_trunk_offset}] $y]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 4]}]
+    set sum_y [expr {$sum_y + [lindex $member 3]}]
+  }
+  set tap_x [expr {$sum_x / [llength $members]}]
+  set tap_y [expr {$sum_y / [llength $members]}]
+  set tap [clock_cell clock_tap_$index $clock_tap_buffer $tap_x $tap_y]
   [$tap findITerm A] connect $hub_net
   set net [odb::dbNet_create $block clock_tap_${index}_out]
   [$tap findITerm X] connect $net
-  $iterm connect $net
+  foreach member $members {
+    [lindex $member 0] connect $net
+  }
   lappend trunk_nets $net
   lappend taps $tap
+  lappend cluster_branches [list $net 0 $channel $tap_y $tap_x $height]
   incr index
 }
+set branches $cluster_branches
+puts [format "clock trunk: %d taps over %d hubs, cut at level %d" [llength $taps] [llength [concat {*}[dict values $channel_hubs]]] $clock_cut_height]
 
-# Delay the early branches with pad buffers ahead of their taps, until the
-# registers of every branch centre on those of the latest branch. Branches
-# that clock SRAMs alone are left to the step after. Each round learns the
-# pad delay from the pads of the round before.
+# Delay the early clusters with pads. Each round learns the pad delay from
+# the pads of the round before.
 proc clock_sinks {net} {
   global clock_buffer_pattern
   set sinks {}
@@ -208,31 +286,82 @@ proc clock_sinks {net} {
   return $sinks
 }
 set branch_sinks {}
+set branch_srams {}
 foreach tap $taps {
   set sinks {}
+  set srams {}
   foreach sink [clock_sinks [output_net $tap]] {
     if {![string match $macro_pattern [[[$sink getInst] getMaster] getName]]} {
       lappend sinks $sink
+    } else {
+      lappend srams $sink
     }
   }
   lappend branch_sinks $sinks
+  lappend branch_srams $srams
 }
 puts "clock trunk: [llength [lsearch -all -exact $branch_sinks {}]] branches clock SRAMs alone"
+# The first round builds each channel's ladder, so that pads are shared by
+# the taps of a channel; one chain there costs far less than a pad on each
+# of its branches. Later rounds pad single taps, but only those whose first
+# register arrives more than the register window before the latest one.
+proc insert_pad {name cell x y input_iterm} {
+  global block trunk_nets
+  set input [$input_iterm getNet]
+  set inst [clock_cell $name $cell $x $y]
+  $input_iterm disconnect
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm X] connect $net
+  $input_iterm connect $net
+  lappend trunk_nets $net
+  return $inst
+}
+# Give the trunk wide, spaced wires, before its delays are estimated, since
+# the estimate prices a net by its rule
+create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing_rule
+proc rule_trunk {} {
+  global trunk_nets ruled
+  foreach net $trunk_nets {
+    if {![info exists ruled([$net getName])]} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      set ruled([$net getName]) 1
+    }
+  }
+}
 set pad_count 0
 set pad_delay $clock_pad_delay
-set pad_cell $clock_pad_buffer
 set gaps {}
 set pads_added {}
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  rule_trunk
   estimate_parasitics -placement
+  # A branch of SRAM clock pins alone counts from its pins, which may come
+  # the SRAM window before the latest register
   set new_gaps {}
-  foreach sinks $branch_sinks {
+  set firsts {}
+  set register_last -1e9
+  set register_first 1e9
+  foreach sinks $branch_sinks srams $branch_srams {
+    set shift 0.0
+    if {![llength $sinks]} {
+      set sinks $srams
+      set shift [expr {$clock_sram_window - $clock_register_window}]
+    }
     if {![llength $sinks]} {
       lappend new_gaps ""
+      lappend firsts ""
       continue
     }
     set arrivals [lmap sink $sinks {slow_arrival $sink}]
-    lappend new_gaps [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+    set first [tcl::mathfunc::min {*}$arrivals]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    lappend new_gaps [expr {($first + $last) / 2 + $shift}]
+    lappend firsts [expr {$first + $shift}]
+    if {$shift == 0.0} {
+      set register_last [expr {max($register_last, $last)}]
+      set register_first [expr {min($register_first, $first)}]
+    }
   }
   set gained 0.0
   set counted 0
@@ -249,45 +378,107 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   set centres [lsearch -all -inline -not -exact $gaps ""]
   set latest [tcl::mathfunc::max {*}$centres]
   set lowest [tcl::mathfunc::min {*}$centres]
-  if {$pad_cell eq $clock_pad_buffer} {
+  if {$round == 0} {
     set offset $latest
+    set register_aim [expr {$register_last - $clock_register_window}]
   }
   set pads_added {}
   set added 0
-  foreach branch $branches tap $taps gap $gaps {
-    # Round the large pads down, since the trunk's latest branch sets the
-    # aim, and the small ones to the nearest but a quarter, since it is fixed
+  if {$round == 0} {
+    set channel_gaps {}
+    # Show each channel's branches, by the tree builder's depth below the cut
+    foreach branch $branches gap $gaps sinks $branch_sinks tap $taps {
+      lassign $branch net target channel y x height
+      if {$gap ne ""} {
+        set gates 0
+        foreach iterm [$net getITerms] {
+          if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+            incr gates
+          }
+        }
+        dict lappend channel_gaps $channel [list $gap [format "%.2f (level %d, %d pins, %d gates, %d registers, x %.0f)" $gap $height [expr {[llength [$net getITerms]] - 1}] $gates [llength $sinks] $x]]
+      }
+    }
+    dict for {channel list} $channel_gaps {
+      foreach entry [lsort -real -index 0 $list] {
+        puts "clock trunk: C$channel cluster [lindex $entry 1]"
+      }
+    }
+    # A ladder of pads for each channel: its hubs take their taps in order
+    # of the delay that these need, and each hub joins the ladder where the
+    # least of its taps' needs is met, rounded down
+    set tap_pads {}
+    set chain_report {}
+    dict for {channel hub_list} $channel_hubs {
+      set needs {}
+      foreach branch $branches tap $taps gap $gaps {
+        lassign $branch net target tap_channel
+        if {$tap_channel == $channel} {
+          lappend needs [list $tap [expr {$gap eq "" ? 0.0 : $offset - $gap}]]
+        }
+      }
+      set needs [lsort -real -index 1 $needs]
+      set node [[[lindex $hub_list 0] findITerm A] getNet]
+      set steps {}
+      set hub_index 0
+      for {set first 0} {$first < [llength $needs]} {incr first $clock_hub_taps} {
+        set hub [lindex $hub_list $hub_index]
+        set group [lrange $needs $first [expr {$first + $clock_hub_taps - 1}]]
+        set step [expr {max(0, int([lindex $group 0 1] / $pad_delay))}]
+        set hub_net [output_net $hub]
+        foreach entry $group {
+          set tap_iterm [[lindex $entry 0] findITerm A]
+          $tap_iterm disconnect
+          $tap_iterm connect $hub_net
+          dict set tap_pads [[lindex $entry 0] getName] $step
+        }
+        lappend steps [list $hub $step]
+        incr hub_index
+      }
+      set length [tcl::mathfunc::max 0 {*}[lmap entry $steps {lindex $entry 1}]]
+      set chain_nets [list $node]
+      for {set pad 0} {$pad < $length} {incr pad} {
+        set inst [clock_cell clock_delay_c${channel}_$pad $clock_pad_buffer [expr {$trunk_x + $clock_trunk_offset}] [lindex $channels $channel]]
+        [$inst findITerm A] connect [lindex $chain_nets end]
+        set chain_net [odb::dbNet_create $block clock_delay_c${channel}_${pad}_out]
+        [$inst findITerm X] connect $chain_net
+        lappend trunk_nets $chain_net
+        lappend chain_nets $chain_net
+      }
+      foreach entry $steps {
+        lassign $entry hub step
+        [$hub findITerm A] disconnect
+        [$hub findITerm A] connect [lindex $chain_nets $step]
+      }
+      incr added $length
+      lappend chain_report [format "C%s %d pads, hubs at %s" $channel $length [join [lmap entry $steps {lindex $entry 1}] /]]
+    }
+    foreach tap $taps {
+      lappend pads_added [dict get $tap_pads [$tap getName]]
+    }
+    puts [format "clock trunk: round 0, branch registers centred at %.3f to %.3f ns, ladders of %s pads (%.3f ns): %s" \
+      $lowest $latest $clock_pad_buffer $pad_delay [join $chain_report "; "]]
+    continue
+  }
+  foreach branch $branches tap $taps gap $gaps first $firsts {
+    # The fewest pads that bring the branch's first register into the
+    # window below the latest register
     if {$gap eq ""} {
       set pads 0
-    } elseif {$pad_cell eq $clock_pad_buffer} {
-      set pads [expr {int(($offset - $gap) / $pad_delay)}]
     } else {
-      set pads [expr {max(0, round(($offset - $gap) / $pad_delay - 0.25))}]
+      set pads [expr {max(0, int(ceil(($register_aim - $first) / $pad_delay)))}]
     }
     lappend pads_added $pads
-    lassign $branch iterm target channel y
+    lassign $branch iterm target channel y x
     for {set pad 0} {$pad < $pads} {incr pad} {
-      set input [[$tap findITerm A] getNet]
-      set inst [clock_cell clock_pad_[incr pad_count] $pad_cell [expr {$trunk_x + 2 * $clock_trunk_offset}] $y]
-      [$tap findITerm A] disconnect
-      [$inst findITerm A] connect $input
-      set net [odb::dbNet_create $block clock_pad_${pad_count}_out]
-      [$inst findITerm X] connect $net
-      [$tap findITerm A] connect $net
-      lappend trunk_nets $net
+      insert_pad clock_pad_branch_[incr pad_count] $clock_pad_buffer $x $y [$tap findITerm A]
       incr added
     }
   }
-  puts [format "clock trunk: round %d, branch registers centred at %.3f to %.3f ns, %s pad %.3f ns, %d pads added" \
-    $round $lowest $latest $pad_cell $pad_delay $added]
-
-  # Go on with small pads once the large ones are done
-  if {!$added && $pad_cell eq $clock_fine_pad_buffer} {
-    break
-  }
+  puts [format "clock trunk: round %d, branch registers centred at %.3f to %.3f ns, registers %.3f to %.3f ns, %s pad %.3f ns, %d pads added" \
+    $round $lowest $latest $register_first $register_last $clock_pad_buffer $pad_delay $added]
   if {!$added} {
-    set pad_cell $clock_fine_pad_buffer
-    set pad_delay $clock_fine_pad_delay
+    break
   }
 }
 
@@ -340,6 +531,7 @@ foreach inst [$block getInsts] {
 puts "clock trunk: [dict size $sram_leaves] SRAM leaves"
 
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+  rule_trunk
   estimate_parasitics -placement
   set register_latest -1e9
   foreach pin [register_pins] {
@@ -363,9 +555,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     }
     for {set pad 0} {$pad < $pads} {incr pad} {
       set net [[lindex $input 0] getNet]
-      set inst [clock_cell clock_pad_[incr pad_count] $clock_fine_pad_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set inst [clock_cell clock_pad_sram_[incr pad_count] $clock_fine_pad_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       [$inst findITerm A] connect $net
-      set pad_net [odb::dbNet_create $block clock_pad_${pad_count}_out]
+      set pad_net [odb::dbNet_create $block clock_pad_sram_${pad_count}_out]
       [$inst findITerm X] connect $pad_net
       foreach iterm $input {
         $iterm disconnect
@@ -390,11 +582,8 @@ foreach net $trunk_nets {
   }
 }
 
-# Give the trunk wide, spaced wires, and keep its cells
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing_rule
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# Keep the trunk's cells
+rule_trunk
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]

@@ -31,6 +31,11 @@ report_stage 4_cts_built
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Give back the sizing that the repairs left beyond need, keeping the
+# setup margin
+if {$power_recovery > 0} {
+  repair_timing -recover_power $power_recovery -setup_margin $setup_margin -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

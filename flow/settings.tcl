@@ -69,8 +69,9 @@ set sram_metal5_pitch 15.12
 set place_density 0.60
 set output_buffer sg13g2_buf_4
 
-# Clock tree, built by the tree builder below a trunk up the west spine,
-# with pads that give each branch the arrival that the builder planned
+# Clock tree: the tree builder's lower levels below a trunk up the west
+# spine, a ladder of pads and hubs for each channel, and a tap at the
+# centre of each cluster of branches (see flow/clock_trunk.tcl)
 set clock_port clk
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8}
@@ -81,11 +82,20 @@ set clock_trunk_offset 12.0
 set clock_trunk_spacing 300.0
 set clock_trunk_width {Metal3:Metal5 *2}
 set clock_trunk_spacing_rule {Metal3:Metal5 *2}
+# The trunk and its taps replace the tree builder's buffers above this
+# level (leaf buffers are level 1), and each hub drives this many taps
+set clock_cut_height 2
+set clock_hub_taps 4
+set clock_tap_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_4
 set clock_pad_delay 0.12
 set clock_fine_pad_buffer sg13g2_buf_8
 set clock_fine_pad_delay 0.09
 set clock_pad_rounds 8
+# Registers may arrive up to this much before the latest register on the
+# placement's estimate: the 0.6 ns skew target, less its 0.1 ns margin and
+# what routing has added to the spread
+set clock_register_window 0.35
 # SRAM clock pins may arrive up to this much before the latest register on
 # the placement's estimate. Routed and extracted, the SRAM pins came about
 # 0.2 ns earlier against the registers, which leaves about 0.2 ns of the
@@ -97,10 +107,11 @@ set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pip
 # Each SRAM clock pin has its own leaf buffer. One that arrives within the
 # margin of the skew limit below the latest register gets a smaller buffer,
 # which delays that pin alone by about 25 ps at the slow corner. The margin
-# covers the difference between the router's extraction and sign-off's,
-# which read this skew 0.406 and 0.391 ns on one layout.
+# is the 0.1 ns that the specification keeps, and 0.05 ns for the
+# difference between the router's extraction and sign-off's, which read
+# this skew 0.406 and 0.391 ns on one layout.
 set clock_skew_limit 0.6
-set clock_skew_margin 0.05
+set clock_skew_margin 0.15
 set clock_eco_buffer sg13g2_buf_4
 
 # Timing repair
@@ -112,6 +123,9 @@ set electrical_margin 10
 # paths moved by that much between placements of the same netlist
 set setup_margin 0.5
 set hold_margin 0.1
+# Share of the paths with spare setup slack whose cells may be downsized
+# after the tree, within the setup margin
+set power_recovery 100
 
 # Routing, with the capacity that global routing leaves on each layer
 set global_route_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.3}

@@ -1,19 +1,19 @@
 name,figure,value
 rosefinch,bench_cycles,60047
 rosefinch,bench_mpixels_per_s,14.376
-rosefinch,cell_area_um2,507551
+rosefinch,cell_area_um2,483911
 rosefinch,core_area_um2,2.04414e+06
 rosefinch,die_area_um2,2.11347e+06
 rosefinch,excepted_endpoints,9742
 rosefinch,exceptions,10
-rosefinch,hold_slack_ns,0.054132
+rosefinch,hold_slack_ns,0.038648
 rosefinch,max_delays_ns,33.695
 rosefinch,period_ns,8.695
-rosefinch,power_mw,40.9955
-rosefinch,setup_slack_ns,0.941796
+rosefinch,power_mw,33.4109
+rosefinch,setup_slack_ns,0.698279
 rosefinch,synth_cells,20242
 rosefinch,timed_endpoints,24690
-rosefinch,wire_length_um,1.62046e+06
+rosefinch,wire_length_um,1.58306e+06
 rosefinch_row,cell_area_um2,9790.5
 rosefinch_row,core_area_um2,8.76866e+06
 rosefinch_row,die_area_um2,8.79961e+06
