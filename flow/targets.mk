@@ -4,6 +4,8 @@
 CLOCK_INSERTION_LIMIT_NS := 2.7
 CLOCK_SKEW_LIMIT_NS := 0.6
 PORT_REGISTER_SPREAD_LIMIT_NS := 0.4
+# Each clock window keeps this much of its limit as margin
+CLOCK_WINDOW_MARGIN_NS := 0.1
 SRAM_CLOCK_PINS := 13
 LIBERTY_ERROR_LIMIT_PCT := 3.0
 IR_DROP_TOTAL_PCT := 3.0
@@ -38,8 +40,9 @@ check-targets:
 	echo "targets: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# $(call clock_check,spef,log)
+# $(call clock_check,spef,log[,margin])
 clock_check = ( TARGET_DATABASE=$(FINAL_ODB) TARGET_SPEF=$(1) TARGET_SDC=$(SDC_FILE) \
+  TARGET_WINDOW_MARGIN=$(or $(3),$(CLOCK_WINDOW_MARGIN_NS)) \
   TARGET_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_NS) TARGET_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_NS) \
   TARGET_PORT_SPREAD_LIMIT=$(PORT_REGISTER_SPREAD_LIMIT_NS) TARGET_SRAM_CLOCK_PINS=$(SRAM_CLOCK_PINS) \
   $(call lay_out,scripts/target_clock.tcl,$(2)); status=$$?; $(call show_log,$(2)); exit $$status )
@@ -110,6 +113,8 @@ check-targets-self-test:
 	$(call expect,clock as routed,pass,port_register_spread,$(call clock_check,$(call corner_spef,slow),$$dir/clock_real.log),$$dir/clock_real.out); \
 	python3 scripts/target_damage.py spef-clock $(call corner_spef,slow) $$dir/damaged.spef --instance 'u_pix_pipe\.bus_out\[3\].*' || failed=$$((failed + 1)); \
 	$(call expect,clock damaged,FAIL,port_register_spread,$(call clock_check,$$dir/damaged.spef,$$dir/clock.log),$$dir/clock.out); \
+	echo "self-test: clock, the real layout held to a margin of 0.25 ns, over what its skew leaves"; \
+	$(call expect,clock with a wider margin,FAIL,skew,$(call clock_check,$(call corner_spef,slow),$$dir/clock_margin.log,0.25),$$dir/clock_margin.out); \
 	rm -f $$dir/damaged.spef; \
 	echo "self-test: utilization, a floorplan with a tenth of its rows dropped"; \
 	$(call expect,utilization as routed,pass,starting_utilization,$(call utilization_check,$(BUILD_DIR)/2_floorplan.def),$$dir/utilization_real.out); \

@@ -3,6 +3,7 @@
 set insertion_limit $::env(TARGET_INSERTION_LIMIT)
 set skew_limit $::env(TARGET_SKEW_LIMIT)
 set port_spread_limit $::env(TARGET_PORT_SPREAD_LIMIT)
+set margin $::env(TARGET_WINDOW_MARGIN)
 set sram_clock_pins $::env(TARGET_SRAM_CLOCK_PINS)
 set clock_name clk
 set clock_gate_pattern sg13g2_*lgcp_*
@@ -10,19 +11,19 @@ set macro_pattern RM_IHPSG13_*
 set bus_inputs {pix_in[*] res_in[*]}
 set bus_outputs {pix_out[*] res_out[*]}
 
-# Print one verdict against its limit and count it
+# Print one verdict against its limit less the margin, and count it
 set failures 0
 set checked 0
 proc judge {name value limit text} {
-  global failures checked
+  global failures checked margin
   incr checked
-  if {$value <= $limit} {
+  if {$value <= $limit - $margin} {
     set verdict pass
   } else {
     set verdict FAIL
     incr failures
   }
-  puts [format "  %-4s  %-22s %.3f ns (limit %.3f ns), %s" $verdict $name $value $limit $text]
+  puts [format "  %-4s  %-22s %.3f ns (limit %.3f ns, margin %.3f ns kept), %s" $verdict $name $value $limit $margin $text]
 }
 
 # Stop where nothing is left to measure
