@@ -18,7 +18,7 @@ STYLES = [
     ("builder buffers, level 1", 0x9ccc65, "leaf buffers"),
     ("builder buffers", 0x2e7d32, "tree builder, level 2 and up"),
     ("clock gates", 0x000000, "clock gates"),
-    ("branch taps", 0x1e88e5, "cluster taps"),
+    ("branch taps", 0x1e88e5, "taps"),
     ("channel hubs", 0x8e24aa, "channel hubs"),
     ("pads: channel delay", 0xfb8c00, "channel ladders"),
     ("pads: branch centring", 0xfdd835, "tap pads"),

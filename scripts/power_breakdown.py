@@ -353,7 +353,7 @@ def main():
     rows = grouped_rows(registers, lambda gated: (f"all, {gated} clock", gated), "registers: {} clock", tsv)
     out.append(rst_table(["Unit", "Clock", "Registers", "mW"], rows))
     out.append("")
-    out.append(f"SRAMs by access, {args.label} (read and write: the drop with that port's enable held off):")
+    out.append(f"SRAMs by access, {args.label} (read and write: the drop with that port's enables held off; idle: both ports off):")
     out.append("")
     rows = []
     for name in sorted(access):

@@ -129,8 +129,10 @@ foreach inst [sta::network_leaf_instances] {
 }
 close $table
 
-# The SRAMs by access: the power with each port's enable held off in turn,
-# and with both off, under the workload's activity otherwise
+# The SRAMs by access: the power with each port's enables (memory, write
+# and read) held off in turn, and with both ports off, under the workload's
+# activity otherwise. A port's write or read enable alone is held off too,
+# on a single-port SRAM.
 set access [open $out/sram_access.tsv w]
 puts $access "instance\tcell\tcase\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tA_MEN_duty\tB_MEN_duty\tA_WEN_duty"
 proc duty {pin} {
@@ -145,43 +147,40 @@ foreach inst [get_cells -hierarchical *] {
     continue
   }
   set name [get_full_name $inst]
-  set enables {}
+  set groups {}
   foreach port {A B} {
-    set pin [get_pins -quiet $name/${port}_MEN]
-    if {$pin ne ""} {
-      dict set enables $port $pin
+    if {[get_pins -quiet $name/${port}_MEN] ne ""} {
+      dict set groups $port [get_pins [list $name/${port}_MEN $name/${port}_WEN $name/${port}_REN]]
     }
   }
   set duties [list [duty [get_pins -quiet $name/A_MEN]] [duty [get_pins -quiet $name/B_MEN]] [duty [get_pins -quiet $name/A_WEN]]]
-  set saved {}
-  dict for {port pin} $enables {
-    dict set saved $port [lrange [get_property $pin activity] 0 1]
-  }
   set cases [list all {}]
-  dict for {port pin} $enables {
+  dict for {port pins} $groups {
     lappend cases ${port}_off [list $port]
   }
-  lappend cases off [dict keys $enables]
-  # A single-port SRAM's reads and writes, by its read and write enables
-  if {![dict exists $enables B]} {
-    foreach {case pin} {read_off A_REN write_off A_WEN} {
-      dict set enables $case [get_pins $name/$pin]
-      dict set saved $case [lrange [get_property [get_pins $name/$pin] activity] 0 1]
-      lappend cases $case [list $case]
-    }
+  lappend cases off [dict keys $groups]
+  if {![dict exists $groups B]} {
+    dict set groups read [get_pins $name/A_REN]
+    dict set groups write [get_pins $name/A_WEN]
+    lappend cases read_off {read} write_off {write}
+  }
+  set saved {}
+  foreach pin [get_pins [list $name/*_MEN $name/*_WEN $name/*_REN]] {
+    dict set saved [get_full_name $pin] [lrange [get_property $pin activity] 0 1]
   }
   foreach {case held} $cases {
-    dict for {port pin} $enables {
-      if {$port in $held} {
+    dict for {pin activity} $saved {
+      sta::set_power_pin_activity [get_pins $pin] {*}$activity
+    }
+    foreach group $held {
+      foreach pin [dict get $groups $group] {
         sta::set_power_pin_activity $pin 0 0
-      } else {
-        sta::set_power_pin_activity $pin {*}[dict get $saved $port]
       }
     }
     puts $access [join [list $name $cell $case {*}[sta::instance_power $inst $scene] {*}$duties] \t]
   }
-  dict for {port pin} $enables {
-    sta::set_power_pin_activity $pin {*}[dict get $saved $port]
+  dict for {pin activity} $saved {
+    sta::set_power_pin_activity [get_pins $pin] {*}$activity
   }
 }
 close $access
