@@ -212,3 +212,13 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 507,551 cells, 9,790.5 row cells
+   * - `r021 <r021_power_recovery.rst>`_
+     - dafc1e9
+     - clock tree planned for the outline, 33.411 mW against the 36.5 mW
+       goal, whole sign-off of the block, SIGNOFF PASS
+     - +0.698
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 483,911 cells
