@@ -62,12 +62,11 @@ foreach net $tree_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# Read the constraints again, so that the ports count from the blocks'
-# registers behind the built tree
+# Read the constraints again on the tree's wires, so that the ports count
+# from the blocks' registers behind the built tree
 set ::clock_tree_built 1
-read_sdc $::env(ROW_SDC_FILE)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 4_cts_built 0
 
 # Repair limits, setup and hold on the block models. Each round may add as
@@ -130,6 +129,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 4_cts 0
 
 check_blocks

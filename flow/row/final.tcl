@@ -23,4 +23,5 @@ write_sdc $results/6_final.sdc
 
 # Time the layout on the router's extraction and the block models
 extract_corners 6_final_router
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 6_final 0

@@ -18,3 +18,15 @@ foreach lib [concat $::env(LIB_FILES) $::env(ROW_BLOCK_SLOW_LIB)] {
   read_liberty $lib
 }
 set_dont_use $dont_use_cells
+
+# Read the row's constraints, with the clocks propagated behind a built
+# tree. The source latency is measured on the parasitics loaded at that
+# moment, so the constraints are read again after every estimate or
+# extraction. Read before the wires, the latency missed 0.18 to 0.26 ns of
+# the row's tree, and hold repair padded ports that met at sign-off.
+proc read_row_constraints {sdc} {
+  read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}

@@ -67,6 +67,7 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 5_global 0
 
 # Repair what the routes changed
@@ -128,6 +129,7 @@ set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 estimate_parasitics -global_routing
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 5_route 0
 
 check_blocks
