@@ -66,21 +66,32 @@ source /opt/signoff/sdc.tcl
 
 # Mean rising arrival of a clock at the four blocks' registers on their
 # models: the row's own tree to each block's clock pin, and the block's mean
-# register latency at the slew there, between the points of its table. With
-# two corners loaded, the first one's.
+# register latency at the slew there, between the points of its table.
+# With two corners loaded, each in a mode of its own, arrival and slew are
+# taken at the scene of the mode that reads these constraints. A pin's slew
+# property spans every scene, so the slew then comes from report_slews.
 proc block_register_arrival {clock table} {
   set_propagated_clock [get_clocks $clock]
   set scene {}
   if {[info commands sta::scenes] ne "" && [llength [sta::scenes]] > 1} {
-    set scene [list -scene [[lindex [sta::scenes] 0] name]]
+    set scene [[sta::cmd_scene] name]
   }
   set arrivals {}
   foreach pin [get_pins u_block*/$clock] {
-    with_output_to_variable text [list report_arrival {*}$scene -digits 6 $pin]
+    if {$scene eq ""} {
+      with_output_to_variable text [list report_arrival -digits 6 $pin]
+      set slew [expr {([get_property $pin slew_min_rise] + [get_property $pin slew_max_rise]) / 2}]
+    } else {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      with_output_to_variable slews [list report_slews -scenes $scene -digits 6 $pin]
+      if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $slews -> least greatest]} {
+        error "no slew of $clock at [get_full_name $pin] in scene $scene"
+      }
+      set slew [expr {($least + $greatest) / 2}]
+    }
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       error "no arrival of $clock at [get_full_name $pin]"
     }
-    set slew [expr {([get_property $pin slew_min_rise] + [get_property $pin slew_max_rise]) / 2}]
     set index 2
     while {$index < [llength $table] - 2 && [lindex $table $index] < $slew} {
       incr index 2
