@@ -5,17 +5,20 @@ ROW_LOG_DIR := $(ROW_DIR)/logs
 BLOCK_DIR := build/rosefinch
 BLOCK_LEF := $(BLOCK_DIR)/rosefinch.lef
 BLOCK_SLOW_LIB := $(BLOCK_DIR)/rosefinch_slow.lib
-# The row's constraints read the blocks' clock latency, and every stage
-# after the floorplan times the row on the slow model
+BLOCK_FAST_LIB := $(BLOCK_DIR)/rosefinch_fast.lib
+# The row's constraints read the blocks' clock latency. The port buffers are
+# placed with the slow model loaded, and the tree, repair and final stages
+# time the row on the slow and fast models together.
 BLOCK_LATENCY := $(foreach corner,slow typ fast,$(BLOCK_DIR)/rosefinch_$(corner)_latency.tcl)
-BLOCK_LIBS := $(BLOCK_SLOW_LIB) $(BLOCK_LATENCY)
+BLOCK_LIBS := $(BLOCK_SLOW_LIB) $(BLOCK_FAST_LIB) $(BLOCK_LATENCY)
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
 BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
 block_spef = $(BLOCK_DIR)/6_final_$(1).spef
 BLOCK_SDC := constraints/rosefinch.sdc
 
 ROW_ENV = ROW_RESULTS_DIR=$(ROW_DIR) ROW_REPORTS_DIR=$(ROW_REPORTS_DIR) ROW_NETLIST=$(ROW_DIR)/1_synth.v \
-  ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB)
+  ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB) \
+  ROW_BLOCK_FAST_LIB=$(BLOCK_FAST_LIB)
 
 ROW_COMMON := flow/row/settings.tcl flow/row/load.tcl flow/row/checks.tcl flow/stage.tcl flow/checks.tcl
 ROW_FLOOR_SCRIPTS := $(ROW_COMMON) flow/row/floorplan.tcl flow/row/pdn.tcl
@@ -52,7 +55,7 @@ $(ROW_DIR)/3_place.odb: $(ROW_DIR)/3_place.sum
 
 # Clock tree, timing repair at both corners and antenna cells
 $(ROW_DIR)/4_cts.sum: $(ROW_DIR)/3_place.odb $(ROW_CTS_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
-	$(call stamp,SDC_MODE=$(SDC_MODE))
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
 
 $(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/cts.tcl,$(ROW_LOG_DIR)/4_cts.log),4_cts,$(ROW_LOG_DIR))
@@ -60,7 +63,7 @@ $(ROW_DIR)/4_cts.odb: $(ROW_DIR)/4_cts.sum
 
 # Routing
 $(ROW_DIR)/5_route.sum: $(ROW_DIR)/4_cts.odb $(ROW_ROUTE_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
-	$(call stamp,SDC_MODE=$(SDC_MODE))
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
 
 $(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/route.tcl,$(ROW_LOG_DIR)/5_route.log),5_route,$(ROW_LOG_DIR))
@@ -68,7 +71,7 @@ $(ROW_DIR)/5_route.odb: $(ROW_DIR)/5_route.sum
 
 # Fill, extraction and final timing
 $(ROW_DIR)/6_final.sum: $(ROW_DIR)/5_route.odb $(ROW_FINAL_SCRIPTS) $(ROW_SDC_FILE) $(BLOCK_LIBS) FORCE
-	$(call stamp,SDC_MODE=$(SDC_MODE) $(RCX_RULES))
+	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
 
 $(ROW_DIR)/6_final.odb: $(ROW_DIR)/6_final.sum
 	$(call timed,$(ROW_ENV) $(call lay_out,flow/row/final.tcl,$(ROW_LOG_DIR)/6_final.log),6_final,$(ROW_LOG_DIR))

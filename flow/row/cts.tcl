@@ -1,12 +1,13 @@
 # Row clock tree, timing repair and antenna cells
 
 set from_database 1
+set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] cells.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
-load_stage 3_place.odb $::env(ROW_SDC_FILE)
+load_row_stage 3_place.odb
 set core [$block getCoreArea]
 
 # Build each clock's tree from its south pin: a root buffer at the pin and
@@ -69,9 +70,9 @@ estimate_parasitics -placement
 read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 4_cts_built 0
 
-# Repair limits, setup and hold on the block models. Each round may add as
-# many buffers as there are cells, and stops with an error at that count,
-# so the next round goes on from there.
+# Repair limits, setup and hold on the block models at both corners. Each
+# round may add as many buffers as there are cells, and stops with an error
+# at that count, so the next round goes on from there.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 for {set round 0} {$round < $hold_rounds} {incr round} {

@@ -1,11 +1,12 @@
 # Row fill and final timing
 
 set from_database 1
+set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
-load_stage 5_route.odb $::env(ROW_SDC_FILE) 1
+load_row_stage 5_route.odb 1
 
 # Fill the margins' rows
 filler_placement $fill_cells

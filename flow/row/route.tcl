@@ -1,11 +1,12 @@
 # Row routing
 
 set from_database 1
+set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
-load_stage 4_cts.odb $::env(ROW_SDC_FILE) 1
+load_row_stage 4_cts.odb 1
 
 # Keep the router out of the ring that the abstract leaves free around each
 # block pin, but for the layer's minimum spacing next to the pin, so that a
