@@ -1,11 +1,12 @@
 # Row fill and final timing
 
 set from_database 1
+set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
-load_stage 5_route.odb $::env(ROW_SDC_FILE) 1
+load_row_stage 5_route.odb 1
 
 # Fill the margins' rows
 filler_placement $fill_cells
@@ -23,4 +24,5 @@ write_sdc $results/6_final.sdc
 
 # Time the layout on the router's extraction and the block models
 extract_corners 6_final_router
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 6_final 0

@@ -1,11 +1,12 @@
 # Row routing
 
 set from_database 1
+set both_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 
-load_stage 4_cts.odb $::env(ROW_SDC_FILE) 1
+load_row_stage 4_cts.odb 1
 
 # Keep the router out of the ring that the abstract leaves free around each
 # block pin, but for the layer's minimum spacing next to the pin, so that a
@@ -67,6 +68,7 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 5_global 0
 
 # Repair what the routes changed
@@ -128,6 +130,7 @@ set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 estimate_parasitics -global_routing
+read_row_constraints $::env(ROW_SDC_FILE)
 report_stage 5_route 0
 
 check_blocks
