@@ -138,10 +138,12 @@ handoff-check:
 	  --macros '$(MACROS)' --tech-lef $(TECH_LEF) --cell-gds '$(CELL_GDS)' --output $(HANDOFF_WORK)/views.json
 
 # The view checks must fail an abstract whose obstruction covers the pins of
-# one layer, and a row GDS with one SRAM placed twice
+# one layer, abstracts that leave out one pin's own metal or the block's other
+# metal in the pins' free rings, and a row GDS with one SRAM placed twice
 handoff-views-self-test:
 	@python3 scripts/handoff_views.py --self-test --work $(HANDOFF_WORK)/views_self_test \
-	  --lef $(HANDOFF_BLOCK_DIR)/rosefinch.lef --row-gds $(HANDOFF_ROW_DIR)/6_final.gds \
+	  --lef $(HANDOFF_BLOCK_DIR)/rosefinch.lef --block-gds $(HANDOFF_BLOCK_DIR)/6_final.gds \
+	  --row-gds $(HANDOFF_ROW_DIR)/6_final.gds \
 	  --block-def $(HANDOFF_BLOCK_DIR)/6_final.def --row-def $(HANDOFF_ROW_DIR)/6_final.def \
 	  --macros '$(MACROS)' --tech-lef $(TECH_LEF) --cell-gds '$(CELL_GDS)'
 

@@ -2,6 +2,7 @@
 """Hand-off view checks"""
 
 import argparse
+import functools
 import json
 import math
 import re
@@ -24,6 +25,10 @@ ORIENTATIONS = {
 }
 TOLERANCE = 0.0005
 SUPPLIES = ("POWER", "GROUND")
+
+# Drawing layers of the kit's GDS, as the abstract is made from them
+GDS_LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
+              "TopMetal1": (126, 0), "TopMetal2": (134, 0)}
 
 
 class Checks:
@@ -79,7 +84,8 @@ def read_def(path):
 
 # Read the size, pins and obstructions of a LEF that holds one macro
 def read_lef(path):
-    macro = {"size": None, "origin": [0.0, 0.0], "pins": {}, "obstructions": [], "units": None, "unread": []}
+    macro = {"name": None, "size": None, "origin": [0.0, 0.0], "pins": {}, "obstructions": [], "units": None,
+             "unread": []}
     pin = None
     layer = None
     in_obstructions = False
@@ -89,6 +95,8 @@ def read_lef(path):
             continue
         if words[0] == "DATABASE" and words[1] == "MICRONS":
             macro["units"] = int(words[2])
+        elif words[0] == "MACRO":
+            macro["name"] = words[1]
         elif words[0] == "SIZE":
             macro["size"] = [float(words[1]), float(words[3])]
         elif words[0] == "ORIGIN":
@@ -150,15 +158,16 @@ def gap(first, second):
                       max(second[1] - first[3], first[1] - second[3], 0))
 
 
-# Check on each layer that no obstruction overlaps a pin shape or comes nearer
-# to it than the layer's minimum spacing. The cut-back leaves the largest
-# spacing, and the block's other metal in that ring stands at least the
-# minimum away.
+# Check on each layer that no obstruction overlaps a pin shape that the
+# layout places or comes nearer to it than the layer's minimum spacing. The
+# cut-back leaves the largest spacing, and the block's other metal in that
+# ring stands at least the minimum away. A pin's further shapes, its own
+# metal in the ring, end at the obstruction where that metal runs on.
 def check_clearance(checks, lef, technology, record):
     units = lef["units"] or 0
     pins = {}
     for pin in lef["pins"].values():
-        for layer, rect in pin["shapes"]:
+        for layer, rect in pin.get("placed", pin["shapes"]):
             pins.setdefault(layer, []).append([round(value * units) for value in rect])
     obstructions = {}
     for layer, rect in lef["obstructions"]:
@@ -207,6 +216,103 @@ def same_shapes(shapes, others):
         for layer, rect in shapes)
 
 
+# Split a pin's shapes in the abstract into those that the layout places and
+# the further ones, which must be the pin's own metal (see check_ring)
+def split_shapes(shapes, layout_shapes):
+    placed, further = [], []
+    for layer, rect in shapes:
+        known = any(layer == other_layer and same_rect(rect, other) for other_layer, other in layout_shapes)
+        (placed if known else further).append((layer, rect))
+    return placed, further
+
+
+@functools.lru_cache(maxsize=2)
+def read_block_gds(path):
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    return layout
+
+
+def boxes(rects, units):
+    return klayout.db.Region([klayout.db.Box(*[round(value * units) for value in rect]) for rect in rects])
+
+
+# Check on each metal layer that the block's own metal, of any net, the pin's
+# own net included, lies under a pin shape or an obstruction wherever the
+# abstract leaves the layer free, which is in the rings cut free around the
+# pins. A router sees nothing else of the block there, and a wire run beside
+# hidden metal can come too near it or leave a notch. Each pin shape must also
+# lie on the block's metal and join its pin's placed shape. The GDS is read
+# as the abstract reads it: the drawing layers, flat and merged.
+def check_ring(checks, lef, gds_path, technology, record):
+    units = lef["units"] or 0
+    name = lef["name"] or "none"
+    if gds_path is None or not Path(gds_path).is_file():
+        checks.add("lef/ring", False, f"no block GDS {'given' if gds_path is None else 'at ' + str(gds_path)}, "
+                   "so the metal in the pins' free rings cannot be checked")
+        return
+    layout = read_block_gds(str(gds_path))
+    if not layout.has_cell(name) or units <= 0 or abs(layout.dbu * units - 1) > 1e-9 or lef["size"] is None:
+        checks.add("lef/ring", False, f"{gds_path} has no cell {name}, or a unit other than the abstract's, "
+                   "or the abstract has no SIZE")
+        return
+    if technology is None:
+        checks.add("lef/ring", False, "no technology LEF given, so the pins' free rings cannot be drawn")
+        return
+    top = layout.cell(name)
+    _, rules = technology
+    outline = klayout.db.Region(klayout.db.Box(0, 0, round(lef["size"][0] * units), round(lef["size"][1] * units)))
+    unmapped = sorted(({layer for layer, _ in lef["obstructions"]} |
+                       {layer for pin in lef["pins"].values() for layer, _ in pin["shapes"]}) - set(GDS_LAYERS))
+    if unmapped:
+        checks.add("lef/ring", False, f"no GDS layer to check {', '.join(unmapped)} against")
+    for layer, (number, datatype) in GDS_LAYERS.items():
+        shapes = [rect for pin in lef["pins"].values() for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+        placed = [rect for pin in lef["pins"].values() for shape_layer, rect in pin.get("placed", pin["shapes"])
+                  if shape_layer == layer]
+        pins = boxes(shapes, units)
+        obstructed = boxes([rect for shape_layer, rect in lef["obstructions"] if shape_layer == layer], units)
+        free = outline - obstructed - pins
+        index = layout.find_layer(number, datatype)
+        hidden = klayout.db.Region()
+        off = klayout.db.Region()
+        if index is not None and not free.is_empty():
+            shapes_there = top.begin_shapes_rec(index)
+            shapes_there.region = free
+            hidden = (klayout.db.Region(shapes_there) & free).merged()
+        if index is not None and not pins.is_empty():
+            shapes_there = top.begin_shapes_rec(index)
+            shapes_there.region = pins
+            off = pins - klayout.db.Region(shapes_there)
+        elif index is None:
+            off = pins
+        largest = round(rules[layer][1] * units) if layer in rules else 0
+        rings = boxes(placed, units).sized(largest)
+        own = hidden.interacting(pins)
+        near = hidden.overlapping(rings)
+
+        # Every pin shape joins the pin's placed shape, through the pin's own shapes
+        apart = 0
+        for pin in lef["pins"].values():
+            mine = [rect for shape_layer, rect in pin["shapes"] if shape_layer == layer]
+            if mine:
+                anchor = boxes([rect for shape_layer, rect in pin.get("placed", pin["shapes"])
+                                if shape_layer == layer], units)
+                apart += boxes(mine, units).merged().not_interacting(anchor).count()
+        first = ""
+        if not hidden.is_empty():
+            box = next(hidden.each()).bbox()
+            first = f", one at ({box.left / units:g}, {box.bottom / units:g}) um"
+        record["ring"][layer] = {"hidden": hidden.count(), "hidden_own_net": own.count(),
+                                 "hidden_in_rings": near.count(), "further_pin_shapes": len(shapes) - len(placed),
+                                 "off_metal": off.count(), "apart": apart}
+        checks.add(f"lef/ring/{layer}", hidden.is_empty() and off.is_empty() and apart == 0,
+                   f"{hidden.count()} pieces of the block's metal shown neither as pin shape nor as obstruction, "
+                   f"{own.count()} of them touching a pin (its own net), {near.count()} in the pins' free rings"
+                   f"{first}; {len(shapes) - len(placed)} further pin shapes, "
+                   f"{off.count()} pin shapes off the block's metal, {apart} apart from their pin's placed shape")
+
+
 # Find the edge that a pin touches and its offset along that edge
 def edge_of(rect, width, height):
     if abs(rect[0]) <= TOLERANCE:
@@ -220,11 +326,11 @@ def edge_of(rect, width, height):
     return "inside", None
 
 
-def check_lef(checks, lef_path, layout, technology):
+def check_lef(checks, lef_path, layout, technology, gds_path):
     lef = read_lef(lef_path)
     width = layout["die"][2] - layout["die"][0]
     height = layout["die"][3] - layout["die"][1]
-    record = {"outline_um": lef["size"], "pins": [], "supply": {}, "obstructions": {}, "clearance": {}}
+    record = {"outline_um": lef["size"], "pins": [], "supply": {}, "obstructions": {}, "clearance": {}, "ring": {}}
 
     # Outline
     size = lef["size"] or [0.0, 0.0]
@@ -232,23 +338,28 @@ def check_lef(checks, lef_path, layout, technology):
                and lef["origin"] == [0.0, 0.0],
                f"SIZE {size[0]} BY {size[1]} um, layout die {width} x {height} um")
 
-    # Signal pins, shape for shape as in the layout
+    # Signal pins with the layout's shapes, and maybe more of their own metal
     signal = {name for name, pin in layout["pins"].items() if pin["use"] not in SUPPLIES}
     lef_signal = {name for name, pin in lef["pins"].items() if pin["use"] not in SUPPLIES}
     missing = sorted(signal - lef_signal)
     extra = sorted(lef_signal - signal)
+    for name, pin in lef["pins"].items():
+        pin["placed"], pin["further"] = split_shapes(pin["shapes"], layout["pins"].get(name, {"shapes": []})["shapes"])
     moved = [name for name in sorted(signal & lef_signal)
-             if not same_shapes(lef["pins"][name]["shapes"], layout["pins"][name]["shapes"])]
+             if not same_shapes(lef["pins"][name]["placed"], layout["pins"][name]["shapes"])]
+    further = sum(len(lef["pins"][name]["further"]) for name in lef_signal)
     for name in sorted(lef_signal):
         pin = lef["pins"][name]
-        for layer, rect in pin["shapes"]:
+        for layer, rect in pin["placed"]:
             edge, offset = edge_of(rect, width, height)
             record["pins"].append({"name": name, "direction": pin["direction"], "layer": layer, "edge": edge,
                                    "offset_um": None if offset is None else round(offset, 4), "rect_um": rect})
     odd = missing + extra + moved
     checks.add("lef/pins", not odd,
                f"{len(lef_signal)} signal pins, {len(missing)} missing, {len(extra)} not in the layout, "
-               f"{len(moved)} with other shapes" + (f": {', '.join(odd[:5])}" if odd else ""))
+               f"{len(moved)} without the layout's shapes" + (f": {', '.join(odd[:5])}" if odd else "") +
+               f"; {further} further shapes of the pins' own metal on "
+               f"{sum(1 for name in lef_signal if lef['pins'][name]['further'])} pins")
 
     # Pin edges: buses west and east at equal offsets, the rest south
     by_name = {pin["name"]: pin for pin in record["pins"]}
@@ -274,15 +385,16 @@ def check_lef(checks, lef_path, layout, technology):
                ", ".join(f"{count} {key}" for key, count in sorted(counts.items())) +
                f"; {len(unpaired)} bus inputs without an output at the same offset, {len(misplaced)} on another edge")
 
-    # Supply pins on TopMetal1, shape for shape as in the layout
+    # Supply pins on TopMetal1, with the layout's stripes
     for name, use in zip(("VDD", "VSS"), SUPPLIES):
-        pin = lef["pins"].get(name, {"use": "none", "shapes": []})
+        pin = lef["pins"].get(name, {"use": "none", "shapes": [], "placed": [], "further": []})
         layers = sorted({layer for layer, _ in pin["shapes"]})
-        matched = same_shapes(pin["shapes"], layout["pins"].get(name, {"shapes": []})["shapes"])
-        record["supply"][name] = {"use": pin["use"], "layers": layers, "stripes_um": [rect for _, rect in pin["shapes"]]}
+        matched = same_shapes(pin["placed"], layout["pins"].get(name, {"shapes": []})["shapes"])
+        record["supply"][name] = {"use": pin["use"], "layers": layers,
+                                  "stripes_um": [rect for _, rect in pin["placed"]]}
         checks.add(f"lef/supply/{name}", pin["use"] == use and layers == ["TopMetal1"] and matched,
-                   f"USE {pin['use']}, {len(pin['shapes'])} stripes on {', '.join(layers) or 'no layer'}, "
-                   f"{'as' if matched else 'not as'} in the layout")
+                   f"USE {pin['use']}, {len(pin['placed'])} stripes on {', '.join(layers) or 'no layer'}, "
+                   f"{'as' if matched else 'not as'} in the layout, {len(pin['further'])} further shapes")
 
     # Obstructions, none on TopMetal2 or its via and all inside the outline
     for layer, rect in lef["obstructions"]:
@@ -296,8 +408,9 @@ def check_lef(checks, lef_path, layout, technology):
                f"{per_layer or 'none'}; {len(top)} shapes on TopMetal2 or TopVia2, "
                f"{len(outside)} outside the outline")
 
-    # Room around every pin on its own layer
+    # Room around every pin on its own layer, and the block's metal there
     check_clearance(checks, lef, technology, record)
+    check_ring(checks, lef, gds_path, technology, record)
     return lef, record
 
 
@@ -534,6 +647,74 @@ def damage_lef(source, target, layer):
     print(f"self-test: wrote {target}, the whole outline obstructed on {layer}", flush=True)
 
 
+# Leave out the further shapes of the first pin that has some, so that its own
+# metal in the free ring is no longer shown
+def damage_lef_own(source, target, block):
+    lines = Path(source).read_text().splitlines()
+    pins = read_lef(source)["pins"]
+    name = next((name for name, pin in pins.items()
+                 if split_shapes(pin["shapes"], block["pins"].get(name, {"shapes": []})["shapes"])[1]), None)
+    if name is None:
+        raise ValueError(f"{source}: no pin has shapes beyond the layout's")
+    layout_shapes = block["pins"][name]["shapes"]
+    further = split_shapes(pins[name]["shapes"], layout_shapes)[1]
+    kept = []
+    pin = layer = None
+    dropped = 0
+    for line in lines:
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["END"] and len(words) == 2 and words[1] == pin:
+            pin = None
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and pin == name and not any(
+                layer == other_layer and same_rect([float(value) for value in words[-4:]], other)
+                for other_layer, other in layout_shapes):
+            dropped += 1
+            continue
+        kept.append(line)
+    Path(target).write_text("\n".join(kept) + "\n")
+    print(f"self-test: wrote {target}, {dropped} shapes of {name}'s own metal on {further[0][0]} left out", flush=True)
+    return further[0][0]
+
+
+# Leave out every obstruction rectangle that lies wholly inside the pins'
+# free rings, which is the block's other metal obstructed there again
+def damage_lef_other(source, target, block, technology):
+    lef = read_lef(source)
+    units = lef["units"]
+    _, rules = technology
+    rings = {}
+    for pin in block["pins"].values():
+        for layer, rect in pin["shapes"]:
+            rings.setdefault(layer, klayout.db.Region())
+            rings[layer] += boxes([rect], units).sized(round(rules[layer][1] * units))
+    lines = Path(source).read_text().splitlines()
+    start = next(number for number, line in enumerate(lines) if line.strip() == "OBS")
+    end = next(number for number in range(start, len(lines)) if lines[number].strip() == "END")
+    kept = []
+    layer = None
+    dropped = Counter()
+    for line in lines[start + 1:end]:
+        words = line.replace(";", " ").split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer in rings and \
+                (boxes([[float(value) for value in words[-4:]]], units) - rings[layer]).is_empty():
+            dropped[layer] += 1
+            continue
+        kept.append(line)
+    if not dropped:
+        raise ValueError(f"{source}: no obstruction lies inside the pins' free rings")
+    lines[start + 1:end] = kept
+    Path(target).write_text("\n".join(lines) + "\n")
+    print(f"self-test: wrote {target}, the obstructions inside the pins' free rings left out: "
+          + ", ".join(f"{count} on {layer}" for layer, count in dropped.items()), flush=True)
+    return next(iter(dropped))
+
+
 # Place one SRAM of the block a second time at the same spot
 def damage_gds(source, target, macros):
     layout = read_layout(source)
@@ -547,10 +728,10 @@ def damage_gds(source, target, macros):
     print(f"self-test: wrote {target}, {name} placed twice at {place}", flush=True)
 
 
-def check_abstract(path, block, technology):
+def check_abstract(path, block, technology, gds_path):
     checks = Checks()
     print(f"handoff views: abstract {path}", flush=True)
-    check_lef(checks, path, block, technology)
+    check_lef(checks, path, block, technology, gds_path)
     return checks
 
 
@@ -595,6 +776,7 @@ def main():
     parser.add_argument("--cell-gds", default="", help="the kit's layouts of the cells and SRAMs")
     parser.add_argument("--output", type=Path)
     parser.add_argument("--lef", type=Path, help="check this abstract alone")
+    parser.add_argument("--block-gds", type=Path, help="the block's GDS, for an abstract checked alone")
     parser.add_argument("--row-gds", type=Path, help="check this row GDS alone")
     parser.add_argument("--self-test", action="store_true",
                         help="check --lef and --row-gds and damaged copies of them, which must fail")
@@ -610,14 +792,24 @@ def main():
         if args.self_test and not args.work:
             parser.error("--self-test needs --work for the damaged copies")
         passed = True
+        run = lambda path: check_abstract(path, block, technology, args.block_gds)
         if args.lef and args.self_test:
             args.work.mkdir(parents=True, exist_ok=True)
             damaged = args.work / "damaged.lef"
             damage_lef(args.lef, damaged, "Metal3")
-            passed &= self_test("abstract check", args.lef, damaged,
-                                lambda path: check_abstract(path, block, technology), "lef/clearance/Metal3")
+            passed &= self_test("abstract check", args.lef, damaged, run, "lef/clearance/Metal3")
+            for kind, damage in (("own", lambda target: damage_lef_own(args.lef, target, block)),
+                                 ("other", lambda target: damage_lef_other(args.lef, target, block, technology))):
+                damaged = args.work / f"damaged_{kind}_metal.lef"
+                try:
+                    layer = damage(damaged)
+                except (ValueError, TypeError) as error:
+                    print(f"self-test: cannot damage the abstract: {error}", flush=True)
+                    passed = False
+                    continue
+                passed &= self_test("abstract check", args.lef, damaged, run, f"lef/ring/{layer}")
         elif args.lef:
-            passed &= not summary(check_abstract(args.lef, block, technology))
+            passed &= not summary(run(args.lef))
         if args.row_gds and args.self_test:
             args.work.mkdir(parents=True, exist_ok=True)
             damaged = args.work / "damaged_row.gds"
@@ -648,7 +840,7 @@ def main():
                    f"the database's netlist {'has the same lines as' if same else 'differs from'} {netlist.name}")
 
     print("handoff views: abstract", flush=True)
-    lef, record = check_lef(checks, block_dir / "rosefinch.lef", block, technology)
+    lef, record = check_lef(checks, block_dir / "rosefinch.lef", block, technology, block_dir / "rosefinch.gds")
 
     print("handoff views: Liberty", flush=True)
     for corner in ("slow", "typ", "fast"):
