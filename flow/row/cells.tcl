@@ -16,6 +16,6 @@ proc new_cell {name master x y} {
 
 # Centre of a pin of an instance or of the row
 proc pin_centre {term} {
-  set box [$term getBBox]
+  set box [pin_box $term]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -2,6 +2,23 @@
 
 source [file join [file dirname [info script]] .. checks.tcl]
 
+# Box of a pin as the layout places it. The first shape of a block pin is
+# the block layout's own pin, and the further shapes of its own metal inside
+# the block stay out of it.
+proc pin_box {term} {
+  if {[$term getTypeName] ne "dbITerm" || ![[[$term getInst] getMaster] isBlock]} {
+    return [$term getBBox]
+  }
+  set inst [$term getInst]
+  if {[$inst getOrient] ne "R0"} {
+    error "check: [$inst getName] is not placed in orientation N"
+  }
+  lassign [$inst getOrigin] x y
+  set shape [lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0]
+  return [odb::Rect [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+    [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+}
+
 # Fail on a block outside the die, off the grid, overlapping another, or
 # whose bus pins miss the next block's
 proc check_blocks {} {
@@ -37,8 +54,8 @@ proc check_blocks {} {
           continue
         }
         set other [$inst findITerm [string map {_out _in} $pin]]
-        set out_box [$iterm getBBox]
-        set in_box [$other getBBox]
+        set out_box [pin_box $iterm]
+        set in_box [pin_box $other]
         if {[$out_box xMax] != [$in_box xMin] || [$out_box yMin] != [$in_box yMin] || [$out_box yMax] != [$in_box yMax]} {
           puts "check: [$previous getName]/$pin misses $name"
           incr faults

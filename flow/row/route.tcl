@@ -101,8 +101,8 @@ foreach net [$block getNets] {
   if {![[[$first getInst] getMaster] isBlock] || ![[[$second getInst] getMaster] isBlock]} {
     continue
   }
-  set first_box [$first getBBox]
-  set second_box [$second getBBox]
+  set first_box [pin_box $first]
+  set second_box [pin_box $second]
   if {[$first_box xMax] == [$second_box xMin]} {
     set edge [$first_box xMax]
   } elseif {[$second_box xMax] == [$first_box xMin]} {
