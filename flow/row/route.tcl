@@ -7,58 +7,6 @@ source [file join [file dirname [info script]] .. reports.tcl]
 
 load_stage 4_cts.odb $::env(ROW_SDC_FILE) 1
 
-# Keep the router out of the ring that the abstract leaves free around each
-# block pin, but for the layer's minimum spacing next to the pin, so that a
-# row wire reaches a pin only on its own shape. The ring holds the block's
-# own metal of the pin's net, which the abstract does not show, and a row
-# wire run beside it left a notch there.
-set tech [[ord::get_db] getTech]
-set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
-set rings 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  if {[$inst getOrient] ne "R0"} {
-    error "route: [$inst getName] is not placed in orientation N"
-  }
-  lassign [$inst getOrigin] x y
-  set covered {}
-  foreach shape [$master getObstructions] {
-    dict lappend covered [[$shape getTechLayer] getName] [list $shape 0]
-  }
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL"} {
-          dict lappend covered [$layer getName] [list $shape [$layer getSpacing]]
-        }
-      }
-    }
-  }
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
-      continue
-    }
-    set free [odb::newSetFromRect $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
-    if {![dict exists $covered [$layer getName]]} {
-      dict set covered [$layer getName] {}
-    }
-    foreach entry [dict get $covered [$layer getName]] {
-      lassign $entry shape room
-      set free [odb::subtractSet $free [odb::newSetFromRect [expr {$x + [$shape xMin] - $room}] \
-        [expr {$y + [$shape yMin] - $room}] [expr {$x + [$shape xMax] + $room}] [expr {$y + [$shape yMax] + $room}]]]
-    }
-    foreach rect [odb::getRectangles $free] {
-      odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
-      incr rings
-    }
-  }
-}
-puts "route: $rings blockages in the free rings around the block pins"
-
 # Route globally, and stop on overflow
 set_route_layers
 global_route \
