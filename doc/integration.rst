@@ -78,13 +78,12 @@ to Metal5 and 1.64 um on TopMetal1, so that the TopMetal1 supply stripes
 and every signal pin can be reached. TopMetal2 is free over the whole
 block. Inside a ring the abstract obstructs every piece of the block's own
 metal that does not touch the pin, so your router sees every other net.
-The block's metal of the pin's own net in the ring (a via pad or the wire
-that leaves the pin) is not shown. A row wire run beside a south pin inside
-the ring left a Metal2 notch of 0.175 um against such a via pad (r018), so
-the row blocks each ring for its own router but for the layer's minimum
-spacing next to the pin, and its wires land only on the pin shapes. Do the
-same, or reach each pin from outside the outline. Standard-cell rows must
-keep off the block edges. Rails that met
+The block's metal that touches the pin inside the ring (a via pad or the
+wire that leaves the pin) is given as further shapes of that pin, 347 in
+all on Metal2 to Metal4, so your router sees it as the pin's own net and
+checks notch and step rules against it. The layout's own pin shape is the
+first shape of each pin. The row routes into the rings freely and passes
+DRC (r022). Standard-cell rows must keep off the block edges. Rails that met
 the obstructions gave 1,331 Metal1 shorts in the first row (r008), so the
 row cuts its rows 0.96 um from the blocks in x and 3.78 um in y. The same
 inset of 0.96 um and 3.78 um separates its core from its die.
@@ -152,16 +151,14 @@ two drops add. Both analyses are static, at the typical corner (1.20 V).
 ========  =====  =========================  ==========================================
 Level     Limit  r009 block, r010 row       Current layout
 ========  =====  =========================  ==========================================
-Block     2%     0.122% VDD, 0.088% VSS     0.165% VDD, 0.127% VSS (r012)
-Row grid  1%     0.096% VDD, 0.098% VSS     0.110% VDD, 0.107% VSS (r013)
-Sum       3%     0.218% VDD, 0.187% VSS     0.275% VDD, 0.234% VSS
+Block     2%     0.122% VDD, 0.088% VSS     0.120% VDD, 0.109% VSS (r021)
+Row grid  1%     0.096% VDD, 0.098% VSS     0.090% VDD, 0.087% VSS (r022)
+Sum       3%     0.218% VDD, 0.187% VSS     0.210% VDD, 0.196% VSS
 ========  =====  =========================  ==========================================
 
-The power of one block at the activity of the workload run is 40.996 mW,
-of which 13.79 mW is in the clock tree (r012). The row draws 164.39 mW,
-counting each block at the figure of the block run (r013). On the earlier
-outline the block drew 34.67 mW (r009), with about 115 clock pads against
-904 now (Rosefinch-SLD specification, Clock tree).
+The power of one block at the activity of the workload run is 33.411 mW,
+of which 6.42 mW is in the clock network (r021). The row draws 134.06 mW,
+counting each block at the figure of the block run (r022).
 
 Clock
 -----
@@ -177,25 +174,26 @@ Corner  Clock        Mean register  ``max_clock_tree_path``  ``min_clock_tree_pa
                      latency (ns)   (ns)                     (ns)                     minus mean
                                                                                       (ns)
 ======  ===========  =============  =======================  =======================  ==========
-slow    ``clk``      2.3179         2.450                    2.059                    0.132
-typ     ``clk``      1.4769         1.552                    1.330                    0.075
-fast    ``clk``      1.0160         1.072                    0.936                    0.056
-slow    ``cfg_clk``  0.6580         0.660                    0.655                    0.002
-typ     ``cfg_clk``  0.4235         0.428                    0.419                    0.005
-fast    ``cfg_clk``  0.2943         0.297                    0.291                    0.003
+slow    ``clk``      2.1213         2.319                    1.903                    0.198
+typ     ``clk``      1.3532         1.482                    1.230                    0.129
+fast    ``clk``      0.9303         1.017                    0.849                    0.087
+slow    ``cfg_clk``  0.6584         0.664                    0.653                    0.006
+typ     ``cfg_clk``  0.4236         0.428                    0.419                    0.004
+fast    ``cfg_clk``  0.2942         0.296                    0.293                    0.001
 ======  ===========  =============  =======================  =======================  ==========
 
 At the slow corner, with the parasitics of the sign-off extraction, the
-block's tree measures as follows. The registers are clocked from 2.215 to
-2.510 ns, the 13 SRAM clock pins from 2.118 to 2.266 ns and the 248 bus
-port registers from 2.317 to 2.500 ns.
+block's tree measures as follows (r021). The registers are clocked from
+1.965 to 2.382 ns, the 13 SRAM clock pins from 2.110 to 2.287 ns and the
+248 bus port registers from 2.135 to 2.339 ns. Each window keeps at least
+0.1 ns of its limit.
 
 =========================  ========  ======
 Slow corner                Measured  Limit
 =========================  ========  ======
-Insertion delay            2.510 ns  2.7 ns
-Skew with SRAM clock pins  0.391 ns  0.6 ns
-Port register spread       0.183 ns  0.4 ns
+Insertion delay            2.382 ns  2.7 ns
+Skew with SRAM clock pins  0.417 ns  0.6 ns
+Port register spread       0.204 ns  0.4 ns
 =========================  ========  ======
 
 Your tree must treat each block as a sink with the insertion in its
@@ -204,7 +202,7 @@ your own registers by the mean register latency of the block, so that your
 registers and the block registers share one edge. That edge is the
 reference of the budgets in the Port timing section, at both levels. If
 you take the row, add the row tree, which reaches the four block pins 0.36
-to 0.41 ns (``clk``) and 0.39 to 0.44 ns (``cfg_clk``) after the row pin at
+to 0.40 ns (``clk``) and 0.39 to 0.43 ns (``cfg_clk``) after the row pin at
 the slow corner.
 
 The row constraints write the reference as two virtual clocks, ``clk_chip``
@@ -213,7 +211,7 @@ and no latency. Every port delay of the row counts from them. ``clk`` and
 ``cfg_clk`` carry a negative source latency that brings their mean arrival
 at the block registers to the same edge: the row tree to each block pin
 plus the block's mean register latency at the slew there. The block's
-latency grows by about 57 ps at the slow corner when the slew at its clock
+latency grows by about 58 ps at the slow corner when the slew at its clock
 pin goes from 0 to 0.1 ns, which the Liberty views leave out, so the
 latency is a table by slew (Rosefinch-SLD specification, Row ports). The
 row constraints of the hand-off hold the resulting source latency of each
@@ -226,7 +224,7 @@ arrives earlier than your registers by the last column of the table, which
 you must count as skew on the ports of the block.
 
 If your tree does not balance the blocks at all, the block registers clock
-later than yours by the mean latency plus the row tree, about 2.7 ns at the
+later than yours by the mean latency plus the row tree, about 2.5 ns at the
 slow corner. Every row input that you launch at the minimum budget of 0
 then reaches the block registers that much ahead of their edge, and hold
 fails. On the row of r010, which counted its budgets from its clock pins,
@@ -269,7 +267,9 @@ clear pin in ``shift``. Inside the block, the crossings between ``clk`` and
 file of the hand-off whenever you time the row flat. In the row, the
 ``cfg_clk`` scan bits are 7, 15, 23 and 31.
 
-A bus path from one block to the next shows how the budgets join. Take
+A bus path from one block to the next shows how the budgets join. The
+figures of this example come from the models of release 1.1 (r020), whose
+clock tree was later, and the way they join is unchanged. Take
 ``pix_out[77]`` of ``u_block0``, the latest bus output of the slow model,
 into ``pix_in[77]`` of ``u_block1``. The output register of block 0
 launches the bit through its ``sg13g2_buf_4`` output buffer to the east
@@ -302,9 +302,10 @@ models above and from the timed row. For hold, the same bit at the fast
 corner leaves block 0 after 1.454 ns and block 1 needs it held for
 0.734 ns, which leaves 0.670 ns after the 0.05 ns uncertainty.
 
-The routed row times all such paths on the block models. Its final report
-reads +2.854 ns of setup and +0.366 ns of hold at the slow corner, with the
-scan outputs as the worst paths.
+The routed row times all such paths on the block models at the slow and
+fast corners. Its final report reads +2.772 ns of setup and +0.463 ns of
+hold at the slow corner, and +4.389 ns and +0.149 ns at the fast corner
+(r022).
 
 Resets and modes
 ----------------
@@ -420,8 +421,8 @@ Estimates and open points
 
 * The timing models leave out the wire from each output buffer to its pin.
   The outputs are therefore driven by ``sg13g2_buf_4`` buffers, which hold
-  repair may not change, and each model is within 1.6% of the block timing
-  at its corner.
+  repair may not change, and each model is within 1.5% of the block timing
+  at its corner (1.42%, 1.33% and 1.22% at slow, typical and fast).
 * The power of the block comes from a run without cell delays, so glitch
   power is left out. Power and drop are analysed at the typical corner only,
   and the row counts each block at the figure of the block run.
@@ -432,8 +433,8 @@ Estimates and open points
 * Equivalence and the RTL check compare with ``scan_en`` and ``scan_mode``
   at 0. The chains are checked by a shift simulation of the netlist instead,
   and ``shift`` is not searched for clock crossings. The RTL check rests
-  265 of 14,568 points (the residual filters' sums) on random cycles rather
-  than a proof (r012).
+  273 of 14,568 points (the residual filters' sums) on random cycles rather
+  than a proof (r021).
 * At the row, crossings inside the blocks are not seen, and the reset inputs
   are listed with a reason and not verified.
 * The Liberty area (1,952,160 um2) is smaller than the outline
