@@ -498,7 +498,21 @@ buffers on wide wires, then branches into each channel. The farthest sinks
 insertion delay of at most 2.7 ns at the slow corner, all port registers
 (west and east ends of C0) within 0.4 ns of each other, and skew within
 0.6 ns. The 13 SRAM clock pins (two on each two-port macro) are on the same
-tree and count in the skew.
+tree and count in the skew. Each window keeps 0.1 ns of margin at the slow
+corner on sign-off parasitics and is not balanced tighter, because every
+pad costs power at 115 MHz. The block's power at the workload may be at
+most 36.5 mW, about 5% above the 34.67 mW of the first outline (r009), which
+allows for the longer trunk of the 3:1 die.
+
+The trunk reaches C0 about 1 ns before C3, and a branch below a clock gate
+is as deep as the gate's registers need. The tree builder's buffers above
+level 2 (a leaf buffer being level 1) therefore give way to the trunk, and
+the pins below them are grouped by level and position into clusters of up
+to eight behind one tap each. The hubs of a channel hang on a ladder of
+pads at its trunk node, each at the rung that its taps need, so a channel
+pays its delay once. A tap gets pads of its own only where its first
+register would arrive more than 0.35 ns before the latest register on the
+placement's estimate, which routing widens to about 0.42 ns (r021).
 
 The tree builder clocks the SRAMs on a shallower tree of their own, which
 left their pins 0.3 to 0.6 ns ahead of the registers (r009). The SRAM paths
@@ -513,24 +527,25 @@ needs. Each SRAM clock pin gets pad buffers ahead of its own leaf buffer,
 until it arrives no earlier than 0.2 ns before the latest register on the
 placement's estimate. Routed and extracted, the SRAM pins come about 0.2 ns
 earlier against the registers than that estimate, so the skew lands near
-0.4 ns. The trunk's pads centre the registers of every branch on those of
-the latest branch, rather than keeping the tree builder's own offsets.
+0.4 ns.
 
 On the new outline this leaves LB's read path 0.94 ns of slack, the two-port
 read paths 1.59 to 2.27 ns and the SRAM inputs 5.2 to 6.9 ns of setup, and
-the SRAM inputs hold by 0.05 to 0.14 ns at the fast corner (r012).
+the SRAM inputs hold by 0.05 to 0.14 ns at the fast corner (r012). The
+planned tree of r021 leaves +0.698 ns of setup and +0.039 ns of hold.
 
 A clock ECO stage after routing gives an SRAM pin's leaf a smaller buffer
-where the pin still arrives within 0.05 ns of the skew limit. It finds
-nothing to change on the tree as built.
+where the pin still arrives within 0.15 ns of the skew limit (its 0.1 ns
+margin and 0.05 ns for the difference between the router's extraction and
+sign-off's). It finds nothing to change on the tree as built.
 
 =======================  =========  ========  ======
 Slow corner, sign-off    Measured   Limit     Margin
-RC (run r012)
+RC (run r021)
 =======================  =========  ========  ======
-Insertion delay          2.510 ns   2.7 ns    190 ps
-Skew with SRAM pins      0.391 ns   0.6 ns    209 ps
-Port register spread     0.183 ns   0.4 ns    217 ps
+Insertion delay          2.382 ns   2.7 ns    318 ps
+Skew with SRAM pins      0.417 ns   0.6 ns    183 ps
+Port register spread     0.204 ns   0.4 ns    196 ps
 =======================  =========  ========  ======
 
 Timing budgets
@@ -615,7 +630,8 @@ Counted from the blocks' clock pins instead, an input at its shortest
 budget reached the blocks' registers about 2.4 ns ahead of their clock at
 the slow corner, and hold repair padded the row's inputs with 1,346 delay
 cells in its margins. A chip whose tree balances the blocks by their models
-does not need that padding. With the reference above the row takes 5 (r017).
+does not need that padding. With the reference above the row took 5 (r017),
+and none once its constraints were read after each estimate (r022).
 
 Size
 ----

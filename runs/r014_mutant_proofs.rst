@@ -221,8 +221,8 @@ free input in every reset step as well, so that the proofs start from any
 power-up word, the same in both copies.
 
 The changed model was run again for the mutants that finished within the
-budget. Mutants 15 and 20 were not run again (about 1,650 s each), and their
-results above stand for the old model only.
+budget. Mutants 15 and 20 were not run again then (about 1,650 s each).
+They were run on the changed model in r021, and both stay undecided.
 
 .. code-block:: text
 

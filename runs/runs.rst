@@ -222,3 +222,13 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 483,911 cells
+   * - `r022 <r022_abstract_row_corners.rst>`_
+     - 094bcaa
+     - pins' own metal in the abstract, row at both corners without ring
+       blockages, whole sign-off of the row on the r021 block, SIGNOFF PASS
+     - +2.772 (models), +0.698 (flat)
+     - 0.00
+     - +0.149 (models), +0.039 (flat)
+     - 0
+     - 0
+     - 10,621 row cells
