@@ -1,6 +1,99 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 094bcaa, with the RTL frozen at d745471 and the
+testbench of release 1.1. Both levels are signed off. In a clean clone of
+that commit beside the locked limits, ``make signoff`` rebuilt both levels
+and passed every step, ``signoff run --release`` gave SIGNOFF PASS for
+``rosefinch`` and for ``rosefinch_row``, and ``make handoff`` wrote
+``build/handoff/rosefinch-1.2`` without ``HANDOFF_ALLOW_OPEN`` (r023).
+``signoff/pending`` is empty.
+
+This release recovers the block's clock power. The limits now hold the
+block's power at the workload to 36.5 mW, and the block draws 33.411 mW,
+against 40.996 mW in release 1.1 (r021). No target or margin was eased and
+the RTL is unchanged.
+
+===================================  ============  ============
+Power at the workload, mW            1.1 (r020)    1.2 (r021)
+===================================  ============  ============
+Trunk nodes and channel hubs         0.738         0.505
+Taps                                 2.530         0.647
+Pads                                 5.376         0.274
+Tree builder's buffers and gates     5.094         4.940
+``cfg_clk`` tree                     0.052         0.052
+**Clock network**                    13.789        6.417
+Registers                            11.281        11.303
+SRAMs                                11.936        11.935
+Combinational cells                  3.989         3.756
+**Block**                            40.996        33.411
+**Row of four**                      164.38        134.06
+===================================  ============  ============
+
+Changes since 1.1:
+
+* The clock tree is planned for the outline. The trunk replaces the tree
+  builder's buffers above level 2, and the cut pins of each channel share
+  31 taps at the centres of their clusters. Each channel's hubs hang on a
+  ladder of pads at its trunk node, so the delay that the southern channels
+  need is paid once per channel. Single taps get pads only where a register
+  would arrive more than the window before the latest one. Pads fell from
+  904 to 45 (21 on the ladders, 19 ahead of taps, 5 for the SRAM clock pins)
+  (r021).
+* The windows keep 0.1 ns margins and no more. Insertion is 2.382 ns, skew
+  with the SRAM pins 0.417 ns and port register spread 0.204 ns at the slow
+  corner on sign-off parasitics, and ``make check-targets`` now fails a
+  window that keeps less than 0.1 ns.
+* After the tree, repair gives spare setup slack back for power within the
+  0.5 ns setup margin. That saved only 0.07 mW, because the logic is sized
+  close to need.
+* ``make power-breakdown`` splits a sign-off run's power by part (clock
+  network by level and reason, registers by unit and clock, SRAMs by access,
+  logic by unit) and draws the clock tree. ``make signoff`` runs it.
+* The abstract shows the block's metal of a pin's own net inside the pin's
+  free ring as further shapes of that pin, and the hand-off check fails any
+  block metal in a free ring that the abstract does not show. The row routes
+  into the rings without blockages and passes DRC (r022).
+* The row is laid out at the slow and fast corners together, each corner a
+  mode with its own source latency. Its constraints are read again after
+  every estimate, so the flow's figures equal sign-off's, and the 5 delay
+  cells of 1.1 are gone (r022).
+* Mutants 15 and 20 were run again on the corrected proof model and stay
+  undecided (r021).
+
+====================================  ==========================================  ======
+Figure                                Release 1.2                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.698 / +0.039 ns                          r023
+Row on the models, setup / hold       +2.772 / +0.149 ns                          r023
+Row flat, setup slow / hold fast      +0.698 / +0.039 ns                          r023
+Row port paths, models against flat   1,224 paths a corner, worst 3% and 5% of    r023
+                                      the tolerance
+Insertion, skew, port spread, slow    2.382, 0.417, 0.204 ns                      r021
+Liberty arcs against the block        1.42%, 1.33%, 1.22%                         r021
+Static drop, VDD                      block 0.120%, row 0.090%, together 0.210%   r021
+Power                                 33.411 mW block, 134.06 mW row              r023
+Block cells, area                     26,485, 483,911 um2                         r021
+Row cell area                         10,621 um2 (no delay cells)                 r022
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* Hold at the fast corner is +0.039 ns in the block, 15 ps less than in
+  1.1, because the tree now uses its skew window.
+* The clock gates were left where the placer put them, some on the spine
+  far from their registers.
+* With both corners loaded, the row's setup repair leaves more bus input
+  buffers large, and its cell area rose about 8%.
+* The abstract shows a pin's own metal where it touches the pin on the
+  pin's layer, and its check tells nets apart by geometry, not by name.
+* The kit's LVS compares the SRAMs at their pins alone (r019), and its runs on the layouts of 1.2 had not ended when 1.2 was recorded (r023).
+* Block mutants 15, 96 and 102 and row mutants 20 and 105 stay undecided.
+* The RTL check rests 273 of 14,568 points on random cycles.
+
 Release 1.1
 -----------
 

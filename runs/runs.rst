@@ -232,3 +232,13 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 10,621 row cells
+   * - `r023 <r023_release.rst>`_
+     - 094bcaa
+     - release 1.2: make signoff from a clean clone beside the lock, 12 of
+       12 steps; SIGNOFF PASS at both levels with --release
+     - +0.698 (block), +2.772 (row)
+     - 0.00
+     - +0.039 (block), +0.149 (row)
+     - 0
+     - 0
+     - 483,911 cells, 10,621 row cells
