@@ -90,7 +90,8 @@ Weaknesses that remain:
   buffers large, and its cell area rose about 8%.
 * The abstract shows a pin's own metal where it touches the pin on the
   pin's layer, and its check tells nets apart by geometry, not by name.
-* The kit's LVS compares the SRAMs at their pins alone (r019), and its runs on the layouts of 1.2 had not ended when 1.2 was recorded (r023).
+* The kit's LVS compares the SRAMs at their pins alone (r019). It matches
+  the block and the flat row of 1.2 (r023).
 * Block mutants 15, 96 and 102 and row mutants 20 and 105 stay undecided.
 * The RTL check rests 273 of 14,568 points on random cycles.
 

@@ -56,11 +56,17 @@ and took 550 s for both levels side by side:
    SIGNOFF PASS rosefinch: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS rosefinch_row: 30 passed; not applicable: frozen, rebuilt, goals, faults
 
-What was not finished
----------------------
+Physical verification and CI
+----------------------------
 
-``make pv-block-checksums`` passed 5 of 5. The kit's LVS of the block's
-supply netlist and the flat row LVS were started in the same clone but had
-not ended when this record was written, so they are not counted here.
+``make pv-block-checksums`` passed 5 of 5. In the same clone the kit's LVS
+deck matched the block's supply netlist to the hand-off GDS in 554 s (peak
+1.44 GB), and the flat row, four blocks expanded, in 1,613 s (peak 1.85 GB):
+
+.. code-block:: text
+
+   pv_lvs: rosefinch passed: expected match, found match
+   pv_lvs: rosefinch_row passed: expected match, found match
+
 CI was last run from a clean clone with an empty HOME on commit 60c7824
 (8 passed, 0 failed, 284 s), not on the release commit.
