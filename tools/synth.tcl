@@ -43,6 +43,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the named nets whole, as cut points for a later change in metal
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set kept [get_nets $::env(SYNTH_KEEP_NETS)]
+  puts "synthesis: [llength $kept] nets kept"
+  set_dont_touch $kept
+}
+
 synthesize -stages [file join [file dirname $netlist] stages]
 write_netlist $netlist
 
