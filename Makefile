@@ -29,6 +29,9 @@ PICTURE_RESOLUTION ?= 1.0
 
 # Sources and constraints
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# The pixel issue logic's start decode of the taken pixel, with the taken
+# and drop strobes, stays as nets, so that a change in metal can cut them
+KEEP_NETS := $(addprefix u_front_end.u_pixel_issue.,taken_line_start taken_frame_start taken drop)
 SDC_FILE := constraints/$(DESIGN).sdc
 ROW_SDC_FILE := constraints/rosefinch_row.sdc
 
@@ -43,7 +46,7 @@ LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORT
 
 FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl
 
 .PHONY: all synth floorplan place cts route eco final views picture row-synth sweep clean-design FORCE
 .DELETE_ON_ERROR:
@@ -77,10 +80,10 @@ endef
 
 # Synthesis
 $(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE))
+	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE) $(KEEP_NETS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
-	$(call timed,$(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
+	$(call timed,SYNTH_KEEP_NETS='$(KEEP_NETS)' $(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
 	@cat $(REPORTS_DIR)/synth/summary.txt
 
 # Floorplan, memories, scan flip-flops, pins and power grid
@@ -312,12 +315,15 @@ include formal/mutants.mk
 # Power breakdown of the sign-off run
 include flow/power.mk
 
+# Spare cell groups, held from placement to the routed block
+include flow/spares.mk
+
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and the count closes the output
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := signoff-block signoff-row power-breakdown check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
-  row-flat-timing-self-test power-breakdown-self-test
+  spare-check spare-check-self-test row-flat-timing-self-test power-breakdown-self-test
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 

@@ -11,6 +11,9 @@ check_constraints
 global_placement -timing_driven -density $place_density
 global_connect
 
+# Spare groups, fixed in place before the chains take their flip-flops
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stitch the scan chains by location when asked
 if {$::env(SCAN_STITCH)} {
   source [file join [file dirname [info script]] scan_stitch.tcl]

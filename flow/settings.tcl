@@ -69,6 +69,24 @@ set sram_metal5_pitch 15.12
 set place_density 0.60
 set output_buffer sg13g2_buf_4
 
+# Spare groups, about 1% of the routed block's 27,000 cells at 17 cells a
+# group, shared out by register count (see flow/spares.tcl)
+set spare_groups 17
+set spare_cells {
+  sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1
+  sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1
+  sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_inv_1 2 sg13g2_buf_1 1
+}
+set spare_flop_pattern sg13g2_sdf*
+set spare_gate_pattern sg13g2_slgcp_*
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+# The Liberty's fanout limit
+set spare_tie_fanout 8
+set spare_group_rows 4
+# A register of the compute path, whose clear the spare flip-flops share
+set spare_clear_register u_front_end.u_pixel_issue.buffer_full*
+
 # Clock tree: the tree builder's lower levels below a trunk up the west
 # spine, a ladder of pads and hubs for each channel, and a tap at the
 # centre of each cluster of branches (see flow/clock_trunk.tcl)

@@ -1,0 +1,28 @@
+# Spare cell groups
+
+SPARE_DIR := $(BUILD_DIR)/spares
+SPARE_LIST := $(REPORTS_DIR)/3_place_spares.txt
+SPARE_DEF := $(BUILD_DIR)/6_final.def
+SPARE_LEFS := $(SC_LEF) $(MACRO_LEFS)
+
+.PHONY: spare-check spare-check-self-test spare-table spare-picture
+
+# Hold every spare to its place, master and orientation at placement
+spare-check:
+	@echo "spares: $(SPARE_LIST) against $(SPARE_DEF)"
+	@python3 scripts/spare_report.py check --list $(SPARE_LIST) --def $(SPARE_DEF)
+
+# Damaged copies of the list must be refused
+spare-check-self-test:
+	@mkdir -p $(SPARE_DIR)/self_test
+	@python3 scripts/spare_report.py check --self-test --list $(SPARE_LIST) --def $(SPARE_DEF) --work $(SPARE_DIR)/self_test
+
+spare-table:
+	@mkdir -p $(SPARE_DIR)
+	@python3 scripts/spare_report.py table --list $(SPARE_LIST) --def $(SPARE_DEF) --lef $(SPARE_LEFS) \
+	  --settings flow/settings.tcl --output $(SPARE_DIR)/table.rst --tsv $(SPARE_DIR)/table.tsv
+
+spare-picture:
+	@mkdir -p $(SPARE_DIR)
+	@$(STREAM_PYTHON) scripts/spare_picture.py --list $(SPARE_LIST) --def $(SPARE_DEF) --lef $(SPARE_LEFS) \
+	  --settings flow/settings.tcl --title '$(DESIGN) spare groups' --output $(SPARE_DIR)/$(DESIGN)_spares.png

@@ -1,0 +1,395 @@
+# Spare cell groups
+
+# Every cell of a spare group is placed after global placement, fixed, and
+# named spare_BAND_INDEX_ROLE. The combinational cells and ties are
+# dont_touch. The clock gate and the flip-flops are left free of it, because
+# the tree builder moves their clock pins onto its own nets.
+
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ux [$core xMax]
+
+# Find the bands between the memories, south to north
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match $macro_pattern [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_boxes [lsort -integer -index 1 $macro_boxes]
+set bands {}
+set lowest [lindex $macro_boxes 0]
+set top_of_stack [lindex $lowest 3]
+foreach box [lrange $macro_boxes 1 end] {
+  set gap [expr {([lindex $box 1] - $top_of_stack) / double($dbu)}]
+  if {$gap >= $channel_height_min} {
+    lappend bands [list c[llength $bands] $top_of_stack [lindex $box 1]]
+  }
+  set top_of_stack [expr {max($top_of_stack, [lindex $box 3])}]
+}
+
+# Give each register to the port band, beside the lowest memory, or to the
+# channel nearest it
+set register_masters [concat [dict keys $scan_twins] [dict values $scan_twins]]
+set band_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $register_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y < [lindex $lowest 3] && $x < [lindex $lowest 0]} {
+    dict lappend band_registers port [list $x $y]
+    continue
+  }
+  set nearest ""
+  set nearest_distance 0
+  foreach band $bands {
+    lassign $band name bottom top
+    set distance [expr {$y < $bottom ? $bottom - $y : ($y > $top ? $y - $top : 0)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $name
+      set nearest_distance $distance
+    }
+  }
+  dict lappend band_registers $nearest [list $x $y]
+}
+
+# Place a band's groups so that the farthest register is as near as it
+# can be: centres taken farthest first, then each moved toward the centre
+# of the smallest circle around its registers
+proc distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+proc nearest_centre {point centres} {
+  set best 0
+  set best_distance [distance $point [lindex $centres 0]]
+  for {set index 1} {$index < [llength $centres]} {incr index} {
+    set d [distance $point [lindex $centres $index]]
+    if {$d < $best_distance} {
+      set best $index
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+proc place_centres {points count} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set mean [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  set first [lindex $points 0]
+  foreach point $points {
+    if {[distance $point $mean] < [distance $first $mean]} {
+      set first $point
+    }
+  }
+  set centres [list $first]
+  while {[llength $centres] < $count} {
+    set farthest [lindex $points 0]
+    set farthest_distance -1
+    foreach point $points {
+      set d [lindex [nearest_centre $point $centres] 1]
+      if {$d > $farthest_distance} {
+        set farthest $point
+        set farthest_distance $d
+      }
+    }
+    lappend centres $farthest
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set members {}
+    foreach point $points {
+      dict lappend members [lindex [nearest_centre $point $centres] 0] $point
+    }
+    set moved {}
+    for {set index 0} {$index < [llength $centres]} {incr index} {
+      set centre [lindex $centres $index]
+      if {[dict exists $members $index]} {
+        set group [dict get $members $index]
+        for {set step 0} {$step < 30} {incr step} {
+          set far $centre
+          set far_distance -1
+          foreach point $group {
+            set d [distance $point $centre]
+            if {$d > $far_distance} {
+              set far $point
+              set far_distance $d
+            }
+          }
+          set weight [expr {1.0 / ($step + 2)}]
+          set centre [list [expr {[lindex $centre 0] + ([lindex $far 0] - [lindex $centre 0]) * $weight}] \
+                        [expr {[lindex $centre 1] + ([lindex $far 1] - [lindex $centre 1]) * $weight}]]
+        }
+      }
+      lappend moved $centre
+    }
+    set centres $moved
+  }
+  return $centres
+}
+
+# Share the groups out by register count, at least one for each band
+set register_total 0
+dict for {name points} $band_registers {
+  incr register_total [llength $points]
+}
+set group_counts {}
+set remainders {}
+set given 0
+dict for {name points} $band_registers {
+  set share [expr {$spare_groups * [llength $points] / double($register_total)}]
+  dict set group_counts $name [expr {max(1, int($share))}]
+  lappend remainders [list $name [expr {$share - int($share)}]]
+  incr given [dict get $group_counts $name]
+}
+foreach item [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $spare_groups} {
+    break
+  }
+  dict incr group_counts [lindex $item 0]
+  incr given
+}
+
+# Place each band's groups, and note how far its farthest register lies
+proc farthest {points centres} {
+  set worst 0
+  foreach point $points {
+    set worst [expr {max($worst, [lindex [nearest_centre $point $centres] 1])}]
+  }
+  return $worst
+}
+set band_centres {}
+set band_reach {}
+dict for {name count} $group_counts {
+  set points [dict get $band_registers $name]
+  dict set band_centres $name [place_centres $points $count]
+  dict set band_reach $name [farthest $points [dict get $band_centres $name]]
+}
+
+# Find the nets that every group joins
+set clock_net [[$block findBTerm $clock_port] getNet]
+set scan_enable [$block findNet $scan_enable_port]
+set clear_net NULL
+foreach inst [$block getInsts] {
+  if {[string match $spare_clear_register [$inst getName]]} {
+    set clear_net [[$inst findITerm RESET_B] getNet]
+    break
+  }
+}
+if {$clear_net eq "NULL"} {
+  error "spares: no register matches $spare_clear_register"
+}
+# Follow the clear back through buffers to its source
+for {set depth 0} {$depth < 16} {incr depth} {
+  set driver [$clear_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set clear_net [[[$driver getInst] findITerm A] getNet]
+}
+puts "spares: clock [$clock_net getName], clear [$clear_net getName], scan enable [$scan_enable getName]"
+
+# Lay a group's cells out in rows of about equal width, widest first
+set group_cells {}
+set input_count 0
+dict for {cell count} $spare_cells {
+  set master [$db findMaster $cell]
+  if {$master eq "NULL"} {
+    error "spares: no cell $cell"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lappend group_cells [list $master [$master getWidth]]
+  }
+}
+foreach item $group_cells {
+  set master [lindex $item 0]
+  if {[string match $spare_flop_pattern [$master getName]]} {
+    incr input_count
+  } elseif {![string match $spare_gate_pattern [$master getName]]} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr input_count
+      }
+    }
+  }
+}
+set tie_master [$db findMaster $spare_tie_cell]
+set tie_count [expr {int(ceil($input_count / double($spare_tie_fanout)))}]
+for {set index 0} {$index < $tie_count} {incr index} {
+  lappend group_cells [list $tie_master [$tie_master getWidth]]
+}
+set row_widths [lrepeat $spare_group_rows 0]
+set row_cells [lrepeat $spare_group_rows {}]
+foreach item [lsort -integer -decreasing -index 1 $group_cells] {
+  set row 0
+  for {set index 1} {$index < $spare_group_rows} {incr index} {
+    if {[lindex $row_widths $index] < [lindex $row_widths $row]} {
+      set row $index
+    }
+  }
+  lset row_widths $row [expr {[lindex $row_widths $row] + [lindex $item 1]}]
+  lset row_cells $row [concat [lindex $row_cells $row] [list [lindex $item 0]]]
+}
+set group_width [tcl::mathfunc::max {*}$row_widths]
+puts [format "spares: %d cells a group, %d of them ties, %.2f um wide in %d rows" \
+  [llength $group_cells] $tie_count [expr {$group_width / double($dbu)}] $spare_group_rows]
+
+# Collect the row segments by height, since the memories cut rows apart
+set row_levels {}
+foreach row [$block getRows] {
+  dict lappend row_levels [[$row getBBox] yMin] $row
+}
+set levels [lsort -integer [dict keys $row_levels]]
+proc row_segment {level x_low x_high} {
+  global row_levels
+  foreach row [dict get $row_levels $level] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+# Tie an input to the group's next tie cell with room
+proc tie_input {iterm} {
+  global tie_nets tie_loads spare_tie_fanout
+  for {set index 0} {$index < [llength $tie_nets]} {incr index} {
+    if {[lindex $tie_loads $index] < $spare_tie_fanout} {
+      $iterm connect [lindex $tie_nets $index]
+      lset tie_loads $index [expr {[lindex $tie_loads $index] + 1}]
+      return
+    }
+  }
+  error "spares: no tie left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Build and place each group
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spare_list [open $reports/3_place_spares.txt w]
+set spare_total 0
+dict for {band centres} $band_centres {
+  set index 0
+  foreach centre $centres {
+    incr index
+    set prefix spare_${band}_$index
+    lassign $centre centre_x centre_y
+    set x_low [expr {$core_lx + int(round(($centre_x - $group_width / 2 - $core_lx) / double($site_width))) * $site_width}]
+    set x_low [expr {max($core_lx, min($x_low, $core_ux - $group_width))}]
+    set base_index 0
+    foreach level $levels {
+      if {$level <= $centre_y} {
+        set base_index [lsearch -exact $levels $level]
+      }
+    }
+    set first_index [expr {max(0, $base_index - $spare_group_rows / 2)}]
+
+    # Keep the group inside the row segment nearest its centre
+    set nearest_gap -1
+    foreach row [dict get $row_levels [lindex $levels $base_index]] {
+      set box [$row getBBox]
+      set gap [expr {$centre_x < [$box xMin] ? [$box xMin] - $centre_x : ($centre_x > [$box xMax] ? $centre_x - [$box xMax] : 0)}]
+      if {$nearest_gap < 0 || $gap < $nearest_gap} {
+        set nearest_gap $gap
+        set segment_low [$box xMin]
+        set segment_high [$box xMax]
+      }
+    }
+    set x_low [expr {max($segment_low, min($x_low, $segment_high - $group_width))}]
+    set x_low [expr {$core_lx + int(ceil(($x_low - $core_lx) / double($site_width))) * $site_width}]
+    set group_rows {}
+    foreach level [lrange $levels $first_index [expr {$first_index + $spare_group_rows - 1}]] {
+      set row [row_segment $level $x_low [expr {$x_low + $group_width}]]
+      if {$row eq "NULL"} {
+        error [format "spares: %s at (%.1f, %.1f) does not fit the rows" $prefix \
+          [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
+      }
+      lappend group_rows $row
+    }
+
+    # Create the cells, row by row
+    set tie_nets {}
+    set tie_loads {}
+    set flops {}
+    set gate NULL
+    set logic {}
+    set kinds {}
+    for {set row 0} {$row < $spare_group_rows} {incr row} {
+      set db_row [lindex $group_rows $row]
+      set x $x_low
+      foreach master [lindex $row_cells $row] {
+        set kind [regsub {^sg13g2_} [$master getName] {}]
+        dict incr kinds $kind
+        set inst [odb::dbInst_create $block $master ${prefix}_${kind}_[dict get $kinds $kind]]
+        $inst setOrient [$db_row getOrient]
+        $inst setLocation $x [[$db_row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        puts $spare_list [format "%s %s %.3f %.3f %s" [$inst getName] [$master getName] \
+          [expr {$x / double($dbu)}] [expr {[[$db_row getBBox] yMin] / double($dbu)}] [$db_row getOrient]]
+        set x [expr {$x + [$master getWidth]}]
+        if {$master eq $tie_master} {
+          set net [odb::dbNet_create $block [$inst getName]_out]
+          [$inst findITerm $spare_tie_pin] connect $net
+          lappend tie_nets $net
+          lappend tie_loads 0
+        } elseif {[string match $spare_flop_pattern [$master getName]]} {
+          lappend flops $inst
+        } elseif {[string match $spare_gate_pattern [$master getName]]} {
+          set gate $inst
+        } else {
+          lappend logic $inst
+        }
+        incr spare_total
+      }
+    }
+
+    # Clock gate on the tree, opened by scan enable
+    set gated_net [odb::dbNet_create $block ${prefix}_gated_clock]
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GCLK] connect $gated_net
+
+    # Flip-flops behind the gate, on the clear, data tied; the chains are
+    # stitched later, so each scan input holds its own output meanwhile
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $gated_net
+      [$flop findITerm RESET_B] connect $clear_net
+      [$flop findITerm SCE] connect $scan_enable
+      tie_input [$flop findITerm D]
+      set output [odb::dbNet_create $block [$flop getName]_q]
+      [$flop findITerm Q] connect $output
+      [$flop findITerm SCD] connect $output
+    }
+
+    # Shut the gate by the first flip-flop, which the clear resets and
+    # which loads only its tied data. A tie cell here would make the enable
+    # a constant, and static timing then passes no clock through the gate
+    # in any mode, which leaves the chain hops around the group untimed.
+    [$gate findITerm GATE] connect [[[lindex $flops 0] findITerm Q] getNet]
+
+    # Logic inputs tied
+    foreach inst $logic {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          tie_input $iterm
+        }
+      }
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    foreach net $tie_nets {
+      set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+    }
+  }
+  puts [format "spares: %s has %d groups for %d registers, the farthest %.0f um from one" $band [llength $centres] \
+    [llength [dict get $band_registers $band]] [expr {[dict get $band_reach $band] / double($dbu)}]]
+}
+close $spare_list
+global_connect
+puts "spares: $spare_total cells placed"
