@@ -50,8 +50,15 @@ if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
   set_dont_touch $kept
 }
 
-synthesize -stages [file join [file dirname $netlist] stages]
+# Build operators as an earlier run did, where a small change of the source
+# is to be proved against that run's netlist
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages [file join [file dirname $netlist] stages] {*}$like
 write_netlist $netlist
+report_choices > $reports/choices.txt
 
 # Report
 report_results > $reports/results.txt
