@@ -30,6 +30,13 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
 }
+# Build the named modules apart, each against fixed times at its ports, so
+# that a change inside one leaves the rest of the netlist as it was
+set apart {}
+if {[info exists ::env(SYNTH_APART)] && $::env(SYNTH_APART) ne ""} {
+  set apart $::env(SYNTH_APART)
+  set_keep_hierarchy -ports {*}$apart
+}
 read_rtl -top $top {*}$parameters {*}$blackboxes {*}$::env(SYNTH_FILES)
 link_design $top
 
@@ -56,8 +63,19 @@ set like {}
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
   set like [list -like $::env(SYNTH_LIKE)]
 }
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  lappend like -borders $::env(SYNTH_BORDERS)
+}
 synthesize -stages [file join [file dirname $netlist] stages] {*}$like
-write_netlist $netlist
+if {[llength $apart]} {
+  # The layout reads one flat module. The modules built apart are written
+  # again with their hierarchy, so that a changed one can be swapped in.
+  write_netlist -flat -paths $netlist
+  write_netlist [file rootname $netlist]_modules.v
+  report_borders > $reports/borders.txt
+} else {
+  write_netlist $netlist
+}
 report_choices > $reports/choices.txt
 
 # Report
