@@ -29,14 +29,22 @@ PICTURE_RESOLUTION ?= 1.0
 
 # Sources and constraints
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-# The pixel issue logic's start decode of the taken pixel, with the taken
-# and drop strobes, stays as nets, so that a change in metal can cut them
-KEEP_NETS := $(addprefix u_front_end.u_pixel_issue.,taken_line_start taken_frame_start taken drop)
+TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+# The pixel issue logic is built apart, against fixed times at its ports,
+# and its start decode of the taken pixel, with the taken and drop strobes,
+# stays as nets, so that a change in metal can cut them and be proved
+APART_MODULES := pixel_issue
+KEEP_NETS := $(addprefix u_front_end.u_pixel_issue/,taken_line_start taken_frame_start taken drop)
 SDC_FILE := constraints/$(DESIGN).sdc
 ROW_SDC_FILE := constraints/rosefinch_row.sdc
 
 include tools/tools.mk
 include tools/equivalence.mk
+
+# A change made in metal on the released base, built in a folder of its own
+# from a patched copy of the sources (CHANGE=name, see eco/eco.mk)
+CHANGE ?=
+include eco/eco.mk
 
 export SDC_MODE
 LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) \
@@ -80,10 +88,10 @@ endef
 
 # Synthesis
 $(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE) $(KEEP_NETS))
+	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE) $(APART_MODULES) $(KEEP_NETS))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
-	$(call timed,SYNTH_KEEP_NETS='$(KEEP_NETS)' $(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
+	$(call timed,SYNTH_APART='$(APART_MODULES)' SYNTH_KEEP_NETS='$(KEEP_NETS)' $(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
 	@cat $(REPORTS_DIR)/synth/summary.txt
 
 # Floorplan, memories, scan flip-flops, pins and power grid
@@ -138,12 +146,14 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.sum
 # Fill, final timing and the merged GDS
 FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
 
+ifeq ($(CHANGE),)
 $(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_eco.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sum
 	$(call timed,$(call lay_out,flow/final.tcl,$(LOG_DIR)/6_final.log),6_final)
 	@cat $(REPORTS_DIR)/6_final_timing.txt
+endif
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 
@@ -232,7 +242,7 @@ SIGNOFF := signoff
 CI_DIR := build/ci
 PLACED_DEF := $(BUILD_DIR)/3_place.def
 ROW_NETLIST := build/rosefinch_row/1_synth.v
-CI_STEPS := ci-bench ci-bench-row ci-place ci-equivalence ci-early ci-early-row \
+CI_STEPS := ci-bench ci-bench-row ci-bench-eco ci-place ci-equivalence ci-early ci-early-row \
   ci-floorplan ci-floorplan-self-test
 
 .PHONY: ci $(CI_STEPS)
@@ -256,6 +266,10 @@ ci-bench:
 
 ci-bench-row:
 	$(SIGNOFF) run signoff/rosefinch_row.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_row
+
+# The dropped-start change's bench, with its added run, on the patched copy
+ci-bench-eco: change-source
+	$(SIGNOFF) run signoff/rosefinch_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_eco
 
 ci-place: $(PLACED_DEF)
 
@@ -323,7 +337,8 @@ include flow/spares.mk
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := signoff-block signoff-row power-breakdown check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
-  spare-check spare-check-self-test row-flat-timing-self-test power-breakdown-self-test
+  spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
+  power-breakdown-self-test
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -340,8 +355,11 @@ signoff: final views row
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--release makes each run a release run, with nothing open
+SIGNOFF_FLAGS ?=
+
 signoff-block:
-	$(SIGNOFF) run signoff/rosefinch.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rosefinch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-row:
-	$(SIGNOFF) run signoff/rosefinch_row.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rosefinch_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

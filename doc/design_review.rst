@@ -3,7 +3,8 @@ Rosefinch-SLD design review
 
 The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second review of the plan added
-cases R2-1 to R2-5. Every case below held for the plan as first written. The
+cases R2-1 to R2-5, and the review of the spare cells and changes in metal
+added DR-8 to DR-12. Every case below held for the plan as first written. The
 table gives the fix now in the specification and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -134,3 +135,60 @@ it. Bench runs are named by their ``+test`` argument.
        fall inside a row.
      - ``limits`` (flush while idle, and a flush overlapped by the next
        frame's start)
+   * - DR-8
+     - A change that edits the RTL and testbench in place makes ``make``
+       rebuild a base that already holds the change. Its GDS is not the
+       released base's, a frozen check then compares the change with itself,
+       and the base's bench runs the new tests against the old logic.
+     - high
+     - The base's RTL, testbench and flow scripts stay as released (RTL and
+       testbench locked). The change's RTL and test edits are a patch that
+       ``make`` applies to a copy in ``build/eco/source``. The change has its
+       own sign-off configuration with the block's limits and a ``[frozen]``
+       table, and starts only from a base whose GDS matches the released
+       checksum.
+     - ``signoff/rosefinch_eco.toml`` with its frozen check, the checksum of
+       the rebuilt base in ``build/eco/base_check.txt`` (r026)
+   * - DR-9
+     - The work order opened a testbench that the lock still held. Copying
+       the lock back restores the old bench, and every landing that changes
+       the model fails the lock check.
+     - medium
+     - The testbench stays locked and so does the RTL. The change's test
+       edits live in its patch.
+     - the lock check of every sign-off run
+   * - DR-10
+     - The sign-off allows twelve bench runs and the block has eleven. One
+       run for each case of the dropped start and a random run would make
+       eighteen.
+     - medium
+     - Every case of the dropped start, with random drops, is one added run
+       (``dropped_starts``) compared with the model.
+     - ``dropped_starts`` in the patched bench, and the change's fault
+       ``released_issue_logic``, which fails it on the issue logic of
+       release 1.3 (r026)
+   * - DR-11
+     - A spare flip-flop with its clock tied off is on no chain, so full scan
+       fails in the base. A change that hangs new flip-flops or a spare clock
+       gate on a leaf adds a sink and a gate delay to a branch with 83 ps of
+       skew left inside the margin.
+     - high
+     - Each group's flip-flops are on the chains behind the group's own clock
+       gate, whose clock pin is a sink of the tree from the base on. The
+       change connects only the flip-flops' data and the gate's enable. The
+       enable is held off by the group's first flip-flop rather than a tie
+       cell, because a constant enable leaves the group unclocked in static
+       timing and its chain hops untimed.
+     - ``check-scan`` and the clock windows of the base (r024) and of the
+       change (r026)
+   * - DR-12
+     - The start decode drives about 150 register bits in the pixel issue
+       logic. If synthesis merges the decode into those loads, a patch must
+       cut every load and copy each changed register's fan-in, hundreds of
+       gates against about 265 spare cells.
+     - high
+     - The base's synthesis keeps the start decode, and the taken and drop
+       strobes, as nets. The patch is a gate at each decode net and two
+       flags.
+     - the netlist query in r024 (each is one net in the routed netlist),
+       and the nine spare cells that the change uses (r026)

@@ -151,21 +151,21 @@ two drops add. Both analyses are static, at the typical corner (1.20 V).
 ========  =====  =========================  ==========================================
 Level     Limit  r009 block, r010 row       Current layout
 ========  =====  =========================  ==========================================
-Block     2%     0.122% VDD, 0.088% VSS     0.120% VDD, 0.109% VSS (r021)
-Row grid  1%     0.096% VDD, 0.098% VSS     0.090% VDD, 0.087% VSS (r022)
-Sum       3%     0.218% VDD, 0.187% VSS     0.210% VDD, 0.196% VSS
+Block     2%     0.122% VDD, 0.088% VSS     0.141% VDD, 0.101% VSS (r024)
+Row grid  1%     0.096% VDD, 0.098% VSS     0.091% VDD, 0.088% VSS (r024)
+Sum       3%     0.218% VDD, 0.187% VSS     0.231% VDD, 0.189% VSS
 ========  =====  =========================  ==========================================
 
-The power of one block at the activity of the workload run is 33.411 mW,
-of which 6.42 mW is in the clock network (r021). The row draws 134.06 mW,
-counting each block at the figure of the block run (r022).
+The power of one block at the activity of the workload run is 33.822 mW,
+of which 6.68 mW is in the clock network (r024). The row draws 135.71 mW,
+counting each block at the figure of the block run (r024).
 
 Clock
 -----
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from its clock pin. The table gives that mean latency at each
-corner. The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
+corner (r024). The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
 models give the latest and the earliest sink, read here at the smallest
 input slew.
 
@@ -174,26 +174,26 @@ Corner  Clock        Mean register  ``max_clock_tree_path``  ``min_clock_tree_pa
                      latency (ns)   (ns)                     (ns)                     minus mean
                                                                                       (ns)
 ======  ===========  =============  =======================  =======================  ==========
-slow    ``clk``      2.1213         2.319                    1.903                    0.198
-typ     ``clk``      1.3532         1.482                    1.230                    0.129
-fast    ``clk``      0.9303         1.017                    0.849                    0.087
-slow    ``cfg_clk``  0.6584         0.664                    0.653                    0.006
-typ     ``cfg_clk``  0.4236         0.428                    0.419                    0.004
-fast    ``cfg_clk``  0.2942         0.296                    0.293                    0.001
+slow    ``clk``      2.1285         2.321                    1.886                    0.193
+typ     ``clk``      1.3547         1.476                    1.219                    0.122
+fast    ``clk``      0.9287         1.011                    0.851                    0.083
+slow    ``cfg_clk``  0.5652         0.575                    0.554                    0.010
+typ     ``cfg_clk``  0.3664         0.374                    0.356                    0.008
+fast    ``cfg_clk``  0.2526         0.257                    0.244                    0.004
 ======  ===========  =============  =======================  =======================  ==========
 
 At the slow corner, with the parasitics of the sign-off extraction, the
-block's tree measures as follows (r021). The registers are clocked from
-1.965 to 2.382 ns, the 13 SRAM clock pins from 2.110 to 2.287 ns and the
-248 bus port registers from 2.135 to 2.339 ns. Each window keeps at least
+block's tree measures as follows (r024). The registers are clocked from
+1.945 to 2.380 ns, the 13 SRAM clock pins from 2.037 to 2.232 ns and the
+248 bus port registers from 2.114 to 2.356 ns. Each window keeps at least
 0.1 ns of its limit.
 
 =========================  ========  ======
 Slow corner                Measured  Limit
 =========================  ========  ======
-Insertion delay            2.382 ns  2.7 ns
-Skew with SRAM clock pins  0.417 ns  0.6 ns
-Port register spread       0.204 ns  0.4 ns
+Insertion delay            2.380 ns  2.7 ns
+Skew with SRAM clock pins  0.436 ns  0.6 ns
+Port register spread       0.242 ns  0.4 ns
 =========================  ========  ======
 
 Your tree must treat each block as a sink with the insertion in its
@@ -342,13 +342,14 @@ Mode       ``clk``   ``cfg_clk``  ``scan_en``, ``scan_mode``
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 the resets directly. The clock gates take ``scan_en`` as their test enable.
-Leaving scan needs a reset. Every flip-flop is on one of eight chains:
+Leaving scan needs a reset. Every flip-flop, the 34 of the spare groups
+included, is on one of eight chains:
 
 =====  ===========  ==========  ==================================
 Chain  Clock        Flip-flops  Bits in the row, instance i
 =====  ===========  ==========  ==================================
-0-5    ``clk``      574 each    ``scan_in[8i+5:8i]``
-6      ``clk``      569         ``scan_in[8i+6]``
+0-5    ``clk``      579 each    ``scan_in[8i+5:8i]``
+6      ``clk``      573         ``scan_in[8i+6]``
 7      ``cfg_clk``  80          ``scan_in[8i+7]``
 =====  ===========  ==========  ==================================
 
@@ -416,13 +417,21 @@ holds four blocks with seven SRAMs each and every master as often as the
 DEFs place it. The only repeated placements and shapes are the kit's own
 inside its cells (r018).
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 17 spare groups in its base layers
+(Rosefinch-SLD specification, Spare cells). Nothing at the block's ports
+or in its abstract shows them, and you need not treat them in any way.
+They let a later change of function reach your chip in metal alone.
+
 Estimates and open points
 -------------------------
 
 * The timing models leave out the wire from each output buffer to its pin.
   The outputs are therefore driven by ``sg13g2_buf_4`` buffers, which hold
-  repair may not change, and each model is within 1.5% of the block timing
-  at its corner (1.42%, 1.33% and 1.22% at slow, typical and fast).
+  repair may not change, and each model is within 2.5% of the block timing
+  at its corner (2.48%, 2.30% and 2.03% at slow, typical and fast, r024).
 * The power of the block comes from a run without cell delays, so glitch
   power is left out. Power and drop are analysed at the typical corner only,
   and the row counts each block at the figure of the block run.
@@ -433,8 +442,8 @@ Estimates and open points
 * Equivalence and the RTL check compare with ``scan_en`` and ``scan_mode``
   at 0. The chains are checked by a shift simulation of the netlist instead,
   and ``shift`` is not searched for clock crossings. The RTL check rests
-  273 of 14,568 points (the residual filters' sums) on random cycles rather
-  than a proof (r021).
+  274 of 14,568 points (the residual filters' sums) on random cycles rather
+  than a proof (r024).
 * At the row, crossings inside the blocks are not seen, and the reset inputs
   are listed with a reason and not verified.
 * The Liberty area (1,952,160 um2) is smaller than the outline

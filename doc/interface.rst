@@ -59,7 +59,11 @@ Bits       Field          Meaning
 =========  =============  ================================================
 
 Each head's pixels arrive at most once every 8 cycles. Pixel acceptance,
-buffering and overrun are defined in the specification.
+buffering and overrun are defined in the specification. A pixel that arrives
+too early can be dropped. From release 1.4, a line or frame start dropped in
+this way passes to the next pixel of the head that the block takes, so the
+row or frame still starts there. Releases up to 1.3 lose the start and merge
+two rows.
 
 Result bus
 ----------
@@ -185,7 +189,9 @@ CTRL.FLUSH while pixels arrive                  Pixels from the cycle of the wri
 Frame start during a flush                      The frame start ends the flush, waits in the
                                                 buffer until 8 cycles after the last empty
                                                 position, and starts the frame
-Pixel arriving while the buffer is full         Dropped, OVERRUN set
+Pixel arriving while the buffer is full         Dropped, OVERRUN set. A dropped line or
+                                                frame start is carried to the next pixel
+                                                taken (from release 1.4)
 STATUS write of 1 while the flag is set again   The flag stays set
 ``rst_n`` asserted in any cycle of a register   The access is performed once: before the
 transfer                                        reset if it had started, else after it;

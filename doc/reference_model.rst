@@ -110,12 +110,15 @@ holds.
 Checks inside the model
 -----------------------
 
-The model reports an error with ``$error`` when a pixel other than a frame
-start follows a line start that an overrun dropped. The block then merges the
-two rows (Rosefinch-SLD specification, Errors and limits), which the model
-does not follow, so keep overruns away from line starts or send a frame start
-next. It counts in ``unspecified_hits`` every
-window element that the specification leaves unspecified, such as one of an
+The model carries a line or frame start that an overrun drops to the next
+pixel taken, as the block does from release 1.4 (Rosefinch-SLD
+specification, Pixel acceptance). A dropped pixel changes no row, column,
+slot or band state of the model. Blocks up to release 1.3 lose the start and
+merge the two rows, which the model does not follow, so with such a block
+keep overruns away from line starts or send a frame start next.
+
+The model counts in ``unspecified_hits`` every window element that the
+specification leaves unspecified, such as one of an
 older row that is shorter than the current one (Rosefinch-SLD specification,
 Windows). A test must end with ``unspecified_hits`` at 0, or its stimulus
 reached results that the model only guesses.
@@ -123,6 +126,12 @@ reached results that the model only guesses.
 The counters ``pixels_issued``, ``empty_issued``, ``pixels_dropped``,
 ``pixels_discarded``, ``buffered_discarded``, ``results_made`` and
 ``matched_results`` let a test confirm that its stimulus reached the case it
-was written for. ``last_issue_time`` is the time at which the model last
+was written for. For dropped starts, ``line_starts_dropped`` counts dropped
+line and frame starts, ``starts_dropped_again`` drops while a start was
+carried, ``line_starts_carried`` and ``frame_starts_carried`` the pixels that
+took a carried start, and ``carried_starts_replaced`` carried starts that
+met a start of the pixel's own. ``carried_line_start`` and
+``carried_frame_start`` hold the start carried at the moment.
+``last_issue_time`` is the time at which the model last
 sent a position on to its compute path, from which the bench measures the
 throughput.

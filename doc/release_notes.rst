@@ -1,6 +1,53 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers, so that a chip that has
+made them can take a later change of function in metal alone. Its function
+is that of release 1.2: the RTL is frozen at d745471 and the testbench is
+that of release 1.1, and both levels sign off (r024, r025).
+
+* 17 spare groups of 17 cells, 289 cells or 1.07% of the block, are placed
+  after global placement and fixed. Each holds two scan flip-flops with
+  reset behind its own clock gate, NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21
+  and OAI21 gates, two inverters, a buffer and three tie cells. The gate's
+  clock pin is a sink of the tree, its enable is held off by the group's
+  first flip-flop, and the flip-flops are on the scan chains (r024).
+* The groups are shared out by register count. The farthest register lies
+  62 um from a group in the port band and 182 to 368 um in the channels,
+  above the plan's 100 um, which about 1% of the cells cannot reach over
+  this outline (specification, Spare cells).
+* Synthesis builds the pixel issue logic apart, against port times that it
+  writes for a later synthesis of a changed source, and keeps its start
+  decode and its ``taken`` and ``drop`` strobes as nets, each one net in
+  the routed netlist.
+* The outline is the one frozen with the RTL, no longer derived from the
+  synthesized area. The clock tree's register window is 0.30 ns, and the
+  clock ECO stage repairs hold on the extracted routes.
+* ``make signoff`` also checks that every spare keeps its place and master
+  from placement on, and that the kept nets are whole.
+
+====================================  ==========================================  ======
+Figure                                Release 1.3                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.988 / +0.106 ns                          r024
+Insertion, skew, port spread, slow    2.380, 0.436, 0.242 ns                      r024
+Liberty arcs against the block        2.48%, 2.30%, 2.03%                         r024
+Power                                 33.822 mW block, 6.680 mW of it clock       r024
+Block cells, area                     27,094, 491,940 um2                         r024
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* The spare groups reach their farthest registers at 182 to 368 um in the
+  channels, and a change far from a group pays that wire.
+* The clock gates were left where the placer put them, some on the spine
+  far from their registers.
+* Block mutants 15, 96 and 102 and row mutants 20 and 105 stay undecided.
+* The RTL check rests 274 of 14,568 points on random cycles.
+
 Release 1.2
 -----------
 

@@ -80,7 +80,8 @@ cycle the logic first selects at most one arriving pixel:
    registers.
 2. Otherwise, if waiting = 0, a valid pixel of head A is taken. Pixels of a
    pending head H before its frame start are not taken, so the old head goes
-   on until the new one starts a frame.
+   on until the new one starts a frame. A frame start taken here takes the
+   slot and band height from the registers only if H equals A.
 3. A taken pixel that is not a line start and whose column would be 1,024 or
    more is discarded, and the sticky flag ROW_LONG is set.
 
@@ -102,6 +103,46 @@ block issues up to 257 empty positions, one every 8 cycles, until a
 frame-start pixel of head H ends the flush. Two empty positions complete the
 windows of the frame's last two pixels, and 255 more finalize everything that
 is pending. Empty positions are never issued inside a row.
+
+From release 1.4, a line or frame start that is dropped is carried to the
+next pixel of head A that is taken, and that pixel starts the row, or the
+frame, at column 0 in its place. OVERRUN is set and the dropped pixel's
+camera values are lost, as for any dropped pixel. Releases up to 1.3 lose a
+dropped start instead. The block then continues the old row with the pixels
+of the next one, so every later row of the frame takes the row number and
+band of the row before it, and the merged row loses every pixel from column
+1,024 on (ROW_LONG).
+
+The carried start is held in two flags, *carried line start* and *carried
+frame start*. Each taken pixel writes both. A dropped pixel sets the line
+flag if it is a line start and the frame flag if it is a frame start, and a
+pixel that is issued or enters the buffer clears both. Pixels that are not
+taken leave the flags unchanged. A taken pixel is a line start if its bit 21
+or 22 is set or the line flag is set, and a frame start if its bit 22 is set
+or the frame flag is set. It then acts in every way as a pixel with those
+bits set. This defines the following cases:
+
+* A frame start dropped during a running frame. The next pixel of head A
+  that is taken starts a frame at row 0 and band 0. It takes the slot and
+  band height from the registers in its own cycle if H equals A (rule 2).
+* A second drop while a start is carried. The start stays carried. A dropped
+  frame start sets both flags, so a line start and a frame start dropped in
+  either order give a frame start. Two dropped line starts give one row
+  start, and the rows after it are numbered one lower than sent.
+* A row that is too long. The pixel that takes a carried start is a line
+  start, so rule 3 never discards it, even after a row that reached column
+  1,023.
+* A flush, or a frame start of a new head, in between. After a flush the
+  next pixel taken is a frame start of head H (rule 1), which is never
+  dropped because rule 1 empties the buffer, so it clears both flags. A
+  frame start of a pending head H clears them in the same way. While H
+  differs from A and H has not started a frame, pixels of head A are still
+  taken, and the first of them takes the carried start.
+* A reset. ``rst_n`` clears both flags.
+
+Note that a row that loses a pixel, its start included, is shorter than the
+rows above it, and windows of later rows that reach past its end read
+unspecified elements (Windows).
 
 Residual filters
 ----------------
@@ -296,10 +337,12 @@ Errors and limits
 ==========================================  ========================================
 Case                                        Outcome
 ==========================================  ========================================
-Pixel arrives while the buffer is full      Pixel dropped, OVERRUN set; later pixels of
-                                            the row take the dropped pixel's column; a
-                                            dropped line or frame start is lost, so
-                                            later pixels continue the old row
+Pixel arrives while the buffer is full      Pixel dropped, OVERRUN set. Later pixels of
+                                            the row take the dropped pixel's column. A
+                                            dropped line or frame start is carried to
+                                            the next pixel taken (from release 1.4).
+                                            Releases up to 1.3 lose it and merge the
+                                            rows
 Row longer than 1,024 pixels                Pixels from column 1,024 on are discarded,
                                             ROW_LONG set
 Result merger full when a result arrives    Result dropped, DROP set
@@ -511,8 +554,8 @@ the pins below them are grouped by level and position into clusters of up
 to eight behind one tap each. The hubs of a channel hang on a ladder of
 pads at its trunk node, each at the rung that its taps need, so a channel
 pays its delay once. A tap gets pads of its own only where its first
-register would arrive more than 0.35 ns before the latest register on the
-placement's estimate, which routing widens to about 0.42 ns (r021).
+register would arrive more than 0.30 ns before the latest register on the
+placement's estimate, which routing widened by up to 0.2 ns (r024).
 
 The tree builder clocks the SRAMs on a shallower tree of their own, which
 left their pins 0.3 to 0.6 ns ahead of the registers (r009). The SRAM paths
@@ -532,7 +575,8 @@ earlier against the registers than that estimate, so the skew lands near
 On the new outline this leaves LB's read path 0.94 ns of slack, the two-port
 read paths 1.59 to 2.27 ns and the SRAM inputs 5.2 to 6.9 ns of setup, and
 the SRAM inputs hold by 0.05 to 0.14 ns at the fast corner (r012). The
-planned tree of r021 leaves +0.698 ns of setup and +0.039 ns of hold.
+planned tree of r021 leaves +0.698 ns of setup and +0.039 ns of hold, and
+with the spare groups of r024 +0.988 ns and +0.106 ns.
 
 A clock ECO stage after routing gives an SRAM pin's leaf a smaller buffer
 where the pin still arrives within 0.15 ns of the skew limit (its 0.1 ns
@@ -541,12 +585,84 @@ sign-off's). It finds nothing to change on the tree as built.
 
 =======================  =========  ========  ======
 Slow corner, sign-off    Measured   Limit     Margin
-RC (run r021)
+RC (run r024)
 =======================  =========  ========  ======
-Insertion delay          2.382 ns   2.7 ns    318 ps
-Skew with SRAM pins      0.417 ns   0.6 ns    183 ps
-Port register spread     0.204 ns   0.4 ns    196 ps
+Insertion delay          2.380 ns   2.7 ns    320 ps
+Skew with SRAM pins      0.436 ns   0.6 ns    164 ps
+Port register spread     0.242 ns   0.4 ns    158 ps
 =======================  =========  ========  ======
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 17 spare groups in its base layers, so
+that a later change of function can be made in metal alone. Each group holds
+17 cells:
+
+=====================================  =====  ==================================
+Cells                                  Count  Connected as built
+=====================================  =====  ==================================
+Scan flip-flop with reset              2      clock from the group's gate,
+(``sg13g2_sdfrbpq_1``)                        data tied low, reset on the
+                                              compute clear, on a scan chain
+Clock gate (``sg13g2_slgcp_1``)        1      clock pin on the tree, test
+                                              enable on ``scan_en``, enable
+                                              from the first flip-flop
+NAND2, NOR2, AND2, OR2, XOR2           5      inputs tied low
+MUX2, AOI21, OAI21                     3      inputs tied low
+Inverter                               2      input tied low
+Buffer                                 1      input tied low
+Tie-low cell                           3      eight inputs each at most
+=====================================  =====  ==================================
+
+The gate's enable comes from the group's first flip-flop, which the clear
+resets and whose data input is tied low, so the gate stays shut in function
+and the spares cost only the gate's clock pin. A tie cell on the enable
+would make it a constant, and static timing then passes no clock through
+the gate in any mode, which leaves the chain hops around the group
+untimed. In scan shift the gate opens, and the flip-flops shift like any
+other. A change connects only a flip-flop's data input and its gate's
+enable, so the tree and its windows stay as built.
+
+The groups are placed after global placement, fixed, and shared out among
+the port band and the channels by register count, at least one to each
+band. Within a band they sit where the farthest register is nearest.
+Together they are 289 cells, 1.07% of the block's. The plan asked for a
+group within about 100 um of every register. At about 1% of the cells that
+is reached in the port band only: C0 alone spans 800 x 770 um of registers,
+and 100 um everywhere would take about 36 groups, 2.3% of the cells. The
+farthest register of each band lies this far from its nearest group (r024):
+
+=========  ======  ==========  =============  ===========
+Band       Groups  Registers   Farthest (um)  Median (um)
+=========  ======  ==========  =============  ===========
+Port band  1       16          62             40
+C0         10      2,517       182            98
+C1         2       453         202            102
+C2         1       291         368            184
+C3         3       816         202            101
+=========  ======  ==========  =============  ===========
+
+Synthesis builds the pixel issue logic apart from the rest of the block,
+against times at its ports that the base's run writes, so that a change
+inside it leaves the rest of the netlist as it was and the change's
+netlist can be proved against the base's. It keeps four nets of that logic
+whole, so that a change there has a point to cut: the start decode of the
+taken pixel (``taken_line_start`` and ``taken_frame_start``) and the strobes
+``taken`` and ``drop``. Each is one net in the routed netlist, with one
+driver and no buffer before its loads (``make kept-nets``). The outline is
+the one frozen with the RTL, whatever the synthesized area.
+
+A change after a release keeps the base's RTL, testbench and flow scripts
+as they are, so that ``make`` rebuilds the released routed database
+exactly. Its RTL and test edits are a patch in ``eco/`` that ``make``
+applies to a copy, and the change itself is a script on the rebuilt
+database, which starts only once the base's GDS matches the released
+checksum. The change has its own sign-off configuration, with the block's
+limits and a frozen check that keeps the base layers, the pins, their order,
+the outline, Via4, Metal5, TopVia1 and TopMetal1 as released. New wires
+stay on Metal1 to Metal3, but a net that is rerouted gives up its old wires
+on Metal4 as well.
 
 Timing budgets
 --------------
@@ -600,17 +716,18 @@ registers.
 The block's mean register latency grows with the slew at its clock pin,
 which the Liberty views leave ideal. Each view therefore comes with a table
 of latency against clock pin slew, and the row reads it between its points.
+The table gives the views of release 1.3 (r024).
 
-=========  ==========  ==================  ======================
-Corner     Clock       Latency at 0 slew   Latency at 0.1 ns slew
-=========  ==========  ==================  ======================
-slow       ``clk``     2.318 ns            2.375 ns
-slow       ``cfg_clk`` 0.658 ns            0.715 ns
-typical    ``clk``     1.477 ns            1.526 ns
-typical    ``cfg_clk`` 0.424 ns            0.472 ns
-fast       ``clk``     1.016 ns            1.054 ns
-fast       ``cfg_clk`` 0.294 ns            0.332 ns
-=========  ==========  ==================  ======================
+=========  ===========  ==================  ======================
+Corner     Clock        Latency at 0 slew   Latency at 0.1 ns slew
+=========  ===========  ==================  ======================
+slow       ``clk``      2.129 ns            2.186 ns
+slow       ``cfg_clk``  0.565 ns            0.622 ns
+typical    ``clk``      1.355 ns            1.404 ns
+typical    ``cfg_clk``  0.366 ns            0.415 ns
+fast       ``clk``      0.929 ns            0.967 ns
+fast       ``cfg_clk``  0.253 ns            0.290 ns
+=========  ===========  ==================  ======================
 
 With the latency at an ideal slew, as release 1.0 used it, the mean arrival
 on the models came 48 ps (``clk``) and 65 ps (``cfg_clk``) earlier than

@@ -64,6 +64,11 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# Repair hold on the extracted parasitics too. The SRAM inputs hold by the
+# least, and detailed routing took up to 0.10 ns from the margin that repair
+# at global routing had left them.
+repair_timing -hold -hold_margin $eco_hold_margin
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -83,7 +88,7 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: [llength $changed] cells added or resized by the electrical repair"
+puts "eco: [llength $changed] cells added or resized by the electrical and hold repair"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -37,7 +37,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 # Size the die three times as tall as wide, with the core inside its
-# margins at the starting utilization
+# margins at the starting utilization, or take the core frozen with the RTL
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set margin_sum [expr {2 * $core_margin_y + 2 * $die_aspect * $core_margin_x}]
 set die_width [expr {($margin_sum + sqrt($margin_sum ** 2 - 4 * $die_aspect * (4 * $core_margin_x * $core_margin_y - $core_area))) / (2 * $die_aspect)}]
@@ -47,6 +47,9 @@ if {$core_width < $widest_macro + $macro_halo} {
   set core_width [expr {$widest_macro + $macro_halo}]
 }
 set core_width [expr {ceil($core_width / $site_width - 1e-9) * $site_width}]
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set core_height [expr {round(($die_aspect * $die_width - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -1,6 +1,6 @@
 # Hand-off of the block and the row
 
-HANDOFF_VERSION ?= 1.2
+HANDOFF_VERSION ?= 1.3
 HANDOFF_ROOT := build/handoff
 HANDOFF_DIR := $(HANDOFF_ROOT)/rosefinch-$(HANDOFF_VERSION)
 HANDOFF_WORK := $(HANDOFF_ROOT)/work
@@ -14,6 +14,11 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_BLOCK_DIR ?= $(BLOCK_DIR)
 HANDOFF_ROW_DIR ?= $(ROW_DIR)
 HANDOFF_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+HANDOFF_BLOCK_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/$(SIGNOFF_NAME)/report.json
+HANDOFF_ROW_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/$(ROW_SIGNOFF_NAME)/report.json
+HANDOFF_MODEL ?= tb/rosefinch_model.sv
+# A change in metal names the release whose base layers it needs
+HANDOFF_BASE ?=
 HANDOFF_ALLOW_OPEN ?= 0
 
 # Block parasitics with max RC at slow, nominal RC at typ and min RC at fast
@@ -39,7 +44,7 @@ HANDOFF_COPIES = \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_DIR)/rosefinch_$(corner).lib:rosefinch/rosefinch_$(corner).lib) \
   $(HANDOFF_BLOCK_DIR)/6_final.v:rosefinch/rosefinch.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)):rosefinch/rosefinch_$(corner).spef) \
-  tb/rosefinch_model.sv:model/rosefinch_model.sv \
+  $(HANDOFF_MODEL):model/rosefinch_model.sv \
   doc/reference_model.rst:model/reference_model.rst \
   $(HANDOFF_ROW_DIR)/6_final.gds:rosefinch_row/rosefinch_row.gds \
   $(HANDOFF_ROW_DIR)/6_final.v:rosefinch_row/rosefinch_row.v \
@@ -47,7 +52,7 @@ HANDOFF_COPIES = \
   scripts/row_flat_timing.tcl:scripts/row_flat_timing.tcl \
   scripts/handoff_timing.tcl:scripts/handoff_timing.tcl
 
-HANDOFF_REPORTS = $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json
+HANDOFF_REPORTS = $(HANDOFF_BLOCK_REPORT) $(HANDOFF_ROW_REPORT)
 HANDOFF_INPUTS = $(foreach pair,$(HANDOFF_COPIES),$(firstword $(subst :, ,$(pair)))) \
   $(foreach dir,$(HANDOFF_BLOCK_DIR) $(HANDOFF_ROW_DIR),$(dir)/6_final.odb $(dir)/6_final.def) \
   $(HANDOFF_REPORTS) $(BLOCK_SDC) $(ROW_SDC_FILE)
@@ -152,7 +157,7 @@ HANDOFF_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
 
 handoff-manifest:
 	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --views $(HANDOFF_WORK)/views.json \
-	  --block-report $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json --row-report $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json \
+	  --block-report $(HANDOFF_BLOCK_REPORT) --row-report $(HANDOFF_ROW_REPORT) --base '$(HANDOFF_BASE)' \
 	  --copies '$(HANDOFF_COPIES)' --block-dir $(HANDOFF_BLOCK_DIR) --row-dir $(HANDOFF_ROW_DIR) \
 	  --block-sdc $(BLOCK_SDC) --row-sdc $(ROW_SDC_FILE) --layout-command '$(LAYOUT) $(LAYOUT_OPTIONS)' \
 	  --timer '$(HANDOFF_TIMER)' --allow-open $(HANDOFF_ALLOW_OPEN)
@@ -162,7 +167,7 @@ handoff-manifest:
 HANDOFF_TOLERANCE_PCT := 1.0
 handoff_test = python3 scripts/handoff_sdc_test.py --handoff $(HANDOFF_DIR) --timer '$(HANDOFF_TIMER)' \
   --slow-libs '$(LIB_FILES)' --typ-libs '$(TYP_LIB_FILES)' --fast-libs '$(FAST_LIB_FILES)' \
-  --block-report $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json --row-report $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json \
+  --block-report $(HANDOFF_BLOCK_REPORT) --row-report $(HANDOFF_ROW_REPORT) \
   --tolerance $(HANDOFF_TOLERANCE_PCT)
 
 handoff-sdc-test:

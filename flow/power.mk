@@ -1,7 +1,7 @@
 # Power breakdown of the block's sign-off run, by part, with a picture of
 # its clock tree
 
-POWER_RUN ?= $(SIGNOFF_DIR)/$(DESIGN)
+POWER_RUN ?= $(SIGNOFF_DIR)/$(SIGNOFF_NAME)
 POWER_DIR := $(BUILD_DIR)/power
 POWER_LABEL ?= $(DESIGN)
 SRAM_LEFS := $(MACRO_LEFS)

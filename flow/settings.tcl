@@ -8,6 +8,10 @@ set reports $::env(REPORTS_DIR)
 # Floorplan
 set core_utilization 0.53
 set die_aspect 3.0
+# Core width of the outline frozen with the RTL (r012). The die no longer
+# follows the synthesized area, which building the pixel issue logic apart
+# raised by 531 um2, one site and one row over the frozen die.
+set frozen_core_width 819.36
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_name CoreSite
@@ -112,8 +116,9 @@ set clock_fine_pad_delay 0.09
 set clock_pad_rounds 8
 # Registers may arrive up to this much before the latest register on the
 # placement's estimate: the 0.6 ns skew target, less its 0.1 ns margin and
-# what routing has added to the spread
-set clock_register_window 0.35
+# what routing has added to the spread, which was up to 0.2 ns (a window of
+# 0.35 ns came out at 0.549 ns routed, r024)
+set clock_register_window 0.30
 # SRAM clock pins may arrive up to this much before the latest register on
 # the placement's estimate. Routed and extracted, the SRAM pins came about
 # 0.2 ns earlier against the registers, which leaves about 0.2 ns of the
@@ -131,6 +136,9 @@ set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pip
 set clock_skew_limit 0.6
 set clock_skew_margin 0.15
 set clock_eco_buffer sg13g2_buf_4
+# Hold margin of the repair on the routed block's extraction, for the
+# difference between the router's extraction and sign-off's
+set eco_hold_margin 0.05
 
 # Timing repair
 # Slew and capacitance are repaired with a margin, because sign-off's

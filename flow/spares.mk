@@ -1,7 +1,7 @@
 # Spare cell groups
 
 SPARE_DIR := $(BUILD_DIR)/spares
-SPARE_LIST := $(REPORTS_DIR)/3_place_spares.txt
+SPARE_LIST ?= $(REPORTS_DIR)/3_place_spares.txt
 SPARE_DEF := $(BUILD_DIR)/6_final.def
 SPARE_LEFS := $(SC_LEF) $(MACRO_LEFS)
 
@@ -26,3 +26,14 @@ spare-picture:
 	@mkdir -p $(SPARE_DIR)
 	@$(STREAM_PYTHON) scripts/spare_picture.py --list $(SPARE_LIST) --def $(SPARE_DEF) --lef $(SPARE_LEFS) \
 	  --settings flow/settings.tcl --title '$(DESIGN) spare groups' --output $(SPARE_DIR)/$(DESIGN)_spares.png
+
+# The nets that synthesis keeps for a change, each one net as routed
+KEPT_NETLIST ?= $(BUILD_DIR)/6_final.v
+.PHONY: kept-nets kept-nets-self-test
+
+kept-nets:
+	@python3 scripts/kept_nets.py --netlist $(KEPT_NETLIST) --nets $(subst /,.,$(KEEP_NETS))
+
+# A net that the netlist lacks must be refused
+kept-nets-self-test:
+	@python3 scripts/kept_nets.py --self-test --netlist $(KEPT_NETLIST) --nets $(subst /,.,$(KEEP_NETS))

@@ -16,11 +16,14 @@ FINAL_ODB := $(BUILD_DIR)/6_final.odb
 # Parasitics of one corner, extracted as sign-off does
 corner_spef = $(BUILD_DIR)/6_final_$(1).spef
 SIGNOFF_DIR := build/signoff
-BLOCK_REPORT := $(SIGNOFF_DIR)/$(DESIGN)/report.json
-ROW_REPORT := $(SIGNOFF_DIR)/rosefinch_row/report.json
+# Names of the sign-off runs, which a change's configurations rename
+SIGNOFF_NAME ?= $(DESIGN)
+ROW_SIGNOFF_NAME ?= rosefinch_row
+BLOCK_REPORT := $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/report.json
+ROW_REPORT := $(SIGNOFF_DIR)/$(ROW_SIGNOFF_NAME)/report.json
 # The sign-off run extracts the slow corner with its own rules. Its
 # parasitics count only while they are newer than the layout.
-SIGNOFF_SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_DIR)/$(DESIGN)/parasitics/slow*.spef))
+SIGNOFF_SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/parasitics/slow*.spef))
 
 TARGET_CHECKS := target-clock target-utilization target-through target-liberty target-ir
 .PHONY: check-targets check-targets-self-test $(TARGET_CHECKS)

@@ -8,6 +8,7 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 # Figures of the sign-off runs that the manifest repeats
@@ -71,6 +72,14 @@ def remarks(manifest):
     return "Notes\n-----\n\n" + "\n".join(lines) + "\n"
 
 
+# Say which base layers a change in metal needs
+def base_note(base):
+    if not base:
+        return ""
+    return textwrap.fill(f"The block is a change in metal on release {base}: its base layers are those of "
+                         f"release {base}, and only its metal and via masks differ.", 72) + "\n"
+
+
 # Describe the hand-off and how to time it again
 def notes(args, manifest, sources):
     block = manifest["signoff"]["rosefinch"]
@@ -107,7 +116,7 @@ def notes(args, manifest, sources):
 
 This hand-off is {state}. It holds the block rosefinch and the row
 rosefinch_row of four abutted blocks, from commit {manifest['commit']}.
-The block's sign-off run ended {block['verdict']} ({block['report_written']}),
+{base_note(args.base)}The block's sign-off run ended {block['verdict']} ({block['report_written']}),
 and the row's {row['verdict']} ({row['report_written']}). MANIFEST.json
 lists every file with its SHA-256, size and source, the sign-off figures,
 and the checks that were run on the views.
@@ -177,6 +186,7 @@ def main():
     parser.add_argument("--layout-command", required=True)
     parser.add_argument("--timer", required=True)
     parser.add_argument("--allow-open", default="0")
+    parser.add_argument("--base", default="", help="the release whose base layers a change in metal needs")
     args = parser.parse_args()
 
     # Find the sign-off state of both levels
@@ -211,6 +221,7 @@ def main():
         "written": datetime.datetime.now(datetime.timezone.utc).isoformat(timespec="seconds"),
         "signed_off": not reasons,
         "allow_open": allow_open,
+        "base": args.base,
         "open_reasons": reasons,
         "signoff": {"rosefinch": block, "rosefinch_row": row},
         "checks": views["checks"],

@@ -1,82 +1,25 @@
 # Rosefinch-SLD row sign-off
 
-include = "signoff/rosefinch_row.limits.toml"
+include = "signoff/rosefinch_row_common.toml"
 design = "designs/rosefinch_row.json"
 
 # The synthesized row holds the four blocks and no other cell
 cells = 4
 
+[vars]
+row = "build/rosefinch_row"
+block = "build/rosefinch"
+
 # Views
 [files]
-synth = "build/rosefinch_row/1_synth.v"
-def = "build/rosefinch_row/6_final.def"
-gds = "build/rosefinch_row/6_final.gds"
-
-# Modes, both from one SDC that reads the mode name
-[[mode]]
-name = "func"
-sdc = ["constraints/rosefinch_row.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rosefinch_row.sdc"]
-
-# Bus budgets in scan shift, which the SDC keeps as in func
-[[timing.port]]
-name = "pix_*"
-modes = ["shift"]
-input_ns = [0.0, 3.1]
-output_ns = [0.0, 3.1]
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_ns = [0.0, 3.1]
-output_ns = [0.0, 3.1]
-
-# Scan ports, passed straight to the blocks' own scan ports and budgeted alike
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 3.1]
-output_ns = [0.0, 3.1]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+synth = "$row/1_synth.v"
+def = "$row/6_final.def"
+gds = "$row/6_final.gds"
 
 # Hardened block, from its own sign-off run
 [[macro]]
 name = "rosefinch"
-lef = "build/rosefinch/rosefinch.lef"
-gds = "build/rosefinch/6_final.gds"
-lib = { slow = "build/rosefinch/rosefinch_slow.lib", typical = "build/rosefinch/rosefinch_typ.lib", fast = "build/rosefinch/rosefinch_fast.lib" }
+lef = "$block/rosefinch.lef"
+gds = "$block/6_final.gds"
+lib = { slow = "$block/rosefinch_slow.lib", typical = "$block/rosefinch_typ.lib", fast = "$block/rosefinch_fast.lib" }
 
-# Memories inside the block
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "raw resets, passed to every block, which samples each through its own two-flop synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift scan_mode bypasses each block's synchronizers, and the tester holds the resets static through whole 40 ns cycles"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains of each block are inserted in its layout, and the block's RTL ties scan_out low"
