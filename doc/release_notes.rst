@@ -28,6 +28,8 @@ that of release 1.1, and both levels sign off (r024, r025).
   clock ECO stage repairs hold on the extracted routes.
 * ``make signoff`` also checks that every spare keeps its place and master
   from placement on, and that the kept nets are whole.
+* The GDS merge writes each shape of the top cell once, since the router
+  had written one patch twice (r024).
 
 ====================================  ==========================================  ======
 Figure                                Release 1.3                                 Run

@@ -1,1 +1,1 @@
-27a306b8a1ae0f1597de7c43fd4492fbe90650561105c8b4e1d2ac83b35fb15f  6_final.gds
+315d7564d8e4dce0e05d125c3fc9711a494154af5dcdae0ff672d8a47be369fe  6_final.gds

@@ -162,6 +162,25 @@ def main():
         print(f"gds: {count} cells taken from {path}")
     print(f"gds: {merge.compared} further copies of these cells checked, each the same as the one taken")
 
+    # Write each shape of the top cell once. The router wrote one Metal1
+    # patch of a net twice in release 1.3, which the GDS then drew twice.
+    dropped = 0
+    for index in layout.layer_indexes():
+        shapes = top.shapes(index)
+        seen = set()
+        unique = db.Shapes()
+        for shape in shapes.each():
+            key = (shape.text_string, str(shape.text_trans)) if shape.is_text() else str(shape.polygon)
+            if key in seen:
+                dropped += 1
+                continue
+            seen.add(key)
+            unique.insert(shape)
+        if unique.size() != shapes.size():
+            shapes.clear()
+            shapes.insert(unique)
+    print(f"gds: {dropped} repeated shapes of the top cell written once")
+
     # Leave the dates out, so that the same layout gives the same file
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False

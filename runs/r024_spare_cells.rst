@@ -111,6 +111,21 @@ routing had widened the spread by up to 0.2 ns over the placement's
 estimate, and the clock ECO stage now repairs hold on the extracted routes
 with a 0.05 ns margin.
 
+The first clean rebuild of this release (r025) signed off both levels, but
+the hand-off's check that each cell is drawn once refused the row GDS: the
+block's top cell held a Metal1 patch of net
+``u_lane.u_job_control.slot[1][0]`` twice, as the router had written it
+twice into the DEF:
+
+.. code-block:: text
+
+   FAIL  gds/rosefinch_row/once  349 cells under the top, ... 1 cells with more: rosefinch (0 placements, 1 shapes)
+
+The GDS merge now writes each shape of the top cell once. It dropped 24
+repeated shapes: that patch and 23 TopMetal1 stripes that the DEF gives
+both as a pin and as a wire. The geometry is the same, and the base's
+checksum was taken again.
+
 ``make kept-nets`` reads the routed netlist:
 
 .. code-block:: text
