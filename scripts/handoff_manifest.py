@@ -34,7 +34,12 @@ def signoff_run(report_path, places, constraints, relevant):
     written = datetime.datetime.fromtimestamp(report_path.stat().st_mtime, datetime.timezone.utc)
     inputs = {}
     reasons = []
-    for recorded, digest in sorted(report.get("inputs", {}).items()):
+    # A run made on the hand-off's own folder reads its files where they
+    # are, and a base that it names keeps its own place
+    recorded_files = report.get("inputs", {})
+    places = {prefix: folder for prefix, folder in places.items()
+              if not any(name.startswith(f"{folder}/") for name in recorded_files)}
+    for recorded, digest in sorted(recorded_files.items()):
         path = Path(constraints.get(recorded, recorded))
         for prefix, folder in places.items():
             if recorded.startswith(prefix + "/"):

@@ -32,7 +32,13 @@ foreach line [split $annotation \n] {
     set pin [get_ports -quiet $name]
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+  # An output without a net, such as a spare gate's, drives nothing. The
+  # timer names that net NULL, and asking for its pins warns.
+  if {$net eq "" || $net eq "NULL"} {
+    incr unloaded
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
       && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
     incr unloaded
   } else {
