@@ -26,7 +26,8 @@ File                                        Content
 ``rosefinch/rosefinch_MODE_CORNER.sdc``     block constraints, resolved at each corner
 ``rosefinch_row/``                          row layout, netlists, parasitics and constraints
 ``rosefinch_row/rosefinch_crossings.sdc``   clock crossing bounds of the block, for flat timing
-``model/rosefinch_model.sv``                reference model (Rosefinch-SLD reference model)
+``model/rosefinch_model.sv``                reference model (Rosefinch-SLD reference model),
+                                            with the dropped-start change of release 1.4
 ==========================================  ==================================================
 
 Placing the block and the row
@@ -417,13 +418,41 @@ holds four blocks with seven SRAMs each and every master as often as the
 DEFs place it. The only repeated placements and shapes are the kit's own
 inside its cells (r018).
 
-Spare cells
------------
+Spare cells and changes in metal
+--------------------------------
 
 From release 1.3 the block carries 17 spare groups in its base layers
 (Rosefinch-SLD specification, Spare cells). Nothing at the block's ports
 or in its abstract shows them, and you need not treat them in any way.
 They let a later change of function reach your chip in metal alone.
+
+Release 1.4 is such a change on the base layers of release 1.3: a line or
+frame start that an overrun drops is carried to the next pixel taken
+(Rosefinch-SLD specification, Pixel acceptance). If your chip holds
+release 1.3, renew the following for 1.4:
+
+====================================  ================================================
+Item                                  Release 1.4 against 1.3
+====================================  ================================================
+Base layers (Activ to Cont, wells,    unchanged, the same cells in the same places
+implants)
+Metal1, Via1, Metal2, Via2, Metal3    changed: the change's wires
+Via3, Metal4                          changed: the old Metal4 wire of one rerouted
+                                      net is removed
+Via4, Metal5, TopVia1, TopMetal1      unchanged, the supply grid included
+Pins, pin order, outline, abstract    unchanged, the LEF is the same file
+Block constraints                     unchanged
+Timing models, netlist, parasitics    renewed; no model value moves by 1 ps
+Row GDS, netlist, parasitics          renewed with the blocks
+Reference model                       renewed, it carries dropped starts
+====================================  ================================================
+
+So a chip that has made the base layers of release 1.3 renews seven masks,
+Metal1 to Metal4 and Via1 to Via3, and keeps all others. Time the chip
+again on the renewed models, and run its DRC and LVS on the renewed GDS.
+The block's sign-off of 1.4 judges the change against the database of 1.3
+(``signoff/rosefinch_eco.toml``, with a frozen check of its base layers,
+pins, pin order, outline and held masks).
 
 Estimates and open points
 -------------------------

@@ -1,6 +1,63 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 makes the first change of function after release 1.3 in metal
+alone, on the spare cells of 1.3's base layers. A line or frame start that
+an overrun drops is now carried to the next pixel of the head that is
+taken, which starts the row or frame at column 0 (Rosefinch-SLD
+specification, Pixel acceptance). OVERRUN is still set. Up to 1.3 such a
+start was lost and two rows merged (r026, r027).
+
+It needs the base layers of release 1.3, which ``make`` rebuilds exactly
+from the unchanged scripts and checks against 1.3's GDS by checksum before
+the change starts.
+
+* The RTL, model and testbench edits are ``eco/dropped_start.patch``, which
+  ``make`` applies to a copy. The patched bench adds one run,
+  ``dropped_starts``, that covers every case and drops starts at random,
+  every result compared with the patched model. It fails on the pixel issue
+  logic of 1.3 and passes on the change.
+* ``eco/dropped_start.tcl`` makes the change on the routed database of 1.3
+  with 9 cells of the spare group ``spare_c0_1``: two flip-flops for the
+  carried line and frame start, their clock gate, OR2, NOR2 and an
+  inverter at the two decode nets, AND2, NAND2 and an inverter for the
+  flags' data. It names each connection that it makes or breaks, leaves the
+  other spares in place and routes only the nets that it touches.
+* Masks: Metal1, Via1, Metal2, Via2 and Metal3 carry the change's wires,
+  and Via3 and Metal4 lose the old wire of one rerouted net (8.8 um2 of
+  Metal4 and 5 vias). Every layer below Metal1, Via4, Metal5, TopVia1 and
+  TopMetal1 are unchanged, and so are the pins, their order, the outline
+  and the abstract. No cell was added, removed, moved or resized.
+
+====================================  ==========================================  ======
+Figure                                Release 1.4                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.988 / +0.106 ns                          r026
+Insertion, skew, port spread, slow    2.380, 0.436, 0.242 ns                      r026
+Liberty arcs against the block        2.48%, 2.30%, 2.03%                         r026
+Power                                 33.829 mW block, 135.7 mW row               r026
+Bench runs                            12, every result equal to the model         r026
+Spare cells used                      9 of 289, in group ``spare_c0_1``           r026
+Masks changed against 1.3             7 of the metal and via masks                r026
+Frozen check                          0 cells added, removed, moved or resized,   r026
+                                      18 nets rerouted
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* A rerouted net gives up its old Metal4 wire, so Metal4 and Via3 change
+  although every new wire stays on Metal1 to Metal3.
+* The router moved two nets that the change does not touch.
+* The cases of the new run after a flush, a new head's frame start and a
+  reset cannot be told apart at the ports from a cleared flag, because the
+  next pixel taken is a frame start in each.
+* The spare groups reach their farthest registers at 182 to 368 um in the
+  channels.
+* Block mutants 15, 96 and 102 and row mutants 20 and 105 stay undecided.
+
 Release 1.3
 -----------
 

@@ -50,12 +50,15 @@ change-masks-self-test:
 	  --layers $(LAYER_PROPERTIES) --hold $(HELD_LAYERS) --work $(MASK_DIR)/self_test
 
 # The project's own checks on the changed block and its row
-CHANGE_CHECKS := check-scan check-reset check-targets row-flat-timing spare-check power-breakdown
+CHANGE_CHECKS := check-scan check-reset check-targets row-flat-timing spare-check kept-nets power-breakdown \
+  check-scan-self-test check-reset-self-test check-targets-self-test row-flat-timing-self-test \
+  spare-check-self-test power-breakdown-self-test
 change-checks:
 	@passed=0; failed=0; \
 	for check in $(CHANGE_CHECKS); do \
 	  echo "change checks: $$check"; \
-	  if $(CHANGE_MAKE) SPARE_LIST=$(BASE_DIR)/reports/3_place_spares.txt $$check; then \
+	  if $(CHANGE_MAKE) SPARE_LIST=$(BASE_DIR)/reports/3_place_spares.txt FLOORPLAN_DEF=$(BASE_DIR)/2_floorplan.def \
+	    $$check; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); echo "change checks: $$check FAILED"; \

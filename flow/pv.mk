@@ -9,8 +9,8 @@ PV_ROW_NETLIST ?= $(PV_HANDOFF_DIR)/rosefinch_row/rosefinch_row_pg.v
 PV_MANIFEST ?= $(PV_HANDOFF_DIR)/MANIFEST.json
 
 # Sign-off runs whose inputs the hand-off's GDS must equal
-PV_SIGNOFF_REPORTS ?= build/signoff/rosefinch/report.json
-PV_ROW_SIGNOFF_REPORTS ?= build/signoff/rosefinch_row/report.json
+PV_SIGNOFF_REPORTS ?= $(HANDOFF_BLOCK_REPORT)
+PV_ROW_SIGNOFF_REPORTS ?= $(HANDOFF_ROW_REPORT)
 
 PV_DIR ?= build/pv
 PV_THREADS ?= $(THREADS)

@@ -11,6 +11,9 @@ LIBERTY_ERROR_LIMIT_PCT := 3.0
 IR_DROP_TOTAL_PCT := 3.0
 
 TARGET_DIR := $(BUILD_DIR)/targets
+# The floorplan that the outline and utilization come from; a change in
+# metal has none of its own and takes its base's
+FLOORPLAN_DEF ?= $(BUILD_DIR)/2_floorplan.def
 TARGET_CORNERS := slow typ fast
 FINAL_ODB := $(BUILD_DIR)/6_final.odb
 # Parasitics of one corner, extracted as sign-off does
@@ -65,7 +68,7 @@ target-clock:
 utilization_check = python3 scripts/target_utilization.py --floorplan $(1) --routed $(BUILD_DIR)/6_final.def
 
 target-utilization:
-	@$(call utilization_check,$(BUILD_DIR)/2_floorplan.def)
+	@$(call utilization_check,$(FLOORPLAN_DEF))
 
 # $(call through_check,netlist)
 through_check = python3 scripts/target_through.py --netlist $(1)
@@ -120,8 +123,8 @@ check-targets-self-test:
 	$(call expect,clock with a wider margin,FAIL,skew,$(call clock_check,$(call corner_spef,slow),$$dir/clock_margin.log,0.25),$$dir/clock_margin.out); \
 	rm -f $$dir/damaged.spef; \
 	echo "self-test: utilization, a floorplan with a tenth of its rows dropped"; \
-	$(call expect,utilization as routed,pass,starting_utilization,$(call utilization_check,$(BUILD_DIR)/2_floorplan.def),$$dir/utilization_real.out); \
-	python3 scripts/target_damage.py def-rows $(BUILD_DIR)/2_floorplan.def $$dir/rows.def || failed=$$((failed + 1)); \
+	$(call expect,utilization as routed,pass,starting_utilization,$(call utilization_check,$(FLOORPLAN_DEF)),$$dir/utilization_real.out); \
+	python3 scripts/target_damage.py def-rows $(FLOORPLAN_DEF) $$dir/rows.def || failed=$$((failed + 1)); \
 	$(call expect,utilization damaged,FAIL,starting_utilization,$(call utilization_check,$$dir/rows.def),$$dir/utilization.out); \
 	rm -f $$dir/rows.def; \
 	echo "self-test: through, netlists with one middle flop of each bus bypassed"; \

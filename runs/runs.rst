@@ -243,9 +243,19 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 483,911 cells, 10,621 row cells
    * - `r024 <r024_spare_cells.rst>`_
-     - (this commit)
+     - 01b1644
      - release 1.3 layout: 17 spare groups, pixel issue logic built apart,
        outline frozen; SIGNOFF PASS for the block, row re-signed
+     - +0.988 (block)
+     - 0.00
+     - +0.106 (block)
+     - 0
+     - 0
+     - 491,940 cells
+   * - `r026 <r026_dropped_start_change.rst>`_
+     - (this commit)
+     - release 1.4: dropped-start change in metal on 9 spares of 1.3;
+       SIGNOFF PASS with its frozen check, row re-signed
      - +0.988 (block)
      - 0.00
      - +0.106 (block)
