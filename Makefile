@@ -237,6 +237,22 @@ sweep:
 clean-design:
 	rm -rf $(BUILD_DIR)
 
+# $(call run_steps,label,steps): run every step, so that one failure does
+# not hide the others, and count them
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+	  echo "$(1): $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "$(1): $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$(1): $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 # Continuous integration, the README's test command
 SIGNOFF := signoff
 CI_DIR := build/ci
@@ -247,19 +263,8 @@ CI_STEPS := ci-bench ci-bench-row ci-bench-eco ci-place ci-equivalence ci-early 
 
 .PHONY: ci $(CI_STEPS)
 
-# Run every step, so that one failure does not hide the others
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))
 
 ci-bench:
 	$(SIGNOFF) run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/rosefinch
@@ -346,30 +351,10 @@ SIGNOFF_STEPS := signoff-change signoff-change-row change-masks change-masks-sel
 .PHONY: signoff signoff-base $(BASE_SIGNOFF_STEPS) $(SIGNOFF_STEPS)
 
 signoff-base: final views row
-	@passed=0; failed=0; \
-	for step in $(BASE_SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,signoff,$(BASE_SIGNOFF_STEPS))
 
 signoff: change change-row
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--release makes each run a release run, with nothing open
 SIGNOFF_FLAGS ?=
