@@ -243,7 +243,7 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 483,911 cells, 10,621 row cells
    * - `r024 <r024_spare_cells.rst>`_
-     - e64e465
+     - be8735a
      - release 1.3 layout: 17 spare groups, pixel issue logic built apart,
        outline frozen; SIGNOFF PASS for the block, row re-signed
      - +0.988 (block)
