@@ -4,8 +4,8 @@ Rosefinch-SLD release notes
 Release 1.4
 -----------
 
-Release 1.4 makes the first change of function after release 1.3 in metal
-alone, on the spare cells of 1.3's base layers. A line or frame start that
+Release 1.4 is commit f8646cd. It makes the first change of function after
+release 1.3 in metal alone, on the spare cells of 1.3's base layers. A line or frame start that
 an overrun drops is now carried to the next pixel of the head that is
 taken, which starts the row or frame at column 0 (Rosefinch-SLD
 specification, Pixel acceptance). OVERRUN is still set. Up to 1.3 such a
@@ -61,7 +61,7 @@ Weaknesses that remain:
 Release 1.3
 -----------
 
-Release 1.3 puts spare cells into the base layers, so that a chip that has
+Release 1.3 is commit be8735a. It puts spare cells into the base layers, so that a chip that has
 made them can take a later change of function in metal alone. Its function
 is that of release 1.2: the RTL is frozen at d745471 and the testbench is
 that of release 1.1, and both levels sign off (r024, r025).

@@ -253,7 +253,7 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 491,940 cells
    * - `r026 <r026_dropped_start_change.rst>`_
-     - (this commit)
+     - f8646cd
      - release 1.4: dropped-start change in metal on 9 spares of 1.3;
        SIGNOFF PASS with its frozen check, row re-signed
      - +0.988 (block)
@@ -262,3 +262,23 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 491,940 cells
+   * - `r025 <r025_release_1_3.rst>`_
+     - be8735a
+     - release 1.3: make signoff from a clean clone beside the lock, 16 of
+       16 steps, SIGNOFF PASS at both levels as release runs
+     - +0.988 (block), +3.130 (row)
+     - 0.00
+     - +0.106 (block), +0.127 (row)
+     - 0
+     - 0
+     - 491,940 cells, 10,592 row cells
+   * - `r027 <r027_release_1_4.rst>`_
+     - f8646cd
+     - release 1.4: make signoff from a clean clone, 5 of 5 steps, SIGNOFF
+       PASS for the change and its row as release runs; CI 9 of 9
+     - +0.988 (block), +3.130 (row)
+     - 0.00
+     - +0.106 (block), +0.127 (row)
+     - 0
+     - 0
+     - 491,940 cells, 10,592 row cells
