@@ -43,6 +43,12 @@ link_design $top
 # Constrain in the mode of the flow
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Aim at a share of the period, for what the scan flip-flops and the
+# placed wires add later
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) ne ""} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+
 # Keep the instantiated clock gates, enabled or not
 set gates [get_cells -hierarchical -filter "ref_name == $::env(SYNTH_CLOCK_GATE)"]
 puts "synthesis: [llength $gates] clock gates kept"
