@@ -41,11 +41,6 @@ ROW_SDC_FILE := constraints/rosefinch_row.sdc
 include tools/tools.mk
 include tools/equivalence.mk
 
-# A change made in metal on the released base, built in a folder of its own
-# from a patched copy of the sources (CHANGE=name, see eco/eco.mk)
-CHANGE ?=
-include eco/eco.mk
-
 export SDC_MODE
 LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   NETLIST=$(BUILD_DIR)/1_synth.v SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -146,14 +141,12 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.sum
 # Fill, final timing and the merged GDS
 FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
 
-ifeq ($(CHANGE),)
 $(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_eco.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.sum
 	$(call timed,$(call lay_out,flow/final.tcl,$(LOG_DIR)/6_final.log),6_final)
 	@cat $(REPORTS_DIR)/6_final_timing.txt
-endif
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb
 
@@ -258,7 +251,7 @@ SIGNOFF := signoff
 CI_DIR := build/ci
 PLACED_DEF := $(BUILD_DIR)/3_place.def
 ROW_NETLIST := build/rosefinch_row/1_synth.v
-CI_STEPS := ci-bench ci-bench-row ci-bench-eco ci-place ci-equivalence ci-early ci-early-row \
+CI_STEPS := ci-bench ci-bench-row ci-place ci-equivalence ci-early ci-early-row \
   ci-floorplan ci-floorplan-self-test
 
 .PHONY: ci $(CI_STEPS)
@@ -271,10 +264,6 @@ ci-bench:
 
 ci-bench-row:
 	$(SIGNOFF) run signoff/rosefinch_row.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_row
-
-# The dropped-start change's bench, with its added run, on the patched copy
-ci-bench-eco: change-source
-	$(SIGNOFF) run signoff/rosefinch_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_eco
 
 ci-place: $(PLACED_DEF)
 
@@ -340,20 +329,14 @@ include flow/spares.mk
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and the count closes the output
 SIGNOFF_JOBS ?= 8
-# Release 1.4 is a change in metal on the base of release 1.3, whose levels
-# are unchanged and were signed off with it (signoff-base runs those steps)
-BASE_SIGNOFF_STEPS := signoff-block signoff-row power-breakdown check-scan check-reset check-targets \
+SIGNOFF_STEPS := signoff-block signoff-row power-breakdown check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
   power-breakdown-self-test
-SIGNOFF_STEPS := signoff-change signoff-change-row change-masks change-masks-self-test change-checks
 
-.PHONY: signoff signoff-base $(BASE_SIGNOFF_STEPS) $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS)
 
-signoff-base: final views row
-	$(call run_steps,signoff,$(BASE_SIGNOFF_STEPS))
-
-signoff: change change-row
+signoff: final views row
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--release makes each run a release run, with nothing open

@@ -14,7 +14,7 @@ if {$mode ni {func shift}} {
 
 # Clocks
 if {$mode eq "func"} {
-  create_clock -name clk -period 8.695 [get_ports clk]
+  create_clock -name clk -period 7.692 [get_ports clk]
 } else {
   create_clock -name clk -period 40.0 [get_ports clk]
 }
@@ -106,8 +106,8 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # address and data are held by the handshake while they cross. Each
 # crossing is bounded to one clk period, which is less than the two
 # synchronizer cycles that separate launch and use.
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The clocks have no phase relation, so a hold check between them is void.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -14,7 +14,7 @@ if {$mode ni {func shift}} {
 
 # Clocks
 if {$mode eq "func"} {
-  set clk_period 8.695
+  set clk_period 7.692
 } else {
   set clk_period 40.0
 }

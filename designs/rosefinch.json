@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "cfg_clk",
@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=resets +seed=4",
       "+test=transfers",
-      "+test=bridge_write"
+      "+test=bridge_write",
+      "+test=dropped_starts"
     ]
   },
   "spec": "doc/specification.rst",

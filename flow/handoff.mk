@@ -1,6 +1,6 @@
 # Hand-off of the block and the row
 
-HANDOFF_VERSION ?= 1.4
+HANDOFF_VERSION ?= 2.0
 HANDOFF_ROOT := build/handoff
 HANDOFF_DIR := $(HANDOFF_ROOT)/rosefinch-$(HANDOFF_VERSION)
 HANDOFF_WORK := $(HANDOFF_ROOT)/work
@@ -11,15 +11,15 @@ HANDOFF_CORNERS := slow typ fast
 # The signed-off layouts, which are read and never rebuilt from here.
 # HANDOFF_ALLOW_OPEN=1 writes a hand-off that the sign-off runs do not
 # cover, and the manifest says why.
-# Release 1.4 hands off the change in metal and its row
-HANDOFF_BLOCK_DIR ?= build/eco
-HANDOFF_ROW_DIR ?= build/eco_row
+HANDOFF_BLOCK_DIR ?= build/rosefinch
+HANDOFF_ROW_DIR ?= build/rosefinch_row
 HANDOFF_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
-HANDOFF_BLOCK_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/rosefinch_eco/report.json
-HANDOFF_ROW_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/rosefinch_row_eco/report.json
-HANDOFF_MODEL ?= build/eco/source/tb/rosefinch_model.sv
-# A change in metal names the release whose base layers it needs
-HANDOFF_BASE ?= 1.3
+HANDOFF_BLOCK_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json
+HANDOFF_ROW_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json
+HANDOFF_MODEL ?= tb/rosefinch_model.sv
+# A change in metal names the release whose base layers it needs; a new
+# base names none
+HANDOFF_BASE ?=
 HANDOFF_ALLOW_OPEN ?= 0
 
 # Block parasitics with max RC at slow, nominal RC at typ and min RC at fast

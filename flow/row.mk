@@ -143,8 +143,8 @@ row-flat-timing: $(ROW_FLAT_INPUTS)
 # clocks keep no source latency
 row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
 	@mkdir -p $(ROW_FLAT_DIR) $(ROW_LOG_DIR)
-	sed 's/set clk_period 8.695/set clk_period 2.0/' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/tight.sdc
-	@! grep -q 'period 8.695' $(ROW_FLAT_DIR)/tight.sdc
+	sed 's/set clk_period 7.692/set clk_period 2.0/' $(ROW_SDC_FILE) > $(ROW_FLAT_DIR)/tight.sdc
+	@! grep -q 'period 7.692' $(ROW_FLAT_DIR)/tight.sdc
 	@if $(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_FLAT_DIR)/tight.sdc,$(ROW_FLAT_DIR)/tight.rpt,$(ROW_LOG_DIR)/flat_tight.log); then \
 	  echo "self-test: a 2 ns clock passed"; exit 1; fi
 	@grep '^flat timing: slow ' $(ROW_LOG_DIR)/flat_tight.log

@@ -66,6 +66,8 @@ module pixel_issue (
   logic [22:0] taken_field;
   logic        taken_line_start;
   logic        taken_frame_start;
+  logic        carried_line_start;
+  logic        carried_frame_start;
   logic        too_long;
   logic        taken;
   logic        buffer_held;
@@ -87,6 +89,7 @@ module pixel_issue (
   logic        buffer_clk;
   logic        frame_clk;
   logic        issue_clk;
+  logic        carry_clk;
 
   // Pick the head fields
   always_comb begin
@@ -117,8 +120,8 @@ module pixel_issue (
   assign start_taken = switch_open & pending_field[20] & pending_field[22];
   assign normal_taken = ~start_taken & ~waiting_now & active_field[20];
   assign taken_field = start_taken ? pending_field : active_field;
-  assign taken_frame_start = taken_field[22];
-  assign taken_line_start = taken_field[21] | taken_field[22];
+  assign taken_frame_start = taken_field[22] | carried_frame_start;
+  assign taken_line_start = taken_field[21] | taken_field[22] | carried_line_start;
   assign too_long = normal_taken & ~taken_line_start & column_count[10];
   assign taken = (start_taken | normal_taken) & ~too_long;
 
@@ -209,6 +212,24 @@ module pixel_issue (
       buffer <= '0;
     end else begin
       buffer <= taken_pixel;
+    end
+  end
+
+  // Carry a dropped start
+  clock_gate u_carry_gate (
+    .clk       (clk),
+    .enable    (taken),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carried_line_start <= 1'b0;
+      carried_frame_start <= 1'b0;
+    end else begin
+      carried_line_start <= drop & taken_line_start;
+      carried_frame_start <= drop & taken_frame_start;
     end
   end
 

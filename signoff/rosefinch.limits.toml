@@ -10,11 +10,11 @@ ir_drop_pct = 2.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Compute clock at 115 MHz, and at 25 MHz in scan shift
+# Compute clock at 130 MHz, and at 25 MHz in scan shift
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -62,18 +62,18 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
 
-# Sustained throughput of the workload run
+# Sustained throughput of the workload run at eight cycles a pixel
 [[goal]]
 figure = "bench_mpixels_per_s"
-min = 14.375
+min = 16.25
 
 # Outline at RTL freeze: 53% starting utilization, three times as tall as wide
 [[goal]]
 figure = "die_area_um2"
 max = 2116400
 
-# Power at the workload after clock power recovery: within about 5% of the
-# earlier outline's 34.67 mW, allowing for the longer trunk of a 3:1 die
+# Power at the workload: 2.52 nJ a pixel at 16.25 Mpixel/s, no more than
+# the 115 MHz grade's goal of 36.5 mW at 14.375 Mpixel/s
 [[goal]]
 figure = "power_mw"
-max = 36.5
+max = 41.0

@@ -12,3 +12,9 @@ layout = "build/rosefinch"
 synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# The run of dropped starts must fail on the pixel issue logic of release 1.3
+[[fault]]
+name = "released_issue_logic"
+patch = "tests/faults/released_issue_logic.patch"
+fails = "bench"

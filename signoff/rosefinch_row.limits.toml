@@ -9,11 +9,11 @@ ir_drop_pct = 1.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
-# Compute clock at 115 MHz, and at 25 MHz in scan shift
+# Compute clock at 130 MHz, and at 25 MHz in scan shift
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -34,7 +34,7 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = "clk_chip"
 modes = ["func"]
-period_ns = 8.695
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.26]
 optional = true
 

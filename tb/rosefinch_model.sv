@@ -55,6 +55,11 @@ module rosefinch_model #(
   int          frame_starts_dropped;
   int          frame_starts_buffered;
   int          frame_starts_behind_buffer;
+  int          line_starts_dropped;
+  int          starts_dropped_again;
+  int          line_starts_carried;
+  int          frame_starts_carried;
+  int          carried_starts_replaced;
   realtime     last_issue_time;
 
   // Register file
@@ -80,7 +85,8 @@ module rosefinch_model #(
   int          take_count;
   bit [1:0]    take_slot;
   int          take_band_rows;
-  bit          row_undefined;
+  bit          carried_line_start;
+  bit          carried_frame_start;
 
   // Positions
   longint      next_position;
@@ -131,7 +137,8 @@ module rosefinch_model #(
     buffer_full = 0;
     take_count = 0;
     take_row = 0;
-    row_undefined = 0;
+    carried_line_start = 0;
+    carried_frame_start = 0;
     first_position = next_position;
     foreach (row_tag[r]) row_tag[r] = -1;
   endfunction
@@ -156,6 +163,11 @@ module rosefinch_model #(
     frame_starts_dropped = 0;
     frame_starts_buffered = 0;
     frame_starts_behind_buffer = 0;
+    line_starts_dropped = 0;
+    starts_dropped_again = 0;
+    line_starts_carried = 0;
+    frame_starts_carried = 0;
+    carried_starts_replaced = 0;
     take_row_serial = 0;
     last_issue_time = 0;
     clear_all();
@@ -504,9 +516,11 @@ module rosefinch_model #(
     pixel_t taken;
     bit [22:0] pending_field;
     bit [22:0] active_field;
+    bit [22:0] field;
     bit is_taken;
     bit restarted;
     bit issued;
+    bit dropped;
     if (!rst_n) begin
       clear_all();
     end else begin
@@ -524,20 +538,22 @@ module rosefinch_model #(
         buffer_full = 0;
         is_taken = 1;
         restarted = 1;
-        taken = take_pixel(pending_field);
+        field = pending_field;
+        taken = place_pixel(field);
       end else if (!waiting && active_field[20]) begin
-        is_taken = 1;
-        if (!active_field[22] && !active_field[21] && take_count >= MAX_COLUMNS) begin
+        field = active_field;
+        taken = place_pixel(field);
+        if (!taken.line_start && take_count >= MAX_COLUMNS) begin
           row_long = 1;
           pixels_discarded++;
-          is_taken = 0;
         end else begin
-          taken = take_pixel(active_field);
+          is_taken = 1;
         end
       end
 
       // Issue, buffer or drop; T is 8 again exactly 8 cycles after an issue
       issued = 0;
+      dropped = 0;
       if (timer < 8) timer++;
       if (timer == 8) begin
         if (buffer_full) begin
@@ -566,49 +582,68 @@ module rosefinch_model #(
           overrun = 1;
           pixels_dropped++;
           if (taken.frame_start) frame_starts_dropped++;
-          undo_take(taken);
+          if (taken.line_start) line_starts_dropped++;
+          dropped = 1;
         end
       end
       if (issued) timer = 0;
+
+      // Carry a dropped start, or keep the place of a pixel that was not dropped
+      if (is_taken) begin
+        count_carry(field, dropped);
+        carried_line_start = dropped && taken.line_start;
+        carried_frame_start = dropped && taken.frame_start;
+        if (!dropped) keep_place(taken);
+      end
     end
   end
 
-  // Give a taken pixel its place in the frame
-  function automatic pixel_t take_pixel(input bit [22:0] field);
+  // Place a taken pixel in its frame, without changing the frame and row state
+  function automatic pixel_t place_pixel(input bit [22:0] field);
     pixel_t pixel;
     pixel.camera1 = field[9:0];
     pixel.camera2 = field[19:10];
-    pixel.frame_start = field[22];
-    pixel.line_start = field[21] || field[22];
-    if (row_undefined && !field[22]) begin
-      $error("model: a pixel follows a dropped line start, so its row is undefined");
-    end
-    if (field[22]) begin
-      row_undefined = 0;
-      take_row = 0;
-      take_row_serial++;
-      take_count = 0;
-      take_slot = select_slot;
-      take_band_rows = band_rows == 0 ? 1 : int'(band_rows);
-    end else if (field[21]) begin
-      take_row++;
-      take_row_serial++;
-      take_count = 0;
-    end
+    pixel.frame_start = field[22] || carried_frame_start;
+    pixel.line_start = field[21] || field[22] || carried_line_start;
     pixel.column = take_count;
     pixel.row = take_row;
     pixel.row_serial = take_row_serial;
     pixel.slot = take_slot;
     pixel.band_rows = take_band_rows;
-    take_count++;
+    if (pixel.frame_start) begin
+      pixel.column = 0;
+      pixel.row = 0;
+      pixel.row_serial = take_row_serial + 1;
+
+      // Slot and band height come from the registers only while no head change is pending
+      if (active_head == select_head) begin
+        pixel.slot = select_slot;
+        pixel.band_rows = band_rows == 0 ? 1 : int'(band_rows);
+      end
+    end else if (pixel.line_start) begin
+      pixel.column = 0;
+      pixel.row = take_row + 1;
+      pixel.row_serial = take_row_serial + 1;
+    end
     return pixel;
   endfunction
 
-  // A dropped pixel gives its column back to the next one
-  // Only a frame start may follow a dropped line start, because the row count after it is not defined.
-  function automatic void undo_take(input pixel_t pixel);
-    if (pixel.line_start) row_undefined = 1;
-    take_count--;
+  // Keep the place of a pixel that was issued or buffered
+  function automatic void keep_place(input pixel_t pixel);
+    take_row = pixel.row;
+    take_row_serial = pixel.row_serial;
+    take_count = pixel.column + 1;
+    take_slot = pixel.slot;
+    take_band_rows = pixel.band_rows;
+  endfunction
+
+  // Count what became of a carried start
+  function automatic void count_carry(input bit [22:0] field, input bit dropped);
+    if (!carried_line_start) return;
+    if (dropped) starts_dropped_again++;
+    else if (field[21] || field[22]) carried_starts_replaced++;
+    else if (carried_frame_start) frame_starts_carried++;
+    else line_starts_carried++;
   endfunction
 
 endmodule

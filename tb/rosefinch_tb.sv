@@ -936,6 +936,299 @@ module rosefinch_tb;
     drain();
   endtask
 
+  // Rows staged for the dropped-start test, each pixel with its own pause after it
+  localparam int STAGED_DISPARITY = 18;
+  logic [23:0] staged[$];
+  int          staged_early = 0;
+  bit          staged_after_early = 0;
+
+  function automatic void stage_row(input bit frame_start, input int pauses[$]);
+    int speckle[];
+    int amplitude;
+    int carrier;
+    int value1;
+    int value2;
+    bit [22:0] field;
+    speckle = new[pauses.size() + 32];
+    foreach (speckle[i]) speckle[i] = $urandom_range(96, 0) - 48;
+    amplitude = $urandom_range(24, 0);
+    staged_early = 0;
+    for (int x = 0; x < pauses.size(); x++) begin
+      carrier = amplitude * CARRIER[x % 8] / 181;
+      value1 = 512 + carrier + speckle[x + 32];
+      value2 = 512 + carrier + speckle[x + 32 - STAGED_DISPARITY] + $urandom_range(4, 0) - 2;
+      field = 0;
+      field[9:0] = 10'(clamp_pixel(value1));
+      field[19:10] = 10'(clamp_pixel(value2));
+      field[20] = 1;
+      field[21] = x == 0;
+      field[22] = x == 0 && frame_start;
+      staged.push_back({1'b0, field});
+      if (staged_after_early) staged_early++;
+      staged_after_early = pauses[x] < 8;
+      repeat (pauses[x] - 1) staged.push_back(IDLE);
+    end
+  endfunction
+
+  // Stage a frame at one pixel every 8 cycles, except for a burst of pixels 1 cycle apart. The burst starts
+  // after pixel burst_at, counted across the rows, and a burst that runs past the last pixel reaches into
+  // whatever is staged next.
+  function automatic void stage_frame(input bit frame_start, input int widths[$], input int burst_at = -1,
+                                      input int burst_length = 2);
+    int pauses[$];
+    int index;
+    index = 0;
+    foreach (widths[y]) begin
+      pauses.delete();
+      for (int x = 0; x < widths[y]; x++) begin
+        pauses.push_back(burst_at >= 0 && index >= burst_at && index < burst_at + burst_length ? 1 : 8);
+        index++;
+      end
+      stage_row(frame_start && y == 0, pauses);
+    end
+  endfunction
+
+  // Idle cycles after the last pause, so that the next pixel issues as it arrives
+  function automatic void stage_gap(input int cycles);
+    repeat (cycles) staged.push_back(IDLE);
+    staged_after_early = 0;
+  endfunction
+
+  // Send staged pixels with their pauses, all of them or the first few
+  function automatic void send_staged(input int head, input int pixels = -1);
+    int sent;
+    sent = 0;
+    while (staged.size() > 0 && (pixels < 0 || sent < pixels || staged[0][23])) begin
+      if (!staged[0][23]) sent++;
+      stream[head].push_back(staged.pop_front());
+    end
+  endfunction
+
+  task automatic expect_carry(input string what);
+    if (!model.carried_line_start) fail($sformatf("no start carried %s", what));
+  endtask
+
+  task automatic check_count(input string what, input int count, input int earlier, input int wanted);
+    if (count - earlier != wanted) fail($sformatf("%s: %0d, expected %0d", what, count - earlier, wanted));
+  endtask
+
+  task automatic check_flags();
+    check_register(ADDRESS_STATUS);
+    write_register(ADDRESS_STATUS, 7);
+    check_register(ADDRESS_STATUS);
+  endtask
+
+  // Random frames with bursts faster than one pixel every 8 cycles, often near row and frame starts.
+  // Each row is made shorter than the row above by the early pixels of that row above, the most that it can
+  // lose, so that no window reaches past the end of an older row.
+  task automatic random_drop_frames(input int head, input int frames);
+    int pauses[$];
+    int width;
+    int rows;
+    int burst;
+    int near_end;
+    for (int frame = 0; frame < frames; frame++) begin
+      width = $urandom_range(64, 20);
+      rows = $urandom_range(7, 1);
+      burst = 0;
+      for (int y = 0; y < rows && width > 0; y++) begin
+        pauses.delete();
+        near_end = $urandom_range(3, 0);
+        for (int x = 0; x < width; x++) begin
+          if (burst == 0) begin
+            if (x >= width - 1 - near_end && $urandom_range(99, 0) < 35) burst = $urandom_range(4, 1);
+            else if ($urandom_range(99, 0) < 2) burst = $urandom_range(3, 1);
+          end
+          if (burst > 0) begin
+            pauses.push_back($urandom_range(7, 1));
+            burst--;
+          end else begin
+            pauses.push_back(8 + ($urandom_range(9, 0) == 0 ? $urandom_range(6, 1) : 0));
+          end
+        end
+
+        // Leave a gap after the frame, short at times
+        if (y == rows - 1 && burst == 0) begin
+          pauses[width - 1] = $urandom_range(3, 0) == 0 ? $urandom_range(7, 1) : $urandom_range(60, 8);
+        end
+        stage_row(y == 0, pauses);
+        width -= staged_early;
+      end
+      send_staged(head);
+      if (frame % 10 == 9) begin
+        wait_streams();
+        note($sformatf("%0d random frames: %0d pixels dropped, %0d line starts among them, %0d starts carried",
+                       frame + 1, model.pixels_dropped, model.line_starts_dropped,
+                       model.line_starts_carried + model.frame_starts_carried));
+      end
+    end
+    wait_streams();
+  endtask
+
+  // Line and frame starts that an overrun drops
+  task automatic test_dropped_starts();
+    int line_before;
+    int frame_before;
+    int again_before;
+    int replaced_before;
+    int discarded_before;
+    select(2, 1);
+    set_band(0, 16 * 256, 256);
+    set_band(1, 30 * 256, 192);
+    set_band(2, 8 * 256, 320);
+
+    // Pixels 94 to 96 arrive 1 cycle apart, so the start of row 2 is dropped
+    note("a line start dropped, the next pixel starts the row");
+    line_before = model.line_starts_carried;
+    stage_frame(1, '{48, 48, 48, 47, 47}, 94);
+    send_staged(2);
+    wait_streams();
+    check_count("line starts carried", model.line_starts_carried, line_before, 1);
+    check_flags();
+
+    // Slot and band height change before the pixel that takes the frame start
+    note("a frame start dropped during a running frame, slot and band height taken at the next pixel");
+    frame_before = model.frame_starts_carried;
+    stage_frame(1, '{40, 40, 40}, 118);
+    stage_frame(1, '{40, 39, 39});
+    send_staged(2, 121);
+    wait_streams();
+    expect_carry("after the dropped frame start");
+    select(2, 3);
+    write_register(ADDRESS_BAND_ROWS, 1);
+    send_staged(2);
+    wait_streams();
+    check_count("frame starts carried", model.frame_starts_carried, frame_before, 1);
+    check_flags();
+    write_register(ADDRESS_BAND_ROWS, 48);
+
+    // The rest of the row is not taken after the flush
+    note("a flush while a line start is carried");
+    replaced_before = model.carried_starts_replaced;
+    stage_frame(1, '{40, 40, 40}, 78);
+    stage_frame(1, '{40, 40, 40});
+    send_staged(2, 81);
+    wait_streams();
+    expect_carry("before the flush");
+    write_register(ADDRESS_CTRL, 1);
+    wait_cycles(257 * 8 + 100);
+    check_register(ADDRESS_STATUS);
+    send_staged(2);
+    wait_streams();
+    check_count("carried starts replaced", model.carried_starts_replaced, replaced_before, 1);
+    check_flags();
+
+    note("a frame start of a new head while a line start is carried");
+    replaced_before = model.carried_starts_replaced;
+    stage_frame(1, '{40, 40, 40}, 78);
+    send_staged(2, 81);
+    wait_streams();
+    expect_carry("before the head change");
+    staged.delete();
+    select(3, 2);
+    stage_frame(1, '{40, 40, 40});
+    send_staged(3);
+    wait_streams();
+    check_count("carried starts replaced", model.carried_starts_replaced, replaced_before, 1);
+    select(2, 1);
+    stage_frame(1, '{40, 40, 40});
+    send_staged(2);
+    wait_streams();
+    check_flags();
+
+    // The old head goes on until the new one starts a frame, and keeps its slot
+    note("a frame start carried while a head change is pending");
+    frame_before = model.frame_starts_carried;
+    stage_frame(1, '{40, 40}, 78);
+    stage_frame(1, '{40, 39, 39});
+    send_staged(2, 81);
+    wait_streams();
+    expect_carry("before the head change");
+    select(3, 0);
+    send_staged(2);
+    wait_streams();
+    check_register(ADDRESS_STATUS);
+    stage_frame(1, '{40, 40});
+    send_staged(3);
+    wait_streams();
+    check_count("frame starts carried", model.frame_starts_carried, frame_before, 1);
+    select(2, 1);
+    check_flags();
+
+    // A plain pixel, line then line, line then frame, frame then line
+    note("a second drop while a start is carried");
+    again_before = model.starts_dropped_again;
+    line_before = model.line_starts_carried;
+    frame_before = model.frame_starts_carried;
+    stage_frame(1, '{40, 40, 40, 38, 38}, 78, 3);
+    stage_gap(16);
+    stage_frame(1, '{40, 40, 1, 40, 39, 39}, 78, 3);
+    stage_gap(16);
+    stage_frame(1, '{40, 40, 1}, 78, 3);
+    stage_frame(1, '{40, 39, 39});
+    stage_gap(16);
+    stage_frame(1, '{40, 40}, 78, 2);
+    stage_frame(1, '{1, 40, 39, 39}, 0, 1);
+    send_staged(2);
+    wait_streams();
+    check_count("second drops while a start is carried", model.starts_dropped_again, again_before, 4);
+    check_count("line starts carried", model.line_starts_carried, line_before, 2);
+    check_count("frame starts carried", model.frame_starts_carried, frame_before, 2);
+    check_flags();
+
+    // The pixel that takes the start is not discarded, although column 1,023 was reached
+    note("a dropped start after a row of 1,024 pixels and after a row longer than that");
+    line_before = model.line_starts_carried;
+    discarded_before = model.pixels_discarded;
+    stage_frame(1, '{1024, 1024}, 1022);
+    send_staged(2);
+    wait_streams();
+    check_flags();
+    stage_frame(1, '{1029, 1024}, 1022, 7);
+    send_staged(2);
+    wait_streams();
+    check_count("line starts carried", model.line_starts_carried, line_before, 2);
+    check_count("pixels discarded", model.pixels_discarded, discarded_before, 5);
+    check_flags();
+
+    // Two rows that a lost start would merge past column 1,023
+    note("a dropped start between rows of 600 pixels");
+    stage_frame(1, '{600, 600}, 598);
+    send_staged(2);
+    wait_streams();
+    check_flags();
+
+    note("compute reset while a line start is carried");
+    stage_frame(1, '{40, 40, 40}, 78);
+    send_staged(2, 81);
+    wait_streams();
+    expect_carry("before the reset");
+    staged.delete();
+    pulse_reset(4);
+    foreach (band_mirror[i, b]) band_mirror[i][b] = 0;
+    band_rows_mirror[0] = 48;
+    check_register(ADDRESS_STATUS);
+    select(2, 1);
+    set_band(0, 16 * 256, 256);
+    stage_frame(1, '{40, 40, 40});
+    send_staged(2);
+    wait_streams();
+    check_flags();
+
+    note("random bursts near row and frame starts");
+    select(1, 2);
+    write_register(ADDRESS_BAND_ROWS, 3);
+    random_drop_frames(1, 120);
+    check_register(ADDRESS_STATUS);
+    drain();
+    check_register(ADDRESS_STATUS);
+    $display("  %0d pixels dropped: %0d line starts (%0d frame starts among them), %0d while a start was carried",
+             model.pixels_dropped, model.line_starts_dropped, model.frame_starts_dropped, model.starts_dropped_again);
+    $display("  starts carried: %0d line starts, %0d frame starts, %0d replaced by a start of their own",
+             model.line_starts_carried, model.frame_starts_carried, model.carried_starts_replaced);
+    if (model.line_starts_carried < 20 || model.frame_starts_carried < 5) fail("too few carried starts");
+  endtask
+
   initial begin
     open_run("test", test_name);
     start_up();
@@ -948,6 +1241,7 @@ module rosefinch_tb;
       "resets": test_resets();
       "transfers": test_transfers();
       "bridge_write": test_bridge_write();
+      "dropped_starts": test_dropped_starts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

@@ -4,7 +4,7 @@ module reset_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime CLK_PERIOD = 8.695;
+  localparam realtime CLK_PERIOD = 7.692;
   localparam realtime CFG_PERIOD = 40.0;
   localparam realtime CFG_OFFSET = 7.3;
   localparam int RESET_CYCLES = 4;
