@@ -81,12 +81,13 @@ define timed
 	  echo "done: $(2) in $$(cat $(or $(3),$(LOG_DIR))/$(2).time)"
 endef
 
-# Synthesis
+# Synthesis, aimed at a share of the period
+SYNTH_AIM ?= 0.92
 $(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE) $(APART_MODULES) $(KEEP_NETS))
+	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE) $(APART_MODULES) $(KEEP_NETS) AIM=$(SYNTH_AIM))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
-	$(call timed,SYNTH_APART='$(APART_MODULES)' SYNTH_KEEP_NETS='$(KEEP_NETS)' $(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
+	$(call timed,SYNTH_AIM='$(SYNTH_AIM)' SYNTH_APART='$(APART_MODULES)' SYNTH_KEEP_NETS='$(KEEP_NETS)' $(call synthesize,$(DESIGN),$(RTL_FILES),WINDOW_W=$(WINDOW_W),,$(SDC_FILE),$@,$(REPORTS_DIR)/synth,$(LOG_DIR)/1_synth.log),1_synth)
 	@cat $(REPORTS_DIR)/synth/summary.txt
 
 # Floorplan, memories, scan flip-flops, pins and power grid

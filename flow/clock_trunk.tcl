@@ -498,6 +498,76 @@ proc register_pins {} {
   return $pins
 }
 
+proc register_latest {} {
+  set latest -1e9
+  foreach pin [register_pins] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set latest [expr {max($latest, ($early + $late) / 2)}]
+    }
+  }
+  return $latest
+}
+
+# LB's read leaves no margin, so its clock pin is aimed ahead of its
+# capture registers, as far as the skew window allows
+proc early_wanted {register_latest} {
+  global clock_early_capture clock_early_window clock_early_lead
+  set capture_earliest 1e9
+  foreach pin [get_pins -of_objects [get_cells $clock_early_capture] -filter "is_register_clock == 1"] {
+    lassign [arrival_spread [list $pin] slow] arrival
+    set capture_earliest [expr {min($capture_earliest, $arrival)}]
+  }
+  set wanted [expr {max($register_latest - $clock_early_window, $capture_earliest - $clock_early_lead)}]
+  return [list $wanted $capture_earliest]
+}
+
+# Move LB's clock pin up the tree a buffer at a time while it arrives after
+# its wanted time, and remove a buffer that it leaves without loads. The pads
+# below then delay the pin into place.
+set early_inst [$block findInst $clock_early_sram]
+set early_iterm {}
+foreach iterm [$early_inst getITerms] {
+  set pin [get_pins -quiet [$early_inst getName]/[[$iterm getMTerm] getName]]
+  if {$pin ne "" && [sta::is_clock $pin]} {
+    set early_iterm $iterm
+  }
+}
+for {set level 0} {$level < 4} {incr level} {
+  rule_trunk
+  estimate_parasitics -placement
+  lassign [early_wanted [register_latest]] wanted capture_earliest
+  set first [slow_arrival $early_iterm]
+  puts [format "clock trunk: LB clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
+    $first $capture_earliest $wanted]
+  if {$first <= $wanted} {
+    break
+  }
+  set net [$early_iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+    puts "clock trunk: LB clock pin is driven by no buffer, left in place"
+    break
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_loads [expr {[llength [$parent getITerms]] - 1}]
+  if {$parent_loads >= $clock_cluster_size} {
+    puts "clock trunk: [$parent getName] drives $parent_loads cells, LB clock pin left in place"
+    break
+  }
+  $early_iterm disconnect
+  $early_iterm connect $parent
+  puts "clock trunk: LB clock pin moved from [$net getName] to [$parent getName]"
+  if {[llength [$net getITerms]] == 1} {
+    set index [lsearch -exact $trunk_nets $net]
+    if {$index >= 0} {
+      set trunk_nets [lreplace $trunk_nets $index $index]
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
 # Find the leaf buffer of each SRAM clock pin, or the pin itself where its
 # driver also clocks registers
 set sram_leaves {}
@@ -530,40 +600,70 @@ foreach inst [$block getInsts] {
 }
 puts "clock trunk: [dict size $sram_leaves] SRAM leaves"
 
+# Find the leaf buffers of LB's capture registers, which are delayed
+# towards the latest register so that LB's lead on them grows
+set capture_leaves {}
+foreach pin [get_pins -of_objects [get_cells $clock_early_capture] -filter "is_register_clock == 1"] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+    dict lappend capture_leaves [[$driver getInst] getName] $iterm
+  }
+}
+puts "clock trunk: [dict size $capture_leaves] leaves of LB's capture registers"
+
+# Put a fine pad ahead of a leaf buffer, or ahead of its sinks where it has none
+proc add_pad {leaf sinks} {
+  global block dbu pad_count trunk_nets clock_fine_pad_buffer
+  set leaf_inst [$block findInst $leaf]
+  set input [expr {$leaf_inst ne "NULL" ? [list [$leaf_inst findITerm A]] : $sinks}]
+  lassign [[[lindex $sinks 0] getInst] getLocation] x y
+  if {$leaf_inst ne "NULL"} {
+    lassign [$leaf_inst getLocation] x y
+  }
+  set net [[lindex $input 0] getNet]
+  set inst [clock_cell clock_pad_sram_[incr pad_count] $clock_fine_pad_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  [$inst findITerm A] connect $net
+  set pad_net [odb::dbNet_create $block clock_pad_sram_${pad_count}_out]
+  [$inst findITerm X] connect $pad_net
+  foreach iterm $input {
+    $iterm disconnect
+    $iterm connect $pad_net
+  }
+  lappend trunk_nets $pad_net
+}
+
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   rule_trunk
   estimate_parasitics -placement
-  set register_latest -1e9
-  foreach pin [register_pins] {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set register_latest [expr {max($register_latest, ($early + $late) / 2)}]
-    }
-  }
+  set register_latest [register_latest]
   set floor [expr {$register_latest - $clock_sram_window}]
+  lassign [early_wanted $register_latest] early_floor capture_earliest
+
   set added 0
   set earliest 1e9
   dict for {leaf sinks} $sram_leaves {
     set first [tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]]
     set earliest [expr {min($earliest, $first)}]
     set pads [expr {round(($floor - $first) / $clock_fine_pad_delay)}]
-    set leaf_inst [$block findInst $leaf]
-    set input [expr {$leaf_inst ne "NULL" ? [list [$leaf_inst findITerm A]] : $sinks}]
-    lassign [[[lindex $sinks 0] getInst] getLocation] x y
-    if {$leaf_inst ne "NULL"} {
-      lassign [$leaf_inst getLocation] x y
+    if {[string match $clock_early_sram [[[lindex $sinks 0] getInst] getName]]} {
+      puts [format "clock trunk: LB clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
+        $first $capture_earliest $early_floor]
+      # One pad a round, which must not take LB past its wanted time
+      set pads [expr {min(1, int(floor(($early_floor - $first) / $clock_fine_pad_delay)))}]
     }
     for {set pad 0} {$pad < $pads} {incr pad} {
-      set net [[lindex $input 0] getNet]
-      set inst [clock_cell clock_pad_sram_[incr pad_count] $clock_fine_pad_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      [$inst findITerm A] connect $net
-      set pad_net [odb::dbNet_create $block clock_pad_sram_${pad_count}_out]
-      [$inst findITerm X] connect $pad_net
-      foreach iterm $input {
-        $iterm disconnect
-        $iterm connect $pad_net
-      }
-      lappend trunk_nets $pad_net
+      add_pad $leaf $sinks
+      incr added
+    }
+  }
+
+  # Delay the capture registers' leaves one pad a round, up to their window
+  set capture_floor [expr {$register_latest - $clock_capture_window}]
+  dict for {leaf sinks} $capture_leaves {
+    set first [tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]]
+    if {$first + $clock_fine_pad_delay <= $capture_floor} {
+      add_pad $leaf $sinks
       incr added
     }
   }

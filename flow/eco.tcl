@@ -47,8 +47,12 @@ set_route_layers
 global_route -start_incremental
 set touched {}
 foreach {leaf pin} $leaves {
-  replace_cell $leaf $clock_eco_buffer
+  # The trunk's pads are kept from repair, so release one while it is resized
   set instance [$block findInst $leaf]
+  set kept [$instance isDoNotTouch]
+  $instance setDoNotTouch 0
+  replace_cell $leaf $clock_eco_buffer
+  $instance setDoNotTouch $kept
   foreach term [$instance getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

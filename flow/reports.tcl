@@ -51,6 +51,9 @@ proc report_stage {stage {clock_lines 1}} {
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
   report_design_area > $reports/${stage}_area.rpt
+  if {$clock_lines} {
+    report_path_classes $stage
+  }
 }
 
 # Earliest and latest rising clock arrival over some clock pins at a corner,
@@ -74,4 +77,68 @@ proc arrival_spread {pins corner} {
 proc port_registers {} {
   global port_register_pattern
   return [get_pins -of_objects [get_cells $port_register_pattern] -filter "is_register_clock == 1"]
+}
+
+# Worst setup path of each class of the compute path at each loaded corner
+set path_classes {
+  cordic      {-to {u_front_end.u_phase_unit.core_*}}
+  back_end    {-to {u_lane.u_lane_back_end.*}}
+  finalize    {-to {u_lane.u_finalize.*}}
+  lb_read     {-from {u_front_end.u_line_buffer.u_lb.u_macro}}
+  lb_write    {-to {u_front_end.u_line_buffer.u_lb.u_macro}}
+  two_port    {-from {u_lane.u_ref*.u_macro u_lane.u_pend*.u_macro}}
+  two_port_in {-to {u_lane.u_ref*.u_macro u_lane.u_pend*.u_macro}}
+  through     {-from {pix_in* res_in*}}
+  bus_out     {-to {pix_out* res_out*}}
+  register    {-from {reg_*}}
+  register_out {-to {reg_*}}
+}
+
+proc report_path_classes {stage} {
+  global reports path_classes
+  set summary [open $reports/${stage}_classes.txt w]
+  set paths [open $reports/${stage}_classes.rpt w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach {class selection} $path_classes {
+      set args {}
+      foreach {option patterns} $selection {
+        set objects [get_cells -quiet $patterns]
+        if {[llength $objects] == 0} {
+          set objects [get_ports -quiet $patterns]
+        } elseif {$option eq "-from"} {
+          set objects [get_pins -of_objects $objects -filter "is_register_clock == 1"]
+        } else {
+          set data {}
+          foreach pin [get_pins -of_objects $objects -filter "direction == input"] {
+            if {![regexp {/(CLK|RESET_B|SCE|SCD|A_CLK|B_CLK)$} [get_full_name $pin]]} {
+              lappend data $pin
+            }
+          }
+          set objects $data
+        }
+        lappend args $option $objects
+      }
+      if {[lsearch -exact $args {}] >= 0} {
+        puts $summary [format "%-6s %-12s no such cells or ports" $corner $class]
+        continue
+      }
+      set found [find_timing_paths {*}$args -path_delay max -scene $corner -group_path_count 1]
+      if {[llength $found] == 0} {
+        puts $summary [format "%-6s %-12s no path" $corner $class]
+        continue
+      }
+      set path [lindex $found 0]
+      puts $summary [format "%-6s %-12s %7.3f ns  %s -> %s" $corner $class [get_property $path slack] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+      puts $paths "# $corner $class"
+      with_output_to_variable text {report_checks {*}$args -path_delay max -scene $corner -format full_clock_expanded -digits 3}
+      puts $paths $text
+    }
+  }
+  close $summary
+  close $paths
+  set channel [open $reports/${stage}_classes.txt]
+  puts -nonewline [read $channel]
+  close $channel
 }
