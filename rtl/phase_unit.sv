@@ -31,12 +31,11 @@ module phase_unit (
   logic                core_done;
   logic                core_present;
   logic [2:0]          core_step;
+  logic [7:0]          step_select;
   logic signed [23:0]  core_x;
   logic signed [23:0]  core_y;
   logic [15:0]         core_z;
 
-  logic [3:0]          first_shift;
-  logic [3:0]          second_shift;
   logic [15:0]         first_angle;
   logic [15:0]         second_angle;
   logic signed [23:0]  x_in;
@@ -116,38 +115,38 @@ module phase_unit (
 
   clock_gate u_seed_gate (
     .clk       (clk),
-    .enable    (sum_valid | seed_valid || !rst_n),
+    .enable    (sum_valid || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (seed_clk)
   );
 
-  // Clear the seed once the core has taken it, so that the core can OR it in
   always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_x <= 24'sd0;
-      seed_y <= 24'sd0;
       seed_half <= 1'b0;
       seed_present <= 1'b0;
     end else if (sum_valid) begin
-      if (in_phase < 0) begin
-        seed_x <= -in_phase_wide;
-        seed_y <= -quadrature_wide;
-      end else begin
-        seed_x <= in_phase_wide;
-        seed_y <= quadrature_wide;
-      end
       seed_half <= in_phase < 0;
       seed_present <= sum_present;
-    end else begin
-      seed_x <= 24'sd0;
-      seed_y <= 24'sd0;
     end
   end
 
-  // Select the iteration pair, the step wraps to 0 after the last pair
-  assign first_shift = {core_step, 1'b0};
-  assign second_shift = {core_step, 1'b1};
+  // X and Y of the seed load straight into the core, which is idle or at its
+  // last pair when a seed is formed, so that no merge stands before the shifts
+  assign seed_x = in_phase < 0 ? -in_phase_wide : in_phase_wide;
+  assign seed_y = in_phase < 0 ? -quadrature_wide : quadrature_wide;
 
+  // Shift by 2 * step, or 2 * step + 1, with the step as a one-hot select
+  function automatic logic signed [23:0] shifted(input logic signed [23:0] value, input logic [7:0] select,
+                                                 input logic odd);
+    shifted = 24'sd0;
+    for (int k = 0; k < 8; k++) begin
+      if (select[k]) begin
+        shifted = shifted | (value >>> (2 * k + int'(odd)));
+      end
+    end
+  endfunction
+
+  // Select the iteration pair, the step wraps to 0 after the last pair
   always_comb begin
     case (core_step)
       3'd0: begin
@@ -185,20 +184,21 @@ module phase_unit (
     endcase
   end
 
-  // Merge seed and core without a select, since the idle one of them holds 0
-  assign x_in = seed_x | core_x;
-  assign y_in = seed_y | core_y;
+  // Take the seed's angle in the seed cycle, since core_z still holds the
+  // last pixel's angle for the phase
+  assign x_in = core_x;
+  assign y_in = core_y;
   assign z_in = seed_valid ? {seed_half, 15'd0} : core_z;
 
   // Run two CORDIC iterations
   always_comb begin
     if (y_in >= 0) begin
-      x_mid = x_in + (y_in >>> first_shift);
-      y_mid = y_in - (x_in >>> first_shift);
+      x_mid = x_in + shifted(y_in, step_select, 1'b0);
+      y_mid = y_in - shifted(x_in, step_select, 1'b0);
       z_mid = z_in + first_angle;
     end else begin
-      x_mid = x_in - (y_in >>> first_shift);
-      y_mid = y_in + (x_in >>> first_shift);
+      x_mid = x_in - shifted(y_in, step_select, 1'b0);
+      y_mid = y_in + shifted(x_in, step_select, 1'b0);
       z_mid = z_in - first_angle;
     end
   end
@@ -208,12 +208,12 @@ module phase_unit (
 
   always_comb begin
     if (y_mid >= 0) begin
-      x_out = x_mid + (y_mid >>> second_shift);
-      y_out = y_mid - (x_mid >>> second_shift);
+      x_out = x_mid + shifted(y_mid, step_select, 1'b1);
+      y_out = y_mid - shifted(x_mid, step_select, 1'b1);
       z_out = z_rise;
     end else begin
-      x_out = x_mid - (y_mid >>> second_shift);
-      y_out = y_mid + (x_mid >>> second_shift);
+      x_out = x_mid - shifted(y_mid, step_select, 1'b1);
+      y_out = y_mid + shifted(x_mid, step_select, 1'b1);
       z_out = z_fall;
     end
   end
@@ -222,7 +222,7 @@ module phase_unit (
 
   clock_gate u_core_gate (
     .clk       (clk),
-    .enable    (seed_valid | core_busy || !rst_n),
+    .enable    (sum_valid | seed_valid | core_busy || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (core_clk)
   );
@@ -233,18 +233,21 @@ module phase_unit (
       core_y <= 24'sd0;
       core_z <= 16'd0;
       core_step <= 3'd0;
+      step_select <= 8'd1;
       core_present <= 1'b0;
     end else begin
-      core_z <= z_out;
-      // Leave X and Y at 0 after the last pair for the next seed
-      if (core_last) begin
-        core_x <= 24'sd0;
-        core_y <= 24'sd0;
+      if (sum_valid) begin
+        core_x <= seed_x;
+        core_y <= seed_y;
       end else begin
         core_x <= x_out;
         core_y <= y_out;
       end
-      core_step <= core_step + 3'd1;
+      if (seed_valid | core_busy) begin
+        core_z <= z_out;
+        core_step <= core_step + 3'd1;
+        step_select <= {step_select[6:0], step_select[7]};
+      end
       if (seed_valid) begin
         core_present <= seed_present;
       end
@@ -292,6 +295,13 @@ module phase_unit (
   // A new seed must never meet a running core
   always_ff @(posedge clk) begin
     assert (!(seed_valid === 1'b1 && core_busy === 1'b1));
+  end
+
+  // The one-hot select must follow the step
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      assert (step_select === 8'(1) << core_step);
+    end
   end
 
 endmodule
