@@ -41,6 +41,9 @@ ROW_SDC_FILE := constraints/rosefinch_row.sdc
 include tools/tools.mk
 include tools/equivalence.mk
 
+# Pins and outline held from release 1.4's abstract
+include flow/compat.mk
+
 export SDC_MODE
 LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORTS_DIR) \
   NETLIST=$(BUILD_DIR)/1_synth.v SDC_FILE=$(SDC_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -91,7 +94,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
 	@cat $(REPORTS_DIR)/synth/summary.txt
 
 # Floorplan, memories, scan flip-flops, pins and power grid
-$(BUILD_DIR)/2_floorplan.sum: $(BUILD_DIR)/1_synth.v $(FLOOR_SCRIPTS) $(SDC_FILE) FORCE
+$(BUILD_DIR)/2_floorplan.sum: $(BUILD_DIR)/1_synth.v $(FLOOR_SCRIPTS) $(SDC_FILE) $(PIN_REFERENCE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(PLATFORM_DIR) $(MACRO_LEFS))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.sum
@@ -330,7 +333,7 @@ include flow/spares.mk
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks; every step runs, and the count closes the output
 SIGNOFF_JOBS ?= 8
-SIGNOFF_STEPS := signoff-block signoff-row power-breakdown check-scan check-reset check-targets \
+SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat-self-test check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
   power-breakdown-self-test

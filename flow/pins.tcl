@@ -1,5 +1,31 @@
 # Pins
 
+# Hold every signal pin where the released abstract has it, so that a chip
+# can put this block in place of that release
+if {$held_pins ne ""} {
+  set held 0
+  set reference [open $held_pins]
+  foreach line [split [read $reference] "\n"] {
+    if {[lindex $line 0] ne "pin"} {
+      continue
+    }
+    lassign $line - edge rank name direction layer x1 y1 x2 y2
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name of $held_pins is not a port of the block"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr held
+  }
+  close $reference
+  set signals [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]
+  if {$held != [llength $signals]} {
+    error "pins: $held pins held from $held_pins, the block has [llength $signals]"
+  }
+  puts "pins: $held pins held from $held_pins"
+  return
+}
+
 # Put the bus pins in C0, west inputs and east outputs bit for bit level
 set c0_top [expr {$core_ly + [dict get $channel_height c0]}]
 if {$lb_south} {

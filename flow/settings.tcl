@@ -43,6 +43,8 @@ set bus_pin_pitch 0.84
 set bus_pin_size {1.0 0.24}
 set south_pin_layers {Metal2 Metal4}
 set side_pin_layer Metal3
+# Signal pins held from a released abstract, or empty to place them anew
+set held_pins tests/compat/rosefinch-1.4.pins
 
 # Scan flip-flops, by plain cell and twin
 set scan_twins {
