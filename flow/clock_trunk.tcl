@@ -549,7 +549,15 @@ for {set level 0} {$level < 4} {incr level} {
     puts "clock trunk: LB clock pin is driven by no buffer, left in place"
     break
   }
+  # Skip a net that is at the fanout limit for the nearest one above it with room
   set parent [[[$driver getInst] findITerm A] getNet]
+  while {[llength [$parent getITerms]] - 1 >= $clock_cluster_size} {
+    set above [$parent getFirstOutput]
+    if {$above eq "NULL" || ![string match $clock_buffer_pattern [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$above getInst] findITerm A] getNet]
+  }
   set parent_loads [expr {[llength [$parent getITerms]] - 1}]
   if {$parent_loads >= $clock_cluster_size} {
     puts "clock trunk: [$parent getName] drives $parent_loads cells, LB clock pin left in place"

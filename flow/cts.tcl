@@ -30,7 +30,7 @@ report_stage 4_cts_built
 # Repair limits, setup and hold at both corners
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # Give back the sizing that the repairs left beyond need, keeping the
 # setup margin
 if {$power_recovery > 0} {

@@ -69,10 +69,14 @@ foreach inst [$block getInsts] {
 }
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
+# Repair setup on the extracted parasitics, because the detailed routes
+# took up to 0.4 ns from what global routing had shown on the CORDIC
+repair_timing -setup -setup_margin $eco_setup_margin
+
 # Repair hold on the extracted parasitics too. The SRAM inputs hold by the
 # least, and detailed routing took up to 0.10 ns from the margin that repair
 # at global routing had left them.
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -92,7 +96,7 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: [llength $changed] cells added or resized by the electrical and hold repair"
+puts "eco: [llength $changed] cells added or resized by the electrical, setup and hold repair"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

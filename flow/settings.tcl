@@ -150,6 +150,9 @@ set clock_eco_buffer sg13g2_buf_4
 # Hold margin of the repair on the routed block's extraction, for the
 # difference between the router's extraction and sign-off's
 set eco_hold_margin 0.05
+# Setup margin of the repair on the routed block's extraction, which read
+# setup about 0.1 ns worse than sign-off's on one layout
+set eco_setup_margin 0.2
 
 # Timing repair
 # Slew and capacitance are repaired with a margin, because sign-off's
