@@ -3,8 +3,9 @@ Rosefinch-SLD design review
 
 The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second review of the plan added
-cases R2-1 to R2-5, and the review of the spare cells and changes in metal
-added DR-8 to DR-12. Every case below held for the plan as first written. The
+cases R2-1 to R2-5, the review of the spare cells and changes in metal
+added DR-8 to DR-12, and the review of the 130 MHz grade (release 2.0) added
+DR-13 to DR-16. Every case below held for the plan as first written. The
 table gives the fix now in the specification and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -192,3 +193,73 @@ it. Bench runs are named by their ``+test`` argument.
        flags.
      - the netlist query in r024 (each is one net in the routed netlist),
        and the nine spare cells that the change uses (r026)
+   * - DR-13
+     - Timed at 7.692 ns, the layouts of release 1.3 leave the phase unit's
+       worst path (``core_step`` to ``core_x`` and ``core_y``) at -0.01 ns on
+       the best of them and -0.30 to -0.34 ns on others of one netlist, after
+       repair, and at -0.70 ns placed before repair. The lane back end and
+       finalize lose 0.26 to 0.42 ns before repair. One iteration a cycle
+       breaks the eight-cycle schedule, and a stage added to the PEND1
+       read-modify-write puts offset 253's last write on the finalize read's
+       cycle.
+     - high
+     - The shift amounts are selected by the one-hot register
+       ``step_select``, which rotates with ``core_step``, so that each
+       shifter is a single level of AND-OR select, and the seed loads
+       straight into the core registers, so that no merge stands before
+       the shifts. The eight-cycle schedule, the latency and the results
+       are unchanged, and the PEND1 read-modify-write stays within eight
+       cycles. Synthesis aims at 92% of the period, and the routed block's
+       setup is repaired again on its extracted routes.
+     - the ``cordic`` class in the path-class reports
+       (``build/rosefinch/reports/*_classes.txt``) of the placed and final
+       layouts and in the block's sign-off timing, the bench runs at
+       7.692 ns, and the two-port wrapper's collision assertion in every run
+   * - DR-14
+     - LB's worst read, 6.77 ns from clock to data with the late derate,
+       leaves its capture registers +0.02 to +0.07 ns at 7.692 ns when LB's
+       clock pin is as late as they are. A two-cycle read does not fit,
+       because LB is read on four consecutive edges at each group's first column and written
+       at every column, and rows of 8m + 1 pixels put two group-first
+       columns back to back. The plan's memory table counted one LB write
+       in eight columns, an eighth of the real count.
+     - high
+     - The tree gives LB's clock pin its early side, up to 0.4 ns ahead of
+       its capture registers and no more than 0.42 ns below the latest
+       register, within the 0.6 ns skew window and its 0.1 ns margin, and
+       delays the capture registers to within 0.1 ns of the latest
+       register. LB's address and data inputs, with 4 ns or more to spare,
+       pay for it. The specification counts a write at every column.
+     - the ``lb_read`` class in the path-class reports and LB's read paths
+       in the block's sign-off timing, the ``LB clock pin`` lines of the
+       clock-tree log (``build/rosefinch/logs/4_cts.log``), and the skew
+       with SRAM pins in ``make check-targets``
+   * - DR-15
+     - 1,024 x 768 at 20 frames/s averages 15.73 Mpixel/s, but a camera
+       sends its lines with blanking between them. At the requirements'
+       allowance (14.4 Mpixel/s in line for 11.8 Mpixel/s on average) such
+       a camera sends a pixel every 7.6 cycles at 130 MHz, the one-pixel
+       buffer fills and about 46 pixels a row are dropped. A throughput
+       goal on the in-line rate cannot show this.
+     - medium
+     - The grade is stated by its in-line rate, 61.5 ns a pixel
+       (16.25 Mpixel/s), which serves 16.9 frames/s at the requirements'
+       blanking allowance.
+     - the statement of the grade in the specification (Normal operation)
+       and the integration notes (Replacing release 1.4 with release 2.0),
+       and the throughput goal of 16.25 Mpixel/s on ``workload``
+   * - DR-16
+     - Pin-compatible was written as "only the timing views differ". The
+       abstract's pin-ring shapes and obstructions come from the block's
+       routing, the pins' antenna data from the netlist, and the scan chain
+       lengths and mean register latency from the new tree. A chip that
+       kept its top-level routing at the pins would meet new block metal
+       inside the rings.
+     - medium
+     - The integration notes list what is held (die, every pin's name,
+       layer, offset and order, the TopMetal1 supply pins, the three-cycle
+       latency) and what a chip renews. A project check compares the held
+       items with release 1.4's abstract, kept as
+       ``tests/compat/rosefinch-1.4.pins``.
+     - ``make pin-compat``, and ``make pin-compat-self-test``, which must
+       see it fail on a moved pin, and the table in the integration notes

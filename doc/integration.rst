@@ -2,7 +2,7 @@ Rosefinch-SLD integration notes
 ===============================
 
 ``rosefinch`` is a hard macro in IHP SG13G2 that decodes one head of the
-inspection controller at 115 MHz. It passes the 92-bit pixel bus and the
+inspection controller at 130 MHz. It passes the 92-bit pixel bus and the
 32-bit result bus from its west edge to its east edge in three ``clk``
 cycles, so that copies abut. ``rosefinch_row`` abuts four blocks west to
 east and adds only port buffers, two small clock trees, antenna cells, a
@@ -12,8 +12,12 @@ does. The row is the proven example throughout this guide. The function
 and the ports are defined in the Rosefinch-SLD specification and the
 Rosefinch-SLD interface.
 
-Figures are those of the current layout (die 839.52 x 2,517.48 um) unless a
-run is named. You work from these files of the hand-off:
+These notes are for release 2.0. Its die (839.52 x 2,517.48 um), its pins
+and its supply pins are those of release 1.4, and the figures given for them
+here hold for both. Every other figure measured on a layout is that of
+release 1.3 at 115 MHz, which release 1.4 changed only in metal, unless
+another run is named. The release notes give the figures of release 2.0.
+You work from these files of the hand-off:
 
 ==========================================  ==================================================
 File                                        Content
@@ -27,8 +31,12 @@ File                                        Content
 ``rosefinch_row/``                          row layout, netlists, parasitics and constraints
 ``rosefinch_row/rosefinch_crossings.sdc``   clock crossing bounds of the block, for flat timing
 ``model/rosefinch_model.sv``                reference model (Rosefinch-SLD reference model),
-                                            with the dropped-start change of release 1.4
+                                            which carries dropped starts
 ==========================================  ==================================================
+
+Release 2.0 is a new base, in which every mask is made anew, so its hand-off
+names no base release. The hand-off of release 1.4 named base 1.3, because
+that release was a change in metal on the base layers of 1.3.
 
 Placing the block and the row
 -----------------------------
@@ -81,9 +89,9 @@ block. Inside a ring the abstract obstructs every piece of the block's own
 metal that does not touch the pin, so your router sees every other net.
 The block's metal that touches the pin inside the ring (a via pad or the
 wire that leaves the pin) is given as further shapes of that pin, 347 in
-all on Metal2 to Metal4, so your router sees it as the pin's own net and
-checks notch and step rules against it. The layout's own pin shape is the
-first shape of each pin. The row routes into the rings freely and passes
+all on Metal2 to Metal4 in release 1.3, so your router sees it as the pin's
+own net and checks notch and step rules against it. The layout's own pin
+shape is the first shape of each pin. The row routes into the rings freely and passes
 DRC (r022). Standard-cell rows must keep off the block edges. Rails that met
 the obstructions gave 1,331 Metal1 shorts in the first row (r008), so the
 row cuts its rows 0.96 um from the blocks in x and 3.78 um in y. The same
@@ -150,25 +158,28 @@ together, split into 2% for the block and 1% for the row grid, because the
 two drops add. Both analyses are static, at the typical corner (1.20 V).
 
 ========  =====  =========================  ==========================================
-Level     Limit  r009 block, r010 row       Current layout
+Level     Limit  r009 block, r010 row       Release 1.3 at 115 MHz
 ========  =====  =========================  ==========================================
 Block     2%     0.122% VDD, 0.088% VSS     0.141% VDD, 0.101% VSS (r024)
 Row grid  1%     0.096% VDD, 0.098% VSS     0.091% VDD, 0.088% VSS (r024)
 Sum       3%     0.218% VDD, 0.187% VSS     0.231% VDD, 0.189% VSS
 ========  =====  =========================  ==========================================
 
-The power of one block at the activity of the workload run is 33.822 mW,
-of which 6.68 mW is in the clock network (r024). The row draws 135.71 mW,
-counting each block at the figure of the block run (r024).
+At 115 MHz, one block of release 1.3 drew 33.822 mW at the activity of the
+workload run, of which 6.68 mW was in the clock network, and the row drew
+135.71 mW, counting each block at the figure of the block run (r024). At
+130 MHz the block may draw up to 41.0 mW at the workload, and the release
+notes give its measured power.
 
 Clock
 -----
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from its clock pin. The table gives that mean latency at each
-corner (r024). The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the
-models give the latest and the earliest sink, read here at the smallest
-input slew.
+corner for release 1.3 at 115 MHz (r024). Release 2.0 has a new tree, so
+take its latency from its own views and the release notes. The
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the models give
+the latest and the earliest sink, read here at the smallest input slew.
 
 ======  ===========  =============  =======================  =======================  ==========
 Corner  Clock        Mean register  ``max_clock_tree_path``  ``min_clock_tree_path``  Latest
@@ -184,13 +195,13 @@ fast    ``cfg_clk``  0.2526         0.257                    0.244              
 ======  ===========  =============  =======================  =======================  ==========
 
 At the slow corner, with the parasitics of the sign-off extraction, the
-block's tree measures as follows (r024). The registers are clocked from
-1.945 to 2.380 ns, the 13 SRAM clock pins from 2.037 to 2.232 ns and the
-248 bus port registers from 2.114 to 2.356 ns. Each window keeps at least
+tree of release 1.3 measured as follows (r024). The registers were clocked
+from 1.945 to 2.380 ns, the 13 SRAM clock pins from 2.037 to 2.232 ns and
+the 248 bus port registers from 2.114 to 2.356 ns. Each window keeps at least
 0.1 ns of its limit.
 
 =========================  ========  ======
-Slow corner                Measured  Limit
+Slow corner, release 1.3   Measured  Limit
 =========================  ========  ======
 Insertion delay            2.380 ns  2.7 ns
 Skew with SRAM clock pins  0.436 ns  0.6 ns
@@ -236,7 +247,7 @@ of its 3.1 ns.
 Port timing
 -----------
 
-The period of ``clk`` is 8.695 ns in ``func`` and 40 ns in ``shift``, and
+The period of ``clk`` is 7.692 ns in ``func`` and 40 ns in ``shift``, and
 ``cfg_clk`` runs at 40 ns in both. Both clocks take 0.26 ns of setup and
 0.05 ns of hold uncertainty, with 0.95 and 1.05 derates on cell and net
 delays. The budgets below give the time outside the block, counted from the
@@ -264,49 +275,49 @@ budget in ``shift`` is a quarter of the shift period, for the tester's path
 through the chip pads. The resets are asynchronous at the pin, so they are
 bounded by ``set_max_delay`` from the pin to the synchronizers, or to every
 clear pin in ``shift``. Inside the block, the crossings between ``clk`` and
-``cfg_clk`` are bounded to 8.695 ns in each direction. Apply the crossing
+``cfg_clk`` are bounded to 7.692 ns in each direction. Apply the crossing
 file of the hand-off whenever you time the row flat. In the row, the
 ``cfg_clk`` scan bits are 7, 15, 23 and 31.
 
 A bus path from one block to the next shows how the budgets join. The
-figures of this example come from the models of release 1.1 (r020), whose
-clock tree was later, and the way they join is unchanged. Take
-``pix_out[77]`` of ``u_block0``, the latest bus output of the slow model,
-into ``pix_in[77]`` of ``u_block1``. The output register of block 0
-launches the bit through its ``sg13g2_buf_4`` output buffer to the east
-edge, the abutment passes it on, and the west register of block 1 captures
-it. The arcs are table values for a falling bit at the smallest slew and
-the 3.7 fF pin load of block 1, counted from the edge at both block clock
-pins, which the row tree delivers within 0.05 ns of each other. The timer
-applies the derates on top.
+example takes its arcs and latencies from the models of release 1.1 (r020),
+whose clock tree was later, and only the period is that of release 2.0. The
+way the budgets join is unchanged. Take ``pix_out[77]`` of ``u_block0``, the
+latest bus output of the slow model, into ``pix_in[77]`` of ``u_block1``.
+The output register of block 0 launches the bit through its ``sg13g2_buf_4``
+output buffer to the east edge, the abutment passes it on, and the west
+register of block 1 captures it. The arcs are table values for a falling bit
+at the smallest slew and the 3.7 fF pin load of block 1, counted from the
+edge at both block clock pins, which the row tree delivers within 0.05 ns of
+each other. The timer applies the derates on top.
 
 ============================================  =========
 Slow corner                                   Time (ns)
 ============================================  =========
 Clock edge at both block clock pins           0.000
 ``pix_out[77]`` at the east edge of block 0   3.437
-Next edge at the clock pin of block 1         8.695
+Next edge at the clock pin of block 1         7.692
 Setup uncertainty                             -0.260
 ``pix_in[77]`` setup arc, which is negative   +1.221
-Required at the west edge of block 1          9.656
-Slack                                         6.219
+Required at the west edge of block 1          8.653
+Slack                                         5.216
 ============================================  =========
 
 Seen from the reference edge, 2.318 ns after the pin edge, block 0 takes
 1.119 ns of the path and block 1 takes 1.097 ns. The 3.1 ns that one block
 leaves outside is the part of the path that its neighbour takes. Two blocks
 whose parts stay within 3.1 ns therefore close the joined path, because
-3.1 + 3.1 = 6.2 ns fits in 8.695 - 0.26 = 8.435 ns with 2.235 ns to spare.
+3.1 + 3.1 = 6.2 ns fits in 7.692 - 0.26 = 7.432 ns with 1.232 ns to spare.
 Note that the sign-off of one block only proves that its part fits in
-8.435 - 3.1 = 5.335 ns. The bound of 3.1 ns on each part comes from the
+7.432 - 3.1 = 4.332 ns. The bound of 3.1 ns on each part comes from the
 models above and from the timed row. For hold, the same bit at the fast
 corner leaves block 0 after 1.454 ns and block 1 needs it held for
 0.734 ns, which leaves 0.670 ns after the 0.05 ns uncertainty.
 
 The routed row times all such paths on the block models at the slow and
-fast corners. Its final report reads +2.772 ns of setup and +0.463 ns of
-hold at the slow corner, and +4.389 ns and +0.149 ns at the fast corner
-(r022).
+fast corners. At 115 MHz its final report read +2.772 ns of setup and a
+hold slack of +0.463 ns at the slow corner, and +4.389 ns and +0.149 ns at
+the fast corner (r022). The release notes give the row's figures at 130 MHz.
 
 Resets and modes
 ----------------
@@ -337,14 +348,15 @@ cycles, and for 12 through the row. In the row all four blocks share
 =========  ========  ===========  ==========================
 Mode       ``clk``   ``cfg_clk``  ``scan_en``, ``scan_mode``
 =========  ========  ===========  ==========================
-``func``   115 MHz   25 MHz       low
+``func``   130 MHz   25 MHz       low
 ``shift``  25 MHz    25 MHz       high
 =========  ========  ===========  ==========================
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 the resets directly. The clock gates take ``scan_en`` as their test enable.
 Leaving scan needs a reset. Every flip-flop, the 34 of the spare groups
-included, is on one of eight chains:
+included, is on one of eight chains. The lengths in the table are those of
+release 1.3. Release 2.0 has its own, which the release notes give.
 
 =====  ===========  ==========  ==================================
 Chain  Clock        Flip-flops  Bits in the row, instance i
@@ -424,12 +436,15 @@ Spare cells and changes in metal
 From release 1.3 the block carries 17 spare groups in its base layers
 (Rosefinch-SLD specification, Spare cells). Nothing at the block's ports
 or in its abstract shows them, and you need not treat them in any way.
-They let a later change of function reach your chip in metal alone.
+They let a later change of function reach your chip in metal alone. In
+release 2.0 every spare is unused.
 
-Release 1.4 is such a change on the base layers of release 1.3: a line or
+Release 1.4 was such a change on the base layers of release 1.3: a line or
 frame start that an overrun drops is carried to the next pixel taken
-(Rosefinch-SLD specification, Pixel acceptance). If your chip holds
-release 1.3, renew the following for 1.4:
+(Rosefinch-SLD specification, Pixel acceptance). Release 2.0 has that
+function in its RTL and is a new base, so what follows applies only to a
+chip that moved from release 1.3 to 1.4. For 1.4 such a chip renewed the
+following:
 
 ====================================  ================================================
 Item                                  Release 1.4 against 1.3
@@ -447,12 +462,72 @@ Row GDS, netlist, parasitics          renewed with the blocks
 Reference model                       renewed, it carries dropped starts
 ====================================  ================================================
 
-So a chip that has made the base layers of release 1.3 renews seven masks,
-Metal1 to Metal4 and Via1 to Via3, and keeps all others. Time the chip
-again on the renewed models, and run its DRC and LVS on the renewed GDS.
-The block's sign-off of 1.4 judges the change against the database of 1.3
-(``signoff/rosefinch_eco.toml``, with a frozen check of its base layers,
-pins, pin order, outline and held masks).
+So a chip that had made the base layers of release 1.3 renewed seven masks,
+Metal1 to Metal4 and Via1 to Via3, and kept all others. The block's
+sign-off of 1.4 judged the change against the database of 1.3, with a
+frozen check of its base layers, pins, pin order, outline and held masks.
+That configuration stays with release 1.4's commit.
+
+Replacing release 1.4 with release 2.0
+--------------------------------------
+
+Release 2.0 is a faster grade of the block, at 130 MHz, with the function
+of release 1.4. It takes a pixel every eight cycles within a line, which is
+61.5 ns or 16.25 Mpixel/s, against 69.6 ns at 115 MHz. The grade is given
+by this in-line rate, not by a frame rate. With the line and frame blanking
+that the requirements allow (14.4 Mpixel/s in line for 11.8 Mpixel/s on
+average), it serves 1,024 x 768 cameras at 16.9 frames/s. A camera whose
+lines carry pixels faster than one every eight cycles overruns the block's
+one-pixel buffer whatever its average rate, so check the in-line rate of
+your cameras, not their frame rate. A 1,024 x 768 camera at 20 frames/s,
+for example, averages 15.73 Mpixel/s but loses about 46 pixels a row.
+
+Release 2.0 is pin-compatible with release 1.4, so you can put it in place
+of 1.4 without changing your floorplan, your row or your slot timing. It is
+also a new base, and every view that comes from the layout is new:
+
+==================================================  ==================================
+Item                                                Release 2.0 against 1.4
+==================================================  ==================================
+Die (839.52 x 2,517.48 um) and core                 held
+Every pin's name, layer, offset and order           held
+Supply pins on TopMetal1                            held
+Bus latency, three cycles of ``clk``                held
+Port budgets (3.1 ns buses, 22 ns register port)    held
+``cfg_clk`` at 25 MHz, scan shift                   held
+Function and reference model                        held, dropped starts carried
+``clk`` in ``func``                                 130 MHz (7.692 ns)
+Pin-ring shapes and obstructions of the abstract    renewed from the block's routing
+Antenna data of the pins                            renewed
+GDS, every mask                                     renewed
+Netlists                                            renewed
+Scan chain lengths                                  renewed
+Mean register latency of each clock                 renewed with the new tree
+Liberty views, SPEF, SDC                            renewed
+Power at the workload                               renewed, at most 41.0 mW
+==================================================  ==================================
+
+The rings around the pins keep their size, but the block metal inside them,
+which the abstract gives as further pin shapes and obstructions, is that of
+the new routing. ``make pin-compat`` compares the held items of the new
+abstract with the abstract of release 1.4, which the repository keeps as
+``tests/compat/rosefinch-1.4.pins``, and ``make pin-compat-self-test``
+shows that the check fails on a moved pin. ``make check-targets`` checks
+the three-cycle latency.
+
+A chip that holds release 1.4 renews the following and keeps the rest:
+
+=====================================================  ====================================
+Item in your chip                                      With release 2.0
+=====================================================  ====================================
+Floorplan, row placement, pin access, slot timing      kept
+Block's GDS, LEF, Liberty, SPEF, netlists and SDC      renewed from the hand-off of 2.0
+Block's mean register latency in your clock tree       renewed from the views of 2.0
+Top-level routing inside the pins' free rings          rerouted to the new abstract, DRC
+Scan chain lengths in the test program                 renewed
+Power budget                                           renewed, up to 41.0 mW a block
+Timing sign-off                                        again at 130 MHz, the row included
+=====================================================  ====================================
 
 Estimates and open points
 -------------------------

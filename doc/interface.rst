@@ -25,7 +25,7 @@ Port                        Dir    Width  Clock      Edge   Function
 ``scan_mode``               in     1      none       south  test mode
 ``scan_in``                 in     8      both       south  scan chain inputs
 ``scan_out``                out    8      both       south  scan chain outputs
-``clk``                     in     1                 south  compute clock, 115 MHz
+``clk``                     in     1                 south  compute clock, 130 MHz
 ``cfg_clk``                 in     1                 south  configuration clock, 25 MHz
 ``rst_n``                   in     1      clk        south  compute reset, active low
 ``cfg_rst_n``               in     1      cfg_clk    south  bridge reset, active low
@@ -58,12 +58,13 @@ Bits       Field          Meaning
 22         frame start    first pixel of a frame, and of its first row
 =========  =============  ================================================
 
-Each head's pixels arrive at most once every 8 cycles. Pixel acceptance,
-buffering and overrun are defined in the specification. A pixel that arrives
-too early can be dropped. From release 1.4, a line or frame start dropped in
-this way passes to the next pixel of the head that the block takes, so the
-row or frame still starts there. Releases up to 1.3 lose the start and merge
-two rows.
+Each head's pixels arrive at most once every 8 cycles (61.5 ns at 130 MHz),
+counted within a line and not as an average over the frame. Pixel
+acceptance, buffering and overrun are defined in the specification. A pixel
+that arrives too early can be dropped. A line or frame start dropped in this
+way passes to the next pixel of the head that the block takes, so the row
+or frame still starts there. Releases up to 1.3 lose the start and merge two
+rows, and release 1.4 added the carrying as a change in metal.
 
 Result bus
 ----------
@@ -191,7 +192,7 @@ Frame start during a flush                      The frame start ends the flush, 
                                                 position, and starts the frame
 Pixel arriving while the buffer is full         Dropped, OVERRUN set. A dropped line or
                                                 frame start is carried to the next pixel
-                                                taken (from release 1.4)
+                                                taken
 STATUS write of 1 while the flag is set again   The flag stays set
 ``rst_n`` asserted in any cycle of a register   The access is performed once: before the
 transfer                                        reset if it had started, else after it;

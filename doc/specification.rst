@@ -26,7 +26,7 @@ Item                                    Name
 ======================================  ==========================
 Hardened block                          ``rosefinch``
 Row of four abutted blocks              ``rosefinch_row``
-Compute clock, 115 MHz                  ``clk``
+Compute clock, 130 MHz                  ``clk``
 Configuration clock, 25 MHz             ``cfg_clk``
 Resets, active low                      ``rst_n``, ``cfg_rst_n``
 Timing modes                            ``func``, ``shift``
@@ -57,8 +57,18 @@ Job n
 Results leave in raster order, one per job at most, 255 positions after
 their own pixel. The last 257 positions of a frame leave when later pixels
 push them out, or when a flush runs empty positions. At one pixel every 8
-cycles the block decodes 115 MHz / 8 = 14.375 Mpixel/s with no gap between
-rows, which covers 1,024 x 768 cameras at 15 frames/s (11.8 Mpixel/s).
+cycles, 61.5 ns, the block decodes 130 MHz / 8 = 16.25 Mpixel/s within a
+line, with no gap between rows. The block is rated by this in-line rate. With
+the line and frame blanking that the requirements allow (14.4 Mpixel/s in
+line for 11.8 Mpixel/s on average), it serves 1,024 x 768 cameras at
+16.9 frames/s.
+
+A camera that sends the pixels of a line faster than one every eight cycles
+overruns the one-pixel buffer and loses pixels (Pixel acceptance), even when
+its average rate is lower than the block's. A 1,024 x 768 camera run at
+20 frames/s averages 15.73 Mpixel/s, but with the same blanking it sends a
+pixel every 7.6 cycles within a line, and about 46 pixels of every row are
+dropped.
 
 Pixel acceptance
 ----------------
@@ -104,14 +114,11 @@ frame-start pixel of head H ends the flush. Two empty positions complete the
 windows of the frame's last two pixels, and 255 more finalize everything that
 is pending. Empty positions are never issued inside a row.
 
-From release 1.4, a line or frame start that is dropped is carried to the
-next pixel of head A that is taken, and that pixel starts the row, or the
-frame, at column 0 in its place. OVERRUN is set and the dropped pixel's
-camera values are lost, as for any dropped pixel. Releases up to 1.3 lose a
-dropped start instead. The block then continues the old row with the pixels
-of the next one, so every later row of the frame takes the row number and
-band of the row before it, and the merged row loses every pixel from column
-1,024 on (ROW_LONG).
+A line or frame start that is dropped is carried to the next pixel of
+head A that is taken, and that pixel starts the row, or the frame, at
+column 0 in its place. OVERRUN is set and the dropped pixel's camera values
+are lost, as for any dropped pixel. Releases up to 1.3 lose a dropped start
+and merge two rows, and release 1.4 added the carrying as a change in metal.
 
 The carried start is held in two flags, *carried line start* and *carried
 frame start*. Each taken pixel writes both. A dropped pixel sets the line
@@ -340,9 +347,7 @@ Case                                        Outcome
 Pixel arrives while the buffer is full      Pixel dropped, OVERRUN set. Later pixels of
                                             the row take the dropped pixel's column. A
                                             dropped line or frame start is carried to
-                                            the next pixel taken (from release 1.4).
-                                            Releases up to 1.3 lose it and merge the
-                                            rows
+                                            the next pixel taken
 Row longer than 1,024 pixels                Pixels from column 1,024 on are discarded,
                                             ROW_LONG set
 Result merger full when a result arrives    Result dropped, DROP set
@@ -402,7 +407,7 @@ directly by that clear, so no longer time is needed. The requester must keep
 Clocks and modes
 ----------------
 
-``clk`` runs at 115 MHz (8.695 ns) and ``cfg_clk`` at 25 MHz. They have no
+``clk`` runs at 130 MHz (7.692 ns) and ``cfg_clk`` at 25 MHz. They have no
 phase relation. Every register of the compute path, the register file
 included, is on ``clk``. Only the requester side of the register bridge is on
 ``cfg_clk``. The request and acknowledge levels cross through two-flop
@@ -413,7 +418,7 @@ that qualifies them has changed.
 ============  ==============  ==============  ==============================
 Mode          ``clk``         ``cfg_clk``     ``scan_en``, ``scan_mode``
 ============  ==============  ==============  ==============================
-``func``      115 MHz         25 MHz          low
+``func``      130 MHz         25 MHz          low
 ``shift``     25 MHz          25 MHz          high
 ============  ==============  ==============  ==============================
 
@@ -543,9 +548,15 @@ insertion delay of at most 2.7 ns at the slow corner, all port registers
 0.6 ns. The 13 SRAM clock pins (two on each two-port macro) are on the same
 tree and count in the skew. Each window keeps 0.1 ns of margin at the slow
 corner on sign-off parasitics and is not balanced tighter, because every
-pad costs power at 115 MHz. The block's power at the workload may be at
-most 36.5 mW, about 5% above the 34.67 mW of the first outline (r009), which
-allows for the longer trunk of the 3:1 die.
+pad costs power at 130 MHz. The block's power at the workload may be at
+most 41.0 mW, which is 2.52 nJ a pixel at 16.25 Mpixel/s. That is no more
+energy a pixel than the 115 MHz grade allowed with 36.5 mW at
+14.375 Mpixel/s, a goal set about 5% above the 34.67 mW of the first
+outline (r009) for the longer trunk of the 3:1 die.
+
+The delays, slacks and clock windows in the rest of this section were
+measured at 115 MHz on the layouts named by their runs, the last of them
+release 1.3 (r024). The release notes give the figures of release 2.0.
 
 The trunk reaches C0 about 1 ns before C3, and a branch below a clock gate
 is as deep as the gate's registers need. The tree builder's buffers above
@@ -578,26 +589,44 @@ the SRAM inputs hold by 0.05 to 0.14 ns at the fast corner (r012). The
 planned tree of r021 leaves +0.698 ns of setup and +0.039 ns of hold, and
 with the spare groups of r024 +0.988 ns and +0.106 ns.
 
+At 130 MHz LB's read has no margin left (Timing budgets), so LB's clock pin
+is the one SRAM pin that is given the early side of the tree on purpose.
+After the trunk is built, LB's clock pin is moved up the tree a buffer at a
+time while it arrives later than wanted, and a buffer that it leaves
+without loads is removed. Pads then delay the pin until it arrives about
+0.4 ns ahead of the earliest of its read-data capture registers, but never
+more than 0.42 ns ahead of the latest register on the placement's estimate.
+That bound is the 0.6 ns skew target less its 0.1 ns margin and about
+0.08 ns for routing. The capture registers' own leaves are padded until
+they arrive within 0.1 ns of the latest register, so that the lead is
+taken from the window rather than added to it. LB's address, data and
+mask inputs have 4 ns or more of setup to
+spare, and they pay for the early clock, which also eases their hold. The
+clock-tree log (``build/rosefinch/logs/4_cts.log``) has a line for LB's
+clock pin at every step, with its arrival, that of its capture registers
+and the wanted arrival.
+
 A clock ECO stage after routing gives an SRAM pin's leaf a smaller buffer
 where the pin still arrives within 0.15 ns of the skew limit (its 0.1 ns
 margin and 0.05 ns for the difference between the router's extraction and
 sign-off's). It finds nothing to change on the tree as built.
 
-=======================  =========  ========  ======
-Slow corner, sign-off    Measured   Limit     Margin
-RC (run r024)
-=======================  =========  ========  ======
-Insertion delay          2.380 ns   2.7 ns    320 ps
-Skew with SRAM pins      0.436 ns   0.6 ns    164 ps
-Port register spread     0.242 ns   0.4 ns    158 ps
-=======================  =========  ========  ======
+==============================  =========  ========  ======
+Slow corner, sign-off RC,       Measured   Limit     Margin
+release 1.3 at 115 MHz (r024)
+==============================  =========  ========  ======
+Insertion delay                 2.380 ns   2.7 ns    320 ps
+Skew with SRAM pins             0.436 ns   0.6 ns    164 ps
+Port register spread            0.242 ns   0.4 ns    158 ps
+==============================  =========  ========  ======
 
 Spare cells
 -----------
 
 From release 1.3 the block carries 17 spare groups in its base layers, so
-that a later change of function can be made in metal alone. Each group holds
-17 cells:
+that a later change of function can be made in metal alone. Release 2.0 is a
+new base with the dropped-start logic in its RTL, and it keeps the groups
+with every spare unused. Each group holds 17 cells:
 
 =====================================  =====  ==================================
 Cells                                  Count  Connected as built
@@ -630,8 +659,9 @@ band. Within a band they sit where the farthest register is nearest.
 Together they are 289 cells, 1.07% of the block's. The plan asked for a
 group within about 100 um of every register. At about 1% of the cells that
 is reached in the port band only: C0 alone spans 800 x 770 um of registers,
-and 100 um everywhere would take about 36 groups, 2.3% of the cells. The
-farthest register of each band lies this far from its nearest group (r024):
+and 100 um everywhere would take about 36 groups, 2.3% of the cells. On the
+layout of release 1.3 (r024) the farthest register of each band lies this
+far from its nearest group:
 
 =========  ======  ==========  =============  ===========
 Band       Groups  Registers   Farthest (um)  Median (um)
@@ -655,26 +685,34 @@ the one frozen with the RTL, whatever the synthesized area.
 
 A change after a release keeps the base's RTL, testbench and flow scripts
 as they are, so that ``make`` rebuilds the released routed database
-exactly. Its RTL and test edits are a patch in ``eco/`` that ``make``
-applies to a copy, and the change itself is a script on the rebuilt
-database, which starts only once the base's GDS matches the released
-checksum. The change has its own sign-off configuration, with the block's
-limits and a frozen check that keeps the base layers, the pins, their order,
-the outline, Via4, Metal5, TopVia1 and TopMetal1 as released. New wires
-stay on Metal1 to Metal3, but a net that is rerouted gives up its old wires
-on Metal4 as well.
+exactly. Release 1.4 was made in this way. Its RTL and test edits were a
+patch that ``make`` applied to a copy, and the change itself was a script on
+the rebuilt database, which started only once the base's GDS matched the
+released checksum. The change had its own sign-off configuration, with the
+block's limits and a frozen check that kept the base layers, the pins, their
+order, the outline, Via4, Metal5, TopVia1 and TopMetal1 as released. New
+wires stayed on Metal1 to Metal3, but a net that was rerouted gave up its
+old wires on Metal4 as well. The patch, the scripts and that configuration
+stay with release 1.4's commit (f8646cd), which rebuilds with
+``make signoff``.
 
 Timing budgets
 --------------
 
-The period is 8.695 ns with 260 ps setup and 50 ps hold uncertainty and 5%
-derates, early and late. The two-port SRAMs take 5.25 to 5.40 ns from clock to
-data at the slow corner and LB takes 6.42 to 6.56 ns. That leaves about
-1.3 ns of wire from LB to its capture registers, so those registers sit at
-its pins. The SRAM inputs need up to 1.05 ns of hold at the slow corner and
-0.41 ns at the fast one, against about 0.3 ns from a scan flip-flop's clock
-to output, so about 360 driven address and data pins get delay cells (about
-700 cells), which the inputs' negative setup times absorb.
+The period is 7.692 ns with 260 ps setup and 50 ps hold uncertainty and 5%
+derates, early and late. The two-port SRAMs take 5.25 to 5.40 ns from clock
+to data at the slow corner, which leaves their reads about 0.6 to 1.3 ns. LB
+takes 6.42 to 6.56 ns, which makes its read the hardest path of the block.
+With LB's clock pin as late as its capture registers, they would keep only
+about 0.02 to 0.07 ns after the derates. Those registers therefore sit at
+LB's pins, and the clock tree gives LB's clock pin its early side (Clock
+tree). A read over two cycles does not fit, because LB is read on four
+consecutive edges at each group's first column and written at every column,
+and rows of 8m + 1 pixels put two group-first columns back to back. The SRAM
+inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast
+one, against about 0.3 ns from a scan flip-flop's clock to output, so about
+360 driven address and data pins get delay cells (about 700 cells), which the
+inputs' negative setup times absorb.
 
 Bus ports have 3.1 ns outside the block in each direction, counted from the
 mean clock arrival at the registers, so the input and output registers sit at
@@ -683,6 +721,22 @@ through path crosses the block in three stages and has slack to spare, and it
 must keep it, because the chip's slot timing fixes its latency. The lane's
 adder trees, squarer and cross products are pipelined to about 3 ns of logic a
 stage.
+
+The CORDIC of the phase unit runs two iterations a cycle, and its shift
+amounts (2 x step and 2 x step + 1) change with the step. Decoded from
+``core_step``, the shifts left the path into ``core_x`` and ``core_y`` with
+no slack at 7.692 ns, and repair had nothing more to give. The step is
+therefore also held one-hot in the register ``step_select``, which rotates
+with ``core_step``, so that each shifter is a single level of AND-OR select.
+An assertion checks that the two agree. The eight-cycle schedule, the
+latency and the results are unchanged. One iteration a cycle is not an
+option, because the sixteen iterations already keep the unit busy in every
+cycle at one pixel every eight.
+
+The flow writes the worst setup path of each class of the compute path (the
+CORDIC, LB's reads and writes, the two-port reads and inputs, the lane back
+end, finalize, the buses and the register port) at each corner, for every
+stage from the clock tree on, in ``build/rosefinch/reports/STAGE_classes.txt``.
 
 The layout is extracted at nominal RC with the kit's via resistances, and the
 capacitance is scaled by 1.12 for the slow corner (maximum RC) and by 0.88 for
@@ -716,7 +770,8 @@ registers.
 The block's mean register latency grows with the slew at its clock pin,
 which the Liberty views leave ideal. Each view therefore comes with a table
 of latency against clock pin slew, and the row reads it between its points.
-The table gives the views of release 1.3 (r024).
+The table gives the views of release 1.3 at 115 MHz (r024). The release
+notes give the table of release 2.0, whose tree is new.
 
 =========  ===========  ==================  ======================
 Corner     Clock        Latency at 0 slew   Latency at 0.1 ns slew
@@ -783,7 +838,10 @@ site grid (0.48 um) rounds the core width up to 819.36 um and the die width
 to 839.52 um, and the row grid (3.78 um) gives 660 rows, a core height of
 2,494.80 um and a die height of 2,517.48 um. The die is 839.52 x
 2,517.48 um (2.113 mm2), 2.99871 times as tall as wide, and the core is at
-53.0%.
+53.0%. Release 2.0 keeps this die and its pins, so that a chip can put it in
+place of release 1.4 without a change to its floorplan. The starting
+utilization of its faster netlist in that die must stay within 2 points of
+53%.
 
 The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
 spine of 34.6 um beside it, under the 60 um that its signals need, so LB
