@@ -37,3 +37,17 @@ kept-nets:
 # A net that the netlist lacks must be refused
 kept-nets-self-test:
 	@python3 scripts/kept_nets.py --self-test --netlist $(KEPT_NETLIST) --nets $(subst /,.,$(KEEP_NETS))
+
+# Bounds on the groups' reach over each band's registers, and the groups
+# that the plan's distance would need
+.PHONY: spare-reach spare-clock
+spare-reach:
+	@mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_reach.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --settings flow/settings.tcl \
+	  --output $(SPARE_DIR)/reach.rst
+
+# Clock arrivals of the spare gates and flip-flops on the built tree
+spare-clock:
+	@mkdir -p $(SPARE_DIR)
+	SPARE_CLOCK_STAGE=4_cts.odb $(call lay_out,scripts/spare_clock.tcl,$(SPARE_DIR)/clock.log)
+	@grep '^spare clock' $(SPARE_DIR)/clock.log
