@@ -620,9 +620,12 @@ foreach pin [get_pins -of_objects [get_cells $clock_early_capture] -filter "is_r
 }
 puts "clock trunk: [dict size $capture_leaves] leaves of LB's capture registers"
 
-# Put a fine pad ahead of a leaf buffer, or ahead of its sinks where it has none
-proc add_pad {leaf sinks} {
+# Put a pad ahead of a leaf buffer, or ahead of its sinks where it has none
+proc add_pad {leaf sinks {master ""}} {
   global block dbu pad_count trunk_nets clock_fine_pad_buffer
+  if {$master eq ""} {
+    set master $clock_fine_pad_buffer
+  }
   set leaf_inst [$block findInst $leaf]
   set input [expr {$leaf_inst ne "NULL" ? [list [$leaf_inst findITerm A]] : $sinks}]
   lassign [[[lindex $sinks 0] getInst] getLocation] x y
@@ -630,7 +633,7 @@ proc add_pad {leaf sinks} {
     lassign [$leaf_inst getLocation] x y
   }
   set net [[lindex $input 0] getNet]
-  set inst [clock_cell clock_pad_sram_[incr pad_count] $clock_fine_pad_buffer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set inst [clock_cell clock_pad_sram_[incr pad_count] $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   [$inst findITerm A] connect $net
   set pad_net [odb::dbNet_create $block clock_pad_sram_${pad_count}_out]
   [$inst findITerm X] connect $pad_net
@@ -639,6 +642,49 @@ proc add_pad {leaf sinks} {
     $iterm connect $pad_net
   }
   lappend trunk_nets $pad_net
+  return [list $inst $net $input]
+}
+
+# Take a pad out again, its loads back on the net that fed it
+proc remove_pad {pad} {
+  global trunk_nets
+  lassign $pad inst net input
+  set pad_net [[$inst findITerm X] getNet]
+  foreach iterm $input {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $pad_net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $pad_net
+}
+
+# Try no pad and each pad master ahead of a leaf, measured on the
+# placement's estimate because a pad's delay depends on its load. Keep the
+# earliest or the latest choice whose sinks arrive from low to high, else
+# the one nearest that range.
+proc try_pads {leaf sinks low high prefer} {
+  global clock_trial_pads
+  set choices {}
+  foreach master [concat [list {}] $clock_trial_pads] {
+    if {$master ne ""} {
+      set pad [add_pad $leaf $sinks $master]
+    }
+    estimate_parasitics -placement
+    set arrival [tcl::mathfunc::max {*}[lmap sink $sinks {slow_arrival $sink}]]
+    if {$master ne ""} {
+      remove_pad $pad
+    }
+    set miss [expr {$arrival < $low ? $low - $arrival : ($arrival > $high ? $arrival - $high : 0.0)}]
+    puts [format "clock trunk: %s ahead of %s would put its sinks at %.3f ns" [expr {$master eq "" ? "no pad" : $master}] $leaf $arrival]
+    set order [expr {$prefer eq "early" ? $arrival : -$arrival}]
+    lappend choices [list $miss $order $master $arrival]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -real -index 1 $choices]] 0] miss order master arrival
+  if {$master ne ""} {
+    add_pad $leaf $sinks $master
+  }
+  return [list $master $arrival]
 }
 
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
@@ -650,29 +696,39 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
 
   set added 0
   set earliest 1e9
+  set trials {}
   dict for {leaf sinks} $sram_leaves {
     set first [tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]]
     set earliest [expr {min($earliest, $first)}]
-    set pads [expr {round(($floor - $first) / $clock_fine_pad_delay)}]
     if {[string match $clock_early_sram [[[lindex $sinks 0] getInst] getName]]} {
       puts [format "clock trunk: LB clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
         $first $capture_earliest $early_floor]
-      # One pad a round, which must not take LB past its wanted time
-      set pads [expr {min(1, int(floor(($early_floor - $first) / $clock_fine_pad_delay)))}]
+      if {$round == 0} {
+        lappend trials $leaf $sinks [expr {$register_latest - $clock_early_window}] $capture_earliest early
+      }
+      continue
     }
+    set pads [expr {round(($floor - $first) / $clock_fine_pad_delay)}]
     for {set pad 0} {$pad < $pads} {incr pad} {
       add_pad $leaf $sinks
       incr added
     }
   }
 
-  # Delay the capture registers' leaves one pad a round, up to their window
-  set capture_floor [expr {$register_latest - $clock_capture_window}]
+  # Delay the capture registers' leaves towards the latest register
   dict for {leaf sinks} $capture_leaves {
     set first [tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]]
-    if {$first + $clock_fine_pad_delay <= $capture_floor} {
-      add_pad $leaf $sinks
+    if {$first < $register_latest - $clock_capture_window} {
+      lappend trials $leaf $sinks -1e9 $register_latest late
+    }
+  }
+
+  # Try the pads of LB and its capture registers one at a time
+  foreach {leaf sinks low high prefer} $trials {
+    lassign [try_pads $leaf $sinks $low $high $prefer] master arrival
+    if {$master ne ""} {
       incr added
+      puts [format "clock trunk: %s ahead of %s, sinks at %.3f ns for %.3f to %.3f ns" $master $leaf $arrival $low $high]
     }
   }
   puts [format "clock trunk: SRAM round %d, registers up to %.3f ns, SRAM pins from %.3f ns, wanted from %.3f ns, %d pads added" \

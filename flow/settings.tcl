@@ -126,15 +126,18 @@ set clock_register_window 0.30
 # 0.2 ns earlier against the registers, which leaves about 0.2 ns of the
 # 0.6 ns skew target.
 set clock_sram_window 0.2
-# LB's clock pin is aimed this much ahead of its read data registers, and
-# no further than this below the latest register: the 0.6 ns skew target
-# less its 0.1 ns margin and about 0.08 ns for routing. The read data
-# registers are delayed to within their own window of the latest register.
+# LB's clock pin is aimed as early as the skew window allows, no more than
+# this below the latest register (the 0.6 ns skew target less its 0.1 ns
+# margin and about 0.08 ns for routing), and up to its read data
+# registers' window ahead of them. Those registers are delayed to within
+# their window of the latest register.
 set clock_early_sram u_front_end.u_line_buffer.u_lb.u_macro
 set clock_early_capture u_front_end.u_line_buffer.u_lb.read_data*
 set clock_early_lead 0.40
 set clock_early_window 0.42
 set clock_capture_window 0.10
+# Pads tried ahead of LB and its capture registers' leaves
+set clock_trial_pads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 
 # Clock ECO after routing
