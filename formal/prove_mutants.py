@@ -37,15 +37,15 @@ MUTANTS = [
            "rtl/reset_sync.sv:22, core-side bridge block taken from the raw cfg_rst_n"),
     Mutant("rosefinch_15", "rosefinch", "front_end",
            "rtl/residual_filter.sv:33, camera 1 history gate always open"),
-    Mutant("rosefinch_96", "rosefinch", "lane",
+    Mutant("rosefinch_98", "rosefinch", "lane",
            "rtl/lane_back_end.sv:273, stage8_energy_zero read as 0"),
-    Mutant("rosefinch_102", "rosefinch", "lane",
+    Mutant("rosefinch_104", "rosefinch", "lane",
            "rtl/candidate_generator.sv:85, job_present read as 1 in scored"),
     Mutant("rosefinch_row_1", "rosefinch_row", "front_end",
            "rtl/line_buffer.sv:126, block 3 row 3 line buffer gate always open"),
     Mutant("rosefinch_row_20", "rosefinch_row", "front_end",
            "rtl/front_end.sv:73, block 0 pixel_load held at 1"),
-    Mutant("rosefinch_row_105", "rosefinch_row", "lane",
+    Mutant("rosefinch_row_107", "rosefinch_row", "lane",
            "rtl/lane_back_end.sv:342, block 3 best_write_enable without reset"),
 ]
 # Mutants with a known difference at their unit's ports, one for each unit

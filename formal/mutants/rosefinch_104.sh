@@ -1,4 +1,4 @@
-# Mutant 102: empty positions score candidates
+# Mutant 104: empty positions score candidates
 set -eu
 cd "$1"
 sed -i "86s/&& job_present/\&\& 1'b1/" candidate_generator.sv

@@ -1,4 +1,4 @@
-# Mutant 105 of the row: the best-entry write enable without its reset, in block 3
+# Mutant 107 of the row: the best-entry write enable without its reset, in block 3
 set -eu
 cd "$1"
 sed -i -e '/^      best_write_enable <= 1.b0;$/d' -e '/^      best_write_enable <= write_next;$/d' lane_back_end.sv
