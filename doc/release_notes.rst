@@ -1,6 +1,80 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of the block: ``clk`` at 130 MHz (7.692 ns),
+one pixel every 61.5 ns within a line, 16.25 Mpixel/s. With the blanking
+that the requirements allow, that serves 1,024 x 768 cameras at 16.9
+frames/s. It is a new base with every mask renewed, and a chip can put it
+in place of release 1.4 without changing its floorplan, its row or its slot
+timing (integration notes, Replacing release 1.4 with release 2.0). Its
+function is that of release 1.4: the dropped-start change is in the RTL,
+built natively, and the spare groups are all unused again (r028, r029).
+
+What changed against 1.4:
+
+* The CORDIC selects its shifts with a one-hot register that rotates with
+  the step, and the seed loads straight into the core registers. The placed
+  CORDIC went from -0.262 to -0.020 ns on one placement, and 48 registers
+  went. Synthesis aims at 92% of the period.
+* LB's read has no repair: its clock to data is 6.79 ns. LB's clock pin is
+  taken up the tree and padded to arrive as early as the skew window allows,
+  and its read-data registers are delayed towards the latest register.
+  LB's read keeps +0.232 ns at sign-off, the worst path of the block, with
+  LB's clock pin 0.22 ns ahead of its capture registers on the tree's
+  estimate, short of the plan's 0.3 ns.
+* Hold repair keeps the setup margin, and the ECO stage repairs setup on the
+  extracted routes to 0.2 ns before it repairs hold.
+* Every signal pin is placed from release 1.4's abstract, and ``make
+  pin-compat`` compares the outline, the pins and the TopMetal1 supply pins
+  with it, with a self-test that refuses a moved pin.
+* Power at the workload is 37.675 mW against 33.829 mW, 2.318 nJ a pixel
+  against 2.353 nJ. Clock network 7.202 mW (6.681), registers 12.673 mW
+  (11.319), SRAMs 13.517 mW (11.935), combinational logic 4.282 mW (3.894).
+
+Held from 1.4: the die, every pin's name, layer, offset and order, the
+supply pins on TopMetal1 and the three-cycle bus latency. Renewed: the
+abstract's ring shapes and obstructions, the pins' antenna data, GDS,
+netlists, scan chain lengths (573 flip-flops in chains 0 to 5, 571 in
+chain 6, 80 in the cfg_clk chain), the mean register latency, Liberty,
+SPEF, SDC and power.
+
+The change in metal of release 1.4 (its patch, scripts, sign-off
+configurations and mask comparison) is not in the main line. It rebuilds
+from release 1.4's commit.
+
+====================================  ==========================================  ======
+Figure                                Release 2.0                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.232 / +0.090 ns, both modes              r028
+Insertion, skew, port spread, slow    2.302, 0.381, 0.130 ns                      r028
+Starting utilization                  53.03% in the held die                      r028
+Liberty arcs against the block        1.64%, 1.52%, 1.36%                         r028
+IR drop, block and row together       0.251% VDD, 0.220% VSS                      r028
+Power                                 37.675 mW block, 151.1 mW row               r028
+Throughput of the workload            16.251 Mpixel/s                             r028
+Row on the models, setup / hold       +1.960 / +0.170 ns                          r028
+Row flat, setup slow / hold fast      +0.232 / +0.090 ns, port paths 2% / 7%      r028
+Bench runs                            12 at 7.692 ns, every result equal          r028
+Mutants, block / row                  29 of 30 and 18 of 20 / 28 of 30 and 19     r028
+                                      of 20
+Pins against release 1.4              345 signal pins and 2 supply pins held      r028
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* Setup keeps 0.232 ns (3.0% of the period) on LB's read, and the CORDIC
+  read +0.217 ns on the router's extraction. Placements of one netlist moved the CORDIC by 0.3 to 0.4 ns
+  before the ECO stage's setup repair.
+* The spare groups reach 51 um in the port band and 213 to 365 um in the
+  channels. No placement of 17 groups reaches 100 um (at least 140 um over
+  all registers), and 100 um needs 34 to 59 groups, 2.1% to 3.7% of the
+  cells.
+* Block mutants 15, 98 and 104 and row mutants 20 and 107 stay undecided.
+* The kit's LVS outside sign-off was not run on the new base.
+
 Release 1.4
 -----------
 

@@ -9,7 +9,9 @@ The RTL is frozen at commit d745471, with ``WINDOW_W`` = 6. At freeze, 53%
 starting utilization gave a die of 845.76 x 2,502.36 um (2,116,396 um2)
 and a core of 825.60 x 2,479.68 um (2,047,224 um2). From r012 on the die is
 three times as tall as wide, 839.52 x 2,517.48 um (2,113,475 um2), with a
-core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
+core of 819.36 x 2,494.80 um. Every run from r002 to r027 uses that RTL
+(with release 1.4's patch in r026 and r027). From r028 the clock is
+7.692 ns and the RTL is that of release 2.0, frozen at commit dda2ddd.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +284,13 @@ core of 819.36 x 2,494.80 um. Every run from r002 on uses that RTL.
      - 0
      - 0
      - 491,940 cells, 10,592 row cells
+   * - `r028 <r028_speed_grade_130.rst>`_
+     - 717f8bf
+     - release 2.0 layout at 7.692 ns: CORDIC one-hot shifts, LB clocked
+       early, pins of 1.4 held; SIGNOFF PASS at both levels
+     - +0.232 (block), +1.960 (row)
+     - 0.00
+     - +0.090 (block), +0.170 (row)
+     - 0
+     - 0
+     - 494,880 cells, 10,295 row cells
