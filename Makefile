@@ -283,11 +283,11 @@ ci-early-row: $(ROW_NETLIST)
 
 ci-floorplan:
 	test -f $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(BUILD_DIR)/2_floorplan.def --settings flow
 
 ci-floorplan-self-test:
 	test -f $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --settings flow
+	python3 scripts/check_floorplan.py --self-test --def $(PLACED_DEF) --floorplan $(BUILD_DIR)/2_floorplan.def --settings flow
 
 # Gate-level checks, on the final netlist unless CHECK_NETLIST names another
 include tools/simulation.mk

@@ -253,13 +253,34 @@ def core_of(design, site):
 
 
 # Check the outline
-def check_outline(report, design, core, sizes):
+def check_outline(report, design, core, sizes, start=None):
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     aspect = die_height / die_width
     report.item("outline/aspect", abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
                 f"die {die_width:.2f} x {die_height:.2f} um, height/width {aspect:.5f} (target {ASPECT} within {ASPECT_TOLERANCE:.1%})")
     width, height = core[2] - core[0], core[3] - core[1]
+    core_area = width * height
+    cells, macros, _ = cell_areas(design, sizes)
+    placed = 100 * (cells + macros) / core_area
+
+    # The starting figure counts the floorplan's cells where one is given,
+    # because placement adds port, repair and spare cells to the netlist
+    source = "as placed"
+    if start is not None:
+        _, start_macros, plain = cell_areas(start, sizes)
+        source = "at the floorplan"
+    else:
+        start_macros, plain = macros, cell_areas(design, sizes)[2]
+    starting = 100 * (plain + start_macros) / core_area
+    report.item("outline/utilization", abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                f"{starting:.2f}% {source} with flip-flops at their plain size (target {UTILIZATION}% within "
+                f"{UTILIZATION_TOLERANCE} points), {placed:.2f}% as placed; cells {cells:.0f} um2, macros {macros:.0f} um2, "
+                f"core {core_area:.0f} um2")
+
+
+# Cell area, macro area and cell area with flip-flops at their plain size
+def cell_areas(design, sizes):
     cells = macros = plain = 0.0
     for component in design["components"].values():
         master = component["master"]
@@ -272,12 +293,7 @@ def check_outline(report, design, core, sizes):
         cells += area
         twin = re.sub(r"^sg13g2_sdf", "sg13g2_df", master)
         plain += sizes[twin][0] * sizes[twin][1] if SCAN_FLOP.match(master) and twin in sizes else area
-    core_area = width * height
-    starting = 100 * (plain + macros) / core_area
-    placed = 100 * (cells + macros) / core_area
-    report.item("outline/utilization", abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{starting:.1f}% with flip-flops at their plain size (target {UTILIZATION}% within {UTILIZATION_TOLERANCE} points), "
-                f"{placed:.1f}% as placed; cells {cells:.0f} um2, macros {macros:.0f} um2, core {core_area:.0f} um2")
+    return cells, macros, plain
 
 
 # Check the memories
@@ -496,7 +512,7 @@ def check_layers(report, design, settings):
                 "TopMetal2 left free" if "TopMetal2" not in design["special_layers"] else "supply shapes on TopMetal2")
 
 
-def check(def_path, settings, library_views, quiet=False):
+def check(def_path, settings, library_views, quiet=False, floorplan_path=None):
     sizes, pins_of, site = library_views
     report = Report(quiet)
     design = read_def(def_path)
@@ -504,7 +520,11 @@ def check(def_path, settings, library_views, quiet=False):
     if core is None or design["die"] is None:
         report.item("outline/rows", False, "no rows or die area in the DEF")
         return report
-    check_outline(report, design, core, sizes)
+    start = read_def(floorplan_path) if floorplan_path else None
+    if start is not None and core_of(start, site) != core:
+        report.item("outline/floorplan", False, f"the core of {floorplan_path} differs from the placed one")
+        return report
+    check_outline(report, design, core, sizes, start)
     placed = check_macros(report, design, core, sizes, settings, site)
     boxes, moved = placed if placed else (None, False)
     check_pins(report, design, core, boxes, moved)
@@ -667,7 +687,7 @@ MUTATIONS = [
 ]
 
 
-def self_test(library_views, real_def=None, real_settings=None):
+def self_test(library_views, real_def=None, real_settings=None, real_floorplan=None):
     failures = 0
     with tempfile.TemporaryDirectory(prefix="floorplan_check_") as folder:
         print("self-test: sample design", flush=True)
@@ -708,6 +728,18 @@ def self_test(library_views, real_def=None, real_settings=None):
                 caught = item in check(copy, settings, library_views, quiet=True).failed()
                 failures += not caught
                 print(f"  {'pass' if caught else 'FAIL'}  {label}: {item} {'fails' if caught else 'still passes'}", flush=True)
+
+            # A floorplan whose inverters are all the largest must leave the tolerance
+            if real_floorplan and Path(real_floorplan).is_file():
+                item = "outline/utilization"
+                baseline = check(real_def, settings, library_views, quiet=True, floorplan_path=real_floorplan)
+                copy = Path(folder, "floorplan.def")
+                copy.write_text(re.sub(r" sg13g2_inv_1 ", " sg13g2_inv_16 ", Path(real_floorplan).read_text()))
+                caught = baseline.results.get(item) is True and \
+                    item in check(real_def, settings, library_views, quiet=True, floorplan_path=copy).failed()
+                failures += not caught
+                print(f"  {'pass' if caught else 'FAIL'}  floorplan's inverters at the largest size: {item} "
+                      f"{'fails' if caught else 'still passes'}", flush=True)
     print(f"self-test {'passed' if not failures else f'failed in {failures} cases'}")
     return 1 if failures else 0
 
@@ -715,6 +747,7 @@ def self_test(library_views, real_def=None, real_settings=None):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", default="build/rosefinch/3_place.def", help="placed design")
+    parser.add_argument("--floorplan", help="floorplan of the placed design, for the starting utilization")
     parser.add_argument("--settings", nargs="+", default=["flow"], help="folders or files of the flow's settings")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"), help="list of open items")
     parser.add_argument("--self-test", action="store_true", help="show that faults of every kind are caught")
@@ -722,13 +755,13 @@ def main():
     library_views = library()
     folders = [Path(folder) for folder in arguments.settings]
     if arguments.self_test:
-        return self_test(library_views, arguments.def_path, folders)
+        return self_test(library_views, arguments.def_path, folders, arguments.floorplan)
     if not Path(arguments.def_path).is_file():
         print(f"FAIL  no placed design at {arguments.def_path}")
         return 1
     print(f"floorplan check of {arguments.def_path}", flush=True)
     settings = read_settings(folders)
-    report = check(arguments.def_path, settings, library_views)
+    report = check(arguments.def_path, settings, library_views, floorplan_path=arguments.floorplan)
     rows = pending_rows(Path(arguments.pending))
     failed = report.failed()
     still_open = [name for name in failed if name in rows]
