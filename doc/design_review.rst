@@ -149,7 +149,9 @@ it. Bench runs are named by their ``+test`` argument.
        table, and starts only from a base whose GDS matches the released
        checksum.
      - ``signoff/rosefinch_eco.toml`` with its frozen check, the checksum of
-       the rebuilt base in ``build/eco/base_check.txt`` (r026)
+       the rebuilt base in ``build/eco/base_check.txt`` (r026); both stay
+       with release 1.4's commit, since release 2.0 builds the change
+       natively
    * - DR-9
      - The work order opened a testbench that the lock still held. Copying
        the lock back restores the old bench, and every landing that changes
@@ -157,7 +159,8 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - The testbench stays locked and so does the RTL. The change's test
        edits live in its patch.
-     - the lock check of every sign-off run
+     - the lock check of every sign-off run; from release 2.0 the locked
+       bench is that of 1.4 and the RTL is not locked
    * - DR-10
      - The sign-off allows twelve bench runs and the block has eleven. One
        run for each case of the dropped start and a random run would make
@@ -167,7 +170,8 @@ it. Bench runs are named by their ``+test`` argument.
        (``dropped_starts``) compared with the model.
      - ``dropped_starts`` in the patched bench, and the change's fault
        ``released_issue_logic``, which fails it on the issue logic of
-       release 1.3 (r026)
+       release 1.3 (r026); from release 2.0 the run is in ``tb/`` and the
+       fault in the block's sign-off (r028)
    * - DR-11
      - A spare flip-flop with its clock tied off is on no chain, so full scan
        fails in the base. A change that hangs new flip-flops or a spare clock

@@ -4,14 +4,17 @@ Rosefinch-SLD release notes
 Release 2.0
 -----------
 
-Release 2.0 is a faster grade of the block: ``clk`` at 130 MHz (7.692 ns),
+Release 2.0 is commit fc23461, a faster grade of the block: ``clk`` at 130 MHz (7.692 ns),
 one pixel every 61.5 ns within a line, 16.25 Mpixel/s. With the blanking
 that the requirements allow, that serves 1,024 x 768 cameras at 16.9
 frames/s. It is a new base with every mask renewed, and a chip can put it
 in place of release 1.4 without changing its floorplan, its row or its slot
 timing (integration notes, Replacing release 1.4 with release 2.0). Its
 function is that of release 1.4: the dropped-start change is in the RTL,
-built natively, and the spare groups are all unused again (r028, r029).
+built natively, and the spare groups are all unused again (r028). From a
+clean clone of this commit, ``make signoff``, ``make handoff`` and
+``signoff run --release`` at both levels passed with the same figures, and
+CI passed with an empty ``HOME`` (r029).
 
 What changed against 1.4:
 
@@ -73,7 +76,6 @@ Weaknesses that remain:
   all registers), and 100 um needs 34 to 59 groups, 2.1% to 3.7% of the
   cells.
 * Block mutants 15, 98 and 104 and row mutants 20 and 107 stay undecided.
-* The kit's LVS outside sign-off was not run on the new base.
 
 Release 1.4
 -----------

@@ -203,6 +203,6 @@ share by registers of 1.3 stays, and the reach stays open.
 Not checked here
 ----------------
 
-The kit's LVS outside sign-off (``make pv-block-lvs``, ``pv-row-lvs``) was
-not run on the new base. The route stage's repair still reports that it
+The kit's LVS outside sign-off ran after this record (r029). The route
+stage's repair still reports that it
 could not close every endpoint to its 0.5 ns margin.

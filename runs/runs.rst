@@ -294,3 +294,14 @@ core of 819.36 x 2,494.80 um. Every run from r002 to r027 uses that RTL
      - 0
      - 0
      - 494,880 cells, 10,295 row cells
+   * - `r029 <r029_release_2_0.rst>`_
+     - fc23461
+     - release 2.0: make signoff from a clean clone, 18 of 18 steps, hand-off
+       2.0, SIGNOFF PASS at both levels as release runs; CI 8 of 8; kit LVS
+       of block and row matched
+     - +0.232 (block), +1.960 (row)
+     - 0.00
+     - +0.090 (block), +0.170 (row)
+     - 0
+     - 0
+     - 494,880 cells, 10,295 row cells
