@@ -67,10 +67,11 @@ load_ff = 15
 figure = "bench_mpixels_per_s"
 min = 16.25
 
-# Outline at RTL freeze: 53% starting utilization, three times as tall as wide
+# Outline at RTL freeze: 53% starting utilization, three times as tall as
+# wide, with 25,000 um2 of memory test logic at synthesis
 [[goal]]
 figure = "die_area_um2"
-max = 2116400
+max = 2163000
 
 # Power at the workload: 2.52 nJ a pixel at 16.25 Mpixel/s, no more than
 # the 115 MHz grade's goal of 36.5 mW at 14.375 Mpixel/s
