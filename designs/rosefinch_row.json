@@ -10,6 +10,7 @@
     "rtl/pixel_issue.sv",
     "rtl/residual_filter.sv",
     "rtl/phase_unit.sv",
+    "rtl/mbist_collar.sv",
     "rtl/line_buffer.sv",
     "rtl/column_stream.sv",
     "rtl/front_end.sv",
@@ -22,6 +23,7 @@
     "rtl/lane.sv",
     "rtl/result_merger.sv",
     "rtl/register_bridge.sv",
+    "rtl/mbist_sequencer.sv",
     "rtl/register_file.sv",
     "rtl/rosefinch.sv",
     "rtl/rosefinch_row.sv"

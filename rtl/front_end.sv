@@ -3,6 +3,13 @@ module front_end (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic        mbist_clear_n,
+  input  logic        mbist_block_n,
+  input  logic [20:0] mbist_command_in,
+  output logic [20:0] mbist_command_out,
+  input  logic [19:0] mbist_result_in,
+  output logic [19:0] mbist_result_out,
   input  logic [91:0] pix_word,
   input  logic [1:0]  select_head,
   input  logic [1:0]  select_slot,
@@ -118,15 +125,22 @@ module front_end (
   );
 
   line_buffer u_line_buffer (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .issue         (issue_valid),
-    .present       (issue_present),
-    .column        (issue_column),
-    .row_phase     (issue_row_phase),
-    .residual_pair (residual_pair),
-    .upper_rows    (upper_rows)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .mbist_clear_n     (mbist_clear_n),
+    .mbist_block_n     (mbist_block_n),
+    .mbist_command_in  (mbist_command_in),
+    .mbist_command_out (mbist_command_out),
+    .mbist_result_in   (mbist_result_in),
+    .mbist_result_out  (mbist_result_out),
+    .issue             (issue_valid),
+    .present           (issue_present),
+    .column            (issue_column),
+    .row_phase         (issue_row_phase),
+    .residual_pair     (residual_pair),
+    .upper_rows        (upper_rows)
   );
 
   column_stream u_column_stream (

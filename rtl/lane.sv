@@ -5,6 +5,11 @@ module lane #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic         mbist_clear_n,
+  input  logic         mbist_block_n,
+  input  logic [20:0]  mbist_command_in,
+  output logic [19:0]  mbist_result_out,
   input  logic         column_valid,
   input  logic         column_present,
   input  logic         column_line_start,
@@ -71,6 +76,27 @@ module lane #(
   logic [63:0]         reference_data1;
   logic [10:0]         correlation0;
   logic [10:0]         correlation1;
+
+  logic [20:0]         channel2_command;
+  logic [20:0]         channel3_command;
+  logic [19:0]         channel2_result;
+  logic [19:0]         channel3_result;
+  logic                ref_enable [2];
+  logic [1:0]          ref_read [2];
+  logic [1:0]          ref_write [2];
+  logic [7:0]          ref_address [2];
+  logic                ref_data_even [2];
+  logic                ref_data_odd [2];
+  logic                ref_mask_even [2];
+  logic                ref_mask_odd [2];
+  logic                pend_enable;
+  logic [1:0]          pend_read;
+  logic [1:0]          pend_write;
+  logic [7:0]          pend_address;
+  logic                pend_data_even;
+  logic                pend_data_odd;
+  logic                pend_mask_even;
+  logic                pend_mask_odd;
 
   job_control #(
     .WINDOW_W (WINDOW_W)
@@ -173,47 +199,134 @@ module lane #(
 
   // Store reference windows, two memories a slice
   sram_2p_256x32 u_ref0 (
-    .clk           (clk),
-    .read_enable   (reference_read_enable),
-    .read_address  (reference_read_address),
-    .read_data     (reference_data0[31:0]),
-    .write_enable  (reference_write),
-    .write_address (job_index),
-    .write_data    (reference_word0[31:0]),
-    .write_mask    ('1)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .read_enable    (reference_read_enable),
+    .read_address   (reference_read_address),
+    .read_data      (reference_data0[31:0]),
+    .write_enable   (reference_write),
+    .write_address  (job_index),
+    .write_data     (reference_word0[31:0]),
+    .write_mask     ('1),
+    .bist_enable    (ref_enable[0]),
+    .bist_read      (ref_read[0][0]),
+    .bist_write     (ref_write[0][0]),
+    .bist_address   (ref_address[0]),
+    .bist_data_even (ref_data_even[0]),
+    .bist_data_odd  (ref_data_odd[0]),
+    .bist_mask_even (ref_mask_even[0]),
+    .bist_mask_odd  (ref_mask_odd[0])
   );
 
   sram_2p_256x32 u_ref1 (
-    .clk           (clk),
-    .read_enable   (reference_read_enable),
-    .read_address  (reference_read_address),
-    .read_data     (reference_data0[63:32]),
-    .write_enable  (reference_write),
-    .write_address (job_index),
-    .write_data    (reference_word0[63:32]),
-    .write_mask    ('1)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .read_enable    (reference_read_enable),
+    .read_address   (reference_read_address),
+    .read_data      (reference_data0[63:32]),
+    .write_enable   (reference_write),
+    .write_address  (job_index),
+    .write_data     (reference_word0[63:32]),
+    .write_mask     ('1),
+    .bist_enable    (ref_enable[0]),
+    .bist_read      (ref_read[0][1]),
+    .bist_write     (ref_write[0][1]),
+    .bist_address   (ref_address[0]),
+    .bist_data_even (ref_data_even[0]),
+    .bist_data_odd  (ref_data_odd[0]),
+    .bist_mask_even (ref_mask_even[0]),
+    .bist_mask_odd  (ref_mask_odd[0])
   );
 
   sram_2p_256x32 u_ref2 (
-    .clk           (clk),
-    .read_enable   (reference_read_enable),
-    .read_address  (reference_read_address),
-    .read_data     (reference_data1[31:0]),
-    .write_enable  (reference_write),
-    .write_address (job_index),
-    .write_data    (reference_word1[31:0]),
-    .write_mask    ('1)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .read_enable    (reference_read_enable),
+    .read_address   (reference_read_address),
+    .read_data      (reference_data1[31:0]),
+    .write_enable   (reference_write),
+    .write_address  (job_index),
+    .write_data     (reference_word1[31:0]),
+    .write_mask     ('1),
+    .bist_enable    (ref_enable[1]),
+    .bist_read      (ref_read[1][0]),
+    .bist_write     (ref_write[1][0]),
+    .bist_address   (ref_address[1]),
+    .bist_data_even (ref_data_even[1]),
+    .bist_data_odd  (ref_data_odd[1]),
+    .bist_mask_even (ref_mask_even[1]),
+    .bist_mask_odd  (ref_mask_odd[1])
   );
 
   sram_2p_256x32 u_ref3 (
-    .clk           (clk),
-    .read_enable   (reference_read_enable),
-    .read_address  (reference_read_address),
-    .read_data     (reference_data1[63:32]),
-    .write_enable  (reference_write),
-    .write_address (job_index),
-    .write_data    (reference_word1[63:32]),
-    .write_mask    ('1)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .read_enable    (reference_read_enable),
+    .read_address   (reference_read_address),
+    .read_data      (reference_data1[63:32]),
+    .write_enable   (reference_write),
+    .write_address  (job_index),
+    .write_data     (reference_word1[63:32]),
+    .write_mask     ('1),
+    .bist_enable    (ref_enable[1]),
+    .bist_read      (ref_read[1][1]),
+    .bist_write     (ref_write[1][1]),
+    .bist_address   (ref_address[1]),
+    .bist_data_even (ref_data_even[1]),
+    .bist_data_odd  (ref_data_odd[1]),
+    .bist_mask_even (ref_mask_even[1]),
+    .bist_mask_odd  (ref_mask_odd[1])
+  );
+
+  // Memory test of REF0 to REF3, two memories a collar
+  mbist_collar #(
+    .FIRST_MEMORY (1),
+    .MEMORIES     (2),
+    .WIDTH        (32),
+    .ADDRESS_BITS (8)
+  ) u_ref_collar0 (
+    .clk            (clk),
+    .rst_n          (mbist_clear_n),
+    .block_n        (mbist_block_n),
+    .scan_en        (scan_en),
+    .command_in     (mbist_command_in),
+    .command_out    (channel2_command),
+    .result_in      (channel2_result),
+    .result_out     (mbist_result_out),
+    .bist_enable    (ref_enable[0]),
+    .bist_read      (ref_read[0]),
+    .bist_write     (ref_write[0]),
+    .bist_address   (ref_address[0]),
+    .bist_data_even (ref_data_even[0]),
+    .bist_data_odd  (ref_data_odd[0]),
+    .bist_mask_even (ref_mask_even[0]),
+    .bist_mask_odd  (ref_mask_odd[0]),
+    .read_data      (reference_data0)
+  );
+
+  mbist_collar #(
+    .FIRST_MEMORY (3),
+    .MEMORIES     (2),
+    .WIDTH        (32),
+    .ADDRESS_BITS (8)
+  ) u_ref_collar1 (
+    .clk            (clk),
+    .rst_n          (mbist_clear_n),
+    .block_n        (mbist_block_n),
+    .scan_en        (scan_en),
+    .command_in     (channel2_command),
+    .command_out    (channel3_command),
+    .result_in      (channel3_result),
+    .result_out     (channel2_result),
+    .bist_enable    (ref_enable[1]),
+    .bist_read      (ref_read[1]),
+    .bist_write     (ref_write[1]),
+    .bist_address   (ref_address[1]),
+    .bist_data_even (ref_data_even[1]),
+    .bist_data_odd  (ref_data_odd[1]),
+    .bist_mask_even (ref_mask_even[1]),
+    .bist_mask_odd  (ref_mask_odd[1]),
+    .read_data      (reference_data1)
   );
 
   lane_slice #(
@@ -262,25 +375,69 @@ module lane #(
 
   // Store pending entries and best candidates
   sram_2p_256x32 u_pend0 (
-    .clk           (clk),
-    .read_enable   (entry_read_enable),
-    .read_address  (best_read_address),
-    .read_data     (entry_read_data),
-    .write_enable  (entry_write_enable),
-    .write_address (entry_write_address),
-    .write_data    (entry_write_data),
-    .write_mask    (entry_write_mask)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .read_enable    (entry_read_enable),
+    .read_address   (best_read_address),
+    .read_data      (entry_read_data),
+    .write_enable   (entry_write_enable),
+    .write_address  (entry_write_address),
+    .write_data     (entry_write_data),
+    .write_mask     (entry_write_mask),
+    .bist_enable    (pend_enable),
+    .bist_read      (pend_read[0]),
+    .bist_write     (pend_write[0]),
+    .bist_address   (pend_address),
+    .bist_data_even (pend_data_even),
+    .bist_data_odd  (pend_data_odd),
+    .bist_mask_even (pend_mask_even),
+    .bist_mask_odd  (pend_mask_odd)
   );
 
   sram_2p_256x32 u_pend1 (
-    .clk           (clk),
-    .read_enable   (best_read_enable),
-    .read_address  (best_read_address),
-    .read_data     (best_read_data),
-    .write_enable  (best_write_enable),
-    .write_address (best_write_address),
-    .write_data    (best_write_data),
-    .write_mask    ('1)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .read_enable    (best_read_enable),
+    .read_address   (best_read_address),
+    .read_data      (best_read_data),
+    .write_enable   (best_write_enable),
+    .write_address  (best_write_address),
+    .write_data     (best_write_data),
+    .write_mask     ('1),
+    .bist_enable    (pend_enable),
+    .bist_read      (pend_read[1]),
+    .bist_write     (pend_write[1]),
+    .bist_address   (pend_address),
+    .bist_data_even (pend_data_even),
+    .bist_data_odd  (pend_data_odd),
+    .bist_mask_even (pend_mask_even),
+    .bist_mask_odd  (pend_mask_odd)
+  );
+
+  // Memory test of PEND0 and PEND1
+  mbist_collar #(
+    .FIRST_MEMORY (5),
+    .MEMORIES     (2),
+    .WIDTH        (32),
+    .ADDRESS_BITS (8)
+  ) u_pend_collar (
+    .clk            (clk),
+    .rst_n          (mbist_clear_n),
+    .block_n        (mbist_block_n),
+    .scan_en        (scan_en),
+    .command_in     (channel3_command),
+    .command_out    (),
+    .result_in      (20'd0),
+    .result_out     (channel3_result),
+    .bist_enable    (pend_enable),
+    .bist_read      (pend_read),
+    .bist_write     (pend_write),
+    .bist_address   (pend_address),
+    .bist_data_even (pend_data_even),
+    .bist_data_odd  (pend_data_odd),
+    .bist_mask_even (pend_mask_even),
+    .bist_mask_odd  (pend_mask_odd),
+    .read_data      ({best_read_data, entry_read_data})
   );
 
   finalize u_finalize (

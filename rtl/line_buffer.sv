@@ -3,6 +3,13 @@ module line_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        scan_mode,
+  input  logic        mbist_clear_n,
+  input  logic        mbist_block_n,
+  input  logic [20:0] mbist_command_in,
+  output logic [20:0] mbist_command_out,
+  input  logic [19:0] mbist_result_in,
+  output logic [19:0] mbist_result_out,
   input  logic        issue,
   input  logic        present,
   input  logic [9:0]  column,
@@ -28,6 +35,14 @@ module line_buffer (
   logic        next_enable;
   logic        next_write;
   logic [8:0]  next_address;
+  logic        bist_enable;
+  logic        bist_read;
+  logic        bist_write;
+  logic [8:0]  bist_address;
+  logic        bist_data_even;
+  logic        bist_data_odd;
+  logic        bist_mask_even;
+  logic        bist_mask_odd;
 
   logic        access_clk;
   logic [3:0]  row_clk;
@@ -110,13 +125,48 @@ module line_buffer (
   end
 
   sram_1p_512x64 u_lb (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (write_data),
-    .write_mask (write_mask),
-    .read_data  (read_data)
+    .clk            (clk),
+    .scan_mode      (scan_mode),
+    .enable         (memory_enable),
+    .write          (memory_write),
+    .address        (memory_address),
+    .write_data     (write_data),
+    .write_mask     (write_mask),
+    .read_data      (read_data),
+    .bist_enable    (bist_enable),
+    .bist_read      (bist_read),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data_even (bist_data_even),
+    .bist_data_odd  (bist_data_odd),
+    .bist_mask_even (bist_mask_even),
+    .bist_mask_odd  (bist_mask_odd)
+  );
+
+  // Memory test of LB
+  mbist_collar #(
+    .FIRST_MEMORY (0),
+    .MEMORIES     (1),
+    .WIDTH        (64),
+    .ADDRESS_BITS (9)
+  ) u_lb_collar (
+    .clk            (clk),
+    .rst_n          (mbist_clear_n),
+    .block_n        (mbist_block_n),
+    .scan_en        (scan_en),
+    .command_in     (mbist_command_in),
+    .command_out    (mbist_command_out),
+    .result_in      (mbist_result_in),
+    .result_out     (mbist_result_out),
+    .bist_enable    (bist_enable),
+    .bist_read      (bist_read),
+    .bist_write     (bist_write),
+    .bist_address   (bist_address),
+    .bist_data_even (bist_data_even),
+    .bist_data_odd  (bist_data_odd),
+    .bist_mask_even (bist_mask_even),
+    .bist_mask_odd  (bist_mask_odd),
+    .read_data      (read_data)
   );
 
   // Hold the group's four older rows

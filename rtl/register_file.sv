@@ -15,11 +15,22 @@ module register_file #(
   input  logic         drop_event,
   input  logic         flushing,
   input  logic         waiting,
+  input  logic         mbist_busy,
+  input  logic         mbist_done,
+  input  logic         mbist_pass,
+  input  logic [2:0]   mbist_fail_memory,
+  input  logic [5:0]   mbist_fail_bit,
+  input  logic [8:0]   mbist_fail_address,
   output logic [1:0]   select_head,
   output logic [1:0]   select_slot,
   output logic [9:0]   band_rows,
   output logic [511:0] band_table,
-  output logic         flush
+  output logic         flush,
+  output logic         mbist_start,
+  output logic         mbist_check,
+  output logic [2:0]   mbist_check_memory,
+  output logic [5:0]   mbist_check_bit,
+  output logic [8:0]   mbist_check_address
 );
 
   localparam logic [7:0]  ADDRESS_ID = 8'h00;
@@ -27,6 +38,8 @@ module register_file #(
   localparam logic [7:0]  ADDRESS_SELECT = 8'h02;
   localparam logic [7:0]  ADDRESS_BAND_ROWS = 8'h03;
   localparam logic [7:0]  ADDRESS_STATUS = 8'h04;
+  localparam logic [7:0]  ADDRESS_MBIST_CTRL = 8'h05;
+  localparam logic [7:0]  ADDRESS_MBIST_STATUS = 8'h06;
   localparam logic [3:0]  PAGE_BAND = 4'h1;
   localparam logic [31:0] ID_VALUE = 32'h5253_0100 + 32'(WINDOW_W);
 
@@ -35,6 +48,8 @@ module register_file #(
   logic        select_write;
   logic        band_rows_write;
   logic        status_write;
+  logic        mbist_ctrl_write;
+  logic        mbist_ctrl_clk;
   logic        select_clk;
   logic        band_rows_clk;
   logic        overrun_flag;
@@ -54,6 +69,7 @@ module register_file #(
   assign select_write = write_strobe & (address == ADDRESS_SELECT);
   assign band_rows_write = write_strobe & (address == ADDRESS_BAND_ROWS);
   assign status_write = write_strobe & (address == ADDRESS_STATUS);
+  assign mbist_ctrl_write = write_strobe & (address == ADDRESS_MBIST_CTRL) & ~mbist_busy;
 
   // SELECT
   clock_gate u_select_gate (
@@ -136,6 +152,30 @@ module register_file #(
     end
   end
 
+  // MBIST_CTRL, left alone while a test runs
+  clock_gate u_mbist_ctrl_gate (
+    .clk       (clk),
+    .enable    (mbist_ctrl_write | clearing),
+    .scan_en   (scan_en),
+    .gated_clk (mbist_ctrl_clk)
+  );
+
+  always_ff @(posedge mbist_ctrl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_check <= 1'b0;
+      mbist_check_memory <= '0;
+      mbist_check_bit <= '0;
+      mbist_check_address <= '0;
+    end else begin
+      mbist_check <= write_data[1];
+      mbist_check_memory <= write_data[6:4];
+      mbist_check_bit <= write_data[13:8];
+      mbist_check_address <= write_data[24:16];
+    end
+  end
+
+  assign mbist_start = mbist_ctrl_write & write_data[0];
+
   // Read multiplexer
   always_comb begin
     read_data = '0;
@@ -156,6 +196,20 @@ module register_file #(
         read_data[2] = row_long_flag;
         read_data[8] = flushing;
         read_data[9] = waiting;
+      end
+      ADDRESS_MBIST_CTRL: begin
+        read_data[1] = mbist_check;
+        read_data[6:4] = mbist_check_memory;
+        read_data[13:8] = mbist_check_bit;
+        read_data[24:16] = mbist_check_address;
+      end
+      ADDRESS_MBIST_STATUS: begin
+        read_data[0] = mbist_busy;
+        read_data[1] = mbist_done;
+        read_data[2] = mbist_pass;
+        read_data[6:4] = mbist_fail_memory;
+        read_data[13:8] = mbist_fail_bit;
+        read_data[24:16] = mbist_fail_address;
       end
       default: begin
         if (address[7:4] == PAGE_BAND) begin

@@ -1,17 +1,31 @@
 // Two-port 256x32 SRAM wrapper, port A reads, port B writes
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   output logic [31:0] read_data,
   input  logic        write_enable,
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
-  input  logic [31:0] write_mask
+  input  logic [31:0] write_mask,
+  input  logic        bist_enable,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_data_even,
+  input  logic        bist_data_odd,
+  input  logic        bist_mask_even,
+  input  logic        bist_mask_odd
 );
 
   logic [31:0] macro_dout;
   logic [31:0] unused_dout;
+  logic        macro_bist_en;
+  logic [1:0]  port_active;
+
+  // Leave test mode at once in scan
+  assign macro_bist_en = bist_enable & ~scan_mode;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -23,12 +37,12 @@ module sram_2p_256x32 (
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        (32'd0),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (bist_read),
     .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
@@ -40,14 +54,14 @@ module sram_2p_256x32 (
     .B_DLY       (1'b1),
     .B_DOUT      (unused_dout),
     .B_BM        (write_mask),
-    .B_BIST_CLK  (1'b0),
-    .B_BIST_EN   (1'b0),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (macro_bist_en),
+    .B_BIST_MEN  (bist_write),
+    .B_BIST_WEN  (bist_write),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (8'd0),
-    .B_BIST_DIN  (32'd0),
-    .B_BIST_BM   (32'd0)
+    .B_BIST_ADDR (bist_address),
+    .B_BIST_DIN  ({16{bist_data_odd, bist_data_even}}),
+    .B_BIST_BM   ({16{bist_mask_odd, bist_mask_even}})
   );
 
   // Capture at the pins; data of a read at edge e is here after edge e+1
@@ -60,5 +74,17 @@ module sram_2p_256x32 (
     assert (!(read_enable === 1'b1 && write_enable === 1'b1 && read_address === write_address))
       else $error("read and write of address %0d in one cycle", read_address);
   end
+
+  // Check that BIST_EN switches only with both ports idle at the last edge that
+  // sees its old value, the first edge that sees the new one and the next
+  assign port_active = {write_enable | bist_write, read_enable | bist_read};
+
+  assert property (@(posedge clk) disable iff (scan_mode)
+                   macro_bist_en != $past(macro_bist_en) |-> $past(port_active) == 2'b00 && port_active == 2'b00)
+    else $error("BIST_EN switched to %0b with port A or B enabled", macro_bist_en);
+
+  assert property (@(posedge clk) disable iff (scan_mode)
+                   macro_bist_en != $past(macro_bist_en) |=> port_active == 2'b00)
+    else $error("port A or B enabled in the cycle after BIST_EN switched");
 
 endmodule
