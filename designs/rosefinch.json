@@ -65,16 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
-      "+test=frames +seed=2",
       "+test=spans",
       "+test=limits",
-      "+test=limits +seed=3",
       "+test=passthrough",
       "+test=resets",
-      "+test=resets +seed=4",
       "+test=transfers",
       "+test=bridge_write",
-      "+test=dropped_starts"
+      "+test=dropped_starts",
+      "+test=memory_test",
+      "+test=memory_checks",
+      "+test=memory_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,3 +18,24 @@ gds = "$layout/6_final.gds"
 name = "released_issue_logic"
 patch = "tests/faults/released_issue_logic.patch"
 fails = "bench"
+
+# The memory test must fail on each memory defect planted in a wrapper
+[[fault]]
+name = "lb_stuck_bit"
+patch = "tests/faults/lb_stuck_bit.patch"
+fails = "bench:run/test=memory_test"
+
+[[fault]]
+name = "ref2_address_alias"
+patch = "tests/faults/ref2_address_alias.patch"
+fails = "bench:run/test=memory_test"
+
+[[fault]]
+name = "pend0_mask_leak"
+patch = "tests/faults/pend0_mask_leak.patch"
+fails = "bench:run/test=memory_test"
+
+[[fault]]
+name = "pend1_read_invert"
+patch = "tests/faults/pend1_read_invert.patch"
+fails = "bench:run/test=memory_test"

@@ -62,6 +62,11 @@ module rosefinch_model #(
   int          carried_starts_replaced;
   realtime     last_issue_time;
 
+  // Clock edges since power-up, and the times of the last two
+  longint      edges;
+  realtime     edge_time;
+  realtime     previous_edge_time;
+
   // Register file
   bit [1:0]    select_head;
   bit [1:0]    select_slot;
@@ -87,6 +92,22 @@ module rosefinch_model #(
   int          take_band_rows;
   bit          carried_line_start;
   bit          carried_frame_start;
+
+  // Memory test
+  int          test_cycles;
+  bit          check;
+  bit [2:0]    check_memory;
+  bit [5:0]    check_bit;
+  bit [8:0]    check_address;
+  bit [31:0]   test_status;
+  longint      test_start;
+  longint      test_end;
+  longint      status_edge[$];
+  bit [31:0]   status_value[$];
+  longint      control_edge[$];
+  bit [31:0]   control_data[$];
+  int          tests_started;
+  int          starts_ignored;
 
   // Positions
   longint      next_position;
@@ -121,15 +142,8 @@ module rosefinch_model #(
   localparam int ATAN[16] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81,
                               41, 20, 10, 5, 3, 1, 1, 0};
 
-  // Clear compute path and registers
-  function automatic void clear_all();
-    select_head = 0;
-    select_slot = 0;
-    band_rows = 10'd48;
-    foreach (band[b]) band[b] = 0;
-    overrun = 0;
-    drop = 0;
-    row_long = 0;
+  // Clear the compute path, as a reset or the end of a memory test leaves it
+  function automatic void clear_compute();
     waiting = 1;
     active_head = 0;
     flush_count = 0;
@@ -141,6 +155,26 @@ module rosefinch_model #(
     carried_frame_start = 0;
     first_position = next_position;
     foreach (row_tag[r]) row_tag[r] = -1;
+  endfunction
+
+  // Clear compute path and registers
+  function automatic void clear_all();
+    select_head = 0;
+    select_slot = 0;
+    band_rows = 10'd48;
+    foreach (band[b]) band[b] = 0;
+    overrun = 0;
+    drop = 0;
+    row_long = 0;
+    check = 0;
+    check_memory = 0;
+    check_bit = 0;
+    check_address = 0;
+    test_start = -1;
+    test_end = -1;
+    control_edge.delete();
+    control_data.delete();
+    clear_compute();
   endfunction
 
   initial begin
@@ -170,6 +204,15 @@ module rosefinch_model #(
     carried_starts_replaced = 0;
     take_row_serial = 0;
     last_issue_time = 0;
+    edges = 0;
+    edge_time = 0;
+    previous_edge_time = 0;
+    test_cycles = 0;
+    test_status = 0;
+    tests_started = 0;
+    starts_ignored = 0;
+    status_edge.push_back(0);
+    status_value.push_back(0);
     clear_all();
   end
 
@@ -193,13 +236,17 @@ module rosefinch_model #(
         if (data[1]) drop = 0;
         if (data[2]) row_long = 0;
       end
+
+      // MBIST_CTRL acts at the edge that performs it, see schedule_control
+      8'h05: ;
       default: begin
         if (address >= 8'h10 && address <= 8'h1f) band[address[3:0]] = data;
       end
     endcase
   endfunction
 
-  function automatic bit [31:0] read_register(input bit [7:0] address);
+  // A read of MBIST_STATUS that is performed at a known edge shows the status after the edge before
+  function automatic bit [31:0] read_register(input bit [7:0] address, input longint performed = -1);
     bit [31:0] data;
     data = 0;
     case (address)
@@ -213,11 +260,111 @@ module rosefinch_model #(
         data[8] = flush_count > 0;
         data[9] = waiting || select_head != active_head;
       end
+      8'h05: data = {7'd0, check_address, 2'd0, check_bit, 1'b0, check_memory, 2'd0, check, 1'b0};
+      8'h06: data = performed < 0 ? test_status : status_after(performed - 1);
       default: begin
         if (address >= 8'h10 && address <= 8'h1f) data = band[address[3:0]];
       end
     endcase
     return data;
+  endfunction
+
+  // Start the counters again for another pass of a run; stimulus faults stay counted
+  function automatic void clear_counts();
+    positions_issued = 0;
+    pixels_issued = 0;
+    empty_issued = 0;
+    pixels_dropped = 0;
+    pixels_discarded = 0;
+    buffered_discarded = 0;
+    results_made = 0;
+    scored_candidates = 0;
+    matched_results = 0;
+    confidence_sum = 0;
+    zero_beats_negative = 0;
+    positive_beats_zero = 0;
+    negative_after_zero = 0;
+    zero_energy_wins = 0;
+    frame_starts_dropped = 0;
+    frame_starts_buffered = 0;
+    frame_starts_behind_buffer = 0;
+    line_starts_dropped = 0;
+    starts_dropped_again = 0;
+    line_starts_carried = 0;
+    frame_starts_carried = 0;
+    carried_starts_replaced = 0;
+    tests_started = 0;
+    starts_ignored = 0;
+  endfunction
+
+  // Memory test: an MBIST_CTRL write that the block performs at a given clk edge
+  function automatic void schedule_control(input longint performed, input bit [31:0] data);
+    control_edge.push_back(performed);
+    control_data.push_back(data);
+  endfunction
+
+  function automatic bit testing();
+    return test_start >= 0 && edges <= test_end;
+  endfunction
+
+  function automatic void set_status(input bit [31:0] value);
+    test_status = value;
+    status_edge.push_back(edges);
+    status_value.push_back(value);
+  endfunction
+
+  function automatic bit [31:0] status_after(input longint edge_number);
+    for (int i = status_edge.size() - 1; i >= 0; i--) begin
+      if (status_edge[i] <= edge_number) return status_value[i];
+    end
+    return 0;
+  endfunction
+
+  // Place that a self-check inverts, or none where it does not exist
+  function automatic bit check_place_exists();
+    if (!check || check_memory > 6) return 0;
+    if (check_memory == 0) return 1;
+    return check_bit < 32 && check_address < 256;
+  endfunction
+
+  function automatic bit [31:0] test_result();
+    bit [31:0] value;
+    value = 0;
+    value[1] = 1;
+    if (check_place_exists()) begin
+      value[6:4] = check_memory;
+      value[13:8] = check_bit;
+      value[24:16] = check_address;
+    end else begin
+      value[2] = 1;
+    end
+    return value;
+  endfunction
+
+  // Apply the writes and the end of a test at this edge. A write meets the status of the edge before.
+  function automatic void step_test();
+    bit [31:0] data;
+    while (control_edge.size() > 0 && control_edge[0] <= edges) begin
+      if (control_edge[0] < edges) $error("model: MBIST_CTRL write for edge %0d came late", control_edge[0]);
+      void'(control_edge.pop_front());
+      data = control_data.pop_front();
+      if (test_status[0]) begin
+        starts_ignored++;
+      end else begin
+        check = data[1];
+        check_memory = data[6:4];
+        check_bit = data[13:8];
+        check_address = data[24:16];
+        if (data[0]) begin
+          if (test_cycles <= 0) $error("model: the length of the memory test is not set");
+          test_start = edges;
+          test_end = edges + test_cycles;
+          tests_started++;
+          set_status(1);
+        end
+      end
+    end
+    if (test_start >= 0 && edges == test_end) set_status(test_result());
   endfunction
 
   // Forget queued results, as the block does at a compute reset
@@ -521,8 +668,18 @@ module rosefinch_model #(
     bit restarted;
     bit issued;
     bit dropped;
+    previous_edge_time = edge_time;
+    edge_time = $realtime;
+    edges++;
+    if (rst_n) step_test();
     if (!rst_n) begin
       clear_all();
+      if (test_status != 0) set_status(0);
+    end else if (testing()) begin
+
+      // Hold the compute path clear from the start edge on. The model takes a pixel one edge ahead of
+      // the block, so the pixel of the start edge is cleared with the rest.
+      clear_compute();
     end else begin
       pending_field = pix_in[23 * select_head +: 23];
       active_field = pix_in[23 * active_head +: 23];

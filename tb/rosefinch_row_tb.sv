@@ -48,7 +48,7 @@ module rosefinch_row_tb;
   // Loop bounds kept in variables, so that the simulator does not unroll whole test steps
   int          instance_count = 4;
   int          band_count = 16;
-  int          map_size = 21;
+  int          map_size = 23;
   int          row_frames = 2;
   int          traffic_frames = 3;
   int          round_count = 2;
@@ -431,7 +431,7 @@ module rosefinch_row_tb;
 
   function automatic void post_map(input int instance_index);
     for (int address = 0; address < map_size; address++) begin
-      post(instance_index, 0, address <= 4 ? 8'(address) : ADDRESS_BAND + 8'(address - 5), 0);
+      post(instance_index, 0, address <= 6 ? 8'(address) : ADDRESS_BAND + 8'(address - 7), 0);
     end
   endfunction
 
@@ -740,14 +740,14 @@ module rosefinch_row_tb;
 
     note("writes to every unmapped address leave the map unchanged, and read 0");
     for (int i = 0; i < instance_count; i++) begin
-      for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+      for (int address = ADDRESS_MBIST_STATUS + 1; address < 256; address++) begin
         if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) begin
           pattern = {8'(address), ~8'(address), 8'(address) ^ 8'(16 * i), ~8'(address) ^ 8'h3c};
           post(i, 1, 8'(address), (address + i) % 2 == 0 ? pattern : ~pattern);
         end
       end
       post_map(i);
-      for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+      for (int address = ADDRESS_MBIST_STATUS + 1; address < 256; address++) begin
         if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) post(i, 0, 8'(address), 0);
       end
     end

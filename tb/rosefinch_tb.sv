@@ -8,6 +8,9 @@ module rosefinch_tb;
   localparam realtime CFG_CLOCK_START = 7.3;
   localparam bit UNEVEN_FRAMES = 0;
 
+  // clk edges from the one that performs the START write to the one that sets DONE
+  localparam int TEST_CYCLES = 44_044;
+
   `include "rosefinch_tb_common.svh"
 
   // Device under test and model
@@ -53,9 +56,15 @@ module rosefinch_tb;
   // Pixel and result sources
   initial begin
     logic [31:0] word;
+    int seeded;
     seed_process(1);
+    seeded = seed_generation;
     forever begin
       @(negedge clk);
+      if (seeded != seed_generation) begin
+        seed_process(1);
+        seeded = seed_generation;
+      end
       for (int h = 0; h < 4; h++) pix_in[23 * h +: 23] = next_field(h);
       word = 0;
       word[31:30] = res_in[31:30] + 2'd1;
@@ -76,9 +85,21 @@ module rosefinch_tb;
   logic [91:0] pix_history[3];
   logic [31:0] res_history[3];
 
+  // A memory test bars result words from the second edge after its start until the model's first result
+  // after it. The bench's cycle count equals the model's edge count.
+  bit          results_barred = 0;
+  longint      results_barred_from = 0;
+  longint      last_result_cycle = -1;
+
   always @(posedge clk) begin
     cycle++;
-    if (check_buses && bus_result(pix_history[2], res_history[2])) dut_results.push_back(res_out);
+    if (check_buses && bus_result(pix_history[2], res_history[2])) begin
+      if (results_barred && cycle >= results_barred_from) begin
+        fail($sformatf("cycle %0d: result word %h during a memory test or the warm-up after it", cycle, res_out));
+      end
+      last_result_cycle = cycle;
+      dut_results.push_back(res_out);
+    end
     pix_history[2] <= pix_history[1];
     pix_history[1] <= pix_history[0];
     pix_history[0] <= pix_in;
@@ -127,6 +148,9 @@ module rosefinch_tb;
   int          calls_issued = 0;
   int          calls_done = 0;
   bit [31:0]   call_result;
+  longint      call_edge;
+  longint      access_edge;
+  event        call_finished;
 
   initial begin : register_server
     bit write;
@@ -134,9 +158,16 @@ module rosefinch_tb;
     bit [31:0] data;
     bit raw;
     int waited;
+    int seeded;
+    longint performed;
     seed_process(2);
+    seeded = seed_generation;
     forever begin
       wait (call_address.size() > 0);
+      if (seeded != seed_generation) begin
+        seed_process(2);
+        seeded = seed_generation;
+      end
       write = call_write.pop_front();
       address = call_address.pop_front();
       data = call_data.pop_front();
@@ -145,18 +176,27 @@ module rosefinch_tb;
       drive_request(0, write, address, data);
       requests++;
       waited = 0;
+      performed = -1;
       do begin
         @(posedge cfg_clk);
+
+        // The edge that samples the request has it performed at the third clk edge after it
+        if (waited == 0) begin
+          performed = model.edges + 3;
+          if (write && !raw && address == ADDRESS_MBIST_CTRL) model.schedule_control(performed, data);
+        end
         waited++;
       end while (reg_ack !== 1'b1 && waited < 400);
       if (waited >= 400) fail($sformatf("no acknowledge for address %h", address));
       call_result = reg_rdata;
+      call_edge = performed;
       end_request(0, "", address);
       if (write && !raw) begin
         if (call_result !== 0) fail($sformatf("write of %h returned read data %h", address, call_result));
         model.write_register(address, data);
       end
       calls_done++;
+      -> call_finished;
     end
   end
 
@@ -169,8 +209,11 @@ module rosefinch_tb;
     call_raw.push_back(raw);
     calls_issued++;
     ticket = calls_issued;
-    wait (calls_done >= ticket);
+
+    // Wait on one shared event, because the simulator gives every wait on an expression a trigger of its own
+    while (calls_done < ticket) @(call_finished);
     read_data = call_result;
+    access_edge = call_edge;
   endtask
 
   task automatic register_access(input bit write, input bit [7:0] address, input bit [31:0] data,
@@ -192,7 +235,7 @@ module rosefinch_tb;
 
     // Take DROP from the block while drops are allowed; it is checked against the skipped results later
     if (allow_skips && address == ADDRESS_STATUS) model.drop = data[1];
-    want = model.read_register(address);
+    want = model.read_register(address, access_edge);
     if (data !== want) fail($sformatf("register %h reads %h, expected %h", address, data, want));
   endtask
 
@@ -202,6 +245,8 @@ module rosefinch_tb;
     check_register(ADDRESS_SELECT);
     check_register(ADDRESS_BAND_ROWS);
     check_register(ADDRESS_STATUS);
+    check_register(ADDRESS_MBIST_CTRL);
+    check_register(ADDRESS_MBIST_STATUS);
     for (int b = 0; b < 16; b++) check_register(ADDRESS_BAND + 8'(b));
   endtask
 
@@ -298,11 +343,20 @@ module rosefinch_tb;
   endfunction
 
   // Build frames in one process, so that the builder is elaborated once
+  event frame_finished;
+
   initial begin : frame_builder
+    int seeded;
     seed_process(3);
+    seeded = seed_generation;
     forever begin
       wait (frame_request.size() >= 7);
+      if (seeded != seed_generation) begin
+        seed_process(3);
+        seeded = seed_generation;
+      end
       build_requested_frame();
+      -> frame_finished;
     end
   end
 
@@ -310,7 +364,7 @@ module rosefinch_tb;
                              input int blank, input int flat_stripes);
     int ticket;
     ticket = request_frame(head, 0, width, rows, gap, blank, flat_stripes);
-    wait (frames_built >= ticket);
+    while (frames_built < ticket) @(frame_finished);
   endtask
 
   // Flush, then wait until every pending result has left
@@ -352,7 +406,7 @@ module rosefinch_tb;
     check_register(ADDRESS_STATUS);
   endtask
 
-  task automatic finish_test();
+  task automatic report_pass();
     if (model.unspecified_hits > 0) fail($sformatf("the stimulus read %0d unspecified window elements",
                                                   model.unspecified_hits));
     if (ack_rises != requests) fail($sformatf("%0d acknowledges for %0d requests", ack_rises, requests));
@@ -361,7 +415,30 @@ module rosefinch_tb;
              model.empty_issued, model.positions_issued);
     $display("test %s: %0d pixels dropped, %0d discarded, %0d reg_rdata changes, %0d errors", test_name,
              model.pixels_dropped, model.pixels_discarded, rdata_changes, errors);
+  endtask
+
+  task automatic finish_test();
+    report_pass();
     finish_bench();
+  endtask
+
+  // Go through the run's test again from power-up with another seed, as a run of its own would
+  task automatic next_pass(input int unsigned next_seed);
+    report_pass();
+    pass_seed = next_seed;
+    seed = next_seed;
+    seed_generation++;
+    seed_process(0);
+    foreign_percent = 5;
+    allow_skips = 0;
+    block_slot = 0;
+    own_slot = 0;
+    results_skipped = 0;
+    foreach (frame_starts_sent[h]) frame_starts_sent[h] = 0;
+    model.clear_counts();
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    @(negedge clk);
+    start_up();
   endtask
 
   // Sustained workload at the largest span
@@ -501,6 +578,10 @@ module rosefinch_tb;
     write_register(ADDRESS_STATUS, 32'hffff_ffff);
     check_register(ADDRESS_STATUS);
     check_register(ADDRESS_CTRL);
+    write_register(ADDRESS_MBIST_CTRL, 32'hffff_fffe);
+    check_register(ADDRESS_MBIST_CTRL);
+    write_register(ADDRESS_MBIST_STATUS, 32'hffff_ffff);
+    check_register(ADDRESS_MBIST_STATUS);
     for (int b = 0; b < 16; b++) set_band(b, $urandom, $urandom);
     write_register(ADDRESS_BAND_ROWS, 32'h0000_02a5);
     select(1, 2);
@@ -508,7 +589,7 @@ module rosefinch_tb;
     // Write a pattern and then its complement to every unmapped address, reading the map back after each
     note("writes to every unmapped address leave the mapped registers unchanged");
     for (int pass = 0; pass < 2; pass++) begin
-      for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+      for (int address = ADDRESS_MBIST_STATUS + 1; address < 256; address++) begin
         if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) begin
           pattern = {8'(address), ~8'(address), 8'(address) ^ 8'h5a, ~8'(address) ^ 8'h3c};
           write_register(8'(address), pass == 0 ? pattern : ~pattern);
@@ -519,7 +600,7 @@ module rosefinch_tb;
 
     // Read every unmapped address
     note("every unmapped address reads 0");
-    for (int address = ADDRESS_STATUS + 1; address < 256; address++) begin
+    for (int address = ADDRESS_MBIST_STATUS + 1; address < 256; address++) begin
       if (address < ADDRESS_BAND || address >= ADDRESS_BAND + 16) check_register(8'(address));
     end
 
@@ -1229,21 +1310,330 @@ module rosefinch_tb;
     if (model.line_starts_carried < 20 || model.frame_starts_carried < 5) fail("too few carried starts");
   endtask
 
+  // Memory test timing. Edges are counted as the model counts them, from power-up, and times are taken in
+  // whole picoseconds, at which clk and cfg_clk edges never meet.
+  localparam string MEMORY_NAME[7] = '{"LB", "REF0", "REF1", "REF2", "REF3", "PEND0", "PEND1"};
+
+  longint      test_start_edge = -1;
+  longint      test_read_time = -1;
+  int          test_after = 0;
+  int          tests_run = 0;
+
+  function automatic longint picoseconds(input realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  function automatic longint clk_picoseconds();
+    return picoseconds(model.edge_time) - picoseconds(model.previous_edge_time);
+  endfunction
+
+  task automatic wait_cfg_edge(input longint time_ps);
+    while (picoseconds($realtime) < time_ps) @(posedge cfg_clk);
+    if (picoseconds($realtime) != time_ps) fail($sformatf("missed the cfg_clk edge at %0d ps", time_ps));
+  endtask
+
+  function automatic bit [31:0] check_control(input int memory, input int address, input int bit_index);
+    return {7'd0, 9'(address), 2'd0, 6'(bit_index), 1'b0, 3'(memory), 2'd0, 1'b1, 1'b0};
+  endfunction
+
+  function automatic bit [31:0] failure_status(input int memory, input int address, input int bit_index);
+    return {7'd0, 9'(address), 2'd0, 6'(bit_index), 1'b0, 3'(memory), 4'b0010};
+  endfunction
+
+  // Lift the bar on result words at the model's first result after the test, unless another test starts first
+  task automatic watch_results(input int number);
+    int made;
+    int positions;
+
+    // Poll at the clock, because a wait on the edge count would wake the scheduler at every edge
+    while (model.edges <= test_start_edge) @(posedge clk);
+    made = model.results_made;
+    positions = model.positions_issued;
+    while (model.results_made == made && tests_run == number) @(posedge clk);
+    if (tests_run == number) begin
+      results_barred = 0;
+      note($sformatf("first result after memory test %0d, at the %0dth position issued after it", number,
+                     model.positions_issued - positions));
+    end
+  endtask
+
+  // Start a test and line up a later MBIST_STATUS read with its end, stretching one cfg_clk cycle. The read is
+  // performed `after` edges past the end edge and shows the status after the edge before it, so 0 sees the
+  // last BUSY and 1 the first DONE.
+  task automatic start_test(input bit [31:0] control, input int after);
+    longint cfg_ps;
+    longint clk_ps;
+    longint now;
+    longint target;
+    longint periods;
+    write_register(ADDRESS_MBIST_CTRL, control | 1);
+    tests_run++;
+    test_after = after;
+    test_start_edge = access_edge;
+    note($sformatf("memory test %0d started at edge %0d with MBIST_CTRL %h", tests_run, test_start_edge,
+                   control | 1));
+    if (last_result_cycle >= test_start_edge + 2) begin
+      fail($sformatf("result word at cycle %0d, after the test started", last_result_cycle));
+    end
+    results_barred_from = test_start_edge + 2;
+    results_barred = 1;
+    fork
+      watch_results(tests_run);
+    join_none
+
+    // Results of before the test are lost, as at a reset
+    compare_results();
+    if (dut_results.size() > 0) fail($sformatf("%0d results the model lost at the test start", dut_results.size()));
+    dut_results.delete();
+    model.forget_expected();
+
+    // Sample the read in the middle of the clk cycle before its edge, between cfg_clk edges
+    @(posedge cfg_clk);
+    #1;
+    now = picoseconds($realtime) - 1000;
+    cfg_ps = picoseconds(cfg_period);
+    clk_ps = clk_picoseconds();
+    target = picoseconds(model.edge_time) + (test_start_edge + TEST_CYCLES + after - 3 - model.edges) * clk_ps +
+             clk_ps / 2;
+    periods = (target - now) / cfg_ps;
+    cfg_stretch = real'(target - now - periods * cfg_ps) / 1000.0;
+    test_read_time = target;
+  endtask
+
+  // Read MBIST_STATUS and print the place a failed test names, before any check of it
+  task automatic check_test_status(input bit [31:0] want, input string when);
+    bit [31:0] data;
+    bit [31:0] modelled;
+    register_access(0, ADDRESS_MBIST_STATUS, 0, data);
+    modelled = model.read_register(ADDRESS_MBIST_STATUS, access_edge);
+    if (data[1] && !data[2]) begin
+      $display("  MBIST_STATUS %h %s: failed in memory %0d (%s), address %0d, bit %0d", data, when, data[6:4],
+               data[6:4] < 7 ? MEMORY_NAME[data[6:4]] : "none", data[24:16], data[13:8]);
+    end else begin
+      $display("  MBIST_STATUS %h %s, edge %0d", data, when, access_edge);
+    end
+    if (data !== modelled) fail($sformatf("MBIST_STATUS reads %h %s, the model has %h", data, when, modelled));
+    else if (data !== want) fail($sformatf("MBIST_STATUS reads %h %s, expected %h", data, when, want));
+  endtask
+
+  // Read MBIST_STATUS at the lined-up edge, then once more after the end
+  task automatic end_test(input bit [31:0] want);
+    while (calls_done != calls_issued) @(call_finished);
+    wait_cfg_edge(test_read_time - picoseconds(cfg_period));
+    check_test_status(test_after == 0 ? 32'd1 : want, test_after == 0 ? "one edge before the end" : "at the end");
+    if (access_edge != test_start_edge + TEST_CYCLES + test_after) begin
+      fail($sformatf("lined-up read performed at edge %0d, not %0d", access_edge,
+                     test_start_edge + TEST_CYCLES + test_after));
+    end
+    check_test_status(want, "after the end");
+  endtask
+
+  // Queue idle cycles on a head so that the next entry queued is driven for the given model edge
+  task automatic pad_stream(input int head, input longint edge_number);
+    longint pad;
+    @(posedge clk);
+    #1;
+    pad = edge_number - model.edges - 1 - stream[head].size();
+    if (pad < 0) fail($sformatf("head %0d cannot reach edge %0d", head, edge_number));
+    else queue_idle(head, int'(pad));
+  endtask
+
+  function automatic void queue_lone_start(input int head);
+    bit [22:0] field;
+    field = 23'($urandom);
+    field[22:20] = 3'b111;
+    stream[head].push_back({1'b0, field});
+  endfunction
+
+  // A passing test in mid-traffic, with requests while it runs and decoding after it. Its self-check lies past
+  // the width of PEND1 and inverts nothing.
+  task automatic test_memory();
+    select(1, 2);
+    set_band(0, 256, 512);
+    set_band(1, 64, 300);
+    write_register(ADDRESS_BAND_ROWS, 3);
+
+    note("results pending, a line start carried and OVERRUN set at the start");
+    gap_after[2 * 64 + 30] = 4;
+    gap_after[2 * 64 + 31] = 4;
+    queue_frame(1, 64, 6, 8, 0, 1);
+    gap_after.delete();
+    stage_frame(1, '{40, 40, 40}, 78);
+    send_staged(1, 81);
+    wait_streams();
+    expect_carry("before the test");
+    check_register(ADDRESS_STATUS);
+    write_register(ADDRESS_MBIST_CTRL, check_control(6, 17, 40));
+    start_test(check_control(6, 17, 40), 0);
+    check_map();
+
+    note("a start and a field write during the test are ignored");
+    write_register(ADDRESS_MBIST_CTRL, check_control(2, 7, 3) | 1);
+    write_register(ADDRESS_MBIST_CTRL, check_control(5, 200, 9));
+    check_register(ADDRESS_MBIST_CTRL);
+    if (model.starts_ignored != 2) fail($sformatf("the model ignored %0d writes", model.starts_ignored));
+
+    note("FLUSH, SELECT, BAND_ROWS, bands and a STATUS clear during the test");
+    write_register(ADDRESS_CTRL, 1);
+    check_register(ADDRESS_STATUS);
+    select(2, 3);
+    write_register(ADDRESS_BAND_ROWS, 2);
+    set_band(0, 128, 640);
+    set_band(1, 512, 200);
+    write_register(ADDRESS_STATUS, 1);
+    check_map();
+
+    note("pixels of both heads during the test, the rest of the carried row among them");
+    send_staged(1);
+    queue_frame(2, 40, 3, 8, 4, 1);
+    wait_streams();
+    check_register(ADDRESS_STATUS);
+
+    note("frame starts at the last edge the test holds and at the first after it");
+    pad_stream(2, test_start_edge + TEST_CYCLES);
+    queue_lone_start(2);
+    queue_frame(2, 64, 6, 8, 4, 2);
+    end_test(32'h6);
+    wait_streams();
+    drain();
+    check_map();
+  endtask
+
+  // One test for the self-check of a memory, lined up with one side of the end edge
+  task automatic self_check(input int memory, input int address, input int bit_index, input int after);
+    note($sformatf("self-check of %s, address %0d, bit %0d", MEMORY_NAME[memory], address, bit_index));
+    write_register(ADDRESS_MBIST_CTRL, check_control(memory, address, bit_index));
+    check_register(ADDRESS_MBIST_CTRL);
+    start_test(check_control(memory, address, bit_index), after);
+    check_register(ADDRESS_MBIST_STATUS);
+    end_test(failure_status(memory, address, bit_index));
+  endtask
+
+  // The self-check names its place in LB and three reference memories, and inverts nothing past the last word
+  // nor in a memory that does not exist
+  task automatic test_memory_checks();
+    self_check(0, 511, 63, 0);
+    self_check(1, 0, 0, 1);
+    self_check(2, $urandom_range(255, 0), $urandom_range(31, 0), 0);
+    self_check(3, $urandom_range(255, 0), $urandom_range(31, 0), 1);
+    note("no place to invert past the last word of REF3, nor in memory 7");
+    start_test(check_control(4, 300, 5), 0);
+    end_test(32'h6);
+    start_test(check_control(7, 5, 1), 1);
+    end_test(32'h6);
+    check_map();
+  endtask
+
+  // Resets and scan mode during a test, a register access in the first cycle after each, and the self-check
+  // of the other memories
+  task automatic test_memory_resets();
+    select(0, 1);
+    set_band(0, 256, 400);
+
+    note("rst_n during the test aborts it");
+    start_test(check_control(2, 100, 7), 0);
+    wait_cycles(3000);
+    check_test_status(1, "before rst_n");
+    fork
+      pulse_reset(4);
+      begin
+        @(posedge rst_n);
+        check_test_status(0, "in the first access after rst_n");
+      end
+    join
+    foreach (band_mirror[i, b]) band_mirror[i][b] = 0;
+    band_rows_mirror[0] = 48;
+    check_map();
+
+    note("decoding restarts after the aborted test");
+    select(0, 1);
+    set_band(0, 256, 400);
+    queue_frame(0, 48, 7, 8, 4, 1);
+    drain();
+
+    note("cfg_rst_n during the self-check of REF3 resets only the bridge");
+    write_register(ADDRESS_MBIST_CTRL, check_control(4, 255, 31));
+    start_test(check_control(4, 255, 31), 1);
+    wait_cycles(12000);
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    check_test_status(1, "in the first access after cfg_rst_n");
+    check_register(ADDRESS_MBIST_CTRL);
+    end_test(failure_status(4, 255, 31));
+
+    note("scan_mode during the test, then rst_n");
+    start_test(0, 0);
+    wait_cycles(2000);
+    @(negedge clk);
+    scan_mode = 1;
+    wait_cycles(40);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(6);
+    @(negedge clk);
+    scan_mode = 0;
+    fork
+      begin
+        wait_cycles(4);
+        @(negedge clk);
+        rst_n = 1;
+        wait_cycles(8);
+        compare_results();
+        if (dut_results.size() > 0) fail($sformatf("%0d results the model lost at reset", dut_results.size()));
+        dut_results.delete();
+        model.forget_expected();
+      end
+      begin
+        @(posedge rst_n);
+        check_test_status(0, "in the first access after rst_n");
+      end
+    join
+    foreach (band_mirror[i, b]) band_mirror[i][b] = 0;
+    band_rows_mirror[0] = 48;
+    check_map();
+    self_check(5, $urandom_range(255, 0), $urandom_range(31, 0), 1);
+    self_check(6, $urandom_range(255, 0), $urandom_range(31, 0), 0);
+  endtask
+
   initial begin
+    int passes;
+    int seed_step;
     open_run("test", test_name);
     start_up();
+
+    // Give the model the test length after time 0, when its own initial block has run
+    model.test_cycles = TEST_CYCLES;
+
+    // Frames, limits and resets go through a second seed after a power-up
+    passes = 1;
+    seed_step = 0;
     case (test_name)
-      "workload": test_workload();
-      "frames": test_frames();
-      "spans": test_spans();
-      "limits": test_limits();
-      "passthrough": test_passthrough();
-      "resets": test_resets();
-      "transfers": test_transfers();
-      "bridge_write": test_bridge_write();
-      "dropped_starts": test_dropped_starts();
-      default: fail($sformatf("unknown test %s", test_name));
+      "frames": seed_step = 1;
+      "limits": seed_step = 2;
+      "resets": seed_step = 3;
+      default: ;
     endcase
+    if (seed_step > 0) passes = 2;
+    for (int pass = 0; pass < passes; pass++) begin
+      if (pass > 0) next_pass(seed + seed_step);
+      case (test_name)
+        "workload": test_workload();
+        "frames": test_frames();
+        "spans": test_spans();
+        "limits": test_limits();
+        "passthrough": test_passthrough();
+        "resets": test_resets();
+        "transfers": test_transfers();
+        "bridge_write": test_bridge_write();
+        "dropped_starts": test_dropped_starts();
+        "memory_test": test_memory();
+        "memory_checks": test_memory_checks();
+        "memory_resets": test_memory_resets();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     finish_test();
   end
 

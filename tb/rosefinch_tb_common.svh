@@ -8,6 +8,8 @@ localparam bit [7:0] ADDRESS_CTRL = 8'h01;
 localparam bit [7:0] ADDRESS_SELECT = 8'h02;
 localparam bit [7:0] ADDRESS_BAND_ROWS = 8'h03;
 localparam bit [7:0] ADDRESS_STATUS = 8'h04;
+localparam bit [7:0] ADDRESS_MBIST_CTRL = 8'h05;
+localparam bit [7:0] ADDRESS_MBIST_STATUS = 8'h06;
 localparam bit [7:0] ADDRESS_BAND = 8'h10;
 localparam int CARRIER[8] = '{181, 128, 0, -128, -181, -128, 0, 128};
 
@@ -29,10 +31,16 @@ initial begin
   end
 end
 
+// A stretch set between edges lengthens the next half period once
+realtime cfg_stretch = 0.0;
+
 initial begin
+  realtime half;
   #(CFG_CLOCK_START);
   forever begin
-    #(cfg_period / 2) cfg_clk = ~cfg_clk;
+    half = cfg_period / 2 + cfg_stretch;
+    cfg_stretch = 0.0;
+    #(half) cfg_clk = ~cfg_clk;
   end
 end
 
@@ -83,12 +91,16 @@ function automatic void note(input string message);
   $display("[cycle %0d] %s", cycle, message);
 endfunction
 
-// Seed each stimulus process from +seed
+// Seed each stimulus process from +seed, or from the seed of a later pass of the run
+int unsigned pass_seed = 0;
+int          seed_generation = 0;
+
 function automatic void seed_process(input int unsigned stream_number);
   int unsigned value;
   process current;
   value = 1;
   void'($value$plusargs("seed=%d", value));
+  if (pass_seed != 0) value = pass_seed;
   current = process::self();
   current.srandom(value * 8 + stream_number);
 
