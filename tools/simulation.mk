@@ -1,4 +1,4 @@
-# Simulator command lines for the gate-level checks
+# Simulator command lines of the project's own checks
 
 THREADS ?= 4
 
@@ -9,3 +9,22 @@ GATE_SIMULATOR := poppy sim -nospecify -DFUNCTIONAL --timescale 1ns/10ps --threa
 
 # Waveform dump of a failing run, for the search of unknown flip-flops
 GATE_DUMP := -vcd {file}
+
+# The block bench in Verilator's form, built and run once. The fault script of
+# the memory test fills in {build}, {top}, {files} and {args}. The raised error
+# limit lets a run go on to the test's status past an earlier mismatch.
+BENCH_SIMULATOR := poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL -j $(THREADS) --Mdir {build} -o bench --top-module {top} -f {files} && \
+  {build}/bench +verilator+error+limit+1000 {args}
+
+# Planted memory defects, each named at its place by the memory test
+MBIST_FAULTS_DIR ?= build/mbist_faults
+
+.PHONY: check-mbist-faults check-mbist-faults-self-test
+
+check-mbist-faults:
+	python3 scripts/mbist_faults.py --simulator '$(BENCH_SIMULATOR)' --work $(MBIST_FAULTS_DIR)
+
+check-mbist-faults-self-test:
+	python3 scripts/mbist_faults.py --self-test --simulator '$(BENCH_SIMULATOR)' --work $(MBIST_FAULTS_DIR)_self_test
+
