@@ -1,8 +1,8 @@
 # Pin compatibility with a released abstract
 
 PIN_COMPAT_LEF ?= $(BUILD_DIR)/$(DESIGN).lef
-PIN_REFERENCE_RELEASE ?= 1.4
-PIN_REFERENCE_COMMIT ?= f8646cd
+PIN_REFERENCE_RELEASE ?= 2.0
+PIN_REFERENCE_COMMIT ?= fc23461
 PIN_REFERENCE := tests/compat/$(DESIGN)-$(PIN_REFERENCE_RELEASE).pins
 PIN_COMPAT_WORK := $(BUILD_DIR)/checks/pin_compat_self_test
 
@@ -11,7 +11,7 @@ PIN_COMPAT_WORK := $(BUILD_DIR)/checks/pin_compat_self_test
 pin-compat:
 	python3 scripts/pin_compat.py --reference $(PIN_REFERENCE) --lef $(PIN_COMPAT_LEF)
 
-# Damaged copies of the abstract must be refused
+# Damaged copies of the abstract must be refused, and a grown die accepted
 pin-compat-self-test:
 	@rm -rf $(PIN_COMPAT_WORK)
 	python3 scripts/pin_compat.py --self-test --reference $(PIN_REFERENCE) --lef $(PIN_COMPAT_LEF) --work $(PIN_COMPAT_WORK)

@@ -68,7 +68,7 @@ proc macro_width {inst} {
 }
 
 # Move LB south under C0 when the spine beside it would be too narrow
-set lb_spine [expr {$core_width - [macro_width [dict get $roles lb]]}]
+set lb_spine [expr {$core_ux - $core_lx - [macro_width [dict get $roles lb]]}]
 set lb_south [expr {$lb_spine < $spine_width_min}]
 if {$lb_south} {
   puts [format "macros: spine beside LB is %.1f um, under %.1f um, so LB moves south" $lb_spine $spine_width_min]
@@ -98,7 +98,7 @@ foreach item $stack {
     }
   }
 }
-set free_height [expr {$core_height - $fixed_height - $port_band_height - 4 * $channel_height_min}]
+set free_height [expr {$core_uy - $core_ly - $fixed_height - $port_band_height - 4 * $channel_height_min}]
 if {$free_height < 0} {
   error [format "macros: the core is %.1f um short of the memories and channels" [expr {-$free_height}]]
 }

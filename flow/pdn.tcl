@@ -13,6 +13,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -pitch $top_pitch -offset $top_spine_offset -nets VDD -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Cross the memories' Metal4 supply pins with Metal5 stripes. These stay

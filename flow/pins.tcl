@@ -1,28 +1,53 @@
 # Pins
 
-# Hold every signal pin where the released abstract has it, so that a chip
-# can put this block in place of that release
+# Hold every signal pin at the edge, layer, size and order of a released
+# abstract, so that a chip can put this block in place of that release.
+# Each pin keeps its offset from the die's south-west corner along its
+# edge, and east and north pins move out with their edge when the die grows.
 if {$held_pins ne ""} {
-  set held 0
   set reference [open $held_pins]
-  foreach line [split [read $reference] "\n"] {
-    if {[lindex $line 0] ne "pin"} {
+  set lines [lmap line [split [read $reference] "\n"] {regexp -all -inline {\S+} $line}]
+  close $reference
+
+  # Find the released die and the shift of each edge
+  foreach words $lines {
+    switch -- [lindex $words 0] {
+      size {lassign $words - held_width held_height}
+      origin {lassign $words - held_origin_x held_origin_y}
+    }
+  }
+  set die [$block getDieArea]
+  set shift_x [expr {[$die xMin] / double($dbu) + $held_origin_x}]
+  set shift_y [expr {[$die yMin] / double($dbu) + $held_origin_y}]
+  set shifts [dict create \
+    south [list $shift_x $shift_y] \
+    west [list $shift_x $shift_y] \
+    east [list [expr {[$die xMax] / double($dbu) + $held_origin_x - $held_width}] $shift_y] \
+    north [list $shift_x [expr {[$die yMax] / double($dbu) + $held_origin_y - $held_height}]]]
+
+  # Place the pins
+  set held 0
+  foreach words $lines {
+    if {[lindex $words 0] ne "pin"} {
       continue
     }
-    lassign $line - edge rank name direction layer x1 y1 x2 y2
+    lassign $words - edge rank name direction layer x1 y1 x2 y2
     if {[$block findBTerm $name] eq "NULL"} {
       error "pins: $name of $held_pins is not a port of the block"
     }
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    lassign [dict get $shifts $edge] dx dy
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0 + $dx}] [expr {($y1 + $y2) / 2.0 + $dy}]] \
       -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
     incr held
   }
-  close $reference
   set signals [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] {$term getSigType}] {POWER|GROUND}]
   if {$held != [llength $signals]} {
     error "pins: $held pins held from $held_pins, the block has [llength $signals]"
   }
-  puts "pins: $held pins held from $held_pins"
+  lassign [dict get $shifts east] east_dx
+  lassign [dict get $shifts north] - north_dy
+  puts [format "pins: %d pins held from %s, released die %s x %s um, east edge moved %.2f um, north edge %.2f um" \
+    $held $held_pins $held_width $held_height $east_dx $north_dy]
   return
 }
 

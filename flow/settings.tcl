@@ -8,10 +8,11 @@ set reports $::env(REPORTS_DIR)
 # Floorplan
 set core_utilization 0.53
 set die_aspect 3.0
-# Core width of the outline frozen with the RTL (r012). The die no longer
-# follows the synthesized area, which building the pixel issue logic apart
-# raised by 531 um2, one site and one row over the frozen die.
-set frozen_core_width 819.36
+# Standard cell and macro area that sizes the outline, or empty for the
+# synthesized netlist's own. Release 3.0 is sized for its plan: release
+# 2.0's cells (356,298 um2), 25,000 um2 of memory test logic and the SRAMs
+# (727,702 um2).
+set outline_area 1109000
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site_name CoreSite
@@ -32,10 +33,21 @@ set channel_height_min 40.0
 set port_band_height 30.24
 # Units of each lane channel, first match counts, anything else is in C0
 set channel_units {
-  c1 {u_lane.u_window_former0* u_lane.*slice0* u_lane.*candidate* u_lane.u_ref0.* u_lane.u_ref1.*}
-  c2 {u_lane.u_window_former1* u_lane.*slice1* u_lane.u_ref2.* u_lane.u_ref3.*}
-  c3 {u_lane.*}
+  c1 {u_lane.u_window_former0* u_lane.*slice0* u_lane.*candidate* u_lane.u_ref0.* u_lane.u_ref1.* u_lane.u_ref_collar0*}
+  c2 {u_lane.u_window_former1* u_lane.*slice1* u_lane.u_ref2.* u_lane.u_ref3.* u_lane.u_ref_collar1*}
+  c3 {u_lane.u_pend_collar* u_lane.*}
 }
+
+# Memory test collars, the memories below and above each one's channel,
+# and which side of the channel faces the collar's own memories' pins, with
+# the height of the box that holds a collar's flip-flops
+set collar_channels {
+  u_front_end.u_line_buffer.u_lb_collar {u_front_end.u_line_buffer.u_lb.u_macro u_lane.u_ref0.u_macro lower}
+  u_lane.u_ref_collar0 {u_lane.u_ref0.u_macro u_lane.u_ref1.u_macro both}
+  u_lane.u_ref_collar1 {u_lane.u_ref2.u_macro u_lane.u_ref3.u_macro both}
+  u_lane.u_pend_collar {u_lane.u_pend0.u_macro u_lane.u_pend1.u_macro both}
+}
+set collar_box_height 60.0
 
 # Pins
 set bus_pin_layer Metal3
@@ -44,7 +56,7 @@ set bus_pin_size {1.0 0.24}
 set south_pin_layers {Metal2 Metal4}
 set side_pin_layer Metal3
 # Signal pins held from a released abstract, or empty to place them anew
-set held_pins tests/compat/rosefinch-1.4.pins
+set held_pins tests/compat/rosefinch-2.0.pins
 
 # Scan flip-flops, by plain cell and twin
 set scan_twins {
@@ -69,6 +81,10 @@ set metal5_offset 5.0
 set top_width 2.2
 set top_pitch 75.6
 set top_offset 13.6
+# One VDD stripe over the spine west of LB, whose rows reach no VDD stripe
+# of the pitch. The grid's channel repair put one there in release 2.0, but
+# moves it when LB follows a wider core east, and the stripe is a supply pin.
+set top_spine_offset 7.02
 set sram_metal5_pitch 15.12
 
 # Global placement
@@ -132,6 +148,7 @@ set clock_sram_window 0.2
 # registers' window ahead of them. Those registers are delayed to within
 # their window of the latest register.
 set clock_early_sram u_front_end.u_line_buffer.u_lb.u_macro
+set clock_early_pin A_CLK
 set clock_early_capture u_front_end.u_line_buffer.u_lb.read_data*
 set clock_early_lead 0.40
 set clock_early_window 0.42

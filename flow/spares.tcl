@@ -290,6 +290,10 @@ dict for {band centres} $band_centres {
       }
     }
     set first_index [expr {max(0, $base_index - $spare_group_rows / 2)}]
+    # Start above rows that a memory's keep-out cuts at the group's centre
+    while {$first_index < $base_index && [row_segment [lindex $levels $first_index] [expr {int($centre_x)}] [expr {int($centre_x) + 1}]] eq "NULL"} {
+      incr first_index
+    }
 
     # Keep the group inside the row segment nearest its centre
     set nearest_gap -1

@@ -4,7 +4,6 @@
 import argparse
 import collections
 import hashlib
-import shlex
 import sys
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
@@ -181,6 +180,23 @@ def die_box(abstract):
     return (-x, -y, abstract.size[0] - x, abstract.size[1] - y)
 
 
+# A pin's shape as offsets from the die's south-west corner, except that
+# east pins count x from the east edge and north pins y from the north
+# edge, so that a grown die moves them with their edge
+def edge_offsets(rect, edge, die):
+    x = die[2] if edge == "east" else die[0]
+    y = die[3] if edge == "north" else die[1]
+    return (rect[0] - x, rect[1] - y, rect[2] - x, rect[3] - y)
+
+
+# A supply stripe's place across its run: x and width from the west edge for
+# an upright stripe, y and height from the south edge for a lying one
+def stripe(layer, rect, die):
+    if rect[3] - rect[1] >= rect[2] - rect[0]:
+        return (layer, "x", rect[0] - die[0], rect[2] - rect[0])
+    return (layer, "y", rect[1] - die[1], rect[3] - rect[1])
+
+
 # Collect the outline, the signal pins with their edges and ranks, and the
 # supply pins with all their shapes
 def held_items(abstract):
@@ -188,7 +204,7 @@ def held_items(abstract):
             "pins": {}, "supply": {}, "unplaced": set(), "problems": list(abstract.problems)}
     if abstract.size is None:
         return held
-    die = die_box(abstract)
+    die = held["die"] = die_box(abstract)
     for name, pin in sorted(abstract.pins.items()):
         if pin["use"] in SUPPLY_USES:
             held["supply"][name] = {"use": pin["use"], "direction": pin["direction"],
@@ -299,19 +315,24 @@ def read_reference(path):
     return held
 
 
+# Compare the held items. The die's size is the one difference that is
+# expected, and is returned apart from the others.
 def compare(reference, held):
     differences = reference["problems"] + held["problems"]
+    expected = []
     if reference["problems"] or held["macro"] is None or held["size"] is None:
-        return differences
+        return differences, expected
 
     # Compare the outline
     if held["macro"] != reference["macro"]:
         differences.append(f"die: macro {held['macro']}, reference {reference['macro']}")
-    for item in ("size", "origin"):
-        if held[item] != reference[item]:
-            differences.append(f"die: {item} {rect_text(held[item])}, reference {rect_text(reference[item])}")
+    if held["origin"] != reference["origin"]:
+        differences.append(f"die: origin {rect_text(held['origin'])}, reference {rect_text(reference['origin'])}")
+    if held["size"] != reference["size"]:
+        expected.append(f"die {' x '.join(map(number, held['size']))} um, "
+                        f"reference {' x '.join(map(number, reference['size']))} um")
 
-    # Compare the signal pins
+    # Compare the signal pins by their offsets along their edges
     pins, known = held["pins"], reference["pins"]
     missing = set(known) - set(pins) - held["unplaced"] - set(held["supply"])
     differences += [f"pin {name}: missing" for name in sorted(missing)]
@@ -321,9 +342,12 @@ def compare(reference, held):
         for item in ("direction", "layer"):
             if pin[item] not in (old[item], None):
                 differences.append(f"pin {name}: {item} {pin[item]}, reference {old[item]}")
-        if (pin["edge"], pin["rect"]) != (old["edge"], old["rect"]):
-            differences.append(f"pin {name}: {pin['edge']} edge at {rect_text(pin['rect'])}, "
-                               f"reference {old['edge']} edge at {rect_text(old['rect'])}")
+        offsets = edge_offsets(pin["rect"], pin["edge"], held["die"])
+        reference_offsets = edge_offsets(old["rect"], old["edge"], reference["die"])
+        if (pin["edge"], offsets) != (old["edge"], reference_offsets):
+            differences.append(f"pin {name}: {pin['edge']} edge at {rect_text(pin['rect'])} "
+                               f"(offsets {rect_text(offsets)}), reference {old['edge']} edge at "
+                               f"{rect_text(old['rect'])} (offsets {rect_text(reference_offsets)})")
 
     # Compare the order of the pins that both put on one edge
     for edge in EDGES:
@@ -334,7 +358,7 @@ def compare(reference, held):
                         f"reference pin {position + 1}"
                         for position, name in enumerate(before) if now[position] != name]
 
-    # Compare the supply pins
+    # Compare the supply stripes by their place across their run
     supplies, known = held["supply"], reference["supply"]
     differences += [f"supply {name}: missing" for name in sorted(set(known) - set(supplies))]
     differences += [f"supply {name}: not in the reference" for name in sorted(set(supplies) - set(known))]
@@ -343,23 +367,28 @@ def compare(reference, held):
         for item in ("use", "direction"):
             if supply[item] != old[item]:
                 differences.append(f"supply {name}: {item} {supply[item]}, reference {old[item]}")
-        differences += [f"supply {name}: shape {layer} {rect_text(rect)} not in the reference"
-                        for layer, rect in sorted(supply["shapes"] - old["shapes"])]
-        differences += [f"supply {name}: shape {layer} {rect_text(rect)} missing"
-                        for layer, rect in sorted(old["shapes"] - supply["shapes"])]
-    return differences
+        now = {stripe(layer, rect, held["die"]) for layer, rect in supply["shapes"]}
+        before = {stripe(layer, rect, reference["die"]) for layer, rect in old["shapes"]}
+        differences += [f"supply {name}: {layer} stripe at {axis} {number(offset)} um, {number(width)} um wide, "
+                        f"not in the reference" for layer, axis, offset, width in sorted(now - before)]
+        differences += [f"supply {name}: {layer} stripe at {axis} {number(offset)} um, {number(width)} um wide, "
+                        f"missing" for layer, axis, offset, width in sorted(before - now)]
+    return differences, expected
 
 
 def check(reference, lef, indent=""):
     print(f"{indent}pin compat: reading {lef}", flush=True)
     held = held_items(read_lef(lef)[0])
-    differences = compare(reference, held)
+    differences, expected = compare(reference, held)
+    for difference in expected:
+        print(f"{indent}  expected difference: {difference}")
     for difference in differences:
         print(f"{indent}  {difference}")
     if differences:
-        print(f"{indent}pin compat: FAIL ({len(differences)} difference{'s' if len(differences) > 1 else ''})")
+        print(f"{indent}pin compat: FAIL ({len(differences)} difference{'s' if len(differences) > 1 else ''}"
+              f"{' besides the expected one' if expected else ''})")
         return 1
-    print(f"{indent}pin compat: PASS ({summary(held)})")
+    print(f"{indent}pin compat: PASS ({summary(held)}{', the die as the one expected difference' if expected else ''})")
     return 0
 
 
@@ -372,9 +401,8 @@ def write_reference(lef, output, release, commit):
         print(f"pin compat: FAIL, no reference written from {lef}")
         return 1
     digest = hashlib.sha256(Path(lef).read_bytes()).hexdigest()
-    command = shlex.join(["python3"] + sys.argv)
-    header = [f"# Generated from the LEF abstract of release {release} (commit {commit}). Do not edit by hand.",
-              f"# Command: {command}",
+    header = [f"# Generated by make pin-reference from the LEF abstract of release {release} (commit {commit}).",
+              "# Do not edit by hand.",
               f"# Abstract: {Path(lef).name}, sha256 {digest}",
               f"# Held: {summary(held)}"]
     for edge, layers in edge_layers(held):
@@ -428,6 +456,39 @@ def keeps_rank(pins, name, rect):
     moved[name]["rect"] = rect
     rank_pins(moved)
     return moved[name]["rank"] == pins[name]["rank"]
+
+
+# Growth of the die in the self-test, 20 sites and 8 rows
+GROWTH = (Decimal("9.6"), Decimal("30.24"))
+
+
+def grown(abstract, lines, held, move_east=True, moved=None):
+    size = next(index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"])
+    indent = lines[size][:len(lines[size]) - len(lines[size].lstrip())]
+    width, height = abstract.size
+    changes = {size: [f"{indent}SIZE {number(width + GROWTH[0])} BY {number(height + GROWTH[1])} ;"]}
+    die = die_box(abstract)
+    for name, pin in abstract.pins.items():
+
+        # Stretch the supply stripes along their run
+        if pin["use"] in SUPPLY_USES:
+            for layer, rect, index in pin["shapes"]:
+                if stripe(layer, rect, die)[1] == "x":
+                    stretched = (rect[0], rect[1], rect[2], rect[3] + GROWTH[1])
+                else:
+                    stretched = (rect[0], rect[1], rect[2] + GROWTH[0], rect[3])
+                changes[index] = [rect_line(lines[index], stretched)]
+            continue
+
+        # Move the east and north pins out with their edges
+        edge = held["pins"][name]["edge"] if name in held["pins"] else None
+        dx = GROWTH[0] if edge == "east" and move_east else 0
+        dy = GROWTH[1] if edge == "north" else 0
+        if moved is not None and moved[0] == name:
+            dx, dy = (dx + moved[1], dy) if edge in ("south", "north") else (dx, dy + moved[1])
+        for _, rect, index in pin["shapes"] if dx or dy else ():
+            changes[index] = [rect_line(lines[index], (rect[0] + dx, rect[1] + dy, rect[2] + dx, rect[3] + dy))]
+    return rewrite(lines, changes)
 
 
 def damaged_copies(abstract, lines, held):
@@ -489,12 +550,34 @@ def damaged_copies(abstract, lines, held):
                            rewrite(lines, changes), 1))
             break
 
-    # Make the die 1 um taller, and spoil the SIZE and a pin line
-    size = next(index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"])
+    # Move the longest stripe of one supply across its run by its own width
+    for name in sorted(held["supply"]):
+        layer, rect, index = max(abstract.pins[name]["shapes"],
+                                 key=lambda shape: max(shape[1][2] - shape[1][0], shape[1][3] - shape[1][1]))
+        _, axis, offset, step = stripe(layer, rect, die)
+        moved = shifted(rect, "south" if axis == "x" else "west", step)
+        copies.append(("moved_stripe", f"supply {name}'s {layer} stripe at {axis} {number(offset)} um moved by its "
+                       f"width ({number(step)} um)", rewrite(lines, {index: [rect_line(lines[index], moved)]}), 1))
+        break
+
+    # Grow the die, with the east and north pins moved out with their edges
+    # and the supply stripes stretched, which must pass. Leaving the east
+    # pins behind, or moving one of them along its edge, must not.
     width, height = abstract.size
-    taller = lines[size].replace(f"BY {lines[size].split()[3]}", f"BY {number(height + 1)}")
-    copies.append(("taller_die", f"die made 1 um taller ({number(height)} to {number(height + 1)} um)",
-                   rewrite(lines, {size: [taller]}), 1))
+    growth = f"{number(GROWTH[0])} um wider and {number(GROWTH[1])} um taller"
+    copies.append(("grown_die", f"die {growth}, to {number(width + GROWTH[0])} x {number(height + GROWTH[1])} um",
+                   grown(abstract, lines, held), 0))
+    if any(pin["edge"] == "east" for pin in pins.values()):
+        copies.append(("east_pins_left", f"die {growth} with the east pins left in place",
+                       grown(abstract, lines, held, move_east=False), 1))
+    east_moves = [move for move in moves if move[2] == "east" and not move[0]]
+    if east_moves:
+        _, name, _, step = east_moves[0]
+        copies.append(("grown_moved_pin", f"die {growth} with east pin {name} moved by one pin pitch "
+                       f"({number(step)} um) along its edge", grown(abstract, lines, held, moved=(name, step)), 1))
+
+    # Spoil the SIZE and a pin line
+    size = next(index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"])
     copies.append(("unreadable_size", "SIZE without its height",
                    rewrite(lines, {size: [f"  SIZE {number(width)} BY ;"]}), 1))
     first = min(pins)
@@ -546,7 +629,8 @@ def self_test(reference_path, lef, work):
             failed.append(label)
 
     # Require every damage to have found a place
-    wanted = {"moved_pin", "other_layer", "swapped_pins", "supply_layer", "taller_die"}
+    wanted = {"moved_pin", "other_layer", "swapped_pins", "supply_layer", "moved_stripe", "grown_die",
+              "east_pins_left", "grown_moved_pin"}
     missing = wanted - {label for label, *_ in copies}
     if missing:
         print(f"pin compat self-test: FAIL, no place found for {', '.join(sorted(missing))}")
@@ -555,7 +639,8 @@ def self_test(reference_path, lef, work):
         print(f"pin compat self-test: FAIL, {', '.join(failed)} not judged as expected")
         return 1
     refused = sum(1 for *_, expected in copies if expected)
-    print(f"pin compat self-test: pass, {refused} damaged copies refused and {len(copies) - refused} renewed one accepted")
+    accepted = ", ".join(label for label, *_, expected in copies if not expected)
+    print(f"pin compat self-test: pass, {refused} damaged copies refused and {len(copies) - refused} accepted ({accepted})")
     return 0
 
 
