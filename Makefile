@@ -41,7 +41,7 @@ ROW_SDC_FILE := constraints/rosefinch_row.sdc
 include tools/tools.mk
 include tools/equivalence.mk
 
-# Pins and outline held from release 1.4's abstract
+# Pins held from release 2.0's abstract, by their offsets
 include flow/compat.mk
 
 export SDC_MODE
@@ -336,7 +336,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat-self-test check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
-  power-breakdown-self-test
+  power-breakdown-self-test clock-pairs clock-pairs-self-test
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 

@@ -77,3 +77,49 @@ proc check_constraints {} {
   }
   puts "check: constraints complete"
 }
+
+# List each memory port's BIST clock pin with the port's clock pin
+proc bist_clock_pins {} {
+  global block macro_pattern
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {![string match $macro_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {[regsub {_BIST_CLK$} $name {_CLK} clock_name]} {
+        lappend pairs $iterm [$inst findITerm $clock_name]
+      }
+    }
+  }
+  return $pairs
+}
+
+# Fail on a BIST clock pin that is not on its port's clock net. The
+# macro's model times the read data from the port's clock pin alone, so a
+# BIST clock on another branch would launch reads that no path reports.
+proc check_clock_pairs {} {
+  set pairs 0
+  set faults 0
+  foreach {bist clock} [bist_clock_pins] {
+    set pin "[[$bist getInst] getName]/[[$bist getMTerm] getName]"
+    set bist_net [$bist getNet]
+    set clock_net [$clock getNet]
+    if {$bist_net eq "NULL" || $clock_net eq "NULL"} {
+      puts "check: $pin or its port's clock pin is unconnected"
+      incr faults
+    } elseif {$bist_net ne $clock_net} {
+      puts "check: $pin is on [$bist_net getName], its port's clock pin on [$clock_net getName]"
+      incr faults
+    }
+    incr pairs
+  }
+  if {$faults} {
+    error "check: $faults of $pairs BIST clock pins off their port's clock net"
+  }
+  if {!$pairs} {
+    error "check: no BIST clock pins found"
+  }
+  puts "check: $pairs BIST clock pins on their port's clock net"
+}

@@ -526,11 +526,11 @@ proc early_wanted {register_latest} {
 # its wanted time, and remove a buffer that it leaves without loads. The pads
 # below then delay the pin into place.
 set early_inst [$block findInst $clock_early_sram]
-set early_iterm {}
-foreach iterm [$early_inst getITerms] {
-  set pin [get_pins -quiet [$early_inst getName]/[[$iterm getMTerm] getName]]
-  if {$pin ne "" && [sta::is_clock $pin]} {
-    set early_iterm $iterm
+set early_iterm [$early_inst findITerm $clock_early_pin]
+set early_pins [list $early_iterm]
+foreach {bist clock} [bist_clock_pins] {
+  if {$clock eq $early_iterm} {
+    lappend early_pins $bist
   }
 }
 for {set level 0} {$level < 4} {incr level} {
@@ -563,8 +563,26 @@ for {set level 0} {$level < 4} {incr level} {
     puts "clock trunk: [$parent getName] drives $parent_loads cells, LB clock pin left in place"
     break
   }
-  $early_iterm disconnect
-  $early_iterm connect $parent
+  foreach iterm $early_pins {
+    $iterm disconnect
+    $iterm connect $parent
+  }
+
+  # Go back where the move lands below the window, which no pad can undo
+  # finely enough, since the smallest pad adds about 0.4 ns
+  rule_trunk
+  estimate_parasitics -placement
+  set floor [expr {[register_latest] - $clock_early_window}]
+  set moved [slow_arrival $early_iterm]
+  if {$moved < $floor} {
+    foreach iterm $early_pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clock trunk: LB clock pin on [$parent getName] would arrive at %.3f ns, under %.3f ns, left on [$net getName]" \
+      $moved $floor]
+    break
+  }
   puts "clock trunk: LB clock pin moved from [$net getName] to [$parent getName]"
   if {[llength [$net getITerms]] == 1} {
     set index [lsearch -exact $trunk_nets $net]
@@ -576,8 +594,9 @@ for {set level 0} {$level < 4} {incr level} {
   }
 }
 
-# Find the leaf buffer of each SRAM clock pin, or the pin itself where its
-# driver also clocks registers
+# Find the leaf buffer of each SRAM port's clock pins, or the port itself
+# where its driver also clocks registers. A port's clock and BIST clock
+# pins stay together as one sink.
 set sram_leaves {}
 foreach inst [$block getInsts] {
   if {![string match $macro_pattern [[$inst getMaster] getName]]} {
@@ -602,7 +621,7 @@ foreach inst [$block getInsts] {
     if {$alone} {
       dict lappend sram_leaves [[$driver getInst] getName] $iterm
     } else {
-      dict lappend sram_leaves [$inst getName]/[[$iterm getMTerm] getName] $iterm
+      dict lappend sram_leaves [$inst getName]/[string index [[$iterm getMTerm] getName] 0] $iterm
     }
   }
 }

@@ -8,6 +8,13 @@ source [file join [file dirname [info script]] reports.tcl]
 
 load_stage 3_place.odb $::env(SDC_FILE)
 
+# Take the BIST clock pins off the clock while the tree is built, so that
+# both clock pins of a memory port are one sink
+set bist_clock_pins [bist_clock_pins]
+foreach {bist clock} $bist_clock_pins {
+  $bist disconnect
+}
+
 # Build the tree, then its trunk by hand
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -17,6 +24,11 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew \
   -apply_ndr half
 report_cts -out_file $reports/4_cts_tree.rpt
+
+# Put each BIST clock pin back beside its port's clock pin
+foreach {bist clock} $bist_clock_pins {
+  $bist connect [$clock getNet]
+}
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # Read the constraints again, so that the port budgets count from the
@@ -43,6 +55,7 @@ estimate_parasitics -placement
 report_stage 4_cts
 
 check_macros
+check_clock_pairs
 check_constraints
 
 write_db $results/4_cts.odb

@@ -35,9 +35,11 @@ foreach pin $srams {
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set leaf [get_cells -of_objects $driver]
   set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+  set own [llength [get_pins -of_objects $net -filter "direction == input && full_name =~ [get_full_name [get_cells -of_objects $pin]]/*"]]
   puts [format "eco: %-40s %.3f ns, leaf %s (%s, %d loads)" [get_full_name $pin] $arrival \
     [get_full_name $leaf] [get_property $leaf ref_name] $loads]
-  if {$arrival < $floor && $loads == 1} {
+  # A leaf that drives one port's clock and BIST clock pins alone
+  if {$arrival < $floor && $loads == $own && [lsearch -exact [dict keys $leaves] [get_full_name $leaf]] < 0} {
     lappend leaves [get_full_name $leaf] [get_full_name $pin]
   }
 }

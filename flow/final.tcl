@@ -14,6 +14,7 @@ global_connect
 check_placement -verbose
 
 check_macros
+check_clock_pairs
 check_supplies
 
 # Write the layout before extraction, which drops the router's patches

@@ -6,7 +6,8 @@ CLOCK_SKEW_LIMIT_NS := 0.6
 PORT_REGISTER_SPREAD_LIMIT_NS := 0.4
 # Each clock window keeps this much of its limit as margin
 CLOCK_WINDOW_MARGIN_NS := 0.1
-SRAM_CLOCK_PINS := 13
+# A port's clock and BIST clock pins, 13 of each
+SRAM_CLOCK_PINS := 26
 LIBERTY_ERROR_LIMIT_PCT := 3.0
 IR_DROP_TOTAL_PCT := 3.0
 
@@ -152,3 +153,24 @@ check-targets-self-test:
 	$(call expect,ir without the row,FAIL,no sign-off report,$(call ir_check,$$dir/block.json,$$dir/missing.json),$$dir/ir_missing.out); \
 	echo "self-test: $$failed failed"; \
 	test $$failed -eq 0
+
+# Each BIST clock pin on its port's clock net, after the tree and at the end
+.PHONY: clock-pairs clock-pairs-self-test
+
+clock-pairs:
+	@mkdir -p $(TARGET_DIR)
+	CLOCK_PAIRS_DATABASE=$(FINAL_ODB) $(call lay_out,flow/clock_pairs.tcl,$(TARGET_DIR)/clock_pairs.log); \
+	  status=$$?; grep -E '^(check|clock pairs):' $(TARGET_DIR)/clock_pairs.log; exit $$status
+
+clock-pairs-self-test:
+	@mkdir -p $(TARGET_DIR)
+	CLOCK_PAIRS_DATABASE=$(FINAL_ODB) CLOCK_PAIRS_SPLIT=1 $(call lay_out,flow/clock_pairs.tcl,$(TARGET_DIR)/clock_pairs_self_test.log); \
+	  status=$$?; grep -E '^(check|clock pairs):' $(TARGET_DIR)/clock_pairs_self_test.log; exit $$status
+
+# Clock nets below the trunk whose loads lie on both sides of a memory strip
+.PHONY: clock-strips
+
+clock-strips:
+	@mkdir -p $(TARGET_DIR)
+	STRIPS_DATABASE=$(FINAL_ODB) $(call lay_out,scripts/clock_strips.tcl,$(TARGET_DIR)/clock_strips.log); \
+	  status=$$?; grep -E '^clock strips:' $(TARGET_DIR)/clock_strips.log; exit $$status
