@@ -8,6 +8,46 @@ load_stage 2_floorplan.odb $::env(SDC_FILE)
 
 check_constraints
 
+# Keep each memory test collar's flip-flops in the channel that its
+# memories' pins face, in a box at the strips' east end, where the channels
+# hold the fewest cells, beside the pins of a channel's one memory or midway
+# between two. The placer
+# otherwise pulls a collar a channel down its command chain, away from its
+# pins. A region is closed to other cells, so the box is only as large as
+# the flip-flops need at the placement density.
+foreach {collar placing} $collar_channels {
+  lassign $placing lower_name upper_name side
+  set lower [[$block findInst $lower_name] getBBox]
+  set upper [[$block findInst $upper_name] getBBox]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match $collar.* [$inst getName]]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set halo [expr {$macro_halo * $dbu}]
+  set height [expr {min($collar_box_height * $dbu, [$upper yMin] - [$lower yMax] - 2 * $halo)}]
+  set width [expr {$area / $place_density / $height}]
+  set x [expr {[$lower xMax] - $halo - $width / 2}]
+  if {$side eq "lower"} {
+    set y [expr {[$lower yMax] + $halo + $height / 2}]
+  } else {
+    set y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+  }
+  set region [odb::dbRegion_create $block region_$collar]
+  odb::dbBox_create $region [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}] \
+    [expr {round($x + $width / 2)}] [expr {round($y + $height / 2)}]
+  set group [odb::dbGroup_create $region group_$collar]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "place: %d flip-flops of %s kept in %.1f x %.1f um at (%.1f, %.1f)" [llength $members] $collar \
+    [expr {$width / $dbu}] [expr {$height / $dbu}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 global_placement -timing_driven -density $place_density
 global_connect
 

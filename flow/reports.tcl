@@ -92,6 +92,8 @@ set path_classes {
   bus_out     {-to {pix_out* res_out*}}
   register    {-from {reg_*}}
   register_out {-to {reg_*}}
+  test_logic  {-to {u_mbist.* u_front_end.u_line_buffer.u_lb_collar.* u_lane.u_ref_collar*.* u_lane.u_pend_collar.*}}
+  test_in     {-to {*.u_macro/*_BIST_*}}
 }
 
 proc report_path_classes {stage} {
@@ -103,6 +105,11 @@ proc report_path_classes {stage} {
     foreach {class selection} $path_classes {
       set args {}
       foreach {option patterns} $selection {
+        # Take pins where a pattern names them, which BIST inputs need
+        if {[string first / $patterns] >= 0} {
+          lappend args $option [get_pins -quiet $patterns -filter "direction == input && name !~ *_CLK"]
+          continue
+        }
         set objects [get_cells -quiet $patterns]
         if {[llength $objects] == 0} {
           set objects [get_ports -quiet $patterns]
@@ -111,7 +118,7 @@ proc report_path_classes {stage} {
         } else {
           set data {}
           foreach pin [get_pins -of_objects $objects -filter "direction == input"] {
-            if {![regexp {/(CLK|RESET_B|SCE|SCD|A_CLK|B_CLK)$} [get_full_name $pin]]} {
+            if {![regexp {/(CLK|RESET_B|SCE|SCD|A_CLK|B_CLK)$|_BIST_} [get_full_name $pin]]} {
               lappend data $pin
             }
           }
