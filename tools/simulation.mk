@@ -28,3 +28,6 @@ check-mbist-faults:
 check-mbist-faults-self-test:
 	python3 scripts/mbist_faults.py --self-test --simulator '$(BENCH_SIMULATOR)' --work $(MBIST_FAULTS_DIR)_self_test
 
+# Activity of one scope as SAIF, from a start tick to the end of the run.
+# The memory test's power script fills in {file}, {scope} and {start}.
+ACTIVITY_DUMP := --activity {file} --activity-scope {scope} --activity-from {start}
