@@ -1,5 +1,5 @@
 # Power breakdown of the block's sign-off run, by part, with a picture of
-# its clock tree
+# its clock tree, and the block's power and drop during the memory test
 
 POWER_RUN ?= $(SIGNOFF_DIR)/$(SIGNOFF_NAME)
 POWER_DIR := $(BUILD_DIR)/power
@@ -31,3 +31,28 @@ power-breakdown-self-test: power-breakdown
 	else \
 	  grep 'FAIL' $(POWER_DIR)/self_test.log; echo "power breakdown self-test: pass, the changed table is refused"; \
 	fi
+
+# Power and static drop of the block during the memory test, from the
+# test's own activity on the final netlist, against the block's power at the
+# workload in its sign-off report and the block's drop limit
+TEST_POWER_DIR ?= $(BUILD_DIR)/test_power
+TEST_POWER_LAYOUT ?= $(BUILD_DIR)/6_final
+TEST_POWER_LIMIT_MW = $(shell python3 -c "import json; print(round(json.load(open('$(BLOCK_REPORT)'))['figures']['power_mw'], 3))" 2>/dev/null)
+TEST_IR_LIMIT_PCT := 2.0
+
+test_power = python3 scripts/test_power.py --netlist $(TEST_POWER_LAYOUT).v --def $(TEST_POWER_LAYOUT).def \
+  --spef $(TEST_POWER_LAYOUT)_typ.spef --sdc $(SDC_FILE) --tech-lef $(TECH_LEF) --sc-lef $(SC_LEF) \
+  --macro-lefs $(MACRO_LEFS) --libs $(TYP_LIB_FILES) --simulator '$(GATE_SIMULATOR)' --activity '$(ACTIVITY_DUMP)' \
+  --timer '$(BREAKDOWN_TOOL) -no_init -exit -threads $(THREADS)' --work $(TEST_POWER_DIR) \
+  --limit-mw $(TEST_POWER_LIMIT_MW) --ir-limit-pct $(TEST_IR_LIMIT_PCT)
+
+.PHONY: test-power test-power-self-test
+
+test-power:
+	@$(test_power)
+
+# Judge the last run again with a limit below its figure, a power report
+# without its total and a missing input, and run the bench with DONE
+# expected one edge early; each must fail
+test-power-self-test: test-power
+	@$(test_power) --self-test
