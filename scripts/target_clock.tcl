@@ -94,6 +94,16 @@ foreach pin [all_registers -clock $clock_name -clock_pins] {
     lappend registers $pin
   }
 }
+# Add each port's BIST clock pin, on its port's clock net. The macro's
+# model times nothing from it, so it is no register clock of its own.
+foreach pin $srams {
+  foreach bist [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name =~ *_BIST_CLK"] {
+    if {[lsearch -exact $srams $bist] < 0} {
+      lappend srams $bist
+    }
+  }
+}
+set srams [lsort -unique $srams]
 set sinks [concat $registers $srams]
 puts "clock: [llength $registers] register and [llength $srams] SRAM clock pins"
 if {[llength $registers] == 0} {
