@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second review of the plan added
 cases R2-1 to R2-5, the review of the spare cells and changes in metal
 added DR-8 to DR-12, and the review of the 130 MHz grade (release 2.0) added
-DR-13 to DR-16. Every case below held for the plan as first written. The
+DR-13 to DR-16, and the review of the memory test (release 3.0) added DR-17
+to DR-23. Every case below held for the plan as first written. The
 table gives the fix now in the specification and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -267,3 +268,94 @@ it. Bench runs are named by their ``+test`` argument.
        ``tests/compat/rosefinch-1.4.pins``.
      - ``make pin-compat``, and ``make pin-compat-self-test``, which must
        see it fail on a moved pin, and the table in the integration notes
+   * - DR-17
+     - The job count and its warm-up flag ran on across a test, so the
+       first jobs after it finalized PEND0 words that the test wrote last.
+       A word of 0xAAAA_AAAA reads as present, slot 1 and line start, so a
+       no-match result with a false line start landed in instance 1's slot,
+       and all ones put 255 results with frame starts into slot 3. Ending
+       the test as by a flush fails the same way, since a flush pushes
+       pending entries out as results.
+     - high
+     - The test holds the compute path blocked and then cleared from the
+       start write on, through the reset synchronizer, and releases it as a
+       reset ends. The pending state restarts with the 255-job warm-up that
+       finalizes nothing, and the block takes pixels again from its head's
+       next frame start.
+     - the ``memory_test`` run, which checks every slot of the result bus
+       during the test and for the 256 jobs after it, and the decoding
+       bit-exact from the next frame start
+   * - DR-18
+     - The tree's script moves and pads one clock pin of LB. With
+       ``A_BIST_CLK`` on ``clk`` there are two, and the other stays on the
+       capture registers' leaf, about 0.22 ns later. If it is ``A_CLK``, the
+       functional read loses most of its margin; if it is ``A_BIST_CLK``,
+       BIST reads launch later than sign-off assumes, because the Liberty
+       model times ``A_DOUT`` from ``A_CLK`` alone.
+     - high
+     - The tree is built with the BIST clock pins off the clock net, each
+       rejoins its port's clock pin before the trunk is made, and every
+       later move and pad of a port takes both pins. A check after the tree
+       and at the end of the flow finds each pair on one net.
+     - ``make clock-pairs`` and ``make clock-pairs-self-test``, which must
+       see it fail on a split pair, the ``check:`` line of the clock-tree
+       and final logs, and LB's read paths (``lb_read``) at sign-off
+   * - DR-19
+     - ``*_BIST_EN`` has no setup or hold arc in the macro's Liberty model
+       and switches the memory's clock, address, data and enables. If it
+       changes near an edge while an enable is high, the memory sees a mix
+       of functional and BIST inputs and may write, and no timing report can
+       show it.
+     - medium
+     - ``*_BIST_EN`` changes only in a cycle in which every enable of the
+       port, functional and BIST, is low in the cycle before and after. The
+       compute path is cleared before the test raises it and released after
+       it falls, and a reset blocks the BIST enables one cycle before the
+       clear drops ``*_BIST_EN``. Each wrapper asserts the rule.
+     - the wrappers' assertions in every bench run, on RTL and netlists
+   * - DR-20
+     - 2,048 words at about 23N give about 47,000 cycles, which is 360 us at
+       7.692 ns, not under 7 us. A test program that reads the status after
+       7 us reads busy.
+     - medium
+     - The specification derives the length from its March elements
+       (44,032 operations, DONE at edge 44,044, 338.8 us), and the
+       integration notes tell a test program to poll for DONE.
+     - the ``memory_test`` run, which checks the exact cycle count at the
+       register port
+   * - DR-21
+     - LB sees about 0.19 accesses a cycle in function and one a cycle
+       under test, about five times its own current. The test's total power
+       is below the workload's, but static drop is set by local current, so
+       the total does not bound the drop at LB's strip.
+     - medium
+     - The static drop is computed with LB's phase of the test as its own
+       activity case.
+     - ``make test-power`` (the project's own figure, from a test run's
+       activity) against the block's 2%
+   * - DR-22
+     - The pin check compared each pin's rectangle and each supply shape
+       exactly. In a die 9 um wider and 30 um taller every east pin's x moves
+       (124) and every TopMetal1 stripe lengthens (23 shapes, 46
+       differences), 171 differences with the die size.
+     - medium
+     - South pins are compared by their offset from the west edge, west and
+       east pins by their offset from the south edge, supply stripes by x and
+       width, and the die size is named as the one expected difference.
+     - ``make pin-compat`` against release 2.0's abstract
+       (``tests/compat/rosefinch-2.0.pins``), and ``make
+       pin-compat-self-test``, which must see it fail on a moved pin
+   * - DR-23
+     - The kit's memory models cannot be made to fail from a bench, which
+       may not reach inside the design. No run then sees the test fail, the
+       fail flags and the reported place are never checked, and a mutant
+       that holds a fail flag low survives.
+     - medium
+     - A self-check option of MBIST_CTRL makes every read of one chosen bit
+       at one chosen address of one chosen memory fail, so the bench sees
+       the test fail and the status name that place. Planted memory defects
+       in the sign-off configuration's faults show that real defects are
+       caught too.
+     - the ``memory_checks`` run (the self-check in each memory), the
+       block's ``[[fault]]`` entries, and ``make check-mbist-faults``, which
+       checks the place that the status names for each planted defect

@@ -43,9 +43,9 @@ Placing the block and the row
 
 Place each block in orientation N, as the row does. A mirror or a rotation
 moves the inputs off the west edge or the south pins off the south edge.
-The outline is 839.52 x 2,517.48 um (2.113 mm2), 2.99871 times as tall as
-wide. The core inside it is 819.36 x 2,494.80 um, with margins of 10.08 um
-at the sides and 11.34 um at the top and bottom. The cells and rails of
+The outline of release 3.0 is 848.64 x 2,547.72 um (2.162 mm2), 3.00212
+times as tall as wide. The core inside it is 828.48 x 2,525.04 um, with
+margins of 10.08 um at the sides and 11.34 um at the top and bottom. The cells and rails of
 the block stay inside that core.
 
 In the row the blocks stand side by side on one baseline:
@@ -54,9 +54,9 @@ In the row the blocks stand side by side on one baseline:
 Instance      Lower left corner (um)  Orientation
 ============  ======================  ===========
 ``u_block0``  60.48, 34.02            N
-``u_block1``  900.00, 34.02           N
-``u_block2``  1,739.52, 34.02         N
-``u_block3``  2,579.04, 34.02         N
+``u_block1``  909.12, 34.02           N
+``u_block2``  1,757.76, 34.02         N
+``u_block3``  2,606.40, 34.02         N
 ============  ======================  ===========
 
 =====  ============================  ============================  ========  ================================
@@ -97,7 +97,7 @@ the obstructions gave 1,331 Metal1 shorts in the first row (r008), so the
 row cuts its rows 0.96 um from the blocks in x and 3.78 um in y. The same
 inset of 0.96 um and 3.78 um separates its core from its die.
 
-The row is 3,448.80 x 2,551.50 um (8.800 mm2). Its margins hold all of its
+The row is 3,485.28 x 2,581.74 um (8.998 mm2). Its margins hold all of its
 cells:
 
 ======  ==========  ============================================================
@@ -124,8 +124,8 @@ current row needs 16 delay cells in all (r016).
 
 The row keeps its bus pins level with those of the blocks, on Metal3 at
 y = 588.42 to 691.74 um on both side edges. Its ``clk`` and ``cfg_clk`` pins
-are on Metal4 at x = 1,356.48 and 1,356.96 um on the south edge, under the
-middle of the four block clock pins, and its other 368 pins are on Metal2
+are on Metal4 at x = 1,378.08 um (``clk``) and 1,365.12 um (``cfg_clk``) on
+the south edge, near the middle of the four blocks' clock pins, and its other 368 pins are on Metal2
 and Metal4 along the south edge.
 
 Supplies
@@ -468,6 +468,43 @@ sign-off of 1.4 judged the change against the database of 1.3, with a
 frozen check of its base layers, pins, pin order, outline and held masks.
 That configuration stays with release 1.4's commit.
 
+Replacing release 2.0 with release 3.0
+--------------------------------------
+
+Release 3.0 adds the memory test on a new outline. Its function and ports
+are otherwise those of release 2.0, and every pin keeps its name, edge,
+layer, order and offset from the die's south-west corner, so the east pins
+move out with the east edge and the TopMetal1 supply stripes keep their x
+and width but run the new height.
+
+==================================================  ==================================
+Item                                                Release 3.0 against 2.0
+==================================================  ==================================
+Pin names, edges, layers, order, offsets from the   held
+die's south-west corner
+TopMetal1 supply stripes, x and width               held
+Bus latency, three cycles of ``clk``                held
+Port budgets (3.1 ns buses, 22 ns register port)    held
+``clk`` at 130 MHz, ``cfg_clk`` at 25 MHz            held
+Function and reference model                        held, with MBIST_CTRL and
+                                                    MBIST_STATUS at 0x05 and 0x06
+Die                                                 848.64 x 2,547.72 um (was
+                                                    839.52 x 2,517.48 um)
+Row pitch                                           848.64 um (was 839.52 um)
+GDS, LEF, Liberty, SPEF, netlists, SDC              renewed
+Scan chain lengths                                  renewed
+Mean register latency of each clock                 renewed with the new tree
+Power at the workload                               renewed, at most 41.0 mW
+==================================================  ==================================
+
+``make pin-compat`` compares the new abstract with release 2.0's, kept as
+``tests/compat/rosefinch-2.0.pins``, and names the die as the one expected
+difference. A chip that holds release 2.0 renews its floorplan and row
+pitch, every view of the block and the row, its top-level routing at the
+east pins and the supply stripes, its scan chain lengths and its timing
+sign-off, and adds the memory test to its test program (Running the memory
+test).
+
 Replacing release 1.4 with release 2.0
 --------------------------------------
 
@@ -528,6 +565,47 @@ Scan chain lengths in the test program                 renewed
 Power budget                                           renewed, up to 41.0 mW a block
 Timing sign-off                                        again at 130 MHz, the row included
 =====================================================  ====================================
+
+Running the memory test
+-----------------------
+
+Each block tests its seven SRAMs when its register port writes
+MBIST_CTRL.START (Rosefinch-SLD interface, Registers). The test runs on
+``clk`` with ``scan_mode`` and ``scan_en`` low, and takes 44,044 cycles of
+``clk`` from the write to DONE (338.8 us at 130 MHz, 1.762 ms at a 25 MHz
+test clock). The block's decode path is held through the test and restarts
+as after a reset, so run the test before the frames, or stop the frames and
+send a frame start after it. Both buses pass through a block under test, so
+the blocks of a row can be tested together.
+
+To test one block:
+
+1. Write MBIST_CTRL (0x05) with 0x0000_0001 (START, self-check off).
+2. Read MBIST_STATUS (0x06) until DONE (bit 1) is set. Poll rather than
+   wait a fixed time, because the length is counted in cycles of ``clk``.
+3. PASS (bit 2) set means every read matched. Otherwise FAIL_MEMORY (bits
+   6:4), FAIL_ADDRESS (bits 24:16) and FAIL_BIT (bits 13:8) name the first
+   failing read: memory 0 is LB, 1 to 4 are REF0 to REF3, 5 is PEND0 and 6
+   is PEND1.
+
+To see the test fail once on the chip, and to check the path from the
+compare to the status, run it with the self-check: write MBIST_CTRL with
+CHECK (bit 1), a memory, a bit and an address, and START, for example
+0x0064_1133 for REF2 (3), bit 17, address 100 (0x64). The test must then end
+with PASS clear and MBIST_STATUS reading 0x0064_1132, that place exactly. A
+place that does not exist (memory 7, a bit beyond 31 in a two-port memory,
+an address beyond 255) makes the test pass.
+
+To test the four blocks of the row together, write START to every
+instance's port (``reg_req`` bit i for instance i) and poll each. The starts
+need not be in the same cycle. The test's SRAM current stays near that of
+one memory in each block, and the power of a block under test is below its
+power at the workload (Supplies).
+
+A reset of ``clk`` aborts a test and clears MBIST_STATUS, and the block
+restarts as after any reset. A reset of the register bridge alone does not
+stop it. Write MBIST_CTRL only while BUSY is clear, because a write during a
+test is ignored.
 
 Estimates and open points
 -------------------------

@@ -114,6 +114,8 @@ Address    Name          Access  Reset      Function
 0x02       SELECT        R/W     0          bits 1:0 HEAD, bits 5:4 SLOT
 0x03       BAND_ROWS     R/W     48         bits 9:0, rows in each band (0 as 1)
 0x04       STATUS        R/W1C   0          flags, below
+0x05       MBIST_CTRL    R/W     0          memory test control, below
+0x06       MBIST_STATUS  R       0          memory test status, below
 0x10-0x1F  BAND0-15      R/W     0          bits 15:0 D0, bits 31:16 PERIOD,
                                             both unsigned Q8.8
 =========  ============  ======  =========  ========================================
@@ -137,6 +139,40 @@ Bit    Name         Access  Meaning
 A sticky flag that is set in the same cycle as a write of 1 clears it stays
 set.
 
+MBIST_CTRL:
+
+=====  =============  ======  ================================================
+Bits   Name           Access  Meaning
+=====  =============  ======  ================================================
+0      START          W       write 1 to start the memory test; reads 0
+1      CHECK          R/W     self-check: invert one expected bit
+6:4    CHECK_MEMORY   R/W     memory of the self-check: 0 LB, 1 to 4 REF0 to
+                              REF3, 5 PEND0, 6 PEND1
+13:8   CHECK_BIT      R/W     bit of the self-check
+24:16  CHECK_ADDRESS  R/W     address of the self-check
+=====  =============  ======  ================================================
+
+A write of MBIST_CTRL while BUSY is set is ignored, fields and START alike.
+
+MBIST_STATUS:
+
+=====  =============  ================================================
+Bits   Name           Meaning
+=====  =============  ================================================
+0      BUSY           the memory test runs
+1      DONE           a test has ended since the last start or reset
+2      PASS           with DONE, every read matched
+6:4    FAIL_MEMORY    first failing memory, numbered as CHECK_MEMORY
+13:8   FAIL_BIT       lowest failing bit of that memory's first failing
+                      read
+24:16  FAIL_ADDRESS   address of that read
+=====  =============  ================================================
+
+The write that starts a test sets BUSY and clears DONE, PASS and the FAIL
+fields. When the test ends, BUSY falls and DONE, PASS and the FAIL fields are
+set in the same cycle. The FAIL fields read 0 when the test passed. The test,
+its timing and the self-check are defined in the specification (Memory test).
+
 When a write takes effect:
 
 ==============  ==========================================================
@@ -150,6 +186,7 @@ SELECT.SLOT     at the next frame-start pixel of the selected head, for
 BAND_ROWS       at the next frame-start pixel of the selected head
 BANDb           at the column-0 job of every row that uses band b
 STATUS          in the cycle the write is performed
+MBIST_CTRL      in the cycle the write is performed; START begins the test
 ==============  ==========================================================
 
 Register handshake
@@ -204,6 +241,36 @@ register transfer                               low from the third ``cfg_clk`` e
 ``rst_n`` asserted while results are queued     Queued and pending results are lost; a word
                                                 being written in the first reset cycle is
                                                 either written whole or not at all
+MBIST_CTRL.START written while the decode path  The test starts; pending and queued results
+runs                                            are lost, as in a reset of ``clk``
+MBIST_CTRL written while a test runs            Ignored, START and fields alike; the running
+                                                test goes on
+CTRL.FLUSH written while a test runs            No effect: the compute path is held clear, and
+                                                after the test the block waits for a frame
+                                                start as after a flush
+SELECT written while a test runs                Performed; the head and slot are taken at the
+                                                first frame start after the test
+BAND_ROWS or BANDb written while a test runs    Performed; used from the first frame after the
+                                                test
+STATUS or any read while a test runs            Performed as usual; STATUS reads WAITING 1 and
+                                                FLUSHING 0
+Pixels, and starts among them, during a test    Not taken; a start dropped or sent during the
+                                                test is not carried to a later pixel
+End of a test                                   DONE is set at edge T (Memory test in the
+                                                specification). The block then restarts as
+                                                after a reset of ``clk`` but keeps its
+                                                registers: the first frame-start pixel of the
+                                                head in SELECT that it can take is the one on
+                                                ``pix_in`` at edge T + 1, and its first 255
+                                                jobs give no result
+``rst_n`` asserted while a test runs            The test is aborted: MBIST_STATUS reads 0 and
+                                                the memories leave their BIST inputs. The
+                                                block restarts as after any reset
+``cfg_rst_n`` asserted while a test runs        The test runs on to its end; only the bridge
+                                                is reset. Read MBIST_STATUS after the reset
+``scan_mode`` high while a test runs            The memories leave their BIST inputs at once,
+                                                and MBIST_STATUS is undefined until the reset
+                                                that leaving scan needs
 ==============================================  ==============================================
 
 Resets

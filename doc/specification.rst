@@ -452,7 +452,9 @@ Lane back end         sum, square, cross-multiplication, PEND1 update
 Finalize              PEND0 and PEND1 read, confidence divider
 Result merger         four-entry queue, writes into empty words of the slot
 Register bridge       four-phase handshake across the clocks
-Register file         control, select, bands, status
+Register file         control, select, bands, status, memory test registers
+Memory test           sequencer beside the register file, and a collar in
+                      each channel that memory pins face
 ====================  ======================================================
 
 The controllers (pixel issue, job control, register bridge) have fewer
@@ -482,8 +484,157 @@ LB is read four times at the first column of every 8-column group (rows y - 1
 to y - 4) and written once for every column with a bit mask, always in that
 order, so row y overwrites row y - 4 only after its group has been read. Every
 SRAM sits behind a wrapper. Its read data is captured in a register at its
-pins with no logic before it, ``A_DLY`` and ``B_DLY`` are tied high and its
-BIST inputs are tied inactive.
+pins with no logic before it, and ``A_DLY`` and ``B_DLY`` are tied high. Its
+BIST inputs belong to the memory test (Memory test), and the functional
+inputs and the capture register are those of release 2.0.
+
+Memory test
+-----------
+
+The block tests its seven SRAMs with a built-in self-test, so that a chip's
+test program can screen the 81,920 bits of every instance. Scan reaches the
+memories' pins but not their cells. The test is started by a register write
+(MBIST_CTRL, in the interface description), runs each memory at the ``clk``
+rate through the macro's own BIST inputs, and reports in MBIST_STATUS whether
+every read matched and, if not, the first failing memory, address and bit.
+
+The memories are tested one at a time in the order LB, REF0, REF1, REF2,
+REF3, PEND0, PEND1, so the test's SRAM current stays near that of one memory.
+LB is accessed through its one port. Each two-port memory is written through
+port B and read through port A, as in function. Every bit of every word is
+tested, the bits that the function leaves unused included.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- twice on each memory, first on a solid background and
+then on a checkerboard, and then, on LB and PEND0, which are written with bit
+masks in function, a pass of masked writes. B(a) is the background word at
+address a. The solid background is 0. In the checkerboard, bit i of B(a) is 1
+when i + a is even, so even addresses hold 0x5555... and odd ones 0xAAAA....
+E is the word with the even bits set and O the word with the odd bits set.
+
+=======  =========  ===========================  ===========================
+Element  Addresses  Operations at each address   Bits written
+=======  =========  ===========================  ===========================
+M0       up         write B                      all
+M1       up         read B, write ~B             all
+M2       up         read ~B, write B             all
+M3       down       read B, write ~B             all
+M4       down       read ~B, write B             all
+M5       up         read B                       none
+K0       up         write ~B                     even
+K1       up         read B ^ E, write B ^ O      odd
+K2       up         read ~B                      none
+=======  =========  ===========================  ===========================
+
+"Up" runs from address 0 to N - 1 and "down" from N - 1 to 0. Elements M0 to
+M5 run on the solid background and then on the checkerboard. K0 to K2 follow
+on LB and PEND0 only, starting from the checkerboard that M5 has read. The
+data of K0 and K1 are chosen so that each masked write changes the bits that
+it must not write. A mask that leaks is then read as an error.
+
+Each operation takes one ``clk`` cycle, with no idle cycle between
+elements, backgrounds or memories. A memory of N words takes 20N operations,
+and 24N with the masked pass:
+
+=========  =======  =================  ==========
+Memory     Words    Operations a word  Operations
+=========  =======  =================  ==========
+LB         512      24                 12,288
+REF0-3     4 x 256  20                 20,480
+PEND0      256      24                 6,144
+PEND1      256      20                 5,120
+Total                                  44,032
+=========  =======  =================  ==========
+
+Count the edges of ``clk`` from the one at which the start write is
+performed (edge 0). Three entry cycles let the collars raise ``*_BIST_EN``
+with the memories idle, the 44,032 operations leave the sequencer at edges
+4 to 44,035, and nine cycles drain the last read of PEND1 through the collars,
+its capture and compare and the return chain. DONE is set at edge
+T = 44,044, which is 338.8 us at 130 MHz. Poll MBIST_STATUS for DONE rather than wait a fixed time,
+because the figure is counted in cycles of ``clk``.
+
+Compare and status
+~~~~~~~~~~~~~~~~~~
+
+The read data of a memory is captured in its wrapper's register at the pins
+one cycle after the read, as in function, and compared with the expected
+word in the following cycle. Every bit of every read counts. The first read
+of a memory that differs is kept with its address and the lowest differing
+bit. At the end, MBIST_STATUS reports PASS, or the first memory in test
+order that failed, with that memory's first failing address and bit.
+
+A self-check inverts the expected value of one chosen bit (CHECK_BIT) at one
+chosen address (CHECK_ADDRESS) of one chosen memory (CHECK_MEMORY) in every
+read of that place, when MBIST_CTRL.CHECK is set. With sound memories the
+test then fails and MBIST_STATUS names exactly that memory, address and bit.
+Use it to see the test fail on the chip and to check the path from the
+compare to the status, since a good memory never fails otherwise. A place
+that does not exist (memory 7, a bit beyond the memory's width or an address
+beyond its size) inverts nothing.
+
+The decode path around a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test takes the memories from the decode path. From the start write on,
+the compute path (head select and issue, filters, phase unit, line buffer,
+lane and merger) is held as in a reset of ``clk``: it is blocked in the
+cycle after the write and cleared one cycle later, so pending and queued
+results are lost. The register file and the register bridge are not
+cleared, and every register can be read and written during the test. Both
+buses pass the block unchanged in 3 cycles, the block takes no pixel of its
+head and writes no result word.
+
+When the test ends, the compute path is released as after a reset. It waits
+for a frame-start pixel of the head in SELECT, and its first 255 jobs
+finalize nothing, so that the test patterns left in PEND0, whose present,
+slot and start bits would otherwise read as results of any slot, never leave
+the block. A start that was dropped or sent during the test is not carried.
+Ending the test as by a flush would not do, because a flush pushes pending
+entries out as results. At edge T the compute path's block is released, and at edge T + 1 its
+clear, as at the end of a reset. The first pixel that it can take is the one
+on ``pix_in`` at edge T + 1, which the issue logic takes at edge T + 2.
+
+Requests during a test, and the resets, are in the interface description
+(Where requests meet).
+
+Structure
+~~~~~~~~~
+
+A sequencer beside the register file, in the port band, steps the
+algorithm. It sends a command (operation, address, background, data and mask
+polarity, memory and the self-check bit) up a chain of collars, one in each
+channel that memory pins face: C0 for LB, C1 for REF0 and REF1, C2 for REF2
+and REF3, and C3 for PEND0 and PEND1. Each collar registers the command,
+drives the BIST inputs of its memories from that register, and passes it on
+to the next channel, so no test signal crosses more than one channel between
+registers. The BIST data and mask of a memory are two nets each (the even
+and the odd bits), fanned out at the pins. Each collar keeps a sticky fail
+flag with the first failing memory, address and bit of its memories, and
+passes down the chain its own first failure, or else the one from the
+channel above. The sequencer takes the word that arrives at the end of the
+test into MBIST_STATUS.
+
+Each macro selects its BIST inputs and clock while its ``*_BIST_EN`` is
+high, so the functional address, data and read paths stay as they are, LB's
+read included. The ``*_BIST_CLK`` pin of each port is on the net of the
+port's ``*_CLK``. ``*_BIST_EN`` comes from a collar register that the
+compute reset clears, and is forced low in ``scan_mode``, so scan shift never
+switches a memory to its BIST inputs. The macro's Liberty model has no setup
+or hold arc on ``*_BIST_EN``, which switches the memory's clock, address,
+data and enables, so no timing check covers it. It therefore changes only in
+a cycle in which every enable of that port, functional and BIST, is low in
+the cycle before and the cycle after. The test holds the compute path clear
+before it raises ``*_BIST_EN`` and lowers it before the compute path is
+released, and each wrapper asserts the rule in simulation (outside
+``scan_mode``).
+
+The sequencer and each collar are behind a clock gate of their own, shut
+while no test runs, so the test logic draws no clock power in function.
+Every flip-flop of the test is a scan flip-flop on the chains and is cleared
+by ``rst_n``.
 
 Physical plan
 -------------
@@ -545,8 +696,16 @@ buffers on wide wires, then branches into each channel. The farthest sinks
 (PEND1 and C3) are about 3 mm of wire from the clock pin. The targets are an
 insertion delay of at most 2.7 ns at the slow corner, all port registers
 (west and east ends of C0) within 0.4 ns of each other, and skew within
-0.6 ns. The 13 SRAM clock pins (two on each two-port macro) are on the same
-tree and count in the skew. Each window keeps 0.1 ns of margin at the slow
+0.6 ns. The 13 SRAM ports (one on LB, two on each two-port macro) are on
+the same tree and count in the skew. Each port has a clock pin and a BIST
+clock pin on one net, 26 pins in all. The tree is built with the BIST clock
+pins taken off, so that each port is one sink, and each rejoins its port's
+clock pin before the trunk and its pads are made. Every later move or pad of
+a port takes both pins, and a check after the tree and at the end of the flow
+fails on a BIST clock pin off its port's clock net (``make clock-pairs``,
+seen to fail on a split pair in ``make clock-pairs-self-test``). The macro's
+model times the read data from the port's clock pin alone, so a BIST clock
+on another branch would launch reads that no timing report shows. Each window keeps 0.1 ns of margin at the slow
 corner on sign-off parasitics and is not balanced tighter, because every
 pad costs power at 130 MHz. The block's power at the workload may be at
 most 41.0 mW, which is 2.52 nJ a pixel at 16.25 Mpixel/s. That is no more
@@ -735,8 +894,22 @@ cycle at one pixel every eight.
 
 The flow writes the worst setup path of each class of the compute path (the
 CORDIC, LB's reads and writes, the two-port reads and inputs, the lane back
-end, finalize, the buses and the register port) at each corner, for every
-stage from the clock tree on, in ``build/rosefinch/reports/STAGE_classes.txt``.
+end, finalize, the buses and the register port) and of the memory test
+(into the sequencer and collars, and into the BIST pins) at each corner,
+for every stage from the clock tree on, in
+``build/rosefinch/reports/STAGE_classes.txt``.
+
+Every path of the memory test is a ``clk`` path in ``func`` at 7.692 ns,
+with no exception. The command is registered once in each channel on its
+way up, so no path of the test crosses more than one channel, and the
+collars' flip-flops are held in their channels by the placement (a region
+at the east end of the channel's strips, where the channels hold the
+fewest cells). Each collar's compare is delayed by its own place in the
+chain, and its first failure comes back down the chain, one register a
+channel. The BIST address, data, mask and enables leave a collar register
+through at most one gate and fan out at the pins, so the hold that the
+SRAM inputs need at the fast corner is repaired on the few nets before each
+fan-out.
 
 The layout is extracted at nominal RC with the kit's via resistances, and the
 capacitance is scaled by 1.12 for the slow corner (maximum RC) and by 0.88 for
@@ -826,22 +999,66 @@ the clock tree, the SRAM hold cells (about 700) and timing repair are
 expected to add 15 to 25% (an estimate, to be replaced by the routed count).
 The design is neither padded nor cut to reach the first figure.
 
+The memory test of release 3.0 was planned at 25,000 um2 and about 1,400
+cells at synthesis. It came out at 27,799 um2 and 1,546 cells (309 of them
+flip-flops), measured against release 2.0's netlist through the same
+synthesis script:
+
+======================  =========  ==========  ============
+Part                    Cells      Flip-flops  Area (um2)
+======================  =========  ==========  ============
+Collar C0 (LB)          339        68          6,045
+Collars C1, C2, C3      298 each   67 each     5,525 each
+Sequencer               241        21          3,097
+MBIST_CTRL and reads    about 60   19          about 1,300
+======================  =========  ==========  ============
+
+The collars are synthesized alone for this table. The block's growth also
+holds the 17 capture-register bits that the function leaves unread and the
+compare now reads, and the buffers of the test nets. About half of the area is flip-flops:
+each collar registers the command that drives its pins, follows each read
+for two cycles to its compare, and keeps its first failure (20 bits), and
+the plan had not counted the two pipeline stages. The compare of 160 bits
+with the lowest failing bit takes most of the rest. The self-check first
+inverted one expected bit per bit position, which took 4,900 um2 of
+decoders. It now marks the chosen read as failing and puts the chosen bit
+into the status, with the same result on a sound memory, and the figure
+above is after that change. The plan's size is corrected to these figures,
+and the outline stays sized for the plan (Outline).
+
 Outline
 -------
 
-At 53% starting utilization the core holds the standard cells and the SRAMs:
-(355,662 + 727,702) um2 / 0.53 = 2,044,084 um2. The die, which the chip
-places and the neighbours abut, is three times as tall as wide, with margins
-of 10.08 um at the sides and 11.34 um at the top and bottom. A die width W
-then gives (W - 20.16)(3W - 22.68) = 2,044,084 um2, so W = 839.33 um. The
-site grid (0.48 um) rounds the core width up to 819.36 um and the die width
-to 839.52 um, and the row grid (3.78 um) gives 660 rows, a core height of
-2,494.80 um and a die height of 2,517.48 um. The die is 839.52 x
-2,517.48 um (2.113 mm2), 2.99871 times as tall as wide, and the core is at
-53.0%. Release 2.0 keeps this die and its pins, so that a chip can put it in
-place of release 1.4 without a change to its floorplan. The starting
-utilization of its faster netlist in that die must stay within 2 points of
-53%.
+At 53% starting utilization the core holds the standard cells and the SRAMs.
+The die, which the chip places and the neighbours abut, is three times as
+tall as wide, with margins of 10.08 um at the sides and 11.34 um at the top
+and bottom. Releases 1.0 to 2.0 had a die of 839.52 x 2,517.48 um, sized
+from the first synthesis, (355,662 + 727,702) um2 / 0.53 = 2,044,084 um2 of
+core.
+
+Release 3.0 adds the memory test and is sized for its plan: release 2.0's
+cells (356,298 um2), 25,000 um2 of test logic and the SRAMs (727,702 um2),
+1,109,000 um2 in all, over 0.53 give a core of 2,092,453 um2. A die width W
+then gives (W - 20.16)(3W - 22.68) = 2,092,453 um2, so W = 849.0 um. The
+site grid (0.48 um) rounds the core width down to 828.48 um, so that the die
+stays within the area that it was sized for, and the row grid (3.78 um)
+gives 668 rows, a core height of 2,525.04 um and a die height of
+2,547.72 um. The die is 848.64 x 2,547.72 um (2,162,097 um2, within the
+specification's 2,163,000 um2), 3.00212 times as tall as wide. The
+floorplan takes this outline from one setting (``outline_area`` in
+``flow/settings.tcl``) and finds the macros, channels, pins and grid from
+the die and core.
+
+The test logic came out at 27,799 um2 at synthesis, 2,799 um2 above the
+plan (Size), so the synthesized netlist (384,098 um2 of cells) starts at
+53.14% in this die, 0.14 points above the plan. The plan's figure is kept
+for the outline, because the area goal was derived from it and a die sized
+for the real figure would be 2,169,000 um2. The bus pins, register, scan,
+clock and reset pins keep their names, edges, layers, order and offsets from
+the die's south-west corner, and the supply stripes their x and width, so
+that only the die size differs from release 2.0's abstract (``make
+pin-compat`` against ``tests/compat/rosefinch-2.0.pins``). A chip must still
+renew its row pitch, its floorplan and every view.
 
 The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
 spine of 34.6 um beside it, under the 60 um that its signals need, so LB
