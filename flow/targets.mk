@@ -174,3 +174,9 @@ clock-strips:
 	@mkdir -p $(TARGET_DIR)
 	STRIPS_DATABASE=$(FINAL_ODB) $(call lay_out,scripts/clock_strips.tcl,$(TARGET_DIR)/clock_strips.log); \
 	  status=$$?; grep -E '^clock strips:' $(TARGET_DIR)/clock_strips.log; exit $$status
+
+# Delay cells by the memory inputs, functional or BIST, that they lead to
+.PHONY: hold-cells
+
+hold-cells:
+	@python3 scripts/hold_cells.py --netlist $(BUILD_DIR)/6_final.v
