@@ -71,7 +71,8 @@
       "+test=limits",
       "+test=scan",
       "+test=resets",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=memory_test"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,9 @@ module rosefinch_row_tb;
   localparam realtime CFG_CLOCK_START = 11.9;
   localparam bit UNEVEN_FRAMES = 1;
 
+  // clk edges from the one that performs the START write to the one that sets DONE
+  localparam int TEST_CYCLES = 44_044;
+
   `include "rosefinch_tb_common.svh"
 
   // Row under test
@@ -114,9 +117,31 @@ module rosefinch_row_tb;
   logic [91:0] pix_history[12];
   logic [31:0] res_history[12];
 
+  // A memory test bars the result words of its instance from the second edge after its start until the model's
+  // first result after it. A word of instance i reaches res_out 3 (3 - i) cycles after it leaves the instance.
+  bit          results_barred[4];
+  longint      results_barred_from[4];
+  int          results_at_bar[4];
+  longint      last_result_cycle[4] = '{default: -1};
+
   always @(posedge clk) begin
     cycle++;
-    if (check_buses && bus_result(pix_history[11], res_history[11])) dut_results[res_out[31:30]].push_back(res_out);
+    if (check_buses && bus_result(pix_history[11], res_history[11])) begin
+      for (int i = 0; i < instance_count; i++) begin
+        if (results_barred[i] && slot_of_instance[i] == res_out[31:30] && cycle >= results_barred_from[i]) begin
+          fail($sformatf("cycle %0d: instance %0d wrote result word %h during its memory test or the warm-up after it",
+                         cycle, i, res_out));
+        end
+      end
+      last_result_cycle[res_out[31:30]] = cycle;
+      dut_results[res_out[31:30]].push_back(res_out);
+    end
+    for (int i = 0; i < instance_count; i++) begin
+      if (results_barred[i] && model_results(i) != results_at_bar[i]) begin
+        results_barred[i] = 0;
+        note($sformatf("instance %0d: first result after its memory test", i));
+      end
+    end
     for (int k = 11; k > 0; k--) begin
       pix_history[k] <= pix_history[k - 1];
       res_history[k] <= res_history[k - 1];
@@ -190,13 +215,37 @@ module rosefinch_row_tb;
     endcase
   endfunction
 
-  function automatic bit [31:0] model_read(input int instance_index, input bit [7:0] address);
+  // A read performed at a known edge sees MBIST_STATUS as it was after the edge before
+  function automatic bit [31:0] model_read(input int instance_index, input bit [7:0] address,
+                                           input longint performed = -1);
     case (instance_index)
-      0: return model0.read_register(address);
-      1: return model1.read_register(address);
-      2: return model2.read_register(address);
-      default: return model3.read_register(address);
+      0: return model0.read_register(address, performed);
+      1: return model1.read_register(address, performed);
+      2: return model2.read_register(address, performed);
+      default: return model3.read_register(address, performed);
     endcase
+  endfunction
+
+  // Every model counts the same clk edges from power-up
+  function automatic longint model_edges();
+    return model0.edges;
+  endfunction
+
+  function automatic void model_schedule_control(input int instance_index, input longint performed,
+                                                 input bit [31:0] data);
+    case (instance_index)
+      0: model0.schedule_control(performed, data);
+      1: model1.schedule_control(performed, data);
+      2: model2.schedule_control(performed, data);
+      default: model3.schedule_control(performed, data);
+    endcase
+  endfunction
+
+  function automatic void set_test_cycles(input int count);
+    model0.test_cycles = count;
+    model1.test_cycles = count;
+    model2.test_cycles = count;
+    model3.test_cycles = count;
   endfunction
 
   // Set the model's DROP, which is taken from the block while drops are allowed
@@ -300,6 +349,7 @@ module rosefinch_row_tb;
   int          calls_posted[4];
   int          calls_done[4];
   bit [31:0]   call_result[4];
+  longint      call_edge[4];
   int          requests[4];
 
   // Outcome of each raw access, in order, and transfers that a bridge reset cut
@@ -319,6 +369,7 @@ module rosefinch_row_tb;
     int waited;
     realtime request_time;
     realtime acknowledge_time;
+    longint performed;
     forever begin
       while (call_address[instance_index].size() == 0) @(posedge cfg_clk);
       write = call_write[instance_index].pop_front();
@@ -333,8 +384,15 @@ module rosefinch_row_tb;
       request_time = $realtime;
       requests[instance_index]++;
       waited = 0;
+      performed = -1;
       do begin
         @(posedge cfg_clk);
+
+        // The edge that samples the request has it performed at the third clk edge after it
+        if (waited == 0) begin
+          performed = model_edges() + 3;
+          if (write && !raw && address == ADDRESS_MBIST_CTRL) model_schedule_control(instance_index, performed, data);
+        end
         waited++;
       end while (reg_ack[instance_index] !== 1'b1 && cfg_rst_n === 1'b1 && waited < 400);
 
@@ -357,6 +415,7 @@ module rosefinch_row_tb;
       acknowledge_time = $realtime;
       end_request(instance_index, $sformatf("instance %0d: ", instance_index), address);
       call_result[instance_index] = read_data;
+      call_edge[instance_index] = performed;
       if (raw) begin
         raw_acknowledged[instance_index].push_back(1);
         raw_read_data[instance_index].push_back(read_data);
@@ -369,7 +428,7 @@ module rosefinch_row_tb;
           model_write(instance_index, address, data);
         end else begin
           if (allow_skips[instance_index] && address == ADDRESS_STATUS) model_set_drop(instance_index, read_data[1]);
-          want = model_read(instance_index, address);
+          want = model_read(instance_index, address, performed);
           if (read_data !== want) fail($sformatf("instance %0d: register %h reads %h, expected %h", instance_index,
                                                  address, read_data, want));
         end
@@ -1357,6 +1416,139 @@ module rosefinch_row_tb;
     if (resets_in_transfer == 0) fail("no compute reset met a transfer on every register port");
   endtask
 
+  // Memory test on every instance at once, self-checked in REF2 of instance 1 and PEND1 of instance 3
+  localparam string MEMORY_NAME[7] = '{"LB", "REF0", "REF1", "REF2", "REF3", "PEND0", "PEND1"};
+
+  function automatic bit [31:0] test_control(input bit check, input int memory, input int address,
+                                             input int bit_index);
+    return {7'd0, 9'(address), 2'd0, 6'(bit_index), 1'b0, 3'(memory), 2'd0, check, 1'b1};
+  endfunction
+
+  function automatic bit [31:0] failure_status(input int memory, input int address, input int bit_index);
+    return {7'd0, 9'(address), 2'd0, 6'(bit_index), 1'b0, 3'(memory), 4'b0010};
+  endfunction
+
+  task automatic test_memory();
+    bit [31:0] control[4];
+    bit [31:0] want[4];
+    longint start_edge[4];
+    longint last_start;
+    bit [3:0] finished;
+    int polls;
+    int checked_before[4];
+    int check_memory[4] = '{-1, 3, -1, 6};
+    int address;
+    int bit_index;
+    set_test_cycles(TEST_CYCLES);
+
+    note("frames decode on every instance");
+    for (int i = 0; i < instance_count; i++) post_select(i, i, slot_of_instance[i]);
+    setup_bands(30);
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+    early_percent = 10;
+    late_percent = 10;
+    strong_percent = 30;
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 7 * h + 1);
+      queue_built_frame(h, h, 40 + 4 * h + $urandom_range(8, 0), 10, 8, 5, 1);
+    end
+    while (model_results(3) < 20) @(posedge clk);
+
+    // Start all four in one cfg_clk cycle, while results are pending and queued
+    for (int i = 0; i < instance_count; i++) begin
+      if (check_memory[i] < 0) begin
+        control[i] = test_control(0, 0, 0, 0);
+        want[i] = 32'h6;
+        note($sformatf("instance %0d: memory test, self-check off", i));
+      end else begin
+        address = $urandom_range(255, 0);
+        bit_index = $urandom_range(31, 0);
+        control[i] = test_control(1, check_memory[i], address, bit_index);
+        want[i] = failure_status(check_memory[i], address, bit_index);
+        note($sformatf("instance %0d: memory test, self-check of %s, address %0d, bit %0d", i,
+                       MEMORY_NAME[check_memory[i]], address, bit_index));
+      end
+      post(i, 1, ADDRESS_MBIST_CTRL, control[i]);
+    end
+    wait_accesses();
+    last_start = 0;
+    for (int i = 0; i < instance_count; i++) begin
+      start_edge[i] = call_edge[i];
+      if (start_edge[i] > last_start) last_start = start_edge[i];
+      note($sformatf("instance %0d: test started at edge %0d with MBIST_CTRL %h", i, start_edge[i], control[i]));
+    end
+
+    // Results that left an instance before its start are checked, the rest are lost as in a reset
+    for (int i = 0; i < instance_count; i++) begin
+      results_barred_from[i] = start_edge[i] + 2 + 3 * (3 - i);
+      results_at_bar[i] = model_results(i);
+      results_barred[i] = 1;
+      if (last_result_cycle[slot_of_instance[i]] >= results_barred_from[i]) begin
+        fail($sformatf("instance %0d: result word at cycle %0d, after its test started", i,
+                       last_result_cycle[slot_of_instance[i]]));
+      end
+      compare_results(i);
+      if (expected_count(i) == 0) fail($sformatf("instance %0d: no result queued or pending at the start", i));
+    end
+    for (int s = 0; s < instance_count; s++) begin
+      if (dut_results[s].size() > 0) fail($sformatf("slot %0d: %0d results the models lost at the test start", s,
+                                                    dut_results[s].size()));
+      dut_results[s].delete();
+    end
+    forget_expected();
+
+    note("registers and a frame on every head during the tests");
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 3 * h + 1);
+      queue_built_frame(h, h, 40 + 4 * h, 6, 8, 5, 1);
+    end
+    wait_streams();
+
+    // Poll every status, often only near the end
+    finished = 0;
+    polls = 0;
+    while (finished != 4'hf && polls < 200) begin
+      for (int i = 0; i < instance_count; i++) if (!finished[i]) post(i, 0, ADDRESS_MBIST_STATUS, 0);
+      wait_accesses();
+      polls++;
+      for (int i = 0; i < instance_count; i++) begin
+        if (!finished[i] && call_result[i][1]) begin
+          finished[i] = 1;
+          note($sformatf("instance %0d: MBIST_STATUS %h, read at edge %0d, %0d edges after the start", i, call_result[i],
+                         call_edge[i], call_edge[i] - start_edge[i]));
+          if (call_result[i] !== want[i]) fail($sformatf("instance %0d: MBIST_STATUS %h, expected %h", i,
+                                                         call_result[i], want[i]));
+        end else if (!finished[i] && call_result[i] !== 32'h1) begin
+          fail($sformatf("instance %0d: MBIST_STATUS %h during the test", i, call_result[i]));
+        end
+      end
+      if (model_edges() < last_start + TEST_CYCLES - 2500) wait_cycles(2000);
+    end
+    if (finished != 4'hf) fail($sformatf("tests finished on instances %b only", finished));
+    for (int i = 0; i < instance_count; i++) post_map(i);
+    wait_accesses();
+
+    note("a frame decodes through the row after the tests");
+    for (int i = 0; i < instance_count; i++) checked_before[i] = results_checked[i];
+    for (int h = 0; h < instance_count; h++) begin
+      queue_idle(h, 5 * h + 1);
+      queue_built_frame(h, h, 44 + 4 * h + $urandom_range(8, 0), 10, 8, 5, 1);
+    end
+    drain();
+    for (int i = 0; i < instance_count; i++) begin
+      if (results_barred[i]) fail($sformatf("instance %0d: no result after its memory test", i));
+      if (results_checked[i] == checked_before[i]) fail($sformatf("instance %0d: no result checked after the test", i));
+      post_map(i);
+    end
+    wait_accesses();
+    note($sformatf("%0d %0d %0d %0d results checked after the tests, %0d status polls", results_checked[0] -
+                   checked_before[0], results_checked[1] - checked_before[1], results_checked[2] - checked_before[2],
+                   results_checked[3] - checked_before[3], polls));
+  endtask
+
   initial begin
     int requests_total;
     int rises_total;
@@ -1371,6 +1563,7 @@ module rosefinch_row_tb;
       "limits": test_limits();
       "scan": test_scan();
       "resets": test_resets();
+      "memory_test": test_memory();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
