@@ -336,7 +336,8 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat-self-test check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
-  power-breakdown-self-test clock-pairs clock-pairs-self-test
+  power-breakdown-self-test clock-pairs clock-pairs-self-test check-mbist-faults check-mbist-faults-self-test \
+  test-power test-power-self-test
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
