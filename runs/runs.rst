@@ -12,6 +12,9 @@ three times as tall as wide, 839.52 x 2,517.48 um (2,113,475 um2), with a
 core of 819.36 x 2,494.80 um. Every run from r002 to r027 uses that RTL
 (with release 1.4's patch in r026 and r027). From r028 the clock is
 7.692 ns and the RTL is that of release 2.0, frozen at commit dda2ddd.
+From r030 the RTL is that of release 3.0, with the memory test, frozen at
+commit df5bce6, and the die is 848.64 x 2,547.72 um (2,162,097 um2) with a
+core of 828.48 x 2,525.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +308,24 @@ core of 819.36 x 2,494.80 um. Every run from r002 to r027 uses that RTL
      - 0
      - 0
      - 494,880 cells, 10,295 row cells
+   * - `r030 <r030_memory_test.rst>`_
+     - df5bce6
+     - memory test RTL and bench: test logic 27,799 um2 at synthesis,
+       placed worst -0.19 ns, bench 16 of 16, four planted defects named
+     - -0.19 (placed)
+     - -
+     - -
+     - -
+     - -
+     - 384,098 cells at synthesis
+   * - `r031 <r031_memory_test_layout.rst>`_
+     - a8d7760
+     - release 3.0 layout: outline of the plan, pins held by offset, clock
+       pairs, collars in their channels; every sign-off check passed but
+       the record and the row's coverage
+     - +0.176 (block), +1.762 (row)
+     - 0.00
+     - +0.101 (block), +0.175 (row)
+     - 0
+     - 0
+     - 523,763 cells, 10,237 row cells
