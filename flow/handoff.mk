@@ -1,6 +1,6 @@
 # Hand-off of the block and the row
 
-HANDOFF_VERSION ?= 2.0
+HANDOFF_VERSION ?= 3.0
 HANDOFF_ROOT := build/handoff
 HANDOFF_DIR := $(HANDOFF_ROOT)/rosefinch-$(HANDOFF_VERSION)
 HANDOFF_WORK := $(HANDOFF_ROOT)/work
