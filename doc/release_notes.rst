@@ -1,6 +1,85 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 adds a built-in self-test of the seven
+SRAMs, which a chip's test program starts by a register write and which
+runs each memory at the ``clk`` rate through the macros' BIST inputs
+(specification, Memory test; integration notes, Running the memory test).
+Its function is otherwise that of release 2.0. It is a new base on a new
+outline, 848.64 x 2,547.72 um, and every pin keeps its name, edge, layer,
+order and offset from the die's south-west corner (integration notes,
+Replacing release 2.0 with release 3.0).
+
+What changed against 2.0:
+
+* A sequencer beside the register file runs March C- on a solid and a
+  checkerboard background and a masked pass on LB and PEND0, memory by
+  memory, 44,032 operations with DONE at the 44,044th ``clk`` edge after
+  the start write (338.8 us at 130 MHz). A collar in each channel that
+  memory pins face drives the BIST pins, compares the existing capture
+  registers and passes its first failure down the chain. MBIST_CTRL (0x05)
+  starts the test and chooses the self-check's place; MBIST_STATUS (0x06)
+  reports BUSY, DONE, PASS and the first failing memory, address and bit.
+* The start write clears the decode path once, and pixels and flushes are
+  kept from it until the cycle after DONE, so that the pending state
+  restarts as after a reset and no test pattern comes out as a result.
+  The first pixel taken is the frame start at edge T + 1.
+* The test logic is 27,799 um2 and 1,546 cells at synthesis against the
+  plan's 25,000 um2; the outline is sized for the plan and the netlist
+  starts at 53.14%.
+* Each port's BIST clock pin is on its clock pin's net, and the tree
+  treats the two as one sink (``make clock-pairs``). LB's clock pin is no
+  longer hoisted past the skew window. The collars are held in their
+  channels at placement.
+* The bench keeps twelve runs, three of them for the memory test; four
+  planted memory defects are faults of the block's sign-off, and ``make
+  check-mbist-faults`` checks the place each is named at. The row bench
+  runs the test in all four blocks.
+
+====================================  ==========================================  ======
+Figure                                Release 3.0                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.176 / +0.101 ns, both modes              r031
+Insertion, skew, port spread, slow    2.363, 0.394, 0.183 ns                      r031
+Starting utilization                  53.14% in a die of 2,162,097 um2            r031
+Liberty arcs against the block        1.29%, 1.20%, 1.05%                         r031
+IR drop, block and row together       0.183% VDD, 0.228% VSS                      r031
+Power at the workload                 37.979 mW block, 152.4 mW row               r031
+Power during the memory test          29.697 mW in LB's phase, 25.305 mW over     r031
+                                      the test (the project's own figure)
+IR drop in LB's phase of the test     0.086% VDD, 0.113% VSS                      r031
+Throughput of the workload            16.251 Mpixel/s                             r031
+Row on the models, setup / hold       +1.762 / +0.175 ns                          r031
+Row flat, setup slow / hold fast      +0.175 / +0.101 ns, port paths 3% / 5%      r031
+Memory test length                    44,044 cycles of ``clk``, exact in          r030
+                                      ``memory_test``
+Mutants, block / row                  26 of 30 and 17 of 20 / 27 of 30 and 19     r031
+                                      of 20
+Coverage, block / row                 100% / 100% lines, 99.73% / 99.73%          r031
+                                      branches
+Pins against release 2.0              345 signal pins and 23 supply stripes       r031
+                                      held, the die the one difference
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* The test logic is 2,799 um2 over its plan, so the block starts at
+  53.14% rather than 53%.
+* Block mutants 15, 17, 26, 32, 92, 97 and 103 survive. Five of them are
+  in or near the test logic and cannot be seen at the ports with sound
+  memories (r031); mutant 26 fails the wrappers' assertion on RTL, which
+  the mutant runs do not carry. No proof was run on the new survivors.
+* 25 clock nets below the trunk have loads in two channels, all under 13
+  clock gates whose registers span two channels (``make clock-strips``).
+* The spare groups reach 96 um in the port band and 158 to 383 um in the
+  channels (``make spare-reach``), short of the plan's 100 um, as in 2.0.
+* The planted PEND0 and PEND1 defects fail the sign-off bench at a
+  decoding mismatch before the test's status; the project's script reads
+  the status with a raised error limit.
+
 Release 2.0
 -----------
 

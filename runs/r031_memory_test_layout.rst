@@ -148,4 +148,19 @@ Mutant     Change                                Why no port sees it
            stuck at 0
 =========  ====================================  ================================
 
+The row's mutants: 27 of 30 and 19 of 20 control mutants. Survivors 1
+(an LB capture gate's enable), 12 (bit 50 of the LB collar's lowest-bit
+search, which only a real mismatch of LB reaches, and the bench has only
+sound memories; the planted LB defect of the faults sits at bit 37), 23
+and 112.
+
+Recorded run
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit 68f28e1 (35 min 41 s)
+passed its 24 steps: SIGNOFF PASS for ``rosefinch`` (30 checks) and
+``rosefinch_row`` (29), and the project's checks, the planted defects and
+the test's power and drop among them. Its figures are those above and are
+written to ``runs/signoff.csv``.
+
 Not checked: the mutant proofs were not run on the new survivors.
