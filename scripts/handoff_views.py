@@ -457,7 +457,11 @@ def check_gds(checks, name, path, design, top):
     tops = [cell.name for cell in layout.top_cells()]
     die = klayout.db.DBox(*design["die"])
     extent = layout.cell(top).dbbox() if layout.has_cell(top) else klayout.db.DBox()
-    checks.add(f"gds/{name}/top", tops == [top] and extent.inside(die),
+    # Allow half a database unit, since the die in microns need not be exact
+    # in binary floating point
+    tolerance = layout.dbu / 2
+    allowed = klayout.db.DBox(die.left - tolerance, die.bottom - tolerance, die.right + tolerance, die.top + tolerance)
+    checks.add(f"gds/{name}/top", tops == [top] and extent.inside(allowed),
                f"top cells {', '.join(tops)}, extent {extent} within the die {die}")
 
     # Every master must come with its own layout, not as an empty cell
