@@ -277,11 +277,11 @@ it. Bench runs are named by their ``+test`` argument.
        the test as by a flush fails the same way, since a flush pushes
        pending entries out as results.
      - high
-     - The test holds the compute path blocked and then cleared from the
-       start write on, through the reset synchronizer, and releases it as a
-       reset ends. The pending state restarts with the 255-job warm-up that
-       finalizes nothing, and the block takes pixels again from its head's
-       next frame start.
+     - The start write blocks and then clears the compute path through the
+       reset synchronizer, as a reset does, and pixels and flushes are kept
+       from it until the cycle after DONE. The pending state restarts with
+       the 255-job warm-up that finalizes nothing, and the block takes
+       pixels again from its head's next frame start.
      - the ``memory_test`` run, which checks every slot of the result bus
        during the test and for the 256 jobs after it, and the decoding
        bit-exact from the next frame start

@@ -245,9 +245,9 @@ MBIST_CTRL.START written while the decode path  The test starts; pending and que
 runs                                            are lost, as in a reset of ``clk``
 MBIST_CTRL written while a test runs            Ignored, START and fields alike; the running
                                                 test goes on
-CTRL.FLUSH written while a test runs            No effect: the compute path is held clear, and
-                                                after the test the block waits for a frame
-                                                start as after a flush
+CTRL.FLUSH written while a test runs            No effect: flushes are kept from the compute
+                                                path, and after the test the block waits for
+                                                a frame start as after a flush
 SELECT written while a test runs                Performed; the head and slot are taken at the
                                                 first frame start after the test
 BAND_ROWS or BANDb written while a test runs    Performed; used from the first frame after the

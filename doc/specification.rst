@@ -578,24 +578,27 @@ beyond its size) inverts nothing.
 The decode path around a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test takes the memories from the decode path. From the start write on,
+The test takes the memories from the decode path. The start write clears
 the compute path (head select and issue, filters, phase unit, line buffer,
-lane and merger) is held as in a reset of ``clk``: it is blocked in the
-cycle after the write and cleared one cycle later, so pending and queued
-results are lost. The register file and the register bridge are not
-cleared, and every register can be read and written during the test. Both
-buses pass the block unchanged in 3 cycles, the block takes no pixel of its
-head and writes no result word.
+lane and merger) once, as a reset of ``clk`` does: it is blocked in the
+cycle after the write and cleared at edge 1, so pending and queued results
+are lost, and the clear is released at edge 2. From then until the cycle
+after DONE, the valid bits of the pixel bus and the flush pulse are kept
+from it, so it stays idle as after a reset, with every clock gate of the
+decode path shut. Holding it in clear instead would keep those gates open,
+because each gate runs its clock while its clear is low. The register file
+and the register bridge are not cleared, and every register can be read
+and written during the test. Both buses pass the block unchanged in 3
+cycles, the block takes no pixel of its head and writes no result word.
 
-When the test ends, the compute path is released as after a reset. It waits
-for a frame-start pixel of the head in SELECT, and its first 255 jobs
-finalize nothing, so that the test patterns left in PEND0, whose present,
-slot and start bits would otherwise read as results of any slot, never leave
-the block. A start that was dropped or sent during the test is not carried.
+When the test ends, the compute path goes on from that state. It waits for
+a frame-start pixel of the head in SELECT, and its first 255 jobs finalize
+nothing, so that the test patterns left in PEND0, whose present, slot and
+start bits would otherwise read as results of any slot, never leave the
+block. A start that was dropped or sent during the test is not carried.
 Ending the test as by a flush would not do, because a flush pushes pending
-entries out as results. At edge T the compute path's block is released, and at edge T + 1 its
-clear, as at the end of a reset. The first pixel that it can take is the one
-on ``pix_in`` at edge T + 1, which the issue logic takes at edge T + 2.
+entries out as results. The first pixel that it can take is the one on
+``pix_in`` at edge T + 1, which the issue logic takes at edge T + 2.
 
 Requests during a test, and the resets, are in the interface description
 (Where requests meet).
@@ -626,10 +629,10 @@ switches a memory to its BIST inputs. The macro's Liberty model has no setup
 or hold arc on ``*_BIST_EN``, which switches the memory's clock, address,
 data and enables, so no timing check covers it. It therefore changes only in
 a cycle in which every enable of that port, functional and BIST, is low in
-the cycle before and the cycle after. The test holds the compute path clear
-before it raises ``*_BIST_EN`` and lowers it before the compute path is
-released, and each wrapper asserts the rule in simulation (outside
-``scan_mode``).
+the cycle before and the cycle after. The test clears the compute path
+before it raises ``*_BIST_EN``, keeps pixels and flushes from it while
+``*_BIST_EN`` is up and lowers it before they come in again, and each
+wrapper asserts the rule in simulation (outside ``scan_mode``).
 
 The sequencer and each collar are behind a clock gate of their own, shut
 while no test runs, so the test logic draws no clock power in function.
