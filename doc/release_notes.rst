@@ -4,7 +4,7 @@ Rosefinch-SLD release notes
 Release 3.0
 -----------
 
-Release 3.0 adds a built-in self-test of the seven
+Release 3.0 is commit 3700587. It adds a built-in self-test of the seven
 SRAMs, which a chip's test program starts by a register write and which
 runs each memory at the ``clk`` rate through the macros' BIST inputs
 (specification, Memory test; integration notes, Running the memory test).

@@ -329,3 +329,14 @@ core of 828.48 x 2,525.04 um.
      - 0
      - 0
      - 523,763 cells, 10,237 row cells
+   * - `r032 <r032_release_3_0.rst>`_
+     - 3700587
+     - release 3.0: make signoff from a clean clone, 24 of 24 steps, hand-off
+       3.0, SIGNOFF PASS at both levels as release runs; CI 8 of 8; kit LVS
+       of block and row matched
+     - +0.176 (block), +1.762 (row)
+     - 0.00
+     - +0.101 (block), +0.175 (row)
+     - 0
+     - 0
+     - 523,763 cells, 10,237 row cells
