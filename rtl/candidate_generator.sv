@@ -1,5 +1,7 @@
 // Candidate generator
-module candidate_generator (
+module candidate_generator #(
+  parameter int COLUMN_BITS = 10
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,7 +10,7 @@ module candidate_generator (
   input  logic [3:0]   row_band,
   input  logic [511:0] band_table,
   input  logic         job_present,
-  input  logic [9:0]   job_column,
+  input  logic [COLUMN_BITS-1:0] job_column,
   input  logic [7:0]   job_index,
   input  logic         job_warm,
   output logic         reference_read_enable,

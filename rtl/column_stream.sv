@@ -1,5 +1,7 @@
 // Column stream
-module column_stream (
+module column_stream #(
+  parameter int COLUMN_BITS = 10
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -7,7 +9,7 @@ module column_stream (
   input  logic        present,
   input  logic        line_start,
   input  logic        frame_start,
-  input  logic [9:0]  column,
+  input  logic [COLUMN_BITS-1:0] column,
   input  logic [1:0]  slot,
   input  logic [3:0]  band,
   input  logic [2:0]  rows_above,
@@ -17,7 +19,7 @@ module column_stream (
   output logic        column_present,
   output logic        column_line_start,
   output logic        column_frame_start,
-  output logic [9:0]  column_index,
+  output logic [COLUMN_BITS-1:0] column_index,
   output logic [39:0] column_data,
   output logic [1:0]  column_slot,
   output logic [3:0]  column_band
@@ -33,7 +35,7 @@ module column_stream (
   logic                 stage_present;
   logic                 stage_line_start;
   logic                 stage_frame_start;
-  logic [9:0]           stage_index;
+  logic [COLUMN_BITS-1:0] stage_index;
   logic [39:0]          stage_data;
   logic [1:0]           stage_slot;
   logic [3:0]           stage_band;
@@ -81,7 +83,7 @@ module column_stream (
       stage_present <= 1'b0;
       stage_line_start <= 1'b0;
       stage_frame_start <= 1'b0;
-      stage_index <= 10'd0;
+      stage_index <= '0;
       stage_data <= 40'd0;
       stage_slot <= 2'd0;
       stage_band <= 4'd0;
@@ -109,7 +111,7 @@ module column_stream (
       column_present <= 1'b0;
       column_line_start <= 1'b0;
       column_frame_start <= 1'b0;
-      column_index <= 10'd0;
+      column_index <= '0;
       column_data <= 40'd0;
       column_slot <= 2'd0;
       column_band <= 4'd0;

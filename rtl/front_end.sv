@@ -1,5 +1,8 @@
 // Front end
-module front_end (
+module front_end #(
+  parameter int COLUMN_BITS = 10,
+  parameter int LB_BANKS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -19,7 +22,7 @@ module front_end (
   output logic        column_present,
   output logic        column_line_start,
   output logic        column_frame_start,
-  output logic [9:0]  column_index,
+  output logic [COLUMN_BITS-1:0] column_index,
   output logic [39:0] column_data,
   output logic [11:0] column_phase,
   output logic [1:0]  column_slot,
@@ -36,7 +39,7 @@ module front_end (
   logic [9:0]  issue_camera2;
   logic        issue_line_start;
   logic        issue_frame_start;
-  logic [9:0]  issue_column;
+  logic [COLUMN_BITS-1:0] issue_column;
   logic [1:0]  issue_slot;
   logic [3:0]  issue_band;
   logic [2:0]  issue_rows_above;
@@ -50,7 +53,9 @@ module front_end (
   logic [7:0]  residual_pair;
   logic [31:0] upper_rows;
 
-  pixel_issue u_pixel_issue (
+  pixel_issue #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_pixel_issue (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -124,7 +129,10 @@ module front_end (
     .phase   (column_phase)
   );
 
-  line_buffer u_line_buffer (
+  line_buffer #(
+    .COLUMN_BITS (COLUMN_BITS),
+    .LB_BANKS    (LB_BANKS)
+  ) u_line_buffer (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -143,7 +151,9 @@ module front_end (
     .upper_rows        (upper_rows)
   );
 
-  column_stream u_column_stream (
+  column_stream #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_column_stream (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),

@@ -1,6 +1,7 @@
 // Job control
 module job_control #(
-  parameter int WINDOW_W = 6
+  parameter int WINDOW_W = 6,
+  parameter int COLUMN_BITS = 10
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -9,7 +10,7 @@ module job_control #(
   input  logic                column_present,
   input  logic                column_line_start,
   input  logic                column_frame_start,
-  input  logic [9:0]          column_index,
+  input  logic [COLUMN_BITS-1:0] column_index,
   input  logic [11:0]         column_phase,
   input  logic [1:0]          column_slot,
   input  logic [3:0]          column_band,
@@ -27,7 +28,7 @@ module job_control #(
   output logic                row_begin,
   output logic [3:0]          row_band,
   output logic                job_present,
-  output logic [9:0]          job_column,
+  output logic [COLUMN_BITS-1:0] job_column,
   output logic [7:0]          job_index,
   output logic                job_warm,
   output logic                reference_write,
@@ -51,7 +52,7 @@ module job_control #(
   logic [2:0]          present;
   logic [2:0]          line_start;
   logic [2:0]          frame_start;
-  logic [9:0]          column    [3];
+  logic [COLUMN_BITS-1:0] column [3];
   logic [11:0]         phase     [3];
   logic [1:0]          slot      [3];
   logic [3:0]          band      [3];

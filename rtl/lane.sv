@@ -1,6 +1,7 @@
 // Matching lane
 module lane #(
-  parameter int WINDOW_W = 6
+  parameter int WINDOW_W = 6,
+  parameter int COLUMN_BITS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,7 +15,7 @@ module lane #(
   input  logic         column_present,
   input  logic         column_line_start,
   input  logic         column_frame_start,
-  input  logic [9:0]   column_index,
+  input  logic [COLUMN_BITS-1:0] column_index,
   input  logic [39:0]  column_data,
   input  logic [11:0]  column_phase,
   input  logic [1:0]   column_slot,
@@ -38,7 +39,7 @@ module lane #(
   logic                row_begin;
   logic [3:0]          row_band;
   logic                job_present;
-  logic [9:0]          job_column;
+  logic [COLUMN_BITS-1:0] job_column;
   logic [7:0]          job_index;
   logic                job_warm;
   logic                reference_write;
@@ -99,7 +100,8 @@ module lane #(
   logic                pend_mask_odd;
 
   job_control #(
-    .WINDOW_W (WINDOW_W)
+    .WINDOW_W    (WINDOW_W),
+    .COLUMN_BITS (COLUMN_BITS)
   ) u_job_control (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -136,7 +138,9 @@ module lane #(
     .entry_write_mask      (entry_write_mask)
   );
 
-  candidate_generator u_candidate_generator (
+  candidate_generator #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_candidate_generator (
     .clk                    (clk),
     .rst_n                  (rst_n),
     .scan_en                (scan_en),

@@ -1,5 +1,8 @@
 // Line buffer control
-module line_buffer (
+module line_buffer #(
+  parameter int COLUMN_BITS = 10,
+  parameter int LB_BANKS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -12,7 +15,7 @@ module line_buffer (
   output logic [19:0] mbist_result_out,
   input  logic        issue,
   input  logic        present,
-  input  logic [9:0]  column,
+  input  logic [COLUMN_BITS-1:0] column,
   input  logic [1:0]  row_phase,
   input  logic [7:0]  residual_pair,
   output logic [31:0] upper_rows
@@ -29,6 +32,13 @@ module line_buffer (
   logic [63:0] write_data;
   logic [63:0] write_mask;
   logic [63:0] read_data;
+  logic        upper_bank;
+  logic        group_upper;
+  logic        lower_access;
+  logic [63:0] group_data;
+  logic [LB_BANKS-1:0]       bist_reads;
+  logic [LB_BANKS-1:0]       bist_writes;
+  logic [LB_BANKS-1:0][63:0] bank_data;
   logic [3:0]  capture;
   logic [63:0] rows [4];
   logic [1:0]  next_phase;
@@ -36,8 +46,6 @@ module line_buffer (
   logic        next_write;
   logic [8:0]  next_address;
   logic        bist_enable;
-  logic        bist_read;
-  logic        bist_write;
   logic [8:0]  bist_address;
   logic        bist_data_even;
   logic        bist_data_odd;
@@ -52,11 +60,13 @@ module line_buffer (
     if (!rst_n) begin
       step <= 4'd0;
       group_read <= 1'b0;
+      group_upper <= 1'b0;
       capture <= 4'd0;
     end else begin
       step <= {step[2:0], issue};
       if (issue) begin
         group_read <= present & (column[2:0] == 3'd0);
+        group_upper <= upper_bank;
       end
       capture <= {capture[2:0], group_read & step[1]};
     end
@@ -84,6 +94,10 @@ module line_buffer (
     end
   end
 
+  // The column's top bit picks the bank in the derivative; each bank keeps
+  // the single bank's addresses
+  assign upper_bank = LB_BANKS == 2 && column[COLUMN_BITS-1];
+  assign lower_access = !upper_bank;
   assign next_address = {next_phase, column[9:3]};
   assign access_active = issue | (step != 4'd0);
 
@@ -92,7 +106,7 @@ module line_buffer (
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
     end else begin
-      memory_enable <= next_enable;
+      memory_enable <= next_enable & lower_access;
       memory_write <= next_write;
     end
   end
@@ -134,8 +148,8 @@ module line_buffer (
     .write_mask     (write_mask),
     .read_data      (read_data),
     .bist_enable    (bist_enable),
-    .bist_read      (bist_read),
-    .bist_write     (bist_write),
+    .bist_read      (bist_reads[0]),
+    .bist_write     (bist_writes[0]),
     .bist_address   (bist_address),
     .bist_data_even (bist_data_even),
     .bist_data_odd  (bist_data_odd),
@@ -143,12 +157,50 @@ module line_buffer (
     .bist_mask_odd  (bist_mask_odd)
   );
 
-  // Memory test of LB
+  assign bank_data[0] = read_data;
+
+  // Second bank, columns 1,024 to 2,047
+  if (LB_BANKS == 2) begin : g_second_bank
+    logic        upper_enable;
+    logic [63:0] upper_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_enable <= 1'b0;
+      end else begin
+        upper_enable <= next_enable & upper_bank;
+      end
+    end
+
+    sram_1p_512x64 u_lb1 (
+      .clk            (clk),
+      .scan_mode      (scan_mode),
+      .enable         (upper_enable),
+      .write          (memory_write),
+      .address        (memory_address),
+      .write_data     (write_data),
+      .write_mask     (write_mask),
+      .read_data      (upper_data),
+      .bist_enable    (bist_enable),
+      .bist_read      (bist_reads[1]),
+      .bist_write     (bist_writes[1]),
+      .bist_address   (bist_address),
+      .bist_data_even (bist_data_even),
+      .bist_data_odd  (bist_data_odd),
+      .bist_mask_even (bist_mask_even),
+      .bist_mask_odd  (bist_mask_odd)
+    );
+
+    assign bank_data[1] = upper_data;
+  end
+
+  // Memory test of LB, both banks in turn in the derivative
   mbist_collar #(
-    .FIRST_MEMORY (0),
-    .MEMORIES     (1),
-    .WIDTH        (64),
-    .ADDRESS_BITS (9)
+    .FIRST_MEMORY  (0),
+    .SECOND_MEMORY (7),
+    .MEMORIES      (LB_BANKS),
+    .WIDTH         (64),
+    .ADDRESS_BITS  (9)
   ) u_lb_collar (
     .clk            (clk),
     .rst_n          (mbist_clear_n),
@@ -159,15 +211,18 @@ module line_buffer (
     .result_in      (mbist_result_in),
     .result_out     (mbist_result_out),
     .bist_enable    (bist_enable),
-    .bist_read      (bist_read),
-    .bist_write     (bist_write),
+    .bist_read      (bist_reads),
+    .bist_write     (bist_writes),
     .bist_address   (bist_address),
     .bist_data_even (bist_data_even),
     .bist_data_odd  (bist_data_odd),
     .bist_mask_even (bist_mask_even),
     .bist_mask_odd  (bist_mask_odd),
-    .read_data      (read_data)
+    .read_data      (bank_data)
   );
+
+  // Pick the group's bank after the capture registers
+  assign group_data = group_upper ? bank_data[LB_BANKS-1] : bank_data[0];
 
   // Hold the group's four older rows
   for (genvar row = 0; row < 4; row++) begin : g_row
@@ -184,7 +239,7 @@ module line_buffer (
       if (!rst_n) begin
         held <= 64'd0;
       end else begin
-        held <= read_data;
+        held <= group_data;
       end
     end
 

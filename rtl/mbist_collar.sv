@@ -1,6 +1,7 @@
 // Memory test collar
 module mbist_collar #(
   parameter int FIRST_MEMORY = 0,
+  parameter int SECOND_MEMORY = FIRST_MEMORY + 1,
   parameter int MEMORIES = 1,
   parameter int WIDTH = 64,
   parameter int ADDRESS_BITS = 9
@@ -115,7 +116,7 @@ module mbist_collar #(
   assign bist_enable = test;
 
   for (genvar m = 0; m < MEMORIES; m++) begin : g_memory
-    assign select[m] = command_memory == 3'(FIRST_MEMORY + m);
+    assign select[m] = command_memory == 3'(m == 0 ? FIRST_MEMORY : SECOND_MEMORY);
     assign bist_read[m] = read & select[m] & block_n;
     assign bist_write[m] = write & select[m] & block_n;
   end
@@ -149,7 +150,7 @@ module mbist_collar #(
   // Compare the capture register
   if (MEMORIES == 2) begin : g_pick
     assign data = read_stage2[1] ? read_data[1] : read_data[0];
-    assign memory = 3'(FIRST_MEMORY) + 3'(read_stage2[1]);
+    assign memory = read_stage2[1] ? 3'(SECOND_MEMORY) : 3'(FIRST_MEMORY);
   end else begin : g_only
     assign data = read_data[0];
     assign memory = 3'(FIRST_MEMORY);

@@ -1,5 +1,7 @@
 // Memory test sequencer
-module mbist_sequencer (
+module mbist_sequencer #(
+  parameter int LB_BANKS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -51,6 +53,8 @@ module mbist_sequencer (
   logic        step_done;
   logic        address_done;
   logic        memory_done;
+  logic        wide;
+  logic [2:0]  next_memory;
 
   logic        test;
   logic        read;
@@ -76,9 +80,10 @@ module mbist_sequencer (
   // Decode the element. Elements 0 to 5 are March C- on the solid
   // background, 6 to 11 on the checkerboard and 12 to 14 the masked pass.
   // Bit 0 of each inversion and mask is for the even bits, bit 1 the odd.
-  assign masked = memory == 3'd0 || memory == 3'd5;
+  assign wide = memory == 3'd0 || (LB_BANKS == 2 && memory == 3'd7);
+  assign masked = wide || memory == 3'd5;
   assign last_element = masked ? 4'd14 : 4'd11;
-  assign last_address = memory == 3'd0 ? 9'd511 : 9'd255;
+  assign last_address = wide ? 9'd511 : 9'd255;
 
   always_comb begin
     paired = 1'b1;
@@ -136,6 +141,17 @@ module mbist_sequencer (
   assign memory_done = address_done && element == last_element;
   assign finish = busy && phase == DRAIN && count == DRAIN_LAST;
 
+  // Test LB1, code 7, straight after LB0, so that the order of the status
+  // follows the order of the test
+  always_comb begin
+    next_memory = memory + 3'd1;
+    if (LB_BANKS == 2 && memory == 3'd0) begin
+      next_memory = 3'd7;
+    end else if (LB_BANKS == 2 && memory == 3'd7) begin
+      next_memory = 3'd1;
+    end
+  end
+
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -172,7 +188,7 @@ module mbist_sequencer (
             element <= memory_done ? 4'd0 : element + 4'd1;
           end
           if (memory_done) begin
-            memory <= memory + 3'd1;
+            memory <= next_memory;
             if (memory == 3'd6) begin
               phase <= DRAIN;
             end
@@ -216,7 +232,7 @@ module mbist_sequencer (
   assign data = background ^ (read ? read_invert : write_invert);
   assign mask = write ? write_mask : 2'b00;
   // Mark the reads of the self-check's place, if the memory has that bit
-  assign check_exists = memory == 3'd0 || !check_bit[5];
+  assign check_exists = wide || !check_bit[5];
   assign invert = check && check_exists && read && memory == check_memory && address == check_address;
 
   assign command = {test, restart, read, write, memory, address, data[0], data[1], mask[0], mask[1], invert};

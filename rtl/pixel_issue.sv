@@ -1,5 +1,7 @@
 // Head select and position issue
-module pixel_issue (
+module pixel_issue #(
+  parameter int COLUMN_BITS = 10
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,7 +16,7 @@ module pixel_issue (
   output logic [9:0]  issue_camera2,
   output logic        issue_line_start,
   output logic        issue_frame_start,
-  output logic [9:0]  issue_column,
+  output logic [COLUMN_BITS-1:0] issue_column,
   output logic [1:0]  issue_slot,
   output logic [3:0]  issue_band,
   output logic [2:0]  issue_rows_above,
@@ -33,7 +35,7 @@ module pixel_issue (
     logic [9:0] camera2;
     logic       line_start;
     logic       frame_start;
-    logic [9:0] column;
+    logic [COLUMN_BITS-1:0] column;
     logic [1:0] slot;
     logic [3:0] band;
     logic [2:0] rows_above;
@@ -53,7 +55,7 @@ module pixel_issue (
   logic [3:0]  band;
   logic [2:0]  rows_above;
   logic [1:0]  row_phase;
-  logic [10:0] column_count;
+  logic [COLUMN_BITS:0] column_count;
 
   logic [22:0] pending_field;
   logic [22:0] active_field;
@@ -122,7 +124,7 @@ module pixel_issue (
   assign taken_field = start_taken ? pending_field : active_field;
   assign taken_frame_start = taken_field[22] | carried_frame_start;
   assign taken_line_start = taken_field[21] | taken_field[22] | carried_line_start;
-  assign too_long = normal_taken & ~taken_line_start & column_count[10];
+  assign too_long = normal_taken & ~taken_line_start & column_count[COLUMN_BITS];
   assign taken = (start_taken | normal_taken) & ~too_long;
 
   // A new frame of the pending head empties the buffer and ends a flush
@@ -150,13 +152,13 @@ module pixel_issue (
     taken_pixel.camera2 = taken_field[19:10];
     taken_pixel.line_start = taken_line_start;
     taken_pixel.frame_start = taken_frame_start;
-    taken_pixel.column = column_count[9:0];
+    taken_pixel.column = column_count[COLUMN_BITS-1:0];
     taken_pixel.slot = frame_slot;
     taken_pixel.band = band;
     taken_pixel.rows_above = rows_above;
     taken_pixel.row_phase = row_phase;
     if (taken_frame_start) begin
-      taken_pixel.column = 10'd0;
+      taken_pixel.column = '0;
       taken_pixel.band = 4'd0;
       taken_pixel.rows_above = 3'd0;
       taken_pixel.row_phase = 2'd0;
@@ -164,7 +166,7 @@ module pixel_issue (
         taken_pixel.slot = select_slot;
       end
     end else if (taken_line_start) begin
-      taken_pixel.column = 10'd0;
+      taken_pixel.column = '0;
       taken_pixel.row_phase = row_phase + 2'd1;
       if (rows_above != 3'd4) begin
         taken_pixel.rows_above = rows_above + 3'd1;
@@ -249,13 +251,13 @@ module pixel_issue (
       band <= 4'd0;
       rows_above <= 3'd0;
       row_phase <= 2'd0;
-      column_count <= 11'd0;
+      column_count <= '0;
     end else begin
       frame_slot <= taken_pixel.slot;
       band <= taken_pixel.band;
       rows_above <= taken_pixel.rows_above;
       row_phase <= taken_pixel.row_phase;
-      column_count <= {1'b0, taken_pixel.column} + 11'd1;
+      column_count <= {1'b0, taken_pixel.column} + 1'b1;
       if (reload_frame) begin
         band_last_row <= band_limit;
       end
@@ -291,7 +293,7 @@ module pixel_issue (
       issue_camera2 <= 10'd0;
       issue_line_start <= 1'b0;
       issue_frame_start <= 1'b0;
-      issue_column <= 10'd0;
+      issue_column <= '0;
       issue_slot <= 2'd0;
       issue_band <= 4'd0;
       issue_rows_above <= 3'd0;

@@ -1,6 +1,7 @@
 // Register file
 module register_file #(
-  parameter int WINDOW_W = 6
+  parameter int WINDOW_W = 6,
+  parameter int COLUMN_BITS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,7 +42,8 @@ module register_file #(
   localparam logic [7:0]  ADDRESS_MBIST_CTRL = 8'h05;
   localparam logic [7:0]  ADDRESS_MBIST_STATUS = 8'h06;
   localparam logic [3:0]  PAGE_BAND = 4'h1;
-  localparam logic [31:0] ID_VALUE = 32'h5253_0100 + 32'(WINDOW_W);
+  // Bits 15:8 give the row length in units of 1,024 pixels
+  localparam logic [31:0] ID_VALUE = 32'h5253_0000 + (32'(1) << (COLUMN_BITS - 2)) + 32'(WINDOW_W);
 
   logic        write_strobe;
   logic        ctrl_write;
