@@ -510,11 +510,12 @@ proc register_latest {} {
 }
 
 # LB's read leaves no margin, so its clock pin is aimed ahead of its
-# capture registers, as far as the skew window allows
-proc early_wanted {register_latest} {
-  global clock_early_capture clock_early_window clock_early_lead
+# capture registers, as far as the skew window allows. Each LB bank leads
+# its own capture registers.
+proc early_wanted {register_latest capture} {
+  global clock_early_window clock_early_lead
   set capture_earliest 1e9
-  foreach pin [get_pins -of_objects [get_cells $clock_early_capture] -filter "is_register_clock == 1"] {
+  foreach pin [get_pins -of_objects [get_cells $capture] -filter "is_register_clock == 1"] {
     lassign [arrival_spread [list $pin] slow] arrival
     set capture_earliest [expr {min($capture_earliest, $arrival)}]
   }
@@ -525,72 +526,74 @@ proc early_wanted {register_latest} {
 # Move LB's clock pin up the tree a buffer at a time while it arrives after
 # its wanted time, and remove a buffer that it leaves without loads. The pads
 # below then delay the pin into place.
-set early_inst [$block findInst $clock_early_sram]
-set early_iterm [$early_inst findITerm $clock_early_pin]
-set early_pins [list $early_iterm]
-foreach {bist clock} [bist_clock_pins] {
-  if {$clock eq $early_iterm} {
-    lappend early_pins $bist
+foreach {clock_early_sram clock_early_capture} $clock_early_banks {
+  set early_inst [$block findInst $clock_early_sram]
+  set early_iterm [$early_inst findITerm $clock_early_pin]
+  set early_pins [list $early_iterm]
+  foreach {bist clock} [bist_clock_pins] {
+    if {$clock eq $early_iterm} {
+      lappend early_pins $bist
+    }
   }
-}
-for {set level 0} {$level < 4} {incr level} {
-  rule_trunk
-  estimate_parasitics -placement
-  lassign [early_wanted [register_latest]] wanted capture_earliest
-  set first [slow_arrival $early_iterm]
-  puts [format "clock trunk: LB clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
-    $first $capture_earliest $wanted]
-  if {$first <= $wanted} {
-    break
-  }
-  set net [$early_iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
-    puts "clock trunk: LB clock pin is driven by no buffer, left in place"
-    break
-  }
-  # Skip a net that is at the fanout limit for the nearest one above it with room
-  set parent [[[$driver getInst] findITerm A] getNet]
-  while {[llength [$parent getITerms]] - 1 >= $clock_cluster_size} {
-    set above [$parent getFirstOutput]
-    if {$above eq "NULL" || ![string match $clock_buffer_pattern [[[$above getInst] getMaster] getName]]} {
+  for {set level 0} {$level < 4} {incr level} {
+    rule_trunk
+    estimate_parasitics -placement
+    lassign [early_wanted [register_latest] $clock_early_capture] wanted capture_earliest
+    set first [slow_arrival $early_iterm]
+    puts [format "clock trunk: LB clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
+      $first $capture_earliest $wanted]
+    if {$first <= $wanted} {
       break
     }
-    set parent [[[$above getInst] findITerm A] getNet]
-  }
-  set parent_loads [expr {[llength [$parent getITerms]] - 1}]
-  if {$parent_loads >= $clock_cluster_size} {
-    puts "clock trunk: [$parent getName] drives $parent_loads cells, LB clock pin left in place"
-    break
-  }
-  foreach iterm $early_pins {
-    $iterm disconnect
-    $iterm connect $parent
-  }
-
-  # Go back where the move lands below the window, which no pad can undo
-  # finely enough, since the smallest pad adds about 0.4 ns
-  rule_trunk
-  estimate_parasitics -placement
-  set floor [expr {[register_latest] - $clock_early_window}]
-  set moved [slow_arrival $early_iterm]
-  if {$moved < $floor} {
+    set net [$early_iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+      puts "clock trunk: LB clock pin is driven by no buffer, left in place"
+      break
+    }
+    # Skip a net that is at the fanout limit for the nearest one above it with room
+    set parent [[[$driver getInst] findITerm A] getNet]
+    while {[llength [$parent getITerms]] - 1 >= $clock_cluster_size} {
+      set above [$parent getFirstOutput]
+      if {$above eq "NULL" || ![string match $clock_buffer_pattern [[[$above getInst] getMaster] getName]]} {
+        break
+      }
+      set parent [[[$above getInst] findITerm A] getNet]
+    }
+    set parent_loads [expr {[llength [$parent getITerms]] - 1}]
+    if {$parent_loads >= $clock_cluster_size} {
+      puts "clock trunk: [$parent getName] drives $parent_loads cells, LB clock pin left in place"
+      break
+    }
     foreach iterm $early_pins {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect $parent
     }
-    puts [format "clock trunk: LB clock pin on [$parent getName] would arrive at %.3f ns, under %.3f ns, left on [$net getName]" \
-      $moved $floor]
-    break
-  }
-  puts "clock trunk: LB clock pin moved from [$net getName] to [$parent getName]"
-  if {[llength [$net getITerms]] == 1} {
-    set index [lsearch -exact $trunk_nets $net]
-    if {$index >= 0} {
-      set trunk_nets [lreplace $trunk_nets $index $index]
+
+    # Go back where the move lands below the window, which no pad can undo
+    # finely enough, since the smallest pad adds about 0.4 ns
+    rule_trunk
+    estimate_parasitics -placement
+    set floor [expr {[register_latest] - $clock_early_window}]
+    set moved [slow_arrival $early_iterm]
+    if {$moved < $floor} {
+      foreach iterm $early_pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "clock trunk: LB clock pin on [$parent getName] would arrive at %.3f ns, under %.3f ns, left on [$net getName]" \
+        $moved $floor]
+      break
     }
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
+    puts "clock trunk: LB clock pin moved from [$net getName] to [$parent getName]"
+    if {[llength [$net getITerms]] == 1} {
+      set index [lsearch -exact $trunk_nets $net]
+      if {$index >= 0} {
+        set trunk_nets [lreplace $trunk_nets $index $index]
+      }
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
   }
 }
 
@@ -630,11 +633,13 @@ puts "clock trunk: [dict size $sram_leaves] SRAM leaves"
 # Find the leaf buffers of LB's capture registers, which are delayed
 # towards the latest register so that LB's lead on them grows
 set capture_leaves {}
-foreach pin [get_pins -of_objects [get_cells $clock_early_capture] -filter "is_register_clock == 1"] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
-    dict lappend capture_leaves [[$driver getInst] getName] $iterm
+foreach {clock_early_sram clock_early_capture} $clock_early_banks {
+  foreach pin [get_pins -of_objects [get_cells $clock_early_capture] -filter "is_register_clock == 1"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match $clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+      dict lappend capture_leaves [[$driver getInst] getName] $iterm
+    }
   }
 }
 puts "clock trunk: [dict size $capture_leaves] leaves of LB's capture registers"
@@ -711,7 +716,10 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   estimate_parasitics -placement
   set register_latest [register_latest]
   set floor [expr {$register_latest - $clock_sram_window}]
-  lassign [early_wanted $register_latest] early_floor capture_earliest
+  set early_targets {}
+  foreach {clock_early_sram clock_early_capture} $clock_early_banks {
+    dict set early_targets $clock_early_sram [early_wanted $register_latest $clock_early_capture]
+  }
 
   set added 0
   set earliest 1e9
@@ -719,9 +727,11 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
   dict for {leaf sinks} $sram_leaves {
     set first [tcl::mathfunc::min {*}[lmap sink $sinks {slow_arrival $sink}]]
     set earliest [expr {min($earliest, $first)}]
-    if {[string match $clock_early_sram [[[lindex $sinks 0] getInst] getName]]} {
-      puts [format "clock trunk: LB clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
-        $first $capture_earliest $early_floor]
+    set sram [[[lindex $sinks 0] getInst] getName]
+    if {[dict exists $early_targets $sram]} {
+      lassign [dict get $early_targets $sram] early_floor capture_earliest
+      puts [format "clock trunk: %s clock pin %.3f ns, capture registers from %.3f ns, wanted from %.3f ns" \
+        $sram $first $capture_earliest $early_floor]
       if {$round == 0} {
         lappend trials $leaf $sinks [expr {$register_latest - $clock_early_window}] $capture_earliest early
       }

@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[string match *_1P_* $master]} {
-    set role lb
+    set role [expr {[string match *.u_lb1.* $name] ? "lb1" : "lb"}]
   } elseif {[regexp -nocase {(ref|pend)_?([0-9])[^.]*\.[^.]*$} $name -> kind number]} {
     set role [string tolower $kind]$number
   } else {
@@ -67,10 +67,20 @@ proc macro_width {inst} {
   return [expr {[[$inst getMaster] getWidth] / double($dbu)}]
 }
 
-# Move LB south under C0 when the spine beside it would be too narrow
+# Move LB south under C0 when the spine beside it would be too narrow.
+# With two banks LB0 stays south and LB1 faces C0 from the north, back to
+# back with REF0.
 set lb_spine [expr {$core_ux - $core_lx - [macro_width [dict get $roles lb]]}]
-set lb_south [expr {$lb_spine < $spine_width_min}]
-if {$lb_south} {
+set lb_banks [expr {[dict exists $roles lb1] ? 2 : 1}]
+set lb_south [expr {$lb_banks == 2 || $lb_spine < $spine_width_min}]
+if {$lb_banks == 2} {
+  set stack {
+    {macro lb MX} {channel c0} {macro lb1 R0} {gap} {macro ref0 MX} {channel c1}
+    {macro ref1 R0} {gap} {macro ref2 MX} {channel c2}
+    {macro ref3 R0} {gap} {macro pend0 MX} {channel c3}
+    {macro pend1 R0}
+  }
+} elseif {$lb_south} {
   puts [format "macros: spine beside LB is %.1f um, under %.1f um, so LB moves south" $lb_spine $spine_width_min]
   set stack {
     {macro lb MX} {channel c0} {macro ref0 MX} {channel c1}
@@ -150,6 +160,9 @@ foreach item $stack {
 set listing [open $reports/2_floorplan_macros.txt w]
 puts $listing [format "lb_spine_um %.2f" $lb_spine]
 puts $listing "lb_south $lb_south"
+if {$lb_banks == 2} {
+  puts $listing "lb_banks 2"
+}
 foreach {channel height} $channel_height {
   puts $listing [format "%s_height_um %.2f cell_area_um2 %.0f" $channel $height [dict get $channel_area $channel]]
 }

@@ -1,5 +1,14 @@
 # Pins
 
+# Find C0, which holds the bus pins
+set c0_top [expr {$core_ly + [dict get $channel_height c0]}]
+if {$lb_south} {
+  set c0_bottom [expr {[[[dict get $roles lb] getBBox] yMax] / double($dbu) + $macro_halo}]
+  set c0_top [expr {$c0_bottom + [dict get $channel_height c0]}]
+} else {
+  set c0_bottom [expr {$core_ly + $port_band_height}]
+}
+
 # Hold every signal pin at the edge, layer, size and order of a released
 # abstract, so that a chip can put this block in place of that release.
 # Each pin keeps its offset from the die's south-west corner along its
@@ -25,6 +34,27 @@ if {$held_pins ne ""} {
     east [list [expr {[$die xMax] / double($dbu) + $held_origin_x - $held_width}] $shift_y] \
     north [list $shift_x [expr {[$die yMax] / double($dbu) + $held_origin_y - $held_height}]]]
 
+  # Move the west and east pins together where C0 lies elsewhere than in the
+  # released block, so that the bus stays in C0 at the same offset on both
+  # edges and in the same order
+  set bus_dy 0.0
+  if {$held_bus_in_c0} {
+    set bus_low 1e9
+    set bus_high -1e9
+    foreach words $lines {
+      if {[lindex $words 0] eq "pin" && [lindex $words 1] in {west east}} {
+        lassign $words - - - - - - - y1 - y2
+        set bus_low [expr {min($bus_low, $y1 + $shift_y)}]
+        set bus_high [expr {max($bus_high, $y2 + $shift_y)}]
+      }
+    }
+    set bus_dy [snap_down [expr {($c0_bottom + $c0_top - $bus_low - $bus_high) / 2}] 0 $track_pitch_y]
+    foreach edge {west east} {
+      lassign [dict get $shifts $edge] dx dy
+      dict set shifts $edge [list $dx [expr {$dy + $bus_dy}]]
+    }
+  }
+
   # Place the pins
   set held 0
   foreach words $lines {
@@ -48,17 +78,13 @@ if {$held_pins ne ""} {
   lassign [dict get $shifts north] - north_dy
   puts [format "pins: %d pins held from %s, released die %s x %s um, east edge moved %.2f um, north edge %.2f um" \
     $held $held_pins $held_width $held_height $east_dx $north_dy]
+  if {$held_bus_in_c0} {
+    puts [format "pins: bus pins moved %.2f um to C0 from %.2f to %.2f um" $bus_dy $c0_bottom $c0_top]
+  }
   return
 }
 
 # Put the bus pins in C0, west inputs and east outputs bit for bit level
-set c0_top [expr {$core_ly + [dict get $channel_height c0]}]
-if {$lb_south} {
-  set c0_bottom [expr {[[[dict get $roles lb] getBBox] yMax] / double($dbu) + $macro_halo}]
-  set c0_top [expr {$c0_bottom + [dict get $channel_height c0]}]
-} else {
-  set c0_bottom [expr {$core_ly + $port_band_height}]
-}
 set bus_pairs {}
 foreach bus {pix_in res_in} {
   set terms {}

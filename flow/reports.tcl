@@ -95,6 +95,7 @@ set path_classes {
   test_logic  {-to {u_mbist.* u_front_end.u_line_buffer.u_lb_collar.* u_lane.u_ref_collar*.* u_lane.u_pend_collar.*}}
   test_in     {-to {*.u_macro/*_BIST_*}}
 }
+lappend path_classes {*}$path_classes_extra
 
 proc report_path_classes {stage} {
   global reports path_classes

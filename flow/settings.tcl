@@ -57,6 +57,8 @@ set south_pin_layers {Metal2 Metal4}
 set side_pin_layer Metal3
 # Signal pins held from a released abstract, or empty to place them anew
 set held_pins tests/compat/rosefinch-2.0.pins
+# Move the bus pins as one into C0 where it lies elsewhere than in that release
+set held_bus_in_c0 0
 
 # Scan flip-flops, by plain cell and twin
 set scan_twins {
@@ -147,9 +149,10 @@ set clock_sram_window 0.2
 # margin and about 0.08 ns for routing), and up to its read data
 # registers' window ahead of them. Those registers are delayed to within
 # their window of the latest register.
-set clock_early_sram u_front_end.u_line_buffer.u_lb.u_macro
+set clock_early_banks {
+  u_front_end.u_line_buffer.u_lb.u_macro u_front_end.u_line_buffer.u_lb.read_data*
+}
 set clock_early_pin A_CLK
-set clock_early_capture u_front_end.u_line_buffer.u_lb.read_data*
 set clock_early_lead 0.40
 set clock_early_window 0.42
 set clock_capture_window 0.10
@@ -174,6 +177,9 @@ set eco_hold_margin 0.05
 # setup about 0.1 ns worse than sign-off's on one layout
 set eco_setup_margin 0.2
 
+# Path classes of the stage reports beyond those of the main line
+set path_classes_extra {}
+
 # Timing repair
 # Slew and capacitance are repaired with a margin, because sign-off's
 # extraction read 306 fF on a net that the router's estimate kept under the
@@ -196,3 +202,9 @@ set route_iterations 64
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A derivative's own settings, read last
+set product_settings [file join [file dirname [info script]] settings_$design_name.tcl]
+if {[file exists $product_settings]} {
+  source $product_settings
+}

@@ -1,0 +1,31 @@
+# Derivative layout settings
+
+# Floorplan
+# The derivative is sized from its own netlist, whose standard cells stay
+# within the plan's 395,000 um2
+set outline_area ""
+
+# Pins
+# Release 3.0's pins by their offsets, with the bus moved as one into C0,
+# which lies higher in the derivative
+set held_bus_in_c0 1
+
+# Memory test collars. C0's collar serves LB0 below and LB1 above.
+set collar_channels {
+  u_front_end.u_line_buffer.u_lb_collar {u_front_end.u_line_buffer.u_lb.u_macro u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro both}
+  u_lane.u_ref_collar0 {u_lane.u_ref0.u_macro u_lane.u_ref1.u_macro both}
+  u_lane.u_ref_collar1 {u_lane.u_ref2.u_macro u_lane.u_ref3.u_macro both}
+  u_lane.u_pend_collar {u_lane.u_pend0.u_macro u_lane.u_pend1.u_macro both}
+}
+
+# Clock tree. Each LB bank's clock pin leads its own capture registers.
+set clock_early_banks {
+  u_front_end.u_line_buffer.u_lb.u_macro u_front_end.u_line_buffer.u_lb.read_data*
+  u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro u_front_end.u_line_buffer.g_second_bank.u_lb1.read_data*
+}
+
+# Stage reports
+set path_classes_extra {
+  lb1_read  {-from {u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro}}
+  lb1_write {-to {u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro}}
+}
