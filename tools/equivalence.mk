@@ -18,24 +18,25 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 
 equivalence: $(EQUIV_DIR)/passed
 
-# The checker refuses inputs in its working folder and paths through a
-# link (build/ is one), so it runs in the resolved folder on inputs in in/.
-$(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) tools/equivalence.mk
-	@rm -rf $(EQUIV_DIR)
-	@mkdir -p $(EQUIV_DIR)/in
+# $(call prove_equivalence,folder,rtl files). The checker refuses inputs in
+# its working folder and paths through a link (build/ is one), so it runs in
+# the resolved folder on inputs in in/.
+define prove_equivalence
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
 	@echo "equivalence: write the placed netlist without $(EQUIV_SCAN_OUTPUTS)"
 	@{ echo 'read_db $(abspath $(BUILD_DIR))/3_place.odb'; \
 	  echo 'foreach term [[ord::get_db_block] getBTerms] {'; \
 	  echo '  if {[string match {$(EQUIV_SCAN_OUTPUTS)*} [$$term getName]]} { odb::dbBTerm_destroy $$term }'; \
 	  echo '}'; \
-	  echo 'write_verilog $(abspath $(EQUIV_DIR))/in/net.v'; } > $(EQUIV_DIR)/netlist.tcl
-	$(LAYOUT) $(LAYOUT_OPTIONS) $(EQUIV_DIR)/netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	  echo 'write_verilog $(abspath $(1))/in/net.v'; } > $(1)/netlist.tcl
+	$(LAYOUT) $(LAYOUT_OPTIONS) $(1)/netlist.tcl > $(1)/netlist.log 2>&1
 	@echo "equivalence: write the reference from the RTL"
 	$(REFERENCE) --top $(DESIGN) -G WINDOW_W=$(WINDOW_W) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
-	  --remove-port $(EQUIV_SCAN_OUTPUTS) --findings $(EQUIV_DIR)/in/ref.findings --threads $(THREADS) \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	@awk '$$1 ~ /^(x|z|undriven|full_case|parallel_case|latch)$$/ {print "equivalence: the reference reports " $$0}' $(EQUIV_DIR)/in/ref.findings
-	@if [ -d $(EQUIV_STAGES) ]; then cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages; \
+	  --remove-port $(EQUIV_SCAN_OUTPUTS) --findings $(1)/in/ref.findings --threads $(THREADS) \
+	  -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1
+	@awk '$$1 ~ /^(x|z|undriven|full_case|parallel_case|latch)$$/ {print "equivalence: the reference reports " $$0}' $(1)/in/ref.findings
+	@if [ -d $(EQUIV_STAGES) ]; then cp -r $(EQUIV_STAGES) $(1)/in/stages; \
 	  else echo "equivalence: no synthesis stages in $(EQUIV_STAGES), so the search has no hints"; fi
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -49,13 +50,34 @@ $(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) tools/equivalence.mk
 	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  if [ -d $(EQUIV_DIR)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  if [ -d $(1)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
-	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
+	  echo "report_json: report.json"; } > $(1)/job.yaml
 	@echo "equivalence: prove, at most $(EQUIV_BUDGET_S) s"
-	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
 	  status=$$?; tail -n 5 check.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status), see $(EQUIV_DIR)/check.log"; exit 1; fi
+	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status), see $(1)/check.log"; exit 1; fi
 	@touch $@
 	@echo "equivalence: proved"
+endef
+
+$(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
+	$(call prove_equivalence,$(EQUIV_DIR),$(RTL_FILES))
+
+# The main line against the RTL of its last release, taken from the
+# repository's history
+EQUIV_RELEASE ?= 3700587
+EQUIV_RELEASE_DIR = $(BUILD_DIR)/equivalence_release
+EQUIV_RELEASE_RTL = $(BUILD_DIR)/release_rtl
+
+.PHONY: equivalence-release
+
+equivalence-release: $(EQUIV_RELEASE_DIR)/passed
+
+$(EQUIV_RELEASE_DIR)/passed: $(BUILD_DIR)/3_place.odb tools/equivalence.mk
+	@rm -rf $(EQUIV_RELEASE_RTL)
+	@mkdir -p $(EQUIV_RELEASE_RTL)
+	@echo "equivalence: take the RTL of $(EQUIV_RELEASE)"
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_RELEASE_RTL)
+	$(call prove_equivalence,$(EQUIV_RELEASE_DIR),$$(ls $(EQUIV_RELEASE_RTL)/rtl/*.sv))
