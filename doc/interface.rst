@@ -1,12 +1,16 @@
 Rosefinch-SLD interface
 =======================
 
-This is what you see at the ports and registers of ``rosefinch``, and of the
-row ``rosefinch_row`` that abuts four of them. The function behind the ports
-is defined in the Rosefinch-SLD specification.
+This is what you see at the ports and registers of ``rosefinch``, which
+takes rows of up to 1,024 pixels, and of its derivative ``rosefinch_2k``,
+which takes rows of up to 2,048 pixels, and of the rows ``rosefinch_row``
+and ``rosefinch_2k_row`` that abut four of them. The function behind the
+ports is defined in the Rosefinch-SLD specification.
 
-Ports of ``rosefinch``
-----------------------
+Ports
+-----
+
+``rosefinch`` and ``rosefinch_2k`` have exactly these ports.
 
 ==========================  =====  =====  =========  =====  =================================
 Port                        Dir    Width  Clock      Edge   Function
@@ -120,9 +124,19 @@ Address    Name          Access  Reset      Function
                                             both unsigned Q8.8
 =========  ============  ======  =========  ========================================
 
-ID reads 0x5253_0100 plus ``WINDOW_W`` in bits 7:0. Bits that a register
-does not define read 0 and ignore writes. Any other address reads 0 and
-ignores writes.
+ID reads 0x5253 in bits 31:16, the row length in units of 1,024 pixels in
+bits 15:8 and ``WINDOW_W`` in bits 7:0. It is the one register that tells
+the two products apart.
+
+================  ==========================  =================
+Block             ID                          At ``WINDOW_W`` 6
+================  ==========================  =================
+``rosefinch``     0x5253_0100 + ``WINDOW_W``  0x5253_0106
+``rosefinch_2k``  0x5253_0200 + ``WINDOW_W``  0x5253_0206
+================  ==========================  =================
+
+Bits that a register does not define read 0 and ignore writes. Any other
+address reads 0 and ignores writes.
 
 STATUS:
 
@@ -131,7 +145,8 @@ Bit    Name         Access  Meaning
 =====  ===========  ======  ================================================
 0      OVERRUN      W1C     a pixel was dropped because the buffer was full
 1      DROP         W1C     a result was dropped because the merger was full
-2      ROW_LONG     W1C     a pixel beyond column 1,023 was discarded
+2      ROW_LONG     W1C     a pixel beyond column 1,023 (2,047 in
+                            ``rosefinch_2k``) was discarded
 8      FLUSHING     R       empty positions of a flush are still to come
 9      WAITING      R       no frame in progress, or a head change pending
 =====  ===========  ======  ================================================
@@ -146,13 +161,33 @@ Bits   Name           Access  Meaning
 =====  =============  ======  ================================================
 0      START          W       write 1 to start the memory test; reads 0
 1      CHECK          R/W     self-check: invert one expected bit
-6:4    CHECK_MEMORY   R/W     memory of the self-check: 0 LB, 1 to 4 REF0 to
-                              REF3, 5 PEND0, 6 PEND1
+6:4    CHECK_MEMORY   R/W     memory of the self-check, coded as below
 13:8   CHECK_BIT      R/W     bit of the self-check
 24:16  CHECK_ADDRESS  R/W     address of the self-check
 =====  =============  ======  ================================================
 
 A write of MBIST_CTRL while BUSY is set is ignored, fields and START alike.
+
+Memory codes, and each memory's place in the test order:
+
+====  ===============================  =============  ================
+Code  Memory                           ``rosefinch``  ``rosefinch_2k``
+====  ===============================  =============  ================
+0     LB (LB0 in ``rosefinch_2k``)     1              1
+1     REF0                             2              3
+2     REF1                             3              4
+3     REF2                             4              5
+4     REF3                             5              6
+5     PEND0                            6              7
+6     PEND1                            7              8
+7     LB1                              none           2
+====  ===============================  =============  ================
+
+LB, LB0 and LB1 have bits 0 to 63 and addresses 0 to 511, and the two-port
+memories bits 0 to 31 and addresses 0 to 255. In ``rosefinch`` code 7
+matches no memory, so a self-check that names it inverts nothing and the
+test passes on sound memories, as it does for a bit or an address that the
+memory does not have.
 
 MBIST_STATUS:
 
@@ -170,8 +205,12 @@ Bits   Name           Meaning
 
 The write that starts a test sets BUSY and clears DONE, PASS and the FAIL
 fields. When the test ends, BUSY falls and DONE, PASS and the FAIL fields are
-set in the same cycle. The FAIL fields read 0 when the test passed. The test,
-its timing and the self-check are defined in the specification (Memory test).
+set in the same cycle. The FAIL fields read 0 when the test passed, and
+FAIL_MEMORY names the first failing memory in test order. DONE is set at
+``clk`` edge T, counted from the edge at which the start write is performed
+(edge 0), with T = 44,044 in ``rosefinch`` and T = 56,332 in
+``rosefinch_2k``. The test, its timing and the self-check are defined in the
+specification (Memory test).
 
 When a write takes effect:
 
@@ -210,68 +249,101 @@ is performed exactly once.
 Where requests meet
 -------------------
 
-==============================================  ==============================================
-Case                                            Outcome
-==============================================  ==============================================
-Register write while a frame runs               Takes effect as in the table above
-BANDb written near the column-0 job of a row    The row uses the old or the new pair; the
-of band b                                       order is free. Write a band that is not in
-                                                use, or write between frames
-SELECT.HEAD written twice before the switch     The last value counts
-Frame start of the pending head while a pixel   The buffered pixel of the old head is
-of the old head is buffered                     discarded; the old frame ends there
-CTRL.FLUSH while pixels arrive                  Pixels from the cycle of the write on are not
-                                                taken until a frame start of the selected
-                                                head; pixels within a few cycles of the
-                                                request may or may not be taken
-Frame start during a flush                      The frame start ends the flush, waits in the
-                                                buffer until 8 cycles after the last empty
-                                                position, and starts the frame
-Pixel arriving while the buffer is full         Dropped, OVERRUN set. A dropped line or
-                                                frame start is carried to the next pixel
-                                                taken
-STATUS write of 1 while the flag is set again   The flag stays set
-``rst_n`` asserted in any cycle of a register   The access is performed once: before the
-transfer                                        reset if it had started, else after it;
-                                                ``reg_ack`` is never withdrawn
-``cfg_rst_n`` asserted in any cycle of a        The transfer is abandoned, and ``reg_ack`` is
-register transfer                               low from the third ``cfg_clk`` edge of the
-                                                reset until the next request. Whether a write
-                                                is performed is given under Resets
-``rst_n`` asserted while results are queued     Queued and pending results are lost; a word
-                                                being written in the first reset cycle is
-                                                either written whole or not at all
-MBIST_CTRL.START written while the decode path  The test starts; pending and queued results
-runs                                            are lost, as in a reset of ``clk``
-MBIST_CTRL written while a test runs            Ignored, START and fields alike; the running
-                                                test goes on
-CTRL.FLUSH written while a test runs            No effect: flushes are kept from the compute
-                                                path, and after the test the block waits for
-                                                a frame start as after a flush
-SELECT written while a test runs                Performed; the head and slot are taken at the
-                                                first frame start after the test
-BAND_ROWS or BANDb written while a test runs    Performed; used from the first frame after the
-                                                test
-STATUS or any read while a test runs            Performed as usual; STATUS reads WAITING 1 and
-                                                FLUSHING 0
-Pixels, and starts among them, during a test    Not taken; a start dropped or sent during the
-                                                test is not carried to a later pixel
-End of a test                                   DONE is set at edge T (Memory test in the
-                                                specification). The block then restarts as
-                                                after a reset of ``clk`` but keeps its
-                                                registers: the first frame-start pixel of the
-                                                head in SELECT that it can take is the one on
-                                                ``pix_in`` at edge T + 1, and its first 255
-                                                jobs give no result
-``rst_n`` asserted while a test runs            The test is aborted: MBIST_STATUS reads 0 and
-                                                the memories leave their BIST inputs. The
-                                                block restarts as after any reset
-``cfg_rst_n`` asserted while a test runs        The test runs on to its end; only the bridge
-                                                is reset. Read MBIST_STATUS after the reset
-``scan_mode`` high while a test runs            The memories leave their BIST inputs at once,
-                                                and MBIST_STATUS is undefined until the reset
-                                                that leaving scan needs
-==============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Register write while a frame runs
+     - Takes effect as in the table above
+   * - BANDb written near the column-0 job of a row of band b
+     - The row uses the old or the new pair; the order is free. Write a band
+       that is not in use, or write between frames
+   * - SELECT.HEAD written twice before the switch
+     - The last value counts
+   * - Frame start of the pending head while a pixel of the old head is
+       buffered
+     - The buffered pixel of the old head is discarded; the old frame ends
+       there
+   * - CTRL.FLUSH while pixels arrive
+     - Pixels from the cycle of the write on are not taken until a frame
+       start of the selected head; pixels within a few cycles of the request
+       may or may not be taken
+   * - Frame start during a flush
+     - The frame start ends the flush, waits in the buffer until 8 cycles
+       after the last empty position, and starts the frame
+   * - Pixel arriving while the buffer is full
+     - Dropped, OVERRUN set. A dropped line or frame start is carried to the
+       next pixel taken
+   * - Columns 1,023 and 1,024 in ``rosefinch_2k`` (the bank boundary), in a
+       window or a candidate column
+     - Both columns are taken. A window or a candidate column that spans the
+       boundary reads both banks' rows as one row, and the results are
+       exactly those of one memory
+   * - Columns 2,047 and 2,048 in ``rosefinch_2k``
+     - Column 2,047 is the last column taken. A pixel that would be column
+       2,048 or more is discarded and sets ROW_LONG, as column 1,024 does in
+       ``rosefinch``
+   * - Row of 2,041 pixels (8m + 1) in ``rosefinch_2k``
+     - The group-first column 2,040 in LB1 and the next row's column 0 in
+       LB0 fall in consecutive positions. Each bank is read only for its own
+       group, so no two LB accesses share a cycle
+   * - Row longer than 2,048 pixels in ``rosefinch_2k``
+     - Pixels from column 2,048 on are discarded and set ROW_LONG until the
+       next line or frame start, and the row is decoded as a row of 2,048
+       pixels
+   * - Line or frame start at column 1,024, 2,047, 2,048 or later in
+       ``rosefinch_2k``
+     - The start is taken and begins a new row, or a new frame, at column 0
+       as in ``rosefinch``, whatever column it arrives at. Only the column
+       count discards a pixel, when it has reached 2,048 (bit 11 set) and
+       the pixel is not a line or frame start, a carried start included
+   * - STATUS write of 1 while the flag is set again
+     - The flag stays set
+   * - ``rst_n`` asserted in any cycle of a register transfer
+     - The access is performed once: before the reset if it had started,
+       else after it; ``reg_ack`` is never withdrawn
+   * - ``cfg_rst_n`` asserted in any cycle of a register transfer
+     - The transfer is abandoned, and ``reg_ack`` is low from the third
+       ``cfg_clk`` edge of the reset until the next request. Whether a write
+       is performed is given under Resets
+   * - ``rst_n`` asserted while results are queued
+     - Queued and pending results are lost; a word being written in the
+       first reset cycle is either written whole or not at all
+   * - MBIST_CTRL.START written while the decode path runs
+     - The test starts; pending and queued results are lost, as in a reset
+       of ``clk``
+   * - MBIST_CTRL written while a test runs
+     - Ignored, START and fields alike; the running test goes on
+   * - CTRL.FLUSH written while a test runs
+     - No effect: flushes are kept from the compute path, and after the test
+       the block waits for a frame start as after a flush
+   * - SELECT written while a test runs
+     - Performed; the head and slot are taken at the first frame start after
+       the test
+   * - BAND_ROWS or BANDb written while a test runs
+     - Performed; used from the first frame after the test
+   * - STATUS or any read while a test runs
+     - Performed as usual; STATUS reads WAITING 1 and FLUSHING 0
+   * - Pixels, and starts among them, during a test
+     - Not taken; a start dropped or sent during the test is not carried to
+       a later pixel
+   * - End of a test
+     - DONE is set at edge T (Memory test in the specification). The block
+       then restarts as after a reset of ``clk`` but keeps its registers:
+       the first frame-start pixel of the head in SELECT that it can take is
+       the one on ``pix_in`` at edge T + 1, and its first 255 jobs give no
+       result
+   * - ``rst_n`` asserted while a test runs
+     - The test is aborted: MBIST_STATUS reads 0 and the memories leave
+       their BIST inputs. The block restarts as after any reset
+   * - ``cfg_rst_n`` asserted while a test runs
+     - The test runs on to its end; only the bridge is reset. Read
+       MBIST_STATUS after the reset
+   * - ``scan_mode`` high while a test runs
+     - The memories leave their BIST inputs at once, and MBIST_STATUS is
+       undefined until the reset that leaving scan needs
 
 Resets
 ------
@@ -304,14 +376,17 @@ or not performed, and it is never performed after the reset. A write cut
 before its acknowledge is not acknowledged, so read the register back to
 learn its value.
 
-Row ``rosefinch_row``
----------------------
+Rows ``rosefinch_row`` and ``rosefinch_2k_row``
+-----------------------------------------------
 
-The row chains four instances from west to east: ``pix_in`` and ``res_in``
-enter instance 0, and instance 3 drives ``pix_out`` and ``res_out``. Both
-buses cross the row in 12 cycles. The row shares ``clk``, ``cfg_clk``,
+The row ``rosefinch_row`` chains four instances from west to east:
+``pix_in`` and ``res_in`` enter instance 0, and instance 3 drives
+``pix_out`` and ``res_out``. Both buses cross the row in 12 cycles. The row shares ``clk``, ``cfg_clk``,
 ``rst_n``, ``cfg_rst_n``, ``scan_en`` and ``scan_mode``, and brings out each
 instance's register port as packed vectors, instance i on bit i (``reg_req``,
 ``reg_we``, ``reg_ack``), bits 8i+7:8i (``reg_addr``) and bits 32i+31:32i
 (``reg_wdata``, ``reg_rdata``). Its 32 scan chains are instance i's chains on
 bits 8i+7:8i of ``scan_in`` and ``scan_out``.
+
+The row ``rosefinch_2k_row`` abuts four ``rosefinch_2k`` in the same way and
+has exactly the ports of ``rosefinch_row``.

@@ -13,13 +13,38 @@ Instantiation
 -------------
 
 You place the model beside the block and give it the block's own ``clk``,
-``rst_n`` and ``pix_in``. Its ``WINDOW_W`` must equal the block's.
+``rst_n`` and ``pix_in``. Its parameters must match the block.
+
+==============  =======  ======================================================
+Parameter       Default  Function
+==============  =======  ======================================================
+``WINDOW_W``    6        window width, equal to the block's
+``ROW_LENGTH``  1024     longest row in pixels, 1024 for ``rosefinch`` and
+                         2048 for ``rosefinch_2k``
+==============  =======  ======================================================
+
+A pixel whose column would be ``ROW_LENGTH`` or more is discarded and sets
+ROW_LONG, as in the block, and ``read_register`` returns an ID with
+``ROW_LENGTH`` / 1024 in bits 15:8. For ``rosefinch`` you can leave
+``ROW_LENGTH`` at its default:
 
 .. code-block:: systemverilog
 
    rosefinch dut (.clk(clk), .rst_n(rst_n), .pix_in(pix_in), .res_in(res_in), .res_out(res_out) /* ... */);
 
    rosefinch_model #(.WINDOW_W(6)) model (
+     .clk    (clk),
+     .rst_n  (rst_n),
+     .pix_in (pix_in)
+   );
+
+For ``rosefinch_2k`` you set it to 2048:
+
+.. code-block:: systemverilog
+
+   rosefinch_2k dut (.clk(clk), .rst_n(rst_n), .pix_in(pix_in), .res_in(res_in), .res_out(res_out) /* ... */);
+
+   rosefinch_model #(.WINDOW_W(6), .ROW_LENGTH(2048)) model (
      .clk    (clk),
      .rst_n  (rst_n),
      .pix_in (pix_in)

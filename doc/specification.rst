@@ -33,6 +33,44 @@ Timing modes                            ``func``, ``shift``
 Window width parameter                  ``WINDOW_W`` (4 to 6)
 ======================================  ==========================
 
+Products
+--------
+
+Two products are built from the same RTL. The main line, ``rosefinch``,
+takes rows of up to 1,024 pixels and keeps the function, limits and
+hand-off of release 3.0, and its netlist must stay equivalent to release
+3.0's RTL. The derivative, ``rosefinch_2k``, is added in release 4.0 for
+inspection lines that trade frame rate for resolution with cameras of
+2,048-pixel rows. A chip places four of either block abutted as a row.
+
+===========  ================  ====================  ===========  ==========================  ===========
+Product      Block             Row                   Row length   LB macros                   ID
+===========  ================  ====================  ===========  ==========================  ===========
+Main line    ``rosefinch``     ``rosefinch_row``     1,024        one RM_IHPSG13_1P_512x64    0x5253_0106
+                                                                  (LB)
+Derivative   ``rosefinch_2k``  ``rosefinch_2k_row``  2,048        two RM_IHPSG13_1P_512x64    0x5253_0206
+                                                                  (LB0, LB1)
+===========  ================  ====================  ===========  ==========================  ===========
+
+The IDs are those at ``WINDOW_W`` = 6 (interface description, Registers).
+
+The derivative's function is the main line's with longer rows. A pixel
+whose column would be 2,048 or more is discarded, as column 1,024 is in the
+main line, and columns and LB addresses are one bit wider. Everything else
+is unchanged: the disparity span under 256 columns, REF and PEND, the bus
+formats and slots, the 3-cycle bus latency, eight cycles a pixel and the
+memory test. Its results are bit-exact against the reference model run at
+a row length of 2,048. The shared units take the column width and the
+number of LB banks as RTL parameters (``COLUMN_BITS``, 10 or 11, and
+``LB_BANKS``, 1 or 2), which the derivative's top sets. Where the two
+products differ, the sections below give the derivative's figure beside
+the main line's.
+
+Both products are signed off as a block alone and as a row on the block's
+models, with the same clocks, modes, port prefixes, port budgets, virtual
+clocks, layers and IR limits. The derivative is held to 45,000 cells, a die
+of at most 2,477,000 um2 (Outline), 16.25 Mpixel/s and 41.0 mW.
+
 Normal operation
 ----------------
 
@@ -61,7 +99,8 @@ cycles, 61.5 ns, the block decodes 130 MHz / 8 = 16.25 Mpixel/s within a
 line, with no gap between rows. The block is rated by this in-line rate. With
 the line and frame blanking that the requirements allow (14.4 Mpixel/s in
 line for 11.8 Mpixel/s on average), it serves 1,024 x 768 cameras at
-16.9 frames/s.
+16.9 frames/s. With the same rate and blanking, ``rosefinch_2k`` serves
+2,048 x 1,088 cameras at about 6 frames/s.
 
 A camera that sends the pixels of a line faster than one every eight cycles
 overruns the one-pixel buffer and loses pixels (Pixel acceptance), even when
@@ -93,7 +132,8 @@ cycle the logic first selects at most one arriving pixel:
    on until the new one starts a frame. A frame start taken here takes the
    slot and band height from the registers only if H equals A.
 3. A taken pixel that is not a line start and whose column would be 1,024 or
-   more is discarded, and the sticky flag ROW_LONG is set.
+   more (2,048 or more in ``rosefinch_2k``) is discarded, and the sticky flag
+   ROW_LONG is set.
 
 Then, if T = 8, the logic issues, in this order of preference, the buffered
 pixel (the taken pixel, if any, then enters the buffer), the taken pixel, or
@@ -106,6 +146,7 @@ most 8, so positions can issue exactly 8 cycles apart.
 A pixel's column is the number of pixels of its row issued or buffered before
 it, and its row is the number of line starts since its frame's start, not
 counting the frame start itself. An empty position belongs to no row.
+A column fits 10 bits, and 11 bits in ``rosefinch_2k``.
 
 Writing 1 to CTRL.FLUSH ends the current frame. From the cycle in which the
 write is performed, the buffer is emptied, waiting = 1 and F = 257, so the
@@ -138,7 +179,7 @@ bits set. This defines the following cases:
   start, and the rows after it are numbered one lower than sent.
 * A row that is too long. The pixel that takes a carried start is a line
   start, so rule 3 never discards it, even after a row that reached column
-  1,023.
+  1,023 (2,047 in ``rosefinch_2k``).
 * A flush, or a frame start of a new head, in between. After a flush the
   next pixel taken is a frame start of head H (rule 1), which is never
   dropped because rule 1 empties the buffer, so it clears both flags. A
@@ -237,6 +278,12 @@ start (0 counts as 1). Band b has an offset d0 and a period P, both unsigned
 Q8.8, in register BAND[b]. The pair of a row is taken at the job of that row's
 column-0 pixel, so that every job of one row, its last two included, uses one
 pair.
+
+No counter bounds the height of a frame, because the band stops at 15 and
+the line buffer keeps its rows by row modulo 4. A frame of H rows gives no
+band more than R rows when 16 R is at least H, so the reset value of 48
+covers 768 rows, 68 covers 1,088 rows and 96 covers 1,536 rows. With a
+smaller R, every row from 15 R on uses band 15.
 
 The offsets of a row are
 
@@ -350,6 +397,8 @@ Pixel arrives while the buffer is full      Pixel dropped, OVERRUN set. Later pi
                                             the next pixel taken
 Row longer than 1,024 pixels                Pixels from column 1,024 on are discarded,
                                             ROW_LONG set
+Row longer than 2,048 pixels (derivative)   Pixels from column 2,048 on are discarded,
+                                            ROW_LONG set
 Result merger full when a result arrives    Result dropped, DROP set
 d0 + 1/2 >= 254                             No candidate scored, every result no-match
 P = 0, or P below 1                         Repeated offsets are skipped
@@ -441,7 +490,8 @@ Through pipes         both buses, input register at the west edge, one in
 Head select, issue    head field, pixel acceptance, buffer, flush, positions
 Residual filters      two, one per camera
 Phase unit            I and Q, iterative CORDIC, rounding
-Line buffer           LB, four rows of both cameras' residuals
+Line buffer           LB, four rows of both cameras' residuals, in two
+                      banks in ``rosefinch_2k``
 Column stream         five-row column of both cameras per position
 Window formers        two, one per lane slice, each with its share of both
                       windows and their energies
@@ -473,6 +523,9 @@ Instance       Macro                               Content
 =============  ==================================  =====================================
 LB             RM_IHPSG13_1P_512x64_c2_bm_bist     4 rows x 128 groups of 8 columns, two
                                                    4-bit residuals a column
+LB0, LB1       RM_IHPSG13_1P_512x64_c2_bm_bist     in ``rosefinch_2k``, each as LB,
+                                                   columns 0 to 1,023 in LB0 and 1,024
+                                                   to 2,047 in LB1
 REF0 to REF3   RM_IHPSG13_2P_256x32_c2_bm_bist     reference window elements, eight
                                                    4-bit elements a word
 PEND0          RM_IHPSG13_2P_256x32_c2_bm_bist     phase, ea, markers, slot, present and
@@ -482,36 +535,55 @@ PEND1          RM_IHPSG13_2P_256x32_c2_bm_bist     best c, its eb and its order
 
 LB is read four times at the first column of every 8-column group (rows y - 1
 to y - 4) and written once for every column with a bit mask, always in that
-order, so row y overwrites row y - 4 only after its group has been read. Every
-SRAM sits behind a wrapper. Its read data is captured in a register at its
-pins with no logic before it, and ``A_DLY`` and ``B_DLY`` are tied high. Its
-BIST inputs belong to the memory test (Memory test), and the functional
-inputs and the capture register are those of release 2.0.
+order, so row y overwrites row y - 4 only after its group has been read. A
+word's address holds the row modulo 4 in its two high bits and the group
+(column bits 9:3) below them. Every SRAM sits behind a wrapper. Its read
+data is captured in a register at its pins with no logic before it, and
+``A_DLY`` and ``B_DLY`` are tied high. Its BIST inputs belong to the memory
+test (Memory test), and the functional inputs and the capture register are
+those of release 2.0.
+
+In ``rosefinch_2k`` LB holds four rows of 2,048 pixels of both cameras,
+65,536 bits, in two banks (Timing budgets gives the reason). The LB address
+gains column bit 10, the high bit of the group, which selects the bank, and
+each bank's address is the main line's. Each bank therefore sees the main
+line's LB schedule in its half of the row, at most one LB access falls in a
+cycle, and the enables of the idle bank stay low. Each bank's read data is
+captured at its own pins, and the bank select follows the two capture
+registers. A window whose columns span 1,023 and 1,024 reads the two banks
+as one row, with results exactly those of one memory. A row of 2,041
+pixels (8m + 1) puts the group-first column 2,040 in LB1 and the next row's
+column 0 in LB0 in consecutive positions, and each bank is read only for
+its own group.
 
 Memory test
 -----------
 
 The block tests its seven SRAMs with a built-in self-test, so that a chip's
-test program can screen the 81,920 bits of every instance. Scan reaches the
-memories' pins but not their cells. The test is started by a register write
-(MBIST_CTRL, in the interface description), runs each memory at the ``clk``
-rate through the macro's own BIST inputs, and reports in MBIST_STATUS whether
-every read matched and, if not, the first failing memory, address and bit.
+test program can screen the 81,920 bits of every instance (eight SRAMs and
+114,688 bits in ``rosefinch_2k``). Scan reaches the memories' pins but not
+their cells. The test is started by a register write (MBIST_CTRL, in the
+interface description), runs each memory at the ``clk`` rate through the
+macro's own BIST inputs, and reports in MBIST_STATUS whether every read
+matched and, if not, the first failing memory, address and bit.
 
 The memories are tested one at a time in the order LB, REF0, REF1, REF2,
 REF3, PEND0, PEND1, so the test's SRAM current stays near that of one memory.
-LB is accessed through its one port. Each two-port memory is written through
-port B and read through port A, as in function. Every bit of every word is
+``rosefinch_2k`` tests LB1 right after LB0, in the order LB0, LB1, REF0,
+REF1, REF2, REF3, PEND0, PEND1, so that C0's collar tests its two banks in
+turn. LB is accessed through its one port. Each two-port memory is written
+through port B and read through port A, as in function. Every bit of every word is
 tested, the bits that the function leaves unused included.
 
 Algorithm
 ~~~~~~~~~
 
 The test runs March C- twice on each memory, first on a solid background and
-then on a checkerboard, and then, on LB and PEND0, which are written with bit
-masks in function, a pass of masked writes. B(a) is the background word at
-address a. The solid background is 0. In the checkerboard, bit i of B(a) is 1
-when i + a is even, so even addresses hold 0x5555... and odd ones 0xAAAA....
+then on a checkerboard, and then, on LB (both banks in ``rosefinch_2k``) and
+PEND0, which are written with bit masks in function, a pass of masked
+writes. B(a) is the background word at address a. The solid background is
+0. In the checkerboard, bit i of B(a) is 1 when i + a is even, so even
+addresses hold 0x5555... and odd ones 0xAAAA....
 E is the word with the even bits set and O the word with the odd bits set.
 
 =======  =========  ===========================  ===========================
@@ -530,31 +602,36 @@ K2       up         read ~B                      none
 
 "Up" runs from address 0 to N - 1 and "down" from N - 1 to 0. Elements M0 to
 M5 run on the solid background and then on the checkerboard. K0 to K2 follow
-on LB and PEND0 only, starting from the checkerboard that M5 has read. The
-data of K0 and K1 are chosen so that each masked write changes the bits that
-it must not write. A mask that leaks is then read as an error.
+on LB, LB1 and PEND0 only, starting from the checkerboard that M5 has read.
+The data of K0 and K1 are chosen so that each masked write changes the bits
+that it must not write. A mask that leaks is then read as an error.
 
 Each operation takes one ``clk`` cycle, with no idle cycle between
 elements, backgrounds or memories. A memory of N words takes 20N operations,
 and 24N with the masked pass:
 
-=========  =======  =================  ==========
-Memory     Words    Operations a word  Operations
-=========  =======  =================  ==========
-LB         512      24                 12,288
-REF0-3     4 x 256  20                 20,480
-PEND0      256      24                 6,144
-PEND1      256      20                 5,120
-Total                                  44,032
-=========  =======  =================  ==========
+=================================  =======  =================  ==========
+Memory                             Words    Operations a word  Operations
+=================================  =======  =================  ==========
+LB (LB0 in ``rosefinch_2k``)       512      24                 12,288
+LB1 (``rosefinch_2k`` only)        512      24                 12,288
+REF0-3                             4 x 256  20                 20,480
+PEND0                              256      24                 6,144
+PEND1                              256      20                 5,120
+Total, ``rosefinch``                                           44,032
+Total, ``rosefinch_2k``                                        56,320
+=================================  =======  =================  ==========
 
 Count the edges of ``clk`` from the one at which the start write is
 performed (edge 0). Three entry cycles let the collars raise ``*_BIST_EN``
 with the memories idle, the 44,032 operations leave the sequencer at edges
 4 to 44,035, and nine cycles drain the last read of PEND1 through the collars,
 its capture and compare and the return chain. DONE is set at edge
-T = 44,044, which is 338.8 us at 130 MHz. Poll MBIST_STATUS for DONE rather than wait a fixed time,
-because the figure is counted in cycles of ``clk``.
+T = 44,044, which is 338.8 us at 130 MHz. In ``rosefinch_2k`` the 56,320
+operations leave at edges 4 to 56,323, PEND1 is still the last memory, and
+DONE is set at edge T = 3 + 56,320 + 9 = 56,332, which is 433.3 us. Poll
+MBIST_STATUS for DONE rather than wait a fixed time, because the figure is
+counted in cycles of ``clk``.
 
 Compare and status
 ~~~~~~~~~~~~~~~~~~
@@ -564,7 +641,8 @@ one cycle after the read, as in function, and compared with the expected
 word in the following cycle. Every bit of every read counts. The first read
 of a memory that differs is kept with its address and the lowest differing
 bit. At the end, MBIST_STATUS reports PASS, or the first memory in test
-order that failed, with that memory's first failing address and bit.
+order that failed, with that memory's first failing address and bit. In
+``rosefinch_2k`` a defect in LB1 and another in PEND0 therefore report LB1.
 
 A self-check inverts the expected value of one chosen bit (CHECK_BIT) at one
 chosen address (CHECK_ADDRESS) of one chosen memory (CHECK_MEMORY) in every
@@ -572,8 +650,10 @@ read of that place, when MBIST_CTRL.CHECK is set. With sound memories the
 test then fails and MBIST_STATUS names exactly that memory, address and bit.
 Use it to see the test fail on the chip and to check the path from the
 compare to the status, since a good memory never fails otherwise. A place
-that does not exist (memory 7, a bit beyond the memory's width or an address
-beyond its size) inverts nothing.
+that does not exist (memory 7 in ``rosefinch``, a bit beyond the memory's
+width or an address beyond its size) inverts nothing, so the test passes on
+sound memories. In ``rosefinch_2k`` memory 7 is LB1, which the self-check
+reaches at bits 0 to 63 and addresses 0 to 511, as LB0.
 
 The decode path around a test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,12 +689,13 @@ Structure
 A sequencer beside the register file, in the port band, steps the
 algorithm. It sends a command (operation, address, background, data and mask
 polarity, memory and the self-check bit) up a chain of collars, one in each
-channel that memory pins face: C0 for LB, C1 for REF0 and REF1, C2 for REF2
-and REF3, and C3 for PEND0 and PEND1. Each collar registers the command,
-drives the BIST inputs of its memories from that register, and passes it on
-to the next channel, so no test signal crosses more than one channel between
-registers. The BIST data and mask of a memory are two nets each (the even
-and the odd bits), fanned out at the pins. Each collar keeps a sticky fail
+channel that memory pins face: C0 for LB (LB0 and LB1 one at a time in
+``rosefinch_2k``), C1 for REF0 and REF1, C2 for REF2 and REF3, and C3 for
+PEND0 and PEND1. Each collar registers the command, drives the BIST inputs
+of its memories from that register, and passes it on to the next channel,
+so no test signal crosses more than one channel between registers. The
+BIST data and mask of a memory are two nets each (the even and the odd
+bits), fanned out at the pins. Each collar keeps a sticky fail
 flag with the first failing memory, address and bit of its memories, and
 passes down the chain its own first failure, or else the one from the
 channel above. The sequencer takes the word that arrives at the end of the
@@ -648,10 +729,10 @@ synthesis at 53% utilization, counting standard cells and macros over the
 core.
 
 The seven SRAMs are horizontal strips (702.8 x 137.0 um, and 784.5 x
-191.3 um for LB) with all pins on one long edge. They block Metal1 to Metal4,
-so they are placed flush with the east side of the core, back to back in
-pairs, leaving a spine on the west side for vertical wiring and the clock
-trunk.
+191.3 um for LB, LB0 and LB1) with all pins on one long edge, and
+``rosefinch_2k`` has eight (Outline). They block Metal1 to Metal4, so they
+are placed flush with the east side of the core, back to back in pairs,
+leaving a spine on the west side for vertical wiring and the clock trunk.
 
 =====================================  ============================================
 Band, south to north                   Contents
@@ -673,12 +754,12 @@ PEND1 (pins down)                      against the north edge
 
 Only the 40-bit column stream, the candidate addresses and the partial sums
 travel between channels, through the spine. The spine is sized from its
-signal count: about 200 signals and the trunk pass LB, which needs about
-60 um of Metal2 and Metal4 at half track use (pitch 0.48 um on two layers,
-200 signals x 0.48 um / 2 layers / 0.5 use = 96 um of tracks, about 60 um once
-the trunk shares Metal4). If the core is so narrow that the spine beside LB
+signal count: about 200 signals and the trunk pass LB. At half track use on
+Metal2 and Metal4 (pitch 0.48 um) they need 200 x 0.48 um / 2 layers / 0.5 =
+96 um beside the trunk. If the core is so narrow that the spine beside LB
 falls under that width, LB moves to the south end under C0, so that only the
-south-edge ports pass beside it.
+south-edge ports pass beside it. In ``rosefinch_2k`` the spine beside LB1 is
+sized from a count of the nets that pass it (Outline).
 
 The bus pins are on Metal3 at identical offsets on the west and east edges
 within C0. Register, scan, clock and reset pins are on the south edge.
@@ -689,7 +770,11 @@ left to the chip.
 
 Static drop is within 3% per rail over the block and the row's grid together.
 It is shared out as 2% for the block and 1% for the row's grid, because the
-two drops add.
+two drops add. Both products have these limits. The memory test's power
+stays below the workload's, but static drop is set by local current, and a
+memory under test is accessed in every cycle. The drop is therefore also
+checked in LB's phase of the test, and in ``rosefinch_2k`` in the phase of
+each LB bank.
 
 Clock tree
 ----------
@@ -701,9 +786,10 @@ insertion delay of at most 2.7 ns at the slow corner, all port registers
 (west and east ends of C0) within 0.4 ns of each other, and skew within
 0.6 ns. The 13 SRAM ports (one on LB, two on each two-port macro) are on
 the same tree and count in the skew. Each port has a clock pin and a BIST
-clock pin on one net, 26 pins in all. The tree is built with the BIST clock
-pins taken off, so that each port is one sink, and each rejoins its port's
-clock pin before the trunk and its pads are made. Every later move or pad of
+clock pin on one net, 26 pins in all. ``rosefinch_2k`` has 14 ports, with
+14 clock pins and their 14 BIST clock pins. The tree is built with the BIST
+clock pins taken off, so that each port is one sink, and each rejoins its
+port's clock pin before the trunk and its pads are made. Every later move or pad of
 a port takes both pins, and a check after the tree and at the end of the flow
 fails on a BIST clock pin off its port's clock net (``make clock-pairs``,
 seen to fail on a split pair in ``make clock-pairs-self-test``). The macro's
@@ -715,6 +801,12 @@ most 41.0 mW, which is 2.52 nJ a pixel at 16.25 Mpixel/s. That is no more
 energy a pixel than the 115 MHz grade allowed with 36.5 mW at
 14.375 Mpixel/s, a goal set about 5% above the 34.67 mW of the first
 outline (r009) for the longer trunk of the 3:1 die.
+
+``rosefinch_2k`` has the same goal of 41.0 mW, because its pixel rate and
+its SRAM accesses a pixel are the main line's. With its memory enable low a
+macro draws no clock power in its Liberty model, so the second bank costs
+its branch of the tree, its share of the collar and the bank select, but no
+access energy.
 
 The delays, slacks and clock windows in the rest of this section were
 measured at 115 MHz on the layouts named by their runs, the last of them
@@ -767,6 +859,12 @@ spare, and they pay for the early clock, which also eases their hold. The
 clock-tree log (``build/rosefinch/logs/4_cts.log``) has a line for LB's
 clock pin at every step, with its arrival, that of its capture registers
 and the wanted arrival.
+
+In ``rosefinch_2k`` the clock pins of LB0 and LB1 each lead their own
+capture registers as LB's does. LB1 is placed north of C0, so the two banks
+lead from different branches. The trunk is about 180 um longer than the
+main line's, and the insertion delay must still stay within 2.7 ns with its
+0.1 ns margin (release 3.0 measured 2.363 ns in r031).
 
 A clock ECO stage after routing gives an SRAM pin's leaf a smaller buffer
 where the pin still arrives within 0.15 ns of the skew limit (its 0.1 ns
@@ -875,6 +973,15 @@ inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast
 one, against about 0.3 ns from a scan flip-flop's clock to output, so about
 360 driven address and data pins get delay cells (about 700 cells), which the
 inputs' negative setup times absorb.
+
+``rosefinch_2k`` holds its 65,536 bits of LB in two of the same macros
+rather than in one larger one. The kit's RM_IHPSG13_1P_1024x64 takes 7.27
+to 7.41 ns from clock to data at the slow corner, against the period less
+0.26 ns of uncertainty and the capture register's setup. LB's clock lead of
+about 0.18 ns does not cover that, and the 2048x64 macro is slower still.
+Two banks of RM_IHPSG13_1P_512x64 (LB0 and LB1) keep LB's read at 6.42 to
+6.56 ns, and the bank select after the capture registers keeps the read
+path as it is.
 
 Bus ports have 3.1 ns outside the block in each direction, counted from the
 mean clock arrival at the registers, so the input and output registers sit at
@@ -1064,7 +1171,7 @@ pin-compat`` against ``tests/compat/rosefinch-2.0.pins``). A chip must still
 renew its row pitch, its floorplan and every view.
 
 The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
-spine of 34.6 um beside it, under the 60 um that its signals need, so LB
+spine of 34.6 um beside it, under the 96 um that its signals need, so LB
 moves to the south end under C0, with its pins facing north. Beside the
 two-port strips (702.8 um) the spine is 116.5 um wide, halo included. The
 seven strips take 6 x 137.0 + 191.3 = 1,013 um of the core's height, and the
@@ -1092,3 +1199,68 @@ C3                                   346.9        lane back end, finalize, job
                                                   control
 PEND1 (pins down)                    137.0        against the north edge
 ===================================  ===========  ============================
+
+Derivative
+~~~~~~~~~~
+
+``rosefinch_2k`` is sized in the same way, from its netlist's own area at
+53% starting utilization and with the main line's margins. Its plan budgets
+395,000 um2 of standard cells at synthesis, which is release 3.0's
+384,098 um2 plus about 5,200 um2 for LB1's capture register, the bank
+select, LB1's share of C0's collar and the wider counters, with margin. If
+the netlist is larger than the budget, the die is sized for the budget and
+the starting utilization is stated. With the eight SRAMs (877,780 um2) the
+budget gives a core of (395,000 + 877,780) um2 / 0.53 = 2,401,472 um2, and
+(W - 20.16)(3W - 22.68) = 2,401,472 um2 gives W = 908.6 um. The die is then
+about 908.6 x 2,725.8 um, and its area goal is 2,477,000 um2. For the
+budget, the site and row grids round the core down, as in release 3.0, to
+888.00 x 2,702.70 um (715 rows) in a die of 908.16 x 2,725.38 um
+(2,475,081 um2). These are plan figures, because the derivative has not yet
+been laid out.
+
+LB0 stays at the south end with its pins facing C0. LB1 is placed back to
+back with REF0, its pins facing C0 from the north and REF0's facing C1.
+With the strips flush east and a 10 um halo, the spine is about 94 um wide
+beside an LB strip and about 176 um beside a two-port strip. The eight
+strips take 6 x 137.0 + 2 x 191.3 = 1,204.6 um of the core's height.
+
+About 200 signals pass LB1 in the spine between C0 and the channels north
+of it. At a pitch of 0.48 um on Metal2 and Metal4 and half track use they
+need about 96 um beside the trunk (200 x 0.48 um / 2 layers / 0.5), while
+the 94 um spine carries about 195. The nets that pass LB1 are counted on
+release 3.0's routed netlist, and they must use no more than half of the
+spine's Metal2 and Metal4 tracks beside the trunk. If they need more, logic
+moves so that fewer nets cross. The column stream from
+C0's capture registers to the window former in C1 crosses LB1 and REF0,
+about 340 um with halos against about 150 um in release 3.0.
+
+The stack, south to north, is as follows. The channel heights will come
+from the floorplan run.
+
+===================================  ===========  ============================
+Band                                 Height (um)  Contents
+===================================  ===========  ============================
+LB0 (pins up)                        191.3        line buffer, columns 0 to
+                                                  1,023, its pins facing C0;
+                                                  the south pins pass beside
+                                                  it in the spine
+C0                                   floorplan    port band, bus pins, through
+                                                  pipes, front end, merger,
+                                                  bridge and register file
+LB1 (pins down), REF0 (pins up)      191.3 +      back to back, LB1 (columns
+                                     137.0        1,024 to 2,047) facing C0
+                                                  and REF0 facing C1
+C1                                   floorplan    window former and lane slice
+                                                  0, candidate generator
+REF1 (pins down), REF2 (pins up)     2 x 137.0    back to back
+C2                                   floorplan    window former and lane slice 1
+REF3 (pins down), PEND0 (pins up)    2 x 137.0    back to back
+C3                                   floorplan    lane back end, finalize, job
+                                                  control
+PEND1 (pins down)                    137.0        against the north edge
+===================================  ===========  ============================
+
+The pins keep release 3.0's names, edges, layers and order. The bus pins
+stay on Metal3 within C0, at identical offsets on the two long edges, and
+their offsets follow the derivative's floorplan rather than the main
+line's.

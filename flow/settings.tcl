@@ -28,7 +28,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set macro_pattern RM_IHPSG13_*
 set macro_halo 10.0
 set pair_gap 7.56
-set spine_width_min 60.0
+# Spine that the signals passing LB need, 200 at half use of Metal2 and Metal4
+set spine_width_min 96.0
 set channel_height_min 40.0
 set port_band_height 30.24
 # Units of each lane channel, first match counts, anything else is in C0
