@@ -21,7 +21,7 @@ ASPECT_TOLERANCE = 0.001
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
 EDGE_TOLERANCE_UM = 1.0
-SPINE_UM = 60.0
+SPINE_UM = 96.0
 CHAINS = 8
 CHAIN_TOLERANCE = 0.15
 BUS_LAYER = "Metal3"
@@ -32,7 +32,11 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 STACK = [("lb", "south"), ("ref0", "north"), ("ref1", "south"), ("ref2", "north"),
          ("ref3", "south"), ("pend0", "north"), ("pend1", "south")]
 BACK_TO_BACK = [("lb", "ref0"), ("ref1", "ref2"), ("ref3", "pend0")]
-MASTERS = {"lb": "RM_IHPSG13_1P_512x64_c2_bm_bist"}
+# The derivative, with LB0 south of C0 and LB1 facing it from the north
+STACK_2K = [("lb", "north"), ("lb1", "south"), ("ref0", "north"), ("ref1", "south"), ("ref2", "north"),
+            ("ref3", "south"), ("pend0", "north"), ("pend1", "south")]
+BACK_TO_BACK_2K = [("lb1", "ref0"), ("ref1", "ref2"), ("ref3", "pend0")]
+MASTERS = {"lb": "RM_IHPSG13_1P_512x64_c2_bm_bist", "lb1": "RM_IHPSG13_1P_512x64_c2_bm_bist"}
 PINS_DOWN = {"N", "FN"}
 PINS_UP = {"S", "FS"}
 
@@ -217,7 +221,7 @@ def middle(pin):
 
 
 def role_of(name):
-    match = re.search(r"(?<![A-Za-z0-9])u_(lb|ref[0-3]|pend[01])(?![A-Za-z0-9_])", name.replace("\\", ""))
+    match = re.search(r"(?<![A-Za-z0-9])u_(lb1|lb|ref[0-3]|pend[01])(?![A-Za-z0-9_])", name.replace("\\", ""))
     return match[1] if match else None
 
 
@@ -309,16 +313,17 @@ def check_macros(report, design, core, sizes, settings, site):
             strays.append(name)
             continue
         found[role] = (name, component)
-    missing = [role for role, _ in STACK if role not in found]
+    stack, back_to_back = (STACK_2K, BACK_TO_BACK_2K) if "lb1" in found else (STACK, BACK_TO_BACK)
+    missing = [role for role, _ in stack if role not in found]
     wrong = [role for role, (name, component) in found.items()
              if component["master"] != MASTERS.get(role, "RM_IHPSG13_2P_256x32_c2_bm_bist")]
     report.item("macros/count", not missing and not strays and not wrong,
-                f"{len(found)} of {len(STACK)} found by role" + (f"; missing {', '.join(missing)}" if missing else "")
+                f"{len(found)} of {len(stack)} found by role" + (f"; missing {', '.join(missing)}" if missing else "")
                 + (f"; unknown {', '.join(strays)}" if strays else "") + (f"; wrong master for {', '.join(wrong)}" if wrong else ""))
     if missing:
         return None
-    boxes = {role: box(found[role][1], sizes) for role, _ in STACK}
-    unplaced = [role for role, _ in STACK if found[role][1]["status"] == "UNPLACED"]
+    boxes = {role: box(found[role][1], sizes) for role, _ in stack}
+    unplaced = [role for role, _ in stack if found[role][1]["status"] == "UNPLACED"]
     report.item("macros/placed", not unplaced, "every macro placed" if not unplaced else f"unplaced: {', '.join(unplaced)}")
 
     outside = [role for role, b in boxes.items() if b[0] < core[0] - 1e-6 or b[1] < core[1] - 1e-6 or b[2] > core[2] + 1e-6 or b[3] > core[3] + 1e-6]
@@ -332,24 +337,27 @@ def check_macros(report, design, core, sizes, settings, site):
     report.item("macros/east", not far, f"flush east within {EDGE_TOLERANCE_UM} um" if not far else f"away from the east edge: {', '.join(far)}")
 
     order = [role for role, _ in sorted(boxes.items(), key=lambda item: item[1][1])]
-    expected = [role for role, _ in STACK]
+    expected = [role for role, _ in stack]
     report.item("macros/order", order == expected, "south to north: " + ", ".join(order))
 
     bus_y = [middle(pin) for name, pin in design["pins"].items() if BUS.fullmatch(name) and pin["box"]]
     moved = bool(bus_y) and min(bus_y) > boxes["lb"][3]
-    facing = dict(STACK)
-    if moved:
+    facing = dict(stack)
+    if moved and "lb1" not in found:
         facing["lb"] = "north"
         report.note("macros/variant", "LB sits south of C0, so its pins face north")
     spine = boxes["lb"][0] - core[0]
     report.item("macros/spine", moved or spine >= SPINE_UM,
                 f"spine beside LB {spine:.1f} um (at least {SPINE_UM} um, else LB moves south of C0)")
+    if "lb1" in boxes:
+        upper_spine = boxes["lb1"][0] - core[0]
+        report.item("macros/spine_lb1", upper_spine >= SPINE_UM, f"spine beside LB1 {upper_spine:.1f} um (at least {SPINE_UM} um)")
     turned = [f"{role} {found[role][1]['orient']}" for role, side in facing.items()
               if found[role][1]["orient"] not in (PINS_DOWN if side == "south" else PINS_UP)]
     report.item("macros/orientation", not turned,
                 "pins face their channels" if not turned else f"pins face away: {', '.join(turned)}")
 
-    pairs = [pair for pair in BACK_TO_BACK if not (moved and pair[0] == "lb")]
+    pairs = [pair for pair in back_to_back if not (moved and pair[0] == "lb")]
     halo = settings.get("halo", 0.0)
     apart = [f"{low}/{high} {boxes[high][1] - boxes[low][3]:.2f} um" for low, high in pairs
              if not -1e-6 <= boxes[high][1] - boxes[low][3] <= 2 * halo + EDGE_TOLERANCE_UM]
@@ -538,7 +546,7 @@ def sample(folder, sizes):
     scale = 1000
     site_width, row_height = 0.48, 3.78
     margin = 20.0
-    sites, rows = 1800, 707
+    sites, rows = 1900, 745
     width, height = sites * site_width, rows * row_height
     core = (margin, margin, margin + width, margin + height)
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
