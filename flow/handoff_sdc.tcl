@@ -19,7 +19,7 @@ if {[info exists ::env(HANDOFF_BLOCK_NETLIST)]} {
   read_verilog $::env(HANDOFF_BLOCK_NETLIST)
   read_verilog $::env(HANDOFF_NETLIST)
   link_design -hier $::env(HANDOFF_TOP)
-  set blocks [get_cells -filter "ref_name == rosefinch" *]
+  set blocks [get_cells -filter "ref_name == $::env(DESIGN_NAME)" *]
   if {![llength $blocks]} {
     puts "handoff sdc: $mode $corner: FAIL, no block in the row"
     exit 1
