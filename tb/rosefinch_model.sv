@@ -1,6 +1,7 @@
 // Rosefinch reference model
 module rosefinch_model #(
-  parameter int WINDOW_W = 6
+  parameter int WINDOW_W = 6,
+  parameter int ROW_LENGTH = 1024
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -13,7 +14,7 @@ module rosefinch_model #(
   localparam int ELEMENTS = 5 * WINDOW_W;
   localparam int RING = 512;
   localparam int ROWS = 16;
-  localparam int MAX_COLUMNS = 1024;
+  localparam int LB_BANKS = ROW_LENGTH / 1024;
   localparam int FLUSH_POSITIONS = 257;
   localparam int FINALIZE_DISTANCE = 255;
   localparam int LARGEST_OFFSET = 253;
@@ -132,10 +133,10 @@ module rosefinch_model #(
   int          row_tag[ROWS];
   int          row_length[ROWS];
   int          row_offset[ROWS][8];
-  int          row_value1[ROWS][MAX_COLUMNS];
-  int          row_value2[ROWS][MAX_COLUMNS];
-  int          row_residual1[ROWS][MAX_COLUMNS];
-  int          row_residual2[ROWS][MAX_COLUMNS];
+  int          row_value1[ROWS][ROW_LENGTH];
+  int          row_value2[ROWS][ROW_LENGTH];
+  int          row_residual1[ROWS][ROW_LENGTH];
+  int          row_residual2[ROWS][ROW_LENGTH];
 
   localparam int COSINE[8] = '{181, 128, 0, -128, -181, -128, 0, 128};
   localparam int SINE[8] = '{0, -128, -181, -128, 0, 128, 181, 128};
@@ -179,29 +180,8 @@ module rosefinch_model #(
 
   initial begin
     next_position = 0;
-    positions_issued = 0;
-    pixels_issued = 0;
-    empty_issued = 0;
-    pixels_dropped = 0;
-    pixels_discarded = 0;
-    buffered_discarded = 0;
-    results_made = 0;
     unspecified_hits = 0;
-    scored_candidates = 0;
-    matched_results = 0;
-    confidence_sum = 0;
-    zero_beats_negative = 0;
-    positive_beats_zero = 0;
-    negative_after_zero = 0;
-    zero_energy_wins = 0;
-    frame_starts_dropped = 0;
-    frame_starts_buffered = 0;
-    frame_starts_behind_buffer = 0;
-    line_starts_dropped = 0;
-    starts_dropped_again = 0;
-    line_starts_carried = 0;
-    frame_starts_carried = 0;
-    carried_starts_replaced = 0;
+    clear_counts();
     take_row_serial = 0;
     last_issue_time = 0;
     edges = 0;
@@ -209,8 +189,6 @@ module rosefinch_model #(
     previous_edge_time = 0;
     test_cycles = 0;
     test_status = 0;
-    tests_started = 0;
-    starts_ignored = 0;
     status_edge.push_back(0);
     status_value.push_back(0);
     clear_all();
@@ -250,7 +228,7 @@ module rosefinch_model #(
     bit [31:0] data;
     data = 0;
     case (address)
-      8'h00: data = 32'h5253_0100 | WINDOW_W;
+      8'h00: data = 32'h5253_0000 + 32'(ROW_LENGTH / 1024) * 256 + WINDOW_W;
       8'h02: data = {26'd0, select_slot, 2'd0, select_head};
       8'h03: data = {22'd0, band_rows};
       8'h04: begin
@@ -320,9 +298,10 @@ module rosefinch_model #(
     return 0;
   endfunction
 
-  // Place that a self-check inverts, or none where it does not exist
+  // Place that a self-check inverts, or none where it does not exist. Memory 7 is the second LB bank.
   function automatic bit check_place_exists();
-    if (!check || check_memory > 6) return 0;
+    if (!check) return 0;
+    if (check_memory == 7) return LB_BANKS > 1;
     if (check_memory == 0) return 1;
     return check_bit < 32 && check_address < 256;
   endfunction
@@ -700,7 +679,7 @@ module rosefinch_model #(
       end else if (!waiting && active_field[20]) begin
         field = active_field;
         taken = place_pixel(field);
-        if (!taken.line_start && take_count >= MAX_COLUMNS) begin
+        if (!taken.line_start && take_count >= ROW_LENGTH) begin
           row_long = 1;
           pixels_discarded++;
         end else begin
