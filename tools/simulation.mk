@@ -17,16 +17,18 @@ BENCH_SIMULATOR := poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fat
   -DFUNCTIONAL -j $(THREADS) --Mdir {build} -o bench --top-module {top} -f {files} && \
   {build}/bench +verilator+error+limit+1000 {args}
 
-# Planted memory defects, each named at its place by the memory test
-MBIST_FAULTS_DIR ?= build/mbist_faults
+# Planted memory defects, each named at its place by the memory test of
+# the product's bench
+MBIST_FAULTS_DIR ?= build/mbist_faults/$(DESIGN)
 
 .PHONY: check-mbist-faults check-mbist-faults-self-test
 
 check-mbist-faults:
-	python3 scripts/mbist_faults.py --simulator '$(BENCH_SIMULATOR)' --work $(MBIST_FAULTS_DIR)
+	python3 scripts/mbist_faults.py --design designs/$(DESIGN).json --simulator '$(BENCH_SIMULATOR)' --work $(MBIST_FAULTS_DIR)
 
 check-mbist-faults-self-test:
-	python3 scripts/mbist_faults.py --self-test --simulator '$(BENCH_SIMULATOR)' --work $(MBIST_FAULTS_DIR)_self_test
+	python3 scripts/mbist_faults.py --self-test --design designs/$(DESIGN).json --simulator '$(BENCH_SIMULATOR)' \
+	  --work $(MBIST_FAULTS_DIR)_self_test
 
 # Activity of one scope as SAIF, from a start tick to the end of the run.
 # The memory test's power script fills in {file}, {scope} and {start}.
