@@ -1,6 +1,15 @@
 # Rosefinch-SLD build
 
+# Products, each a block and its row of four: the main line and the
+# 2,048-pixel derivative. DESIGN selects the block of a run, and PRODUCTS
+# the products that signoff, ci and handoff take.
+KNOWN_PRODUCTS := rosefinch rosefinch_2k
 DESIGN ?= rosefinch
+PRODUCTS ?= $(KNOWN_PRODUCTS)
+ifneq ($(filter-out $(KNOWN_PRODUCTS),$(DESIGN) $(PRODUCTS)),)
+$(error $(filter-out $(KNOWN_PRODUCTS),$(DESIGN) $(PRODUCTS)) is no product, only $(KNOWN_PRODUCTS) are)
+endif
+ROW_DESIGN := $(DESIGN)_row
 WINDOW_W ?= 6
 SDC_MODE ?= func
 SCAN_STITCH ?= 1
@@ -27,21 +36,26 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 SDC_INCLUDE_DIR := /opt/signoff
 PICTURE_RESOLUTION ?= 1.0
 
-# Sources and constraints
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# Sources and constraints. A block's list holds its own product's two tops
+# and neither of the other product's.
+PRODUCT_TOPS := $(foreach product,$(KNOWN_PRODUCTS),rtl/$(product).sv rtl/$(product)_row.sv)
+RTL_FILES := $(sort $(filter-out $(PRODUCT_TOPS),$(wildcard rtl/*.sv)) rtl/$(DESIGN).sv rtl/$(ROW_DESIGN).sv)
+RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
 TB_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
 # The pixel issue logic is built apart, against fixed times at its ports,
 # and its start decode of the taken pixel, with the taken and drop strobes,
 # stays as nets, so that a change in metal can cut them and be proved
 APART_MODULES := pixel_issue
 KEEP_NETS := $(addprefix u_front_end.u_pixel_issue/,taken_line_start taken_frame_start taken drop)
-SDC_FILE := constraints/$(DESIGN).sdc
-ROW_SDC_FILE := constraints/rosefinch_row.sdc
+# The derivative keeps the main line's ports and budgets, so both blocks
+# read one SDC. Each row has its own, which names its block.
+SDC_FILE := constraints/rosefinch.sdc
+ROW_SDC_FILE := constraints/$(ROW_DESIGN).sdc
 
 include tools/tools.mk
 include tools/equivalence.mk
 
-# Pins held from release 2.0's abstract, by their offsets
+# Pins held from a released abstract
 include flow/compat.mk
 
 export SDC_MODE
@@ -50,9 +64,12 @@ LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORT
   TECH_LEF=$(TECH_LEF) SC_LEF='$(SC_LEF)' MACRO_LEFS='$(MACRO_LEFS)' LIB_FILES='$(LIB_FILES)' \
   FAST_LIB_FILES='$(FAST_LIB_FILES)' TYP_LIB_FILES='$(TYP_LIB_FILES)' RCX_RULES=$(RCX_RULES) SCAN_STITCH=$(SCAN_STITCH)
 
-FLOOR_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl \
+# A product's own settings, where it has them, are read after the common
+# ones
+LAYOUT_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl)
+FLOOR_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl
 
 .PHONY: all synth floorplan place cts route eco final views picture row-synth sweep clean-design FORCE
 .DELETE_ON_ERROR:
@@ -86,7 +103,7 @@ endef
 
 # Synthesis, aimed at a share of the period
 SYNTH_AIM ?= 0.92
-$(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(BUILD_DIR)/1_synth.sum: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(DESIGN) WINDOW_W=$(WINDOW_W) SDC_MODE=$(SDC_MODE) $(LIB_FILES) $(SYNTH_DONT_USE) $(APART_MODULES) $(KEEP_NETS) AIM=$(SYNTH_AIM))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sum
@@ -112,7 +129,7 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.sum
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 
 # Clock tree and timing repair
-CTS_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/reports.tcl flow/checks.tcl
+CTS_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/4_cts.sum: $(BUILD_DIR)/3_place.odb $(CTS_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
@@ -122,7 +139,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.sum
 	@cat $(REPORTS_DIR)/4_cts_timing.txt
 
 # Routing
-ROUTE_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/route.tcl flow/reports.tcl flow/checks.tcl
+ROUTE_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/route.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/5_route.sum: $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES))
@@ -132,7 +149,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.sum
 	@cat $(REPORTS_DIR)/5_global_repaired_timing.txt
 
 # Clock ECO on the routed block
-ECO_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/eco.tcl flow/reports.tcl flow/checks.tcl
+ECO_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/eco.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/5_eco.sum: $(BUILD_DIR)/5_route.odb $(ECO_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
@@ -143,7 +160,7 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_eco.sum
 	@cat $(REPORTS_DIR)/5_eco_timing.txt
 
 # Fill, final timing and the merged GDS
-FINAL_SCRIPTS := flow/settings.tcl flow/load.tcl flow/stage.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
+FINAL_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/final.tcl flow/reports.tcl flow/checks.tcl
 
 $(BUILD_DIR)/6_final.sum: $(BUILD_DIR)/5_eco.odb $(FINAL_SCRIPTS) $(SDC_FILE) FORCE
 	$(call stamp,SDC_MODE=$(SDC_MODE) $(FAST_LIB_FILES) $(RCX_RULES))
@@ -212,15 +229,15 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%_picture.sum
 	$(call timed,$(call draw,$(BUILD_DIR)/$*.def,$@,$(LOG_DIR)/$*_picture.log),$*_picture)
 
 # Row of four blocks, which stay black boxes
-ROW_DIR := build/rosefinch_row
+ROW_DIR := build/$(ROW_DESIGN)
 row-synth: $(ROW_DIR)/1_synth.v
 
-$(ROW_DIR)/1_synth.sum: $(RTL_FILES) $(ROW_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call stamp,rosefinch_row $(LIB_FILES))
+$(ROW_DIR)/1_synth.sum: $(RTL_FILES) $(RTL_HEADERS) $(ROW_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(ROW_DESIGN) $(LIB_FILES))
 
 $(ROW_DIR)/1_synth.v: $(ROW_DIR)/1_synth.sum
 	@mkdir -p $(ROW_DIR)/reports $(ROW_DIR)/logs
-	$(call timed,$(call synthesize,rosefinch_row,$(RTL_FILES),,rosefinch,$(ROW_SDC_FILE),$@,$(ROW_DIR)/reports/synth,$(ROW_DIR)/logs/1_synth.log),1_synth,$(ROW_DIR)/logs)
+	$(call timed,$(call synthesize,$(ROW_DESIGN),$(RTL_FILES),,$(DESIGN),$(ROW_SDC_FILE),$@,$(ROW_DIR)/reports/synth,$(ROW_DIR)/logs/1_synth.log),1_synth,$(ROW_DIR)/logs)
 
 # Window widths side by side
 sweep:
@@ -235,39 +252,45 @@ clean-design:
 	rm -rf $(BUILD_DIR)
 
 # $(call run_steps,label,steps): run every step, so that one failure does
-# not hide the others, and count them
+# not hide the others, and count them. A step given as product:step runs
+# for that product, and any other for DESIGN.
 define run_steps
 	@passed=0; failed=0; \
-	for step in $(2); do \
-	  echo "$(1): $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "$(1): $$step passed"; \
+	for item in $(2); do \
+	  case $$item in *:*) product=$${item%%:*}; step=$${item#*:};; *) product=$(DESIGN); step=$$item;; esac; \
+	  echo "$(1): $$item"; \
+	  if $(MAKE) --no-print-directory DESIGN=$$product $$step; then \
+	    passed=$$((passed + 1)); echo "$(1): $$item passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "$(1): $$step FAILED"; \
+	    failed=$$((failed + 1)); echo "$(1): $$item FAILED"; \
 	  fi; \
 	done; \
 	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 endef
 
-# Continuous integration, the README's test command
+# Continuous integration, the README's test command: each product's bench,
+# flow to global placement, equivalence and early sign-off runs
 SIGNOFF := signoff
 CI_DIR := build/ci
 PLACED_DEF := $(BUILD_DIR)/3_place.def
-ROW_NETLIST := build/rosefinch_row/1_synth.v
+ROW_NETLIST := $(ROW_DIR)/1_synth.v
 CI_STEPS := ci-bench ci-bench-row ci-place ci-equivalence ci-early ci-early-row \
   ci-floorplan ci-floorplan-self-test
+# The main line's bench runs its mutants too
+CI_BENCH_CHECKS_rosefinch := lock,design,bench,coverage,mutants
+CI_BENCH_CHECKS_rosefinch_2k := lock,design,bench,coverage
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	$(call run_steps,ci,$(foreach product,$(PRODUCTS),$(addprefix $(product):,$(CI_STEPS))))
 
 ci-bench:
-	$(SIGNOFF) run signoff/rosefinch.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/rosefinch
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(CI_BENCH_CHECKS_$(DESIGN)) -j $(THREADS) --out $(CI_DIR)/$(DESIGN)
 
 ci-bench-row:
-	$(SIGNOFF) run signoff/rosefinch_row.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/rosefinch_row
+	$(SIGNOFF) run signoff/$(ROW_DESIGN).toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/$(ROW_DESIGN)
 
 ci-place: $(PLACED_DEF)
 
@@ -276,10 +299,10 @@ ci-equivalence: equivalence
 # Later steps read what ci-place left, and never start the flow again
 ci-early:
 	test -f $(PLACED_DEF)
-	$(SIGNOFF) run signoff/rosefinch.toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/rosefinch.early
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/$(DESIGN).early
 
 ci-early-row: $(ROW_NETLIST)
-	$(SIGNOFF) run signoff/rosefinch_row.toml --early $(ROW_NETLIST) -j $(THREADS) --out $(CI_DIR)/rosefinch_row.early
+	$(SIGNOFF) run signoff/$(ROW_DESIGN).toml --early $(ROW_NETLIST) -j $(THREADS) --out $(CI_DIR)/$(ROW_DESIGN).early
 
 ci-floorplan:
 	test -f $(PLACED_DEF)
@@ -330,25 +353,64 @@ include flow/power.mk
 # Spare cell groups, held from placement to the routed block
 include flow/spares.mk
 
-# Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks; every step runs, and the count closes the output
+# Every level of each product from a clean checkout to GDS, then the
+# sign-off command and the project's own checks. Every step runs, and the
+# count closes the output. Products run side by side, each with its whole
+# output in its own log and its step lines here; one product alone runs
+# here in full.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat-self-test check-scan check-reset check-targets \
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
   power-breakdown-self-test clock-pairs clock-pairs-self-test check-mbist-faults check-mbist-faults-self-test \
   test-power test-power-self-test
+signoff_log = build/$(1)/logs/signoff.log
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-product $(SIGNOFF_STEPS)
 
-signoff: final views row
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+signoff:
+	@for product in $(PRODUCTS); do mkdir -p $$(dirname $(call signoff_log,$$product)); done
+	@if [ $(words $(PRODUCTS)) -eq 1 ]; then \
+	  $(MAKE) --no-print-directory DESIGN=$(PRODUCTS) signoff-product 2>&1 | tee $(call signoff_log,$(PRODUCTS)); \
+	else \
+	  for product in $(PRODUCTS); do \
+	    echo "signoff: $$product: whole output in $(call signoff_log,$$product)"; \
+	    { $(MAKE) --no-print-directory DESIGN=$$product signoff-product 2>&1 | tee $(call signoff_log,$$product) | \
+	      grep --line-buffered '^signoff: '; } & \
+	  done; \
+	  wait; \
+	fi
+	@passed=0; failed=0; \
+	for product in $(PRODUCTS); do \
+	  count=$$(grep -E "^signoff: $$product: [0-9]+ passed, [0-9]+ failed$$" $(call signoff_log,$$product) | tail -n 1); \
+	  if [ -z "$$count" ]; then \
+	    echo "signoff: $$product: no count, see $(call signoff_log,$$product)"; \
+	    failed=$$((failed + $(words $(SIGNOFF_STEPS)))); continue; \
+	  fi; \
+	  count=$${count#signoff: $$product: }; \
+	  passed=$$((passed + $${count%% passed*})); count=$${count##*, }; failed=$$((failed + $${count%% failed})); \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# A product whose build fails has its steps counted as failed, because they
+# would judge an older layout
+signoff-product:
+	@echo "signoff: $(DESIGN): build"
+	@if $(MAKE) --no-print-directory final views row; then \
+	  echo "signoff: $(DESIGN): build done"; \
+	else \
+	  echo "signoff: $(DESIGN): build FAILED"; \
+	  echo "signoff: $(DESIGN): 0 passed, $(words $(SIGNOFF_STEPS)) failed"; \
+	  exit 1; \
+	fi
+	$(call run_steps,signoff: $(DESIGN),$(SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--release makes each run a release run, with nothing open
 SIGNOFF_FLAGS ?=
 
 signoff-block:
-	$(SIGNOFF) run signoff/rosefinch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-row:
-	$(SIGNOFF) run signoff/rosefinch_row.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(ROW_DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -1,9 +1,9 @@
-# Hand-off of the block and the row
+# Hand-off of each product's block and row
 
-HANDOFF_VERSION ?= 3.0
+HANDOFF_VERSION ?= 4.0
 HANDOFF_ROOT := build/handoff
-HANDOFF_DIR := $(HANDOFF_ROOT)/rosefinch-$(HANDOFF_VERSION)
-HANDOFF_WORK := $(HANDOFF_ROOT)/work
+HANDOFF_DIR := $(HANDOFF_ROOT)/$(DESIGN)-$(HANDOFF_VERSION)
+HANDOFF_WORK := $(HANDOFF_ROOT)/work/$(DESIGN)
 HANDOFF_LOG_DIR := $(HANDOFF_WORK)/logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -11,11 +11,11 @@ HANDOFF_CORNERS := slow typ fast
 # The signed-off layouts, which are read and never rebuilt from here.
 # HANDOFF_ALLOW_OPEN=1 writes a hand-off that the sign-off runs do not
 # cover, and the manifest says why.
-HANDOFF_BLOCK_DIR ?= build/rosefinch
-HANDOFF_ROW_DIR ?= build/rosefinch_row
+HANDOFF_BLOCK_DIR ?= build/$(DESIGN)
+HANDOFF_ROW_DIR ?= build/$(ROW_DESIGN)
 HANDOFF_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
-HANDOFF_BLOCK_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/rosefinch/report.json
-HANDOFF_ROW_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/rosefinch_row/report.json
+HANDOFF_BLOCK_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/$(DESIGN)/report.json
+HANDOFF_ROW_REPORT ?= $(HANDOFF_SIGNOFF_DIR)/$(ROW_DESIGN)/report.json
 HANDOFF_MODEL ?= tb/rosefinch_model.sv
 # A change in metal names the release whose base layers it needs; a new
 # base names none
@@ -40,16 +40,16 @@ handoff_role = $(if $(filter typ,$(1)),typical,$(1))
 
 # Files taken as they are, each as source:name
 HANDOFF_COPIES = \
-  $(HANDOFF_BLOCK_DIR)/6_final.gds:rosefinch/rosefinch.gds \
-  $(HANDOFF_BLOCK_DIR)/rosefinch.lef:rosefinch/rosefinch.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_DIR)/rosefinch_$(corner).lib:rosefinch/rosefinch_$(corner).lib) \
-  $(HANDOFF_BLOCK_DIR)/6_final.v:rosefinch/rosefinch.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)):rosefinch/rosefinch_$(corner).spef) \
+  $(HANDOFF_BLOCK_DIR)/6_final.gds:$(DESIGN)/$(DESIGN).gds \
+  $(HANDOFF_BLOCK_DIR)/$(DESIGN).lef:$(DESIGN)/$(DESIGN).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_DIR)/$(DESIGN)_$(corner).lib:$(DESIGN)/$(DESIGN)_$(corner).lib) \
+  $(HANDOFF_BLOCK_DIR)/6_final.v:$(DESIGN)/$(DESIGN).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)):$(DESIGN)/$(DESIGN)_$(corner).spef) \
   $(HANDOFF_MODEL):model/rosefinch_model.sv \
   doc/reference_model.rst:model/reference_model.rst \
-  $(HANDOFF_ROW_DIR)/6_final.gds:rosefinch_row/rosefinch_row.gds \
-  $(HANDOFF_ROW_DIR)/6_final.v:rosefinch_row/rosefinch_row.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row_spef,$(corner)):rosefinch_row/rosefinch_row_$(corner).spef) \
+  $(HANDOFF_ROW_DIR)/6_final.gds:$(ROW_DESIGN)/$(ROW_DESIGN).gds \
+  $(HANDOFF_ROW_DIR)/6_final.v:$(ROW_DESIGN)/$(ROW_DESIGN).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_row_spef,$(corner)):$(ROW_DESIGN)/$(ROW_DESIGN)_$(corner).spef) \
   scripts/row_flat_timing.tcl:scripts/row_flat_timing.tcl \
   scripts/handoff_timing.tcl:scripts/handoff_timing.tcl
 
@@ -74,21 +74,30 @@ handoff_sdc = SIGNOFF_MODE=$(1) SDC_MODE=$(1) SIGNOFF_CORNER=$(call handoff_corn
 # models of that corner, and the row's with every block flat
 define handoff_constraints
 	@HANDOFF_DATABASE=$(HANDOFF_BLOCK_DIR)/6_final.odb \
-	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/rosefinch/rosefinch_$(2).spef,$(BLOCK_SDC),rosefinch/rosefinch_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_rosefinch_$(1)_$(2).log)
+	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_$(2).spef,$(BLOCK_SDC),$(DESIGN)/$(DESIGN)_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_$(DESIGN)_$(1)_$(2).log)
 	@HANDOFF_DATABASE=$(HANDOFF_ROW_DIR)/6_final.odb \
-	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)) $(HANDOFF_DIR)/rosefinch/rosefinch_$(2).lib,$(HANDOFF_DIR)/rosefinch_row/rosefinch_row_$(2).spef,$(ROW_SDC_FILE),rosefinch_row/rosefinch_row_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_rosefinch_row_$(1)_$(2).log)
-	@HANDOFF_TOP=rosefinch_row HANDOFF_NETLIST=$(HANDOFF_DIR)/rosefinch_row/rosefinch_row.v \
-	  HANDOFF_BLOCK_NETLIST=$(HANDOFF_DIR)/rosefinch/rosefinch.v HANDOFF_BLOCK_SPEF=$(HANDOFF_DIR)/rosefinch/rosefinch_$(2).spef \
-	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/rosefinch_row/rosefinch_row_$(2).spef,$(ROW_SDC_FILE),rosefinch_row/rosefinch_row_flat_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_rosefinch_row_flat_$(1)_$(2).log)
+	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)) $(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_$(2).lib,$(HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN)_$(2).spef,$(ROW_SDC_FILE),$(ROW_DESIGN)/$(ROW_DESIGN)_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_$(ROW_DESIGN)_$(1)_$(2).log)
+	@HANDOFF_TOP=$(ROW_DESIGN) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN).v \
+	  HANDOFF_BLOCK_NETLIST=$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN).v HANDOFF_BLOCK_SPEF=$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_$(2).spef \
+	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN)_$(2).spef,$(ROW_SDC_FILE),$(ROW_DESIGN)/$(ROW_DESIGN)_flat_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_$(ROW_DESIGN)_flat_$(1)_$(2).log)
 
 endef
 
 HANDOFF_START := $(shell date +%s)
-.PHONY: handoff handoff-inputs handoff-copy handoff-netlists handoff-constraints handoff-check handoff-manifest \
-  handoff-sdc-test handoff-sdc-self-test handoff-views-self-test
+.PHONY: handoff handoff-product handoff-inputs handoff-copy handoff-netlists handoff-constraints handoff-check \
+  handoff-manifest handoff-sdc-test handoff-sdc-self-test handoff-views-self-test
+
+# Every product in turn, so that one that fails does not stop the others
+handoff:
+	@failed=0; \
+	for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$product handoff-product || \
+	    { failed=$$((failed + 1)); echo "handoff: $$product FAILED"; }; \
+	done; \
+	test $$failed -eq 0
 
 # Each step needs the one before it
-handoff: handoff-manifest
+handoff-product: handoff-manifest
 	@echo "handoff: $(HANDOFF_DIR) written in $$(( $$(date +%s) - $(HANDOFF_START) )) s"
 
 handoff-copy: handoff-inputs
@@ -122,24 +131,24 @@ handoff-copy:
 
 # Netlists with supply connections, and the layouts written again to compare
 handoff-netlists:
-	@$(call handoff_netlist,$(HANDOFF_BLOCK_DIR)/6_final.odb,$(HANDOFF_DIR)/rosefinch/rosefinch_pg.v,$(HANDOFF_WORK)/rosefinch.v,$(HANDOFF_WORK)/rosefinch.def,$(HANDOFF_LOG_DIR)/netlist_rosefinch.log) || \
-	  { echo "handoff: see $(HANDOFF_LOG_DIR)/netlist_rosefinch.log"; exit 1; }
-	@echo "handoff: wrote rosefinch/rosefinch_pg.v from $(HANDOFF_BLOCK_DIR)/6_final.odb"
-	@$(call handoff_netlist,$(HANDOFF_ROW_DIR)/6_final.odb,$(HANDOFF_DIR)/rosefinch_row/rosefinch_row_pg.v,$(HANDOFF_WORK)/rosefinch_row.v,$(HANDOFF_WORK)/rosefinch_row.def,$(HANDOFF_LOG_DIR)/netlist_rosefinch_row.log) || \
-	  { echo "handoff: see $(HANDOFF_LOG_DIR)/netlist_rosefinch_row.log"; exit 1; }
-	@echo "handoff: wrote rosefinch_row/rosefinch_row_pg.v from $(HANDOFF_ROW_DIR)/6_final.odb"
+	@$(call handoff_netlist,$(HANDOFF_BLOCK_DIR)/6_final.odb,$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_pg.v,$(HANDOFF_WORK)/$(DESIGN).v,$(HANDOFF_WORK)/$(DESIGN).def,$(HANDOFF_LOG_DIR)/netlist_$(DESIGN).log) || \
+	  { echo "handoff: see $(HANDOFF_LOG_DIR)/netlist_$(DESIGN).log"; exit 1; }
+	@echo "handoff: wrote $(DESIGN)/$(DESIGN)_pg.v from $(HANDOFF_BLOCK_DIR)/6_final.odb"
+	@$(call handoff_netlist,$(HANDOFF_ROW_DIR)/6_final.odb,$(HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN)_pg.v,$(HANDOFF_WORK)/$(ROW_DESIGN).v,$(HANDOFF_WORK)/$(ROW_DESIGN).def,$(HANDOFF_LOG_DIR)/netlist_$(ROW_DESIGN).log) || \
+	  { echo "handoff: see $(HANDOFF_LOG_DIR)/netlist_$(ROW_DESIGN).log"; exit 1; }
+	@echo "handoff: wrote $(ROW_DESIGN)/$(ROW_DESIGN)_pg.v from $(HANDOFF_ROW_DIR)/6_final.odb"
 
 # The flat row timing reads the block's clock crossing bounds as single
 # lines, which the resolved constraints no longer have
 handoff-constraints:
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_constraints,$(mode),$(corner))))
 	@grep -E '^set_(max_delay|false_path) .*-from \[get_clocks \w+\] -to \[get_clocks \w+\]\s*$$' $(BLOCK_SDC) \
-	  > $(HANDOFF_DIR)/rosefinch_row/rosefinch_crossings.sdc || { echo "handoff: no clock crossing bounds in $(BLOCK_SDC)"; exit 1; }
-	@echo "handoff: wrote rosefinch_row/rosefinch_crossings.sdc from $(BLOCK_SDC)"
+	  > $(HANDOFF_DIR)/$(ROW_DESIGN)/$(DESIGN)_crossings.sdc || { echo "handoff: no clock crossing bounds in $(BLOCK_SDC)"; exit 1; }
+	@echo "handoff: wrote $(ROW_DESIGN)/$(DESIGN)_crossings.sdc from $(BLOCK_SDC)"
 
 # Check the views against the layouts and each other
 handoff-check:
-	@python3 scripts/handoff_views.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	@python3 scripts/handoff_views.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK) --block $(DESIGN) --row $(ROW_DESIGN) \
 	  --block-def $(HANDOFF_BLOCK_DIR)/6_final.def --row-def $(HANDOFF_ROW_DIR)/6_final.def \
 	  --macros '$(MACROS)' --tech-lef $(TECH_LEF) --cell-gds '$(CELL_GDS)' --output $(HANDOFF_WORK)/views.json
 
@@ -147,8 +156,8 @@ handoff-check:
 # one layer, abstracts that leave out one pin's own metal or the block's other
 # metal in the pins' free rings, and a row GDS with one SRAM placed twice
 handoff-views-self-test:
-	@python3 scripts/handoff_views.py --self-test --work $(HANDOFF_WORK)/views_self_test \
-	  --lef $(HANDOFF_BLOCK_DIR)/rosefinch.lef --block-gds $(HANDOFF_BLOCK_DIR)/6_final.gds \
+	@python3 scripts/handoff_views.py --self-test --work $(HANDOFF_WORK)/views_self_test --block $(DESIGN) --row $(ROW_DESIGN) \
+	  --lef $(HANDOFF_BLOCK_DIR)/$(DESIGN).lef --block-gds $(HANDOFF_BLOCK_DIR)/6_final.gds \
 	  --row-gds $(HANDOFF_ROW_DIR)/6_final.gds \
 	  --block-def $(HANDOFF_BLOCK_DIR)/6_final.def --row-def $(HANDOFF_ROW_DIR)/6_final.def \
 	  --macros '$(MACROS)' --tech-lef $(TECH_LEF) --cell-gds '$(CELL_GDS)'
@@ -157,7 +166,7 @@ handoff-views-self-test:
 HANDOFF_TIMER := sta -no_init -no_splash -threads $(THREADS) -exit
 
 handoff-manifest:
-	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --views $(HANDOFF_WORK)/views.json \
+	@python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --views $(HANDOFF_WORK)/views.json --block $(DESIGN) --row $(ROW_DESIGN) \
 	  --block-report $(HANDOFF_BLOCK_REPORT) --row-report $(HANDOFF_ROW_REPORT) --base '$(HANDOFF_BASE)' \
 	  --copies '$(HANDOFF_COPIES)' --block-dir $(HANDOFF_BLOCK_DIR) --row-dir $(HANDOFF_ROW_DIR) \
 	  --block-sdc $(BLOCK_SDC) --row-sdc $(ROW_SDC_FILE) --layout-command '$(LAYOUT) $(LAYOUT_OPTIONS)' \
@@ -166,7 +175,7 @@ handoff-manifest:
 # Time the hand-off in a clean timer, with nothing but its own files and
 # the kit's Liberty, against the sign-off runs' slacks
 HANDOFF_TOLERANCE_PCT := 1.0
-handoff_test = python3 scripts/handoff_sdc_test.py --handoff $(HANDOFF_DIR) --timer '$(HANDOFF_TIMER)' \
+handoff_test = python3 scripts/handoff_sdc_test.py --handoff $(HANDOFF_DIR) --timer '$(HANDOFF_TIMER)' --block $(DESIGN) --row $(ROW_DESIGN) \
   --slow-libs '$(LIB_FILES)' --typ-libs '$(TYP_LIB_FILES)' --fast-libs '$(FAST_LIB_FILES)' \
   --block-report $(HANDOFF_BLOCK_REPORT) --row-report $(HANDOFF_ROW_REPORT) \
   --tolerance $(HANDOFF_TOLERANCE_PCT)

@@ -1,18 +1,18 @@
 # Physical verification of the hand-off
 
 # Hand-off files, from any hand-off folder
-PV_HANDOFF_DIR ?= build/handoff/rosefinch-$(HANDOFF_VERSION)
-PV_BLOCK_GDS ?= $(PV_HANDOFF_DIR)/rosefinch/rosefinch.gds
-PV_BLOCK_NETLIST ?= $(PV_HANDOFF_DIR)/rosefinch/rosefinch_pg.v
-PV_ROW_GDS ?= $(PV_HANDOFF_DIR)/rosefinch_row/rosefinch_row.gds
-PV_ROW_NETLIST ?= $(PV_HANDOFF_DIR)/rosefinch_row/rosefinch_row_pg.v
+PV_HANDOFF_DIR ?= build/handoff/$(DESIGN)-$(HANDOFF_VERSION)
+PV_BLOCK_GDS ?= $(PV_HANDOFF_DIR)/$(DESIGN)/$(DESIGN).gds
+PV_BLOCK_NETLIST ?= $(PV_HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_pg.v
+PV_ROW_GDS ?= $(PV_HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN).gds
+PV_ROW_NETLIST ?= $(PV_HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN)_pg.v
 PV_MANIFEST ?= $(PV_HANDOFF_DIR)/MANIFEST.json
 
 # Sign-off runs whose inputs the hand-off's GDS must equal
 PV_SIGNOFF_REPORTS ?= $(HANDOFF_BLOCK_REPORT)
 PV_ROW_SIGNOFF_REPORTS ?= $(HANDOFF_ROW_REPORT)
 
-PV_DIR ?= build/pv
+PV_DIR ?= build/pv/$(DESIGN)
 PV_THREADS ?= $(THREADS)
 PV_MEMORY_GB ?= 25
 PV_TIMEOUT_S ?= 0
@@ -52,25 +52,25 @@ pv_checksums = python3 scripts/pv_checksums.py --gds $(1) --netlist $(2) $(forea
   pv-row-pg-netlist pv-row-lvs
 
 pv-block-checksums:
-	@$(call pv_checksums,$(PV_BLOCK_GDS),$(PV_BLOCK_NETLIST),$(PV_SIGNOFF_REPORTS),build/rosefinch/6_final.gds,rosefinch/rosefinch.gds,rosefinch/rosefinch_pg.v)
+	@$(call pv_checksums,$(PV_BLOCK_GDS),$(PV_BLOCK_NETLIST),$(PV_SIGNOFF_REPORTS),build/$(DESIGN)/6_final.gds,$(DESIGN)/$(DESIGN).gds,$(DESIGN)/$(DESIGN)_pg.v)
 
 # A copy of the GDS with one byte changed must fail
 pv-block-checksums-self-test:
-	@$(call pv_checksums,$(PV_BLOCK_GDS),$(PV_BLOCK_NETLIST),$(PV_SIGNOFF_REPORTS),build/rosefinch/6_final.gds,rosefinch/rosefinch.gds,rosefinch/rosefinch_pg.v) \
+	@$(call pv_checksums,$(PV_BLOCK_GDS),$(PV_BLOCK_NETLIST),$(PV_SIGNOFF_REPORTS),build/$(DESIGN)/6_final.gds,$(DESIGN)/$(DESIGN).gds,$(DESIGN)/$(DESIGN)_pg.v) \
 	  --self-test $(PV_DIR)/checksums_self_test
 
 pv-row-checksums:
-	@$(call pv_checksums,$(PV_ROW_GDS),$(PV_ROW_NETLIST),$(PV_ROW_SIGNOFF_REPORTS),build/rosefinch_row/6_final.gds,rosefinch_row/rosefinch_row.gds,rosefinch_row/rosefinch_row_pg.v)
+	@$(call pv_checksums,$(PV_ROW_GDS),$(PV_ROW_NETLIST),$(PV_ROW_SIGNOFF_REPORTS),build/$(ROW_DESIGN)/6_final.gds,$(ROW_DESIGN)/$(ROW_DESIGN).gds,$(ROW_DESIGN)/$(ROW_DESIGN)_pg.v)
 
 # Block against its netlist with supplies
 pv-block-lvs:
-	@$(call pv_spice,rosefinch,$(PV_BLOCK_NETLIST),$(PV_DIR)/block/rosefinch.cir)
-	@$(call pv_lvs,rosefinch,$(PV_BLOCK_GDS),$(PV_DIR)/block/rosefinch.cir,$(PV_DIR)/block/lvs,match)
+	@$(call pv_spice,$(DESIGN),$(PV_BLOCK_NETLIST),$(PV_DIR)/block/$(DESIGN).cir)
+	@$(call pv_lvs,$(DESIGN),$(PV_BLOCK_GDS),$(PV_DIR)/block/$(DESIGN).cir,$(PV_DIR)/block/lvs,match)
 
 # The same run on a damaged netlist must report a mismatch
 pv-block-lvs-self-test:
-	@$(call pv_spice,rosefinch,$(PV_BLOCK_NETLIST),$(PV_DIR)/block_self_test/rosefinch.cir,$(PV_DAMAGE))
-	@$(call pv_lvs,rosefinch,$(PV_BLOCK_GDS),$(PV_DIR)/block_self_test/rosefinch.cir,$(PV_DIR)/block_self_test/lvs,mismatch)
+	@$(call pv_spice,$(DESIGN),$(PV_BLOCK_NETLIST),$(PV_DIR)/block_self_test/$(DESIGN).cir,$(PV_DAMAGE))
+	@$(call pv_lvs,$(DESIGN),$(PV_BLOCK_GDS),$(PV_DIR)/block_self_test/$(DESIGN).cir,$(PV_DIR)/block_self_test/lvs,mismatch)
 
 # A row streamed again from its current database needs that database's own
 # netlist, because the hand-off's netlist is of the layout that was handed off.
@@ -78,13 +78,13 @@ PV_ROW_DATABASE ?= $(ROW_DIR)/6_final.odb
 
 pv-row-pg-netlist:
 	@mkdir -p $(PV_DIR)/row
-	@$(call handoff_netlist,$(PV_ROW_DATABASE),$(PV_DIR)/row/rosefinch_row_pg.v,$(PV_DIR)/row/rosefinch_row.v,$(PV_DIR)/row/rosefinch_row.def,$(PV_DIR)/row/pg_netlist.log) || \
+	@$(call handoff_netlist,$(PV_ROW_DATABASE),$(PV_DIR)/row/$(ROW_DESIGN)_pg.v,$(PV_DIR)/row/$(ROW_DESIGN).v,$(PV_DIR)/row/$(ROW_DESIGN).def,$(PV_DIR)/row/pg_netlist.log) || \
 	  { echo "pv: see $(PV_DIR)/row/pg_netlist.log"; exit 1; }
-	@echo "pv: wrote $(PV_DIR)/row/rosefinch_row_pg.v from $(PV_ROW_DATABASE)"
+	@echo "pv: wrote $(PV_DIR)/row/$(ROW_DESIGN)_pg.v from $(PV_ROW_DATABASE)"
 
 # The row with all four blocks expanded, against the row's netlist and the block's below it
 PV_ROW_WORK ?= $(PV_DIR)/row
 
 pv-row-lvs:
-	@$(call pv_spice,rosefinch_row,$(PV_ROW_NETLIST) $(PV_BLOCK_NETLIST),$(PV_ROW_WORK)/rosefinch_row.cir)
-	@$(call pv_lvs,rosefinch_row,$(PV_ROW_GDS),$(PV_ROW_WORK)/rosefinch_row.cir,$(PV_ROW_WORK)/lvs,match)
+	@$(call pv_spice,$(ROW_DESIGN),$(PV_ROW_NETLIST) $(PV_BLOCK_NETLIST),$(PV_ROW_WORK)/$(ROW_DESIGN).cir)
+	@$(call pv_lvs,$(ROW_DESIGN),$(PV_ROW_GDS),$(PV_ROW_WORK)/$(ROW_DESIGN).cir,$(PV_ROW_WORK)/lvs,match)

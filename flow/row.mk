@@ -2,21 +2,22 @@
 
 ROW_REPORTS_DIR := $(ROW_DIR)/reports
 ROW_LOG_DIR := $(ROW_DIR)/logs
-BLOCK_DIR := build/rosefinch
-BLOCK_LEF := $(BLOCK_DIR)/rosefinch.lef
-BLOCK_SLOW_LIB := $(BLOCK_DIR)/rosefinch_slow.lib
-BLOCK_FAST_LIB := $(BLOCK_DIR)/rosefinch_fast.lib
+BLOCK_DIR := build/$(DESIGN)
+BLOCK_LEF := $(BLOCK_DIR)/$(DESIGN).lef
+BLOCK_SLOW_LIB := $(BLOCK_DIR)/$(DESIGN)_slow.lib
+BLOCK_FAST_LIB := $(BLOCK_DIR)/$(DESIGN)_fast.lib
 # The row's constraints read the blocks' clock latency. The port buffers are
 # placed with the slow model loaded, and the tree, repair and final stages
 # time the row on the slow and fast models together.
-BLOCK_LATENCY := $(foreach corner,slow typ fast,$(BLOCK_DIR)/rosefinch_$(corner)_latency.tcl)
+BLOCK_LATENCY := $(foreach corner,slow typ fast,$(BLOCK_DIR)/$(DESIGN)_$(corner)_latency.tcl)
 BLOCK_LIBS := $(BLOCK_SLOW_LIB) $(BLOCK_FAST_LIB) $(BLOCK_LATENCY)
 BLOCK_GDS := $(BLOCK_DIR)/6_final.gds
 BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
 block_spef = $(BLOCK_DIR)/6_final_$(1).spef
-BLOCK_SDC := constraints/rosefinch.sdc
+BLOCK_SDC := $(SDC_FILE)
 
-ROW_ENV = ROW_RESULTS_DIR=$(ROW_DIR) ROW_REPORTS_DIR=$(ROW_REPORTS_DIR) ROW_NETLIST=$(ROW_DIR)/1_synth.v \
+ROW_ENV = ROW_DESIGN_NAME=$(ROW_DESIGN) ROW_BLOCK_MASTER=$(DESIGN) \
+  ROW_RESULTS_DIR=$(ROW_DIR) ROW_REPORTS_DIR=$(ROW_REPORTS_DIR) ROW_NETLIST=$(ROW_DIR)/1_synth.v \
   ROW_SDC_FILE=$(ROW_SDC_FILE) ROW_BLOCK_LEF=$(BLOCK_LEF) ROW_BLOCK_SLOW_LIB=$(BLOCK_SLOW_LIB) \
   ROW_BLOCK_FAST_LIB=$(BLOCK_FAST_LIB)
 
@@ -96,7 +97,7 @@ $(ROW_DIR)/6_final.gds: $(ROW_DIR)/6_final.def $(BLOCK_GDS) $(BLOCK_LEF) flow/gd
 # The row's picture shows the four block outlines, one bus join and the
 # row's own cells under its grid, from the merged GDS
 $(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final.gds scripts/row_picture.py
-	$(call timed,$(STREAM_PYTHON) scripts/row_picture.py --gds $< --output $@ > $(ROW_LOG_DIR)/6_final_picture.log 2>&1,6_final_picture,$(ROW_LOG_DIR))
+	$(call timed,$(STREAM_PYTHON) scripts/row_picture.py --gds $< --block $(DESIGN) --output $@ > $(ROW_LOG_DIR)/6_final_picture.log 2>&1,6_final_picture,$(ROW_LOG_DIR))
 
 # Flat timing of the row, with each block as real logic and its own
 # parasitics, at one corner a session. The same ports are timed on the block
@@ -104,7 +105,7 @@ $(ROW_DIR)/6_final.png: $(ROW_DIR)/6_final.gds scripts/row_picture.py
 # models' accuracy.
 ROW_FLAT_DIR := $(ROW_DIR)/flat
 ROW_FLAT_INPUTS := $(ROW_DIR)/6_final.v $(foreach corner,slow fast,$(ROW_DIR)/6_final_$(corner).spef $(call block_spef,$(corner)) \
-  $(BLOCK_DIR)/rosefinch_$(corner).lib $(BLOCK_DIR)/rosefinch_$(corner)_latency.tcl) $(BLOCK_NETLIST) \
+  $(BLOCK_DIR)/$(DESIGN)_$(corner).lib $(BLOCK_DIR)/$(DESIGN)_$(corner)_latency.tcl) $(BLOCK_NETLIST) \
   $(ROW_SDC_FILE) $(BLOCK_SDC) scripts/row_flat_timing.tcl scripts/row_port_compare.py
 ROW_MODEL_ACCURACY_PCT := 3.0
 # The resets carry a wire bound and no port budget, and the models end them
@@ -112,14 +113,14 @@ ROW_MODEL_ACCURACY_PCT := 3.0
 ROW_COMPARE_SKIP := rst_n cfg_rst_n
 
 # $(call flat_timing,corner,libraries,row spef,sdc,report,log[,view,ports])
-flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2)' FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(call block_spef,$(1)) FLAT_BLOCK_SDC=$(BLOCK_SDC) \
+flat_timing = FLAT_CORNER=$(1) FLAT_LIBS='$(2)' FLAT_ROW_TOP=$(ROW_DESIGN) FLAT_BLOCK_NETLIST=$(BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(call block_spef,$(1)) FLAT_BLOCK_SDC=$(BLOCK_SDC) \
   FLAT_ROW_NETLIST=$(ROW_DIR)/6_final.v FLAT_ROW_SPEF=$(3) FLAT_SDC=$(4) FLAT_REPORT=$(5) \
   $(if $(7),FLAT_VIEW=$(7)) $(if $(8),FLAT_PORTS=$(8)) \
   $(LAYOUT) $(LAYOUT_OPTIONS) scripts/row_flat_timing.tcl > $(6) 2>&1
 
 # $(call port_compare,corner,model ports,flat ports)
 port_compare = python3 scripts/row_port_compare.py --corner $(1) --model $(2) --flat $(3) \
-  --latency $(BLOCK_DIR)/rosefinch_$(1)_latency.tcl --limit $(ROW_MODEL_ACCURACY_PCT) --skip $(ROW_COMPARE_SKIP)
+  --latency $(BLOCK_DIR)/$(DESIGN)_$(1)_latency.tcl --limit $(ROW_MODEL_ACCURACY_PCT) --skip $(ROW_COMPARE_SKIP)
 
 corner_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(FAST_LIB_FILES))
 
@@ -127,7 +128,7 @@ corner_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(FAST_LIB_FILES))
 define row_views
 	$(call timed,$(call flat_timing,$(1),$(call corner_libs,$(1)),$(ROW_DIR)/6_final_$(1).spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/$(1).rpt,$(ROW_LOG_DIR)/flat_$(1).log,flat,$(ROW_FLAT_DIR)/$(1)_flat_ports.jsonl),flat_$(1),$(ROW_LOG_DIR))
 	@grep '^flat timing: $(1) ' $(ROW_LOG_DIR)/flat_$(1).log
-	$(call timed,$(call flat_timing,$(1),$(call corner_libs,$(1)) $(BLOCK_DIR)/rosefinch_$(1).lib,$(ROW_DIR)/6_final_$(1).spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/$(1)_model.rpt,$(ROW_LOG_DIR)/model_$(1).log,model,$(ROW_FLAT_DIR)/$(1)_model_ports.jsonl),model_$(1),$(ROW_LOG_DIR))
+	$(call timed,$(call flat_timing,$(1),$(call corner_libs,$(1)) $(BLOCK_DIR)/$(DESIGN)_$(1).lib,$(ROW_DIR)/6_final_$(1).spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/$(1)_model.rpt,$(ROW_LOG_DIR)/model_$(1).log,model,$(ROW_FLAT_DIR)/$(1)_model_ports.jsonl),model_$(1),$(ROW_LOG_DIR))
 	@grep '^flat timing: $(1) ' $(ROW_LOG_DIR)/model_$(1).log
 	$(call port_compare,$(1),$(ROW_FLAT_DIR)/$(1)_model_ports.jsonl,$(ROW_FLAT_DIR)/$(1)_flat_ports.jsonl)
 
@@ -162,7 +163,7 @@ row-flat-timing-self-test: $(ROW_FLAT_INPUTS)
 	@! grep -q 'set_clock_latency -source \[expr {-$$arrival}\]' $(ROW_FLAT_DIR)/no_latency.sdc
 	@$(call flat_timing,slow,$(LIB_FILES),$(ROW_DIR)/6_final_slow.spef,$(ROW_SDC_FILE),$(ROW_FLAT_DIR)/self_flat.rpt,$(ROW_LOG_DIR)/self_flat.log,flat,$(ROW_FLAT_DIR)/self_flat_ports.jsonl) || \
 	  { echo "self-test: the flat row did not time, see $(ROW_LOG_DIR)/self_flat.log"; exit 1; }
-	@$(call flat_timing,slow,$(LIB_FILES) $(BLOCK_DIR)/rosefinch_slow.lib,$(ROW_DIR)/6_final_slow.spef,$(ROW_FLAT_DIR)/no_latency.sdc,$(ROW_FLAT_DIR)/no_latency.rpt,$(ROW_LOG_DIR)/model_no_latency.log,model,$(ROW_FLAT_DIR)/no_latency_ports.jsonl) || true
+	@$(call flat_timing,slow,$(LIB_FILES) $(BLOCK_DIR)/$(DESIGN)_slow.lib,$(ROW_DIR)/6_final_slow.spef,$(ROW_FLAT_DIR)/no_latency.sdc,$(ROW_FLAT_DIR)/no_latency.rpt,$(ROW_LOG_DIR)/model_no_latency.log,model,$(ROW_FLAT_DIR)/no_latency_ports.jsonl) || true
 	@grep '^flat timing: slow: clk source latency' $(ROW_LOG_DIR)/model_no_latency.log
 	@if $(call port_compare,slow,$(ROW_FLAT_DIR)/no_latency_ports.jsonl,$(ROW_FLAT_DIR)/self_flat_ports.jsonl) > $(ROW_LOG_DIR)/compare_no_latency.log; then \
 	  echo "self-test: models without source latency agreed with the flat row"; exit 1; fi

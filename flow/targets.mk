@@ -6,8 +6,11 @@ CLOCK_SKEW_LIMIT_NS := 0.6
 PORT_REGISTER_SPREAD_LIMIT_NS := 0.4
 # Each clock window keeps this much of its limit as margin
 CLOCK_WINDOW_MARGIN_NS := 0.1
-# A port's clock and BIST clock pins, 13 of each
-SRAM_CLOCK_PINS := 26
+# A port's clock and BIST clock pins, one of each for the main line's 13
+# ports and the derivative's 14
+SRAM_CLOCK_PINS_rosefinch := 26
+SRAM_CLOCK_PINS_rosefinch_2k := 28
+SRAM_CLOCK_PINS := $(SRAM_CLOCK_PINS_$(DESIGN))
 LIBERTY_ERROR_LIMIT_PCT := 3.0
 IR_DROP_TOTAL_PCT := 3.0
 
@@ -22,7 +25,7 @@ corner_spef = $(BUILD_DIR)/6_final_$(1).spef
 SIGNOFF_DIR := build/signoff
 # Names of the sign-off runs, which a change's configurations rename
 SIGNOFF_NAME ?= $(DESIGN)
-ROW_SIGNOFF_NAME ?= rosefinch_row
+ROW_SIGNOFF_NAME ?= $(ROW_DESIGN)
 BLOCK_REPORT := $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/report.json
 ROW_REPORT := $(SIGNOFF_DIR)/$(ROW_SIGNOFF_NAME)/report.json
 # The sign-off run extracts the slow corner with its own rules. Its
@@ -94,7 +97,7 @@ target-liberty:
 
 # $(call ir_check,block report,row report)
 ir_check = python3 scripts/target_ir.py --block $(1) --row $(2) --block-limits signoff/$(DESIGN).limits.toml \
-  --row-limits signoff/rosefinch_row.limits.toml --total $(IR_DROP_TOTAL_PCT)
+  --row-limits signoff/$(ROW_DESIGN).limits.toml --total $(IR_DROP_TOTAL_PCT)
 
 target-ir:
 	@$(call ir_check,$(BLOCK_REPORT),$(ROW_REPORT))

@@ -276,6 +276,26 @@ def model_files(netlist):
     return files
 
 
+# The benches instantiate the main line's block. Another product's netlist
+# is simulated with a copy of the bench that names that netlist's module.
+BENCH_BLOCK = "rosefinch"
+
+
+def bench_for(bench, netlist_path, work):
+    """The bench itself, or a copy in work that instantiates the netlist's own top"""
+    found = re.search(r"^\s*module\s+(\w+)", Path(netlist_path).read_text(), re.M)
+    if found is None or found[1] == BENCH_BLOCK:
+        return Path(bench)
+    text = Path(bench).read_text()
+    instance = re.compile(rf"^(\s*){BENCH_BLOCK}(\s+dut\s*\()", re.M)
+    if len(instance.findall(text)) != 1:
+        raise NetlistError(f"{bench} holds no single {BENCH_BLOCK} dut to rename")
+    copy = Path(work).resolve() / Path(bench).name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(instance.sub(rf"\g<1>{found[1]}\g<2>", text))
+    return copy
+
+
 def simulate(template, top, files, plusargs, work, log_name, timeout, extra="", quiet=False):
     """Run the simulator command template on a file list, with a time limit.
 

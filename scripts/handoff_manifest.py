@@ -87,31 +87,54 @@ def base_note(base):
 
 # Describe the hand-off and how to time it again
 def notes(args, manifest, sources):
-    block = manifest["signoff"]["rosefinch"]
-    row = manifest["signoff"]["rosefinch_row"]
+    b, r = args.block, args.row
+    block = manifest["signoff"][b]
+    row = manifest["signoff"][r]
     state = "signed off" if manifest["signed_off"] else "NOT signed off (HANDOFF_ALLOW_OPEN=1)"
     single = {level: len({sources[f"{level}/{level}_{corner}.spef"]["source"] for corner in ("slow", "typ", "fast")}) == 1
-              for level in ("rosefinch", "rosefinch_row")}
+              for level in (b, r)}
     parasitics = {level: "one extraction for all three corners" if single[level] else "max RC at slow, min RC at fast"
                   for level in single}
     known = {
         "FLAT_CORNER": "slow, typ or fast",
         "FLAT_LIBS": "the kit's Liberty of that corner, standard cells first",
-        "FLAT_BLOCK_NETLIST": "rosefinch/rosefinch.v",
-        "FLAT_BLOCK_SPEF": "rosefinch/rosefinch_CORNER.spef",
-        "FLAT_BLOCK_SDC": "rosefinch_row/rosefinch_crossings.sdc",
-        "FLAT_ROW_NETLIST": "rosefinch_row/rosefinch_row.v",
-        "FLAT_ROW_SPEF": "rosefinch_row/rosefinch_row_CORNER.spef",
-        "FLAT_SDC": "rosefinch_row/rosefinch_row_flat_MODE_CORNER.sdc",
+        "FLAT_ROW_TOP": r,
+        "FLAT_BLOCK_NETLIST": f"{b}/{b}.v",
+        "FLAT_BLOCK_SPEF": f"{b}/{b}_CORNER.spef",
+        "FLAT_BLOCK_SDC": f"{r}/{b}_crossings.sdc",
+        "FLAT_ROW_NETLIST": f"{r}/{r}.v",
+        "FLAT_ROW_SPEF": f"{r}/{r}_CORNER.spef",
+        "FLAT_SDC": f"{r}/{r}_flat_MODE_CORNER.sdc",
         "FLAT_REPORT": "a report file of your choice",
-        "HANDOFF_TOP": "rosefinch, or rosefinch_row on the block's models",
+        "HANDOFF_TOP": f"{b}, or {r} on the block's models",
         "HANDOFF_MODE": "func or shift",
         "HANDOFF_CORNER": "slow, typ or fast",
-        "HANDOFF_LIBS": "the kit's Liberty of that corner, and rosefinch/rosefinch_CORNER.lib for the row",
-        "HANDOFF_NETLIST": "rosefinch/rosefinch.v or rosefinch_row/rosefinch_row.v",
-        "HANDOFF_SPEF": "rosefinch/rosefinch_CORNER.spef or rosefinch_row/rosefinch_row_CORNER.spef",
-        "HANDOFF_SDC": "rosefinch/rosefinch_MODE_CORNER.sdc or rosefinch_row/rosefinch_row_MODE_CORNER.sdc",
+        "HANDOFF_LIBS": f"the kit's Liberty of that corner, and {b}/{b}_CORNER.lib for the row",
+        "HANDOFF_NETLIST": f"{b}/{b}.v or {r}/{r}.v",
+        "HANDOFF_SPEF": f"{b}/{b}_CORNER.spef or {r}/{r}_CORNER.spef",
+        "HANDOFF_SDC": f"{b}/{b}_MODE_CORNER.sdc or {r}/{r}_MODE_CORNER.sdc",
     }
+    files = [
+        (f"{b}/{b}.gds", "block layout, kit cells and SRAMs merged"),
+        (f"{b}/{b}.lef", "abstract, TopMetal1 supply pins, TopMetal2 free"),
+        (f"{b}/{b}_CORNER.lib", "timing models at slow, typ and fast"),
+        (f"{b}/{b}.v", "final netlist"),
+        (f"{b}/{b}_pg.v", "final netlist with VDD and VSS, for LVS"),
+        (f"{b}/{b}_CORNER.spef", f"parasitics, {parasitics[b]}"),
+        (f"{b}/{b}_MODE_CORNER.sdc", "block constraints, func and shift"),
+        ("model/rosefinch_model.sv", "reference model, see model/reference_model.rst"),
+        (f"{r}/{r}.gds", "row layout with the blocks merged"),
+        (f"{r}/{r}.v", f"row netlist, {r}_pg.v with supplies"),
+        (f"{r}/{r}_CORNER.spef", f"row parasitics, {parasitics[r]}"),
+        (f"{r}/{r}_MODE_CORNER.sdc", "row constraints on the block models"),
+        (f"{r}/{r}_flat_MODE_CORNER.sdc", "row constraints with the blocks flat"),
+        (f"{r}/{b}_crossings.sdc", "the block's clock crossing bounds"),
+        ("scripts/handoff_timing.tcl", "timing of either level in a clean timer"),
+        ("scripts/row_flat_timing.tcl", "flat timing of the row over both levels"),
+    ]
+    width = max(len(f"{b}/{b}_MODE_CORNER.sdc"), len(f"{r}/{r}_CORNER.spef")) + 2
+    wide = max(len(name) for name, _ in files) + 2
+    table = "\n".join(f"{name:{width if len(name) < width else wide}}{text}" for name, text in files)
 
     def variables(script):
         return "\n".join(f"  {name:20} {known.get(name, 'read by the script, see its source')}"
@@ -119,8 +142,8 @@ def notes(args, manifest, sources):
 
     return f"""Rosefinch-SLD hand-off {args.handoff.name}
 
-This hand-off is {state}. It holds the block rosefinch and the row
-rosefinch_row of four abutted blocks, from commit {manifest['commit']}.
+This hand-off is {state}. It holds the block {b} and the row
+{r} of four abutted blocks, from commit {manifest['commit']}.
 {base_note(args.base)}The block's sign-off run ended {block['verdict']} ({block['report_written']}),
 and the row's {row['verdict']} ({row['report_written']}). MANIFEST.json
 lists every file with its SHA-256, size and source, the sign-off figures,
@@ -129,22 +152,7 @@ and the checks that were run on the views.
 Files
 -----
 
-rosefinch/rosefinch.gds                  block layout, kit cells and SRAMs merged
-rosefinch/rosefinch.lef                  abstract, TopMetal1 supply pins, TopMetal2 free
-rosefinch/rosefinch_CORNER.lib           timing models at slow, typ and fast
-rosefinch/rosefinch.v                    final netlist
-rosefinch/rosefinch_pg.v                 final netlist with VDD and VSS, for LVS
-rosefinch/rosefinch_CORNER.spef          parasitics, {parasitics['rosefinch']}
-rosefinch/rosefinch_MODE_CORNER.sdc      block constraints, func and shift
-model/rosefinch_model.sv                 reference model, see model/reference_model.rst
-rosefinch_row/rosefinch_row.gds          row layout with the blocks merged
-rosefinch_row/rosefinch_row.v            row netlist, rosefinch_row_pg.v with supplies
-rosefinch_row/rosefinch_row_CORNER.spef  row parasitics, {parasitics['rosefinch_row']}
-rosefinch_row/rosefinch_row_MODE_CORNER.sdc       row constraints on the block models
-rosefinch_row/rosefinch_row_flat_MODE_CORNER.sdc  row constraints with the blocks flat
-rosefinch_row/rosefinch_crossings.sdc    the block's clock crossing bounds
-scripts/handoff_timing.tcl               timing of either level in a clean timer
-scripts/row_flat_timing.tcl              flat timing of the row over both levels
+{table}
 
 Every SDC stands alone. Its port budgets were resolved on the layout at its
 own corner, so you read the file of the corner that you time. The block's
@@ -181,6 +189,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--block", default="rosefinch", help="the block's name")
+    parser.add_argument("--row", default="rosefinch_row", help="the row's name")
     parser.add_argument("--block-report", type=Path, required=True)
     parser.add_argument("--row-report", type=Path, required=True)
     parser.add_argument("--copies", required=True)
@@ -195,7 +205,7 @@ def main():
     args = parser.parse_args()
 
     # Find the sign-off state of both levels
-    places = {"build/rosefinch": args.block_dir, "build/rosefinch_row": args.row_dir}
+    places = {f"build/{args.block}": args.block_dir, f"build/{args.row}": args.row_dir}
     relevant = {Path(pair.split(":", 1)[0]).resolve() for pair in args.copies.split()}
     relevant |= {(args.block_dir / "6_final.def").resolve(), (args.row_dir / "6_final.def").resolve(),
                  Path(args.block_sdc).resolve(), Path(args.row_sdc).resolve()}
@@ -228,7 +238,7 @@ def main():
         "allow_open": allow_open,
         "base": args.base,
         "open_reasons": reasons,
-        "signoff": {"rosefinch": block, "rosefinch_row": row},
+        "signoff": {args.block: block, args.row: row},
         "checks": views["checks"],
         "abstract": views["abstract"],
         "files": [],
@@ -241,19 +251,19 @@ def main():
         sources[name] = {"source": source}
     for path in args.handoff.rglob("*.sdc"):
         name = str(path.relative_to(args.handoff))
-        match = re.match(r"(rosefinch(?:_row)?)/\1_(flat_)?(func|shift)_(slow|typ|fast)\.sdc$", name)
+        match = re.match(rf"({re.escape(args.block)}|{re.escape(args.row)})/\1_(flat_)?(func|shift)_(slow|typ|fast)\.sdc$", name)
         if match:
             level, flat, mode, corner = match.groups()
-            if level == "rosefinch":
+            if level == args.block:
                 sources[name] = {"source": args.block_sdc, "resolved_on": str(args.block_dir / "6_final.odb")}
             elif flat:
                 sources[name] = {"source": args.row_sdc, "resolved_on": "the hand-off's netlists and parasitics, flat"}
             else:
                 sources[name] = {"source": args.row_sdc, "resolved_on": str(args.row_dir / "6_final.odb")}
             sources[name].update({"mode": mode, "corner": corner})
-    sources["rosefinch_row/rosefinch_crossings.sdc"] = {"source": args.block_sdc}
-    sources["rosefinch/rosefinch_pg.v"] = {"source": str(args.block_dir / "6_final.odb")}
-    sources["rosefinch_row/rosefinch_row_pg.v"] = {"source": str(args.row_dir / "6_final.odb")}
+    sources[f"{args.row}/{args.block}_crossings.sdc"] = {"source": args.block_sdc}
+    sources[f"{args.block}/{args.block}_pg.v"] = {"source": str(args.block_dir / "6_final.odb")}
+    sources[f"{args.row}/{args.row}_pg.v"] = {"source": str(args.row_dir / "6_final.odb")}
     sources["README.txt"] = {"source": "written with the manifest"}
 
     (args.handoff / "README.txt").write_text(notes(args, manifest, sources))

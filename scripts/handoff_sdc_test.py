@@ -19,17 +19,17 @@ CORNERS = ("slow", "typ", "fast")
 JUDGED = (("setup", "slow"), ("hold", "fast"))
 
 
-# Name the files of one level at one mode and corner
-def level_files(handoff, level, mode, corner):
-    if level == "rosefinch":
-        return {"netlist": handoff / "rosefinch/rosefinch.v",
-                "spef": handoff / f"rosefinch/rosefinch_{corner}.spef",
-                "sdc": handoff / f"rosefinch/rosefinch_{mode}_{corner}.sdc",
-                "libs": []}
-    return {"netlist": handoff / "rosefinch_row/rosefinch_row.v",
-            "spef": handoff / f"rosefinch_row/rosefinch_row_{corner}.spef",
-            "sdc": handoff / f"rosefinch_row/rosefinch_row_{mode}_{corner}.sdc",
-            "libs": [handoff / f"rosefinch/rosefinch_{corner}.lib"]}
+# Name the files of one level at one mode and corner. Each level's files
+# lie in a folder of its own name, and the row is timed on the block's models.
+def level_files(args, level, mode, corner):
+    handoff = args.handoff
+    files = {"netlist": handoff / f"{level}/{level}.v",
+             "spef": handoff / f"{level}/{level}_{corner}.spef",
+             "sdc": handoff / f"{level}/{level}_{mode}_{corner}.sdc",
+             "libs": []}
+    if level == args.row:
+        files["libs"] = [handoff / f"{args.block}/{args.block}_{corner}.lib"]
+    return files
 
 
 # Check that the hand-off still holds what its manifest lists, and say
@@ -82,7 +82,7 @@ def unbudgeted(netlist, top, sdc):
 
 # Run one session of the clean timer and read what it printed
 def run(args, level, mode, corner, sdc=None, tag=""):
-    files = level_files(args.handoff, level, mode, corner)
+    files = level_files(args, level, mode, corner)
     sdc = sdc or files["sdc"]
     libs = getattr(args, f"{corner}_libs").split() + [str(path) for path in files["libs"]]
     env = dict(os.environ, HANDOFF_TOP=level, HANDOFF_MODE=mode, HANDOFF_CORNER=corner,
@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--slow-libs", required=True)
     parser.add_argument("--typ-libs", required=True)
     parser.add_argument("--fast-libs", required=True)
+    parser.add_argument("--block", default="rosefinch", help="the block's name")
+    parser.add_argument("--row", default="rosefinch_row", help="the row's name")
     parser.add_argument("--block-report", type=Path, required=True)
     parser.add_argument("--row-report", type=Path, required=True)
     parser.add_argument("--tolerance", type=float, default=1.0)
@@ -140,14 +142,14 @@ def main():
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
-    reports = {"rosefinch": args.block_report, "rosefinch_row": args.row_report}
+    reports = {args.block: args.block_report, args.row: args.row_report}
 
     # Use the hand-off as its manifest lists it
     used = {args.handoff / "scripts/handoff_timing.tcl"}
     for level in reports:
         for mode in MODES:
             for corner in CORNERS:
-                files = level_files(args.handoff, level, mode, corner)
+                files = level_files(args, level, mode, corner)
                 used.update([files["netlist"], files["spef"], files["sdc"], *files["libs"]])
     problems = check_manifest(args.handoff, used)
     for problem in problems:
@@ -200,9 +202,9 @@ def main():
 # Drop the bus inputs' budgets from one constraints file, which must then fail
 # for that reason, where the whole file does not
 def self_test(args):
-    level, mode, corner = "rosefinch", "func", "slow"
-    original = level_files(args.handoff, level, mode, corner)["sdc"]
-    damaged = args.work / "rosefinch_func_slow_damaged.sdc"
+    level, mode, corner = args.block, "func", "slow"
+    original = level_files(args, level, mode, corner)["sdc"]
+    damaged = args.work / f"{level}_{mode}_{corner}_damaged.sdc"
     lines = original.read_text().splitlines(keepends=True)
     kept = [line for line in lines if not re.match(r"set_input_delay .*get_ports \{(pix_in|res_in)\[", line)]
     damaged.write_text("".join(kept))

@@ -30,6 +30,11 @@ SUPPLIES = ("POWER", "GROUND")
 GDS_LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
               "TopMetal1": (126, 0), "TopMetal2": (134, 0)}
 
+# Cell names of the block and the row, which --block and --row set for
+# another product
+BLOCK = "rosefinch"
+ROW = "rosefinch_row"
+
 
 class Checks:
     def __init__(self):
@@ -427,7 +432,7 @@ def check_liberty(checks, path, corner, lef):
     cell_name = cell.group(1) if cell else "none"
     volts = float(voltage.group(1)) if voltage else 0.0
     checks.add(f"liberty/{corner}",
-               library_name == f"rosefinch_{corner}" and cell_name == "rosefinch" and abs(volts - expected) < 1e-6
+               library_name == f"{BLOCK}_{corner}" and cell_name == BLOCK and abs(volts - expected) < 1e-6
                and pins == signal and supplies == {"VDD", "VSS"},
                f"library {library_name}, cell {cell_name}, {volts:.2f} V, {len(pins)} pins "
                f"({len(signal ^ pins)} unlike the abstract), supplies {', '.join(sorted(supplies)) or 'none'}")
@@ -546,20 +551,20 @@ def repeats(layout, cell):
 # and every other cell placed as often as the DEFs place them, and no cell
 # placed or drawn twice at one spot beyond what the kit's own layouts do
 def check_row_cells(checks, layout, row, block, macros, kit):
-    if not layout.has_cell("rosefinch_row"):
-        checks.add("gds/rosefinch_row/cells", False, "no rosefinch_row cell to count from")
+    if not layout.has_cell(ROW):
+        checks.add(f"gds/{ROW}/cells", False, f"no {ROW} cell to count from")
         return
-    counts = flat_counts(layout, layout.cell("rosefinch_row"))
-    blocks = row["counts"].get("rosefinch", 0)
+    counts = flat_counts(layout, layout.cell(ROW))
+    blocks = row["counts"].get(BLOCK, 0)
 
     # Blocks and the SRAMs in each
     memories = {master: count for master, count in sorted(block["counts"].items()) if master in macros}
     held = Counter()
-    if layout.has_cell("rosefinch"):
-        held = Counter(name for name, _, _ in placements(layout, layout.cell("rosefinch")) if name in macros)
-    checks.add("gds/rosefinch_row/blocks",
-               blocks > 0 and counts.get("rosefinch", 0) == blocks and bool(memories) and dict(held) == memories,
-               f"{counts.get('rosefinch', 0)} rosefinch in the row ({blocks} in the row DEF), "
+    if layout.has_cell(BLOCK):
+        held = Counter(name for name, _, _ in placements(layout, layout.cell(BLOCK)) if name in macros)
+    checks.add(f"gds/{ROW}/blocks",
+               blocks > 0 and counts.get(BLOCK, 0) == blocks and bool(memories) and dict(held) == memories,
+               f"{counts.get(BLOCK, 0)} {BLOCK} in the row ({blocks} in the row DEF), "
                f"{sum(held.values())} SRAMs in each ({sum(memories.values())} in the block DEF: "
                + ", ".join(f"{count} {master}" for master, count in memories.items()) + "), "
                + ", ".join(f"{counts.get(master, 0)} {master}" for master in memories) + " in the row")
@@ -571,7 +576,7 @@ def check_row_cells(checks, layout, row, block, macros, kit):
     wrong = [f"{master} {counts.get(master, 0)} for {count}" for master, count in sorted(expected.items())
              if counts.get(master, 0) != count]
     found = sum(counts.get(master, 0) for master in expected)
-    checks.add("gds/rosefinch_row/cells", not wrong,
+    checks.add(f"gds/{ROW}/cells", not wrong,
                f"{len(expected)} masters, {sum(expected.values()):,} placements in the DEFs "
                f"({sum(row['counts'].values()):,} in the row, {blocks} x {sum(block['counts'].values()):,} in the blocks), "
                f"{found:,} in the GDS, {len(wrong)} masters placed otherwise" + (f": {', '.join(wrong[:5])}" if wrong else ""))
@@ -597,7 +602,7 @@ def check_row_cells(checks, layout, row, block, macros, kit):
                            (f" such as {doubled[0][0]} at {doubled[0][1]}" if doubled and placed > kit_placed else "")
                            + f", {drawn - kit_drawn} shapes)"))
     beyond = [text for _, _, text in sorted(beyond)]
-    checks.add("gds/rosefinch_row/once", bool(kit) and not suffixed and not beyond,
+    checks.add(f"gds/{ROW}/once", bool(kit) and not suffixed and not beyond,
                f"{len(counts)} cells under the top, {len(suffixed)} under a merge suffix, "
                f"{totals['placed']} placements and {totals['drawn']} shapes repeated at one spot, "
                f"{totals['kit_placed']} and {totals['kit_drawn']} of them as in the kit's layouts, "
@@ -722,7 +727,7 @@ def damage_lef_other(source, target, block, technology):
 # Place one SRAM of the block a second time at the same spot
 def damage_gds(source, target, macros):
     layout = read_layout(source)
-    block = layout.cell("rosefinch")
+    block = layout.cell(BLOCK)
     memory = next(instance for instance in block.each_inst() if instance.cell.name in macros)
     name, place = memory.cell.name, str(memory.dcplx_trans)
     block.insert(memory.cell_inst)
@@ -742,7 +747,7 @@ def check_abstract(path, block, technology, gds_path):
 def check_row_gds(path, row, block, macros, kit):
     checks = Checks()
     print(f"handoff views: row GDS {path}", flush=True)
-    layout = check_gds(checks, "rosefinch_row", path, row, "rosefinch_row")
+    layout = check_gds(checks, ROW, path, row, ROW)
     check_row_cells(checks, layout, row, block, macros, kit)
     return checks
 
@@ -770,6 +775,7 @@ def self_test(name, original, damaged, run, expected):
 
 
 def main():
+    global BLOCK, ROW
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", type=Path, help="hand-off folder, for the full check")
     parser.add_argument("--work", type=Path, help="the hand-off's work folder, or the self-test's")
@@ -784,7 +790,10 @@ def main():
     parser.add_argument("--row-gds", type=Path, help="check this row GDS alone")
     parser.add_argument("--self-test", action="store_true",
                         help="check --lef and --row-gds and damaged copies of them, which must fail")
+    parser.add_argument("--block", default=BLOCK, help="the block's name")
+    parser.add_argument("--row", default=ROW, help="the row's name")
     args = parser.parse_args()
+    BLOCK, ROW = args.block, args.row
     block = read_def(args.block_def)
     row = read_def(args.row_def)
     macros = args.macros.split()
@@ -819,7 +828,7 @@ def main():
             damaged = args.work / "damaged_row.gds"
             damage_gds(args.row_gds, damaged, macros)
             passed &= self_test("row GDS check", args.row_gds, damaged,
-                                lambda path: check_row_gds(path, row, block, macros, kit), "gds/rosefinch_row/")
+                                lambda path: check_row_gds(path, row, block, macros, kit), f"gds/{ROW}/")
         elif args.row_gds:
             passed &= not summary(check_row_gds(args.row_gds, row, block, macros, kit))
         if args.self_test:
@@ -829,13 +838,13 @@ def main():
     if not (args.handoff and args.work and args.output):
         parser.error("the full check needs --handoff, --work and --output")
     checks = Checks()
-    block_dir = args.handoff / "rosefinch"
-    row_dir = args.handoff / "rosefinch_row"
+    block_dir = args.handoff / BLOCK
+    row_dir = args.handoff / ROW
 
     # Databases and netlists against the flow's own layouts
     print("handoff views: layouts", flush=True)
-    for name, flow_def, netlist in (("rosefinch", args.block_def, block_dir / "rosefinch.v"),
-                                     ("rosefinch_row", args.row_def, row_dir / "rosefinch_row.v")):
+    for name, flow_def, netlist in ((BLOCK, args.block_def, block_dir / f"{BLOCK}.v"),
+                                     (ROW, args.row_def, row_dir / f"{ROW}.v")):
         same = unstamped(args.work / f"{name}.def") == unstamped(flow_def)
         checks.add(f"layout/{name}/def", same,
                    f"the database written again {'equals' if same else 'differs from'} {flow_def}")
@@ -844,27 +853,27 @@ def main():
                    f"the database's netlist {'has the same lines as' if same else 'differs from'} {netlist.name}")
 
     print("handoff views: abstract", flush=True)
-    lef, record = check_lef(checks, block_dir / "rosefinch.lef", block, technology, block_dir / "rosefinch.gds")
+    lef, record = check_lef(checks, block_dir / f"{BLOCK}.lef", block, technology, block_dir / f"{BLOCK}.gds")
 
     print("handoff views: Liberty", flush=True)
     for corner in ("slow", "typ", "fast"):
-        check_liberty(checks, block_dir / f"rosefinch_{corner}.lib", corner, lef)
+        check_liberty(checks, block_dir / f"{BLOCK}_{corner}.lib", corner, lef)
 
     print("handoff views: netlists with supplies", flush=True)
-    check_supplied_netlist(checks, "rosefinch", block_dir / "rosefinch_pg.v", block_dir / "rosefinch.v")
-    check_supplied_netlist(checks, "rosefinch_row", row_dir / "rosefinch_row_pg.v", row_dir / "rosefinch_row.v")
+    check_supplied_netlist(checks, BLOCK, block_dir / f"{BLOCK}_pg.v", block_dir / f"{BLOCK}.v")
+    check_supplied_netlist(checks, ROW, row_dir / f"{ROW}_pg.v", row_dir / f"{ROW}.v")
 
     print("handoff views: GDS", flush=True)
-    block_gds = check_gds(checks, "rosefinch", block_dir / "rosefinch.gds", block, "rosefinch")
+    block_gds = check_gds(checks, BLOCK, block_dir / f"{BLOCK}.gds", block, BLOCK)
     sizes = {macro: shape_count(block_gds, block_gds.cell(macro)) for macro in macros if block_gds.has_cell(macro)}
-    checks.add("gds/rosefinch/memories", len(sizes) == len(macros) and min(sizes.values(), default=0) > 10000,
+    checks.add(f"gds/{BLOCK}/memories", len(sizes) == len(macros) and min(sizes.values(), default=0) > 10000,
                ", ".join(f"{macro} {count:,} shapes" for macro, count in sizes.items()) or "no memory cell")
 
     # The row must hold this block's own layout
-    row_gds = check_gds(checks, "rosefinch_row", row_dir / "rosefinch_row.gds", row, "rosefinch_row")
+    row_gds = check_gds(checks, ROW, row_dir / f"{ROW}.gds", row, ROW)
     check_row_cells(checks, row_gds, row, block, macros, kit)
-    alone = hierarchy(block_gds, "rosefinch")
-    in_row = hierarchy(row_gds, "rosefinch")
+    alone = hierarchy(block_gds, BLOCK)
+    in_row = hierarchy(row_gds, BLOCK)
     unlike = []
     doubled = 0
     shapes_over = 0
@@ -877,12 +886,12 @@ def main():
         shapes_over += over
         if not same:
             unlike.append(name)
-    checks.add("gds/rosefinch_row/block", bool(alone) and not unlike,
-               f"{len(alone)} cells under the block's rosefinch, {len(unlike)} with other shapes or placements "
+    checks.add(f"gds/{ROW}/block", bool(alone) and not unlike,
+               f"{len(alone)} cells under the block's {BLOCK}, {len(unlike)} with other shapes or placements "
                f"in the row's GDS" + (f": {', '.join(unlike[:5])}" if unlike else ""))
     if doubled > 0 or shapes_over > 0:
-        checks.add("gds/rosefinch_row/doubled", True,
-                   f"{doubled} child placements and {shapes_over} shapes under the row's rosefinch stand twice "
+        checks.add(f"gds/{ROW}/doubled", True,
+                   f"{doubled} child placements and {shapes_over} shapes under the row's {BLOCK} stand twice "
                    f"at the same place, where the block's own GDS has them once", note=True)
 
     # Cells that the merge met twice must be the same shapes under both names
@@ -892,7 +901,7 @@ def main():
              klayout.db.Region(row_gds.cell(re.sub(r"\$\d+$", "", name)).begin_shapes_rec(index))).is_empty()
         for index in row_gds.layer_indexes())]
     if renamed:
-        checks.add("gds/rosefinch_row/renamed", not unlike,
+        checks.add(f"gds/{ROW}/renamed", not unlike,
                    f"{len(renamed)} cells stand in the row's GDS twice, once under a name with a suffix "
                    f"({', '.join(renamed[:3])} and more), and {len(unlike)} of them differ from their first copy")
 

@@ -11,11 +11,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DESIGN = ROOT / "designs" / "rosefinch.json"
 FAULTS = ROOT / "tests" / "faults"
 RUN = "+test=memory_test +period_ns=7.692"
 TIMEOUT_S = 300
-MEMORY_NAMES = ("LB", "REF0", "REF1", "REF2", "REF3", "PEND0", "PEND1")
+MEMORY_NAMES = ("LB", "REF0", "REF1", "REF2", "REF3", "PEND0", "PEND1", "LB1")
 
 # Memory, address and bit of the first failing read that each defect gives
 PLACES = {
@@ -61,9 +60,9 @@ def copy_tree(work):
     return tree
 
 
-def file_list(tree, work):
+def file_list(tree, work, design_path):
     """Write the simulator's file list: includes, cell and SRAM models, design and bench"""
-    design = json.loads(DESIGN.read_text())
+    design = json.loads((tree / design_path).read_text())
     bench = design["bench"]
     models = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
     cells = work / "cells.v"
@@ -88,7 +87,7 @@ def run_bench(arguments, name, patch):
         if applied.returncode != 0:
             print(f"mbist faults: {name}: the patch does not apply: {applied.stderr.strip()}", flush=True)
             return None
-    top, listing = file_list(tree, work)
+    top, listing = file_list(tree, work, arguments.design)
     build = work / "build"
     if build.exists():
         shutil.rmtree(build)
@@ -175,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", required=True,
                         help="command that builds and runs the bench, with {build}, {top}, {files} and {args} fields")
+    parser.add_argument("--design", type=Path, default=Path("designs/rosefinch.json"),
+                        help="design file of the product, relative to the project's root")
     parser.add_argument("--work", required=True, help="folder for the copies, builds and logs")
     parser.add_argument("--only", nargs="+", choices=sorted(PLACES), help="run these defects alone")
     parser.add_argument("--expect", action="append", metavar="NAME=MEMORY,ADDRESS,BIT",

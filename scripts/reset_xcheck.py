@@ -198,7 +198,8 @@ def run(arguments, netlist_path, work, log_name, dump=True, models=None, quiet=F
     """Simulate the reset; return whether it passed, whether the bench ran
     to its end, the unknown outputs and the lines that explain them"""
     netlist = gate_netlist.Netlist(netlist_path, gate_netlist.cell_outputs()) if models is None else None
-    files = [BENCH, Path(netlist_path).resolve()] + (models or gate_netlist.model_files(netlist))
+    files = [gate_netlist.bench_for(BENCH, netlist_path, work), Path(netlist_path).resolve()]
+    files += models or gate_netlist.model_files(netlist)
     plusargs = [f"+bus_seed={arguments.seed * 2654435761 % (1 << 32):08x}"]
     if not quiet:
         print(f"reset: simulate {netlist_path}", flush=True)

@@ -45,7 +45,7 @@ if {$view eq "flat"} {
   read_verilog $::env(FLAT_BLOCK_NETLIST)
 }
 read_verilog $::env(FLAT_ROW_NETLIST)
-if {![link_design -hier -no_black_boxes rosefinch_row]} {
+if {![link_design -hier -no_black_boxes $::env(FLAT_ROW_TOP)]} {
   fail "the netlists do not link"
 }
 foreach name $block_instances {

@@ -136,7 +136,8 @@ def shift(arguments, netlist_path, chains, work, log_name):
     """Simulate the shift of every chain; return whether the bench passed,
     and its output lines"""
     netlist = gate_netlist.Netlist(netlist_path, gate_netlist.cell_outputs())
-    files = [BENCH, Path(netlist_path).resolve()] + gate_netlist.model_files(netlist)
+    files = [gate_netlist.bench_for(BENCH, netlist_path, work), Path(netlist_path).resolve()]
+    files += gate_netlist.model_files(netlist)
     cfg_chains = sum(1 << chain["index"] for chain in chains if chain["clock"] == "cfg_clk")
     random_word = random.Random(arguments.seed).getrandbits(32)
     plusargs = [f"+length{chain['index']}={len(chain['members'])}" for chain in chains]

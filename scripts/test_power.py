@@ -72,9 +72,10 @@ def plain(name):
 
 # Simulation
 
-def bench_files(netlist_path):
+def bench_files(netlist_path, work):
     netlist = gate_netlist.Netlist(netlist_path, gate_netlist.cell_outputs())
-    return [BENCH, Path(netlist_path).resolve()] + gate_netlist.model_files(netlist)
+    bench = gate_netlist.bench_for(BENCH, netlist_path, work)
+    return [bench, Path(netlist_path).resolve()] + gate_netlist.model_files(netlist)
 
 
 def run_bench(arguments, files, work, name, plusargs, extra=""):
@@ -450,7 +451,7 @@ def check(arguments):
 
     # Simulate the windows and count the SRAM enables
     if not arguments.reuse:
-        files = bench_files(arguments.netlist)
+        files = bench_files(arguments.netlist, work)
         start_ns = locate_start(arguments, files, work)
         for window in windows:
             dump, counts = simulate_window(arguments, files, work, window, start_ns)
@@ -549,7 +550,7 @@ def self_test(arguments):
             print(run.stdout[-2000:])
 
     # A bench that expects DONE one edge early must fail
-    files = bench_files(arguments.netlist)
+    files = bench_files(arguments.netlist, damaged)
     early = argparse.Namespace(**vars(arguments))
     try:
         run_bench(early, files, damaged, "early_done", [f"+done_edge={DONE_EDGE - 1}"])

@@ -1,10 +1,10 @@
 # Row settings
 
 # Design
-set design_name rosefinch_row
+set design_name $::env(ROW_DESIGN_NAME)
 set results $::env(ROW_RESULTS_DIR)
 set reports $::env(ROW_REPORTS_DIR)
-set block_master rosefinch
+set block_master $::env(ROW_BLOCK_MASTER)
 set block_instances {u_block0 u_block1 u_block2 u_block3}
 
 # Floorplan, with the blocks abutted and margins for the row's own cells.
@@ -54,6 +54,10 @@ set port_buffer sg13g2_buf_4
 set clock_root_buffer sg13g2_buf_16
 set clock_branch_buffer sg13g2_buf_16
 set clock_row_offset {3.78 11.34}
+
+# Stage reports. The block's report script, which the row's stages read
+# too, adds a product's own path classes to its list, and the row has none.
+set path_classes_extra {}
 
 # Timing repair
 set setup_margin 0.05
