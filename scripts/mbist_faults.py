@@ -24,6 +24,14 @@ PLACES = {
     "pend1_read_invert": (6, 0, 22),
 }
 
+# The derivative's LB1 defects, after the main line's. The pair must be
+# named at LB1, which is tested before PEND0.
+DERIVATIVE_PLACES = {
+    **PLACES,
+    "lb1_stuck_bit": (7, 300, 45),
+    "lb1_pend0_pair": (7, 300, 45),
+}
+
 SRAM_MODELS = (
     "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
     "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
@@ -128,8 +136,13 @@ def judge(arguments, name, patch, expected):
     return caught
 
 
+def product_places(arguments):
+    design = json.loads((ROOT / arguments.design).read_text())
+    return dict(DERIVATIVE_PLACES if design["top"] == "rosefinch_2k" else PLACES)
+
+
 def expected_places(arguments):
-    places = dict(PLACES)
+    places = product_places(arguments)
     for item in arguments.expect or []:
         name, _, text = item.partition("=")
         if name not in places:
@@ -177,7 +190,7 @@ def main():
     parser.add_argument("--design", type=Path, default=Path("designs/rosefinch.json"),
                         help="design file of the product, relative to the project's root")
     parser.add_argument("--work", required=True, help="folder for the copies, builds and logs")
-    parser.add_argument("--only", nargs="+", choices=sorted(PLACES), help="run these defects alone")
+    parser.add_argument("--only", nargs="+", choices=sorted(DERIVATIVE_PLACES), help="run these defects alone")
     parser.add_argument("--expect", action="append", metavar="NAME=MEMORY,ADDRESS,BIT",
                         help="expect another place for a defect")
     parser.add_argument("--timeout", type=int, default=TIMEOUT_S, help="time limit of a run in seconds")
