@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by reviewers who had no part
 in it, working concrete cases through it. A second review of the plan added
 cases R2-1 to R2-5, the review of the spare cells and changes in metal
 added DR-8 to DR-12, and the review of the 130 MHz grade (release 2.0) added
-DR-13 to DR-16, and the review of the memory test (release 3.0) added DR-17
-to DR-23. Every case below held for the plan as first written. The
+DR-13 to DR-16, the review of the memory test (release 3.0) added DR-17
+to DR-23, and the review of the derivative for 2,048-pixel rows (release
+4.0) added DR-24 to DR-26. Every case below held for the plan as first written. The
 table gives the fix now in the specification and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -359,3 +360,40 @@ it. Bench runs are named by their ``+test`` argument.
      - the ``memory_checks`` run (the self-check in each memory), the
        block's ``[[fault]]`` entries, and ``make check-mbist-faults``, which
        checks the place that the status names for each planted defect
+   * - DR-24
+     - The derivative's area goal was its core at 53%: (395,000 + 877,780) /
+       0.53 = 2,401,500 um2. A 3:1 die around that core with the main line's
+       margins is about 908.6 x 2,725.8 um, 2,476,600 um2, 3.1% over a goal
+       of 2,402,000 um2. Held to that goal the budgeted netlist would start
+       at 54.7%.
+     - high
+     - The goal is the die around the budgeted core, 2,477,000 um2, and the
+       spine and trunk figures are restated from that die (spine beside an
+       LB strip about 94 um, trunk about 180 um longer).
+     - the derivative's sign-off area goal, and the floorplan's own
+       utilization figure (``make DESIGN=rosefinch_2k floorplan`` and the
+       floorplan check)
+   * - DR-25
+     - The spine beside LB was sized for about 200 signals as 60 um, but 200
+       signals at a 0.48 um pitch on Metal2 and Metal4 at half use need
+       about 96 um beside the trunk. The main line never depended on it,
+       because LB sits at the south end, but the derivative puts LB1 between
+       C0 and C1 beside a spine of about 94 um.
+     - medium
+     - The track count is corrected, the nets that pass LB1 are counted on
+       release 3.0's routed netlist and again on the derivative's, and the
+       spine must carry them on no more than half of its tracks outside the
+       trunk, or logic moves so that fewer nets cross.
+     - ``make spine-crossings`` on both routed blocks, the floorplan check's
+       spine width beside LB1, and the derivative's global route without
+       overflow
+   * - DR-26
+     - With LB1 as code 7 tested after PEND1, C0's collar, which also holds
+       LB0, would report LB1's failure ahead of PEND0's, against the rule
+       that the status names the first failing memory in test order.
+     - low
+     - The order is LB0, LB1, REF0 to REF3, PEND0, PEND1, and C0's collar
+       tests both banks in turn.
+     - the derivative's ``memory_checks`` run (the self-check in LB1), its
+       ``lb1_pend0_pair`` fault, whose status must name LB1, and ``make
+       DESIGN=rosefinch_2k check-mbist-faults``

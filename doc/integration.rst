@@ -12,12 +12,41 @@ does. The row is the proven example throughout this guide. The function
 and the ports are defined in the Rosefinch-SLD specification and the
 Rosefinch-SLD interface.
 
-These notes are for release 2.0. Its die (839.52 x 2,517.48 um), its pins
-and its supply pins are those of release 1.4, and the figures given for them
-here hold for both. Every other figure measured on a layout is that of
-release 1.3 at 115 MHz, which release 1.4 changed only in metal, unless
-another run is named. The release notes give the figures of release 2.0.
-You work from these files of the hand-off:
+``rosefinch_2k`` is a derivative of the block, built from the same RTL for
+cameras whose rows are up to 2,048 pixels long, and ``rosefinch_2k_row``
+abuts four of it in the same way. It has exactly the ports, registers,
+buses, clocks and port budgets of ``rosefinch``. Its pins are those of
+``rosefinch`` except for the height of the bus pins, on a larger die with
+one more supply stripe of each net. Where the two blocks differ, this guide
+gives the figure of ``rosefinch_2k`` beside that of ``rosefinch``. Take the
+block by the longest row that your cameras send:
+
+==================  ================  ====================  ===========  =====================================
+Camera rows         Block             Row                   ID           Hand-off
+==================  ================  ====================  ===========  =====================================
+up to 1,024 pixels  ``rosefinch``     ``rosefinch_row``     0x5253_0106  ``build/handoff/rosefinch-4.0``
+up to 2,048 pixels  ``rosefinch_2k``  ``rosefinch_2k_row``  0x5253_0206  ``build/handoff/rosefinch_2k-4.0``
+==================  ================  ====================  ===========  =====================================
+
+The IDs are those at ``WINDOW_W`` 6. ID (address 0x00) is the only register
+that tells the two blocks apart. Its bits 15:8 give the row length in units
+of 1,024 pixels, so your software can check which block it drives before it
+configures it. Both blocks take a pixel every eight cycles within a line.
+``rosefinch`` discards every pixel from column 1,024 on, so a camera with
+2,048-pixel rows needs ``rosefinch_2k``, which serves 2,048 x 1,088 cameras
+at about 6 frames/s with the blanking that the requirements allow.
+
+These notes are for release 4.0. The die of ``rosefinch``
+(848.64 x 2,547.72 um), its pins and its supply pins are those of release
+3.0, and the figures given for them here hold for both releases. Those of
+``rosefinch_2k`` and its row are measured on the derivative's own layout.
+Every other figure measured on a layout is that of ``rosefinch`` in release
+1.3 at 115 MHz, which release 1.4 changed only in metal, unless another run
+is named. The release notes give the measured figures of each release of
+``rosefinch``. The timing, power and drop of ``rosefinch_2k`` and its row
+come from their own sign-off and are given in the Rosefinch-SLD README
+(Status), so this guide repeats none of them. You work from these files of
+the hand-off:
 
 ==========================================  ==================================================
 File                                        Content
@@ -34,6 +63,12 @@ File                                        Content
                                             which carries dropped starts
 ==========================================  ==================================================
 
+The hand-off of ``rosefinch_2k`` holds the same files with ``rosefinch_2k``
+in place of ``rosefinch`` in the names of the block's and the row's folders
+and files, for example ``rosefinch_2k/rosefinch_2k.lef`` and
+``rosefinch_2k_row/rosefinch_2k_crossings.sdc``. Its reference model is the
+same file, which you run with ``ROW_LENGTH`` at 2048 for ``rosefinch_2k``.
+
 Release 2.0 is a new base, in which every mask is made anew, so its hand-off
 names no base release. The hand-off of release 1.4 named base 1.3, because
 that release was a change in metal on the base layers of 1.3.
@@ -43,36 +78,50 @@ Placing the block and the row
 
 Place each block in orientation N, as the row does. A mirror or a rotation
 moves the inputs off the west edge or the south pins off the south edge.
-The outline of release 3.0 is 848.64 x 2,547.72 um (2.162 mm2), 3.00212
-times as tall as wide. The core inside it is 828.48 x 2,525.04 um, with
-margins of 10.08 um at the sides and 11.34 um at the top and bottom. The cells and rails of
-the block stay inside that core.
+The outline of ``rosefinch``, unchanged since release 3.0, is
+848.64 x 2,547.72 um (2.162 mm2), 3.00212 times as tall as wide. The core
+inside it is 828.48 x 2,525.04 um, with margins of 10.08 um at the sides and
+11.34 um at the top and bottom. The outline of ``rosefinch_2k`` is
+906.24 x 2,717.82 um (2.463 mm2), 2.99901 times as tall as wide, with a core
+of 886.08 x 2,695.14 um inside the same margins. The cells and rails of
+each block stay inside its core.
 
-In the row the blocks stand side by side on one baseline:
+In the row the blocks stand side by side on one baseline, so the row pitch
+is the die width, 848.64 um in ``rosefinch_row`` and 906.24 um in
+``rosefinch_2k_row``. The lower left corners are as follows:
 
-============  ======================  ===========
-Instance      Lower left corner (um)  Orientation
-============  ======================  ===========
-``u_block0``  60.48, 34.02            N
-``u_block1``  909.12, 34.02           N
-``u_block2``  1,757.76, 34.02         N
-``u_block3``  2,606.40, 34.02         N
-============  ======================  ===========
+============  ===================  ======================  ===========
+Instance      ``rosefinch_row``    ``rosefinch_2k_row``    Orientation
+              (um)                 (um)
+============  ===================  ======================  ===========
+``u_block0``  60.48, 34.02         60.48, 34.02            N
+``u_block1``  909.12, 34.02        966.72, 34.02           N
+``u_block2``  1,757.76, 34.02      1,872.96, 34.02         N
+``u_block3``  2,606.40, 34.02      2,779.20, 34.02         N
+============  ===================  ======================  ===========
 
 =====  ============================  ============================  ========  ================================
 Edge   Faces                         Pins                          Layer     Place in the block (um)
 =====  ============================  ============================  ========  ================================
-west   block i - 1, or the west      ``pix_in[91:0]``,             Metal3    y = 554.40 (``pix_in[0]``) to
-       margin for ``u_block0``       ``res_in[31:0]``                        657.72 (``res_in[31]``), pitch
-                                                                             0.84, shapes 1.0 x 0.24
+west   block i - 1, or the west      ``pix_in[91:0]``,             Metal3    y = 560.16 (``pix_in[0]``) to
+       margin for ``u_block0``       ``res_in[31:0]``                        663.48 (``res_in[31]``), and
+                                                                             551.34 to 654.66 in
+                                                                             ``rosefinch_2k``, pitch 0.84,
+                                                                             shapes 1.0 x 0.24
 east   block i + 1, or the east      ``pix_out[91:0]``,            Metal3    the y of the matching input
        margin for ``u_block3``       ``res_out[31:0]``
-south  the south margin of the row   97 register, scan, clock and  Metal2,   x = 0.48 to 44.64, shapes
-                                     reset pins                    Metal4    0.20 x 0.72, ``clk`` (Metal2)
-                                                                             at 36.48, ``cfg_clk`` (Metal4)
-                                                                             at 36.96
+south  the south margin of the row   97 register, scan, clock and  Metal2,   x = 0.38 to 44.54 in both
+                                     reset pins                    Metal4    blocks, shapes 0.20 x 0.72,
+                                                                             ``clk`` (Metal2) at 44.54,
+                                                                             ``cfg_clk`` (Metal4) at 31.58
 north  the north edge of the row     none
 =====  ============================  ============================  ========  ================================
+
+The places are the lower left corners of the pin shapes, measured from the
+south-west corner of the block. The two abstracts hold the same pins with
+the same names, edges, layers and order. The south pins keep their offsets
+from the west edge, and every bus pin of ``rosefinch_2k`` is 8.82 um lower
+than in ``rosefinch``, because the bus pins follow C0 in each floorplan.
 
 Because each output sits at the offset and on the layer of its input, the
 east pins of one block touch the west pins of the next when the outlines
@@ -97,8 +146,9 @@ the obstructions gave 1,331 Metal1 shorts in the first row (r008), so the
 row cuts its rows 0.96 um from the blocks in x and 3.78 um in y. The same
 inset of 0.96 um and 3.78 um separates its core from its die.
 
-The row is 3,485.28 x 2,581.74 um (8.998 mm2). Its margins hold all of its
-cells:
+The row is 3,485.28 x 2,581.74 um (8.998 mm2), and ``rosefinch_2k_row`` is
+3,715.68 x 2,751.84 um (10.225 mm2). Both rows have the same margins, which
+hold all of their cells:
 
 ======  ==========  ============================================================
 Margin  Width (um)  Contents
@@ -122,36 +172,51 @@ west margin is the wider one because it was sized for the hold delay chains
 of the first row (r008). With the clock reference of the Clock section, the
 current row needs 16 delay cells in all (r016).
 
-The row keeps its bus pins level with those of the blocks, on Metal3 at
-y = 588.42 to 691.74 um on both side edges. Its ``clk`` and ``cfg_clk`` pins
-are on Metal4 at x = 1,378.08 um (``clk``) and 1,365.12 um (``cfg_clk``) on
-the south edge, near the middle of the four blocks' clock pins, and its other 368 pins are on Metal2
-and Metal4 along the south edge.
+The row keeps its bus pins level with those of the blocks, on Metal3 with
+their lower edges at y = 594.18 to 697.50 um on both side edges (585.36 to
+688.68 um in ``rosefinch_2k_row``). Its ``clk`` and ``cfg_clk`` pins are on
+Metal4, centred at x = 1,378.08 um (``clk``) and 1,365.12 um (``cfg_clk``)
+on the south edge (1,464.48 and 1,451.52 um in ``rosefinch_2k_row``), near
+the middle of the four blocks' clock pins. The other 368 pins of each row
+are on Metal2 and Metal4 along the south edge.
 
 Supplies
 --------
 
-The block's supply pins are vertical TopMetal1 stripes, 2.2 um wide, from
-y = 11.12 to 2,506.36 um. Each net repeats at a 75.6 um pitch. There are 11
-VSS stripes with their left edges at x = 22.58 + 75.6 k um and 11 VDD
-stripes at x = 60.38 + 75.6 k um (k = 0 to 10), and a short VDD stripe at
-x = 16.00 um ends at y = 219.87 um. Below them the block has Metal1 rails of
-0.44 um and Metal5 stripes over the SRAMs. TopMetal2 is left to you.
+The block's supply pins are vertical TopMetal1 stripes, 2.2 um wide, and
+each net repeats at a 75.6 um pitch. The stripes run from y = 11.12 um to
+2,536.60 um in ``rosefinch`` and to 2,706.70 um in ``rosefinch_2k``. Their
+left edges are at these x (um):
+
+=====  ======================================  ======================================
+Net    ``rosefinch``                           ``rosefinch_2k``
+=====  ======================================  ======================================
+VSS    22.58 + 75.6 k (k = 0 to 10),           22.58 + 75.6 k (k = 0 to 11),
+       11 stripes                              12 stripes
+VDD    16.00, and 60.38 + 75.6 k               16.00, and 60.38 + 75.6 k
+       (k = 0 to 10), 12 stripes               (k = 0 to 11), 13 stripes
+=====  ======================================  ======================================
+
+``rosefinch_2k`` keeps every stripe of ``rosefinch`` at its x and width and
+adds a VSS stripe at 854.18 um and a VDD stripe at 891.98 um. Below the
+stripes the block has Metal1 rails of 0.44 um and Metal5 stripes over the
+SRAMs. TopMetal2 is left to you.
 
 Your TopMetal2 grid must cross each TopMetal1 stripe of the blocks and carry
-a via at each crossing. The row does this with horizontal TopMetal2 stripes
-4.0 um wide, in VDD and VSS pairs 6.0 um apart, at a pitch of 75.6 um, the
-first centred 8.0 um above the south core edge. It has 34 stripes of each
-net, and they run the whole width of the row. The grid generator puts a
+a via at each crossing, whichever block you take. The row does this with
+horizontal TopMetal2 stripes 4.0 um wide, in VDD and VSS pairs 6.0 um apart,
+at a pitch of 75.6 um, the first centred 8.0 um above the south core edge.
+``rosefinch_row`` has 34 stripes of each net and ``rosefinch_2k_row`` has 37,
+and they run the whole width of the row. The grid generator puts a
 TopVia2 array of two 0.90 um cuts on each crossing. In the margins the row
 joins its rails to TopMetal1 pairs (2.2 um wide, 6.0 um apart, pitch
 75.6 um) under the same TopMetal2 stripes. The drop figures below hold for
 that grid. A coarser grid or narrower stripes needs its own analysis.
 
 If you take the row, its supply pins are those 34 TopMetal2 stripes of each
-net. Its drop was analysed with each stripe at the supply voltage over its
-whole length, so whatever your distribution adds on the way to the stripes
-is not in these figures.
+net (37 in ``rosefinch_2k_row``). Its drop was analysed with each stripe at
+the supply voltage over its whole length, so whatever your distribution adds
+on the way to the stripes is not in these figures.
 
 Static drop is limited to 3% per rail over the block and the row grid
 together, split into 2% for the block and 1% for the row grid, because the
@@ -171,13 +236,20 @@ workload run, of which 6.68 mW was in the clock network, and the row drew
 130 MHz the block may draw up to 41.0 mW at the workload, and the release
 notes give its measured power.
 
+The drop and power figures above are those of ``rosefinch``.
+``rosefinch_2k`` has the same drop limits and the same goal of 41.0 mW at
+the workload, and its own figures are given in the Rosefinch-SLD README
+(Status).
+
 Clock
 -----
 
 The port budgets count from the mean clock arrival at the registers of the
 block, not from its clock pin. The table gives that mean latency at each
 corner for release 1.3 at 115 MHz (r024). Release 2.0 has a new tree, so
-take its latency from its own views and the release notes. The
+take its latency from its own views and the release notes.
+``rosefinch_2k`` has a tree of its own, whose latency you take from its own
+views in the same way. The
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the models give
 the latest and the earliest sink, read here at the smallest input slew.
 
@@ -253,7 +325,10 @@ The period of ``clk`` is 7.692 ns in ``func`` and 40 ns in ``shift``, and
 delays. The budgets below give the time outside the block, counted from the
 reference edge of the Clock section, and the same numbers apply at the
 ports of the row. The block constraints of the hand-off name a register
-clock pin near the mean arrival as that reference at each corner.
+clock pin near the mean arrival as that reference at each corner. The
+clocks, modes and budgets are the same for ``rosefinch_2k`` and its row,
+whose constraints in the hand-off are resolved on the derivative's own
+layout.
 
 ====================================================  ===========  ========  =========  ========  =======================
 Ports                                                 Clock        ``func``  ``shift``  Min (ns)  Driver or load assumed
@@ -356,7 +431,10 @@ In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 the resets directly. The clock gates take ``scan_en`` as their test enable.
 Leaving scan needs a reset. Every flip-flop, the 34 of the spare groups
 included, is on one of eight chains. The lengths in the table are those of
-release 1.3. Release 2.0 has its own, which the release notes give.
+release 1.3. Release 2.0 has its own, which the release notes give. In
+release 4.0, chains 0 to 5 hold 620 flip-flops each in ``rosefinch`` and
+631 in ``rosefinch_2k``, chain 6 holds 617 and 628, and chain 7 holds 80
+in both.
 
 =====  ===========  ==========  ==================================
 Chain  Clock        Flip-flops  Bits in the row, instance i
@@ -375,7 +453,8 @@ Registers
 ---------
 
 The register map, the reset values and the moment each write takes effect
-are in Rosefinch-SLD interface, Registers. The four-phase handshake on
+are in Rosefinch-SLD interface, Registers. Both blocks have the same map,
+in which only the value of ID differs. The four-phase handshake on
 ``cfg_clk`` is in Register handshake of the same document, and the outcome
 of requests that meet resets, frames and each other is in Where requests
 meet. The packing of the four register ports of the row into vectors is in
@@ -391,9 +470,10 @@ takes the SRAMs as the kit's cells and does not look inside them, and its
 LVS treats them as black boxes. The Metal1 pins of the kit cell
 ``RM_IHPSG13_1P_BLDRV`` inside LB are off the 5 nm grid. A flat run that
 looks inside the SRAMs marks them as ``metal1_pin_Offgrid``, 256 shapes in
-each block (r010), and your flat DRC will show them too. The row's run
-treats the block as a black box in DRC and LVS, because the block's passing
-run stands on the same GDS.
+each block (r010), and your flat DRC will show them too. LB1 of
+``rosefinch_2k`` is the same macro as LB0 and carries the same shapes. The
+row's run treats the block as a black box in DRC and LVS, because the
+block's passing run stands on the same GDS.
 
 ================  ==================================  ===================================
 Check             Block                               Row
@@ -467,6 +547,85 @@ Metal1 to Metal4 and Via1 to Via3, and kept all others. The block's
 sign-off of 1.4 judged the change against the database of 1.3, with a
 frozen check of its base layers, pins, pin order, outline and held masks.
 That configuration stays with release 1.4's commit.
+
+Replacing ``rosefinch`` with ``rosefinch_2k``
+---------------------------------------------
+
+A chip whose cameras send rows of more than 1,024 pixels takes
+``rosefinch_2k`` in place of ``rosefinch``, and ``rosefinch_2k_row`` in
+place of ``rosefinch_row``. The derivative decodes rows of up to 2,048
+pixels with the function of ``rosefinch``, and it keeps every port,
+register and bus of the main line. Its die is wider and taller, its bus
+pins sit lower, and it holds a second LB bank, which its memory test
+covers.
+
+==================================================  ==================================
+Item                                                ``rosefinch_2k`` against
+                                                    ``rosefinch``
+==================================================  ==================================
+Ports, register map, bus formats and slots          held
+Bus latency, three cycles of ``clk``                held
+``clk`` at 130 MHz, ``cfg_clk`` at 25 MHz, modes    held
+Constraints and port budgets (3.1 ns buses, 22 ns   held
+register port)
+TopMetal2 strap rule (a via on every TopMetal1      held
+stripe, pitch 75.6 um)
+Power at the workload                               held, at most 41.0 mW
+Pin names, edges, layers and order                  held
+South pins, offsets from the west edge              held
+Bus pins, offsets from the south edge               8.82 um lower, 551.34 to
+                                                    654.66 um (was 560.16 to
+                                                    663.48 um)
+TopMetal1 supply stripes                            every stripe kept at its x and
+                                                    width, one more of each net,
+                                                    up to y = 2,706.70 um
+Die                                                 906.24 x 2,717.82 um (was
+                                                    848.64 x 2,547.72 um)
+Row pitch                                           906.24 um (was 848.64 um)
+Row die                                             3,715.68 x 2,751.84 um (was
+                                                    3,485.28 x 2,581.74 um)
+Longest row                                         2,048 pixels (was 1,024)
+ID at ``WINDOW_W`` 6                                0x5253_0206 (was 0x5253_0106)
+Memory test                                         eight memories, LB1 as code 7,
+                                                    T = 56,332 (was seven, 44,044)
+Scan chain lengths                                  631, 628 and 80 (was 620, 617
+                                                    and 80)
+GDS, LEF, Liberty, netlists, SPEF, SDC              those of ``rosefinch_2k``
+Mean register latency of each clock                 that of its own tree
+==================================================  ==================================
+
+A chip that holds ``rosefinch`` renews the following and keeps the rest:
+
+=====================================================  ====================================
+Item in your chip                                      With ``rosefinch_2k``
+=====================================================  ====================================
+Floorplan and row pitch                                wider and taller die, pitch
+                                                       906.24 um
+Top-level routing at the bus pins and supply stripes   rerouted to the new abstract, DRC
+Block's GDS, LEF, Liberty, SPEF, netlists and SDC      from
+                                                       ``build/handoff/rosefinch_2k-4.0``
+Block's mean register latency in your clock tree       from the views of ``rosefinch_2k``
+Memory test program                                    eight memories, T = 56,332
+ID that your software expects                          0x5253_0206
+Rows that your cameras send                            up to 2,048 pixels
+Scan chain lengths in the test program                 renewed
+Reference model in your testbench                      ``ROW_LENGTH`` at 2048
+Timing sign-off                                        again on the views of
+                                                       ``rosefinch_2k``, the row included
+=====================================================  ====================================
+
+The memory test covers LB0, LB1, REF0 to REF3, PEND0 and PEND1, in that
+order. LB1 has code 7 in CHECK_MEMORY and FAIL_MEMORY, and every other code
+is that of ``rosefinch``. A test program that relied on memory 7 as a place
+that does not exist must now expect a self-check of memory 7 to fail
+(Running the memory test).
+
+Your cameras may send rows of up to 2,048 pixels. A pixel at column 2,048
+or beyond is discarded and sets ROW_LONG, and the row is decoded as a row
+of 2,048 pixels, as with column 1,024 in ``rosefinch`` (Rosefinch-SLD
+interface, Where requests meet). Everything marked as held stays as it is in
+your chip, so your register software, your bus source and your slot timing
+change only in the ID that they expect.
 
 Replacing release 2.0 with release 3.0
 --------------------------------------
@@ -569,13 +728,23 @@ Timing sign-off                                        again at 130 MHz, the row
 Running the memory test
 -----------------------
 
-Each block tests its seven SRAMs when its register port writes
-MBIST_CTRL.START (Rosefinch-SLD interface, Registers). The test runs on
-``clk`` with ``scan_mode`` and ``scan_en`` low, and takes 44,044 cycles of
-``clk`` from the write to DONE (338.8 us at 130 MHz, 1.762 ms at a 25 MHz
-test clock). The block's decode path is held through the test and restarts
-as after a reset, so run the test before the frames, or stop the frames and
-send a frame start after it. Both buses pass through a block under test, so
+Each block tests its SRAMs when its register port writes MBIST_CTRL.START
+(Rosefinch-SLD interface, Registers). The test runs on ``clk`` with
+``scan_mode`` and ``scan_en`` low, one memory at a time, and DONE is set T
+cycles of ``clk`` after the write:
+
+================  ========  ===============================  ======  ==========  ============
+Block             Memories  Order                            T       At 130 MHz  At a 25 MHz
+                                                                                 test clock
+================  ========  ===============================  ======  ==========  ============
+``rosefinch``     7         LB, REF0 to REF3, PEND0, PEND1   44,044  338.8 us    1.762 ms
+``rosefinch_2k``  8         LB0, LB1, REF0 to REF3, PEND0,   56,332  433.3 us    2.253 ms
+                            PEND1
+================  ========  ===============================  ======  ==========  ============
+
+The block's decode path is held through the test and restarts as after a
+reset, so run the test before the frames, or stop the frames and send a
+frame start after it. Both buses pass through a block under test, so
 the blocks of a row can be tested together.
 
 To test one block:
@@ -585,16 +754,24 @@ To test one block:
    wait a fixed time, because the length is counted in cycles of ``clk``.
 3. PASS (bit 2) set means every read matched. Otherwise FAIL_MEMORY (bits
    6:4), FAIL_ADDRESS (bits 24:16) and FAIL_BIT (bits 13:8) name the first
-   failing read: memory 0 is LB, 1 to 4 are REF0 to REF3, 5 is PEND0 and 6
-   is PEND1.
+   failing read: memory 0 is LB (LB0 in ``rosefinch_2k``), 1 to 4 are REF0
+   to REF3, 5 is PEND0, 6 is PEND1 and 7 is LB1 of ``rosefinch_2k``.
+
+The status names the first failing memory in test order, so in
+``rosefinch_2k`` a failure of LB1 is reported ahead of a failure in any
+memory but LB0.
 
 To see the test fail once on the chip, and to check the path from the
 compare to the status, run it with the self-check: write MBIST_CTRL with
 CHECK (bit 1), a memory, a bit and an address, and START, for example
 0x0064_1133 for REF2 (3), bit 17, address 100 (0x64). The test must then end
-with PASS clear and MBIST_STATUS reading 0x0064_1132, that place exactly. A
-place that does not exist (memory 7, a bit beyond 31 in a two-port memory,
-an address beyond 255) makes the test pass.
+with PASS clear and MBIST_STATUS reading 0x0064_1132, that place exactly.
+LB and both banks of ``rosefinch_2k`` have bits 0 to 63 and addresses 0 to
+511, and the two-port memories bits 0 to 31 and addresses 0 to 255. A place
+that does not exist (memory 7 in ``rosefinch``, a bit or an address that
+the memory does not have) makes the test pass. In ``rosefinch_2k`` memory 7
+is LB1, so 0x012C_2873 checks LB1 (7), bit 40, address 300 (0x12C), and the
+test must end with MBIST_STATUS reading 0x012C_2872.
 
 To test the four blocks of the row together, write START to every
 instance's port (``reg_req`` bit i for instance i) and poll each. The starts
@@ -628,8 +805,9 @@ Estimates and open points
   than a proof (r024).
 * At the row, crossings inside the blocks are not seen, and the reset inputs
   are listed with a reason and not verified.
-* The Liberty area (1,952,160 um2) is smaller than the outline
-  (2,113,475 um2). Floorplan from the LEF.
+* In release 4.0 the Liberty area is smaller than the outline, 2,000,024 um2
+  against 2,162,097 um2 in ``rosefinch`` and 2,285,741 um2 against
+  2,462,997 um2 in ``rosefinch_2k``. Floorplan from the LEF.
 * The kit's LVS of the block and of the flat row compares the SRAMs at
   their pins alone (r019).
 * Of the mutants that no test caught, row mutant 1 is proved equivalent
