@@ -364,6 +364,8 @@ SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
   power-breakdown-self-test clock-pairs clock-pairs-self-test check-mbist-faults check-mbist-faults-self-test \
   test-power test-power-self-test
+# The main line is also proved against the RTL of its last release
+PRODUCT_STEPS_rosefinch := equivalence-release
 signoff_log = build/$(1)/logs/signoff.log
 
 .PHONY: signoff signoff-product $(SIGNOFF_STEPS)
@@ -401,10 +403,10 @@ signoff-product:
 	  echo "signoff: $(DESIGN): build done"; \
 	else \
 	  echo "signoff: $(DESIGN): build FAILED"; \
-	  echo "signoff: $(DESIGN): 0 passed, $(words $(SIGNOFF_STEPS)) failed"; \
+	  echo "signoff: $(DESIGN): 0 passed, $(words $(SIGNOFF_STEPS) $(PRODUCT_STEPS_$(DESIGN))) failed"; \
 	  exit 1; \
 	fi
-	$(call run_steps,signoff: $(DESIGN),$(SIGNOFF_STEPS))
+	$(call run_steps,signoff: $(DESIGN),$(SIGNOFF_STEPS) $(PRODUCT_STEPS_$(DESIGN)))
 
 # SIGNOFF_FLAGS=--release makes each run a release run, with nothing open
 SIGNOFF_FLAGS ?=
