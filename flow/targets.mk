@@ -183,3 +183,17 @@ clock-strips:
 
 hold-cells:
 	@python3 scripts/hold_cells.py --netlist $(BUILD_DIR)/6_final.v
+
+# Signal nets that pass the first memory strip north of C0, and the spine
+# tracks beside it: REF0 in the main line, LB1 in the derivative
+SPINE_STRIP_rosefinch := u_lane.u_ref0.u_macro
+SPINE_STRIP_rosefinch_2k := u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro
+SPINE_STRIP ?= $(SPINE_STRIP_$(DESIGN))
+
+.PHONY: spine-crossings
+
+spine-crossings:
+	@mkdir -p $(TARGET_DIR)
+	@test -f $(FINAL_ODB) || { echo "spine crossings: FAIL, no routed layout $(FINAL_ODB)"; exit 1; }
+	SPINE_DATABASE=$(FINAL_ODB) SPINE_STRIP=$(SPINE_STRIP) $(call lay_out,scripts/spine_crossings.tcl,$(TARGET_DIR)/spine_crossings.log); \
+	  status=$$?; grep -E '^spine crossings:' $(TARGET_DIR)/spine_crossings.log | grep -v ': net '; exit $$status

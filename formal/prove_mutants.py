@@ -23,12 +23,13 @@ def report(message):
 
 
 class Mutant:
-    def __init__(self, name, level, unit, change, expect=None):
+    def __init__(self, name, level, unit, change, expect=None, test_ports=False):
         self.name = name
         self.level = level
         self.unit = unit
         self.change = change
         self.expect = expect
+        self.test_ports = test_ports
         self.script = FORMAL / "mutants" / (name + ".sh")
 
 
@@ -47,6 +48,17 @@ MUTANTS = [
            "rtl/front_end.sv:73, block 0 pixel_load held at 1"),
     Mutant("rosefinch_row_107", "rosefinch_row", "lane",
            "rtl/lane_back_end.sv:342, block 3 best_write_enable without reset"),
+    # The memory test's own mutants, proved at the block with its memories' test ports in the model
+    Mutant("rosefinch_26", "rosefinch", "rosefinch",
+           "rtl/mbist_collar.sv:119, LB's bist_read held at block_n", test_ports=True),
+    Mutant("rosefinch_32", "rosefinch", "rosefinch",
+           "rtl/mbist_sequencer.sv:214, count bit 1 inverted in the down address", test_ports=True),
+    Mutant("rosefinch_92", "rosefinch", "rosefinch",
+           "rtl/mbist_collar.sv:85, C0's test flag never reset", test_ports=True),
+    Mutant("rosefinch_97", "rosefinch", "rosefinch",
+           "rtl/mbist_collar.sv:189, C2's armed inverted in armed | next_test", test_ports=True),
+    Mutant("rosefinch_row_12", "rosefinch_row", "rosefinch",
+           "rtl/mbist_collar.sv:175, block 2 LB collar skips bit 50 in the lowest-bit search", test_ports=True),
 ]
 # Mutants with a known difference at their unit's ports, one for each unit
 SELF_TESTS = [
@@ -84,11 +96,67 @@ def sources(level):
         return [Path(name).name for name in json.load(stream)["files"]]
 
 
+# Each macro pin of the wrappers with its test-port multiplexer, as the kit's model has it
+TEST_PORTS = {
+    "sram_1p_512x64.sv": {
+        "A_MEN": "macro_bist_en ? macro_bist_men : enable",
+        "A_WEN": "macro_bist_en ? bist_write : enable & write",
+        "A_REN": "macro_bist_en ? bist_read : enable & ~write",
+        "A_ADDR": "macro_bist_en ? bist_address : address",
+        "A_DIN": "macro_bist_en ? {32{bist_data_odd, bist_data_even}} : write_data",
+        "A_BM": "macro_bist_en ? {32{bist_mask_odd, bist_mask_even}} : write_mask",
+    },
+    "sram_2p_256x32.sv": {
+        "A_MEN": "macro_bist_en ? bist_read : read_enable",
+        "A_REN": "macro_bist_en ? bist_read : read_enable",
+        "A_ADDR": "macro_bist_en ? bist_address : read_address",
+        "B_MEN": "macro_bist_en ? bist_write : write_enable",
+        "B_WEN": "macro_bist_en ? bist_write : write_enable",
+        "B_ADDR": "macro_bist_en ? bist_address : write_address",
+        "B_DIN": "macro_bist_en ? {16{bist_data_odd, bist_data_even}} : write_data",
+        "B_BM": "macro_bist_en ? {16{bist_mask_odd, bist_mask_even}} : write_mask",
+    },
+}
+TEST_PIN = re.compile(r"^(\s*\.)([AB]_\w+)(\s*\()(.*)(\),?)$")
+
+
+def model_test_ports(rtl):
+    # The cut loads a macro's output on a read of its functional pins alone, so a read through
+    # the test port would leave the old word. Each wrapper's macro therefore takes the
+    # multiplexed pins on its functional side, and its test pins are tied off.
+    for name, pins in TEST_PORTS.items():
+        path = rtl / name
+        lines = path.read_text().splitlines()
+        done = set()
+        for number, line in enumerate(lines):
+            found = TEST_PIN.match(line)
+            if not found or found.group(2).endswith("CLK") or found.group(2).endswith("DLY"):
+                continue
+            pin = found.group(2)
+            if pin in pins:
+                value = pins[pin]
+                done.add(pin)
+            elif "_BIST_" in pin:
+                value = "'0"
+                done.add(pin)
+            else:
+                continue
+            lines[number] = found.group(1) + pin + found.group(3) + value + found.group(5)
+        wanted = set(pins) | {side + "_BIST_" + pin for side in {pin[0] for pin in pins}
+                              for pin in ("EN", "MEN", "WEN", "REN", "ADDR", "DIN", "BM")}
+        if done != wanted:
+            raise Failure("the test-port model does not fit {}, pins {} not found".format(
+                name, " ".join(sorted(wanted - done))))
+        path.write_text("\n".join(lines) + "\n")
+
+
 def build_copy(work, copy, mutant, unit, search):
     folder = work / copy
     rtl = folder / "rtl"
     shutil.rmtree(folder, ignore_errors=True)
     shutil.copytree(ROOT / "rtl", rtl)
+    if mutant.test_ports:
+        model_test_ports(rtl)
     files = sources("rosefinch")
     if copy == "mutant":
         before = {path.name for path in rtl.iterdir()}
@@ -99,6 +167,8 @@ def build_copy(work, copy, mutant, unit, search):
     shutil.copy(FORMAL / "copy.ys", folder)
     with open(folder / "sources.f", "w") as stream:
         stream.write("--top {}\n".format(unit))
+        # The SRAM wrappers' concurrent assertions stop the reader, and chformal drops them anyway
+        stream.write("--ignore-assertions\n")
         if unit == "rosefinch":
             stream.write("-G WINDOW_W=6\n")
         for name in files:
@@ -175,9 +245,10 @@ def prove(work, budget):
             return "PROVED", "miter without registers, SAT"
         if re.search(r"^SATISFIABLE", text, re.MULTILINE):
             return "DIFFERENCE", "miter without registers, SAT"
-    if "Networks are equivalent" in text:
+    # ABC prints the verdict in capitals when the networks differ
+    if re.search(r"Networks are equivalent", text, re.IGNORECASE):
         return "PROVED", "dprove"
-    if "Networks are not equivalent" in text:
+    if re.search(r"Networks are not equivalent", text, re.IGNORECASE):
         return "DIFFERENCE", "dprove"
 
     # Reachability with more effort on the reduced miter that dprove leaves
