@@ -40,19 +40,20 @@ TEST_POWER_LAYOUT ?= $(BUILD_DIR)/6_final
 TEST_POWER_LIMIT_MW = $(shell python3 -c "import json; print(round(json.load(open('$(BLOCK_REPORT)'))['figures']['power_mw'], 3))" 2>/dev/null)
 TEST_IR_LIMIT_PCT := 2.0
 
-test_power = python3 scripts/test_power.py --netlist $(TEST_POWER_LAYOUT).v --def $(TEST_POWER_LAYOUT).def \
-  --spef $(TEST_POWER_LAYOUT)_typ.spef --sdc $(SDC_FILE) --tech-lef $(TECH_LEF) --sc-lef $(SC_LEF) \
-  --macro-lefs $(MACRO_LEFS) --libs $(TYP_LIB_FILES) --simulator '$(GATE_SIMULATOR)' --activity '$(ACTIVITY_DUMP)' \
+test_power = python3 scripts/test_power.py --design $(DESIGN) --netlist $(TEST_POWER_LAYOUT).v \
+  --def $(TEST_POWER_LAYOUT).def --spef $(TEST_POWER_LAYOUT)_typ.spef --sdc $(SDC_FILE) \
+  --tech-lef $(TECH_LEF) --sc-lef $(SC_LEF) --macro-lefs $(MACRO_LEFS) --libs $(TYP_LIB_FILES) --simulator '$(GATE_SIMULATOR)' --activity '$(ACTIVITY_DUMP)' \
   --timer '$(BREAKDOWN_TOOL) -no_init -exit -threads $(THREADS)' --work $(TEST_POWER_DIR) \
   --limit-mw $(TEST_POWER_LIMIT_MW) --ir-limit-pct $(TEST_IR_LIMIT_PCT)
 
 .PHONY: test-power test-power-self-test
 
 test-power:
+	@test -f $(BLOCK_REPORT) || { echo "test power: FAIL, no sign-off report $(BLOCK_REPORT)"; exit 1; }
 	@$(test_power)
 
 # Judge the last run again with a limit below its figure, a power report
-# without its total and a missing input, and run the bench with DONE
-# expected one edge early; each must fail
+# without its total, a missing input and the other product's name, and run
+# the bench with DONE expected one edge early; each must fail
 test-power-self-test: test-power
 	@$(test_power) --self-test

@@ -24,20 +24,28 @@ BENCH_TOP = "test_power_tb"
 SCOPE = f"{BENCH_TOP}.dut"
 TIMER_SCRIPT = ROOT / "scripts" / "test_power.tcl"
 PERIOD_PS = 7692
-DONE_EDGE = 44_044
 SUPPLY_V = 1.2
 SIMULATION_TIMEOUT_S = 900
 TIMER_TIMEOUT_S = 1800
 PROBE_NET = "clk"
 
-# Windows in clk edges from the start write
-WINDOWS = {
-    "lb": (5, 12_292, "LB phase"),
-    "test": (0, DONE_EDGE, "whole test"),
+# Memory test of each product, in clk edges from the start write. The test
+# takes its LB banks first, one after the other, each for 24 operations on
+# each of 512 words, and the first LB operation reaches the macro at edge 5.
+PRODUCTS = {
+    "rosefinch": {
+        "done_edge": 44_044,
+        "banks": {"LB": "u_front_end.u_line_buffer.u_lb.u_macro"},
+    },
+    "rosefinch_2k": {
+        "done_edge": 56_332,
+        "banks": {"LB0": "u_front_end.u_line_buffer.u_lb.u_macro",
+                  "LB1": "u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro"},
+    },
 }
-
-MACROS = {
-    "LB": "u_front_end.u_line_buffer.u_lb.u_macro",
+LB_FIRST_EDGE = 5
+LB_PHASE_EDGES = 12_288
+TWO_PORT_MACROS = {
     "REF0": "u_lane.u_ref0.u_macro",
     "REF1": "u_lane.u_ref1.u_macro",
     "REF2": "u_lane.u_ref2.u_macro",
@@ -62,6 +70,24 @@ class CheckError(Exception):
     pass
 
 
+class Product:
+    """Memories and windows of one product's test"""
+
+    def __init__(self, name):
+        settings = PRODUCTS[name]
+        self.name = name
+        self.done_edge = settings["done_edge"]
+        self.banks = settings["banks"]
+        self.macros = {**self.banks, **TWO_PORT_MACROS}
+
+        # One window for each bank's phase, then the whole test
+        self.windows = {}
+        for index, bank in enumerate(self.banks):
+            first = LB_FIRST_EDGE + index * LB_PHASE_EDGES
+            self.windows[bank.lower()] = (first, first + LB_PHASE_EDGES - 1, f"{bank} phase", bank)
+        self.windows["test"] = (0, self.done_edge, "whole test", None)
+
+
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
@@ -72,9 +98,20 @@ def plain(name):
 
 # Simulation
 
-def bench_files(netlist_path, work):
+def bench_files(netlist_path, work, product):
     netlist = gate_netlist.Netlist(netlist_path, gate_netlist.cell_outputs())
     bench = gate_netlist.bench_for(BENCH, netlist_path, work)
+
+    # Give the bench the product's number of LB banks
+    text = bench.read_text()
+    setting = re.compile(r"parameter int LB_BANKS = \d+")
+    if len(setting.findall(text)) != 1:
+        raise CheckError(f"{bench} holds no single LB_BANKS parameter")
+    banked = setting.sub(f"parameter int LB_BANKS = {len(product.banks)}", text)
+    if banked != text:
+        bench = Path(work).resolve() / BENCH.name
+        bench.parent.mkdir(parents=True, exist_ok=True)
+        bench.write_text(banked)
     return [bench, Path(netlist_path).resolve()] + gate_netlist.model_files(netlist)
 
 
@@ -92,8 +129,8 @@ def run_bench(arguments, files, work, name, plusargs, extra=""):
     return lines
 
 
-def locate_start(arguments, files, work):
-    lines = run_bench(arguments, files, work, "locate", ["+last_edge=0"])
+def locate_start(arguments, files, work, product):
+    lines = run_bench(arguments, files, work, "locate", [f"+done_edge={product.done_edge}", "+last_edge=0"])
     for line in lines:
         match = START.search(line)
         if match:
@@ -101,16 +138,18 @@ def locate_start(arguments, files, work):
     raise CheckError("the bench did not report the start write")
 
 
-def simulate_window(arguments, files, work, window, start_ns):
-    first, last, _ = WINDOWS[window]
+def simulate_window(arguments, files, work, window, start_ns, product):
+    first, last, _, _ = product.windows[window]
     from_ps = round(start_ns * 1000) + round((first - 0.5) * PERIOD_PS)
     dump = Path(work).resolve() / f"{window}.saif"
     dump.unlink(missing_ok=True)
     extra = arguments.activity.format(file=dump, scope=SCOPE, start=from_ps)
-    plusargs = [f"+first_edge={first}", f"+last_edge={last}", f"+activity_from_ps={from_ps}"]
+    plusargs = [f"+done_edge={product.done_edge}", f"+first_edge={first}", f"+last_edge={last}",
+                f"+activity_from_ps={from_ps}"]
     lines = run_bench(arguments, files, work, window, plusargs, extra=extra)
-    if last >= DONE_EDGE and not any(f"DONE and PASS at edge {DONE_EDGE}" in line for line in lines):
-        raise CheckError(f"simulation {window} did not reach DONE and PASS at edge {DONE_EDGE}")
+    done = product.done_edge
+    if last >= done and not any(f"DONE and PASS at edge {done}" in line for line in lines):
+        raise CheckError(f"simulation {window} did not reach DONE and PASS at edge {done}")
     counts = {}
     for line in lines:
         match = ENABLES.search(line)
@@ -123,7 +162,7 @@ def simulate_window(arguments, files, work, window, start_ns):
 
 def saif_activity(dump, window, table):
     """Net activity of a window as density per ns and duty"""
-    first, last, _ = WINDOWS[window]
+    first, last = window[:2]
     if not dump.is_file():
         raise CheckError(f"no activity dump {dump}")
     text = dump.read_text()
@@ -152,7 +191,7 @@ def saif_activity(dump, window, table):
 
 # Timer
 
-def run_timer(arguments, window, table, out, ir, extra):
+def run_timer(arguments, label, table, out, ir, extra):
     out.mkdir(parents=True, exist_ok=True)
     for stale in ("report_power.txt", "instances.tsv", "VDD.voltage.csv", "VSS.voltage.csv"):
         (out / stale).unlink(missing_ok=True)
@@ -166,18 +205,17 @@ def run_timer(arguments, window, table, out, ir, extra):
     if shutil.which(words[0]) is None:
         raise CheckError(f"timer command not found: {words[0]}")
     log = out / "timer.log"
-    print(f"test power: timer on the {WINDOWS[window][2]}{' with the static drop' if ir else ''}", flush=True)
+    print(f"test power: timer on the {label}{' with the static drop' if ir else ''}", flush=True)
     with open(log, "w") as stream:
         status = subprocess.run(words, cwd=out, env=environment, stdout=stream, stderr=subprocess.STDOUT,
                                 timeout=TIMER_TIMEOUT_S).returncode
     text = log.read_text(errors="replace")
     if status != 0 or "test power: timer session finished" not in text:
-        raise CheckError(f"timer exit {status} on the {WINDOWS[window][2]}, log {log}")
+        raise CheckError(f"timer exit {status} on the {label}, log {log}")
 
 
-def read_timer(out, window, activity, ir, strip):
+def read_timer(out, label, activity, ir, strips, macros):
     log = (out / "timer.log").read_text(errors="replace") if (out / "timer.log").is_file() else ""
-    label = WINDOWS[window][2]
     annotated = re.search(r"test power: activity on (\d+) nets, (\d+) nets without activity", log)
     if not annotated:
         raise CheckError(f"no activity count in {out / 'timer.log'}")
@@ -214,18 +252,18 @@ def read_timer(out, window, activity, ir, strip):
     if abs(summed - total) > 1e-3 * total:
         raise CheckError(f"instances add up to {summed * 1e3:.3f} mW, the report to {total * 1e3:.3f} mW")
     test_logic = sum(power for name, (_, power) in instances.items() if name.startswith(TEST_LOGIC))
-    macros = {label: instances[name][1] for label, name in MACROS.items() if name in instances}
-    if len(macros) != len(MACROS):
+    macro_power = {memory: instances[name][1] for memory, name in macros.items() if name in instances}
+    if len(macro_power) != len(macros):
         raise CheckError(f"SRAM instances missing from {table}")
 
-    result = {"groups": groups, "total_w": total, "test_logic_w": test_logic, "macros_w": macros,
+    result = {"groups": groups, "total_w": total, "test_logic_w": test_logic, "macros_w": macro_power,
               "activity": activity}
     if ir:
-        result["ir"] = read_drop(out, log, label, strip)
+        result["ir"] = read_drop(out, log, label, strips)
     return result
 
 
-def read_drop(out, log, label, strip):
+def read_drop(out, log, label, strips):
     drops = {}
     for match in IR_BLOCK.finditer(log):
         drops[match[1]] = {"power_w": float(match[2]), "worst_v": float(match[3]), "report_pct": float(match[4])}
@@ -233,16 +271,16 @@ def read_drop(out, log, label, strip):
         if net not in drops:
             raise CheckError(f"no static drop of {net} in {out / 'timer.log'} ({label})")
         drops[net]["pct"] = 100.0 * drops[net]["worst_v"] / SUPPLY_V
-        drops[net]["where"], drops[net]["strip"] = worst_nodes(out / f"{net}.voltage.csv", net, strip)
+        drops[net]["where"], drops[net]["strips"] = worst_nodes(out / f"{net}.voltage.csv", net, strips)
     return drops
 
 
-def worst_nodes(path, net, strip):
-    """Worst node of a rail, over the block and within a band of y"""
+def worst_nodes(path, net, strips):
+    """Worst node of a rail, over the block and within each LB bank's band of y"""
     if not path.is_file():
         raise CheckError(f"no voltage map {path}")
     worst = None
-    inside = None
+    inside = dict.fromkeys(strips)
     with open(path) as stream:
         next(stream)
         for line in stream:
@@ -254,12 +292,13 @@ def worst_nodes(path, net, strip):
                     float(fields[3]), float(fields[4]))
             if worst is None or node[0] > worst[0]:
                 worst = node
-            if strip[0] <= node[4] <= strip[1] and (inside is None or node[0] > inside[0]):
-                inside = node
+            for bank, (low, high) in strips.items():
+                if low <= node[4] <= high and (inside[bank] is None or node[0] > inside[bank][0]):
+                    inside[bank] = node
     if worst is None:
         raise CheckError(f"empty voltage map {path}")
     keys = ("drop_v", "instance", "layer", "x_um", "y_um")
-    return dict(zip(keys, worst)), dict(zip(keys, inside)) if inside else None
+    return dict(zip(keys, worst)), {bank: dict(zip(keys, node)) if node else None for bank, node in inside.items()}
 
 
 # SRAM clock energy by state of the enables
@@ -304,13 +343,13 @@ def duty_of(expression, prefix, duties):
     return total
 
 
-def sram_correction(counts, energies, cells, cycles, duration_ns):
+def sram_correction(counts, energies, cells, cycles, duration_ns, macros):
     """Clock pin power of every SRAM port from the counted enable states, and
     the timer's figure from the same states taken as independent pins"""
     rows = []
     for port, sets in sorted(counts.items()):
         label, side = port.split()
-        cell = cells[MACROS[label]]
+        cell = cells[macros[label]]
         for kind, states in sorted(sets.items()):
             prefix = f"{side}_BIST_" if kind == "bist" else f"{side}_"
             pin = f"{prefix}CLK"
@@ -359,10 +398,10 @@ def macro_boxes(def_path, lefs):
     return boxes
 
 
-def place_of(point, boxes):
+def place_of(point, boxes, product):
     x, y = point
     nearest = None
-    for label, name in MACROS.items():
+    for label, name in product.macros.items():
         box = boxes.get(name)
         if box is None:
             continue
@@ -371,9 +410,8 @@ def place_of(point, boxes):
         distance = math.hypot(dx, dy)
         if nearest is None or distance < nearest[1]:
             nearest = (label, distance)
-    lb = boxes.get(MACROS["LB"])
-    in_strip = lb is not None and lb[1] <= y <= lb[3]
-    return nearest, in_strip
+    strip = next((bank for bank, name in product.banks.items() if boxes[name][1] <= y <= boxes[name][3]), None)
+    return nearest, strip
 
 
 # Report
@@ -382,7 +420,7 @@ def milliwatts(watts):
     return f"{watts * 1e3:.3f} mW"
 
 
-def summarize(results, limit_mw, ir_limit_pct, reference, boxes):
+def summarize(results, limit_mw, ir_limit_pct, reference, boxes, product):
     failures = 0
     lines = []
 
@@ -391,9 +429,11 @@ def summarize(results, limit_mw, ir_limit_pct, reference, boxes):
         failures += not held
         lines.append(f"  {'pass' if held else 'FAIL'}  {text}")
 
+    strips = [f"{bank}'s" for bank in product.banks]
+    outside = f"outside {' and '.join(strips)} strip{'s' if len(strips) > 1 else ''}"
     for window, result in results.items():
-        label = WINDOWS[window][2]
-        print(f"test power: {label}, edges {WINDOWS[window][0]} to {WINDOWS[window][1]} "
+        first, last, label, _ = product.windows[window]
+        print(f"test power: {label}, edges {first} to {last} "
               f"({result['activity']['duration_ns']:.1f} ns), the project's own figure from the test's activity")
         total = result["total_w"]
         for group in GROUPS:
@@ -421,15 +461,15 @@ def summarize(results, limit_mw, ir_limit_pct, reference, boxes):
               f"{limit_mw} mW ({reference})")
         for net, drop in result.get("ir", {}).items():
             where = drop["where"]
-            nearest, in_strip = place_of((where["x_um"], where["y_um"]), boxes)
-            place = (f"worst at ({where['x_um']:.1f}, {where['y_um']:.1f}) um on {where['layer']}, "
-                     f"{'in' if in_strip else 'outside'} LB's strip, "
+            nearest, strip = place_of((where["x_um"], where["y_um"]), boxes, product)
+            band = f"in {strip}'s strip" if strip else outside
+            place = (f"worst at ({where['x_um']:.1f}, {where['y_um']:.1f}) um on {where['layer']}, {band}, "
                      f"{nearest[1]:.0f} um from {nearest[0]}" if nearest else "worst node not placed")
             print(f"  {net} static drop {drop['worst_v'] * 1e3:.3f} mV ({drop['pct']:.3f}%), {place}")
-            if drop["strip"]:
-                print(f"  {net} worst in LB's strip {drop['strip']['drop_v'] * 1e3:.3f} mV "
-                      f"({100 * drop['strip']['drop_v'] / SUPPLY_V:.3f}%) at ({drop['strip']['x_um']:.1f}, "
-                      f"{drop['strip']['y_um']:.1f}) um")
+            for bank, node in drop["strips"].items():
+                if node:
+                    print(f"  {net} worst in {bank}'s strip {node['drop_v'] * 1e3:.3f} mV "
+                          f"({100 * node['drop_v'] / SUPPLY_V:.3f}%) at ({node['x_um']:.1f}, {node['y_um']:.1f}) um")
             judge(drop["pct"] <= ir_limit_pct,
                   f"test IR {net} {label} {drop['pct']:.3f}% (limit {ir_limit_pct}%)")
     for line in lines:
@@ -447,84 +487,103 @@ def check(arguments):
         raise CheckError(f"missing input {', '.join(missing)}")
     if Path(arguments.spef).stat().st_mtime < Path(arguments.def_file).stat().st_mtime:
         raise CheckError(f"{arguments.spef} is older than {arguments.def_file}")
-    windows = [window for window in WINDOWS if window in arguments.windows]
+    product = Product(arguments.design)
+    top = re.search(r"^\s*module\s+(\w+)", Path(arguments.netlist).read_text(), re.M)
+    if top is None or top[1] != product.name:
+        raise CheckError(f"the netlist {arguments.netlist} holds {top[1] if top else 'no module'}, "
+                         f"not {product.name}")
+    unknown = [window for window in arguments.windows or [] if window not in product.windows]
+    if unknown:
+        raise CheckError(f"{product.name} has no window {', '.join(unknown)}, only {', '.join(product.windows)}")
+    windows = [window for window in product.windows if window in (arguments.windows or product.windows)]
 
     # Simulate the windows and count the SRAM enables
     if not arguments.reuse:
-        files = bench_files(arguments.netlist, work)
-        start_ns = locate_start(arguments, files, work)
+        files = bench_files(arguments.netlist, work, product)
+        start_ns = locate_start(arguments, files, work, product)
         for window in windows:
-            dump, counts = simulate_window(arguments, files, work, window, start_ns)
-            activity = saif_activity(dump, window, work / f"{window}_activity.tsv")
+            dump, counts = simulate_window(arguments, files, work, window, start_ns, product)
+            activity = saif_activity(dump, product.windows[window], work / f"{window}_activity.tsv")
             (work / f"{window}_bench.json").write_text(json.dumps({"counts": counts, "activity": activity}))
 
     # Run the timer on each window, with the static drop
     results = {}
     energies = clock_energies(arguments.libs)
     boxes = macro_boxes(arguments.def_file, arguments.macro_lefs)
-    if MACROS["LB"] not in boxes:
-        raise CheckError(f"no placement of {MACROS['LB']} in {arguments.def_file}")
-    strip = (boxes[MACROS["LB"]][1], boxes[MACROS["LB"]][3])
+    for name in product.banks.values():
+        if name not in boxes:
+            raise CheckError(f"no placement of {name} in {arguments.def_file}")
+    strips = {bank: (boxes[name][1], boxes[name][3]) for bank, name in product.banks.items()}
     cells = {name: box[4] for name, box in boxes.items()}
     for window in windows:
         bench = work / f"{window}_bench.json"
         if not bench.is_file():
             raise CheckError(f"no bench record {bench}")
         recorded = json.loads(bench.read_text())
-        first, last, _ = WINDOWS[window]
+        first, last, label, phase_bank = product.windows[window]
         sram = sram_correction(recorded["counts"], energies, cells, last - first + 1,
-                               recorded["activity"]["duration_ns"])
+                               recorded["activity"]["duration_ns"], product.macros)
 
         # Add each SRAM's counted clock pin power to its current in the drop
         extra = work / f"{window}_sram_extra.tsv"
         with open(extra, "w") as stream:
-            for label, name in MACROS.items():
-                added = sum(row["exact_w"] - row["timer_w"] for row in sram if row["port"].split()[0] == label)
+            for memory, name in product.macros.items():
+                added = sum(row["exact_w"] - row["timer_w"] for row in sram if row["port"].split()[0] == memory)
                 stream.write(f"{name}\t{added:.9g}\n")
         out = work / f"{window}_timer"
         if not arguments.reuse:
-            run_timer(arguments, window, work / f"{window}_activity.tsv", out, ir=True, extra=extra)
-        result = read_timer(out, window, recorded["activity"], ir=True, strip=strip)
+            run_timer(arguments, label, work / f"{window}_activity.tsv", out, ir=True, extra=extra)
+        result = read_timer(out, label, recorded["activity"], ir=True, strips=strips, macros=product.macros)
         result["sram"] = sram
         fed = result["total_w"] + sum(row["exact_w"] - row["timer_w"] for row in sram)
         for net, drop in result["ir"].items():
             if abs(drop["power_w"] / fed - 1) > 0.01:
                 raise CheckError(f"the drop of {net} takes {drop['power_w'] * 1e3:.2f} mW, "
                                  f"the window {fed * 1e3:.2f} mW")
-        if window == "lb":
-            lb = [row for row in result["sram"] if row["port"] == "LB A" and row["pins"] == "bist"]
-            if not lb or lb[0]["accesses"] != last - first + 1:
-                raise CheckError(f"LB is not accessed at every edge of its phase: "
-                                 f"{lb[0]['accesses'] if lb else 0} of {last - first + 1}")
+
+        # Check that a bank's phase accesses that bank alone, at every edge
+        if phase_bank:
+            accesses = {bank: next((row["accesses"] for row in sram
+                                    if row["port"] == f"{bank} A" and row["pins"] == "bist"), 0)
+                        for bank in product.banks}
+            if accesses[phase_bank] != last - first + 1:
+                raise CheckError(f"{phase_bank} is not accessed at every edge of its phase: "
+                                 f"{accesses[phase_bank]} of {last - first + 1}")
+            others = [f"{bank} {count} times" for bank, count in accesses.items() if bank != phase_bank and count]
+            if others:
+                raise CheckError(f"another bank is accessed in the {label}: {', '.join(others)}")
         results[window] = result
 
-    failures = summarize(results, arguments.limit_mw, arguments.ir_limit_pct, arguments.reference, boxes)
+    failures = summarize(results, arguments.limit_mw, arguments.ir_limit_pct, arguments.reference, boxes, product)
     (work / "results.json").write_text(json.dumps(results, indent=1))
     return failures == 0
 
 
 def self_test(arguments):
     """The check must fail on a limit that the figure exceeds, on an
-    unparsed timer report, on a missing input and on a bench that does not
+    unparsed timer report, on a missing input, on the other product's name,
+    on one LB bank's record in another's phase and on a bench that does not
     see DONE where the test ends"""
     work = Path(arguments.work)
     if not (work / "results.json").is_file():
         raise CheckError(f"no results in {work}, run the check first")
+    product = Product(arguments.design)
     script = [sys.executable, str(Path(__file__).resolve())]
-    common = ["--netlist", arguments.netlist, "--def", arguments.def_file, "--spef", arguments.spef,
-              "--sdc", arguments.sdc, "--tech-lef", arguments.tech_lef, "--sc-lef", *arguments.sc_lef,
-              "--macro-lefs", *arguments.macro_lefs, "--libs", *arguments.libs,
+    common = ["--design", product.name, "--netlist", arguments.netlist, "--def", arguments.def_file,
+              "--spef", arguments.spef, "--sdc", arguments.sdc, "--tech-lef", arguments.tech_lef,
+              "--sc-lef", *arguments.sc_lef, "--macro-lefs", *arguments.macro_lefs, "--libs", *arguments.libs,
               "--simulator", arguments.simulator, "--activity", arguments.activity, "--timer", arguments.timer,
               "--ir-limit-pct", str(arguments.ir_limit_pct), "--reference", arguments.reference]
     results = json.loads((work / "results.json").read_text())
+    other = next(name for name in PRODUCTS if name != product.name)
     lowest = min(max(result["total_w"], result.get("corrected_w", 0.0)) for result in results.values()) * 1e3
     damaged = work / "self_test"
     if damaged.exists():
         shutil.rmtree(damaged)
     shutil.copytree(work, damaged, ignore=shutil.ignore_patterns("self_test", "*.saif", "*.log", "*.f"))
-    for window in WINDOWS:
+    for window in product.windows:
         shutil.copy(work / f"{window}_timer" / "timer.log", damaged / f"{window}_timer" / "timer.log")
-    report = damaged / "lb_timer" / "report_power.txt"
+    report = damaged / f"{next(iter(product.windows))}_timer" / "report_power.txt"
     report.write_text("\n".join(line for line in report.read_text().splitlines() if not line.startswith("Total")))
 
     cases = [
@@ -535,7 +594,18 @@ def self_test(arguments):
                                               "--limit-mw", str(arguments.limit_mw)], "  FAIL  no power groups"),
         ("a missing parasitics file", [*common, "--spef", str(work / "missing.spef"), "--reuse", "--work", str(work),
                                        "--limit-mw", str(arguments.limit_mw)], "  FAIL  missing input"),
+        ("the other product's name", [*common, "--design", other, "--reuse", "--work", str(work),
+                                      "--limit-mw", str(arguments.limit_mw)], "  FAIL  the netlist"),
     ]
+
+    # Judge the second bank's phase on the first bank's record
+    phases = [window for window, (_, _, _, bank) in product.windows.items() if bank]
+    if len(phases) > 1:
+        first, second = phases[:2]
+        shutil.copy(work / f"{first}_bench.json", damaged / f"{second}_bench.json")
+        cases.append((f"{product.windows[first][3]}'s record in the {product.windows[second][2]}",
+                      [*common, "--reuse", "--work", str(damaged), "--windows", second,
+                       "--limit-mw", str(arguments.limit_mw)], f"  FAIL  {product.windows[second][3]} is not accessed"))
     caught = 0
     for label, command, expected in cases:
         run = subprocess.run(script + command, capture_output=True, text=True)
@@ -550,10 +620,11 @@ def self_test(arguments):
             print(run.stdout[-2000:])
 
     # A bench that expects DONE one edge early must fail
-    files = bench_files(arguments.netlist, damaged)
+    files = bench_files(arguments.netlist, damaged, product)
     early = argparse.Namespace(**vars(arguments))
     try:
-        run_bench(early, files, damaged, "early_done", [f"+done_edge={DONE_EDGE - 1}"])
+        run_bench(early, files, damaged, "early_done",
+                  [f"+done_edge={product.done_edge - 1}", f"+last_edge={product.done_edge}"])
         print("test power self-test: a bench that expects DONE one edge early: NOT caught", flush=True)
     except CheckError as error:
         caught += 1
@@ -564,6 +635,7 @@ def self_test(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", required=True, choices=list(PRODUCTS), help="product, the netlist's top module")
     parser.add_argument("--netlist", required=True, help="final gate netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--spef", required=True, help="parasitics of the typical corner")
@@ -581,7 +653,8 @@ def main():
     parser.add_argument("--limit-mw", type=float, required=True, help="workload power to stay below")
     parser.add_argument("--reference", default="the block's power at the workload")
     parser.add_argument("--ir-limit-pct", type=float, required=True, help="static drop limit of each rail")
-    parser.add_argument("--windows", nargs="+", default=list(WINDOWS), choices=list(WINDOWS))
+    parser.add_argument("--windows", nargs="+", help="windows to judge, each LB bank's phase and the whole test "
+                                                      "by default")
     parser.add_argument("--timeout", type=int, default=SIMULATION_TIMEOUT_S, help="time limit of a simulation in s")
     parser.add_argument("--reuse", action="store_true", help="judge the dumps and tables already in --work")
     parser.add_argument("--self-test", action="store_true", help="require the check to fail on bad inputs")

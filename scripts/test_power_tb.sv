@@ -1,5 +1,7 @@
 // Memory test activity testbench
-module test_power_tb;
+module test_power_tb #(
+  parameter int LB_BANKS = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,7 +13,7 @@ module test_power_tb;
   localparam int DRAIN_SLACK = 200;
   localparam logic [7:0] ADDRESS_MBIST_CTRL = 8'h05;
   localparam logic [91:0] VALID_BITS = (92'd1 << 20) | (92'd1 << 43) | (92'd1 << 66) | (92'd1 << 89);
-  localparam int PORTS = 13;
+  localparam int PORTS = 12 + LB_BANKS;
 
   // Clocks
   logic clk = 0;
@@ -91,7 +93,13 @@ module test_power_tb;
   assign enables[index][1] = {instance.port``_BIST_MEN, instance.port``_BIST_WEN, instance.port``_BIST_REN}; \
   initial port_names[index] = name;
 
-  `SRAM_PORT(0, "LB A", dut.\u_front_end.u_line_buffer.u_lb.u_macro , A)
+  // LB in one bank or two, then the two-port memories
+  if (LB_BANKS == 1) begin : g_one_bank
+    `SRAM_PORT(0, "LB A", dut.\u_front_end.u_line_buffer.u_lb.u_macro , A)
+  end else begin : g_two_banks
+    `SRAM_PORT(0, "LB0 A", dut.\u_front_end.u_line_buffer.u_lb.u_macro , A)
+    `SRAM_PORT(13, "LB1 A", dut.\u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro , A)
+  end
   `SRAM_PORT(1, "REF0 A", dut.\u_lane.u_ref0.u_macro , A)
   `SRAM_PORT(2, "REF0 B", dut.\u_lane.u_ref0.u_macro , B)
   `SRAM_PORT(3, "REF1 A", dut.\u_lane.u_ref1.u_macro , A)
@@ -106,10 +114,11 @@ module test_power_tb;
   `SRAM_PORT(12, "PEND1 B", dut.\u_lane.u_pend1.u_macro , B)
 
   // Window in clk edges counted from the start write, and the time that the
-  // activity dump starts, half a period before the first edge
-  int      done_edge = 44_044;
+  // activity dump starts, half a period before the first edge. The window
+  // ends where the test does unless last_edge is given.
+  int      done_edge = -1;
   int      first_edge = 0;
-  int      last_edge = 44_044;
+  int      last_edge = -1;
   longint  activity_from_ps = -1;
   bit      started = 0;
   int      start_edge = 0;
@@ -238,6 +247,12 @@ module test_power_tb;
     void'($value$plusargs("first_edge=%d", first_edge));
     void'($value$plusargs("last_edge=%d", last_edge));
     void'($value$plusargs("activity_from_ps=%d", activity_from_ps));
+    if (done_edge < 0) begin
+      fail("no done_edge given");
+      $display("test power: BENCH FAIL");
+      $finish;
+    end
+    if (last_edge < 0) last_edge = done_edge;
     repeat (RESET_CYCLES) @(posedge cfg_clk);
     @(negedge clk);
     rst_n = 1;
