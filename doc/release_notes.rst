@@ -1,6 +1,72 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 4.0
+-----------
+
+Release 4.0 adds a second product, ``rosefinch_2k``, a derivative of the
+block for cameras with rows of up to 2,048 pixels (2,048 x 1,088 at about
+6 frames/s), and its row ``rosefinch_2k_row``. Both products build from one
+RTL, whose shared units take the row length and LB's banking as
+parameters (specification, Products). The derivative keeps the main line's
+ports, register map, bus formats and slots, three-cycle latency, eight
+cycles a pixel and clocks. Its ID reads 0x5253_0206, a pixel at column
+2,048 or more is discarded, and LB is two banks of the same macro, LB0 for
+columns 0 to 1,023 and LB1 for 1,024 to 2,047. Its memory test covers eight
+memories in the order LB0, LB1, REF0 to REF3, PEND0, PEND1, with LB1 as
+code 7, and ends at edge 56,332. Its die is 906.24 x 2,717.82 um, and its
+pins keep release 3.0's names, edges, layers and order, with the bus
+8.82 um lower (integration notes, Replacing ``rosefinch`` with
+``rosefinch_2k``).
+
+What changed for the 1,024-pixel block: nothing that a chip sees. Its
+synthesized netlist, layout, GDS and abstract are byte-identical to
+release 3.0's, its placed netlist is proved equal to release 3.0's RTL, and
+its hand-off folder is named ``rosefinch-4.0``. Its documents gained the
+derivative beside it, and the spine width that the signals passing an LB
+strip need is corrected from 60 to 96 um (review case DR-25), which moves
+nothing in its floorplan.
+
+The derivative is not signed off: its power at the workload is 42.829 mW
+against the goal of 41.0 mW, which stands open in ``signoff/pending``.
+Longer rows score more candidates a pixel, so the SRAMs alone draw 2.40 mW
+more than the main line's (r036). Every other check of both derivative
+levels passes.
+
+====================================  ==========================================  ======
+Figure, ``rosefinch_2k``              Release 4.0                                 Run
+====================================  ==========================================  ======
+Block setup, slow / hold, fast        +0.205 / +0.098 ns, both modes              r036
+Insertion, skew, port spread, slow    2.459, 0.430, 0.258 ns                      r036
+Starting utilization                  53.07% in a die of 2,462,985 um2            r036
+Liberty arcs against the block        0.89%, 0.83%, 0.74%                         r036
+IR drop, block and row together       0.198% VDD, 0.233% VSS                      r036
+Power at the workload                 42.829 mW block (open), 171.9 mW row        r036
+Power during the memory test          33.158 and 32.569 mW in LB0's and LB1's     r036
+                                      phases, 29.505 mW over the test
+Throughput of the workload            16.251 Mpixel/s on 2,048-pixel rows         r036
+Row on the models, setup / hold       +1.896 / +0.156 ns                          r036
+Row flat, setup slow / hold fast      +0.205 / +0.098 ns, port paths 3% / 4%      r036
+Memory test length                    56,332 cycles of ``clk``, exact in          r033
+                                      ``memory_test``
+Mutants, block / row                  27 of 30 and 17 of 20 / 27 of 30 and 18     r036
+                                      of 20
+Coverage, block / row                 100% lines, 99.74% branches, both           r036
+Nets past LB1                         149 on 370 tracks outside the trunk,        r036
+                                      40.3%
+====================================  ==========================================  ======
+
+Weaknesses that remain:
+
+* The derivative's power goal is missed by 1.829 mW; no reduction was
+  tried (r036).
+* LB1's clock pin leads its capture registers by about 0.07 ns on the
+  tree's estimate, against LB0's 0.27 ns.
+* The derivative's bench decodes 1,088 and 1,536-row frames with full-width
+  rows at the top only, and no whole 2,048 x 1,088 frame.
+* The main line's weaknesses of release 3.0 below stay as they were; the
+  proofs of its test-logic survivors were undecided (r034).
+
 Release 3.0
 -----------
 

@@ -14,7 +14,10 @@ core of 819.36 x 2,494.80 um. Every run from r002 to r027 uses that RTL
 7.692 ns and the RTL is that of release 2.0, frozen at commit dda2ddd.
 From r030 the RTL is that of release 3.0, with the memory test, frozen at
 commit df5bce6, and the die is 848.64 x 2,547.72 um (2,162,097 um2) with a
-core of 828.48 x 2,525.04 um.
+core of 828.48 x 2,525.04 um. From r033 the runs also cover the
+derivative ``rosefinch_2k``, frozen at commit 79f245b, in a die of
+906.24 x 2,717.82 um (2,462,985 um2) with a core of 886.08 x 2,695.14 um;
+the main line's RTL and layout stay those of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -340,3 +343,44 @@ core of 828.48 x 2,525.04 um.
      - 0
      - 0
      - 523,763 cells, 10,237 row cells
+   * - `r033 <r033_derivative_rtl.rst>`_
+     - 79f245b
+     - derivative RTL and bench: main line byte-identical to 3.0 at
+       synthesis, derivative 22,175 cells, bench 16 of 16, six memory
+       defects named
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 389,543 um2 at synthesis (2k)
+   * - `r034 <r034_mutant_proofs_3_0.rst>`_
+     - 3700587
+     - proofs of release 3.0's test-logic survivors 26, 32, 92, 97 and row
+       12: all undecided; 32, 97 and row 12 seen with a planted defect
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r035 <r035_spine_crossings.rst>`_
+     - 3700587
+     - nets past REF0 on release 3.0's routed block: 139 on 465 tracks
+       outside the trunk, 29.9%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r036 <r036_derivative_layout.rst>`_
+     - 79f245b
+     - derivative layout and sign-off: 29 checks passed, power 42.829 mW
+       open; row open on the block; 149 nets past LB1, 40.3%
+     - +0.205 (block), +1.896 (row)
+     - 0.00
+     - +0.098 (block), +0.156 (row)
+     - 0
+     - 0
+     - 539,096 um2 (2k), 12,568 um2 row cells
