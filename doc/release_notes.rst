@@ -4,20 +4,20 @@ Rosefinch-SLD release notes
 Release 4.0
 -----------
 
-Release 4.0 adds a second product, ``rosefinch_2k``, a derivative of the
-block for cameras with rows of up to 2,048 pixels (2,048 x 1,088 at about
-6 frames/s), and its row ``rosefinch_2k_row``. Both products build from one
-RTL, whose shared units take the row length and LB's banking as
-parameters (specification, Products). The derivative keeps the main line's
-ports, register map, bus formats and slots, three-cycle latency, eight
-cycles a pixel and clocks. Its ID reads 0x5253_0206, a pixel at column
-2,048 or more is discarded, and LB is two banks of the same macro, LB0 for
-columns 0 to 1,023 and LB1 for 1,024 to 2,047. Its memory test covers eight
-memories in the order LB0, LB1, REF0 to REF3, PEND0, PEND1, with LB1 as
-code 7, and ends at edge 56,332. Its die is 906.24 x 2,717.82 um, and its
-pins keep release 3.0's names, edges, layers and order, with the bus
-8.82 um lower (integration notes, Replacing ``rosefinch`` with
-``rosefinch_2k``).
+Release 4.0 is commit c971a2b (r037). It adds a second product,
+``rosefinch_2k``, a derivative of the block for cameras with rows of up to
+2,048 pixels (2,048 x 1,088 at about 6 frames/s), and its row
+``rosefinch_2k_row``. Both products build from one RTL, whose shared units
+take the row length and LB's banking as parameters (specification,
+Products). The derivative keeps the main line's ports, register map, bus
+formats and slots, three-cycle latency, eight cycles a pixel and clocks.
+Its ID reads 0x5253_0206, a pixel at column 2,048 or more is discarded, and
+LB is two banks of the same macro, LB0 for columns 0 to 1,023 and LB1 for
+1,024 to 2,047. Its memory test covers eight memories in the order LB0,
+LB1, REF0 to REF3, PEND0, PEND1, with LB1 as code 7, and ends at edge
+56,332. Its die is 906.24 x 2,717.82 um, and its pins keep release 3.0's
+names, edges, layers and order, with the bus 8.82 um lower (integration
+notes, Replacing ``rosefinch`` with ``rosefinch_2k``).
 
 What changed for the 1,024-pixel block: nothing that a chip sees. Its
 synthesized netlist, layout, GDS and abstract are byte-identical to

@@ -384,3 +384,14 @@ the main line's RTL and layout stay those of release 3.0.
      - 0
      - 0
      - 539,096 um2 (2k), 12,568 um2 row cells
+   * - `r037 <r037_release_4_0.rst>`_
+     - c971a2b
+     - release 4.0: make signoff from a clean clone, 49 of 49 steps; main
+       line SIGNOFF PASS as release runs, derivative OPEN on its power;
+       hand-offs 4.0; CI 16 of 16; kit LVS of the derivative matched
+     - +0.176 (rosefinch), +0.205 (rosefinch_2k)
+     - 0.00
+     - +0.101 (rosefinch), +0.098 (rosefinch_2k)
+     - 0
+     - 0
+     - 523,763 and 539,096 um2
