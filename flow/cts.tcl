@@ -17,10 +17,12 @@ foreach {bist clock} $bist_clock_pins {
 
 # Build the tree, then its trunk by hand
 estimate_parasitics -placement
+set leaf_options [expr {$clock_leaf_buffer eq "" ? {} : [list -sink_clustering_buffer $clock_leaf_buffer]}]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size \
+  {*}$leaf_options \
   -max_skew $clock_max_skew \
   -apply_ndr half
 report_cts -out_file $reports/4_cts_tree.rpt

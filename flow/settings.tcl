@@ -120,6 +120,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_16 sg13g2_buf_8}
 set clock_buffer_pattern sg13g2_buf_*
 set clock_cluster_size 8
+# Cell of the tree builder's leaf buffers, which drive the registers and
+# clock gates (empty: the builder's own pick from the list above)
+set clock_leaf_buffer ""
 set clock_max_skew 0.4
 set clock_trunk_offset 12.0
 set clock_trunk_spacing 300.0
