@@ -4,7 +4,9 @@ Rosefinch-SLD release notes
 Release 4.0
 -----------
 
-Release 4.0 is commit c971a2b (r037). It adds a second product,
+Release 4.0 is the commit that records r038, with its clean-clone runs in
+r039. It was first cut at commit c971a2b (r037) with the derivative's power
+open, and is cut again with the derivative signed off. It adds a second product,
 ``rosefinch_2k``, a derivative of the block for cameras with rows of up to
 2,048 pixels (2,048 x 1,088 at about 6 frames/s), and its row
 ``rosefinch_2k_row``. Both products build from one RTL, whose shared units
@@ -27,41 +29,42 @@ derivative beside it, and the spine width that the signals passing an LB
 strip need is corrected from 60 to 96 um (review case DR-25), which moves
 nothing in its floorplan.
 
-The derivative is not signed off: its power at the workload is 42.829 mW
-against the goal of 41.0 mW, which stands open in ``signoff/pending``.
-Longer rows score more candidates a pixel, so the SRAMs alone draw 2.40 mW
-more than the main line's (r036). Every other check of both derivative
-levels passes.
+Both derivative levels sign off. Longer rows score more candidates a
+pixel, so the derivative's SRAMs draw 2.40 mW more than the main line's,
+and its first layout drew 42.829 mW against the goal of 41.0 mW (r036).
+Its clock tree's leaf buffers are therefore ``sg13g2_buf_2`` instead of
+``sg13g2_buf_8``, which brings it to 40.584 mW with the RTL unchanged
+(r038).
 
 ====================================  ==========================================  ======
 Figure, ``rosefinch_2k``              Release 4.0                                 Run
 ====================================  ==========================================  ======
-Block setup, slow / hold, fast        +0.205 / +0.098 ns, both modes              r036
-Insertion, skew, port spread, slow    2.459, 0.430, 0.258 ns                      r036
+Block setup, slow / hold, fast        +0.134 / +0.077 ns, both modes              r038
+Insertion, skew, port spread, slow    2.500, 0.396, 0.226 ns                      r038
 Starting utilization                  53.07% in a die of 2,462,985 um2            r036
-Liberty arcs against the block        0.89%, 0.83%, 0.74%                         r036
-IR drop, block and row together       0.198% VDD, 0.233% VSS                      r036
-Power at the workload                 42.829 mW block (open), 171.9 mW row        r036
-Power during the memory test          33.158 and 32.569 mW in LB0's and LB1's     r036
-                                      phases, 29.505 mW over the test
+Liberty arcs against the block        0.89%, 0.83%, 0.76%                         r038
+IR drop, block and row together       0.188% VDD, 0.209% VSS                      r038
+Power at the workload                 40.584 mW block, 162.9 mW row               r038
+Power during the memory test          31.650 and 31.054 mW in LB0's and LB1's     r038
+                                      phases, 28.001 mW over the test
 Throughput of the workload            16.251 Mpixel/s on 2,048-pixel rows         r036
-Row on the models, setup / hold       +1.896 / +0.156 ns                          r036
-Row flat, setup slow / hold fast      +0.205 / +0.098 ns, port paths 3% / 4%      r036
+Row on the models, setup / hold       +1.928 / +0.126 ns                          r038
+Row flat, setup slow / hold fast      +0.134 / +0.099 ns, port paths 3% / 4%      r038
 Memory test length                    56,332 cycles of ``clk``, exact in          r033
                                       ``memory_test``
 Mutants, block / row                  27 of 30 and 17 of 20 / 27 of 30 and 18     r036
                                       of 20
 Coverage, block / row                 100% lines, 99.74% branches, both           r036
-Nets past LB1                         149 on 370 tracks outside the trunk,        r036
-                                      40.3%
+Nets past LB1                         147 on 370 tracks outside the trunk,        r038
+                                      39.7%
 ====================================  ==========================================  ======
 
 Weaknesses that remain:
 
-* The derivative's power goal is missed by 1.829 mW; no reduction was
-  tried (r036).
-* LB1's clock pin leads its capture registers by about 0.07 ns on the
-  tree's estimate, against LB0's 0.27 ns.
+* The derivative meets its power goal by 0.416 mW, and its smaller leaf
+  buffers leave +0.134 ns of setup on LB0's read (r038).
+* Both LB clock pins of the derivative lead their capture registers by
+  about 0.13 ns on the tree's estimate.
 * The derivative's bench decodes 1,088 and 1,536-row frames with full-width
   rows at the top only, and no whole 2,048 x 1,088 frame.
 * The main line's weaknesses of release 3.0 below stay as they were; the

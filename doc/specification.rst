@@ -802,11 +802,18 @@ energy a pixel than the 115 MHz grade allowed with 36.5 mW at
 14.375 Mpixel/s, a goal set about 5% above the 34.67 mW of the first
 outline (r009) for the longer trunk of the 3:1 die.
 
-``rosefinch_2k`` has the same goal of 41.0 mW, because its pixel rate and
-its SRAM accesses a pixel are the main line's. With its memory enable low a
-macro draws no clock power in its Liberty model, so the second bank costs
-its branch of the tree, its share of the collar and the bank select, but no
-access energy.
+``rosefinch_2k`` has the same goal of 41.0 mW, because its pixel rate is
+the main line's. With its memory enable low a macro draws no clock power in
+its Liberty model, so the second bank costs its branch of the tree, its
+share of the collar and the bank select, but no access energy. Its SRAMs
+are read more often a pixel, though: a candidate is scored only where its
+column lies in the row, and on 2,048-pixel rows REF0 to REF3 and PEND1 are
+read in 91.6% of cycles against 83.6% on 1,024-pixel rows, 2.4 mW more
+(r036). The derivative's tree makes up for it at its leaves. The Liberty's
+fanout limit holds each leaf buffer to eight clock pins, which a
+``sg13g2_buf_2`` drives at about 0.17 ns of slew, so the derivative's leaf
+buffers are ``sg13g2_buf_2`` where the main line's are ``sg13g2_buf_8``
+(r038).
 
 The delays, slacks and clock windows in the rest of this section were
 measured at 115 MHz on the layouts named by their runs, the last of them

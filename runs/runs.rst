@@ -395,3 +395,14 @@ the main line's RTL and layout stay those of release 3.0.
      - 0
      - 0
      - 523,763 and 539,096 um2
+   * - `r038 <r038_derivative_power.rst>`_
+     - d541347
+     - derivative's power: leaves ``sg13g2_buf_2``, 40.584 mW (goal 41.0);
+       SIGNOFF PASS at both derivative levels; ``sg13g2_buf_4`` leaves
+       41.465 mW and gated capture registers 41.381 mW not kept
+     - +0.134 (block), +1.928 (row)
+     - 0.00
+     - +0.077 (block), +0.126 (row)
+     - 0
+     - 0
+     - 530,023 um2 (2k), 12,538 um2 row cells

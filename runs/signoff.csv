@@ -16,32 +16,32 @@ rosefinch,timed_endpoints,27875
 rosefinch,wire_length_um,1.93377e+06
 rosefinch_2k,bench_cycles,117440
 rosefinch_2k,bench_mpixels_per_s,16.251
-rosefinch_2k,cell_area_um2,539096
+rosefinch_2k,cell_area_um2,530023
 rosefinch_2k,core_area_um2,2.38811e+06
 rosefinch_2k,die_area_um2,2.463e+06
-rosefinch_2k,excepted_endpoints,10680
+rosefinch_2k,excepted_endpoints,10678
 rosefinch_2k,exceptions,10
-rosefinch_2k,hold_slack_ns,0.098089
+rosefinch_2k,hold_slack_ns,0.077168
 rosefinch_2k,max_delays_ns,32.692
 rosefinch_2k,period_ns,7.692
-rosefinch_2k,power_mw,42.8294
-rosefinch_2k,setup_slack_ns,0.205494
+rosefinch_2k,power_mw,40.584
+rosefinch_2k,setup_slack_ns,0.13425
 rosefinch_2k,synth_cells,22175
-rosefinch_2k,timed_endpoints,28771
-rosefinch_2k,wire_length_um,2.1415e+06
-rosefinch_2k_row,cell_area_um2,12568.3
+rosefinch_2k,timed_endpoints,28770
+rosefinch_2k,wire_length_um,2.1359e+06
+rosefinch_2k_row,cell_area_um2,12537.5
 rosefinch_2k_row,core_area_um2,1.01916e+07
 rosefinch_2k_row,die_area_um2,1.0225e+07
 rosefinch_2k_row,excepted_endpoints,64
 rosefinch_2k_row,exceptions,6
-rosefinch_2k_row,hold_slack_ns,0.156036
+rosefinch_2k_row,hold_slack_ns,0.125719
 rosefinch_2k_row,max_delays_ns,25
 rosefinch_2k_row,period_ns,7.692
-rosefinch_2k_row,power_mw,171.873
-rosefinch_2k_row,setup_slack_ns,1.89604
+rosefinch_2k_row,power_mw,162.893
+rosefinch_2k_row,setup_slack_ns,1.92769
 rosefinch_2k_row,synth_cells,0
 rosefinch_2k_row,timed_endpoints,2000
-rosefinch_2k_row,wire_length_um,53131.5
+rosefinch_2k_row,wire_length_um,53121.8
 rosefinch_row,cell_area_um2,10236.8
 rosefinch_row,core_area_um2,8.9668e+06
 rosefinch_row,die_area_um2,8.99809e+06
