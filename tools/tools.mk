@@ -31,6 +31,13 @@ LAYOUT_SDC_MISSES := \[WARNING STA-[0-9]+\].*(not found|does nothing)
 lay_out = $(LAYOUT_ENV) $(LAYOUT) $(LAYOUT_OPTIONS) $(1) > $(2) 2>&1 && \
   ! grep -E '$(LAYOUT_SDC_MISSES)' $(2)
 
+# Stand-alone constraints of the hand-off, written by the open timer that
+# the sign-off runs time with
+CONSTRAINT_TOOL := openroad
+# $(call constrain,script,log)
+constrain = $(LAYOUT_ENV) $(CONSTRAINT_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1 && \
+  ! grep -E '$(LAYOUT_SDC_MISSES)' $(2)
+
 # Extraction of the routed layouts, by the open tools. The router's own
 # extraction gave each net about 6% more capacitance than the sign-off run's
 # with the same rules, so it serves only the stage reports.
