@@ -63,19 +63,20 @@ handoff_netlist = HANDOFF_DATABASE=$(1) HANDOFF_PG_NETLIST=$(2) HANDOFF_NETLIST=
   $(call lay_out,flow/handoff_netlist.tcl,$(5))
 
 # $(call handoff_sdc,mode,corner,libraries,parasitics,sdc,output,log), after
-# HANDOFF_DATABASE, or the netlists of a flat row
+# HANDOFF_DEF (and HANDOFF_LEFS, the views of the blocks in it), or the
+# netlists of a flat row
 handoff_sdc = SIGNOFF_MODE=$(1) SDC_MODE=$(1) SIGNOFF_CORNER=$(call handoff_corner_name,$(2)) \
   SIGNOFF_ROLE=$(call handoff_role,$(2)) HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(3)' HANDOFF_SPEF=$(4) \
-  HANDOFF_SDC=$(5) HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(6) $(call lay_out,flow/handoff_sdc.tcl,$(7)) || \
+  HANDOFF_SDC=$(5) HANDOFF_SDC_OUTPUT=$(HANDOFF_DIR)/$(6) $(call constrain,flow/handoff_sdc.tcl,$(7)) || \
   { echo "handoff: see $(7)"; exit 1; }; \
   echo "handoff: wrote $(6) from $(5)"
 
 # Constraints of one mode and corner: the block's, the row's on the block
 # models of that corner, and the row's with every block flat
 define handoff_constraints
-	@HANDOFF_DATABASE=$(HANDOFF_BLOCK_DIR)/6_final.odb \
+	@HANDOFF_DEF=$(HANDOFF_BLOCK_DIR)/6_final.def \
 	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)),$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_$(2).spef,$(BLOCK_SDC),$(DESIGN)/$(DESIGN)_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_$(DESIGN)_$(1)_$(2).log)
-	@HANDOFF_DATABASE=$(HANDOFF_ROW_DIR)/6_final.odb \
+	@HANDOFF_DEF=$(HANDOFF_ROW_DIR)/6_final.def HANDOFF_LEFS=$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN).lef \
 	  $(call handoff_sdc,$(1),$(2),$(call view_libs,$(2)) $(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_$(2).lib,$(HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN)_$(2).spef,$(ROW_SDC_FILE),$(ROW_DESIGN)/$(ROW_DESIGN)_$(1)_$(2).sdc,$(HANDOFF_LOG_DIR)/sdc_$(ROW_DESIGN)_$(1)_$(2).log)
 	@HANDOFF_TOP=$(ROW_DESIGN) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(ROW_DESIGN)/$(ROW_DESIGN).v \
 	  HANDOFF_BLOCK_NETLIST=$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN).v HANDOFF_BLOCK_SPEF=$(HANDOFF_DIR)/$(DESIGN)/$(DESIGN)_$(2).spef \

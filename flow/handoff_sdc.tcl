@@ -13,6 +13,13 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
+set lefs [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(MACRO_LEFS)]
+if {[info exists ::env(HANDOFF_LEFS)]} {
+  lappend lefs {*}$::env(HANDOFF_LEFS)
+}
+foreach lef $lefs {
+  read_lef $lef
+}
 if {[info exists ::env(HANDOFF_BLOCK_NETLIST)]} {
   # Link the row with every block as real logic, each with its own parasitics
   puts "handoff sdc: $mode $corner: reading the row flat"
@@ -28,8 +35,12 @@ if {[info exists ::env(HANDOFF_BLOCK_NETLIST)]} {
     read_spef -path [get_full_name $block] $::env(HANDOFF_BLOCK_SPEF)
   }
 } else {
-  puts "handoff sdc: $mode $corner: reading [file tail $::env(HANDOFF_DATABASE)]"
-  read_db $::env(HANDOFF_DATABASE)
+  # Read the layout from its DEF, as the sign-off run's timer does, so that
+  # the same timer resolves each budget's reference register: the register
+  # nearest the mean arrival can be a near tie, which another timer's
+  # rounding decides otherwise
+  puts "handoff sdc: $mode $corner: reading [file tail $::env(HANDOFF_DEF)]"
+  read_def $::env(HANDOFF_DEF)
 }
 read_spef $::env(HANDOFF_SPEF)
 
