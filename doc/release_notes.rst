@@ -4,9 +4,9 @@ Rosefinch-SLD release notes
 Release 4.0
 -----------
 
-Release 4.0 is the commit that records r038, with its clean-clone runs in
-r039. It was first cut at commit c971a2b (r037) with the derivative's power
-open, and is cut again with the derivative signed off. It adds a second product,
+Release 4.0 is the commit that r039 names, with its clean-clone runs. It
+was first cut at commit c971a2b (r037) with the derivative's power open,
+and is cut again with the derivative signed off. It adds a second product,
 ``rosefinch_2k``, a derivative of the block for cameras with rows of up to
 2,048 pixels (2,048 x 1,088 at about 6 frames/s), and its row
 ``rosefinch_2k_row``. Both products build from one RTL, whose shared units
@@ -27,7 +27,11 @@ release 3.0's, its placed netlist is proved equal to release 3.0's RTL, and
 its hand-off folder is named ``rosefinch-4.0``. Its documents gained the
 derivative beside it, and the spine width that the signals passing an LB
 strip need is corrected from 60 to 96 um (review case DR-25), which moves
-nothing in its floorplan.
+nothing in its floorplan. The hand-off's stand-alone constraints of both
+products are now written by the sign-off runs' timer from the layout's
+DEF, so each budget counts from the register that the sign-off run picked
+as nearest the mean arrival; where two registers lie within a picosecond
+of it, a file may name another register than release 3.0's did.
 
 Both derivative levels sign off. Longer rows score more candidates a
 pixel, so the derivative's SRAMs draw 2.40 mW more than the main line's,
