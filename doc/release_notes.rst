@@ -4,9 +4,9 @@ Rosefinch-SLD release notes
 Release 4.0
 -----------
 
-Release 4.0 is the commit that r039 names, with its clean-clone runs. It
-was first cut at commit c971a2b (r037) with the derivative's power open,
-and is cut again with the derivative signed off. It adds a second product,
+Release 4.0 is commit b55471b (r039). It was first cut at commit c971a2b
+(r037) with the derivative's power open, and is cut again with the
+derivative signed off. It adds a second product,
 ``rosefinch_2k``, a derivative of the block for cameras with rows of up to
 2,048 pixels (2,048 x 1,088 at about 6 frames/s), and its row
 ``rosefinch_2k_row``. Both products build from one RTL, whose shared units

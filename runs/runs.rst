@@ -406,3 +406,15 @@ the main line's RTL and layout stay those of release 3.0.
      - 0
      - 0
      - 530,023 um2 (2k), 12,538 um2 row cells
+   * - `r039 <r039_release_4_0.rst>`_
+     - b55471b
+     - release 4.0 cut again: make signoff from a clean clone, 49 of 49
+       steps, SIGNOFF PASS at all four levels and as release runs;
+       hand-offs 4.0 without HANDOFF_ALLOW_OPEN; CI 16 of 16; kit LVS of
+       the derivative matched
+     - +0.176 (rosefinch), +0.134 (rosefinch_2k)
+     - 0.00
+     - +0.101 (rosefinch), +0.077 (rosefinch_2k)
+     - 0
+     - 0
+     - 523,763 and 530,023 um2
