@@ -73,8 +73,8 @@ min = 16.25
 figure = "die_area_um2"
 max = 2163000
 
-# Power at the workload: 2.52 nJ a pixel at 16.25 Mpixel/s, no more than
-# the 115 MHz grade's goal of 36.5 mW at 14.375 Mpixel/s
+# Power at the workload: 1.0 mW under the 41.0 mW that a chip budgets for
+# an instance, for the error of an estimate from one workload's activity
 [[goal]]
 figure = "power_mw"
-max = 41.0
+max = 40.0
