@@ -47,6 +47,7 @@ CLOCK_GATE_MODEL = """module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, i
 endmodule
 """
 
+PATCHED = re.compile(r"^\+\+\+ b/(\S+)$", re.MULTILINE)
 STATUS = re.compile(r"MBIST_STATUS ([0-9a-f]{8}) after the end: failed in memory (\d+) \(\w+\), "
                     r"address (\d+), bit (\d+)")
 
@@ -91,9 +92,18 @@ def run_bench(arguments, name, patch):
     work.mkdir(parents=True, exist_ok=True)
     tree = copy_tree(work)
     if patch is not None:
-        applied = subprocess.run(["git", "apply", str(patch)], cwd=tree, capture_output=True, text=True)
+        # Keep git from finding an enclosing repository, in which it would
+        # skip every path outside the copy and still exit 0
+        environment = dict(os.environ, GIT_CEILING_DIRECTORIES=str(tree.parent))
+        applied = subprocess.run(["git", "apply", str(patch)], cwd=tree, capture_output=True, text=True,
+                                 env=environment)
         if applied.returncode != 0:
             print(f"mbist faults: {name}: the patch does not apply: {applied.stderr.strip()}", flush=True)
+            return None
+        changed = [path for path in PATCHED.findall(patch.read_text())
+                   if (tree / path).read_bytes() != (ROOT / path).read_bytes()]
+        if not changed:
+            print(f"mbist faults: {name}: the patch left the copy unchanged", flush=True)
             return None
     top, listing = file_list(tree, work, arguments.design)
     build = work / "build"
