@@ -204,6 +204,7 @@ module lane #(
   // Store reference windows, two memories a slice
   sram_2p_256x32 u_ref0 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .read_enable    (reference_read_enable),
     .read_address   (reference_read_address),
@@ -224,6 +225,7 @@ module lane #(
 
   sram_2p_256x32 u_ref1 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .read_enable    (reference_read_enable),
     .read_address   (reference_read_address),
@@ -244,6 +246,7 @@ module lane #(
 
   sram_2p_256x32 u_ref2 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .read_enable    (reference_read_enable),
     .read_address   (reference_read_address),
@@ -264,6 +267,7 @@ module lane #(
 
   sram_2p_256x32 u_ref3 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .read_enable    (reference_read_enable),
     .read_address   (reference_read_address),
@@ -378,8 +382,12 @@ module lane #(
   );
 
   // Store pending entries and best candidates
-  sram_2p_256x32 u_pend0 (
+  // Clock the capture registers only after a read
+  sram_2p_256x32 #(
+    .CAPTURE_GATED (1'b1)
+  ) u_pend0 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .read_enable    (entry_read_enable),
     .read_address   (best_read_address),
@@ -400,6 +408,7 @@ module lane #(
 
   sram_2p_256x32 u_pend1 (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .read_enable    (best_read_enable),
     .read_address   (best_read_address),

@@ -140,6 +140,7 @@ module line_buffer #(
 
   sram_1p_512x64 u_lb (
     .clk            (clk),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .enable         (memory_enable),
     .write          (memory_write),
@@ -174,6 +175,7 @@ module line_buffer #(
 
     sram_1p_512x64 u_lb1 (
       .clk            (clk),
+      .scan_en        (scan_en),
       .scan_mode      (scan_mode),
       .enable         (upper_enable),
       .write          (memory_write),

@@ -1,6 +1,9 @@
 // Single-port 512x64 SRAM wrapper
-module sram_1p_512x64 (
+module sram_1p_512x64 #(
+  parameter int CAPTURE_GROUP = 8
+) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
@@ -22,6 +25,8 @@ module sram_1p_512x64 (
   logic        macro_bist_en;
   logic        macro_bist_men;
   logic        port_active;
+  logic        read_strobe;
+  logic        capture_enable;
 
   // Leave test mode at once in scan
   assign macro_bist_en = bist_enable & ~scan_mode;
@@ -47,9 +52,33 @@ module sram_1p_512x64 (
     .A_BIST_BM   ({32{bist_mask_odd, bist_mask_even}})
   );
 
-  // Capture at the pins; data of a read at edge e is here after edge e+1
+  // Open the capture gates for the edge after a read, functional or BIST
   always_ff @(posedge clk) begin
-    read_data <= macro_dout;
+    read_strobe <= (enable & ~write) | bist_read;
+  end
+
+`ifdef ROSEFINCH_CAPTURE_OPEN
+  assign capture_enable = 1'b1;
+`else
+  assign capture_enable = read_strobe;
+`endif
+
+  // Capture at the pins; data of a read at edge e is here after edge e+1 and
+  // held until the next read. One gate serves each group of neighbouring
+  // pins along the macro's edge.
+  for (genvar group = 0; group < 64 / CAPTURE_GROUP; group++) begin : g_capture
+    logic capture_clk;
+
+    clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (capture_enable),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      read_data[CAPTURE_GROUP*group +: CAPTURE_GROUP] <= macro_dout[CAPTURE_GROUP*group +: CAPTURE_GROUP];
+    end
   end
 
   // Check that BIST_EN switches only with the port idle at the last edge that

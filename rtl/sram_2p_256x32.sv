@@ -1,6 +1,10 @@
 // Two-port 256x32 SRAM wrapper, port A reads, port B writes
-module sram_2p_256x32 (
+module sram_2p_256x32 #(
+  parameter bit CAPTURE_GATED = 1'b0,
+  parameter int CAPTURE_GROUP = 8
+) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
@@ -65,8 +69,41 @@ module sram_2p_256x32 (
   );
 
   // Capture at the pins; data of a read at edge e is here after edge e+1
-  always_ff @(posedge clk) begin
-    read_data <= macro_dout;
+  if (CAPTURE_GATED) begin : g_gated
+    logic read_strobe;
+    logic capture_enable;
+
+    // Open the capture gates for the edge after a read, functional or BIST
+    always_ff @(posedge clk) begin
+      read_strobe <= read_enable | bist_read;
+    end
+
+`ifdef ROSEFINCH_CAPTURE_OPEN
+    assign capture_enable = 1'b1;
+`else
+    assign capture_enable = read_strobe;
+`endif
+
+    // Hold the data until the next read, one gate for each group of
+    // neighbouring pins
+    for (genvar group = 0; group < 32 / CAPTURE_GROUP; group++) begin : g_capture
+      logic capture_clk;
+
+      clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (capture_enable),
+        .scan_en   (scan_en),
+        .gated_clk (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        read_data[CAPTURE_GROUP*group +: CAPTURE_GROUP] <= macro_dout[CAPTURE_GROUP*group +: CAPTURE_GROUP];
+      end
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
+      read_data <= macro_dout;
+    end
   end
 
   // The macro leaves a same-cycle read and write of one address undefined
