@@ -65,19 +65,81 @@ endef
 $(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
 	$(call prove_equivalence,$(EQUIV_DIR),$(RTL_FILES))
 
-# The main line against the RTL of its last release, taken from the
-# repository's history
-EQUIV_RELEASE ?= 3700587
+# Each product's RTL against that of its last release. The define holds
+# the read data capture gates open, which leaves the clocks of the release
+# and nothing else changed. The checker takes a word-level reference as the
+# golden design alone, so both references are proved against one netlist
+# that synthesis builds from the new RTL with the define: the new reference
+# first, which shows the netlist true to it, then the release's. The
+# self-test builds and proves without the define, and the release's proof
+# must then end in a difference.
+EQUIV_RELEASE ?= b55471b
+EQUIV_RELEASE_DEFINES := ROSEFINCH_CAPTURE_OPEN
 EQUIV_RELEASE_DIR = $(BUILD_DIR)/equivalence_release
-EQUIV_RELEASE_RTL = $(BUILD_DIR)/release_rtl
+EQUIV_RELEASE_SELF_TEST_DIR = $(BUILD_DIR)/equivalence_release_self_test
 
-.PHONY: equivalence-release
+.PHONY: equivalence-release equivalence-release-self-test
+
+# $(call write_reference,folder,name,defines,include folder,rtl files)
+define write_reference
+	$(REFERENCE) --top $(DESIGN) -G WINDOW_W=$(WINDOW_W) $(foreach define,$(3),-D $(define)) -I $(4) \
+	  $(foreach lib,$(LIB_FILES),--lib $(lib)) --findings $(1)/in/$(2).findings --threads $(THREADS) \
+	  -o $(1)/in/$(2).v $(5) > $(1)/$(2).log 2>&1
+	@awk '$$1 ~ /^(x|z|undriven|full_case|parallel_case|latch)$$/ {print "equivalence: the $(2) reference reports " $$0}' \
+	  $(1)/in/$(2).findings
+endef
+
+# $(call prove_against,folder,reference name,exit status that passes)
+define prove_against
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/$(2).v', 'in/$(2).v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/$(2).v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: $(call yaml_list,$(LIB_FILES))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: $(2).json"; } > $(1)/$(2).yaml
+	@echo "equivalence: prove the netlist against the $(2) reference, at most $(EQUIV_BUDGET_S) s"
+	@cd "$$(realpath $(1))" && start=$$(date +%s); $(EQUIVALENCE) --config $(2).yaml > $(2).check.log 2>&1; \
+	  status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(2).time; tail -n 1 $(2).check.log; \
+	  echo "equivalence: exit $$status after $$(cat $(2).time)"; \
+	  if [ $$status -ne $(3) ]; then echo "equivalence: FAIL, exit $(3) was expected, see $(1)/$(2).check.log"; exit 1; fi
+endef
+
+# $(call prove_release,folder,defines,exit status of the release's proof
+# that passes)
+define prove_release
+	@rm -rf $(1)
+	@mkdir -p $(1)/in $(1)/release
+	@echo "equivalence: take the RTL of $(EQUIV_RELEASE)"
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(1)/release
+	@echo "equivalence: write the release reference"
+	$(call write_reference,$(1),release,,$(1)/release/rtl,$$(ls $(1)/release/rtl/*.sv))
+	@echo "equivalence: write the new reference$(if $(2), with $(2))"
+	$(call write_reference,$(1),new,$(2),rtl,$(RTL_FILES))
+	@echo "equivalence: synthesize the new RTL$(if $(2), with $(2))"
+	$(SYNTHESIS) --top $(DESIGN) -G WINDOW_W=$(WINDOW_W) $(foreach define,$(2),-D $(define)) -I rtl \
+	  $(foreach lib,$(LIB_FILES),--lib $(lib)) --lef $(TECH_LEF) --same-polarity --threads $(THREADS) \
+	  --stages $(1)/in/stages -o $(1)/in/net.v $(RTL_FILES) > $(1)/synthesis.log 2>&1
+	$(call prove_against,$(1),new,0)
+	$(call prove_against,$(1),release,$(3))
+endef
 
 equivalence-release: $(EQUIV_RELEASE_DIR)/passed
 
-$(EQUIV_RELEASE_DIR)/passed: $(BUILD_DIR)/3_place.odb tools/equivalence.mk
-	@rm -rf $(EQUIV_RELEASE_RTL)
-	@mkdir -p $(EQUIV_RELEASE_RTL)
-	@echo "equivalence: take the RTL of $(EQUIV_RELEASE)"
-	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_RELEASE_RTL)
-	$(call prove_equivalence,$(EQUIV_RELEASE_DIR),$$(ls $(EQUIV_RELEASE_RTL)/rtl/*.sv))
+$(EQUIV_RELEASE_DIR)/passed: $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
+	$(call prove_release,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_DEFINES),0)
+	@touch $@
+	@echo "equivalence: proved equal to $(EQUIV_RELEASE)"
+
+# Exit 1 is a difference found, and 2 no answer, which proves nothing
+equivalence-release-self-test:
+	$(call prove_release,$(EQUIV_RELEASE_SELF_TEST_DIR),,1)
+	@echo "equivalence self-test: pass, the netlist with the capture gates in use differs from $(EQUIV_RELEASE)"
