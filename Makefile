@@ -363,9 +363,7 @@ SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
   power-breakdown-self-test clock-pairs clock-pairs-self-test check-mbist-faults check-mbist-faults-self-test \
-  test-power test-power-self-test
-# The main line is also proved against the RTL of its last release
-PRODUCT_STEPS_rosefinch := equivalence-release
+  test-power test-power-self-test equivalence-release equivalence-release-self-test
 signoff_log = build/$(1)/logs/signoff.log
 
 .PHONY: signoff signoff-product $(SIGNOFF_STEPS)

@@ -1,63 +1,11 @@
 # Pins
 
-# Find C0, which holds the bus pins
-set c0_top [expr {$core_ly + [dict get $channel_height c0]}]
-if {$lb_south} {
-  set c0_bottom [expr {[[[dict get $roles lb] getBBox] yMax] / double($dbu) + $macro_halo}]
-  set c0_top [expr {$c0_bottom + [dict get $channel_height c0]}]
-} else {
-  set c0_bottom [expr {$core_ly + $port_band_height}]
-}
-
-# Hold every signal pin at the edge, layer, size and order of a released
-# abstract, so that a chip can put this block in place of that release.
-# Each pin keeps its offset from the die's south-west corner along its
-# edge, and east and north pins move out with their edge when the die grows.
+# Hold every signal pin at the edge, layer, size and place of a released
+# abstract, whose die the floorplan keeps, so that a chip can put this block
+# in place of that release
 if {$held_pins ne ""} {
-  set reference [open $held_pins]
-  set lines [lmap line [split [read $reference] "\n"] {regexp -all -inline {\S+} $line}]
-  close $reference
-
-  # Find the released die and the shift of each edge
-  foreach words $lines {
-    switch -- [lindex $words 0] {
-      size {lassign $words - held_width held_height}
-      origin {lassign $words - held_origin_x held_origin_y}
-    }
-  }
-  set die [$block getDieArea]
-  set shift_x [expr {[$die xMin] / double($dbu) + $held_origin_x}]
-  set shift_y [expr {[$die yMin] / double($dbu) + $held_origin_y}]
-  set shifts [dict create \
-    south [list $shift_x $shift_y] \
-    west [list $shift_x $shift_y] \
-    east [list [expr {[$die xMax] / double($dbu) + $held_origin_x - $held_width}] $shift_y] \
-    north [list $shift_x [expr {[$die yMax] / double($dbu) + $held_origin_y - $held_height}]]]
-
-  # Move the west and east pins together where C0 lies elsewhere than in the
-  # released block, so that the bus stays in C0 at the same offset on both
-  # edges and in the same order
-  set bus_dy 0.0
-  if {$held_bus_in_c0} {
-    set bus_low 1e9
-    set bus_high -1e9
-    foreach words $lines {
-      if {[lindex $words 0] eq "pin" && [lindex $words 1] in {west east}} {
-        lassign $words - - - - - - - y1 - y2
-        set bus_low [expr {min($bus_low, $y1 + $shift_y)}]
-        set bus_high [expr {max($bus_high, $y2 + $shift_y)}]
-      }
-    }
-    set bus_dy [snap_down [expr {($c0_bottom + $c0_top - $bus_low - $bus_high) / 2}] 0 $track_pitch_y]
-    foreach edge {west east} {
-      lassign [dict get $shifts $edge] dx dy
-      dict set shifts $edge [list $dx [expr {$dy + $bus_dy}]]
-    }
-  }
-
-  # Place the pins
   set held 0
-  foreach words $lines {
+  foreach words $held_lines {
     if {[lindex $words 0] ne "pin"} {
       continue
     }
@@ -65,8 +13,7 @@ if {$held_pins ne ""} {
     if {[$block findBTerm $name] eq "NULL"} {
       error "pins: $name of $held_pins is not a port of the block"
     }
-    lassign [dict get $shifts $edge] dx dy
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0 + $dx}] [expr {($y1 + $y2) / 2.0 + $dy}]] \
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
       -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
     incr held
   }
@@ -74,14 +21,17 @@ if {$held_pins ne ""} {
   if {$held != [llength $signals]} {
     error "pins: $held pins held from $held_pins, the block has [llength $signals]"
   }
-  lassign [dict get $shifts east] east_dx
-  lassign [dict get $shifts north] - north_dy
-  puts [format "pins: %d pins held from %s, released die %s x %s um, east edge moved %.2f um, north edge %.2f um" \
-    $held $held_pins $held_width $held_height $east_dx $north_dy]
-  if {$held_bus_in_c0} {
-    puts [format "pins: bus pins moved %.2f um to C0 from %.2f to %.2f um" $bus_dy $c0_bottom $c0_top]
-  }
+  puts [format "pins: %d pins held from %s on its die of %s x %s um" $held $held_pins $held_width $held_height]
   return
+}
+
+# Find C0, which holds the bus pins
+set c0_top [expr {$core_ly + [dict get $channel_height c0]}]
+if {$lb_south} {
+  set c0_bottom [expr {[[[dict get $roles lb] getBBox] yMax] / double($dbu) + $macro_halo}]
+  set c0_top [expr {$c0_bottom + [dict get $channel_height c0]}]
+} else {
+  set c0_bottom [expr {$core_ly + $port_band_height}]
 }
 
 # Put the bus pins in C0, west inputs and east outputs bit for bit level

@@ -8,10 +8,10 @@ set reports $::env(REPORTS_DIR)
 # Floorplan
 set core_utilization 0.53
 set die_aspect 3.0
-# Standard cell and macro area that sizes the outline, or empty for the
-# synthesized netlist's own. Release 3.0 is sized for its plan: release
-# 2.0's cells (356,298 um2), 25,000 um2 of memory test logic and the SRAMs
-# (727,702 um2).
+# Standard cell and macro area that sizes the outline where no released
+# abstract holds the die (see Pins), or empty for the synthesized netlist's
+# own. Release 3.0 was sized for its plan: release 2.0's cells (356,298
+# um2), 25,000 um2 of memory test logic and the SRAMs (727,702 um2).
 set outline_area 1109000
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -56,10 +56,10 @@ set bus_pin_pitch 0.84
 set bus_pin_size {1.0 0.24}
 set south_pin_layers {Metal2 Metal4}
 set side_pin_layer Metal3
-# Signal pins held from a released abstract, or empty to place them anew
-set held_pins tests/compat/rosefinch-2.0.pins
-# Move the bus pins as one into C0 where it lies elsewhere than in that release
-set held_bus_in_c0 0
+# Released abstract whose die and signal pins the block holds, or empty to
+# size the die and place the pins anew. Release 4.0's abstract is release
+# 3.0's.
+set held_pins tests/compat/rosefinch-3.0.pins
 
 # Scan flip-flops, by plain cell and twin
 set scan_twins {

@@ -1,14 +1,13 @@
 # Derivative layout settings
 
 # Floorplan
-# The derivative is sized from its own netlist, whose standard cells stay
-# within the plan's 395,000 um2
+# Without a held abstract the derivative is sized from its own netlist,
+# whose standard cells stay within the plan's 395,000 um2
 set outline_area ""
 
 # Pins
-# Release 3.0's pins by their offsets, with the bus moved as one into C0,
-# which lies higher in the derivative
-set held_bus_in_c0 1
+# Release 4.0's die and pins, with the bus pins in the derivative's C0
+set held_pins tests/compat/rosefinch_2k-4.0.pins
 
 # Memory test collars. C0's collar serves LB0 below and LB1 above.
 set collar_channels {

@@ -315,35 +315,27 @@ def read_reference(path):
     return held
 
 
-# Compare the held items. The die's size is a difference that is expected,
-# and is returned apart from the others. A block of another product may
-# carry its own macro name, and with a floorplan of its own its pins keep
-# their names, edges, layers and order while their offsets and the supply
-# stripes follow its outline, which are then expected too.
-def compare(reference, held, macro=None, own_floorplan=False):
+# Compare the held items. The die, every signal pin's edge, layer, order
+# and offset, and the supply stripes must be those of the reference.
+def compare(reference, held):
     differences = reference["problems"] + held["problems"]
-    expected = []
     if reference["problems"] or held["macro"] is None or held["size"] is None:
-        return differences, expected
+        return differences
 
     # Compare the outline
     if held["macro"] != reference["macro"]:
-        if held["macro"] == macro:
-            expected.append(f"macro {held['macro']}, reference {reference['macro']}")
-        else:
-            differences.append(f"die: macro {held['macro']}, reference {reference['macro']}")
+        differences.append(f"die: macro {held['macro']}, reference {reference['macro']}")
     if held["origin"] != reference["origin"]:
         differences.append(f"die: origin {rect_text(held['origin'])}, reference {rect_text(reference['origin'])}")
     if held["size"] != reference["size"]:
-        expected.append(f"die {' x '.join(map(number, held['size']))} um, "
-                        f"reference {' x '.join(map(number, reference['size']))} um")
+        differences.append(f"die: {' x '.join(map(number, held['size']))} um, "
+                           f"reference {' x '.join(map(number, reference['size']))} um")
 
     # Compare the signal pins by their offsets along their edges
     pins, known = held["pins"], reference["pins"]
     missing = set(known) - set(pins) - held["unplaced"] - set(held["supply"])
     differences += [f"pin {name}: missing" for name in sorted(missing)]
     differences += [f"pin {name}: not in the reference" for name in sorted(set(pins) - set(known))]
-    moved = []
     for name in sorted(set(pins) & set(known)):
         pin, old = pins[name], known[name]
         for item in ("direction", "layer"):
@@ -351,15 +343,10 @@ def compare(reference, held, macro=None, own_floorplan=False):
                 differences.append(f"pin {name}: {item} {pin[item]}, reference {old[item]}")
         offsets = edge_offsets(pin["rect"], pin["edge"], held["die"])
         reference_offsets = edge_offsets(old["rect"], old["edge"], reference["die"])
-        if pin["edge"] != old["edge"] or (offsets != reference_offsets and not own_floorplan):
+        if pin["edge"] != old["edge"] or offsets != reference_offsets:
             differences.append(f"pin {name}: {pin['edge']} edge at {rect_text(pin['rect'])} "
                                f"(offsets {rect_text(offsets)}), reference {old['edge']} edge at "
                                f"{rect_text(old['rect'])} (offsets {rect_text(reference_offsets)})")
-        elif offsets != reference_offsets:
-            moved.append(name)
-    if moved:
-        expected.append(f"{len(moved)} of {len(set(pins) & set(known))} pins at other offsets along their edges, "
-                        f"such as {moved[0]}")
 
     # Compare the order of the pins that both put on one edge
     for edge in EDGES:
@@ -381,39 +368,23 @@ def compare(reference, held, macro=None, own_floorplan=False):
                 differences.append(f"supply {name}: {item} {supply[item]}, reference {old[item]}")
         now = {stripe(layer, rect, held["die"]) for layer, rect in supply["shapes"]}
         before = {stripe(layer, rect, reference["die"]) for layer, rect in old["shapes"]}
-        if own_floorplan:
-            runs, known_runs = {item[:2] for item in now}, {item[:2] for item in before}
-            differences += [f"supply {name}: {layer} stripes along {axis}, not in the reference"
-                            for layer, axis in sorted(runs - known_runs)]
-            differences += [f"supply {name}: {layer} stripes along {axis} missing"
-                            for layer, axis in sorted(known_runs - runs)]
-            if now != before:
-                expected.append(f"supply {name}: {len(now)} stripes, reference {len(before)}, at places of its own")
-            continue
         differences += [f"supply {name}: {layer} stripe at {axis} {number(offset)} um, {number(width)} um wide, "
                         f"not in the reference" for layer, axis, offset, width in sorted(now - before)]
         differences += [f"supply {name}: {layer} stripe at {axis} {number(offset)} um, {number(width)} um wide, "
                         f"missing" for layer, axis, offset, width in sorted(before - now)]
-    return differences, expected
+    return differences
 
 
-def check(reference, lef, indent="", macro=None, own_floorplan=False):
+def check(reference, lef, indent=""):
     print(f"{indent}pin compat: reading {lef}", flush=True)
     held = held_items(read_lef(lef)[0])
-    differences, expected = compare(reference, held, macro, own_floorplan)
-    for difference in expected:
-        print(f"{indent}  expected difference: {difference}")
+    differences = compare(reference, held)
     for difference in differences:
         print(f"{indent}  {difference}")
-    besides = {0: "", 1: " besides the expected one"}.get(len(expected), f" besides the {len(expected)} expected")
     if differences:
-        print(f"{indent}pin compat: FAIL ({len(differences)} difference{'s' if len(differences) > 1 else ''}{besides})")
+        print(f"{indent}pin compat: FAIL ({len(differences)} difference{'s' if len(differences) > 1 else ''})")
         return 1
-    if len(expected) == 1 and expected[0].startswith("die "):
-        named = ", the die as the one expected difference"
-    else:
-        named = f", {len(expected)} expected difference{'s' if len(expected) > 1 else ''}" if expected else ""
-    print(f"{indent}pin compat: PASS ({summary(held)}{named})")
+    print(f"{indent}pin compat: PASS ({summary(held)})")
     return 0
 
 
@@ -487,7 +458,7 @@ def keeps_rank(pins, name, rect):
 GROWTH = (Decimal("9.6"), Decimal("30.24"))
 
 
-def grown(abstract, lines, held, move_east=True, moved=None):
+def grown(abstract, lines, held):
     size = next(index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"])
     indent = lines[size][:len(lines[size]) - len(lines[size].lstrip())]
     width, height = abstract.size
@@ -507,16 +478,14 @@ def grown(abstract, lines, held, move_east=True, moved=None):
 
         # Move the east and north pins out with their edges
         edge = held["pins"][name]["edge"] if name in held["pins"] else None
-        dx = GROWTH[0] if edge == "east" and move_east else 0
+        dx = GROWTH[0] if edge == "east" else 0
         dy = GROWTH[1] if edge == "north" else 0
-        if moved is not None and moved[0] == name:
-            dx, dy = (dx + moved[1], dy) if edge in ("south", "north") else (dx, dy + moved[1])
         for _, rect, index in pin["shapes"] if dx or dy else ():
             changes[index] = [rect_line(lines[index], (rect[0] + dx, rect[1] + dy, rect[2] + dx, rect[3] + dy))]
     return rewrite(lines, changes)
 
 
-def damaged_copies(abstract, lines, held, own_floorplan=False):
+def damaged_copies(abstract, lines, held):
     pins = held["pins"]
     die = die_box(abstract)
     copies = []
@@ -533,11 +502,11 @@ def damaged_copies(abstract, lines, held, own_floorplan=False):
                         and touched_edges(rect, die) == [edge]):
                     moves.append((not keeps_rank(pins, name, rect), name, edge, step))
     if moves:
-        reordered, name, edge, step = min(moves, key=lambda move: move[0])
+        _, name, edge, step = min(moves, key=lambda move: move[0])
         changes = {index: [rect_line(lines[index], shifted(rect, edge, step))]
                    for _, rect, index in abstract.pins[name]["shapes"]}
         copies.append(("moved_pin", f"pin {name} moved by one pin pitch ({number(step)} um) along the {edge} edge",
-                       rewrite(lines, changes), int(reordered or not own_floorplan)))
+                       rewrite(lines, changes), 1))
 
     # Put one pin on the layer above or below, where no other pin is
     for name, pin in sorted(pins.items(), key=lambda pin: (EDGES.index(pin[1]["edge"]), pin[1]["rank"])):
@@ -582,27 +551,14 @@ def damaged_copies(abstract, lines, held, own_floorplan=False):
         _, axis, offset, step = stripe(layer, rect, die)
         moved = shifted(rect, "south" if axis == "x" else "west", step)
         copies.append(("moved_stripe", f"supply {name}'s {layer} stripe at {axis} {number(offset)} um moved by its "
-                       f"width ({number(step)} um)", rewrite(lines, {index: [rect_line(lines[index], moved)]}),
-                       int(not own_floorplan)))
+                       f"width ({number(step)} um)", rewrite(lines, {index: [rect_line(lines[index], moved)]}), 1))
         break
 
     # Grow the die, with the east and north pins moved out with their edges
-    # and the supply stripes stretched, which must pass. Leaving the east
-    # pins behind must not, and nor must moving one of them along its edge
-    # unless the floorplan is the block's own.
+    # and the supply stripes stretched, so that only the die differs
     width, height = abstract.size
-    growth = f"{number(GROWTH[0])} um wider and {number(GROWTH[1])} um taller"
-    copies.append(("grown_die", f"die {growth}, to {number(width + GROWTH[0])} x {number(height + GROWTH[1])} um",
-                   grown(abstract, lines, held), 0))
-    if any(pin["edge"] == "east" for pin in pins.values()):
-        copies.append(("east_pins_left", f"die {growth} with the east pins left in place",
-                       grown(abstract, lines, held, move_east=False), 1))
-    east_moves = [move for move in moves if move[2] == "east" and not move[0]]
-    if east_moves:
-        _, name, _, step = east_moves[0]
-        copies.append(("grown_moved_pin", f"die {growth} with east pin {name} moved by one pin pitch "
-                       f"({number(step)} um) along its edge", grown(abstract, lines, held, moved=(name, step)),
-                       int(not own_floorplan)))
+    copies.append(("grown_die", f"die {number(GROWTH[0])} um wider and {number(GROWTH[1])} um taller, to "
+                   f"{number(width + GROWTH[0])} x {number(height + GROWTH[1])} um", grown(abstract, lines, held), 1))
 
     # Spoil the SIZE and a pin line
     size = next(index for index, line in enumerate(lines) if line.split()[:1] == ["SIZE"])
@@ -638,27 +594,26 @@ def damaged_copies(abstract, lines, held, own_floorplan=False):
     return copies
 
 
-def self_test(reference_path, lef, work, macro=None, own_floorplan=False):
+def self_test(reference_path, lef, work):
     reference = read_reference(reference_path)
     print("pin compat self-test: the unchanged LEF must pass")
-    if check(reference, lef, "  ", macro, own_floorplan) != 0:
+    if check(reference, lef, "  ") != 0:
         print("pin compat self-test: FAIL, the unchanged LEF is refused, so the damaged copies prove nothing")
         return 1
     abstract, lines = read_lef(lef)
     held = held_items(abstract)
-    copies = damaged_copies(abstract, lines, held, own_floorplan)
+    copies = damaged_copies(abstract, lines, held)
     Path(work).mkdir(parents=True, exist_ok=True)
     failed = []
     for label, description, copy, expected in copies:
         path = Path(work) / f"{label}.lef"
         path.write_text("\n".join(copy) + "\n")
         print(f"pin compat self-test: {label}, {description}, must {'pass' if expected == 0 else 'fail'}")
-        if check(reference, path, "  ", macro, own_floorplan) != expected:
+        if check(reference, path, "  ") != expected:
             failed.append(label)
 
     # Require every damage to have found a place
-    wanted = {"moved_pin", "other_layer", "swapped_pins", "supply_layer", "moved_stripe", "grown_die",
-              "east_pins_left", "grown_moved_pin"}
+    wanted = {"moved_pin", "other_layer", "swapped_pins", "supply_layer", "moved_stripe", "grown_die"}
     missing = wanted - {label for label, *_ in copies}
     if missing:
         print(f"pin compat self-test: FAIL, no place found for {', '.join(sorted(missing))}")
@@ -680,9 +635,6 @@ def main():
     parser.add_argument("--commit", help="commit of that release, for the reference's header")
     parser.add_argument("--reference", help="reference file to compare against")
     parser.add_argument("--lef", help="abstract to compare")
-    parser.add_argument("--macro", help="macro name of the abstract where it differs from the reference's")
-    parser.add_argument("--own-floorplan", action="store_true",
-                        help="hold names, edges, layers and order alone, and expect other offsets and stripes")
     parser.add_argument("--self-test", action="store_true", help="show that damaged copies of the LEF are refused")
     parser.add_argument("--work", help="folder of the self-test's copies")
     arguments = parser.parse_args()
@@ -696,11 +648,9 @@ def main():
     if arguments.self_test:
         if not arguments.work:
             parser.error("--self-test needs --work")
-        return self_test(arguments.reference, arguments.lef, arguments.work, arguments.macro, arguments.own_floorplan)
-    print(f"pin compat: reference {arguments.reference}"
-          f"{', offsets and supply stripes of a floorplan of its own' if arguments.own_floorplan else ''}")
-    return check(read_reference(arguments.reference), arguments.lef, macro=arguments.macro,
-                 own_floorplan=arguments.own_floorplan)
+        return self_test(arguments.reference, arguments.lef, arguments.work)
+    print(f"pin compat: reference {arguments.reference}")
+    return check(read_reference(arguments.reference), arguments.lef)
 
 
 if __name__ == "__main__":
