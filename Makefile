@@ -69,7 +69,8 @@ LAYOUT_ENV = DESIGN_NAME=$(DESIGN) RESULTS_DIR=$(BUILD_DIR) REPORTS_DIR=$(REPORT
 LAYOUT_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl)
 FLOOR_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/checks.tcl
-PLACE_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl
+PLACE_SCRIPTS := $(LAYOUT_SETTINGS) flow/load.tcl flow/stage.tcl flow/place.tcl flow/capture_place.tcl flow/clock_gates.tcl flow/channels.tcl flow/spares.tcl flow/scan_stitch.tcl \
+  flow/checks.tcl
 
 .PHONY: all synth floorplan place cts route eco final views picture row-synth sweep clean-design FORCE
 .DELETE_ON_ERROR:

@@ -570,13 +570,15 @@ foreach {clock_early_sram clock_early_capture} $clock_early_banks {
       $iterm connect $parent
     }
 
-    # Go back where the move lands below the window, which no pad can undo
-    # finely enough, since the smallest pad adds about 0.4 ns
+    # Keep a move that lands below the window only where a pad can delay the
+    # pin back into it and still leave it earlier than before. The pad
+    # trials below choose that pad; without them the pin stayed up to a
+    # leaf's delay later than its window allows.
     rule_trunk
     estimate_parasitics -placement
     set floor [expr {[register_latest] - $clock_early_window}]
     set moved [slow_arrival $early_iterm]
-    if {$moved < $floor} {
+    if {$moved < $floor && ($floor - $moved > $clock_early_pad_span || $moved + $clock_fine_pad_delay >= $first)} {
       foreach iterm $early_pins {
         $iterm disconnect
         $iterm connect $net

@@ -48,10 +48,14 @@ foreach {collar placing} $collar_channels {
     [expr {$width / $dbu}] [expr {$height / $dbu}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Capture registers beside their memories' pins
+source [file join [file dirname [info script]] capture_place.tcl]
+
 global_placement -timing_driven -density $place_density
 global_connect
 
 # Spare groups, fixed in place before the chains take their flip-flops
+set spare_logic_after_stitch 1
 source [file join [file dirname [info script]] spares.tcl]
 
 # Stitch the scan chains by location when asked
@@ -59,6 +63,13 @@ if {$::env(SCAN_STITCH)} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
   global_placement -incremental -density $place_density
 }
+
+# Clock gates split by channel and placed beside their registers, once the
+# stitch's incremental placement has settled the registers
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# Logic-only spare groups where the registers now lie
+place_logic_spares
 
 # Buffer every port that switches. The output buffers are strong, and hold
 # repair may not turn them into delay cells, because the block's timing

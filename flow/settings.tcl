@@ -94,6 +94,13 @@ set sram_metal5_pitch 15.12
 set place_density 0.60
 set output_buffer sg13g2_buf_4
 
+# Capture registers and clock gates
+# How far a capture register may sit along its row from under its memory
+# pin before it takes the next row out, and how many rows it may take
+set capture_slide 2.0
+set capture_row_limit 4
+set clock_gate_pattern sg13g2_slgcp_*
+
 # Spare groups, about 1% of the routed block's 27,000 cells at 17 cells a
 # group, shared out by register count (see flow/spares.tcl)
 set spare_groups 17
@@ -111,6 +118,15 @@ set spare_tie_fanout 8
 set spare_group_rows 4
 # A register of the compute path, whose clear the spare flip-flops share
 set spare_clear_register u_front_end.u_pixel_issue.buffer_full*
+# Logic-only groups, without a clock pin, placed between the full groups
+# until every register has a group of either kind within the reach in its
+# own band. Their seven gates have 16 inputs, so they take two tie cells.
+set spare_logic_cells {
+  sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_inv_1 1
+}
+set spare_logic_rows 2
+set spare_reach 100.0
 
 # Clock tree: the tree builder's lower levels below a trunk up the west
 # spine, a ladder of pads and hubs for each channel, and a tap at the
@@ -121,8 +137,11 @@ set clock_buffers {sg13g2_buf_16 sg13g2_buf_8}
 set clock_buffer_pattern sg13g2_buf_*
 set clock_cluster_size 8
 # Cell of the tree builder's leaf buffers, which drive the registers and
-# clock gates (empty: the builder's own pick from the list above)
-set clock_leaf_buffer ""
+# clock gates, each held to eight clock pins by the Liberty's fanout limit
+# (empty: the builder's own pick from the list above). sg13g2_buf_2 drew
+# the least power of the three leaf cells tried on each product's layout,
+# and gave the main line its best setup and fewest delay cells.
+set clock_leaf_buffer sg13g2_buf_2
 set clock_max_skew 0.4
 set clock_trunk_offset 12.0
 set clock_trunk_spacing 300.0
@@ -162,6 +181,8 @@ set clock_early_window 0.42
 set clock_capture_window 0.10
 # Pads tried ahead of LB and its capture registers' leaves
 set clock_trial_pads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Most that a trial pad can delay LB's clock pin back into its window
+set clock_early_pad_span 0.25
 set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 
 # Clock ECO after routing

@@ -17,13 +17,7 @@ set collar_channels {
   u_lane.u_pend_collar {u_lane.u_pend0.u_macro u_lane.u_pend1.u_macro both}
 }
 
-# Clock tree. The leaf buffers, each held to eight clock pins by the
-# Liberty's fanout limit, drew 4.07 of the clock network's 8.16 mW as
-# sg13g2_buf_8 in the power breakdown of the first layout; sg13g2_buf_2
-# drives eight pins at about 0.17 ns of slew, for 2.2 mW less at the
-# workload.
-set clock_leaf_buffer sg13g2_buf_2
-# Each LB bank's clock pin leads its own capture registers.
+# Clock tree. Each LB bank's clock pin leads its own capture registers.
 set clock_early_banks {
   u_front_end.u_line_buffer.u_lb.u_macro u_front_end.u_line_buffer.u_lb.read_data*
   u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro u_front_end.u_line_buffer.g_second_bank.u_lb1.read_data*

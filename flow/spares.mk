@@ -38,8 +38,8 @@ kept-nets:
 kept-nets-self-test:
 	@python3 scripts/kept_nets.py --self-test --netlist $(KEPT_NETLIST) --nets $(subst /,.,$(KEEP_NETS))
 
-# Bounds on the groups' reach over each band's registers, and the groups
-# that the plan's distance would need
+# Reach of the full groups and of both kinds by band, bounds for the full
+# groups alone, and the groups that the plan's distance would need
 .PHONY: spare-reach spare-clock
 spare-reach:
 	@mkdir -p $(SPARE_DIR)

@@ -178,6 +178,19 @@ clock-strips:
 	STRIPS_DATABASE=$(FINAL_ODB) $(call lay_out,scripts/clock_strips.tcl,$(TARGET_DIR)/clock_strips.log); \
 	  status=$$?; grep -E '^clock strips:' $(TARGET_DIR)/clock_strips.log; exit $$status
 
+# Each LB bank's clock lead over its capture registers on the sign-off
+# run's parasitics, or the flow's own where that run is older than the layout
+.PHONY: lb-lead
+
+lb-lead:
+	@mkdir -p $(TARGET_DIR)
+	@test -f $(FINAL_ODB) || { echo "lb lead: FAIL, no routed layout $(FINAL_ODB)"; exit 1; }
+	@spef=$(call corner_spef,slow); \
+	if [ -n "$(SIGNOFF_SLOW_SPEF)" ] && [ "$(SIGNOFF_SLOW_SPEF)" -nt $(FINAL_ODB) ]; then spef=$(SIGNOFF_SLOW_SPEF); fi; \
+	LEAD_DATABASE=$(FINAL_ODB) LEAD_SPEF=$$spef LEAD_SDC=$(SDC_FILE) \
+	  $(call lay_out,scripts/lb_lead.tcl,$(TARGET_DIR)/lb_lead.log); \
+	  status=$$?; grep -E '^lb lead:' $(TARGET_DIR)/lb_lead.log || echo "lb lead: FAIL, nothing read from $(TARGET_DIR)/lb_lead.log"; exit $$status
+
 # Delay cells by the memory inputs, functional or BIST, that they lead to
 .PHONY: hold-cells
 

@@ -6,41 +6,13 @@ read_db $::env(STRIPS_DATABASE)
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# Find the channels, the gaps between memories over twice a pair's gap
-set core [$block getCoreArea]
-set spans {}
-foreach inst [$block getInsts] {
-  if {[string match $macro_pattern [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend spans [list [$box yMin] [$box yMax]]
-  }
-}
-set channels {}
-set south [$core yMin]
-foreach span [lsort -integer -index 0 $spans] {
-  lassign $span bottom top
-  if {$bottom - $south > 2 * $pair_gap * $dbu} {
-    lappend channels [expr {($south + $bottom) / 2}]
-  }
-  set south [expr {max($south, $top)}]
-}
-if {[$core yMax] - $south > 2 * $pair_gap * $dbu} {
-  lappend channels [expr {($south + [$core yMax]) / 2}]
-}
-puts "clock strips: [llength $channels] channels"
-
-# Take a cell beside a strip, in the spine, to the nearest channel
+# Find the channels and the bands that they serve
+source [file join [file dirname [info script]] .. flow channels.tcl]
+set channel_limits [channel_bands $block]
+puts "clock strips: [llength $channel_limits] channels"
 proc band_of {y} {
-  global channels
-  set nearest 0
-  set index 0
-  foreach center $channels {
-    if {abs($y - $center) < abs($y - [lindex $channels $nearest])} {
-      set nearest $index
-    }
-    incr index
-  }
-  return $nearest
+  global channel_limits
+  return [channel_of $channel_limits $y]
 }
 
 # Find the clock gate or trunk cell above a net of the tree

@@ -9,12 +9,15 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_report import MACRO, CheckError, band_order, cell_box, read_def, read_lefs, read_list, read_setting, survey  # noqa: E402
+from spare_report import (FULL, LOGIC, MACRO, CheckError, band_order, cell_box, read_def, read_lefs,  # noqa: E402
+                          read_list, read_setting, survey)
 
 MICRON = 1000
 BAND_COLOURS = {"port": 0x8e24aa, "c0": 0x1e88e5, "c1": 0x43a047, "c2": 0xfb8c00, "c3": 0xe53935}
 TINTS = {"port": 0xf3e5f5, "c0": 0xe3f2fd, "c1": 0xe8f5e9, "c2": 0xfff3e0, "c3": 0xffebee}
+LOGIC_COLOUR = 0x6d4c41
 MARK_UM = 40.0
+LOGIC_MARK_UM = 24.0
 LABEL_UM = 34.0
 
 
@@ -86,7 +89,8 @@ def main():
     for register in found["registers"]:
         top.shapes(layer("registers")).insert(box(register["x"] - half, register["y"] - half, register["x"] + half, register["y"] + half))
 
-    # Circles out to the farthest register each group serves, then the groups
+    # Circles out to the farthest register each group serves, then the
+    # groups, the full ones in their band's colour and labelled
     groups = found["groups"]
     for name, group in groups.items():
         if not group["registers"]:
@@ -94,10 +98,16 @@ def main():
         radius = max(register["distance"] for register in group["registers"])
         cx, cy = group["centre"]
         circle = db.Polygon.ellipse(box(cx - radius, cy - radius, cx + radius, cy + radius), 128)
-        outline = (db.Region(circle) - db.Region(circle.sized(-int(2.5 * MICRON)))) & db.Region(box(*die))
-        top.shapes(layer(f"reach {group['band']}")).insert(outline)
+        width = 2.5 if group["kind"] == FULL else 1.5
+        outline = (db.Region(circle) - db.Region(circle.sized(-int(width * MICRON)))) & db.Region(box(*die))
+        top.shapes(layer(f"reach {group['band']}" if group["kind"] == FULL else "reach logic")).insert(outline)
     for name, group in groups.items():
         cx, cy = group["centre"]
+        if group["kind"] == LOGIC:
+            mark = box(cx - LOGIC_MARK_UM / 2, cy - LOGIC_MARK_UM / 2, cx + LOGIC_MARK_UM / 2, cy + LOGIC_MARK_UM / 2)
+            top.shapes(layer("group frames")).insert(mark.enlarged(int(2 * MICRON)))
+            top.shapes(layer("group logic")).insert(mark)
+            continue
         mark = box(cx - MARK_UM / 2, cy - MARK_UM / 2, cx + MARK_UM / 2, cy + MARK_UM / 2)
         top.shapes(layer("group frames")).insert(mark.enlarged(int(3 * MICRON)))
         top.shapes(layer(f"group {group['band']}")).insert(mark)
@@ -113,14 +123,19 @@ def main():
     write("labels", "spare groups by band", legend_x, line_y, LABEL_UM)
     for band in sorted({group["band"] for group in groups.values()} | {name for name, _, _ in bands} | {"port"}, key=band_order):
         line_y -= step
-        count = sum(1 for group in groups.values() if group["band"] == band)
+        full = sum(1 for group in groups.values() if group["band"] == band and group["kind"] == FULL)
+        logic = sum(1 for group in groups.values() if group["band"] == band and group["kind"] == LOGIC)
         registers = [register for register in found["registers"] if register["band"] == band]
         farthest = max((register["distance"] for register in registers), default=0.0)
         top.shapes(layer(f"tint {band}")).insert(box(legend_x, line_y - 8, legend_x + 50, line_y + 42))
         top.shapes(layer(f"group {band}")).insert(box(legend_x + 10, line_y + 2, legend_x + 40, line_y + 32))
-        write("labels", f"{band}, {count} group{'s' if count != 1 else ''}", legend_x + 70, line_y + 12, LABEL_UM * 0.8)
+        write("labels", f"{band}, {full} full, {logic} logic-only", legend_x + 70, line_y + 12, LABEL_UM * 0.8)
         write("labels", f"{len(registers)} registers, farthest {farthest:.0f} um", legend_x + 70, line_y - 30, LABEL_UM * 0.7)
     line_y -= step * 1.4
+    top.shapes(layer("group frames")).insert(box(legend_x + 11, line_y + 3, legend_x + 39, line_y + 31))
+    top.shapes(layer("group logic")).insert(box(legend_x + 13, line_y + 5, legend_x + 37, line_y + 29))
+    write("labels", "logic-only group", legend_x + 70, line_y, LABEL_UM * 0.8)
+    line_y -= step
     top.shapes(layer("registers")).insert(box(legend_x + 20, line_y + 12, legend_x + 30, line_y + 22))
     write("labels", "register", legend_x + 70, line_y, LABEL_UM * 0.8)
     line_y -= step
@@ -159,9 +174,11 @@ def main():
     add_layer("registers", 0x757575)
     for band in sorted(BAND_COLOURS, key=band_order):
         add_layer(f"reach {band}", BAND_COLOURS[band])
+    add_layer("reach logic", LOGIC_COLOUR)
     add_layer("group frames", 0x000000)
     for band in sorted(BAND_COLOURS, key=band_order):
         add_layer(f"group {band}", BAND_COLOURS[band])
+    add_layer("group logic", LOGIC_COLOUR)
     add_layer("labels", 0x000000)
     view.max_hier()
 
@@ -169,7 +186,8 @@ def main():
     view.zoom_box(window)
     width = int(round(arguments.height * window.width() / window.height()))
     view.save_image(arguments.output, width, arguments.height)
-    print(f"spare picture: {len(groups)} groups, {len(found['registers'])} registers and {memories} memories "
+    logic = sum(1 for group in groups.values() if group["kind"] == LOGIC)
+    print(f"spare picture: {len(groups) - logic} full and {logic} logic-only groups, {len(found['registers'])} registers and {memories} memories "
           f"drawn to {arguments.output} ({width} x {arguments.height} px)")
     return 0
 

@@ -4,11 +4,13 @@
 import argparse
 import math
 import random
+import statistics
 import sys
 from pathlib import Path
 
-from spare_report import (MACRO, PHYSICAL_CLASSES, PHYSICAL_NAMES, REGISTER, SPARE_NAME, CheckError, band_of,
-                          band_order, cell_box, find_bands, read_def, read_lefs, read_setting, rst_table)
+from spare_report import (FULL, LOGIC, MACRO, PHYSICAL_CLASSES, PHYSICAL_NAMES, REGISTER, SPARE_NAME, CheckError,
+                          band_of, band_order, cell_box, find_bands, group_of, kind_of, read_def, read_lefs,
+                          read_setting, rst_table)
 
 CANDIDATE_STEP = 10.0
 SQUARE_SIDES = (5.0, 10.0, 20.0)
@@ -270,17 +272,17 @@ def survey(def_path, lefs, settings):
         if not match or component["x"] is None:
             continue
         box = cell_box(component, sizes, units)
-        group = groups.setdefault(f"{match[1]}_{match[2]}", {"band": match[1], "box": list(box), "cells": 0})
+        group = groups.setdefault(group_of(name), {"band": match["band"], "kind": kind_of(name), "box": list(box), "cells": 0})
         group["box"] = [min(group["box"][0], box[0]), min(group["box"][1], box[1]),
                         max(group["box"][2], box[2]), max(group["box"][3], box[3])]
         group["cells"] += 1
-    if not groups:
-        raise CheckError(f"no spare groups in {def_path}")
+    if not any(group["kind"] == FULL for group in groups.values()):
+        raise CheckError(f"no full spare groups in {def_path}")
     for group in groups.values():
         box = group["box"]
         group["centre"] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-    width = max(group["box"][2] - group["box"][0] for group in groups.values())
-    height = max(group["box"][3] - group["box"][1] for group in groups.values())
+    width = max(group["box"][2] - group["box"][0] for group in groups.values() if group["kind"] == FULL)
+    height = max(group["box"][3] - group["box"][1] for group in groups.values() if group["kind"] == FULL)
 
     registers = {}
     for name, component in components.items():
@@ -298,8 +300,10 @@ def survey(def_path, lefs, settings):
             "row_height": row_height, "width": width, "height": height, "bands": bands, "lowest": lowest}
 
 
-def bound_band(name, points, count, legal, target, all_centres):
-    print(f"reach: {name}, {len(points)} registers, {count} groups", flush=True)
+# Bounds on what the band's full groups could reach, and on the groups of
+# any kind that the target would take
+def bound_band(name, points, count, legal, target):
+    print(f"reach: {name}, {len(points)} registers, {count} full groups", flush=True)
     grids = [Squares(points, side) for side in SQUARE_SIDES]
     lower = area_radius_bound(grids, count)
 
@@ -314,9 +318,7 @@ def bound_band(name, points, count, legal, target, all_centres):
     needed = cover(points, legal, target)
     return {
         "band": name,
-        "registers": len(points),
-        "groups": count,
-        "reach now (um)": f"{reach(points, all_centres):.0f}",
+        "full groups": count,
         "farthest-point (um)": f"{greedy:.0f}",
         "best found (um)": f"{best:.0f}",
         "lower bound (um)": f"{lower:.0f}",
@@ -325,52 +327,94 @@ def bound_band(name, points, count, legal, target, all_centres):
     }
 
 
+# Distances from a band's registers to the nearest full group and to the
+# nearest group of either kind, of any band
+def reach_row(name, points, groups, target):
+    full = [group["centre"] for group in groups if group["kind"] == FULL]
+    every = [group["centre"] for group in groups]
+    nearest = [min(math.dist(point, centre) for centre in every) for point in points]
+    return {
+        "band": name,
+        "registers": len(points),
+        "full groups": None,
+        "logic-only groups": None,
+        "full groups' reach (um)": f"{reach(points, full):.0f}",
+        "reach (um)": f"{max(nearest):.0f}",
+        "median (um)": f"{statistics.median(nearest):.0f}",
+        f"beyond {target:.0f} um": sum(1 for distance in nearest if distance > target),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bound the reach of the spare groups over each band's registers.")
     parser.add_argument("--def", dest="def_path", default="build/spare_trial/3_place.def", help="placed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="standard-cell and memory LEFs")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings")
-    parser.add_argument("--target", type=float, default=100.0, help="reach asked for, um")
+    parser.add_argument("--target", type=float, help="reach asked for, um (default: the settings' spare_reach)")
     parser.add_argument("--output", help="reStructuredText table")
     arguments = parser.parse_args()
 
     try:
+        target = arguments.target or float(read_setting(arguments.settings, "spare_reach"))
         found = survey(arguments.def_path, arguments.lef, arguments.settings)
     except (OSError, ValueError, CheckError) as error:
         print(f"FAIL  {error}")
         return 1
-    group_cells = max(group["cells"] for group in found["groups"].values())
-    print(f"reach: {len(found['groups'])} groups of {group_cells} cells, {found['width']:.2f} x {found['height']:.2f} um",
-          flush=True)
+    groups = list(found["groups"].values())
+    full = [group for group in groups if group["kind"] == FULL]
+    logic = [group for group in groups if group["kind"] == LOGIC]
+    full_cells = max(group["cells"] for group in full)
+    logic_cells = max((group["cells"] for group in logic), default=0)
+    print(f"reach: {len(full)} full groups of {full_cells} cells, {found['width']:.2f} x {found['height']:.2f} um, "
+          f"and {len(logic)} logic-only groups of {logic_cells} cells", flush=True)
     legal = legal_centres(found["levels"], found["row_height"], found["width"], found["height"])
     print(f"reach: {len(legal)} legal group centres on a {CANDIDATE_STEP:.0f} um grid", flush=True)
-    all_centres = [group["centre"] for group in found["groups"].values()]
 
-    rows = []
-    for name in sorted(found["registers"], key=band_order):
-        count = sum(1 for group in found["groups"].values() if group["band"] == name)
-        if count == 0:
-            print(f"reach: note, {name} has no group of its own")
-            continue
-        rows.append(bound_band(name, found["registers"][name], count, legal, arguments.target, all_centres))
+    # Reach of the groups as placed, by band
+    names = sorted(found["registers"], key=band_order)
     every = [point for points in found["registers"].values() for point in points]
-    rows.append(bound_band("all", every, len(found["groups"]), legal, arguments.target, all_centres))
+    reaches = []
+    for name in names + ["all"]:
+        points = every if name == "all" else found["registers"][name]
+        row = reach_row(name, points, groups, target)
+        row["full groups"] = sum(1 for group in full if name in ("all", group["band"]))
+        row["logic-only groups"] = sum(1 for group in logic if name in ("all", group["band"]))
+        reaches.append(row)
 
-    total = rows[-1]
-    low, high = total["_needed"]
-    band_sum = sum(row["_needed"][0] for row in rows[:-1]), sum(row["_needed"][1] for row in rows[:-1])
-    spare_total = sum(group["cells"] for group in found["groups"].values())
+    # Bounds for the full groups alone
+    bounds = []
+    for name in names:
+        count = sum(1 for group in full if group["band"] == name)
+        if count == 0:
+            print(f"reach: note, {name} has no full group of its own")
+            continue
+        bounds.append(bound_band(name, found["registers"][name], count, legal, target))
+    bounds.append(bound_band("all", every, len(full), legal, target))
+
+    low, high = bounds[-1]["_needed"]
+    band_sum = sum(row["_needed"][0] for row in bounds[:-1]), sum(row["_needed"][1] for row in bounds[:-1])
+    spare_total = sum(group["cells"] for group in groups)
+    logic_total = sum(group["cells"] for group in logic)
+    total = reaches[-1]
+    share = 100 * spare_total / (found["cells"] + spare_total)
     lines = [
         f"Layout {arguments.def_path}: {len(every)} registers, {found['cells']} standard cells besides the spares, "
-        f"{len(found['groups'])} spare groups of {group_cells} cells ({spare_total} cells).",
+        f"{len(full)} full groups of {full_cells} cells ({spare_total - logic_total} cells) and {len(logic)} logic-only "
+        f"groups of {logic_cells} cells ({logic_total} cells), {spare_total} spare cells or {share:.2f}% of all.",
         "",
-        *rst_table([{key: value for key, value in row.items() if not key.startswith("_")} for row in rows]),
+        "Reach of the groups as placed, from each register to the nearest group of any band:",
         "",
-        f"{arguments.target:.0f} um over all registers takes at least {low} groups and at most {high} found "
+        *rst_table(reaches),
+        "",
+        f"{total[f'beyond {target:.0f} um']} registers lie beyond {target:.0f} um of every group, "
+        f"the farthest at {total['reach (um)']} um.",
+        "",
+        "Bounds for the full groups alone, and the groups of either kind that the reach would take:",
+        "",
+        *rst_table([{key: value for key, value in row.items() if not key.startswith("_")} for row in bounds]),
+        "",
+        f"{target:.0f} um over all registers takes at least {low} groups and at most {high} found "
         f"({band_sum[0]} to {band_sum[1]} counted band by band).",
-        f"At {group_cells} cells a group that is {low * group_cells} to {high * group_cells} cells, "
-        f"{100 * low * group_cells / found['cells']:.1f}% to {100 * high * group_cells / found['cells']:.1f}% of the cells.",
-        f"With the present {spare_total} cells it leaves {spare_total / high:.1f} to {spare_total / low:.1f} cells a group.",
     ]
     print("\n".join(lines))
     if arguments.output:

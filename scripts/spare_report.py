@@ -7,11 +7,13 @@ import statistics
 import sys
 from pathlib import Path
 
-SPARE_NAME = re.compile(r"spare_(port|c\d+)_(\d+)_(\S+)")
+SPARE_NAME = re.compile(r"spare_(?P<logic>logic_)?(?P<band>port|c\d+)_(?P<index>\d+)_(?P<role>\S+)")
+FULL, LOGIC = "full", "logic-only"
 REGISTER = re.compile(r"sg13g2_s?dfrbpq?_[12]")
 MACRO = re.compile(r"RM_IHPSG13_\S+")
 PHYSICAL_CLASSES = {"SPACER", "ANTENNACELL", "WELLTAP", "ENDCAP"}
 PHYSICAL_NAMES = re.compile(r"sg13g2_(fill|decap|antenna)\w*")
+CLOCKED = re.compile(r"sg13g2_(s?df|s?dl|s?lgcp)\w*")
 
 # The placement writes the database's names, the DEF its own
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -129,7 +131,17 @@ def read_setting(path, name):
 
 def group_of(name):
     match = SPARE_NAME.fullmatch(name)
-    return f"{match[1]}_{match[2]}"
+    return f"{match['logic'] or ''}{match['band']}_{match['index']}"
+
+
+def kind_of(name):
+    return LOGIC if SPARE_NAME.fullmatch(name)["logic"] else FULL
+
+
+# Groups by band, kind and index
+def group_order(name):
+    match = re.fullmatch(r"(logic_)?(port|c\d+)_(\d+)", name)
+    return (band_order(match[2]), bool(match[1]), int(match[3]))
 
 
 # Compare the list with the layout
@@ -144,6 +156,8 @@ def compare(spares, layout):
             continue
         if found["master"] != spare["master"]:
             failures.append(f"{name} is {found['master']} in the layout, {spare['master']} in the list")
+        if kind_of(name) == LOGIC and CLOCKED.fullmatch(found["master"]):
+            failures.append(f"{name} is {found['master']}, a clocked cell in a logic-only group")
         if found["x"] is None:
             failures.append(f"{name} is unplaced")
             continue
@@ -177,7 +191,10 @@ def check(list_path, def_path, layout=None):
         print(f"spares: {len(failures)} differences between {list_path} and {def_path}")
         return 1, failures
     groups = {group_of(name) for name in spares}
-    print(f"spares: {len(spares)} cells of {len(groups)} groups unchanged since placement")
+    logic = sum(1 for group in groups if group.startswith("logic_"))
+    cells = sum(1 for name in spares if kind_of(name) == LOGIC)
+    print(f"spares: {len(spares)} cells of {len(groups)} groups unchanged since placement, "
+          f"{len(groups) - logic} full groups of {len(spares) - cells} cells and {logic} logic-only groups of {cells} cells")
     return 0, []
 
 
@@ -200,21 +217,30 @@ def self_test(list_path, def_path, work):
         print("self-test: FAILED, the real list is refused, so the damaged copies prove nothing")
         failed += 1
 
-    # Pick a flip-flop to move and a cell with a drive strength to change
+    # Pick a flip-flop to move and a cell with a drive strength to change,
+    # and a logic-only cell to move and another to leave out
     fields = [line.split() for line in lines]
     moved = next((index for index, words in enumerate(fields) if REGISTER.fullmatch(words[1])), None)
     changed = next((index for index, words in enumerate(fields)
                     if index != moved and re.fullmatch(r"sg13g2_inv_\d+", words[1])), None)
-    if moved is None or changed is None:
-        print("self-test: FAILED, no flip-flop or inverter among the spares to damage")
+    logic = [index for index, words in enumerate(fields) if SPARE_NAME.fullmatch(words[0]) and kind_of(words[0]) == LOGIC]
+    if moved is None or changed is None or len(logic) < 2:
+        print("self-test: FAILED, no flip-flop, inverter or two logic-only cells among the spares to damage")
         return 1
     damaged = [list(words) for words in fields]
     damaged[moved][2] = f"{float(damaged[moved][2]) + 0.48:.3f}"
     damaged[changed][1] = re.sub(r"_(\d+)$", lambda match: f"_{int(match[1]) * 2}", damaged[changed][1])
+    logic_moved, logic_left = logic[len(logic) // 2], logic[0]
+    shifted = [list(words) for words in fields]
+    heights = sorted({float(words[3]) for words in fields})
+    pitch = min(high - low for low, high in zip(heights, heights[1:]))
+    shifted[logic_moved][3] = f"{float(shifted[logic_moved][3]) + pitch:.3f}"
     cases = [
         ("one spare a site east and one of another master", damaged, [fields[moved][0], fields[changed][0]]),
         ("an empty list", [], []),
         ("a list without its last spare", fields[:-1], [fields[-1][0]]),
+        ("a logic-only spare a row north", shifted, [fields[logic_moved][0]]),
+        ("a list without a logic-only spare", fields[:logic_left] + fields[logic_left + 1:], [fields[logic_left][0]]),
     ]
     for label, rows, names in cases:
         copy = work / (re.sub(r"\W+", "_", label).strip("_") + ".txt")
@@ -283,7 +309,8 @@ def survey(spares, layout, sizes, classes, channel_min):
         if component is None or component["x"] is None:
             raise CheckError(f"{name} is not placed in the layout")
         box = cell_box(component, sizes, units)
-        group = groups.setdefault(group_of(name), {"band": SPARE_NAME.fullmatch(name)[1], "box": list(box), "cells": {}})
+        group = groups.setdefault(group_of(name), {"band": SPARE_NAME.fullmatch(name)["band"], "kind": kind_of(name),
+                                                   "box": list(box), "cells": {}})
         group["box"] = [min(group["box"][0], box[0]), min(group["box"][1], box[1]),
                         max(group["box"][2], box[2]), max(group["box"][3], box[3])]
         kind = next((label for label, pattern in KINDS if pattern.fullmatch(component["master"])), "other")
@@ -323,7 +350,8 @@ def band_rows(found):
         groups = [group for group in found["groups"].values() if name in ("total", group["band"])]
         registers = [register for register in found["registers"] if name in ("total", register["band"])]
         distances = [register["distance"] for register in registers]
-        row = {"band": name, "groups": len(groups)}
+        row = {"band": name, "full groups": sum(1 for group in groups if group["kind"] == FULL),
+               "logic-only groups": sum(1 for group in groups if group["kind"] == LOGIC)}
         for kind in kinds:
             row[kind] = sum(group["cells"].get(kind, 0) for group in groups)
         row["spare cells"] = sum(sum(group["cells"].values()) for group in groups)
@@ -337,12 +365,13 @@ def band_rows(found):
 
 def group_rows(found):
     rows = []
-    for name in sorted(found["groups"], key=lambda name: (band_order(found["groups"][name]["band"]), int(name.rsplit("_", 1)[1]))):
+    for name in sorted(found["groups"], key=group_order):
         group = found["groups"][name]
         served = group["registers"]
         outside = sum(1 for register in served if register["band"] != group["band"])
         rows.append({
             "group": name,
+            "kind": group["kind"],
             "centre x (um)": f"{group['centre'][0]:.1f}",
             "centre y (um)": f"{group['centre'][1]:.1f}",
             "registers served": len(served),
@@ -381,7 +410,8 @@ def table(list_path, def_path, lefs, settings, output, tsv):
     total = bands[-1]
     channels = ", ".join(f"{name} {bottom:.1f} to {top:.1f} um" for name, bottom, top in found["bands"])
     lines = [
-        f"The routed block ({def_path}) contains {total['spare cells']} spare cells in {total['groups']} groups, "
+        f"The routed block ({def_path}) contains {total['spare cells']} spare cells in {total['full groups']} full "
+        f"and {total['logic-only groups']} logic-only groups, "
         f"{total['share of cells']} of its {found['cells']} standard cells without fill, decap and antenna cells. "
         f"The port band lies west of the lowest memory (x below {found['lowest'][0]:.1f} um, y below {found['lowest'][3]:.1f} um), "
         f"and the channels span {channels}. "
