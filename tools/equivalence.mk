@@ -20,17 +20,21 @@ equivalence: $(EQUIV_DIR)/passed
 
 # $(call prove_equivalence,folder,rtl files). The checker refuses inputs in
 # its working folder and paths through a link (build/ is one), so it runs in
-# the resolved folder on inputs in in/.
+# the resolved folder on inputs in in/. Clock gates that the placement split
+# by channel have no partner in the RTL, so the RTL is proved against the
+# netlist with the clones folded back, and that netlist against the placed
+# one register by register, where a clone may stand for its gate.
+EQUIV_CLONES = $(REPORTS_DIR)/3_place_gate_clones.txt
+
 define prove_equivalence
 	@rm -rf $(1)
 	@mkdir -p $(1)/in
-	@echo "equivalence: write the placed netlist without $(EQUIV_SCAN_OUTPUTS)"
-	@{ echo 'read_db $(abspath $(BUILD_DIR))/3_place.odb'; \
-	  echo 'foreach term [[ord::get_db_block] getBTerms] {'; \
-	  echo '  if {[string match {$(EQUIV_SCAN_OUTPUTS)*} [$$term getName]]} { odb::dbBTerm_destroy $$term }'; \
-	  echo '}'; \
-	  echo 'write_verilog $(abspath $(1))/in/net.v'; } > $(1)/netlist.tcl
-	$(LAYOUT) $(LAYOUT_OPTIONS) $(1)/netlist.tcl > $(1)/netlist.log 2>&1
+	@echo "equivalence: write the placed netlist without $(EQUIV_SCAN_OUTPUTS), and with its gate clones folded back"
+	@test -f $(EQUIV_CLONES) || { echo "equivalence: FAIL, no list of gate clones $(EQUIV_CLONES)"; exit 1; }
+	EQUIV_DATABASE=$(abspath $(BUILD_DIR))/3_place.odb EQUIV_SCAN_OUTPUTS=$(EQUIV_SCAN_OUTPUTS) \
+	  EQUIV_CLONES=$(abspath $(EQUIV_CLONES)) EQUIV_NETLIST=$(abspath $(1))/in/net.v EQUIV_FOLDED=$(abspath $(1))/in/folded.v \
+	  $(LAYOUT) $(LAYOUT_OPTIONS) scripts/equivalence_netlists.tcl > $(1)/netlist.log 2>&1
+	@grep '^equivalence:' $(1)/netlist.log
 	@echo "equivalence: write the reference from the RTL"
 	$(REFERENCE) --top $(DESIGN) -G WINDOW_W=$(WINDOW_W) $(foreach lib,$(LIB_FILES),--lib $(lib)) \
 	  --remove-port $(EQUIV_SCAN_OUTPUTS) --findings $(1)/in/ref.findings --threads $(THREADS) \
@@ -40,7 +44,7 @@ define prove_equivalence
 	  else echo "equivalence: no synthesis stages in $(EQUIV_STAGES), so the search has no hints"; fi
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/folded.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: $(call yaml_list,$(LIB_FILES))"; \
@@ -54,15 +58,34 @@ define prove_equivalence
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: report.json"; } > $(1)/job.yaml
-	@echo "equivalence: prove, at most $(EQUIV_BUDGET_S) s"
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/folded.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: $(call yaml_list,$(LIB_FILES))"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "golden_x: free"; \
+	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: clones.json"; } > $(1)/clones.yaml
+	@echo "equivalence: prove the RTL against the folded netlist, at most $(EQUIV_BUDGET_S) s"
 	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
 	  status=$$?; tail -n 5 check.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status), see $(1)/check.log"; exit 1; fi
+	@echo "equivalence: prove the folded netlist against the placed one, at most $(EQUIV_BUDGET_S) s"
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config clones.yaml > clones.log 2>&1; \
+	  status=$$?; tail -n 2 clones.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: clones not proved (exit $$status), see $(1)/clones.log"; exit 1; fi
 	@touch $@
 	@echo "equivalence: proved"
 endef
 
-$(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
+$(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk scripts/equivalence_netlists.tcl
 	$(call prove_equivalence,$(EQUIV_DIR),$(RTL_FILES))
 
 # Each product's RTL against that of its last release. The define holds
