@@ -570,15 +570,14 @@ foreach {clock_early_sram clock_early_capture} $clock_early_banks {
       $iterm connect $parent
     }
 
-    # Keep a move that lands below the window only where a pad can delay the
-    # pin back into it and still leave it earlier than before. The pad
-    # trials below choose that pad; without them the pin stayed up to a
-    # leaf's delay later than its window allows.
+    # Go back where the move lands below the window. A pad can delay the pin
+    # back into it, but routed and extracted that left the skew over its
+    # margin in both products.
     rule_trunk
     estimate_parasitics -placement
     set floor [expr {[register_latest] - $clock_early_window}]
     set moved [slow_arrival $early_iterm]
-    if {$moved < $floor && ($floor - $moved > $clock_early_pad_span || $moved + $clock_fine_pad_delay >= $first)} {
+    if {$moved < $floor} {
       foreach iterm $early_pins {
         $iterm disconnect
         $iterm connect $net

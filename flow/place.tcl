@@ -48,6 +48,16 @@ foreach {collar placing} $collar_channels {
     [expr {$width / $dbu}] [expr {$height / $dbu}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# Keep the nets that a change in metal reconnects one net each, out of
+# every repair
+foreach name $::env(KEPT_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "place: no kept net $name in the netlist"
+  }
+  $net setDoNotTouch 1
+}
+
 # Capture registers beside their memories' pins
 source [file join [file dirname [info script]] capture_place.tcl]
 

@@ -39,9 +39,11 @@ proc chain_end_allowed {inst} {
     return 0
   }
   # Follow the reset pin back through buffers and inverters; a tie cell
-  # means a constant, so no reset
+  # means a constant, so no reset. Placement buffers the tie net of the
+  # SRAM capture registers in chains of 20 and more, so the walk goes far,
+  # and a walk that finds no end allows no chain end.
   set net [$reset getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -60,7 +62,7 @@ proc chain_end_allowed {inst} {
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return 0
 }
 
 # Order registers along the chain by rows, alternating direction

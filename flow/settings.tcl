@@ -181,8 +181,6 @@ set clock_early_window 0.42
 set clock_capture_window 0.10
 # Pads tried ahead of LB and its capture registers' leaves
 set clock_trial_pads {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-# Most that a trial pad can delay LB's clock pin back into its window
-set clock_early_pad_span 0.25
 set port_register_pattern {u_pix_pipe.west_data* u_res_pipe.west_data* u_pix_pipe.bus_out* u_res_pipe.bus_out*}
 
 # Clock ECO after routing

@@ -17,7 +17,13 @@ set collar_channels {
   u_lane.u_pend_collar {u_lane.u_pend0.u_macro u_lane.u_pend1.u_macro both}
 }
 
-# Clock tree. Each LB bank's clock pin leads its own capture registers.
+# Clock tree. Registers more than 0.2 ns before the latest are padded,
+# because the gated capture registers of both LB banks are the latest
+# sinks: with the main line's 0.3 ns the skew came out 0.575 ns and the
+# port register spread 0.381 ns on the extracted layout, each over its
+# margin (r040).
+set clock_register_window 0.20
+# Each LB bank's clock pin leads its own capture registers.
 set clock_early_banks {
   u_front_end.u_line_buffer.u_lb.u_macro u_front_end.u_line_buffer.u_lb.read_data*
   u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro u_front_end.u_line_buffer.g_second_bank.u_lb1.read_data*
