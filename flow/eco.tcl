@@ -63,6 +63,26 @@ foreach {leaf pin} $leaves {
   }
 }
 
+# Put a diode beside each SRAM input that sign-off finds over the antenna
+# ratio. The router's own check reads the Metal2 next to a memory pin as
+# part of the pin, so it neither sees nor repairs these.
+foreach pin_name $antenna_eco_pins {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no connected pin $pin_name for an antenna diode"
+  }
+  set macro [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set halo [expr {round($macro_halo * $dbu)}]
+  set diode_y [expr {$pin_y - [$macro yMin] < [$macro yMax] - $pin_y ? [$macro yMin] - $halo - 4000 : [$macro yMax] + $halo}]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_cell] antenna_eco_[llength $touched]]
+  $diode setLocation $pin_x $diode_y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  lappend touched [$iterm getNet]
+  puts "eco: antenna diode [$diode getName] on [[$iterm getNet] getName] beside $pin_name"
+}
+
 # Repair the slew and capacitance that the detailed routes left over the
 # limits, on the extracted parasitics. Only new and resized cells may move.
 set masters {}

@@ -221,6 +221,8 @@ set global_route_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5
 set clock_layers Metal3-Metal5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+# SRAM input pins that take an antenna diode in the clock ECO stage
+set antenna_eco_pins {}
 set route_iterations 64
 
 # Fill, without decap cells

@@ -34,3 +34,7 @@ set path_classes_extra {
   lb1_read  {-from {u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro}}
   lb1_write {-to {u_front_end.u_line_buffer.g_second_bank.u_lb1.u_macro}}
 }
+
+# Routing. Sign-off read PEND0's A_ADDR[2] at an antenna ratio of 213 on
+# Metal2, over 200, which the router's check does not see.
+set antenna_eco_pins {u_lane.u_pend0.u_macro/A_ADDR[2]}
