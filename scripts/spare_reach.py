@@ -157,6 +157,9 @@ def cover(points, legal, radius):
             masks.append((mask, centre))
     uncovered = (1 << len(points)) - 1
     chosen = []
+    # No legal place within the radius of any register covers nothing
+    if not masks:
+        return None
     while uncovered:
         mask, centre = max(masks, key=lambda item: (item[0] & uncovered).bit_count())
         if not mask & uncovered:
