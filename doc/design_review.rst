@@ -6,8 +6,9 @@ in it, working concrete cases through it. A second review of the plan added
 cases R2-1 to R2-5, the review of the spare cells and changes in metal
 added DR-8 to DR-12, and the review of the 130 MHz grade (release 2.0) added
 DR-13 to DR-16, the review of the memory test (release 3.0) added DR-17
-to DR-23, and the review of the derivative for 2,048-pixel rows (release
-4.0) added DR-24 to DR-26. Every case below held for the plan as first written. The
+to DR-23, the review of the derivative for 2,048-pixel rows (release
+4.0) added DR-24 to DR-26, and the review of the power recovery on the 4.0
+footprints (release 4.1) added DR-27 to DR-30. Every case below held for the plan as first written. The
 table gives the fix now in the specification and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -397,3 +398,46 @@ it. Bench runs are named by their ``+test`` argument.
      - the derivative's ``memory_checks`` run (the self-check in LB1), its
        ``lb1_pend0_pair`` fault, whose status must name LB1, and ``make
        DESIGN=rosefinch_2k check-mbist-faults``
+   * - DR-27
+     - The derivative was held 1.0 mW under the 41.0 mW that a chip budgets
+       for an instance, for the error of an estimate from one workload's
+       activity, while the main line was held to 36.5 mW for the budget of
+       chips built on releases 1.x, which cannot take the 3.0 die anyway.
+       A main line signed off near its goal could draw about 1 mW more on
+       another workload, against a figure called a budget.
+     - medium
+     - Both products follow one rule, at most 40.0 mW at the workload. It
+       binds the derivative, and the main line's recovery is measured and
+       stated beside release 4.0's.
+     - the sign-off power goal of both blocks, and the power breakdown of
+       each beside release 4.0's (``make power-breakdown``)
+   * - DR-28
+     - A chip that swaps release 4.1's views for 4.0's and changes nothing
+       else keeps a tree balanced on the old mean register latency, which
+       the new leaves and placed gates move, and 4.0's scan patterns, which
+       the read-enable registers no longer fit.
+     - medium
+     - A chip keeps its floorplan, row pitch, slot timing and supply straps,
+       and re-balances its tree on the renewed latency, regenerates its scan
+       patterns and reruns its timing.
+     - the integration notes and release notes, and each row's port paths
+       on the block models against flat timing
+   * - DR-29
+     - A gate split by channel keeps its enable, so a proof that holds every
+       added gate open would make the second channel's registers load in
+       cycles where release 4.0's hold, and could not pass.
+     - low
+     - Only the capture registers' gates are held open in the proof against
+       release 4.0's RTL. The gates split by channel are cloned in the
+       layout and proven with the placed netlist on their own enables.
+     - ``make equivalence-release`` for both products, and ``make
+       equivalence`` on each placed netlist
+   * - DR-30
+     - The plan quoted a derivative bank's 9.2% of cycles as its read share,
+       but that figure counts writes too. LB is read four times in eight
+       column jobs, about 6% of cycles, and a derivative bank about 3%.
+     - low
+     - The gate's enable is the read strobe alone, so a write does not open
+       it. The decision stands, and the saving can only be larger.
+     - the power breakdown's line for the line buffer's capture registers,
+       and the clock gates' open share in the same report

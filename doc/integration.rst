@@ -24,8 +24,8 @@ block by the longest row that your cameras send:
 ==================  ================  ====================  ===========  =====================================
 Camera rows         Block             Row                   ID           Hand-off
 ==================  ================  ====================  ===========  =====================================
-up to 1,024 pixels  ``rosefinch``     ``rosefinch_row``     0x5253_0106  ``build/handoff/rosefinch-4.0``
-up to 2,048 pixels  ``rosefinch_2k``  ``rosefinch_2k_row``  0x5253_0206  ``build/handoff/rosefinch_2k-4.0``
+up to 1,024 pixels  ``rosefinch``     ``rosefinch_row``     0x5253_0106  ``build/handoff/rosefinch-4.1``
+up to 2,048 pixels  ``rosefinch_2k``  ``rosefinch_2k_row``  0x5253_0206  ``build/handoff/rosefinch_2k-4.1``
 ==================  ================  ====================  ===========  =====================================
 
 The IDs are those at ``WINDOW_W`` 6. ID (address 0x00) is the only register
@@ -36,10 +36,11 @@ configures it. Both blocks take a pixel every eight cycles within a line.
 2,048-pixel rows needs ``rosefinch_2k``, which serves 2,048 x 1,088 cameras
 at about 6 frames/s with the blanking that the requirements allow.
 
-These notes are for release 4.0. The die of ``rosefinch``
-(848.64 x 2,547.72 um), its pins and its supply pins are those of release
-3.0, and the figures given for them here hold for both releases. Those of
-``rosefinch_2k`` and its row are measured on the derivative's own layout.
+These notes are for release 4.1. Each block keeps the die, pins and supply
+pins of its release 4.0 abstract. Those of ``rosefinch``
+(848.64 x 2,547.72 um) are release 3.0's, so the figures given for them
+here hold from release 3.0 on. Those of ``rosefinch_2k`` and its row were
+measured on the derivative's own layout and hold from release 4.0 on.
 Every other figure measured on a layout is that of ``rosefinch`` in release
 1.3 at 115 MHz, which release 1.4 changed only in metal, unless another run
 is named. The release notes give the measured figures of each release of
@@ -70,8 +71,9 @@ and files, for example ``rosefinch_2k/rosefinch_2k.lef`` and
 same file, which you run with ``ROW_LENGTH`` at 2048 for ``rosefinch_2k``.
 
 Release 2.0 is a new base, in which every mask is made anew, so its hand-off
-names no base release. The hand-off of release 1.4 named base 1.3, because
-that release was a change in metal on the base layers of 1.3.
+names no base release. Release 4.1 is also a new base, placed anew in the
+held die, and names none either. The hand-off of release 1.4 named base
+1.3, because that release was a change in metal on the base layers of 1.3.
 
 Placing the block and the row
 -----------------------------
@@ -81,9 +83,10 @@ moves the inputs off the west edge or the south pins off the south edge.
 The outline of ``rosefinch``, unchanged since release 3.0, is
 848.64 x 2,547.72 um (2.162 mm2), 3.00212 times as tall as wide. The core
 inside it is 828.48 x 2,525.04 um, with margins of 10.08 um at the sides and
-11.34 um at the top and bottom. The outline of ``rosefinch_2k`` is
-906.24 x 2,717.82 um (2.463 mm2), 2.99901 times as tall as wide, with a core
-of 886.08 x 2,695.14 um inside the same margins. The cells and rails of
+11.34 um at the top and bottom. The outline of ``rosefinch_2k``,
+unchanged since release 4.0, is 906.24 x 2,717.82 um (2.463 mm2), 2.99901
+times as tall as wide, with a core of 886.08 x 2,695.14 um inside the same
+margins. The cells and rails of
 each block stay inside its core.
 
 In the row the blocks stand side by side on one baseline, so the row pitch
@@ -233,11 +236,14 @@ Sum       3%     0.218% VDD, 0.187% VSS     0.231% VDD, 0.189% VSS
 At 115 MHz, one block of release 1.3 drew 33.822 mW at the activity of the
 workload run, of which 6.68 mW was in the clock network, and the row drew
 135.71 mW, counting each block at the figure of the block run (r024). At
-130 MHz the block may draw up to 41.0 mW at the workload, and the release
-notes give its measured power.
+130 MHz, budget 41.0 mW for each block. From release 4.1 the block is
+signed off at no more than 40.0 mW at the workload, so that 1.0 mW of your
+budget covers the error of an estimate from one workload's activity
+(Rosefinch-SLD design review, DR-27). The release notes give its measured
+power.
 
 The drop and power figures above are those of ``rosefinch``.
-``rosefinch_2k`` has the same drop limits and the same goal of 41.0 mW at
+``rosefinch_2k`` has the same drop limits and the same goal of 40.0 mW at
 the workload, and its own figures are given in the Rosefinch-SLD README
 (Status).
 
@@ -249,7 +255,9 @@ block, not from its clock pin. The table gives that mean latency at each
 corner for release 1.3 at 115 MHz (r024). Release 2.0 has a new tree, so
 take its latency from its own views and the release notes.
 ``rosefinch_2k`` has a tree of its own, whose latency you take from its own
-views in the same way. The
+views in the same way. Release 4.1's leaf buffers and placed clock gates
+move the latency of both blocks, so balance your tree on the views of
+release 4.1 (Replacing release 4.0 with release 4.1). The
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the models give
 the latest and the earliest sink, read here at the smallest input slew.
 
@@ -432,9 +440,13 @@ the resets directly. The clock gates take ``scan_en`` as their test enable.
 Leaving scan needs a reset. Every flip-flop, the 34 of the spare groups
 included, is on one of eight chains. The lengths in the table are those of
 release 1.3. Release 2.0 has its own, which the release notes give. In
-release 4.0, chains 0 to 5 hold 620 flip-flops each in ``rosefinch`` and
-631 in ``rosefinch_2k``, chain 6 holds 617 and 628, and chain 7 holds 80
-in both.
+release 4.0, chains 0 to 5 held 620 flip-flops each in ``rosefinch`` and
+631 in ``rosefinch_2k``, chain 6 held 617 and 628, and chain 7 held 80
+in both. Release 4.1 adds the read-strobe registers of the capture gates
+(Rosefinch-SLD specification, Memories) and stitches the chains anew.
+Chains 0 to 5 hold 620 flip-flops each in ``rosefinch``, chain 6 holds
+619 and chain 7 80. In ``rosefinch_2k`` chains 0 to 6 hold 631 each and
+chain 7 80.
 
 =====  ===========  ==========  ==================================
 Chain  Clock        Flip-flops  Bits in the row, instance i
@@ -517,7 +529,9 @@ From release 1.3 the block carries 17 spare groups in its base layers
 (Rosefinch-SLD specification, Spare cells). Nothing at the block's ports
 or in its abstract shows them, and you need not treat them in any way.
 They let a later change of function reach your chip in metal alone. In
-release 2.0 every spare is unused.
+release 2.0 every spare is unused. Release 4.1 adds logic-only groups of
+nine cells, without a flip-flop or a clock pin, so that every register has
+a group within about 100 um, and every spare of release 4.1 is unused.
 
 Release 1.4 was such a change on the base layers of release 1.3: a line or
 frame start that an overrun drops is carried to the next pixel taken
@@ -548,6 +562,69 @@ sign-off of 1.4 judged the change against the database of 1.3, with a
 frozen check of its base layers, pins, pin order, outline and held masks.
 That configuration stays with release 1.4's commit.
 
+Replacing release 4.0 with release 4.1
+--------------------------------------
+
+Release 4.1 lowers the power of both blocks on their release 4.0
+footprints. Its function, ports, register map, bus timing and memory test
+are those of release 4.0, and each block keeps its release 4.0 die, pins
+and supply stripes. Inside, the capture registers of LB and PEND0 are
+clocked only after a read, every clock gate is placed in its registers'
+channel, and logic-only spare groups are added (Rosefinch-SLD
+specification, Memories, Clock tree and Spare cells). The layout is new, so
+every view that comes from it is renewed.
+
+==================================================  ==================================
+Item                                                Release 4.1 against 4.0
+==================================================  ==================================
+Die and core                                        held
+Pin names, edges, layers, order, offsets from the   held
+die's south-west corner
+TopMetal1 supply stripes                            held
+TopMetal2 strap rule (a via on every TopMetal1      held
+stripe, pitch 75.6 um)
+Bus latency, three cycles of ``clk``                held
+Port budgets (3.1 ns buses, 22 ns register port)    held
+``clk`` at 130 MHz, ``cfg_clk`` at 25 MHz, modes    held
+Function, register map, ID and reference model      held
+Memory test, T = 44,044 and 56,332                  held
+Power at the workload                               at most 40.0 mW (was 41.0 mW)
+Pin shapes and obstructions of the abstract         renewed from the block's routing
+GDS, netlists, Liberty, SPEF, SDC                   renewed
+Mean register latency of each clock                 renewed with the new leaves and
+                                                    gates
+Scan chains                                         renewed (Resets and modes)
+==================================================  ==================================
+
+``make pin-compat`` compares each block's abstract with its release 4.0
+abstract and names no expected difference.
+
+A chip that holds release 4.0 renews the following and keeps the rest:
+
+=====================================================  ====================================
+Item in your chip                                      With release 4.1
+=====================================================  ====================================
+Floorplan, row pitch, slot timing, supply straps,      kept
+pins
+Block's GDS, LEF, Liberty, SPEF, netlists and SDC      renewed from
+                                                       ``build/handoff/rosefinch-4.1`` or
+                                                       ``build/handoff/rosefinch_2k-4.1``
+Top-level routing inside the pins' free rings          checked against the new abstract,
+                                                       DRC
+Block's mean register latency in your clock tree       re-balanced on the views of 4.1
+Scan patterns in the test program                      regenerated for the new chains
+Power budget                                           kept, 41.0 mW a block
+Timing sign-off                                        again on the views of 4.1, the row
+                                                       included
+=====================================================  ====================================
+
+A chip that swaps the views and changes nothing else keeps a tree balanced
+on release 4.0's mean register latency. The change in latency, 0.120 ns
+later in ``rosefinch`` and 0.029 ns later in ``rosefinch_2k`` for ``clk``
+at the slow corner, then comes off the 3.1 ns bus budgets at the ends of the row (Port
+timing). Its scan patterns of release 4.0 no longer fit the chains, which
+hold the new read-strobe registers (Rosefinch-SLD design review, DR-28).
+
 Replacing ``rosefinch`` with ``rosefinch_2k``
 ---------------------------------------------
 
@@ -570,7 +647,7 @@ Constraints and port budgets (3.1 ns buses, 22 ns   held
 register port)
 TopMetal2 strap rule (a via on every TopMetal1      held
 stripe, pitch 75.6 um)
-Power at the workload                               held, at most 41.0 mW
+Power at the workload                               held, at most 40.0 mW
 Pin names, edges, layers and order                  held
 South pins, offsets from the west edge              held
 Bus pins, offsets from the south edge               8.82 um lower, 551.34 to
@@ -588,8 +665,8 @@ Longest row                                         2,048 pixels (was 1,024)
 ID at ``WINDOW_W`` 6                                0x5253_0206 (was 0x5253_0106)
 Memory test                                         eight memories, LB1 as code 7,
                                                     T = 56,332 (was seven, 44,044)
-Scan chain lengths                                  631, 628 and 80 (was 620, 617
-                                                    and 80)
+Scan chain lengths                                  those of ``rosefinch_2k``
+                                                    (Resets and modes)
 GDS, LEF, Liberty, netlists, SPEF, SDC              those of ``rosefinch_2k``
 Mean register latency of each clock                 that of its own tree
 ==================================================  ==================================
@@ -603,7 +680,7 @@ Floorplan and row pitch                                wider and taller die, pit
                                                        906.24 um
 Top-level routing at the bus pins and supply stripes   rerouted to the new abstract, DRC
 Block's GDS, LEF, Liberty, SPEF, netlists and SDC      from
-                                                       ``build/handoff/rosefinch_2k-4.0``
+                                                       ``build/handoff/rosefinch_2k-4.1``
 Block's mean register latency in your clock tree       from the views of ``rosefinch_2k``
 Memory test program                                    eight memories, T = 56,332
 ID that your software expects                          0x5253_0206
@@ -656,10 +733,10 @@ Mean register latency of each clock                 renewed with the new tree
 Power at the workload                               renewed, at most 41.0 mW
 ==================================================  ==================================
 
-``make pin-compat`` compares the new abstract with release 2.0's, kept as
-``tests/compat/rosefinch-2.0.pins``, and names the die as the one expected
-difference. A chip that holds release 2.0 renews its floorplan and row
-pitch, every view of the block and the row, its top-level routing at the
+Release 3.0's ``make pin-compat`` compared the new abstract with release
+2.0's, kept as ``tests/compat/rosefinch-2.0.pins``, and named the die as
+the one expected difference. A chip that holds release 2.0 renews its
+floorplan and row pitch, every view of the block and the row, its top-level routing at the
 east pins and the supply stripes, its scan chain lengths and its timing
 sign-off, and adds the memory test to its test program (Running the memory
 test).
@@ -705,10 +782,10 @@ Power at the workload                               renewed, at most 41.0 mW
 
 The rings around the pins keep their size, but the block metal inside them,
 which the abstract gives as further pin shapes and obstructions, is that of
-the new routing. ``make pin-compat`` compares the held items of the new
-abstract with the abstract of release 1.4, which the repository keeps as
-``tests/compat/rosefinch-1.4.pins``, and ``make pin-compat-self-test``
-shows that the check fails on a moved pin. ``make check-targets`` checks
+the new routing. Release 2.0's ``make pin-compat`` compared the held items
+of the new abstract with the abstract of release 1.4, which the repository
+keeps as ``tests/compat/rosefinch-1.4.pins``, and ``make
+pin-compat-self-test`` showed that the check fails on a moved pin. ``make check-targets`` checks
 the three-cycle latency.
 
 A chip that holds release 1.4 renews the following and keeps the rest:
@@ -803,11 +880,14 @@ Estimates and open points
   and ``shift`` is not searched for clock crossings. The RTL check rests
   274 of 14,568 points (the residual filters' sums) on random cycles rather
   than a proof (r024).
+* The proof against release 4.0's RTL holds the capture gates of LB and
+  PEND0 open. Their gating is covered by simulation and by the proof of the
+  placed netlist against the new RTL, not by a comparison with release 4.0.
 * At the row, crossings inside the blocks are not seen, and the reset inputs
   are listed with a reason and not verified.
-* In release 4.0 the Liberty area is smaller than the outline, 2,000,024 um2
-  against 2,162,097 um2 in ``rosefinch`` and 2,285,741 um2 against
-  2,462,997 um2 in ``rosefinch_2k``. Floorplan from the LEF.
+* The Liberty area can be smaller than the outline. In release 4.0 it was
+  2,000,024 um2 against 2,162,097 um2 in ``rosefinch`` and 2,285,741 um2
+  against 2,462,997 um2 in ``rosefinch_2k``. Floorplan from the LEF.
 * The kit's LVS of the block and of the flat row compares the SRAMs at
   their pins alone (r019).
 * Of the mutants that no test caught, row mutant 1 is proved equivalent

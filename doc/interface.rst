@@ -5,7 +5,9 @@ This is what you see at the ports and registers of ``rosefinch``, which
 takes rows of up to 1,024 pixels, and of its derivative ``rosefinch_2k``,
 which takes rows of up to 2,048 pixels, and of the rows ``rosefinch_row``
 and ``rosefinch_2k_row`` that abut four of them. The function behind the
-ports is defined in the Rosefinch-SLD specification.
+ports is defined in the Rosefinch-SLD specification. Release 4.1 has the
+ports, registers, handshake, bus timing and memory test of release 4.0, so
+everything below holds for both releases.
 
 Ports
 -----

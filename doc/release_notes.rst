@@ -1,6 +1,74 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 4.1
+-----------
+
+Release 4.1 recovers power in both products on the footprints of release
+4.0. Function, ports, register map, bus timing, the memory test and its
+lengths are release 4.0's for each product, and so are the die, every pin's
+name, edge, layer, order and offset, the TopMetal1 stripes and the row
+pitch. Every mask changes. The power goal of both products is now at most
+40.0 mW at the workload, 1.0 mW under the 41.0 mW that a chip budgets for an
+instance (review case DR-27).
+
+What changed:
+
+* The capture registers of LB (LB0 and LB1) and PEND0 are clocked through
+  gates opened by a register of the port's read strobe, so they take a
+  clock only after a read. With the gates held open the RTL is proved equal
+  to release 4.0's (``make equivalence-release``).
+* Every SRAM capture register is placed under its own data pin, so no
+  buffer stands between pin and register. LB's read is no longer the worst
+  path of either product.
+* Clock gates whose registers lie in two channels are cloned by channel in
+  the layout and placed beside their registers, and the placed netlist's
+  proof covers the clones.
+* Logic-only spare groups bring a spare group within about 100 um of
+  every register.
+* Both products use ``sg13g2_buf_2`` leaf buffers.
+
+What a chip keeps and renews is in the integration notes (Replacing
+release 4.0 with release 4.1). A chip keeps its floorplan, row pitch, slot
+timing, supply straps and pins. It renews the GDS, the abstract's pin
+shapes and obstructions, the netlist, Liberty, SPEF and SDC, re-balances
+its tree on the new mean register latency (0.120 ns later in ``rosefinch``
+and 0.029 ns later in ``rosefinch_2k`` for ``clk`` at the slow corner) and
+regenerates its scan patterns for the new chains (review case DR-28).
+
+====================================  ==========================  ==========================  ======
+Figure                                ``rosefinch``               ``rosefinch_2k``            Run
+====================================  ==========================  ==========================  ======
+Power at the workload                 36.047 mW (37.979)          39.214 mW (40.584)          r040
+Clock network, registers              5.617, 12.335 mW            5.617, 12.848 mW            r040
+SRAMs, logic                          13.500, 4.595 mW            15.902, 4.847 mW            r040
+Block setup, slow / hold, fast        +0.394 / +0.099 ns          +0.384 / +0.101 ns          r040
+LB's read, slow                       +0.477 ns (+0.176)          +0.416, +0.432 ns (+0.134)  r040
+Insertion, skew, port spread, slow    2.514, 0.426, 0.213 ns      2.592, 0.430, 0.232 ns      r040
+Liberty arcs against the block        1.14%, 1.08%, 1.02%         0.91%, 0.85%, 0.76%         r040
+Power during the memory test          28.817 mW in LB's phase,    31.041 and 30.510 mW in     r040
+                                      24.290 mW over the test     the banks' phases, 27.311
+Delay cells (before BIST inputs)      628 (93)                    636 (86)                    r040
+Spare groups                          17 full, 49 logic-only,     17 full, 51 logic-only,     r040
+                                      farthest register 103 um    farthest register 106 um
+Scan chains                           620 x 6, 619, 80            631 x 7, 80                 r040
+Mean ``clk`` register latency, slow   0.120 ns later than 4.0     0.029 ns later than 4.0     r040
+Mutants, block / row                  27 of 30 / 25 of 30 (open)  27 of 30 / 25 of 30 (open)  r040
+====================================  ==========================  ==========================  ======
+
+Weaknesses that remain:
+
+* Both rows' mutant scores are 25 of 30 against the bar of 26: two
+  survivors in PEND0's capture gate cannot be seen by the locked row bench
+  (the README's open points give why). Both rows end SIGNOFF OPEN on this
+  item, and their release runs fail.
+* LB's clock pins lead their capture registers by 0.12 to 0.14 ns on
+  sign-off parasitics, short of the plan's 0.3 ns; LB's reads keep 0.42 to
+  0.48 ns of setup.
+* One clock net of the derivative below the trunk has loads in two
+  channels, and seven registers of each product lie up to 6 um beyond
+  100 um of a spare group.
+
 Release 4.0
 -----------
 

@@ -37,9 +37,8 @@ Products
 --------
 
 Two products are built from the same RTL. The main line, ``rosefinch``,
-takes rows of up to 1,024 pixels and keeps the function, limits and
-hand-off of release 3.0, and its netlist must stay equivalent to release
-3.0's RTL. The derivative, ``rosefinch_2k``, is added in release 4.0 for
+takes rows of up to 1,024 pixels and keeps the function and ports of
+release 3.0. The derivative, ``rosefinch_2k``, is added in release 4.0 for
 inspection lines that trade frame rate for resolution with cameras of
 2,048-pixel rows. A chip places four of either block abutted as a row.
 
@@ -69,7 +68,24 @@ the main line's.
 Both products are signed off as a block alone and as a row on the block's
 models, with the same clocks, modes, port prefixes, port budgets, virtual
 clocks, layers and IR limits. The derivative is held to 45,000 cells, a die
-of at most 2,477,000 um2 (Outline), 16.25 Mpixel/s and 41.0 mW.
+of at most 2,477,000 um2 (Outline), 16.25 Mpixel/s and 40.0 mW.
+
+Release 4.1 lowers the power of both products on their release 4.0
+footprints. Each keeps its release 4.0 die, pins and supply stripes, and
+its function, ports, register map, bus timing and memory test. The
+capture registers of LB and PEND0 are clocked only after a read
+(Memories), and the layout is new. With those capture gates held open
+(the define ``ROSEFINCH_CAPTURE_OPEN``), each product's RTL must be
+equivalent to release 4.0's RTL (b55471b), which replaces the main line's
+proof against release 3.0. The equivalence checker takes a word-level
+reference only as the golden design, so ``make equivalence-release``
+proves both RTLs against one netlist that synthesis builds from the new
+RTL with the define. ``make equivalence-release-self-test`` builds that
+netlist without the define, and its proof against release 4.0 must find
+the difference. The placed netlist is proved against the RTL by ``make
+equivalence`` with the clones of the clock gates (Clock tree) folded back,
+and the folded netlist is proved against the placed one register by
+register, where a clone may stand for its gate.
 
 Normal operation
 ----------------
@@ -475,7 +491,8 @@ Every flip-flop is a scan flip-flop on one of eight chains. A chain that
 passes from one clock to the other does so through a lockup latch. Register
 groups that do not change in every cycle are clock-gated (window registers,
 lane stages by their valid, the register file by its write strobes, the phase
-unit while idle), with the gate's test enable tied to ``scan_en``. SRAM clock
+unit while idle, the read-data capture registers of LB and PEND0 between
+reads), with the gate's test enable tied to ``scan_en``. SRAM clock
 pins are not gated, and their enables are used instead. Leaving scan needs a
 reset.
 
@@ -540,8 +557,22 @@ word's address holds the row modulo 4 in its two high bits and the group
 (column bits 9:3) below them. Every SRAM sits behind a wrapper. Its read
 data is captured in a register at its pins with no logic before it, and
 ``A_DLY`` and ``B_DLY`` are tied high. Its BIST inputs belong to the memory
-test (Memory test), and the functional inputs and the capture register are
-those of release 2.0.
+test (Memory test), and its functional inputs are those of release 2.0.
+
+REF0 to REF3 and PEND1 are read in 84 to 92% of cycles, and their capture
+registers are clocked in every cycle. LB is read four times in eight
+column jobs, about 6% of cycles (a bank of ``rosefinch_2k`` about 3%), and
+PEND0 once a job (12.2%). From release 4.1 the wrappers of LB (LB0 and LB1)
+and PEND0 therefore clock their capture registers only after a read. Each
+registers its port's read strobe, functional or BIST, in ``read_strobe`` at
+the read's edge, and a write does not set it. The capture register is
+clocked through ``sg13g2_slgcp_1`` clock gates, one for each group of eight
+neighbouring data pins, so eight on each LB bank and four on PEND0, all
+enabled by ``read_strobe``. A read at edge e is captured at edge e + 1, as
+before, and held until the next read. The data path from the pins stays
+free of logic. Scan shift opens the gates through their test enable
+(``scan_en``). The memory test's compare reads the same registers, and its
+reads open the gates as functional reads do.
 
 In ``rosefinch_2k`` LB holds four rows of 2,048 pixels of both cameras,
 65,536 bits, in two banks (Timing budgets gives the reason). The LB address
@@ -761,6 +792,14 @@ falls under that width, LB moves to the south end under C0, so that only the
 south-edge ports pass beside it. In ``rosefinch_2k`` the spine beside LB1 is
 sized from a count of the nets that pass it (Outline).
 
+From release 4.1 every capture register of every SRAM is placed by a
+scripted step before global placement, in the first four rows beside the
+memory's pin edge and each beside its own data pin, and is kept there, so
+that the pin drives it with no buffer. The capture gates sit in the rows
+beside their eight registers. In release 4.0 repair had put buffers on 71 of
+the 256 capture nets of the main line and on 133 of the 320 of the
+derivative, and LB's read was the worst path of both products.
+
 The bus pins are on Metal3 at identical offsets on the west and east edges
 within C0. Register, scan, clock and reset pins are on the south edge.
 Signals use Metal1 to Metal5. The supply grid is Metal1 rails, horizontal
@@ -796,24 +835,31 @@ seen to fail on a split pair in ``make clock-pairs-self-test``). The macro's
 model times the read data from the port's clock pin alone, so a BIST clock
 on another branch would launch reads that no timing report shows. Each window keeps 0.1 ns of margin at the slow
 corner on sign-off parasitics and is not balanced tighter, because every
-pad costs power at 130 MHz. The block's power at the workload may be at
-most 41.0 mW, which is 2.52 nJ a pixel at 16.25 Mpixel/s. That is no more
-energy a pixel than the 115 MHz grade allowed with 36.5 mW at
-14.375 Mpixel/s, a goal set about 5% above the 34.67 mW of the first
-outline (r009) for the longer trunk of the 3:1 die.
+pad costs power at 130 MHz. A chip budgets 41.0 mW for an instance, which
+is 2.52 nJ a pixel at 16.25 Mpixel/s. That is no more energy a pixel than
+the 115 MHz grade allowed with 36.5 mW at 14.375 Mpixel/s, a goal set about
+5% above the 34.67 mW of the first outline (r009) for the longer trunk of
+the 3:1 die. From release 4.1 the block's power at the workload may be at
+most 40.0 mW, 1.0 mW under that budget, for the error of an estimate from
+one workload's activity (Rosefinch-SLD design review, DR-27). Release 4.0
+drew 37.979 mW in the main line and 40.584 mW in the derivative.
 
-``rosefinch_2k`` has the same goal of 41.0 mW, because its pixel rate is
-the main line's. With its memory enable low a macro draws no clock power in
+``rosefinch_2k`` has the same goal, because its pixel rate is the main
+line's. With its memory enable low a macro draws no clock power in
 its Liberty model, so the second bank costs its branch of the tree, its
 share of the collar and the bank select, but no access energy. Its SRAMs
 are read more often a pixel, though: a candidate is scored only where its
 column lies in the row, and on 2,048-pixel rows REF0 to REF3 and PEND1 are
 read in 91.6% of cycles against 83.6% on 1,024-pixel rows, 2.4 mW more
-(r036). The derivative's tree makes up for it at its leaves. The Liberty's
+(r036). Release 4.0's tree made up for it at its leaves. The Liberty's
 fanout limit holds each leaf buffer to eight clock pins, which a
 ``sg13g2_buf_2`` drives at about 0.17 ns of slew, so the derivative's leaf
-buffers are ``sg13g2_buf_2`` where the main line's are ``sg13g2_buf_8``
-(r038).
+buffers were ``sg13g2_buf_2`` where the main line's were ``sg13g2_buf_8``
+(r038). In release 4.1 the capture gates (Memories) save power in both
+products, and the leaf buffer is chosen on each product's own layout among
+``sg13g2_buf_8``, ``sg13g2_buf_4`` and ``sg13g2_buf_2`` by power, setup
+and the hold delay cells that it needs. Both products use
+``sg13g2_buf_2``, which drew the least power in both (r040).
 
 The delays, slacks and clock windows in the rest of this section were
 measured at 115 MHz on the layouts named by their runs, the last of them
@@ -828,6 +874,18 @@ pads at its trunk node, each at the rung that its taps need, so a channel
 pays its delay once. A tap gets pads of its own only where its first
 register would arrive more than 0.30 ns before the latest register on the
 placement's estimate, which routing widened by up to 0.2 ns (r024).
+
+From release 4.1 no gated clock crosses a strip. After the scan stitch's
+incremental placement, a scripted step clones every clock gate whose
+registers lie in two channels, one gate a channel on the same enable, test
+enable and clock, and places every clock gate near its registers within
+their channel. The capture gates stay where they were placed beside their
+memories (Physical plan). A cell in a channel belongs to that channel, and
+a cell beside a strip, in the spine, to the nearer channel, so channels
+meet halfway across the strips. The port band beside LB belongs to C0.
+``make clock-strips`` counts the clock nets below the trunk that have loads
+in two channels by the same rule. Under it release 4.0 reads 19 in the main
+line and 12 in the derivative.
 
 The tree builder clocks the SRAMs on a shallower tree of their own, which
 left their pins 0.3 to 0.6 ns ahead of the registers (r009). The SRAM paths
@@ -866,6 +924,27 @@ spare, and they pay for the early clock, which also eases their hold. The
 clock-tree log (``build/rosefinch/logs/4_cts.log``) has a line for LB's
 clock pin at every step, with its arrival, that of its capture registers
 and the wanted arrival.
+
+``make lb-lead`` measures the lead of each LB clock pin over its capture
+registers on the sign-off parasitics at the worst bit. The report's clock
+lines carry the late arrival at LB's pin and the early arrival at the
+capture register, and the pessimism of their common branch comes back as
+the reconvergence credit. The tree aims on mean arrivals, so the lead that
+it builds is lost mainly to the 5% derates over the branches that LB's pin
+and its capture registers do not share, about 0.06 ns.
+
+The rest of the lead is set by the skew window. The trunk does not hoist
+LB's pin past a leaf buffer where the move lands below its window. Letting
+a pad delay the pin back into the window gave a lead of 0.27 to 0.33 ns,
+but routed and extracted it left the skew 0.536 and 0.563 ns, over the
+0.5 ns that the target's margin allows, so it was not kept (r040).
+
+The gated capture registers arrive about 0.1 ns later than their
+neighbours, and in the derivative both LB banks' capture registers are the
+latest sinks. The derivative's trunk therefore pads every register that
+arrives more than 0.2 ns before the latest on the placement's estimate,
+where the main line allows 0.3 ns. With 0.3 ns its skew came out 0.575 ns
+and its port register spread 0.381 ns, each over its margin (r040).
 
 In ``rosefinch_2k`` the clock pins of LB0 and LB1 each lead their own
 capture registers as LB's does. LB1 is placed north of C0, so the two banks
@@ -924,11 +1003,11 @@ The groups are placed after global placement, fixed, and shared out among
 the port band and the channels by register count, at least one to each
 band. Within a band they sit where the farthest register is nearest.
 Together they are 289 cells, 1.07% of the block's. The plan asked for a
-group within about 100 um of every register. At about 1% of the cells that
-is reached in the port band only: C0 alone spans 800 x 770 um of registers,
-and 100 um everywhere would take about 36 groups, 2.3% of the cells. On the
-layout of release 1.3 (r024) the farthest register of each band lies this
-far from its nearest group:
+group within about 100 um of every register. With full groups at about 1%
+of the cells that is reached in the port band only: C0 alone spans
+800 x 770 um of registers, and 100 um everywhere would take about 36 full
+groups, 2.3% of the cells. On the layout of release 1.3 (r024) the farthest
+register of each band lies this far from its nearest group:
 
 =========  ======  ==========  =============  ===========
 Band       Groups  Registers   Farthest (um)  Median (um)
@@ -939,6 +1018,17 @@ C1         2       453         202            102
 C2         1       291         368            184
 C3         3       816         202            101
 =========  ======  ==========  =============  ===========
+
+From release 4.1 logic-only groups close the distance, and the 17 full
+groups stay as they are. A logic-only group holds nine cells: NAND2, NOR2,
+XOR2, MUX2, AOI21, OAI21, an inverter and two tie-low cells, because its 16
+inputs need two ties at the Liberty's fanout limit of eight. It has no
+clock pin. Its cells are fixed, dont_touch and named
+``spare_logic_BAND_INDEX_ROLE``. The groups are placed after the scan
+stitch by a greedy cover, until every register has a group of either kind
+within about 100 um in its own band. A change that needs a flip-flop takes
+it from a full group. ``make spare-reach`` and ``make spare-check`` cover
+both kinds.
 
 Synthesis builds the pixel issue logic apart from the rest of the block,
 against times at its ports that the base's run writes, so that a change
@@ -972,8 +1062,9 @@ to data at the slow corner, which leaves their reads about 0.6 to 1.3 ns. LB
 takes 6.42 to 6.56 ns, which makes its read the hardest path of the block.
 With LB's clock pin as late as its capture registers, they would keep only
 about 0.02 to 0.07 ns after the derates. Those registers therefore sit at
-LB's pins, and the clock tree gives LB's clock pin its early side (Clock
-tree). A read over two cycles does not fit, because LB is read on four
+LB's pins with no buffer before them (Physical plan), and the clock tree
+gives LB's clock pin its early side (Clock tree). A read over two cycles
+does not fit, because LB is read on four
 consecutive edges at each group's first column and written at every column,
 and rows of 8m + 1 pixels put two group-first columns back to back. The SRAM
 inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast
@@ -1161,9 +1252,9 @@ site grid (0.48 um) rounds the core width down to 828.48 um, so that the die
 stays within the area that it was sized for, and the row grid (3.78 um)
 gives 668 rows, a core height of 2,525.04 um and a die height of
 2,547.72 um. The die is 848.64 x 2,547.72 um (2,162,097 um2, within the
-specification's 2,163,000 um2), 3.00212 times as tall as wide. The
-floorplan takes this outline from one setting (``outline_area`` in
-``flow/settings.tcl``) and finds the macros, channels, pins and grid from
+specification's 2,163,000 um2), 3.00212 times as tall as wide. Release
+3.0's floorplan took this outline from one setting (``outline_area`` in
+``flow/settings.tcl``) and found the macros, channels, pins and grid from
 the die and core.
 
 The test logic came out at 27,799 um2 at synthesis, 2,799 um2 above the
@@ -1171,11 +1262,20 @@ plan (Size), so the synthesized netlist (384,098 um2 of cells) starts at
 53.14% in this die, 0.14 points above the plan. The plan's figure is kept
 for the outline, because the area goal was derived from it and a die sized
 for the real figure would be 2,169,000 um2. The bus pins, register, scan,
-clock and reset pins keep their names, edges, layers, order and offsets from
-the die's south-west corner, and the supply stripes their x and width, so
-that only the die size differs from release 2.0's abstract (``make
-pin-compat`` against ``tests/compat/rosefinch-2.0.pins``). A chip must still
-renew its row pitch, its floorplan and every view.
+clock and reset pins kept their names, edges, layers, order and offsets
+from the die's south-west corner, and the supply stripes their x and width,
+so that only the die size differed from release 2.0's abstract. A chip
+still had to renew its row pitch, its floorplan and every view.
+
+From release 4.1 each product holds the die, the pins (name, edge, layer,
+order and offset) and the TopMetal1 stripes of its own release 4.0
+abstract, and the floorplan takes the die from it. The main line's release
+4.0 abstract is release 3.0's. ``make pin-compat`` compares the block's
+abstract with ``tests/compat/rosefinch-3.0.pins``, or
+``tests/compat/rosefinch_2k-4.0.pins`` for the derivative, and names no
+expected difference, so a grown die fails. In the held dies the
+synthesized netlists of release 4.1 start at 53.2% (384,509 um2 of cells)
+in the main line and 53.1% (389,844 um2) in the derivative.
 
 The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
 spine of 34.6 um beside it, under the 96 um that its signals need, so LB
@@ -1222,8 +1322,10 @@ budget gives a core of (395,000 + 877,780) um2 / 0.53 = 2,401,472 um2, and
 about 908.6 x 2,725.8 um, and its area goal is 2,477,000 um2. For the
 budget, the site and row grids round the core down, as in release 3.0, to
 888.00 x 2,702.70 um (715 rows) in a die of 908.16 x 2,725.38 um
-(2,475,081 um2). These are plan figures, because the derivative has not yet
-been laid out.
+(2,475,081 um2). These are the plan's figures. Release 4.0 sized the die
+from its synthesized netlist, whose cells stayed within the budget, at
+906.24 x 2,717.82 um with a core of 886.08 x 2,695.14 um, and release 4.1
+holds that die.
 
 LB0 stays at the south end with its pins facing C0. LB1 is placed back to
 back with REF0, its pins facing C0 from the north and REF0's facing C1.
@@ -1270,4 +1372,4 @@ PEND1 (pins down)                    137.0        against the north edge
 The pins keep release 3.0's names, edges, layers and order. The bus pins
 stay on Metal3 within C0, at identical offsets on the two long edges, and
 their offsets follow the derivative's floorplan rather than the main
-line's.
+line's. Release 4.1 holds every pin at its release 4.0 offset.

@@ -17,7 +17,9 @@ commit df5bce6, and the die is 848.64 x 2,547.72 um (2,162,097 um2) with a
 core of 828.48 x 2,525.04 um. From r033 the runs also cover the
 derivative ``rosefinch_2k``, frozen at commit 79f245b, in a die of
 906.24 x 2,717.82 um (2,462,985 um2) with a core of 886.08 x 2,695.14 um;
-the main line's RTL and layout stay those of release 3.0.
+the main line's RTL and layout stay those of release 3.0. From r040 both
+products run release 4.1's RTL, frozen at commit 00ef1c1, in the dies of
+release 4.0.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +420,15 @@ the main line's RTL and layout stay those of release 3.0.
      - 0
      - 0
      - 523,763 and 530,023 um2
+   * - `r040 <r040_power_recovery.rst>`_
+     - 26ce9b7
+     - release 4.1 layouts of both products: capture gates, capture
+       registers at their pins, gates split by channel, logic-only spares,
+       sg13g2_buf_2 leaves; leaf and window trials; signoff run of all four
+       levels, both rows OPEN on their mutant scores
+     - +0.394 (rosefinch), +0.384 (rosefinch_2k)
+     - 0.00
+     - +0.099 (rosefinch), +0.101 (rosefinch_2k)
+     - 0
+     - 0
+     - 521,740 and 533,780 um2
