@@ -4,8 +4,8 @@ Rosefinch-SLD release notes
 Release 4.1
 -----------
 
-Release 4.1 recovers power in both products on the footprints of release
-4.0. Function, ports, register map, bus timing, the memory test and its
+Release 4.1 is commit 393e6a2 (r041). It recovers power in both products
+on the footprints of release 4.0. Function, ports, register map, bus timing, the memory test and its
 lengths are release 4.0's for each product, and so are the die, every pin's
 name, edge, layer, order and offset, the TopMetal1 stripes and the row
 pitch. Every mask changes. The power goal of both products is now at most

@@ -432,3 +432,15 @@ release 4.0.
      - 0
      - 0
      - 521,740 and 533,780 um2
+   * - `r041 <r041_release_4_1.rst>`_
+     - 393e6a2
+     - release 4.1 from a clean clone: make signoff 52 of 52 steps; blocks
+       SIGNOFF PASS and PASS as release runs, rows OPEN and FAIL as release
+       runs on their mutant scores; hand-offs 4.1 with HANDOFF_ALLOW_OPEN;
+       CI 16 of 16; kit LVS of both blocks and both flat rows matched
+     - +0.394 (rosefinch), +0.384 (rosefinch_2k)
+     - 0.00
+     - +0.099 (rosefinch), +0.101 (rosefinch_2k)
+     - 0
+     - 0
+     - 521,740 and 533,780 um2
