@@ -3484,6 +3484,11 @@ task automatic self_check(input int memory, input int address, input int bit_ind
   start_test(check_control(memory, address, bit_index), after);
   check_register(ADDRESS_MBIST_STATUS);
   end_test(failure_status(memory, address, bit_index));
+
+  // Check that a write of other fields without START keeps the test's result
+  write_register(ADDRESS_MBIST_CTRL, check_control(memory, address, bit_index ^ 1) & ~32'h2);
+  check_register(ADDRESS_MBIST_CTRL);
+  check_test_status(failure_status(memory, address, bit_index), "after a write of other fields");
 endtask
 
 // Resets and scan mode during a test, a register access in the first cycle after each, and the self-check
