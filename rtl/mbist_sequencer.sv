@@ -66,6 +66,7 @@ module mbist_sequencer #(
   logic        restart;
   logic        invert;
   logic        check_exists;
+  logic [5:0]  test_bit;
   logic [5:0]  result_bit;
 
   // Stop the clock outside a test. The gate also opens during a clear,
@@ -237,9 +238,19 @@ module mbist_sequencer #(
 
   assign command = {test, restart, read, write, memory, address, data[0], data[1], mask[0], mask[1], invert};
 
+  // Hold the self-check bit from the first entry cycle. MBIST_CTRL can be
+  // written again once the test has ended, and the status must not follow it.
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_bit <= '0;
+    end else if (restart) begin
+      test_bit <= check_bit;
+    end
+  end
+
   // Report the first failure. A self-check read reports the chosen bit
   // unless a lower bit of it differs.
-  assign result_bit = result[0] && check_bit < result[6:1] ? check_bit : result[6:1];
+  assign result_bit = result[0] && test_bit < result[6:1] ? test_bit : result[6:1];
   assign pass = done & ~result[19];
   assign fail_memory = done ? result[18:16] : 3'd0;
   assign fail_address = done ? result[15:7] : 9'd0;
