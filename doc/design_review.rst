@@ -245,9 +245,9 @@ it. Bench runs are named by their ``+test`` argument.
      - 1,024 x 768 at 20 frames/s averages 15.73 Mpixel/s, but a camera
        sends its lines with blanking between them. At the requirements'
        allowance (14.4 Mpixel/s in line for 11.8 Mpixel/s on average) such
-       a camera sends a pixel every 7.6 cycles at 130 MHz, the one-pixel
-       buffer fills and about 46 pixels a row are dropped. A throughput
-       goal on the in-line rate cannot show this.
+       a camera sends a pixel about every 6.8 cycles at 130 MHz, the
+       one-pixel buffer fills and about 157 pixels a row are dropped. A
+       throughput goal on the in-line rate cannot show this.
      - medium
      - The grade is stated by its in-line rate, 61.5 ns a pixel
        (16.25 Mpixel/s), which serves 16.9 frames/s at the requirements'

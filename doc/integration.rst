@@ -406,8 +406,8 @@ Resets and modes
 ----------------
 
 Each reset is synchronized by two flip-flops in each clock that it clears.
-Its release takes effect two cycles after the raw release. Both clocks must
-run during reset. The minimum lengths and the effect of each reset are
+Its release takes effect three cycles after the raw release. Both clocks
+must run during reset. The minimum lengths and the effect of each reset are
 given in Rosefinch-SLD interface, Resets, and are repeated here.
 
 =============  ===================  =======================  ===========================================
@@ -426,7 +426,11 @@ access. After ``rst_n`` the block decodes nothing until a frame-start pixel
 of the head in SELECT, which is 0 after the reset. The through pipes have no
 reset, so after power-up the bus outputs are unknown for three ``clk``
 cycles, and for 12 through the row. In the row all four blocks share
-``rst_n`` and ``cfg_rst_n``.
+``rst_n`` and ``cfg_rst_n``. A block that leaves its reset while its
+``pix_in`` still carries these unknown words can take a frame start from
+them. At power-up, hold ``rst_n`` low for 4 cycles plus 3 for each block to
+the west, 13 cycles in a row of four, counted from the first cycle in which
+the row's inputs are known.
 
 =========  ========  ===========  ==========================
 Mode       ``clk``   ``cfg_clk``  ``scan_en``, ``scan_mode``
@@ -437,7 +441,8 @@ Mode       ``clk``   ``cfg_clk``  ``scan_en``, ``scan_mode``
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the tester drives
 the resets directly. The clock gates take ``scan_en`` as their test enable.
-Leaving scan needs a reset. Every flip-flop, the 34 of the spare groups
+Leaving scan needs both resets, asserted while ``scan_mode`` is still high.
+Drop ``scan_mode`` under reset. Every flip-flop, the 34 of the spare groups
 included, is on one of eight chains. The lengths in the table are those of
 release 1.3. Release 2.0 has its own, which the release notes give. In
 release 4.0, chains 0 to 5 held 620 flip-flops each in ``rosefinch`` and
@@ -753,7 +758,8 @@ average), it serves 1,024 x 768 cameras at 16.9 frames/s. A camera whose
 lines carry pixels faster than one every eight cycles overruns the block's
 one-pixel buffer whatever its average rate, so check the in-line rate of
 your cameras, not their frame rate. A 1,024 x 768 camera at 20 frames/s,
-for example, averages 15.73 Mpixel/s but loses about 46 pixels a row.
+for example, averages 15.73 Mpixel/s but sends a pixel about every 6.8
+cycles within a line and loses about 157 pixels a row.
 
 Release 2.0 is pin-compatible with release 1.4, so you can put it in place
 of 1.4 without changing your floorplan, your row or your slot timing. It is

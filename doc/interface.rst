@@ -119,7 +119,7 @@ Address    Name          Access  Reset      Function
 0x01       CTRL          W       0          bit 0 FLUSH: write 1 to flush; reads 0
 0x02       SELECT        R/W     0          bits 1:0 HEAD, bits 5:4 SLOT
 0x03       BAND_ROWS     R/W     48         bits 9:0, rows in each band (0 as 1)
-0x04       STATUS        R/W1C   0          flags, below
+0x04       STATUS        R/W1C   0x200      flags, below
 0x05       MBIST_CTRL    R/W     0          memory test control, below
 0x06       MBIST_STATUS  R       0          memory test status, below
 0x10-0x1F  BAND0-15      R/W     0          bits 15:0 D0, bits 31:16 PERIOD,
@@ -153,8 +153,9 @@ Bit    Name         Access  Meaning
 9      WAITING      R       no frame in progress, or a head change pending
 =====  ===========  ======  ================================================
 
-A sticky flag that is set in the same cycle as a write of 1 clears it stays
-set.
+A pixel on ``pix_in`` at edge p that is dropped or discarded sets OVERRUN or
+ROW_LONG at edge p + 2. A sticky flag that is set in the same cycle as a
+write of 1 clears it stays set.
 
 MBIST_CTRL:
 
@@ -260,8 +261,11 @@ Where requests meet
    * - Register write while a frame runs
      - Takes effect as in the table above
    * - BANDb written near the column-0 job of a row of band b
-     - The row uses the old or the new pair; the order is free. Write a band
-       that is not in use, or write between frames
+     - The row uses the old or the new pair when the write is performed
+       within 24 cycles after the issue of position n + 2, n being the
+       row's column-0 position. It uses the new pair when the write is
+       performed earlier and the old one when it is performed later. Write
+       a band that is not in use, or write between frames
    * - SELECT.HEAD written twice before the switch
      - The last value counts
    * - Frame start of the pending head while a pixel of the old head is
@@ -269,9 +273,8 @@ Where requests meet
      - The buffered pixel of the old head is discarded; the old frame ends
        there
    * - CTRL.FLUSH while pixels arrive
-     - Pixels from the cycle of the write on are not taken until a frame
-       start of the selected head; pixels within a few cycles of the request
-       may or may not be taken
+     - Pixels on ``pix_in`` at and after the ``clk`` edge at which the write
+       is performed are not taken until a frame start of the selected head
    * - Frame start during a flush
      - The frame start ends the flush, waits in the buffer until 8 cycles
        after the last empty position, and starts the frame
@@ -308,8 +311,10 @@ Where requests meet
        else after it; ``reg_ack`` is never withdrawn
    * - ``cfg_rst_n`` asserted in any cycle of a register transfer
      - The transfer is abandoned, and ``reg_ack`` is low from the third
-       ``cfg_clk`` edge of the reset until the next request. Whether a write
-       is performed is given under Resets
+       rising ``cfg_clk`` edge after ``cfg_rst_n`` falls until the next
+       request. Whether a write is performed is given under Resets. If
+       ``rst_n`` is asserted in the same transfer, the register holds its
+       reset value or the written value
    * - ``rst_n`` asserted while results are queued
      - Queued and pending results are lost; a word being written in the
        first reset cycle is either written whole or not at all
@@ -345,7 +350,8 @@ Where requests meet
        MBIST_STATUS after the reset
    * - ``scan_mode`` high while a test runs
      - The memories leave their BIST inputs at once, and MBIST_STATUS is
-       undefined until the reset that leaving scan needs
+       undefined until the resets that leaving scan needs. Assert both while
+       ``scan_mode`` is still high, and drop ``scan_mode`` under reset
 
 Resets
 ------
@@ -361,6 +367,12 @@ Reset           Minimum low time     While in reset
 
 After ``rst_n`` the block decodes nothing until a frame-start pixel of the
 head in SELECT (0 after the reset). Both clocks must run during reset.
+
+The through pipes have no reset, so at power-up a block in a row reads
+unknown words from the blocks west of it, which it could take as a frame
+start. At power-up, hold ``rst_n`` low for 4 cycles plus 3 for each block to
+the west, 13 cycles in a row of four, counted from the first cycle in which
+the row's inputs are known.
 
 A write that ``cfg_rst_n`` cuts is performed if ``cfg_rst_n`` falls more
 than two ``clk`` cycles after the rising ``cfg_clk`` edge that first samples

@@ -122,8 +122,8 @@ A camera that sends the pixels of a line faster than one every eight cycles
 overruns the one-pixel buffer and loses pixels (Pixel acceptance), even when
 its average rate is lower than the block's. A 1,024 x 768 camera run at
 20 frames/s averages 15.73 Mpixel/s, but with the same blanking it sends a
-pixel every 7.6 cycles within a line, and about 46 pixels of every row are
-dropped.
+pixel about every 6.8 cycles within a line (19.2 Mpixel/s), and about 157
+pixels of every row are dropped.
 
 Pixel acceptance
 ----------------
@@ -431,8 +431,9 @@ Each reset is asserted and released synchronously to its own clock. A raw
 reset input passes through two synchronizer flip-flops. The first cycle in
 which the synchronized reset is asserted only blocks writes: the merger writes
 no result word and the register file takes no write strobe. The flip-flops of
-that reset's logic are cleared one cycle later, and stay cleared until the
-synchronized release, two cycles after the raw release. Blocking first avoids
+that reset's logic are cleared one cycle later. On release the blocking
+ends two cycles after the raw release, and the flip-flops stay cleared until
+three cycles after it. Blocking first avoids
 a through register or a clock-gated register capturing a half-cleared word
 while an asynchronous clear is in progress. The clock must run during reset.
 In ``scan_mode`` the synchronizers are bypassed, so that the tester controls
@@ -469,6 +470,14 @@ one clears. Every pipeline and handshake of the reset's logic is cleared
 directly by that clear, so no longer time is needed. The requester must keep
 ``reg_req`` low while ``cfg_rst_n`` is low.
 
+Power-up is the exception for blocks in a row. The through registers have no
+reset, and a block reads unknown words from the through pipes of the blocks
+west of it for 3 cycles per block. It must not leave its clear while its
+``pix_in`` can still look like a frame start. At power-up, hold
+``rst_n`` low for 4 cycles plus 3 for each block to the west, 13 cycles in
+a row of four, counted from the first cycle in which the row's inputs are
+known. A single block needs the 4 cycles.
+
 Clocks and modes
 ----------------
 
@@ -493,8 +502,13 @@ groups that do not change in every cycle are clock-gated (window registers,
 lane stages by their valid, the register file by its write strobes, the phase
 unit while idle, the read-data capture registers of LB and PEND0 between
 reads), with the gate's test enable tied to ``scan_en``. SRAM clock
-pins are not gated, and their enables are used instead. Leaving scan needs a
-reset.
+pins are not gated, and their enables are used instead.
+
+Leaving scan needs both resets, asserted while ``scan_mode`` is still high.
+Drop ``scan_mode`` under reset. After a shift every flip-flop holds an
+arbitrary value, and ``*_BIST_EN`` is forced low only in ``scan_mode``. A
+collar register left at 1 would raise it again while a BIST port is enabled
+(Memory test, Structure).
 
 Units
 -----
