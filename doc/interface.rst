@@ -208,7 +208,9 @@ Bits   Name           Meaning
 
 The write that starts a test sets BUSY and clears DONE, PASS and the FAIL
 fields. When the test ends, BUSY falls and DONE, PASS and the FAIL fields are
-set in the same cycle. The FAIL fields read 0 when the test passed, and
+set in the same cycle. They then hold until the next start or reset of
+``clk``. A later write of MBIST_CTRL without START changes no field of
+MBIST_STATUS, FAIL_BIT included. The FAIL fields read 0 when the test passed, and
 FAIL_MEMORY names the first failing memory in test order. DONE is set at
 ``clk`` edge T, counted from the edge at which the start write is performed
 (edge 0), with T = 44,044 in ``rosefinch`` and T = 56,332 in

@@ -82,7 +82,17 @@ reference only as the golden design, so ``make equivalence-release``
 proves both RTLs against one netlist that synthesis builds from the new
 RTL with the define. ``make equivalence-release-self-test`` builds that
 netlist without the define, and its proof against release 4.0 must find
-the difference. The placed netlist is proved against the RTL by ``make
+the difference.
+
+Release 4.2 keeps MBIST_STATUS as the test left it through later writes of
+MBIST_CTRL (Memory test, Structure), and its layout is new on the same
+footprints. That change is the one intended difference in function from
+release 4.0. The proof applies it to release 4.0's RTL as a patch
+(``formal/held_check_bit.patch``) before the comparison. ``make
+equivalence-release-patch-self-test`` proves the memory test sequencer
+alone against release 4.0's, without the patch, and must find the
+difference, because in the whole block it shows only after a finished
+test, too deep for the checker. The placed netlist is proved against the RTL by ``make
 equivalence`` with the clones of the clock gates (Clock tree) folded back,
 and the folded netlist is proved against the placed one register by
 register, where a clone may stand for its gate.
@@ -743,8 +753,10 @@ BIST data and mask of a memory are two nets each (the even and the odd
 bits), fanned out at the pins. Each collar keeps a sticky fail
 flag with the first failing memory, address and bit of its memories, and
 passes down the chain its own first failure, or else the one from the
-channel above. The sequencer takes the word that arrives at the end of the
-test into MBIST_STATUS.
+channel above. The sequencer reports the word that arrives at the end of
+the test in MBIST_STATUS. It keeps the self-check bit in a register of its
+own from the test's first cycle, because MBIST_CTRL can be written again
+once the test has ended and the status must not follow it.
 
 Each macro selects its BIST inputs and clock while its ``*_BIST_EN`` is
 high, so the functional address, data and read paths stay as they are, LB's
