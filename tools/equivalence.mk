@@ -90,22 +90,31 @@ $(EQUIV_DIR)/passed: $(BUILD_DIR)/3_place.odb $(RTL_FILES) $(RTL_HEADERS) tools/
 
 # Each product's RTL against that of its last release. The define holds
 # the read data capture gates open, which leaves the clocks of the release
-# and nothing else changed. The checker takes a word-level reference as the
-# golden design alone, so both references are proved against one netlist
-# that synthesis builds from the new RTL with the define: the new reference
-# first, which shows the netlist true to it, then the release's. The
-# self-test builds and proves without the define, and the release's proof
-# must then end in a difference.
+# unchanged, and the patches put the intended changes of function into the
+# release's copy, so that the proof covers the rest. The checker takes a
+# word-level reference as the golden design alone, so both references are
+# proved against one netlist that synthesis builds from the new RTL with the
+# define: the new reference first, which shows the netlist true to it, then
+# the release's. Each self-test leaves out the define or the patches, and
+# the release's proof must then end in a difference.
 EQUIV_RELEASE ?= b55471b
 EQUIV_RELEASE_DEFINES := ROSEFINCH_CAPTURE_OPEN
+EQUIV_RELEASE_PATCHES := formal/held_check_bit.patch
 EQUIV_RELEASE_DIR = $(BUILD_DIR)/equivalence_release
 EQUIV_RELEASE_SELF_TEST_DIR = $(BUILD_DIR)/equivalence_release_self_test
+EQUIV_RELEASE_PATCH_SELF_TEST_DIR = $(BUILD_DIR)/equivalence_release_patch_self_test
 
-.PHONY: equivalence-release equivalence-release-self-test
+.PHONY: equivalence-release equivalence-release-self-test equivalence-release-patch-self-test
+
+# The release proofs take the product's top. The patch's self-test takes
+# the one module that the patches change.
+RELEASE_TOP = $(DESIGN)
+RELEASE_PARAMETERS = -G WINDOW_W=$(WINDOW_W)
+RELEASE_CLOCKS = $(EQUIV_CLOCKS)
 
 # $(call write_reference,folder,name,defines,include folder,rtl files)
 define write_reference
-	$(REFERENCE) --top $(DESIGN) -G WINDOW_W=$(WINDOW_W) $(foreach define,$(3),-D $(define)) -I $(4) \
+	$(REFERENCE) --top $(RELEASE_TOP) $(RELEASE_PARAMETERS) $(foreach define,$(3),-D $(define)) -I $(4) \
 	  $(foreach lib,$(LIB_FILES),--lib $(lib)) --findings $(1)/in/$(2).findings --threads $(THREADS) \
 	  -o $(1)/in/$(2).v $(5) > $(1)/$(2).log 2>&1
 	@awk '$$1 ~ /^(x|z|undriven|full_case|parallel_case|latch)$$/ {print "equivalence: the $(2) reference reports " $$0}' \
@@ -117,13 +126,13 @@ define prove_against
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/$(2).v', 'in/$(2).v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/$(2).v.boxes']"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "verilog_design1_top: '$(RELEASE_TOP)'"; \
+	  echo "verilog_design2_top: '$(RELEASE_TOP)'"; \
 	  echo "liberty_files: $(call yaml_list,$(LIB_FILES))"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: $(call yaml_list,$(EQUIV_CLOCKS))"; \
+	  echo "clock: $(call yaml_list,$(RELEASE_CLOCKS))"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
@@ -137,18 +146,21 @@ define prove_against
 endef
 
 # $(call prove_release,folder,defines,exit status of the release's proof
-# that passes)
+# that passes,patches)
 define prove_release
 	@rm -rf $(1)
 	@mkdir -p $(1)/in $(1)/release
 	@echo "equivalence: take the RTL of $(EQUIV_RELEASE)"
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(1)/release
+	$(foreach patch,$(4),@echo "equivalence: apply $(patch) to the release's RTL"
+	cd $(1)/release && GIT_CEILING_DIRECTORIES="$$(realpath ..)" git apply --verbose $(CURDIR)/$(patch)
+	)
 	@echo "equivalence: write the release reference"
 	$(call write_reference,$(1),release,,$(1)/release/rtl,$$(ls $(1)/release/rtl/*.sv))
 	@echo "equivalence: write the new reference$(if $(2), with $(2))"
 	$(call write_reference,$(1),new,$(2),rtl,$(RTL_FILES))
 	@echo "equivalence: synthesize the new RTL$(if $(2), with $(2))"
-	$(SYNTHESIS) --top $(DESIGN) -G WINDOW_W=$(WINDOW_W) $(foreach define,$(2),-D $(define)) -I rtl \
+	$(SYNTHESIS) --top $(RELEASE_TOP) $(RELEASE_PARAMETERS) $(foreach define,$(2),-D $(define)) -I rtl \
 	  $(foreach lib,$(LIB_FILES),--lib $(lib)) --lef $(TECH_LEF) --same-polarity --threads $(THREADS) \
 	  --stages $(1)/in/stages -o $(1)/in/net.v $(RTL_FILES) > $(1)/synthesis.log 2>&1
 	$(call prove_against,$(1),new,0)
@@ -157,12 +169,23 @@ endef
 
 equivalence-release: $(EQUIV_RELEASE_DIR)/passed
 
-$(EQUIV_RELEASE_DIR)/passed: $(RTL_FILES) $(RTL_HEADERS) tools/equivalence.mk
-	$(call prove_release,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_DEFINES),0)
+$(EQUIV_RELEASE_DIR)/passed: $(RTL_FILES) $(RTL_HEADERS) $(EQUIV_RELEASE_PATCHES) tools/equivalence.mk
+	$(call prove_release,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_DEFINES),0,$(EQUIV_RELEASE_PATCHES))
 	@touch $@
 	@echo "equivalence: proved equal to $(EQUIV_RELEASE)"
 
 # Exit 1 is a difference found, and 2 no answer, which proves nothing
 equivalence-release-self-test:
-	$(call prove_release,$(EQUIV_RELEASE_SELF_TEST_DIR),,1)
+	$(call prove_release,$(EQUIV_RELEASE_SELF_TEST_DIR),,1,$(EQUIV_RELEASE_PATCHES))
 	@echo "equivalence self-test: pass, the netlist with the capture gates in use differs from $(EQUIV_RELEASE)"
+
+# The patches' difference shows in the whole block only after a memory test
+# of over 44,000 cycles, and that proof ends without an answer (exit 2 after
+# 737 s), so this self-test proves the changed module alone, whose status
+# inputs are ports
+equivalence-release-patch-self-test: RELEASE_TOP := mbist_sequencer
+equivalence-release-patch-self-test: RELEASE_PARAMETERS := -G LB_BANKS=$(shell sed -n 's/.*localparam int LB_BANKS = \([0-9]*\);.*/\1/p' rtl/$(DESIGN).sv)
+equivalence-release-patch-self-test: RELEASE_CLOCKS := clk
+equivalence-release-patch-self-test:
+	$(call prove_release,$(EQUIV_RELEASE_PATCH_SELF_TEST_DIR),,1)
+	@echo "equivalence self-test: pass, the memory test sequencer differs from $(EQUIV_RELEASE)'s without $(EQUIV_RELEASE_PATCHES)"
