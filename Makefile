@@ -365,7 +365,8 @@ SIGNOFF_STEPS := signoff-block signoff-row power-breakdown pin-compat pin-compat
   row-flat-timing check-scan-self-test check-reset-self-test check-targets-self-test \
   spare-check spare-check-self-test kept-nets kept-nets-self-test row-flat-timing-self-test \
   power-breakdown-self-test clock-pairs clock-pairs-self-test check-mbist-faults check-mbist-faults-self-test \
-  test-power test-power-self-test equivalence-release equivalence-release-self-test
+  test-power test-power-self-test equivalence-release equivalence-release-self-test \
+  equivalence-release-patch-self-test
 signoff_log = build/$(1)/logs/signoff.log
 
 .PHONY: signoff signoff-product $(SIGNOFF_STEPS)
