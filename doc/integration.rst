@@ -24,8 +24,8 @@ block by the longest row that your cameras send:
 ==================  ================  ====================  ===========  =====================================
 Camera rows         Block             Row                   ID           Hand-off
 ==================  ================  ====================  ===========  =====================================
-up to 1,024 pixels  ``rosefinch``     ``rosefinch_row``     0x5253_0106  ``build/handoff/rosefinch-4.1``
-up to 2,048 pixels  ``rosefinch_2k``  ``rosefinch_2k_row``  0x5253_0206  ``build/handoff/rosefinch_2k-4.1``
+up to 1,024 pixels  ``rosefinch``     ``rosefinch_row``     0x5253_0106  ``build/handoff/rosefinch-4.2``
+up to 2,048 pixels  ``rosefinch_2k``  ``rosefinch_2k_row``  0x5253_0206  ``build/handoff/rosefinch_2k-4.2``
 ==================  ================  ====================  ===========  =====================================
 
 The IDs are those at ``WINDOW_W`` 6. ID (address 0x00) is the only register
@@ -36,7 +36,7 @@ configures it. Both blocks take a pixel every eight cycles within a line.
 2,048-pixel rows needs ``rosefinch_2k``, which serves 2,048 x 1,088 cameras
 at about 6 frames/s with the blanking that the requirements allow.
 
-These notes are for release 4.1. Each block keeps the die, pins and supply
+These notes are for release 4.2. Each block keeps the die, pins and supply
 pins of its release 4.0 abstract. Those of ``rosefinch``
 (848.64 x 2,547.72 um) are release 3.0's, so the figures given for them
 here hold from release 3.0 on. Those of ``rosefinch_2k`` and its row were
@@ -71,8 +71,8 @@ and files, for example ``rosefinch_2k/rosefinch_2k.lef`` and
 same file, which you run with ``ROW_LENGTH`` at 2048 for ``rosefinch_2k``.
 
 Release 2.0 is a new base, in which every mask is made anew, so its hand-off
-names no base release. Release 4.1 is also a new base, placed anew in the
-held die, and names none either. The hand-off of release 1.4 named base
+names no base release. Releases 4.1 and 4.2 are also new bases, each
+placed anew in the held die, and name none either. The hand-off of release 1.4 named base
 1.3, because that release was a change in metal on the base layers of 1.3.
 
 Placing the block and the row
@@ -255,9 +255,9 @@ block, not from its clock pin. The table gives that mean latency at each
 corner for release 1.3 at 115 MHz (r024). Release 2.0 has a new tree, so
 take its latency from its own views and the release notes.
 ``rosefinch_2k`` has a tree of its own, whose latency you take from its own
-views in the same way. Release 4.1's leaf buffers and placed clock gates
-move the latency of both blocks, so balance your tree on the views of
-release 4.1 (Replacing release 4.0 with release 4.1). The
+views in the same way. Each release from 4.1 on moves the latency of both
+blocks a little, so balance your tree on the views of release 4.2
+(Replacing release 4.1 with release 4.2). The
 ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the models give
 the latest and the earliest sink, read here at the smallest input slew.
 
@@ -447,11 +447,12 @@ included, is on one of eight chains. The lengths in the table are those of
 release 1.3. Release 2.0 has its own, which the release notes give. In
 release 4.0, chains 0 to 5 held 620 flip-flops each in ``rosefinch`` and
 631 in ``rosefinch_2k``, chain 6 held 617 and 628, and chain 7 held 80
-in both. Release 4.1 adds the read-strobe registers of the capture gates
-(Rosefinch-SLD specification, Memories) and stitches the chains anew.
-Chains 0 to 5 hold 620 flip-flops each in ``rosefinch``, chain 6 holds
-619 and chain 7 80. In ``rosefinch_2k`` chains 0 to 6 hold 631 each and
-chain 7 80.
+in both. Release 4.1 added the read-strobe registers of the capture gates
+(Rosefinch-SLD specification, Memories), and release 4.2 adds the memory
+test's six held check-bit registers, each with chains stitched anew. In
+release 4.2 chains 0 to 5 hold 621 flip-flops each in ``rosefinch`` and
+632 in ``rosefinch_2k``, chain 6 holds 619 and 631, and chain 7 holds 80
+in both.
 
 =====  ===========  ==========  ==================================
 Chain  Clock        Flip-flops  Bits in the row, instance i
@@ -536,7 +537,7 @@ or in its abstract shows them, and you need not treat them in any way.
 They let a later change of function reach your chip in metal alone. In
 release 2.0 every spare is unused. Release 4.1 adds logic-only groups of
 nine cells, without a flip-flop or a clock pin, so that every register has
-a group within about 100 um, and every spare of release 4.1 is unused.
+a group within about 100 um. Every spare of releases 4.1 and 4.2 is unused.
 
 Release 1.4 was such a change on the base layers of release 1.3: a line or
 frame start that an overrun drops is carried to the next pixel taken
@@ -566,6 +567,44 @@ Metal1 to Metal4 and Via1 to Via3, and kept all others. The block's
 sign-off of 1.4 judged the change against the database of 1.3, with a
 frozen check of its base layers, pins, pin order, outline and held masks.
 That configuration stays with release 1.4's commit.
+
+Replacing release 4.1 with release 4.2
+--------------------------------------
+
+Release 4.2 keeps MBIST_STATUS as the last test left it until the next
+start or reset (Rosefinch-SLD interface, Registers). In releases 4.0 and
+4.1, when a test's first failure was its self-check, a later write of
+MBIST_CTRL without START made FAIL_BIT read the lower of the newly written
+CHECK_BIT and the lowest differing bit of that read. Everything else at the ports is
+that of release 4.1, and each block keeps its release 4.0 die, pins and
+supply stripes. The layout is new, so every view that comes from it is
+renewed.
+
+=====================================================  ====================================
+Item in your chip                                      With release 4.2
+=====================================================  ====================================
+Floorplan, row pitch, slot timing, supply straps,      kept
+pins
+Block's GDS, LEF, Liberty, SPEF, netlists and SDC      renewed from
+                                                       ``build/handoff/rosefinch-4.2`` or
+                                                       ``build/handoff/rosefinch_2k-4.2``
+Top-level routing inside the pins' free rings          checked against the new abstract,
+                                                       DRC
+Block's mean register latency in your clock tree       re-balanced on the views of 4.2
+Scan patterns in the test program                      regenerated for the new chains
+Memory test program                                    kept; it may now read MBIST_STATUS
+                                                       after it writes MBIST_CTRL again
+Power budget                                           kept, 41.0 mW a block
+Timing sign-off                                        again on the views of 4.2, the row
+                                                       included
+=====================================================  ====================================
+
+``make pin-compat`` compares each block's abstract with its release 4.0
+abstract and names no expected difference. A chip that swaps the views and
+changes nothing else keeps a tree balanced on release 4.1's mean register
+latency, which for ``clk`` at the slow corner is 0.011 ns later than release
+4.2's in ``rosefinch`` and 0.010 ns later in ``rosefinch_2k``. A chip that
+holds release 4.0 takes the steps of the next section as well.
 
 Replacing release 4.0 with release 4.1
 --------------------------------------

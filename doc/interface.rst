@@ -5,9 +5,13 @@ This is what you see at the ports and registers of ``rosefinch``, which
 takes rows of up to 1,024 pixels, and of its derivative ``rosefinch_2k``,
 which takes rows of up to 2,048 pixels, and of the rows ``rosefinch_row``
 and ``rosefinch_2k_row`` that abut four of them. The function behind the
-ports is defined in the Rosefinch-SLD specification. Release 4.1 has the
-ports, registers, handshake, bus timing and memory test of release 4.0, so
-everything below holds for both releases.
+ports is defined in the Rosefinch-SLD specification. Releases 4.1 and 4.2
+have the ports, registers, handshake, bus timing and memory test of release
+4.0, so everything below holds for all three, with one exception. In
+releases 4.0 and 4.1, when a test's first failure was its self-check, a
+later write of MBIST_CTRL without START makes MBIST_STATUS.FAIL_BIT read the
+lower of the newly written CHECK_BIT and the lowest differing bit of that
+read.
 
 Ports
 -----

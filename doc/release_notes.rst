@@ -1,6 +1,66 @@
 Rosefinch-SLD release notes
 ===========================
 
+Release 4.2
+-----------
+
+Release 4.2 holds MBIST_STATUS as the last memory test left it through any
+later write of MBIST_CTRL without START, in both products. In releases 4.0
+and 4.1 the status formed FAIL_BIT from the live CHECK_BIT, so after a
+failed self-check a write that prepared the next one changed the reported
+bit (0x0064_1132 read 0x0064_0A32 after CHECK_BIT 10 was written). The
+memory test sequencer now keeps the check bit in a register of its own from
+the test's first cycle (specification, Memory test). Nothing else changes
+at the ports. Each product keeps release 4.0's die, pins, TopMetal1 stripes
+and row pitch (``make pin-compat``), and the layout is new, so every mask
+changes.
+
+The proof of each product's RTL against release 4.0's applies the change to
+the release's copy as a patch, so that it is the one intended difference in
+function (``make equivalence-release``). Its self-test proves the sequencer
+without the patch and finds the difference on FAIL_BIT.
+
+What a chip keeps and renews is in the integration notes (Replacing
+release 4.1 with release 4.2): the views, the mean register latency
+(0.011 ns and 0.010 ns earlier than release 4.1's for ``clk`` at the slow
+corner) and the scan patterns, since each product gains six scan
+flip-flops.
+
+====================================  ==========================  ==========================  ======
+Figure                                ``rosefinch``               ``rosefinch_2k``            Run
+====================================  ==========================  ==========================  ======
+Power at the workload                 35.773 mW (36.047)          39.299 mW (39.214)          r042
+Clock network, registers              5.461, 12.289 mW            5.699, 12.984 mW            r042
+SRAMs, logic                          13.501, 4.522 mW            15.902, 4.713 mW            r042
+Block setup, slow / hold, fast        +0.348 / +0.093 ns          +0.302 / +0.090 ns          r042
+LB's read, slow                       +0.416 ns (+0.477)          +0.450, +0.455 ns           r042
+                                                                  (+0.416, +0.432)
+Insertion, skew, port spread, slow    2.481, 0.455, 0.283 ns      2.588, 0.477, 0.266 ns      r042
+Liberty arcs against the block        1.05%, 0.98%, 0.88%         0.87%, 0.82%, 0.77%         r042
+Power during the memory test          28.771 mW in LB's phase,    31.229 and 30.687 mW in     r042
+                                      24.207 mW over the test     the banks' phases, 27.498
+Delay cells (before BIST inputs)      625 (96)                    592 (75)                    r042
+Spare groups                          17 full, 52 logic-only,     17 full, 57 logic-only,     r042
+                                      farthest register 103 um    farthest register 110 um
+Scan chains                           621 x 6, 619, 80            632 x 6, 631, 80            r042
+Mutants, block / row                  27 of 30 / 25 of 30 (open)  27 of 30 / 25 of 30 (open)  r042
+====================================  ==========================  ==========================  ======
+
+Release 4.1's figures are in parentheses where they moved by more than a
+rounding step.
+
+Weaknesses that remain:
+
+* Both rows' mutant scores are 25 of 30 against the bar of 26, for the
+  reasons given under release 4.1. Both rows end SIGNOFF OPEN on this
+  item, and their release runs fail.
+* LB's clock pins lead their capture registers by 0.081 ns (main line)
+  and 0.152 and 0.157 ns (LB0, LB1) with the common branch's credit, short
+  of the plan's 0.3 ns.
+* One clock net of the main line and two of the derivative below the
+  trunk have loads in two channels, and seven and eight registers lie up
+  to 3 and 10 um beyond 100 um of a spare group.
+
 Release 4.1
 -----------
 

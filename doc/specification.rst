@@ -1300,8 +1300,8 @@ abstract, and the floorplan takes the die from it. The main line's release
 abstract with ``tests/compat/rosefinch-3.0.pins``, or
 ``tests/compat/rosefinch_2k-4.0.pins`` for the derivative, and names no
 expected difference, so a grown die fails. In the held dies the
-synthesized netlists of release 4.1 start at 53.2% (384,509 um2 of cells)
-in the main line and 53.1% (389,844 um2) in the derivative.
+synthesized netlists of release 4.2 start at 53.2% (385,442 um2 of cells)
+in the main line and 53.1% (390,631 um2) in the derivative.
 
 The core is narrow. LB (784.5 um) flush east with a 10 um halo leaves a
 spine of 34.6 um beside it, under the 96 um that its signals need, so LB

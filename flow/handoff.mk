@@ -1,6 +1,6 @@
 # Hand-off of each product's block and row
 
-HANDOFF_VERSION ?= 4.1
+HANDOFF_VERSION ?= 4.2
 HANDOFF_ROOT := build/handoff
 HANDOFF_DIR := $(HANDOFF_ROOT)/$(DESIGN)-$(HANDOFF_VERSION)
 HANDOFF_WORK := $(HANDOFF_ROOT)/work/$(DESIGN)

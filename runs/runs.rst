@@ -19,7 +19,7 @@ derivative ``rosefinch_2k``, frozen at commit 79f245b, in a die of
 906.24 x 2,717.82 um (2,462,985 um2) with a core of 886.08 x 2,695.14 um;
 the main line's RTL and layout stay those of release 3.0. From r040 both
 products run release 4.1's RTL, frozen at commit 00ef1c1, in the dies of
-release 4.0.
+release 4.0, and from r042 release 4.2's, frozen at commit 9bac0f9.
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +444,16 @@ release 4.0.
      - 0
      - 0
      - 521,740 and 533,780 um2
+   * - `r042 <r042_status_hold.rst>`_
+     - addad80
+     - release 4.2: MBIST_STATUS.FAIL_BIT held from the test's first
+       cycle; bench failed on 4.1's RTL (memory_checks, memory_resets) and
+       passes; proof against 4.0's RTL with the change as a patch; new
+       layouts of both products; make signoff 54 of 54, blocks SIGNOFF
+       PASS, rows OPEN on their mutant scores
+     - +0.348 (rosefinch), +0.302 (rosefinch_2k)
+     - 0.00
+     - +0.093 (rosefinch), +0.090 (rosefinch_2k)
+     - 0
+     - 0
+     - 525,018 and 533,708 um2
