@@ -4,8 +4,9 @@ Rosefinch-SLD release notes
 Release 4.2
 -----------
 
-Release 4.2 holds MBIST_STATUS as the last memory test left it through any
-later write of MBIST_CTRL without START, in both products. In releases 4.0
+Release 4.2 is commit 4e11fcf (r043). It holds MBIST_STATUS as the last
+memory test left it through any later write of MBIST_CTRL without START, in
+both products. In releases 4.0
 and 4.1 the status formed FAIL_BIT from the live CHECK_BIT, so after a
 failed self-check a write that prepared the next one changed the reported
 bit (0x0064_1132 read 0x0064_0A32 after CHECK_BIT 10 was written). The

@@ -457,3 +457,15 @@ release 4.0, and from r042 release 4.2's, frozen at commit 9bac0f9.
      - 0
      - 0
      - 525,018 and 533,708 um2
+   * - `r043 <r043_release_4_2.rst>`_
+     - 4e11fcf
+     - release 4.2 from a clean clone: make signoff 54 of 54 steps; blocks
+       SIGNOFF PASS and PASS as release runs, rows OPEN and FAIL as release
+       runs on their mutant scores; hand-offs 4.2 with HANDOFF_ALLOW_OPEN;
+       CI 16 of 16; kit LVS of both blocks and both flat rows matched
+     - +0.348 (rosefinch), +0.302 (rosefinch_2k)
+     - 0.00
+     - +0.093 (rosefinch), +0.090 (rosefinch_2k)
+     - 0
+     - 0
+     - 525,018 and 533,708 um2
