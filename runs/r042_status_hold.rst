@@ -38,14 +38,11 @@ The change is the one intended difference in function, so ``make
 equivalence-release`` applies it to release 4.0's copy of the RTL as
 ``formal/held_check_bit.patch`` before it writes that reference. Both
 products then prove equal (main line 9 s and 26 s for the two legs).
-Without the patch the whole block's proof gave no answer:
-
-::
-
-  eqcheck: Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 734 s
-  diagnosis: registers without partner (none found): candidate u_mbist.test_bit[0]$_DFFE_PP0P_, ...
-
-The difference needs a finished memory test, over 44,000 cycles deep. The
+Without the patch the whole block's proof gave no answer (exit 2 after
+737 s): the checker's budget ran out before it found a relation between the
+registers, and it named the six ``u_mbist.test_bit`` registers as having no
+partner (``tools/README.rst`` keeps the checker's own lines). The
+difference needs a finished memory test, over 44,000 cycles deep. The
 patch's self-test therefore proves the sequencer alone without the patch,
 whose status inputs are then ports; it ends in a difference on
 ``fail_bit[5:0]`` (exit 1) in 1 s for both products, and the same module
